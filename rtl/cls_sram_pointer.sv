@@ -1,0 +1,30 @@
+// ============================================================================
+// cls_sram_pointer.sv
+// Pointer bank SRAM wrapper, 256 x 128
+// ============================================================================
+
+module cls_sram_pointer (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]  address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  // no access while scan shifts through the address and data registers
+  logic chip_enable;
+
+  assign chip_enable = enable & ~scan_en;
+
+  fakeram_256x128 u_ram (
+    .clk     (clk),
+    .ce_in   (chip_enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

@@ -1,0 +1,182 @@
+=========================
+Spurge-CLS Design Review
+=========================
+
+The architecture of Spurge-CLS was reviewed before design work, from the
+requirements and the architecture alone. Concrete cases were worked through it
+step by step: ordinary traffic, limits with errors and mode changes, and the
+area, timing, clock and power budgets. Every fault shown with a failing case
+was fixed in the architecture, and Spurge-CLS Specification and Spurge-CLS
+Interface describe the fixed design. The covering runs are the testbench runs
+(``test=...``), the protocol models (``make model``), the four-state simulation
+and sign-off timing.
+
+
+1. First review
+===============
+
+The findings of the first review are listed in the table below.
+
++-----+------------------------+----------+------------------------+------------------------------+
+| No. | Failing case           | Severity | Fix, or reason for     | Covered by                   |
+|     |                        |          | none                   |                              |
++=====+========================+==========+========================+==============================+
+| R1  | Requests and read      | critical | Read returns have      | ``test=hazards``, ``make     |
+|     | returns had one slice  |          | their own slice input  | model`` (deadlock and        |
+|     | input register. A read |          | and a two-entry return | response count)              |
+|     | held there by a line   |          | buffer. A request's    |                              |
+|     | hazard behind an       |          | data goes into the     |                              |
+|     | allocating write of    |          | staging buffer in S0   |                              |
+|     | the same line met a    |          | and its control fields |                              |
+|     | return three cycles    |          | wait in a four-entry   |                              |
+|     | later, which has no    |          | queue, so the input    |                              |
+|     | ready. One of them was |          | register frees every   |                              |
+|     | overwritten, so a      |          | cycle                  |                              |
+|     | request never got its  |          |                        |                              |
+|     | response and its slot  |          |                        |                              |
+|     | leaked until the slice |          |                        |                              |
+|     | stopped                |          |                        |                              |
++-----+------------------------+----------+------------------------+------------------------------+
+| R2  | Returns took the slice | high     | The router stalls only | ``test=workload``            |
+|     | input ahead of         |          | on a slice that        | (``sustained_rate_pct``)     |
+|     | requests, and one held |          | refuses, and a slice   |                              |
+|     | request stalled the    |          | refuses only with its  |                              |
+|     | router for every       |          | request queue full, no |                              |
+|     | slice. A cycle count   |          | free slot or its       |                              |
+|     | of those rules gave 74 |          | return buffer full.    |                              |
+|     | to 94% sustained       |          | Returns have their own |                              |
+|     | acceptance at full     |          | bus                    |                              |
+|     | load against 99.5%     |          |                        |                              |
++-----+------------------------+----------+------------------------+------------------------------+
+| R3  | A lookup, a loop       | high     | The loop uses the row  | ``test=rates``               |
+|     | re-read and a loop     |          | read in S1, with later | (``slice_interval_cycles``), |
+|     | write made three       |          | L5 writes to that row  | ``make model`` (forwarded    |
+|     | pointer-bank accesses  |          | forwarded into it.     | row)                         |
+|     | a request. Allocating  |          | Lookups use even       |                              |
+|     | writes to local pages  |          | cycles and L5 writes   |                              |
+|     | 0, 2, 4 and 6 (all     |          | odd cycles             |                              |
+|     | bank 0) at one every   |          |                        |                              |
+|     | two cycles needed 1.5  |          |                        |                              |
+|     | accesses a cycle, and  |          |                        |                              |
+|     | a lookup and a re-read |          |                        |                              |
+|     | fell in one cycle with |          |                        |                              |
+|     | no stall               |          |                        |                              |
++-----+------------------------+----------+------------------------+------------------------------+
+| R4  | Init wrote one pointer | high     | Init writes all eight  | ``test=remap``               |
+|     | row. After a remap,    |          | pointer rows and both  |                              |
+|     | line 9 (row 1) still   |          | bitmap rows, and the   |                              |
+|     | read its old block     |          | mapped bit is set only |                              |
+|     | with OK, and a later   |          | when it ends           |                              |
+|     | write freed a block    |          |                        |                              |
+|     | under a set 64-byte    |          |                        |                              |
+|     | bit, which was then    |          |                        |                              |
+|     | given out twice. A     |          |                        |                              |
+|     | read two cycles behind |          |                        |                              |
+|     | the init also looked   |          |                        |                              |
+|     | up before the init's   |          |                        |                              |
+|     | write                  |          |                        |                              |
++-----+------------------------+----------+------------------------+------------------------------+
+| R5  | A synchronous reset    | high     | Every clock gate is    | Four-state simulation,       |
+|     | did not reach flops    |          | forced open while its  | ``test=core_reset``          |
+|     | behind a gate that the |          | domain's reset is      |                              |
+|     | reset itself kept      |          | asserted, and the      |                              |
+|     | closed. An idle        |          | shortest reset is      |                              |
+|     | slice's valid bits     |          | specified              |                              |
+|     | stayed unknown after   |          |                        |                              |
+|     | power-up, and the      |          |                        |                              |
+|     | first request carried  |          |                        |                              |
+|     | the unknown to         |          |                        |                              |
+|     | ``mcmd_valid``         |          |                        |                              |
++-----+------------------------+----------+------------------------+------------------------------+
+| R6  | A ``PAGE_INIT`` open   | high     | A control access open  | ``test=core_reset``          |
+|     | across a core reset    |          | during a core reset is |                              |
+|     | completed after it and |          | acknowledged without   |                              |
+|     | mapped a page whose    |          | effect.                |                              |
+|     | directory entry the    |          | ``CORE_RESET_SEEN``    |                              |
+|     | reset had left         |          | records the reset, and |                              |
+|     | undefined, so          |          | ``PAGE_INIT`` has no   |                              |
+|     | ``mcmd_addr`` became   |          | effect while it is set |                              |
+|     | unknown or pointed at  |          |                        |                              |
+|     | an old region          |          |                        |                              |
++-----+------------------------+----------+------------------------+------------------------------+
+| R7  | Counting one stage a   | medium   | A read command carries | ``test=rates``               |
+|     | cycle, an uncontended  |          | no data and skips the  | (``read_command_cycles``)    |
+|     | read reached           |          | staging read. The      |                              |
+|     | ``mcmd_valid`` in      |          | cycle count is 7, or 8 |                              |
+|     | cycle 11 against the   |          | when the lookup waits  |                              |
+|     | limit of 10            |          | for an even cycle      |                              |
++-----+------------------------+----------+------------------------+------------------------------+
+| R8  | A second allocating    | medium   | The younger request's  | ``test=rates``               |
+|     | write to one line      |          | S2 takes the older     | (``page_loop_cycles``),      |
+|     | waited until the first |          | one's new entry from   | ``test=hazards``, ``make     |
+|     | passed L5 and then     |          | L4. Its command entry  | model``                      |
+|     | needed S1 and S2       |          | is queued after the    |                              |
+|     | again, so it ran every |          | older one's, and write |                              |
+|     | 8 cycles against 6     |          | data is read from      |                              |
+|     |                        |          | staging as the entry   |                              |
+|     |                        |          | leaves, so no          |                              |
+|     |                        |          | forwarded read         |                              |
+|     |                        |          | overtakes the write it |                              |
+|     |                        |          | depends on             |                              |
++-----+------------------------+----------+------------------------+------------------------------+
+| R9  | At the slow corner the | none     | Not a fault. Port      | Sign-off timing (port        |
+|     | memory-command         |          | budgets count from the | budgets, port-register skew, |
+|     | registers at the end   |          | mean clock arrival at  | both corners)                |
+|     | of a 970 um trunk      |          | the port registers, so |                              |
+|     | appeared to leave only |          | insertion delay does   |                              |
+|     | 441 ps for insertion   |          | not consume them. What |                              |
+|     | delay under a 590 ps   |          | matters is the spread  |                              |
+|     | output budget          |          | of those arrivals, so  |                              |
+|     |                        |          | each interface's port  |                              |
+|     |                        |          | registers are placed   |                              |
+|     |                        |          | together on one clock  |                              |
+|     |                        |          | branch                 |                              |
++-----+------------------------+----------+------------------------+------------------------------+
+
+
+2. Second review
+================
+
+A second review of the architecture found the cases in the table below.
+
++-----+-----------------------------+----------+-----------------------------+-------------------+
+| No. | Failing case                | Severity | Fix, or reason for none     | Covered by        |
++=====+=============================+==========+=============================+===================+
+| R10 | A region moved to a page in | high     | A ``DIR_BASE`` or           | ``test=remap``,   |
+|     | another slice could be      |          | ``WINDOW_BASE`` write stops | ``make model``    |
+|     | overwritten by an old write |          | acceptance and waits until  |                   |
+|     | still queued in the first   |          | every memory command of     |                   |
+|     | slice, because the slices   |          | every earlier request has   |                   |
+|     | keep no order between them  |          | been taken at ``mcmd_*``    |                   |
++-----+-----------------------------+----------+-----------------------------+-------------------+
+| R11 | With ``rsp_ready`` low the  | high     | The router's responses go   | ``test=control``  |
+|     | router could not stall its  |          | through a response queue,   |                   |
+|     | own MISS and UNMAPPED       |          | and request acceptance      |                   |
+|     | responses, so they were     |          | stops before that queue     |                   |
+|     | lost                        |          | could overflow              |                   |
++-----+-----------------------------+----------+-----------------------------+-------------------+
+| R12 | A page init and the loop of | high     | An init occupies the        | ``test=remap``,   |
+|     | another page in the same    |          | slice's loop start until    | ``make model``    |
+|     | slice could write one       |          | its last pointer row is     | (one access a     |
+|     | pointer bank in the same    |          | written, so no other loop   | cycle for each    |
+|     | cycle                       |          | starts during its 16 cycles | SRAM)             |
++-----+-----------------------------+----------+-----------------------------+-------------------+
+| R13 | A request arriving during a | medium   | Settled. Requests to the    | ``test=remap``    |
+|     | page's first initialization |          | page get UNMAPPED until the |                   |
+|     | was both held behind the    |          | mapped bit is set, and      |                   |
+|     | init and answered UNMAPPED  |          | ``PAGE_INIT`` is            |                   |
+|     |                             |          | acknowledged only after     |                   |
+|     |                             |          | that                        |                   |
++-----+-----------------------------+----------+-----------------------------+-------------------+
+| R14 | A rewritten directory entry | high     | A ``DIR_BASE`` write clears | ``test=remap``    |
+|     | could be combined with the  |          | the page's mapped bit, so   |                   |
+|     | pointers and bitmaps of the |          | the page answers UNMAPPED   |                   |
+|     | page's old region           |          | until it is initialized     |                   |
+|     |                             |          | again                       |                   |
++-----+-----------------------------+----------+-----------------------------+-------------------+
+| R15 | The response order of a     | medium   | Settled. Responses may      | ``test=hazards``, |
+|     | read and a later write of   |          | leave in any order and are  | ``test=random``   |
+|     | one line was implied by the |          | matched by tag. The data    |                   |
+|     | architecture but not kept   |          | returned still follows      |                   |
+|     | by the pipeline             |          | acceptance order            |                   |
++-----+-----------------------------+----------+-----------------------------+-------------------+

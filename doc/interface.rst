@@ -1,0 +1,542 @@
+=====================
+Spurge-CLS Interface
+=====================
+
+Spurge-CLS is seen at four wide interfaces on ``clk`` (request in, response
+out, memory command and read return), a control port on ``ctl_clk``, and its
+clock, reset and scan ports. Compressed lines arrive at the request port with a
+tag, and every accepted request leaves exactly one response with the same tag.
+Memory commands and read returns carry a tag of the store's own. The internal
+structure and the allocation rule are in Spurge-CLS Specification.
+
+
+1. Conventions
+==============
+
+Every port except the control port is synchronous to the rising edge of
+``clk``. A valid/ready transfer happens at a rising edge at which valid and
+ready are both high. A source holds valid and its payload stable from the cycle
+it raises valid until the transfer. The store's ``req_ready`` comes from a flop
+and does not depend on ``req_valid``. ``rsp_ready`` and ``mcmd_ready`` may
+change in any cycle.
+
+Byte i of a 512-bit data word is bits ``[8i+7:8i]``, and bit i of a byte mask
+covers byte i. A block of class c is size = ``8 << c`` bytes long and starts at
+granule g of its frame, that is at byte 8g.
+
+
+2. Request port
+===============
+
+The request port carries one request a cycle into the store. Its signals are
+listed in the table below.
+
++----------------+-----+------+----------------------------------------------------------------+
+| Signal         | Dir | Bits | Description                                                    |
++================+=====+======+================================================================+
+| ``req_valid``  | in  | 1    | Request present                                                |
++----------------+-----+------+----------------------------------------------------------------+
+| ``req_ready``  | out | 1    | The store can take a request                                   |
++----------------+-----+------+----------------------------------------------------------------+
+| ``req_addr``   | in  | 36   | Line address, decoded as in Spurge-CLS Specification, section  |
+|                |     |      | 1.1                                                            |
++----------------+-----+------+----------------------------------------------------------------+
+| ``req_opcode`` | in  | 2    | 0 read, 1 write, 2 free, 3 reserved                            |
++----------------+-----+------+----------------------------------------------------------------+
+| ``req_class``  | in  | 2    | New class of a write (0: 8 B, 1: 16 B, 2: 32 B, 3: 64 B).      |
+|                |     |      | Ignored for other opcodes                                      |
++----------------+-----+------+----------------------------------------------------------------+
+| ``req_data``   | in  | 512  | Write data. The block is in the low ``8 << req_class`` bytes,  |
+|                |     |      | and the bytes above it are ignored. Ignored for other opcodes  |
++----------------+-----+------+----------------------------------------------------------------+
+| ``req_tag``    | in  | 8    | Returned in ``rsp_tag``. The store never interprets it         |
++----------------+-----+------+----------------------------------------------------------------+
+
+The requester must keep the tags of its outstanding requests distinct.
+``req_ready`` can be low for a cycle or more at any time, for example while a
+slice is full, during a drain or while a control access takes a directory
+cycle.
+
+
+3. Response port
+================
+
+The response port returns one response for every accepted request. Its signals
+are listed in the table below.
+
++----------------+-----+------+-------------------------------------+
+| Signal         | Dir | Bits | Description                         |
++================+=====+======+=====================================+
+| ``rsp_valid``  | out | 1    | Response present                    |
++----------------+-----+------+-------------------------------------+
+| ``rsp_ready``  | in  | 1    | The requester can take a response   |
++----------------+-----+------+-------------------------------------+
+| ``rsp_status`` | out | 2    | 0 OK, 1 MISS, 2 UNMAPPED, 3 NOSPACE |
++----------------+-----+------+-------------------------------------+
+| ``rsp_class``  | out | 2    | Class of the returned block         |
++----------------+-----+------+-------------------------------------+
+| ``rsp_data``   | out | 512  | Returned block in the low bytes     |
++----------------+-----+------+-------------------------------------+
+| ``rsp_tag``    | out | 8    | Tag of the request                  |
++----------------+-----+------+-------------------------------------+
+
+The response to each kind of request is given in the table below. A page is in
+the window when its page bits ``[29:8]`` equal ``WINDOW_BASE``, and mapped when
+its mapped bit is set.
+
++---------------------------+----------+--------+--------------------+---------------------------+
+| Request                   | Status   | Class  | Data               | Sent                      |
++===========================+==========+========+====================+===========================+
+| Opcode 3, any address     | OK       | 0      | Zero               | By the router             |
++---------------------------+----------+--------+--------------------+---------------------------+
+| Page outside the window   | MISS     | 0      | Zero               | By the router             |
++---------------------------+----------+--------+--------------------+---------------------------+
+| Unmapped page in the      | UNMAPPED | 0      | Zero               | By the router             |
+| window                    |          |        |                    |                           |
++---------------------------+----------+--------+--------------------+---------------------------+
+| Read, valid line          | OK       | Line's | Block moved down   | When the frame has        |
+|                           |          | class  | to byte 0, zeros   | returned                  |
+|                           |          |        | above it           |                           |
++---------------------------+----------+--------+--------------------+---------------------------+
+| Read, invalid line        | OK       | 0      | Zero               | When the slice has        |
+|                           |          |        |                    | finished                  |
++---------------------------+----------+--------+--------------------+---------------------------+
+| Write, block found or     | OK       | 0      | Zero               | Once its memory command   |
+| written in place          |          |        |                    | is queued in the slice    |
++---------------------------+----------+--------+--------------------+---------------------------+
+| Write, no free block      | NOSPACE  | 0      | Zero               | When the slice has        |
+|                           |          |        |                    | finished                  |
++---------------------------+----------+--------+--------------------+---------------------------+
+| Free                      | OK       | 0      | Zero               | When the slice has        |
+|                           |          |        |                    | finished                  |
++---------------------------+----------+--------+--------------------+---------------------------+
+
+A read of a valid line returns bytes ``[8g, 8g + size)`` of the frame in bytes
+``[0, size)``. Block addresses after allocating writes follow the allocation
+rule of Spurge-CLS Specification, section 2.2.
+
+Responses leave in any order, including a read and a later write of one line. A
+write response does not mean that the write has reached memory.
+
+
+4. Memory command port
+======================
+
+The memory command port sends one read or write of a 64-byte frame a cycle to
+the memory controller. Its signals are listed in the table below.
+
++----------------+-----+------+----------------------------------------------------------------+
+| Signal         | Dir | Bits | Description                                                    |
++================+=====+======+================================================================+
+| ``mcmd_valid`` | out | 1    | Command present                                                |
++----------------+-----+------+----------------------------------------------------------------+
+| ``mcmd_ready`` | in  | 1    | The memory controller can take a command                       |
++----------------+-----+------+----------------------------------------------------------------+
+| ``mcmd_write`` | out | 1    | 1 write, 0 read                                                |
++----------------+-----+------+----------------------------------------------------------------+
+| ``mcmd_addr``  | out | 40   | Frame address ``{base[28:0], frame[4:0], 6'b0}``               |
++----------------+-----+------+----------------------------------------------------------------+
+| ``mcmd_mask``  | out | 64   | Write: bits ``[8g + size - 1 : 8g]`` set, all others clear.    |
+|                |     |      | Read: don't care                                               |
++----------------+-----+------+----------------------------------------------------------------+
+| ``mcmd_data``  | out | 512  | Write: the block moved up to byte 8g, under the mask. Bytes    |
+|                |     |      | outside the mask and read data are don't care                  |
++----------------+-----+------+----------------------------------------------------------------+
+| ``mcmd_tag``   | out | 8    | ``{slice[1:0], slot[5:0]}``                                    |
++----------------+-----+------+----------------------------------------------------------------+
+
+A read of a valid line produces one read command, and a write produces one
+write command of its block, in place or newly allocated. A free, a read of an
+invalid line, a NOSPACE write and every request answered by the router produce
+none. No two outstanding reads carry the same tag.
+
+The memory controller must complete commands to one address in the order in
+which it took them.
+
+
+5. Read return port
+===================
+
+The read return port brings back the frame of every read command. It has no
+ready, and the store takes a return in any cycle. Its signals are listed in the
+table below.
+
++----------------+-----+------+-------------------------+
+| Signal         | Dir | Bits | Description             |
++================+=====+======+=========================+
+| ``mret_valid`` | in  | 1    | Return present          |
++----------------+-----+------+-------------------------+
+| ``mret_data``  | in  | 512  | The whole frame         |
++----------------+-----+------+-------------------------+
+| ``mret_tag``   | in  | 8    | Tag of the read command |
++----------------+-----+------+-------------------------+
+
+The memory controller returns every read exactly once, after taking its
+command, with ``mret_tag`` equal to ``mcmd_tag``. Returns may come in any order
+among reads, and writes return nothing. A return whose tag has no outstanding
+read is dropped and counted in ``DROPPED`` for slice ``mret_tag[7:6]``.
+
+
+6. Control port and registers
+=============================
+
+6.1 Handshake
+-------------
+
+The control port is a four-phase request/acknowledge port on ``ctl_clk``. Its
+signals are listed in the table below.
+
++---------------+-----+------+---------------------------------------------------------+
+| Signal        | Dir | Bits | Description                                             |
++===============+=====+======+=========================================================+
+| ``ctl_req``   | in  | 1    | Access requested                                        |
++---------------+-----+------+---------------------------------------------------------+
+| ``ctl_ack``   | out | 1    | Access done                                             |
++---------------+-----+------+---------------------------------------------------------+
+| ``ctl_write`` | in  | 1    | 1 write, 0 read                                         |
++---------------+-----+------+---------------------------------------------------------+
+| ``ctl_addr``  | in  | 12   | Register address in 32-bit words                        |
++---------------+-----+------+---------------------------------------------------------+
+| ``ctl_wdata`` | in  | 32   | Write data                                              |
++---------------+-----+------+---------------------------------------------------------+
+| ``ctl_rdata`` | out | 32   | Read data, valid while ``ctl_ack`` is high after a read |
++---------------+-----+------+---------------------------------------------------------+
+
+An access runs in four steps.
+
+1. With ``ctl_ack`` low, the requester raises ``ctl_req`` with ``ctl_write``,
+   ``ctl_addr`` and ``ctl_wdata`` stable.
+2. The store performs the access and raises ``ctl_ack``.
+3. The requester drops ``ctl_req``. The other inputs may change from then on.
+4. The store drops ``ctl_ack``, after which the next access may start.
+
+An access has no fixed duration. The synchronizers take a few cycles of each
+clock, and a drain or a page init can take much longer.
+
+6.2 Registers
+-------------
+
+The registers are listed in the table below. Bits outside the listed fields
+read 0 and are ignored on write. Writes to read-only registers are ignored, and
+every access is acknowledged.
+
++----------+-----------------+--------+-----------+----------------------------------------------+
+| Address  | Name            | Access | Reset     | Contents                                     |
++==========+=================+========+===========+==============================================+
+| 0x000    | ``ID``          | RO     |           | 0x5C150100                                   |
++----------+-----------------+--------+-----------+----------------------------------------------+
+| 0x001    | ``STATUS``      | RW1C   | 0x1       | Bit 0 ``CORE_RESET_SEEN``. Set by every core |
+|          |                 |        |           | reset and by the control reset. Writing 1    |
+|          |                 |        |           | clears it                                    |
++----------+-----------------+--------+-----------+----------------------------------------------+
+| 0x002    | ``WINDOW_BASE`` | RW     | 0         | ``[21:0]`` page bits ``[29:8]`` of the       |
+|          |                 |        |           | window                                       |
++----------+-----------------+--------+-----------+----------------------------------------------+
+| 0x003    | ``PAGE_INIT``   | WO     |           | ``[7:0]`` window index of the page to        |
+|          |                 |        |           | initialize. Reads 0                          |
++----------+-----------------+--------+-----------+----------------------------------------------+
+| 0x004    | ``DIR_INDEX``   | RW     | 0         | ``[7:0]`` directory entry that ``DIR_BASE``  |
+|          |                 |        |           | reaches                                      |
++----------+-----------------+--------+-----------+----------------------------------------------+
+| 0x005    | ``DIR_STATE``   | RW     | 0         | ``[4:0]`` state bits written into the entry  |
+|          |                 |        |           | with ``DIR_BASE``                            |
++----------+-----------------+--------+-----------+----------------------------------------------+
+| 0x006    | ``DIR_BASE``    | RW     | undefined | ``[28:0]`` region base of entry              |
+|          |                 |        |           | ``DIR_INDEX``                                |
++----------+-----------------+--------+-----------+----------------------------------------------+
+| 0x007    | ``DROPPED``     | RW     | 0         | Dropped-return count of slice k in bits      |
+|          |                 |        |           | ``[8k+7:8k]``, saturating at 255             |
++----------+-----------------+--------+-----------+----------------------------------------------+
+| 0x010 to | ``MAPPED``      | RO     | 0         | Word k, bit j: mapped bit of window index    |
+| 0x017    |                 |        |           | 32k + j                                      |
++----------+-----------------+--------+-----------+----------------------------------------------+
+| Others   |                 |        |           | Read 0                                       |
++----------+-----------------+--------+-----------+----------------------------------------------+
+
+The registers other than ``STATUS`` belong to the core and are reset by the
+core reset. ``CORE_RESET_SEEN`` belongs to the control domain and reads 1 after
+a reset of either domain.
+
+The accesses with side effects are described in the table below.
+
++------------------------+----------------------------------------------------------------------+
+| Access                 | Effect                                                               |
++========================+======================================================================+
+| ``WINDOW_BASE`` write  | Request acceptance stops, and the store waits until every memory     |
+|                        | command of every earlier request has been taken at ``mcmd_*``. The   |
+|                        | base is then written, every mapped bit is cleared and the write is   |
+|                        | acknowledged                                                         |
++------------------------+----------------------------------------------------------------------+
+| ``DIR_BASE`` write     | The same drain, then entry ``DIR_INDEX`` is written with             |
+|                        | ``{DIR_STATE, base}``, its mapped bit is cleared and the write is    |
+|                        | acknowledged                                                         |
++------------------------+----------------------------------------------------------------------+
+| ``DIR_BASE`` read      | Returns the base of entry ``DIR_INDEX`` and loads ``DIR_STATE`` with |
+|                        | the entry's state bits                                               |
++------------------------+----------------------------------------------------------------------+
+| ``PAGE_INIT`` write,   | The page's mapped bit is cleared and its slice initializes it behind |
+| ``CORE_RESET_SEEN``    | the requests already sent there. The write is acknowledged after the |
+| clear                  | mapped bit is set again                                              |
++------------------------+----------------------------------------------------------------------+
+| ``PAGE_INIT`` write,   | Acknowledged without effect                                          |
+| ``CORE_RESET_SEEN``    |                                                                      |
+| set                    |                                                                      |
++------------------------+----------------------------------------------------------------------+
+| ``STATUS`` write       | A 1 in bit 0 clears ``CORE_RESET_SEEN``                              |
++------------------------+----------------------------------------------------------------------+
+| ``DROPPED`` write      | Clears all four counts, whatever the data                            |
++------------------------+----------------------------------------------------------------------+
+
+A ``DIR_BASE`` read or write uses the directory in a cycle without a request.
+An access that has waited 16 cycles for one makes ``req_ready`` low for one
+cycle. The five state bits are kept for firmware and are not interpreted by the
+store.
+
+
+7. Clocks, resets and scan
+==========================
+
+The clock, reset and scan ports are listed in the table below.
+
++---------------+-----+------+---------------------------------------------------+
+| Signal        | Dir | Bits | Description                                       |
++===============+=====+======+===================================================+
+| ``clk``       | in  | 1    | Core clock, 850 MHz, 100 MHz in shift mode        |
++---------------+-----+------+---------------------------------------------------+
+| ``rst_n``     | in  | 1    | Core reset, active low, asynchronous assertion    |
++---------------+-----+------+---------------------------------------------------+
+| ``ctl_clk``   | in  | 1    | Control clock, 100 MHz, asynchronous to ``clk``   |
++---------------+-----+------+---------------------------------------------------+
+| ``ctl_rst_n`` | in  | 1    | Control reset, active low, asynchronous assertion |
++---------------+-----+------+---------------------------------------------------+
+| ``scan_en``   | in  | 1    | Scan shift enable                                 |
++---------------+-----+------+---------------------------------------------------+
+| ``scan_mode`` | in  | 1    | Scan test mode                                    |
++---------------+-----+------+---------------------------------------------------+
+| ``scan_in``   | in  | 76   | Chain inputs                                      |
++---------------+-----+------+---------------------------------------------------+
+| ``scan_out``  | out | 76   | Chain outputs                                     |
++---------------+-----+------+---------------------------------------------------+
+
+Each reset lasts at least its shortest length (Spurge-CLS Specification,
+section 7.2). By the end of either reset the handshake outputs of its domain
+are 0 and never unknown. What each reset alone does at the ports is given in
+the table below.
+
++----------------+---------------------------------------+---------------------------------------+
+| Port           | Core reset (``rst_n``)                | Control reset (``ctl_rst_n``)         |
++================+=======================================+=======================================+
+| ``req_ready``  | Low during the reset and for up to 8  | Not affected                          |
+|                | ``clk`` cycles after ``rst_n`` rises  |                                       |
++----------------+---------------------------------------+---------------------------------------+
+| ``rsp_valid``  | Low. Requests in flight get no        | Not affected                          |
+|                | response                              |                                       |
++----------------+---------------------------------------+---------------------------------------+
+| ``mcmd_valid`` | Low. Commands not yet taken are lost  | Not affected                          |
++----------------+---------------------------------------+---------------------------------------+
+| ``mret_valid`` | Must be low, because the memory       | Not affected                          |
+|                | controller is reset with ``rst_n``    |                                       |
++----------------+---------------------------------------+---------------------------------------+
+| ``ctl_ack``    | An access open at any time during the | Low. The open access is dropped and   |
+|                | reset is acknowledged after it ends,  | may or may not have taken effect      |
+|                | without effect and with ``ctl_rdata`` |                                       |
+|                | 0                                     |                                       |
++----------------+---------------------------------------+---------------------------------------+
+
+After a core reset ``WINDOW_BASE`` is 0 and no page is mapped, so requests get
+MISS or UNMAPPED until pages are mapped again. A request offered in the first
+cycle after a reset waits for ``req_ready`` and is then handled as usual.
+``ctl_req`` is ignored while ``ctl_rst_n`` is low, and an access may start in
+the first ``ctl_clk`` cycle after it rises.
+
+In shift mode ``scan_en`` and ``scan_mode`` are high and both clocks run at 100
+MHz. ``scan_in[16k+15:16k]`` and ``scan_out[16k+15:16k]`` are the chains of
+slice k, and bits ``[75:64]`` the top's own.
+
+
+8. Where requests meet
+======================
+
+The outcome wherever two requests, or a request and a control access or reset,
+meet on one line, page, slot, port or the directory is given in the table
+below. Order means acceptance order at ``req_*``. A control access is open from
+the edge at which ``ctl_req`` is seen high until the edge at which ``ctl_ack``
+rises.
+
++-----------------------------------+------------------------------------------------------------+
+| Case                              | Outcome                                                    |
++===================================+============================================================+
+| Two requests to one line          | Take effect in order. A read returns the data and class of |
+|                                   | the latest earlier write, or zero data and class 0 when    |
+|                                   | the line was invalid or freed. Their responses leave in    |
+|                                   | any order                                                  |
++-----------------------------------+------------------------------------------------------------+
+| Two reads of one line             | Both return the same data, in any order                    |
++-----------------------------------+------------------------------------------------------------+
+| Allocating requests to one page   | Take effect in order, so block addresses are those of the  |
+|                                   | allocation rule applied in acceptance order                |
++-----------------------------------+------------------------------------------------------------+
+| Requests to different pages       | Independent. Their responses and commands leave in any     |
+|                                   | order across slices                                        |
++-----------------------------------+------------------------------------------------------------+
+| A write and a later read of one   | The write command leaves first, and the memory controller  |
+| block                             | completes them in that order                               |
++-----------------------------------+------------------------------------------------------------+
+| A freed block reused by another   | The old owner's commands leave before the new owner's      |
+| line                              | write                                                      |
++-----------------------------------+------------------------------------------------------------+
+| One staging slot                  | Held by one request until its write data has left or its   |
+|                                   | read response has been sent. With every slot held, the     |
+|                                   | slice refuses requests and ``req_ready`` falls             |
++-----------------------------------+------------------------------------------------------------+
+| Response port                     | Five sources (four slices and the router) take turns round |
+|                                   | robin. None is lost while ``rsp_ready`` is low. The router |
+|                                   | stops accepting requests before its own queue could        |
+|                                   | overflow                                                   |
++-----------------------------------+------------------------------------------------------------+
+| Memory command port               | The four slices take turns round robin. Within a slice,    |
+|                                   | commands leave in the order formed, and across slices the  |
+|                                   | order is free                                              |
++-----------------------------------+------------------------------------------------------------+
+| Read return and requests at a     | The return is always taken. The slice refuses requests     |
+| slice                             | while its return buffer could not take another             |
++-----------------------------------+------------------------------------------------------------+
+| Directory, request and control    | The request takes the directory first. A control access    |
+| access                            | waiting 16 cycles makes ``req_ready`` low for one cycle    |
++-----------------------------------+------------------------------------------------------------+
+| ``WINDOW_BASE`` or ``DIR_BASE``   | Requests accepted before the access opens complete with    |
+| write against traffic             | the old values, and requests accepted after it closes see  |
+|                                   | the new ones, so the affected pages get UNMAPPED until     |
+|                                   | initialized. A request accepted while it is open sees      |
+|                                   | either the old or the new values, never a mixture          |
++-----------------------------------+------------------------------------------------------------+
+| Region moved to a page in another | The drain of the ``DIR_BASE`` or ``WINDOW_BASE`` write     |
+| slice                             | puts every old write at ``mcmd_*`` before any command of   |
+|                                   | the new page                                               |
++-----------------------------------+------------------------------------------------------------+
+| ``PAGE_INIT`` against requests to | Requests accepted before the access opens complete on the  |
+| its page                          | old state. Requests accepted after it closes find every    |
+|                                   | line of the page invalid and its region free. A request    |
+|                                   | accepted while it is open gets one of the three outcomes:  |
+|                                   | the old state, UNMAPPED or the initialized page            |
++-----------------------------------+------------------------------------------------------------+
+| ``PAGE_INIT`` against other pages | No effect on results. Allocating requests in that slice    |
+| of its slice                      | wait up to 16 cycles                                       |
++-----------------------------------+------------------------------------------------------------+
+| ``DROPPED`` write against a       | The order is free. The return may or may not be counted    |
+| dropped return                    |                                                            |
++-----------------------------------+------------------------------------------------------------+
+| ``MAPPED`` read against a change  | The order is free. The read returns the bits before or     |
+| of mapped bits                    | after the change                                           |
++-----------------------------------+------------------------------------------------------------+
+| Core reset against traffic        | Requests in flight are lost without response, and SRAM     |
+|                                   | contents become undefined                                  |
++-----------------------------------+------------------------------------------------------------+
+| Core reset against a control      | The access is acknowledged after the reset without effect, |
+| access                            | even a ``STATUS`` write, so ``CORE_RESET_SEEN`` stays set  |
++-----------------------------------+------------------------------------------------------------+
+| Control reset against a control   | The access may or may not take effect. Traffic is not      |
+| access                            | affected, apart from a drain that the access had already   |
+|                                   | started                                                    |
++-----------------------------------+------------------------------------------------------------+
+
+
+9. Slice partition
+==================
+
+Each ``cls_slice`` instance connects only to the top. Its ports are listed in
+the table below, with directions as seen from the slice. All are synchronous to
+the slice's ``clk``.
+
++--------------------+-----+------+---------------------------------------------------------------+
+| Signal             | Dir | Bits | Description                                                   |
++====================+=====+======+===============================================================+
+| ``clk``            | in  | 1    | Gated slice clock from the top                                |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``rst_n``          | in  | 1    | Core reset, registered at the top, synchronous                |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``scan_en``        | in  | 1    | Scan shift enable                                             |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``scan_mode``      | in  | 1    | Scan test mode                                                |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``scan_in``        | in  | 16   | Chain inputs                                                  |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``scan_out``       | out | 16   | Chain outputs                                                 |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``in_valid``       | in  | 1    | Request from the router                                       |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``in_ready``       | out | 1    | The slice can take a request. From a flop, low in reset       |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``in_opcode``      | in  | 2    | 0 read, 1 write, 2 free, 3 page init                          |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``in_page``        | in  | 6    | Local page                                                    |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``in_line``        | in  | 6    | Line in the page                                              |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``in_class``       | in  | 2    | New class of a write                                          |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``in_tag``         | in  | 8    | Request tag                                                   |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``in_base``        | in  | 29   | Region base from the directory                                |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``in_data``        | in  | 512  | Write data                                                    |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``ret_valid``      | in  | 1    | Read return for this slice                                    |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``ret_slot``       | in  | 6    | Slot of the return (``mret_tag[5:0]``)                        |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``ret_data``       | in  | 512  | Returned frame                                                |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``rsp_req``        | out | 1    | A response is waiting. From a flop                            |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``rsp_grant``      | in  | 1    | Response taken at this edge                                   |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``rsp_class``      | out | 2    | Class of the granted response                                 |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``rsp_tag``        | out | 8    | Tag of the granted response                                   |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``rsp_status``     | out | 2    | Status of the granted response                                |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``cmd_req``        | out | 1    | A command is waiting. From a flop                             |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``cmd_grant``      | in  | 1    | Command taken at this edge                                    |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``cmd_write``      | out | 1    | Write of the granted command                                  |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``cmd_addr``       | out | 40   | Address of the granted command                                |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``cmd_mask``       | out | 64   | Byte mask of the granted command                              |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``cmd_slot``       | out | 6    | Slot of the granted command                                   |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``dout``           | out | 512  | Data of the granted response or command                       |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``active``         | out | 1    | A clock edge could change a slice register other than through |
+|                    |     |      | ``in_valid`` or ``ret_valid``                                 |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``busy``           | out | 1    | The slice holds a request whose command has not been granted, |
+|                    |     |      | or a command not yet granted                                  |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``init_done``      | out | 1    | One-cycle pulse when an init has written its last row         |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``init_page``      | out | 6    | Local page of that init                                       |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``return_dropped`` | out | 1    | One-cycle pulse for each dropped return                       |
++--------------------+-----+------+---------------------------------------------------------------+
+
+The slice follows these rules.
+
+- A request transfers at an edge with ``in_valid`` and ``in_ready`` both high.
+  The router holds a request until it is taken. An init uses only
+  ``in_page``, gets no response and ends with ``init_done``.
+- The top has already selected the slice by ``mret_tag[7:6]``, and the slice
+  takes every return.
+- The slice raises at most one of ``rsp_req`` and ``cmd_req`` in a cycle,
+  because its output stage holds one word. A grant comes only while the
+  matching request line is high and is combinational from the top's arbiter.
+  The word is taken at that edge, and in the next cycle the slice drives
+  ``dout`` and the granted fields from flops. It may raise a request line again
+  in that cycle, so one word a cycle can leave a slice.
+- The top uses ``active`` for the slice's clock gate, ``busy`` for the drain,
+  ``init_done`` to set the mapped bit and ``return_dropped`` for the
+  ``DROPPED`` count.

@@ -1,0 +1,795 @@
+=============================
+Spurge-CLS Specification
+=============================
+
+Spurge-CLS is the compressed line store of a memory compression controller. It
+keeps a pointer for every 64-byte line of 256 pages of DRAM, gives each
+compressed line a block of 8, 16, 32 or 64 bytes from its page's region with a
+buddy allocator, holds write data until the memory controller takes it, and
+extracts read blocks from the frames that DRAM returns. The processor carries
+six of these stores, one for each memory-controller pair.
+
+The store is built in ASAP7 at 850 MHz. Four identical hardened slices
+(``cls_slice``, instances ``u_slice0`` to ``u_slice3``) sit under the top
+``spurge_cls``, which holds the request router, the page directory, the
+arbiters of the two outgoing ports and the control port. The design has about
+127,000 placed cells (about 28,000 in each slice and 15,000 of the top's own)
+and 25 SRAM macros. The limits in this document are the specification's.
+
+
+1. Addressing and storage
+=========================
+
+1.1 Address fields
+------------------
+
+A request carries a 36-bit line address. Firmware places a window of 256
+consecutive pages, aligned to 256 pages, with ``WINDOW_BASE``. The fields taken
+from the address are listed in the table below.
+
++--------------+----------------------------------+----------------------------------------------+
+| Field        | Bits                             | Use                                          |
++==============+==================================+==============================================+
+| Page         | ``addr[35:6]``                   | Page number (30 bits)                        |
++--------------+----------------------------------+----------------------------------------------+
+| Line         | ``addr[5:0]``                    | Line within the page                         |
++--------------+----------------------------------+----------------------------------------------+
+| Window check | page ``[29:8]``                  | In the window when equal to                  |
+|              |                                  | ``WINDOW_BASE[21:0]``                        |
++--------------+----------------------------------+----------------------------------------------+
+| Window index | page ``[7:0]``                   | Directory entry and mapped bit               |
++--------------+----------------------------------+----------------------------------------------+
+| Slice        | index ``[1:0]``                  | Consecutive pages go to different slices     |
++--------------+----------------------------------+----------------------------------------------+
+| Local page   | index ``[7:2]``                  | Page within the slice (0 to 63)              |
++--------------+----------------------------------+----------------------------------------------+
+| Pointer bank | local page ``[0]``               | Bank 0 or 1 of the pointer table             |
++--------------+----------------------------------+----------------------------------------------+
+| Pointer row  | ``{local page[5:1], line[5:3]}`` | Row of eight entries (0 to 255)              |
++--------------+----------------------------------+----------------------------------------------+
+| Entry        | ``line[2:0]``                    | Entry k in row bits ``[16k+15:16k]``         |
++--------------+----------------------------------+----------------------------------------------+
+
+1.2 Regions and frames
+----------------------
+
+Each page owns a region of F frames of 64 bytes in DRAM. F is ``FRAMES`` in the
+package ``cls_pkg``, planned at 32 and accepted from 24 to 32. It is a package
+constant because a hardened block cannot take a parameter override. Throughput
+does not depend on it. A region starts on a 2 KiB boundary whatever F is, so
+the 40-bit memory address of a frame is ``{base[28:0], frame[4:0], 6'b0}`` and
+needs no adder.
+
+A block of class c (0 to 3) is 8 << c bytes long. Block n of class c starts at
+byte n x (8 << c) of the region, so it lies in frame n >> (3 - c) at granule (n
+<< c) mod 8, where a granule is 8 bytes.
+
+1.3 Storage
+-----------
+
+The storage of one slice and of the top is listed in the table below.
+
++---------------------+------------------+---------------+--------------------------------------+
+| Store               | Macro            | Entry         | Contents                             |
++=====================+==================+===============+======================================+
+| Pointer table,      | 2 x              | 16 bits, 8 a  | One pointer entry for each line of   |
+| banks 0 and 1       | fakeram_256x128  | row           | the slice's 64 pages                 |
++---------------------+------------------+---------------+--------------------------------------+
+| Leaf bitmap         | fakeram7_64x256  | 256 bits a    | 8F bits, one for each 8-byte block   |
+|                     |                  | page          |                                      |
++---------------------+------------------+---------------+--------------------------------------+
+| Upper bitmap        | fakeram7_64x256  | 256 bits a    | 4F bits for 16-byte, 2F for 32-byte  |
+|                     |                  | page          | and F for 64-byte blocks             |
++---------------------+------------------+---------------+--------------------------------------+
+| Staging buffer      | 2 x              | 512 bits a    | 64 slots, low half in one macro and  |
+|                     | fakeram7_64x256  | slot          | high half in the other               |
++---------------------+------------------+---------------+--------------------------------------+
+| Page directory      | fakeram7_256x34  | 34 bits a     | Region base ``[28:0]`` and five      |
+| (top)               |                  | page          | state bits ``[33:29]``               |
++---------------------+------------------+---------------+--------------------------------------+
+| Mapped pages (top)  | flops            | 1 bit a page  | Set when the page has been           |
+|                     |                  |               | initialized                          |
++---------------------+------------------+---------------+--------------------------------------+
+
+Each slice has six macros and the top one, 25 in all. The pointer entry
+(``pointer_t``) is laid out as the table below shows.
+
++-------------+----------+-----------------------------------------+
+| Bits        | Field    | Meaning                                 |
++=============+==========+=========================================+
+| ``[0]``     | valid    | The line holds a block                  |
++-------------+----------+-----------------------------------------+
+| ``[2:1]``   | size     | Class of the block                      |
++-------------+----------+-----------------------------------------+
+| ``[7:3]``   | frame    | Frame of the block in the region        |
++-------------+----------+-----------------------------------------+
+| ``[10:8]``  | granule  | First granule of the block in the frame |
++-------------+----------+-----------------------------------------+
+| ``[15:11]`` | reserved | Written as zero                         |
++-------------+----------+-----------------------------------------+
+
+The bitmap rows are laid out as the table below shows. A bit is set when its
+block is free at exactly that level. Two buddies are never both set, and a set
+bit never lies under a set ancestor.
+
++-------+---------------+-------------------------------------+
+| Row   | Bits          | Blocks                              |
++=======+===============+=====================================+
+| Leaf  | ``[8F-1:0]``  | 8-byte block i in bit i             |
++-------+---------------+-------------------------------------+
+| Upper | ``[4F-1:0]``  | 16-byte blocks                      |
++-------+---------------+-------------------------------------+
+| Upper | ``[6F-1:4F]`` | 32-byte blocks                      |
++-------+---------------+-------------------------------------+
+| Upper | ``[7F-1:6F]`` | 64-byte blocks (one for each frame) |
++-------+---------------+-------------------------------------+
+| Both  | above those   | Zero                                |
++-------+---------------+-------------------------------------+
+
+An initialized page has its F 64-byte bits set, all other bitmap bits clear and
+all pointer entries invalid (all zeros).
+
+
+2. Operations
+=============
+
+2.1 Requests
+------------
+
+The opcodes are read (0), write (1) and free (2). Opcode 3 is reserved at the
+request port and is answered by the router without effect. The slice uses
+opcode 3 (``OP_INIT``) internally to initialize a page. A write carries the new
+class of its line. Every accepted request gets exactly one response, whose
+contents are defined in Spurge-CLS Interface, section 3.
+
+The effect of each request on a mapped page in the window is given in the table
+below.
+
++---------------------------+---------------------------------------------+----------------------+
+| Request                   | Effect                                      | Memory command       |
++===========================+=============================================+======================+
+| Read, valid line          | None                                        | One read of the      |
+|                           |                                             | frame                |
++---------------------------+---------------------------------------------+----------------------+
+| Read, invalid line        | None                                        | None                 |
++---------------------------+---------------------------------------------+----------------------+
+| Write, same class as the  | Written in place, pointer and bitmaps       | One write of the     |
+| valid line                | unchanged                                   | block                |
++---------------------------+---------------------------------------------+----------------------+
+| Write, invalid line or    | Allocating, in the page loop                | One write of the new |
+| new class                 |                                             | block, none on       |
+|                           |                                             | NOSPACE              |
++---------------------------+---------------------------------------------+----------------------+
+| Free, valid line          | Block freed and merged, pointer cleared     | None                 |
++---------------------------+---------------------------------------------+----------------------+
+| Free, invalid line        | None                                        | None                 |
++---------------------------+---------------------------------------------+----------------------+
+
+A request to a page outside the window gets MISS and a request to an unmapped
+page in the window gets UNMAPPED. Neither changes anything.
+
+2.2 Allocation
+--------------
+
+An allocating operation first frees the line's old block, if the line is valid,
+and merges it with its free buddies for up to three levels. It then searches
+the levels from the new class upwards and takes the lowest-numbered free block
+of the smallest level that has one. The block is split down to the new class,
+keeping the lower half at each step and marking the upper half free at the
+level below. The new pointer is ``{valid, class, frame, granule}`` of the
+block. Because the search runs after the free, a line can get its own old block
+back.
+
+When no level has a free block, the status is NOSPACE. The original bitmap rows
+and pointer row are written back, so the line keeps its old block and data, and
+no memory command is formed. The search order decides every block address, and
+the reference model follows it exactly: lowest level first, then lowest index.
+
+2.3 Page mapping
+----------------
+
+Firmware maps a page by writing its directory entry and then writing
+``PAGE_INIT`` with its window index. The top clears the page's mapped bit and
+sends an init operation to the page's slice, ordered behind the requests
+already sent there. The init writes all eight pointer rows of the page as
+invalid and both bitmap rows with the F frames free. The slice then pulses
+``init_done``, the top sets the mapped bit and the ``PAGE_INIT`` write is
+acknowledged. Until then requests to the page get UNMAPPED, so no request ever
+waits in a slice behind an init.
+
+Writing ``WINDOW_BASE`` clears every mapped bit, and writing ``DIR_BASE``
+clears the mapped bit of its entry. Both writes wait for a drain (section 4).
+The store does not check that regions of different pages are disjoint, and
+overlapping regions give undefined data.
+
+
+3. Pipelines
+============
+
+3.1 Top
+-------
+
+The request port register stands at the west end of the south strip. In the
+cycle after acceptance the router checks the window and the mapped bit, selects
+the slice and reads the directory. In the cycle after that it drives the
+request, the region base and the write data into the slice's input register.
+The router answers MISS, UNMAPPED and the reserved opcode itself through a
+small response queue. Apart from drains, control gaps and reset, it stops
+accepting requests only when that queue could not hold the responses of the
+requests already accepted, or when the target slice refuses (``in_ready`` low).
+
+The directory is read once for each request, so it is busy in each cycle at
+full rate. A control access to the directory takes the next cycle without a
+request. If it has waited 16 cycles it forces a one-cycle gap in request
+acceptance.
+
+The response arbiter stands at the west end of the strip and the command
+arbiter at the east end. Each grants one source a cycle, round robin, from the
+sources' registered request lines. The response arbiter has a fifth source, the
+router's own response queue. The granted slice drives its word in the next
+cycle onto a bus that runs along the strip as a chain of multiplexers, one
+stage under each slice, into the port register. A bus crosses the strip in one
+cycle. A grant is given only when the port path can take the word.
+
+Read returns are registered at the east end and broadcast along the strip on
+their own bus. ``mret_tag[7:6]`` selects the slice and ``mret_tag[5:0]`` is the
+staging slot. A read return never waits.
+
+3.2 Slice
+---------
+
+A slice takes one request every two cycles and absorbs bursts in a queue. Its
+stages are listed in the table below.
+
++----------+----------------------------------------------------------------------------+
+| Stage    | Work                                                                       |
++==========+============================================================================+
+| S0       | Input register. A free staging slot is taken and write data is written     |
+|          | into it. The control fields enter a four-entry request queue, which is     |
+|          | bypassed when empty                                                        |
++----------+----------------------------------------------------------------------------+
+| S1       | Queue head. Line and page hazard checks, pointer bank read (lookups in     |
+|          | even cycles)                                                               |
++----------+----------------------------------------------------------------------------+
+| S2       | Classification: read of a valid line, read of an invalid line, write in    |
+|          | place or allocating operation                                              |
++----------+----------------------------------------------------------------------------+
+| S3       | Read of a valid line or write in place: entry in the command queue         |
++----------+----------------------------------------------------------------------------+
+| L0 to L5 | Allocating operations and init in the page loop (section 3.3)              |
++----------+----------------------------------------------------------------------------+
+| A0, A1   | At the head of the command or response queue: staging read, aligner and    |
+|          | output register                                                            |
++----------+----------------------------------------------------------------------------+
+
+Read returns enter through their own input (``ret_valid``, ``ret_slot``,
+``ret_data``) into a two-entry return buffer. The buffer writes the staging
+buffer in a cycle in which no request writes it, and takes priority when it is
+full, so a return is never lost. When the response path is free, a return goes
+straight to the aligner and does not use the staging buffer. The slice refuses
+requests when its request queue is full, when it has no free staging slot, or
+when its return buffer could not take another return.
+
+The aligner is one 512-bit rotator by 0 to 7 granules with byte masking. A
+write rotates its block up to its granule and forms the byte mask. A read
+rotates the returned frame down and clears the bytes above its class.
+
+Memory commands enter the command queue in the order in which they are formed
+and leave in that order. A read entry holds its address and slot. A write entry
+holds address, mask and slot, and its data is read from the staging buffer and
+aligned as the entry leaves. The memory command tag is ``{slice[1:0],
+slot[5:0]}``. A slot stays with its request until its write data has left or
+its read response has been sent, so no two outstanding reads carry the same
+tag. A read return whose slot has no outstanding read is dropped and counted.
+
+3.3 Page loop
+-------------
+
+The page loop serves allocating operations and init. It starts only in even
+cycles, and its stages are listed in the table below.
+
++--------+----------------------------------------------------------------------------+
+| Stage  | Work                                                                       |
++========+============================================================================+
+| L0     | Read of the leaf and upper bitmap rows. The pointer row is the one read in |
+|        | S1, with every later L5 write to that row forwarded into it                |
++--------+----------------------------------------------------------------------------+
+| L1     | Free of the old block and merge over up to three levels                    |
++--------+----------------------------------------------------------------------------+
+| L2, L3 | Search from the new class upwards for the lowest free block of the         |
+|        | smallest level                                                             |
++--------+----------------------------------------------------------------------------+
+| L4     | Split and new pointer entry                                                |
++--------+----------------------------------------------------------------------------+
+| L5     | Write-back of the pointer row and both bitmap rows, in an odd cycle        |
++--------+----------------------------------------------------------------------------+
+
+The next loop on the same page may read its rows in the cycle after the L5
+write, so one page takes a loop every 6 cycles, and a slice can start a loop
+every 2 cycles on different pages. Lookups use even cycles and L5 writes odd
+cycles, so each pointer bank sees at most one access a cycle.
+
+An init takes the loop for 16 cycles. Its eight pointer-row writes fall in odd
+cycles, and no other loop starts in that slice until its last row is written.
+
+
+4. Ordering
+===========
+
+Requests can meet on one line, one page, one staging slot, a port or the
+directory. The rules that keep them apart are these.
+
+- Line hazard. A request waits at the queue head while an older request to
+  the same line is in the page loop, until the older one reaches L5. Its S2
+  then takes the older one's new entry from L4 by forwarding, and its command
+  entry falls after the older one's. Operations on one line therefore take
+  effect in acceptance order, and allocating writes to one line still run
+  every 6 cycles.
+- Page hazard. A loop on a page starts at least 6 cycles after the previous
+  loop on that page started.
+- Memory order. Within a slice, memory commands leave in the order in which
+  they were formed. A freed block is reused only by a later command, so a read
+  of the old block always precedes the write that reuses it. The memory
+  controller must complete commands to one address in the order received.
+- Across slices there is no order. A region therefore moves to a page in
+  another slice only through a ``DIR_BASE`` or ``WINDOW_BASE`` write, which
+  first stops request acceptance and waits until every memory command of every
+  earlier request has been taken at ``mcmd_*`` (slices' ``busy`` low and the
+  top's command path empty).
+- Responses leave in any order, including a read and a later write of one
+  line. The requester matches them by tag.
+
+Two Murphi models check these rules before the RTL is relied on (``make
+model``). One covers the messages between requester, store and memory, the
+other the slice pipeline cycle by cycle with its pointer, bitmap and staging
+tables. They check block ownership, data, order and freedom from deadlock.
+
+
+5. Latency, throughput and resources
+====================================
+
+5.1 Read latency
+----------------
+
+The cycles of an uncontended read are counted in the table below. The limit
+from acceptance to ``mcmd_valid`` is 10 cycles.
+
++-------+------------------------------------------------------------------------------+
+| Cycle | Step                                                                         |
++=======+==============================================================================+
+| 0     | Accepted at the request port                                                 |
++-------+------------------------------------------------------------------------------+
+| 1     | Router: window, mapped bit, slice, directory read                            |
++-------+------------------------------------------------------------------------------+
+| 2     | Directory data. Request and base reach the slice's input register            |
++-------+------------------------------------------------------------------------------+
+| 3     | S0 with the queue bypassed and the S1 pointer read (one cycle later when     |
+|       | this cycle is odd)                                                           |
++-------+------------------------------------------------------------------------------+
+| 4     | S2 classification and S3 command queue entry. A read needs no staging read   |
++-------+------------------------------------------------------------------------------+
+| 5     | ``cmd_req`` registered at the command arbiter and granted                    |
++-------+------------------------------------------------------------------------------+
+| 6     | The slice drives the strip bus into the port register                        |
++-------+------------------------------------------------------------------------------+
+| 7     | ``mcmd_valid``, or 8 when the lookup waited for an even cycle                |
++-------+------------------------------------------------------------------------------+
+
+The page loop takes 6 cycles against the limit of 6.
+
+5.2 Throughput
+--------------
+
+The store takes one request a cycle over the four slices and one every two
+cycles in a slice. The testbench prints the figures in the table below.
+``mcmd_ready`` and ``rsp_ready`` are held high in these runs.
+
++---------------------------+------------------------------------------------+---------+
+| Figure                    | Measured on                                    | Goal    |
++===========================+================================================+=========+
+| ``sustained_rate_pct``    | Full load (section 10.1), accepted requests a  | >= 99.5 |
+|                           | cycle after the first 200 cycles, in percent   |         |
++---------------------------+------------------------------------------------+---------+
+| ``alloc_rate_pct``        | Allocating writes to different pages, round    | >= 99.5 |
+|                           | robin over the slices                          |         |
++---------------------------+------------------------------------------------+---------+
+| ``read_command_cycles``   | Uncontended reads, acceptance to               | <= 10   |
+|                           | ``mcmd_valid``, worst case                     |         |
++---------------------------+------------------------------------------------+---------+
+| ``page_loop_cycles``      | Allocating writes to one page and to one line, | <= 6    |
+|                           | acceptance interval                            |         |
++---------------------------+------------------------------------------------+---------+
+| ``slice_interval_cycles`` | A stream to one slice, mean acceptance         | <= 2.01 |
+|                           | interval                                       |         |
++---------------------------+------------------------------------------------+---------+
+
+5.3 Macro use
+-------------
+
+With every request allocating, one every two cycles in a slice and all of them
+in one pointer bank, the macros are used as the table below shows.
+
++-----------------------+--------------------------------------------------+--------+
+| Macro                 | Accesses for each request                        | Use    |
++=======================+==================================================+========+
+| Pointer bank          | Lookup read in an even cycle, L5 write in an odd | 1.0    |
+|                       | cycle                                            |        |
++-----------------------+--------------------------------------------------+--------+
+| Leaf and upper bitmap | L0 read in an even cycle, L5 write in an odd     | 1.0    |
+|                       | cycle                                            |        |
++-----------------------+--------------------------------------------------+--------+
+| Staging buffer        | One write and one read, none for a read whose    | <= 1.0 |
+|                       | return bypasses it                               |        |
++-----------------------+--------------------------------------------------+--------+
+| Directory             | One read for each request at the top             | 1.0    |
++-----------------------+--------------------------------------------------+--------+
+
+
+6. Ports
+========
+
+The top ports are grouped by interface in the table below. Signal tables and
+handshakes are in Spurge-CLS Interface. Port budgets count from the mean clock
+arrival at the interface's port registers, and each port has a register next to
+its pin.
+
++------------------+-----------+------+-------------------------+--------------------------------+
+| Interface        | Prefix    | Pins | Edge                    | Budget (outside the store)     |
++==================+===========+======+=========================+================================+
+| Request in       | ``req_``  | 562  | South, west half        | 530 ps input, ``req_ready``    |
+|                  |           |      |                         | 470 ps output                  |
++------------------+-----------+------+-------------------------+--------------------------------+
+| Response out     | ``rsp_``  | 526  | South, west half        | 470 ps output, ``rsp_ready``   |
+|                  |           |      |                         | 530 ps input                   |
++------------------+-----------+------+-------------------------+--------------------------------+
+| Memory command   | ``mcmd_`` | 627  | South, east half        | 590 ps output, ``mcmd_ready``  |
+|                  |           |      |                         | 530 ps input                   |
++------------------+-----------+------+-------------------------+--------------------------------+
+| Read return      | ``mret_`` | 521  | South, east half        | 530 ps input                   |
++------------------+-----------+------+-------------------------+--------------------------------+
+| Control          | ``ctl_``  | 79   | West                    | 4 ns each way against          |
+|                  |           |      |                         | ``ctl_clk``                    |
++------------------+-----------+------+-------------------------+--------------------------------+
+| Clocks and       |           | 4    | ``clk`` north-west      |                                |
+| resets           |           |      | corner, others west     |                                |
++------------------+-----------+------+-------------------------+--------------------------------+
+| Scan             | ``scan_`` | 154  | West                    |                                |
++------------------+-----------+------+-------------------------+--------------------------------+
+
+Ports are timed with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load. The
+slice's ports are listed in Spurge-CLS Interface, section 9.
+
+
+7. Clocks, resets and modes
+===========================
+
+7.1 Clocks and modes
+--------------------
+
+The clocks and modes are listed in the table below. The two clocks are
+asynchronous to each other.
+
++-------+------------------+-------------+---------------------------------------+
+| Mode  | ``clk``          | ``ctl_clk`` | ``scan_en``, ``scan_mode``            |
++=======+==================+=============+=======================================+
+| func  | 850 MHz (1.176   | 100 MHz     | Held low by the chip                  |
+|       | ns)              |             |                                       |
++-------+------------------+-------------+---------------------------------------+
+| shift | 100 MHz          | 100 MHz     | Held high, by case analysis in timing |
++-------+------------------+-------------+---------------------------------------+
+
+Timing is met in both modes with the targets in the table below.
+
++-----------------------+----------------------------------------------+
+| Target                | Value                                        |
++=======================+==============================================+
+| Setup                 | SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty |
++-----------------------+----------------------------------------------+
+| Hold                  | SS and FF, 5% OCV, 8 ps uncertainty          |
++-----------------------+----------------------------------------------+
+| Clock insertion delay | <= 595 ps, across both levels                |
++-----------------------+----------------------------------------------+
+| Clock skew            | <= 100 ps, across both levels                |
++-----------------------+----------------------------------------------+
+| SLVT cells            | <= 32% of cells                              |
++-----------------------+----------------------------------------------+
+
+The control port crosses into ``clk`` with a four-phase handshake. ``ctl_req``
+passes through a two-flop synchronizer (``cls_sync``), the address and data are
+held stable by the requester until the acknowledge and are sampled as
+qualified, and the completion returns to ``ctl_clk`` through two flops. The
+crossings are timed with a bounded delay of one ``clk`` period.
+
+7.2 Resets
+----------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer (``cls_reset_sync``) in its own domain. The top sends each slice a
+registered copy of the synchronized core reset, so the slice's ``rst_n`` is
+synchronous to ``clk``. All other flops are reset synchronously, because ASAP7
+scan flops have no asynchronous reset. Every clock gate is forced open while
+its domain's reset is asserted, so that the synchronous reset reaches flops
+behind gates. The resets are described in the table below.
+
++---------------+-------------+------------------+-----------------------------------------------+
+| Reset         | Domain      | Shortest         | Effect of this reset alone                    |
++===============+=============+==================+===============================================+
+| ``rst_n``     | ``clk``     | 32 ``clk``       | Clears every pipeline, queue, slot, mapped    |
+|               |             | cycles           | bit, ``WINDOW_BASE``, ``DIR_INDEX``,          |
+|               |             |                  | ``DIR_STATE`` and ``DROPPED``. SRAM contents  |
+|               |             |                  | become undefined, so every page must be       |
+|               |             |                  | initialized again. Requests in flight are     |
+|               |             |                  | lost without a response. ``CORE_RESET_SEEN``  |
+|               |             |                  | is set                                        |
++---------------+-------------+------------------+-----------------------------------------------+
+| ``ctl_rst_n`` | ``ctl_clk`` | 4 ``ctl_clk``    | Drops an open control access, which may or    |
+|               |             | cycles           | may not have taken effect. Traffic is not     |
+|               |             |                  | affected. ``CORE_RESET_SEEN`` takes its reset |
+|               |             |                  | value of 1                                    |
++---------------+-------------+------------------+-----------------------------------------------+
+
+No port accepts a transfer while the logic behind it is in reset. The effect of
+each reset at the ports is given in Spurge-CLS Interface, section 7. The memory
+controller is reset with ``rst_n``, so no read return crosses a core reset.
+
+7.3 Clock gating
+----------------
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper
+``cls_clock_gate``, whose test enable is ``scan_en``. The gates are listed in
+the table below. A clock path passes at most two gates.
+
++------------------------------+----------------------------------------------------------+
+| Gate                         | Enable                                                   |
++==============================+==========================================================+
+| Slice clock (top, one for    | Slice ``active``, a request or return about to be        |
+| each slice)                  | delivered to it, or core reset                           |
++------------------------------+----------------------------------------------------------+
+| Top register groups          | Group in use, or the reset of its domain                 |
++------------------------------+----------------------------------------------------------+
+| Slice register groups        | Group in use, or reset                                   |
++------------------------------+----------------------------------------------------------+
+
+At least 90% of the flops of each level are behind a gate of that level.
+
+7.4 Scan
+--------
+
+Scan is full, with all flops replaced by scan flops. Chains are stitched by
+location, separately for each clock, and hold at most 500 flops. Scan shifts at
+100 MHz. ``scan_mode`` bypasses the reset synchronizers, and ``scan_en`` forces
+the clock gates open and blocks SRAM access inside the wrappers. The chains are
+allotted as the table below shows.
+
++--------------------+---------+------------------------+-----------------------+
+| Level              | Chains  | Top scan bits          | Capacity at 500 flops |
++====================+=========+========================+=======================+
+| ``u_slice0`` to    | 16 each | ``[16k+15:16k]`` for   | 8,000 flops a slice   |
+| ``u_slice3``       |         | slice k                |                       |
++--------------------+---------+------------------------+-----------------------+
+| Top                | 12      | ``[75:64]``            | 6,000 flops           |
++--------------------+---------+------------------------+-----------------------+
+
+
+8. Floorplan
+============
+
+8.1 Slice
+---------
+
+The slice's area follows from its macros and cells at 52% utilization counting
+its macros. The mean cell area assumes about one scan flop
+(``SDFHx1_ASAP7_75t_R``, 0.365 um2) in every five cells and 0.09 um2 for the
+others, which is 0.145 um2. ::
+
+    pointer banks     2 x 16.72 x 84.00 um               =  2,809 um2
+    bitmap, staging   4 x 33.25 x 46.80 um               =  6,224 um2
+    cells             28,000 x 0.145 um2                 =  4,060 um2
+    slice area        (2,809 + 6,224 + 4,060) / 0.52     = 25,180 um2
+    slice outline     160 x 157 um                       = 25,120 um2
+
+The staging pair sits nearest the south edge with its pins facing the aligner
+between the two macros. The bitmap pair and the pointer banks sit along the
+north and side edges with their pins facing the logic. Fakeram pins are on M4
+on one edge, and the macros block M1 to M4.
+
+Every signal pin of the slice is on its south edge, on M3 and M5, grouped by
+interface, with the clock pin at the middle of the edge. Supply pins are on M6.
+The pin pitch follows from the pin count. ::
+
+    signal pins                 1,771
+    usable edge                 160 - 2 x 5 um corners       =   150 um
+    mean spacing                150 um / 1,771               =    85 nm
+    M3 every third track        3 x 36 nm = 108 nm           = 1,388 places
+    M5 every fourth track       4 x 48 nm = 192 nm           =   781 places
+    use                         1,771 / 2,169                =    82%
+
+8.2 Top
+-------
+
+The outline is a 2.5:1 rectangle. The four slices stand in a row along the
+north edge, ``u_slice0`` at the west end, and the south strip runs under them
+along the whole width. ::
+
+    width     4 x 160 + 3 x 10 (channels) + 2 x 15 (margins)   = 700 um
+    height    157 (slices) + 120 (strip) + 3 (north margin)    = 280 um
+    aspect    700 / 280                                         = 2.5
+
+The channels between slices carry no signals, because all slice pins are on the
+south edge, and their 10 um stays within the 12 um limit. The west margin
+carries the clock trunk.
+
+The strip holds, from west to east, the control port, the request and response
+port registers, the router, the directory macro, the read-return and command
+port registers and the command arbiter. Its height is set by the buses that run
+along it, not by its cells, which with the directory take about 2,600 um2 of
+its 84,000 um2. The buses run on the horizontal layers M4 (48 nm pitch) and M6
+(64 nm pitch). ::
+
+    wires at any cut       566 request + 519 return
+                           + 527 response + 626 command    = 2,238
+    tracks in 120 um       120 / 0.048 + 120 / 0.064       = 4,375
+    use                    2,238 / 4,375                   =   51%
+    tracks beside the      (120 - 42) / 0.048
+    directory (42 um)      + 120 / 0.064                   = 3,500
+    use there              2,238 / 3,500                   =   64%
+
+The port registers of each interface are placed together next to their pins and
+clocked from one branch, because the port budgets count from their mean clock
+arrival. The 2,236 pins of the four wide interfaces take the 700 um of the
+south edge at about one pin every 0.3 um.
+
+Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only.
+
+8.3 Clock distribution
+----------------------
+
+``clk`` enters at the north-west corner, where the chip's spine taps it. A
+trunk runs down the west margin on M7 to the top of the strip and east along it
+on M6, with one tap for each slice's clock pin at the middle of its south edge
+and taps down to the strip's register groups. ::
+
+    corner to top of strip         280 - 120                   = 160 um
+    along the strip to u_slice3    15 + 3 x 170 + 80 - 7       = 598 um
+    along the strip to east end    700 - 7 - 3                 = 690 um
+    down to the south-east ports                               = 120 um
+    longest trunk                  160 + 690 + 120             = 970 um
+
+The insertion delay is estimated from the SS RVT library tables and the
+platform's layer RC, with ``BUFx12f_ASAP7_75t_R`` repeaters every 250 um on
+triple-width wire. That gives 0.40 ps/um on M7 and 0.43 ps/um on M6. A gate
+(``ICGx1_ASAP7_75t_R``) driving a 3 fF load adds about 48 ps, and the buffer
+after it about 35 ps. The far corner of ``u_slice3`` is the longest clock path,
+because it passes both levels of gates. ::
+
+    trunk on M7                    160 um x 0.40 ps/um         =  64 ps
+    trunk on M6 to u_slice3 tap    598 um x 0.43 ps/um         = 257 ps
+    top gate and buffer                                        =  83 ps
+    slice pin to farthest flop     180 um x 0.50 ps/um         =  90 ps
+    slice gate and leaf buffer                                 =  83 ps
+    u_slice3, farthest flop                                    = 577 ps
+    south-east port registers      409 + 83 + 35               = 527 ps
+    limit                                                      = 595 ps
+
+The margin is about 18 ps, so the insertion delay from a slice's clock pin to
+any of its flops must stay within 175 ps at SS, and the top's delay to a slice
+clock pin within 405 ps. Default-width trunk wire (about 0.53 ps/um) would put
+the far corner near 670 ps. Near branches are padded so that all flops of
+``clk`` see the clock within the 100 ps skew limit, that is no earlier than
+about 480 ps. The top balances its taps against the slices' own insertion
+delay, which the slice's timing view carries.
+
+
+9. Power delivery
+=================
+
+The top's grid is a mesh on M8 and M9 over the whole outline. It is joined to
+the slices' M6 supply pins and to the strip's own M5 and M6 straps by via
+stacks. Inside a slice, M1 and M2 rails feed M5 and M6 straps, which also run
+over the macros.
+
+Bumps are on a 50 um pitch across the outline, with VDD and VSS alternating in
+a checkerboard. ::
+
+    columns     700 / 50            = 14     at x = 25 + 50 i um
+    rows        floor(280 / 50)     =  5     at y = 40 + 50 j um
+    bumps       14 x 5              = 70     VDD where i + j is even, else VSS
+
+The static IR drop is analysed with each rail fed at its own bumps' coordinates
+and with currents from the full-load run's measured activity. The limit of 3%
+applies at 1.25 times full-load power. Because the drop scales with current, it
+is judged at full load, and it is divided between the two levels, whose drops
+add. The top takes the larger part because its mesh carries the whole outline's
+current from the bumps. ::
+
+    limit at 1.25 x full load                 3.0 %
+    same grid at full load     3.0 / 1.25   = 2.4 %
+    inside a slice, M6 pins to cells          0.5 %
+    top, bumps to slice pins and strip cells  1.9 %
+
+Each rail (VDD and VSS) is judged against its own limit.
+
+
+10. Power
+=========
+
+10.1 Load definitions
+---------------------
+
+Power is reported for the three loads of the table below. Each comes from its
+own testbench run, whose activity drives the analysis.
+
++---------+-------------------+----------------------------------------------------------+
+| Load    | Run               | Traffic                                                  |
++=========+===================+==========================================================+
+| Full    | ``test=workload`` | One request a cycle, half allocating writes (class       |
+|         |                   | changes) and half reads, on random mapped pages in all   |
+|         |                   | four slices                                              |
++---------+-------------------+----------------------------------------------------------+
+| Quarter | ``test=quarter``  | The same mix at one request every four cycles            |
++---------+-------------------+----------------------------------------------------------+
+| Idle    | ``test=idle``     | Clocks running, no traffic after setup                   |
++---------+-------------------+----------------------------------------------------------+
+
+Idle standard-cell power must stay within 15% of full load, and quarter-load
+standard-cell power within 40%.
+
+10.2 SRAM power
+---------------
+
+Every SRAM is enabled only in a cycle with a write, or with a read whose data
+is used. An assertion beside each macro checks this in the RTL.
+
+SRAM power is taken from an estimate of each macro at one access a cycle (3.0
+mW for a fakeram_256x128, 3.5 mW for a fakeram7_64x256 and 2.0 mW for the
+directory) and 0.1 mW when disabled. At access rate r a macro draws r x P + (1
+- r) x 0.1 mW. The analysis uses the rates that the full-load run measures. The
+rates that the traffic mix implies are shown in the table below, with the
+staging range running from every return bypassing the buffer to none doing so.
+These figures are estimates from a typical-only SRAM model.
+
++-----------------------+-------+-------------+---------------+---------------+--------------+
+| Macro                 | Count | Rate, full  | Full, mW      | Rate, quarter | Quarter, mW  |
++=======================+=======+=============+===============+===============+==============+
+| Pointer bank          | 8     | 0.19        | 5.15          | 0.05          | 1.89         |
++-----------------------+-------+-------------+---------------+---------------+--------------+
+| Leaf and upper bitmap | 8     | 0.25        | 7.60          | 0.06          | 2.50         |
++-----------------------+-------+-------------+---------------+---------------+--------------+
+| Staging buffer        | 8     | 0.25 to 0.5 | 7.60 to 14.40 | 0.06 to 0.13  | 2.50 to 4.20 |
++-----------------------+-------+-------------+---------------+---------------+--------------+
+| Directory             | 1     | 1.0         | 2.00          | 0.25          | 0.58         |
++-----------------------+-------+-------------+---------------+---------------+--------------+
+| Total                 | 25    |             | 22.4 to 29.2  |               | 7.5 to 9.2   |
++-----------------------+-------+-------------+---------------+---------------+--------------+
+
+When idle, the 25 macros draw 2.5 mW.
+
+
+11. Control registers
+=====================
+
+The control port reaches the registers in the table below. ``ctl_addr`` counts
+32-bit words. Fields, reset values and side effects are defined in Spurge-CLS
+Interface, section 6.
+
++----------------+-----------------+--------+--------------------------------------------+
+| Address        | Name            | Access | Use                                        |
++================+=================+========+============================================+
+| 0x000          | ``ID``          | RO     | Identifies the store                       |
++----------------+-----------------+--------+--------------------------------------------+
+| 0x001          | ``STATUS``      | RW1C   | ``CORE_RESET_SEEN``                        |
++----------------+-----------------+--------+--------------------------------------------+
+| 0x002          | ``WINDOW_BASE`` | RW     | Window position                            |
++----------------+-----------------+--------+--------------------------------------------+
+| 0x003          | ``PAGE_INIT``   | WO     | Initializes a page and sets its mapped bit |
++----------------+-----------------+--------+--------------------------------------------+
+| 0x004          | ``DIR_INDEX``   | RW     | Directory entry for ``DIR_BASE``           |
++----------------+-----------------+--------+--------------------------------------------+
+| 0x005          | ``DIR_STATE``   | RW     | State bits of the directory entry          |
++----------------+-----------------+--------+--------------------------------------------+
+| 0x006          | ``DIR_BASE``    | RW     | Region base of the directory entry         |
++----------------+-----------------+--------+--------------------------------------------+
+| 0x007          | ``DROPPED``     | RW     | Dropped-return counts of the four slices   |
++----------------+-----------------+--------+--------------------------------------------+
+| 0x010 to 0x017 | ``MAPPED``      | RO     | Mapped bits of the 256 pages               |
++----------------+-----------------+--------+--------------------------------------------+

@@ -1,0 +1,693 @@
+// ============================================================================
+// cls_output_stage.sv
+// Output word queues, staging reads and drive registers
+// ============================================================================
+
+module cls_output_stage
+  import cls_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+
+  // oldest command
+  input  logic                       command_valid,
+  input  logic                       command_stored,
+  input  logic                       command_write,
+  input  logic [BASE_BITS-1:0]       command_base,
+  input  logic [4:0]                 command_frame,
+  input  logic [2:0]                 command_granule,
+  input  logic [1:0]                 command_size,
+  input  logic [SLOT_BITS-1:0]       command_slot,
+  output logic                       command_pop,
+  input  logic                       second_valid,
+  input  logic                       second_write,
+  input  logic [BASE_BITS-1:0]       second_base,
+  input  logic [4:0]                 second_frame,
+  input  logic [2:0]                 second_granule,
+  input  logic [1:0]                 second_size,
+  input  logic [SLOT_BITS-1:0]       second_slot,
+
+  // responses offered by the slot table
+  input  logic                       zero_valid,
+  input  logic [SLOT_BITS-1:0]       zero_slot,
+  input  logic [TAG_BITS-1:0]        zero_tag,
+  input  logic [1:0]                 zero_status,
+  output logic                       zero_taken,
+  input  logic                       staged_valid,
+  input  logic [SLOT_BITS-1:0]       staged_slot,
+  input  logic [TAG_BITS-1:0]        staged_tag,
+  input  logic [1:0]                 staged_size,
+  input  logic [2:0]                 staged_granule,
+  output logic                       staged_taken,
+
+  // return buffer entries
+  input  logic [1:0]                 return_present,
+  input  logic [1:0][SLOT_BITS-1:0]  return_slot,
+  input  logic [1:0][TAG_BITS-1:0]   return_tag,
+  input  logic [1:0][1:0]            return_size,
+  input  logic [1:0][2:0]            return_granule,
+  input  logic [1:0][DATA_BITS-1:0]  return_data,
+  output logic [1:0]                 return_queue,
+  output logic [1:0]                 return_release,
+
+  // staging buffer reads
+  input  logic                       fetch_allowed,
+  output logic                       fetch,
+  output logic [SLOT_BITS-1:0]       fetch_slot,
+  output logic                       fetch_capture,
+  input  logic [DATA_BITS-1:0]       stage_data,
+
+  // response arbiter
+  output logic                       rsp_req,
+  input  logic                       rsp_grant,
+  output logic [1:0]                 rsp_class,
+  output logic [TAG_BITS-1:0]        rsp_tag,
+  output logic [1:0]                 rsp_status,
+
+  // command arbiter
+  output logic                       cmd_req,
+  input  logic                       cmd_grant,
+  output logic                       cmd_write,
+  output logic [MEM_ADDR_BITS-1:0]   cmd_addr,
+  output logic [MASK_BITS-1:0]       cmd_mask,
+  output logic [SLOT_BITS-1:0]       cmd_slot,
+
+  output logic [DATA_BITS-1:0]       dout,
+
+  // word taken in the previous cycle
+  output logic                       granted_write,
+  output logic [SLOT_BITS-1:0]       written_slot,
+  output logic                       granted_response,
+  output logic [SLOT_BITS-1:0]       released_slot,
+
+  output logic                       response_busy,
+  output logic                       pending,
+  output logic                       command_pending
+);
+
+  typedef enum logic [2:0] {
+    SOURCE_NONE    = 3'd0,
+    SOURCE_STAGE0  = 3'd1,
+    SOURCE_STAGE1  = 3'd2,
+    SOURCE_RETURN0 = 3'd3,
+    SOURCE_RETURN1 = 3'd4
+  } source_t;
+
+  typedef enum logic [1:0] {
+    STAGE_FREE    = 2'd0,
+    STAGE_LOADING = 2'd1,
+    STAGE_FULL    = 2'd2,
+    STAGE_QUEUED  = 2'd3
+  } stage_state_t;
+
+  typedef struct packed {
+    logic                 command;
+    logic                 write;
+    logic [BASE_BITS-1:0] base;
+    logic [4:0]           frame;
+    logic [SLOT_BITS-1:0] slot;
+    logic [TAG_BITS-1:0]  tag;
+    logic [1:0]           status;
+    logic [1:0]           size;
+    logic [2:0]           amount;
+    logic [7:0]           keep;
+    logic [7:0]           mask;
+    source_t              source;
+  } word_t;
+
+  typedef struct packed {
+    logic                 write;
+    logic [BASE_BITS-1:0] base;
+    logic [4:0]           frame;
+    logic [SLOT_BITS-1:0] slot;
+    logic [2:0]           amount;
+    logic [7:0]           keep;
+    logic [7:0]           mask;
+    source_t              source;
+  } command_entry_t;
+
+  typedef struct packed {
+    logic [SLOT_BITS-1:0] slot;
+    logic [TAG_BITS-1:0]  tag;
+    logic [1:0]           status;
+    logic [1:0]           size;
+    logic [2:0]           amount;
+    logic [7:0]           keep;
+    source_t              source;
+  } response_entry_t;
+
+  function automatic logic [7:0] span(input logic [1:0] size);
+    case (size)
+      2'd0:    span = 8'h01;
+      2'd1:    span = 8'h03;
+      2'd2:    span = 8'h0f;
+      default: span = 8'hff;
+    endcase
+  endfunction
+
+  // a write moves its block up to the granule, a read moves it down
+  function automatic word_t command_word(input logic write, input logic [BASE_BITS-1:0] base,
+                                         input logic [4:0] frame, input logic [2:0] granule,
+                                         input logic [1:0] size, input logic [SLOT_BITS-1:0] slot,
+                                         input source_t source);
+    command_word         = '0;
+    command_word.command = 1'b1;
+    command_word.write   = write;
+    command_word.base    = base;
+    command_word.frame   = frame;
+    command_word.slot    = slot;
+    command_word.amount  = granule;
+    command_word.keep    = write ? 8'hff : 8'h00;
+    command_word.mask    = span(size) << granule;
+    command_word.source  = source;
+  endfunction
+
+  function automatic word_t response_word(input logic [SLOT_BITS-1:0] slot, input logic [TAG_BITS-1:0] tag,
+                                          input logic [1:0] status, input logic [1:0] size,
+                                          input logic [2:0] granule, input source_t source);
+    response_word        = '0;
+    response_word.slot   = slot;
+    response_word.tag    = tag;
+    response_word.status = status;
+    response_word.size   = size;
+    response_word.amount = 3'd0 - granule;
+    response_word.keep   = (source == SOURCE_NONE) ? 8'h00 : span(size);
+    response_word.source = source;
+  endfunction
+
+  // ==========================================================================
+  // Staging reads
+  // ==========================================================================
+
+  stage_state_t         stage_state [2];
+  word_t                stage_word  [2];
+  logic [DATA_BITS-1:0] stage_hold  [2];
+  logic [1:0]           stage_has;
+  logic [1:0]           stage_command;
+  logic [1:0]           stage_loading;
+  logic                 head_fetched;
+  logic                 fetched_index;
+  logic                 second_fetched;
+  logic                 second_index;
+  logic                 free_any;
+  logic                 free_index;
+  logic                 want_head;
+  logic                 want_second;
+  logic                 want_command;
+  logic                 want_response;
+  logic                 response_held;
+  logic                 fetch_command;
+  logic                 fetch_response;
+  logic                 favor_fetch_response;
+
+  for (genvar k = 0; k < 2; k++) begin : g_stage_flags
+    assign stage_has[k]     = (stage_state[k] == STAGE_LOADING) | (stage_state[k] == STAGE_FULL);
+    assign stage_command[k] = stage_has[k] & stage_word[k].command;
+    assign stage_loading[k] = stage_state[k] == STAGE_LOADING;
+  end
+
+  assign free_any      = (stage_state[0] == STAGE_FREE) | (stage_state[1] == STAGE_FREE);
+  assign free_index    = stage_state[0] != STAGE_FREE;
+
+  // the command behind the head is read early so that write commands can
+  // leave back to back
+  assign want_head     = command_valid & command_stored & command_write & ~head_fetched;
+  assign want_second   = second_valid & second_write & ~second_fetched;
+  assign want_command  = want_head | want_second;
+  assign want_response = staged_valid;
+
+  // A second staging register goes to a response only while no write command
+  // waits for one, so that commands are not held behind the response port.
+  assign response_held = |((stage_state[0] != STAGE_FREE) & ~stage_word[0].command)
+                       | |((stage_state[1] != STAGE_FREE) & ~stage_word[1].command);
+
+  assign fetch_command  = fetch_allowed & free_any & want_command
+                        & (~want_response | response_held | ~favor_fetch_response);
+  assign fetch_response = fetch_allowed & free_any & want_response & (~response_held | ~want_command)
+                        & ~fetch_command;
+  assign fetch          = fetch_command | fetch_response;
+  assign fetch_slot     = fetch_command ? (want_head ? command_slot : second_slot) : staged_slot;
+  assign fetch_capture  = |stage_loading;
+
+  word_t fetch_word;
+
+  always_comb begin
+    if (fetch_command && want_head) begin
+      fetch_word = command_word(1'b1, command_base, command_frame, command_granule, command_size,
+                                command_slot, free_index ? SOURCE_STAGE1 : SOURCE_STAGE0);
+    end else if (fetch_command) begin
+      fetch_word = command_word(1'b1, second_base, second_frame, second_granule, second_size,
+                                second_slot, free_index ? SOURCE_STAGE1 : SOURCE_STAGE0);
+    end else begin
+      fetch_word = response_word(staged_slot, staged_tag, ST_OK, staged_size, staged_granule,
+                                 free_index ? SOURCE_STAGE1 : SOURCE_STAGE0);
+    end
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_stage
+    logic                 word_clk;
+    logic                 hold_clk;
+    word_t                word;
+    logic [DATA_BITS-1:0] hold;
+
+    cls_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      ((fetch & (free_index == 1'(k))) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= fetch_word;
+    end
+
+    cls_clock_gate u_hold_gate (
+      .clk         (clk),
+      .enable      (stage_loading[k] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+      hold <= stage_data;
+    end
+
+    assign stage_word[k] = word;
+    assign stage_hold[k] = hold;
+  end
+
+  // ==========================================================================
+  // Word queues, one for commands and one for responses
+  // ==========================================================================
+
+  // A read command carries no data, so it may be offered together with a
+  // response and dout then carries the response. A write command needs dout
+  // for itself and is never offered together with a response.
+  command_entry_t  command_queue  [2];
+  response_entry_t response_queue [2];
+  command_entry_t  command_new;
+  response_entry_t response_new;
+  command_entry_t  command_word_head;
+  response_entry_t response_word_head;
+  logic [1:0]      command_count;
+  logic [1:0]      response_count;
+  logic [1:0]      command_count_next;
+  logic [1:0]      response_count_next;
+  logic            command_head;
+  logic            response_head;
+  logic            command_head_next;
+  logic            response_head_next;
+  logic            command_tail;
+  logic            response_tail;
+  logic            command_ready;
+  logic            response_ready;
+  logic            return_ready;
+  logic            push_command;
+  logic            push_response;
+  logic            push_stage;
+  logic            push_return;
+  logic            push_zero;
+  logic            stage_index;
+  logic            return_index;
+  logic            command_write_next;
+  logic            command_new_next;
+  logic            response_new_next;
+  source_t         command_source_next;
+  source_t         response_source_next;
+  logic [2:0]      command_amount_next;
+  logic [2:0]      response_amount_next;
+  logic [7:0]      command_keep_next;
+  logic [7:0]      response_keep_next;
+  logic            cmd_req_next;
+  logic            rsp_req_next;
+  source_t         data_source;
+  logic [2:0]      data_amount;
+  logic [7:0]      data_keep;
+  logic            conflict;
+  logic            favor_response;
+  logic            grant;
+
+  assign grant         = rsp_grant | cmd_grant;
+  assign command_tail  = command_head ^ command_count[0];
+  assign response_tail = response_head ^ response_count[0];
+
+  assign stage_index  = stage_has[1] & ~stage_word[1].command;
+  assign return_index = ~return_present[0];
+
+  assign command_ready  = command_valid & (~command_write | head_fetched);
+  // A return is offered straight from its buffer only to an empty response
+  // queue. Otherwise it would hold the buffer while the response port is
+  // busy, and a full buffer stops write requests.
+  assign return_ready   = (|return_present) & (response_count == 2'd0);
+  assign response_ready = (|(stage_has & ~stage_command)) | return_ready | zero_valid;
+
+  assign push_command  = (command_count != 2'd2) & command_ready;
+  assign push_response = (response_count != 2'd2) & response_ready;
+  assign push_stage    = push_response & (|(stage_has & ~stage_command));
+  assign push_return   = push_response & ~push_stage & return_ready;
+  assign push_zero     = push_response & ~push_stage & ~push_return;
+
+  // a write command comes with its staging register, a read is built here
+  always_comb begin
+    if (command_write) begin
+      command_new = '{
+        write  : 1'b1,
+        base   : stage_word[fetched_index].base,
+        frame  : stage_word[fetched_index].frame,
+        slot   : stage_word[fetched_index].slot,
+        amount : stage_word[fetched_index].amount,
+        keep   : stage_word[fetched_index].keep,
+        mask   : stage_word[fetched_index].mask,
+        source : stage_word[fetched_index].source
+      };
+    end else begin
+      command_new = '{
+        write  : 1'b0,
+        base   : command_base,
+        frame  : command_frame,
+        slot   : command_slot,
+        amount : command_granule,
+        keep   : 8'h00,
+        mask   : span(command_size) << command_granule,
+        source : SOURCE_NONE
+      };
+    end
+  end
+
+  always_comb begin
+    if (push_stage) begin
+      response_new = '{
+        slot   : stage_word[stage_index].slot,
+        tag    : stage_word[stage_index].tag,
+        status : stage_word[stage_index].status,
+        size   : stage_word[stage_index].size,
+        amount : stage_word[stage_index].amount,
+        keep   : stage_word[stage_index].keep,
+        source : stage_word[stage_index].source
+      };
+    end else if (push_return) begin
+      response_new = '{
+        slot   : return_slot[return_index],
+        tag    : return_tag[return_index],
+        status : ST_OK,
+        size   : return_size[return_index],
+        amount : 3'd0 - return_granule[return_index],
+        keep   : span(return_size[return_index]),
+        source : return_index ? SOURCE_RETURN1 : SOURCE_RETURN0
+      };
+    end else begin
+      response_new = '{
+        slot   : zero_slot,
+        tag    : zero_tag,
+        status : zero_status,
+        size   : 2'd0,
+        amount : 3'd0,
+        keep   : 8'h00,
+        source : SOURCE_NONE
+      };
+    end
+  end
+
+  assign command_pop  = push_command;
+  assign zero_taken   = push_zero;
+  assign staged_taken = fetch_response;
+  assign return_queue = {push_return & return_index, push_return & ~return_index};
+
+  logic command_queue_clk;
+  logic response_queue_clk;
+
+  cls_clock_gate u_command_queue_gate (
+    .clk         (clk),
+    .enable      (push_command | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (command_queue_clk)
+  );
+
+  always_ff @(posedge command_queue_clk) begin
+    if (push_command) begin
+      command_queue[command_tail] <= command_new;
+    end
+  end
+
+  cls_clock_gate u_response_queue_gate (
+    .clk         (clk),
+    .enable      (push_response | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (response_queue_clk)
+  );
+
+  always_ff @(posedge response_queue_clk) begin
+    if (push_response) begin
+      response_queue[response_tail] <= response_new;
+    end
+  end
+
+  assign command_word_head  = command_queue[command_head];
+  assign response_word_head = response_queue[response_head];
+
+  assign command_count_next  = command_count + 2'(push_command) - 2'(cmd_grant);
+  assign response_count_next = response_count + 2'(push_response) - 2'(rsp_grant);
+  assign command_head_next   = command_head ^ cmd_grant;
+  assign response_head_next  = response_head ^ rsp_grant;
+
+  // a write command and a response take turns
+  assign conflict = (command_count_next != 2'd0) & command_write_next & (response_count_next != 2'd0);
+
+  // A request stays up until it is granted, so that the round-robin
+  // arbiters at the top see every slice in its turn.
+  always_comb begin
+    if (!conflict) begin
+      cmd_req_next = command_count_next != 2'd0;
+      rsp_req_next = response_count_next != 2'd0;
+    end else if (cmd_req & ~cmd_grant) begin
+      cmd_req_next = 1'b1;
+      rsp_req_next = 1'b0;
+    end else if (rsp_req & ~rsp_grant) begin
+      cmd_req_next = 1'b0;
+      rsp_req_next = 1'b1;
+    end else begin
+      cmd_req_next = ~favor_response;
+      rsp_req_next = favor_response;
+    end
+  end
+
+  // With both requests up the command is a read, so dout follows the
+  // response whichever of the two is granted. The selects for dout are
+  // registered with the requests to keep them off the data path.
+  assign command_new_next  = push_command & (command_tail == command_head_next);
+  assign response_new_next = push_response & (response_tail == response_head_next);
+
+  assign command_source_next  = command_new_next  ? command_new.source  : command_queue[command_head_next].source;
+  assign command_amount_next  = command_new_next  ? command_new.amount  : command_queue[command_head_next].amount;
+  assign command_keep_next    = command_new_next  ? command_new.keep    : command_queue[command_head_next].keep;
+  assign command_write_next   = command_new_next  ? command_new.write   : command_queue[command_head_next].write;
+  assign response_source_next = response_new_next ? response_new.source : response_queue[response_head_next].source;
+  assign response_amount_next = response_new_next ? response_new.amount : response_queue[response_head_next].amount;
+  assign response_keep_next   = response_new_next ? response_new.keep   : response_queue[response_head_next].keep;
+
+  // ==========================================================================
+  // Control
+  // ==========================================================================
+
+  logic control_clk;
+
+  // the grants reach only this gate, the drive gates and the flops below
+  cls_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (push_command | push_response | grant | fetch | (|stage_loading) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  // which staging register holds the head and the command behind it
+  always_ff @(posedge control_clk) begin
+    if (push_command & command_stored) begin
+      fetched_index <= (fetch_command & ~want_head) ? free_index : second_index;
+    end else if (fetch_command & want_head) begin
+      fetched_index <= free_index;
+    end
+    if (fetch_command & ~want_head) begin
+      second_index <= free_index;
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (!rst_n) begin
+      command_count        <= 2'd0;
+      response_count       <= 2'd0;
+      command_head         <= 1'b0;
+      response_head        <= 1'b0;
+      rsp_req              <= 1'b0;
+      cmd_req              <= 1'b0;
+      data_source          <= SOURCE_NONE;
+      data_amount          <= 3'd0;
+      data_keep            <= 8'h00;
+      favor_response       <= 1'b0;
+      favor_fetch_response <= 1'b0;
+      head_fetched         <= 1'b0;
+      second_fetched       <= 1'b0;
+      stage_state[0]       <= STAGE_FREE;
+      stage_state[1]       <= STAGE_FREE;
+    end else begin
+      command_count  <= command_count_next;
+      response_count <= response_count_next;
+      command_head   <= command_head_next;
+      response_head  <= response_head_next;
+      cmd_req        <= cmd_req_next;
+      rsp_req        <= rsp_req_next;
+      data_source    <= rsp_req_next ? response_source_next : command_source_next;
+      data_amount    <= rsp_req_next ? response_amount_next : command_amount_next;
+      data_keep      <= rsp_req_next ? response_keep_next   : command_keep_next;
+      if (cmd_grant & command_word_head.write) begin
+        favor_response <= 1'b1;
+      end else if (rsp_grant) begin
+        favor_response <= 1'b0;
+      end
+      if (want_command & want_response & ~response_held & fetch) begin
+        favor_fetch_response <= ~favor_fetch_response;
+      end
+
+      // the command behind the head becomes the head when the head leaves
+      if (push_command & command_stored) begin
+        head_fetched   <= second_fetched | (fetch_command & ~want_head);
+        second_fetched <= 1'b0;
+      end else begin
+        if (fetch_command & want_head) begin
+          head_fetched <= 1'b1;
+        end
+        if (fetch_command & ~want_head) begin
+          second_fetched <= 1'b1;
+        end
+      end
+      for (int k = 0; k < 2; k++) begin
+        if ((cmd_grant && (command_word_head.source == ((k == 0) ? SOURCE_STAGE0 : SOURCE_STAGE1)))
+         || (rsp_grant && (response_word_head.source == ((k == 0) ? SOURCE_STAGE0 : SOURCE_STAGE1)))) begin
+          stage_state[k] <= STAGE_FREE;
+        end else if (fetch && (free_index == 1'(k))) begin
+          stage_state[k] <= STAGE_LOADING;
+        end else if ((push_command && command_write && (fetched_index == 1'(k)))
+                  || (push_stage && (stage_index == 1'(k)))) begin
+          stage_state[k] <= STAGE_QUEUED;
+        end else if (stage_state[k] == STAGE_LOADING) begin
+          stage_state[k] <= STAGE_FULL;
+        end
+      end
+    end
+  end
+
+  assign return_release[0] = rsp_grant & (response_word_head.source == SOURCE_RETURN0);
+  assign return_release[1] = rsp_grant & (response_word_head.source == SOURCE_RETURN1);
+
+  // ==========================================================================
+  // Drive registers
+  // ==========================================================================
+
+  logic [DATA_BITS-1:0] source_data;
+  logic [DATA_BITS-1:0] aligned;
+  logic                 dout_clk;
+  logic                 command_clk;
+  logic                 response_clk;
+  logic                 granted_clk;
+
+
+  always_comb begin
+    case (data_source)
+      SOURCE_STAGE0:  source_data = stage_hold[0];
+      SOURCE_STAGE1:  source_data = stage_hold[1];
+      SOURCE_RETURN0: source_data = return_data[0];
+      SOURCE_RETURN1: source_data = return_data[1];
+      default:        source_data = '0;
+    endcase
+  end
+
+  cls_aligner u_aligner (
+    .data_in  (source_data),
+    .amount   (data_amount),
+    .keep     (data_keep),
+    .data_out (aligned)
+  );
+
+  cls_clock_gate u_dout_gate (
+    .clk         (clk),
+    .enable      (grant | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (dout_clk)
+  );
+
+  always_ff @(posedge dout_clk) begin
+    dout <= aligned;
+  end
+
+  cls_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (cmd_grant | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    cmd_write <= command_word_head.write;
+    cmd_addr  <= {command_word_head.base, command_word_head.frame, 6'd0};
+    cmd_slot  <= command_word_head.slot;
+    for (int i = 0; i < 8; i++) begin
+      cmd_mask[8*i +: 8] <= {8{command_word_head.mask[i]}};
+    end
+  end
+
+  cls_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (rsp_grant | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    rsp_class  <= response_word_head.size;
+    rsp_tag    <= response_word_head.tag;
+    rsp_status <= response_word_head.status;
+  end
+
+  cls_clock_gate u_granted_gate (
+    .clk         (clk),
+    .enable      (grant | granted_write | granted_response | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (granted_clk)
+  );
+
+  always_ff @(posedge granted_clk) begin
+    if (!rst_n) begin
+      granted_write    <= 1'b0;
+      granted_response <= 1'b0;
+    end else begin
+      granted_write    <= cmd_grant & command_word_head.write;
+      granted_response <= rsp_grant;
+    end
+    written_slot  <= command_word_head.slot;
+    released_slot <= response_word_head.slot;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(rsp_grant && !rsp_req));
+  assert property (@(posedge clk) disable iff (!rst_n) !(cmd_grant && !cmd_req));
+  assert property (@(posedge clk) disable iff (!rst_n) !(rsp_req && cmd_req && command_word_head.write));
+
+  // the registered dout selects follow the word offered
+  assert property (@(posedge clk) disable iff (!rst_n) !rsp_req
+    || ((data_source == response_word_head.source) && (data_amount == response_word_head.amount)
+        && (data_keep == response_word_head.keep)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(cmd_req && !rsp_req)
+    || ((data_source == command_word_head.source) && (data_amount == command_word_head.amount)
+        && (data_keep == command_word_head.keep)));
+
+  // ==========================================================================
+  // Status
+  // ==========================================================================
+
+  assign command_pending = (|stage_command) | (command_count != 2'd0);
+  assign response_busy   = response_count != 2'd0;
+
+  assign pending = (command_count != 2'd0) | (response_count != 2'd0)
+                 | (stage_state[0] != STAGE_FREE) | (stage_state[1] != STAGE_FREE)
+                 | granted_write | granted_response;
+
+endmodule

@@ -1,0 +1,1792 @@
+// ============================================================================
+// spurge_cls_tb.sv
+// Self-checking top-level testbench of the line store
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module spurge_cls_tb;
+
+  import cls_pkg::*;
+  import cls_ref_model_pkg::*;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real  clk_period_ns = 1.176;
+  logic clk           = 1'b0;
+  logic ctl_clk       = 1'b0;
+  logic rst_n         = 1'b0;
+  logic ctl_rst_n     = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  // control clock, phase unrelated to clk
+  initial begin
+    #3.1;
+    forever #5.0 ctl_clk = ~ctl_clk;
+  end
+
+  // ==========================================================================
+  // Design and memory
+  // ==========================================================================
+
+  logic                      req_valid  = 1'b0;
+  logic                      req_ready;
+  logic [DATA_BITS-1:0]      req_data   = '0;
+  logic [LINE_ADDR_BITS-1:0] req_addr   = '0;
+  logic [1:0]                req_class  = '0;
+  logic [1:0]                req_opcode = '0;
+  logic [TAG_BITS-1:0]       req_tag    = '0;
+
+  logic                      rsp_valid;
+  logic                      rsp_ready  = 1'b0;
+  logic [DATA_BITS-1:0]      rsp_data;
+  logic [1:0]                rsp_class;
+  logic [TAG_BITS-1:0]       rsp_tag;
+  logic [1:0]                rsp_status;
+
+  logic                      mcmd_valid;
+  logic                      mcmd_ready;
+  logic                      mcmd_write;
+  logic [MEM_ADDR_BITS-1:0]  mcmd_addr;
+  logic [DATA_BITS-1:0]      mcmd_data;
+  logic [MASK_BITS-1:0]      mcmd_mask;
+  logic [TAG_BITS-1:0]       mcmd_tag;
+
+  logic                      mret_valid;
+  logic [DATA_BITS-1:0]      mret_data;
+  logic [TAG_BITS-1:0]       mret_tag;
+
+  logic                      ctl_req    = 1'b0;
+  logic                      ctl_ack;
+  logic                      ctl_write  = 1'b0;
+  logic [CTL_ADDR_BITS-1:0]  ctl_addr   = '0;
+  logic [CTL_DATA_BITS-1:0]  ctl_wdata  = '0;
+  logic [CTL_DATA_BITS-1:0]  ctl_rdata;
+
+  logic [SCAN_CHAINS-1:0]    scan_out;
+
+  spurge_cls dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .ctl_clk    (ctl_clk),
+    .ctl_rst_n  (ctl_rst_n),
+    .scan_en    (1'b0),
+    .scan_mode  (1'b0),
+    .scan_in    ({SCAN_CHAINS{1'b0}}),
+    .scan_out   (scan_out),
+    .req_valid  (req_valid),
+    .req_ready  (req_ready),
+    .req_data   (req_data),
+    .req_addr   (req_addr),
+    .req_class  (req_class),
+    .req_opcode (req_opcode),
+    .req_tag    (req_tag),
+    .rsp_valid  (rsp_valid),
+    .rsp_ready  (rsp_ready),
+    .rsp_data   (rsp_data),
+    .rsp_class  (rsp_class),
+    .rsp_tag    (rsp_tag),
+    .rsp_status (rsp_status),
+    .mcmd_valid (mcmd_valid),
+    .mcmd_ready (mcmd_ready),
+    .mcmd_write (mcmd_write),
+    .mcmd_addr  (mcmd_addr),
+    .mcmd_data  (mcmd_data),
+    .mcmd_mask  (mcmd_mask),
+    .mcmd_tag   (mcmd_tag),
+    .mret_valid (mret_valid),
+    .mret_data  (mret_data),
+    .mret_tag   (mret_tag),
+    .ctl_req    (ctl_req),
+    .ctl_ack    (ctl_ack),
+    .ctl_write  (ctl_write),
+    .ctl_addr   (ctl_addr),
+    .ctl_wdata  (ctl_wdata),
+    .ctl_rdata  (ctl_rdata)
+  );
+
+  int   memory_stall_percent = 0;
+  logic memory_ready_low     = 1'b0;
+  int   memory_latency_min   = 10;
+  int   memory_latency_max   = 60;
+  logic memory_hold          = 1'b0;
+  logic memory_junk          = 1'b0;
+
+  cls_mem_model u_memory (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .mcmd_valid    (mcmd_valid),
+    .mcmd_ready    (mcmd_ready),
+    .mcmd_write    (mcmd_write),
+    .mcmd_addr     (mcmd_addr),
+    .mcmd_data     (mcmd_data),
+    .mcmd_mask     (mcmd_mask),
+    .mcmd_tag      (mcmd_tag),
+    .mret_valid    (mret_valid),
+    .mret_data     (mret_data),
+    .mret_tag      (mret_tag),
+    .stall_percent (memory_stall_percent),
+    .ready_low     (memory_ready_low),
+    .latency_min   (memory_latency_min),
+    .latency_max   (memory_latency_max),
+    .hold_returns  (memory_hold),
+    .idle_junk     (memory_junk)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  typedef enum int {TAG_FREE, TAG_PRESENTED, TAG_ACCEPTED} tag_state_t;
+
+  typedef enum int {
+    GEN_WORKLOAD, GEN_RANDOM, GEN_MISS, GEN_ALLOC, GEN_SLICE_WRITE, GEN_SLICE_READ
+  } generator_t;
+
+  typedef struct {
+    logic [1:0]                opcode;
+    logic [LINE_ADDR_BITS-1:0] address;
+    logic [1:0]                size;
+    logic [DATA_BITS-1:0]      data;
+    int                        intended;
+  } request_t;
+
+  typedef struct {
+    longint   order;
+    longint   accept_cycle;
+    int       tag;
+    outcome_t outcome;
+  } command_t;
+
+  cls_ref_model          model;
+  string                 test_name           = "";
+  longint                cycle               = 0;
+  int                    errors              = 0;
+  longint                watchdog_cycles     = 300000;
+
+  // requests
+  request_t              request_queue [$];
+  request_t              presented;
+  bit                    presenting          = 1'b0;
+  bit                    idle_junk           = 1'b0;
+  int                    next_tag            = 0;
+  longint                accept_count        = 0;
+  longint                response_count      = 0;
+  int                    outstanding         = 0;
+  tag_state_t            tag_state     [256];
+  outcome_t              expected      [256];
+  longint                tag_sequence  [256];
+  longint                tag_cycle     [256];
+  command_t              pending_commands [$];
+
+  // generator
+  generator_t            generator           = GEN_WORKLOAD;
+  int                    generate_left       = 0;
+  int                    generate_count      = 0;
+  int                    offer_interval      = 1;
+  int                    offer_spread        = 0;
+  longint                next_offer_cycle    = 0;
+  int                    traffic_pages [$];
+  int                    unmapped_pages [$];
+  int                    hot_pages [$];
+  int                    stream_slice        = 0;
+  int                    line_class    [256][64];
+  logic [WINDOW_BITS-1:0] window             = '0;
+  logic [20:0]           base_high           = '0;
+  int                    base_generation     = 0;
+
+  // response ready
+  int                    response_stall_percent = 0;
+  bit                    response_hold_low      = 1'b0;
+
+  // handshake and reset monitors
+  int                    reset_edges         = 0;
+  int                    release_edges       = 0;
+  bit                    ready_seen          = 1'b0;
+  bit                    response_stalled    = 1'b0;
+  bit                    command_stalled     = 1'b0;
+  logic [DATA_BITS-1:0]  held_rsp_data       = '0;
+  logic [15:0]           held_rsp_fields     = '0;
+  logic [DATA_BITS-1:0]  held_cmd_data       = '0;
+  logic [MASK_BITS-1:0]  held_cmd_mask       = '0;
+  logic [48:0]           held_cmd_fields     = '0;
+
+  // control port
+  typedef struct {
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] data;
+    bit          raw;
+  } control_op_t;
+
+  control_op_t           control_queue [$];
+  int                    control_posted      = 0;
+  int                    control_finished    = 0;
+  logic [31:0]           control_value       = '0;
+  bit                    control_open        = 1'b0;
+  bit                    control_acked       = 1'b0;
+  bit                    control_hit         = 1'b0;
+  bit                    control_aborted     = 1'b0;
+  longint                control_rise_sequence = 0;
+  longint                control_ack_cycle   = 0;
+  longint                core_release_cycle  = 0;
+  bit                    window_write_open   = 1'b0;
+  logic [WINDOW_BITS-1:0] window_after       = '0;
+  longint                init_rise_cycle [256];
+  int                    ctl_reset_edges     = 0;
+  logic                  ctl_ack_last        = 1'b0;
+  logic                  ctl_req_last        = 1'b0;
+
+  // measurement
+  bit                    logging             = 1'b0;
+  longint                accept_log [$];
+  bit                    probe_latency       = 1'b0;
+  longint                worst_latency       = 0;
+  longint                last_accept_cycle   = 0;
+  bit                    count_returns       = 1'b0;
+  int                    return_cycles       = 0;
+
+  initial begin
+    for (int tag = 0; tag < 256; tag++) begin
+      tag_state[tag]       = TAG_FREE;
+      tag_sequence[tag]    = 0;
+      tag_cycle[tag]       = 0;
+      init_rise_cycle[tag] = 0;
+      for (int line = 0; line < 64; line++)
+        line_class[tag][line] = -1;
+    end
+    presented = '{default: '0};
+  end
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  task automatic fail(string message);
+    errors++;
+    $display("ERROR cycle %0d (%0t): %s", cycle, $realtime, message);
+    if (errors >= 25) begin
+      $display("BENCH FAIL %s: stopped after %0d errors", test_name, errors);
+      $finish;
+    end
+  endtask
+
+  function automatic logic [DATA_BITS-1:0] random_data();
+    logic [DATA_BITS-1:0] value;
+    for (int word = 0; word < DATA_BITS / 32; word++)
+      value[32 * word +: 32] = $urandom;
+    return value;
+  endfunction
+
+  function automatic logic [DATA_BITS-1:0] bits_of_mask(logic [MASK_BITS-1:0] mask);
+    logic [DATA_BITS-1:0] bits;
+    for (int byte_index = 0; byte_index < MASK_BITS; byte_index++)
+      bits[8 * byte_index +: 8] = {8{mask[byte_index]}};
+    return bits;
+  endfunction
+
+  function automatic logic [LINE_ADDR_BITS-1:0] line_address(int index, int line);
+    return {window, 8'(index), 6'(line)};
+  endfunction
+
+  // one window bit flipped, or bit 21 and some low bits, so that every compared bit is
+  // exercised and the page stays clear of the windows that the tests move to
+  function automatic logic [LINE_ADDR_BITS-1:0] outside_address(int line);
+    logic [WINDOW_BITS-1:0] other;
+    if ($urandom_range(1) == 0)
+      other = window ^ (WINDOW_BITS'(1) << $urandom_range(WINDOW_BITS - 1));
+    else
+      other = window ^ {1'b1, 21'($urandom_range(4095))};
+    return {other, 8'($urandom), 6'(line)};
+  endfunction
+
+  function automatic logic [BASE_BITS-1:0] page_base(int index);
+    return {base_high + 21'(base_generation), 8'(index)};
+  endfunction
+
+  function automatic string kind_text(bit write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
+  function automatic string request_text(logic [1:0] opcode, logic [LINE_ADDR_BITS-1:0] address, logic [1:0] size);
+    string name;
+    case (opcode)
+      OP_READ:  name = "read";
+      OP_WRITE: name = "write";
+      OP_FREE:  name = "free";
+      default:  name = "reserved";
+    endcase
+    return $sformatf("%s page %h index %0d line %0d class %0d", name, address[35:6], address[13:6],
+                     address[5:0], size);
+  endfunction
+
+  task automatic push(logic [1:0] opcode, logic [LINE_ADDR_BITS-1:0] address, logic [1:0] size,
+                      int intended = -1);
+    request_t entry;
+    entry.opcode   = opcode;
+    entry.address  = address;
+    entry.size     = size;
+    entry.data     = random_data();
+    entry.intended = intended;
+    request_queue.push_back(entry);
+  endtask
+
+  function automatic int find_tag();
+    for (int step = 0; step < 256; step++) begin
+      int tag;
+      tag = (next_tag + step) % 256;
+      if (tag_state[tag] == TAG_FREE) begin
+        next_tag = (tag + 1) % 256;
+        return tag;
+      end
+    end
+    return -1;
+  endfunction
+
+  // ==========================================================================
+  // Traffic generators
+  // ==========================================================================
+
+  function automatic int written_line(int index, int lines);
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      int line;
+      line = $urandom_range(lines - 1);
+      if (model.pointer[index][line].valid)
+        return line;
+    end
+    return $urandom_range(lines - 1);
+  endfunction
+
+  // a class other than the line's last one, so that the write allocates
+  function automatic logic [1:0] changed_class(int index, int line, int classes);
+    int size;
+    size = $urandom_range(classes - 1);
+    if (size == line_class[index][line])
+      size = (size + 1) % classes;
+    line_class[index][line] = size;
+    return 2'(size);
+  endfunction
+
+  function automatic request_t make_request();
+    request_t entry;
+    int       index;
+    int       line;
+    int       choice;
+
+    entry.data     = random_data();
+    entry.intended = -1;
+    entry.size     = 2'($urandom);
+    generate_count++;
+
+    case (generator)
+      GEN_WORKLOAD: begin
+        index = traffic_pages[$urandom_range(traffic_pages.size() - 1)];
+        if ($urandom_range(1) == 0) begin
+          line          = $urandom_range(15);
+          entry.opcode  = OP_WRITE;
+          entry.size    = changed_class(index, line, 4);
+        end else begin
+          line          = written_line(index, 16);
+          entry.opcode  = OP_READ;
+        end
+        entry.address = line_address(index, line);
+      end
+
+      GEN_RANDOM: begin
+        choice = $urandom_range(99);
+        if (choice < 5) begin
+          entry.opcode  = 2'($urandom_range(2));
+          entry.address = outside_address($urandom_range(63));
+        end else if (choice < 9 && unmapped_pages.size() > 0) begin
+          entry.opcode  = 2'($urandom_range(2));
+          entry.address = line_address(unmapped_pages[$urandom_range(unmapped_pages.size() - 1)],
+                                       $urandom_range(63));
+        end else begin
+          if ($urandom_range(1) == 0)
+            index = hot_pages[$urandom_range(hot_pages.size() - 1)];
+          else
+            index = traffic_pages[$urandom_range(traffic_pages.size() - 1)];
+          line   = ($urandom_range(2) == 0) ? $urandom_range(3) : $urandom_range(39);
+          choice = $urandom_range(99);
+          if (choice < 40) begin
+            entry.opcode = OP_READ;
+            line         = written_line(index, 40);
+          end else if (choice < 84) begin
+            entry.opcode = OP_WRITE;
+          end else if (choice < 95) begin
+            entry.opcode = OP_FREE;
+          end else begin
+            entry.opcode = OP_INIT;
+          end
+          entry.address = line_address(index, line);
+        end
+      end
+
+      GEN_MISS: begin
+        entry.opcode  = 2'($urandom_range(2));
+        entry.address = outside_address($urandom_range(63));
+      end
+
+      // allocating writes, round robin over slices, a new line each pass
+      GEN_ALLOC: begin
+        index         = traffic_pages[(generate_count - 1) % traffic_pages.size()];
+        line          = 16 + ((generate_count - 1) / traffic_pages.size()) % 48;
+        entry.opcode  = OP_WRITE;
+        entry.size    = changed_class(index, line, 3);
+        entry.address = line_address(index, line);
+      end
+
+      // allocating writes to the even local pages of one slice, all in pointer bank 0
+      GEN_SLICE_WRITE: begin
+        index         = 4 * (2 * ((generate_count - 1) % 8)) + stream_slice;
+        line          = 56 + ((generate_count - 1) / 8) % 8;
+        entry.opcode  = OP_WRITE;
+        entry.size    = changed_class(index, line, 2);
+        entry.address = line_address(index, line);
+      end
+
+      GEN_SLICE_READ: begin
+        index         = 4 * (2 * ((generate_count - 1) % 8)) + stream_slice;
+        line          = 56 + $urandom_range(7);
+        entry.opcode  = OP_READ;
+        entry.address = line_address(index, line);
+      end
+
+      default: ;
+    endcase
+    return entry;
+  endfunction
+
+  task automatic start_generator(generator_t kind, int count, int interval, int spread = 0);
+    generator        = kind;
+    generate_count   = 0;
+    offer_interval   = interval;
+    offer_spread     = spread;
+    next_offer_cycle = cycle;
+    generate_left    = count;
+  endtask
+
+  // ==========================================================================
+  // Request, response and command ports
+  // ==========================================================================
+
+  task automatic present_request();
+    request_t entry;
+    bit       have;
+    bit       from_queue;
+    int       tag;
+
+    have       = 1'b0;
+    from_queue = 1'b0;
+    if (!presenting) begin
+      if (request_queue.size() > 0) begin
+        have       = 1'b1;
+        from_queue = 1'b1;
+      end else if (generate_left > 0 && cycle >= next_offer_cycle) begin
+        have = 1'b1;
+      end
+    end
+
+    if (have) begin
+      tag = find_tag();
+      if (tag >= 0) begin
+        if (from_queue) begin
+          entry = request_queue.pop_front();
+        end else begin
+          entry            = make_request();
+          generate_left    = generate_left - 1;
+          next_offer_cycle = cycle + offer_interval + $urandom_range(offer_spread);
+        end
+        presented      = entry;
+        presenting     = 1'b1;
+        tag_state[tag] = TAG_PRESENTED;
+        req_tag       <= 8'(tag);
+        req_addr      <= entry.address;
+        req_opcode    <= entry.opcode;
+        req_class     <= entry.size;
+        req_data      <= entry.data;
+      end
+    end
+
+    if (!presenting && idle_junk) begin
+      req_addr   <= {$urandom, 4'($urandom)};
+      req_opcode <= 2'($urandom);
+      req_class  <= 2'($urandom);
+      req_tag    <= 8'($urandom);
+      req_data   <= random_data();
+    end
+
+    req_valid <= presenting;
+  endtask
+
+  task automatic accept_request();
+    outcome_t outcome;
+    command_t command;
+
+    if (!(req_valid && req_ready))
+      return;
+
+    outcome = model.request(req_opcode, req_addr, req_class, req_data);
+
+    // An init holds the page loop for 16 cycles once ctl_req has crossed two flops, so a
+    // request accepted within 12 cycles of the PAGE_INIT request must still find the page unmapped.
+    if (outcome.fresh_allowed && cycle - init_rise_cycle[outcome.index] <= 12)
+      outcome.fresh_allowed = 1'b0;
+
+    // a read accepted while a WINDOW_BASE write is open may see the new window instead
+    if (window_write_open && req_opcode == OP_READ && req_addr[35:14] != window_after)
+      outcome.miss_allowed = 1'b1;
+
+    if (presented.intended >= 0 && int'(outcome.status) != presented.intended)
+      fail($sformatf("bench case: %s gives status %0d in the model, the case needs %0d",
+                     request_text(req_opcode, req_addr, req_class), outcome.status, presented.intended));
+
+    expected[req_tag]     = outcome;
+    tag_state[req_tag]    = TAG_ACCEPTED;
+    tag_sequence[req_tag] = accept_count;
+    tag_cycle[req_tag]    = cycle;
+
+    if (outcome.has_command) begin
+      command.order        = accept_count;
+      command.accept_cycle = cycle;
+      command.tag          = int'(req_tag);
+      command.outcome      = outcome;
+      pending_commands.push_back(command);
+    end
+
+    accept_count      = accept_count + 1;
+    outstanding       = outstanding + 1;
+    presenting        = 1'b0;
+    last_accept_cycle = cycle;
+    if (logging)
+      accept_log.push_back(cycle);
+  endtask
+
+  task automatic check_response();
+    outcome_t want;
+    bit       match;
+    int       tag;
+
+    if (!(rsp_valid && rsp_ready))
+      return;
+
+    tag = int'(rsp_tag);
+    if (tag_state[tag] != TAG_ACCEPTED) begin
+      fail($sformatf("response with tag %02h and status %0d, but no request with that tag is outstanding",
+                     rsp_tag, rsp_status));
+      return;
+    end
+
+    want  = expected[tag];
+    match = rsp_status == want.status && rsp_class == want.size && rsp_data == want.data;
+    if (!match && want.fresh_allowed)
+      match = rsp_status == ST_OK && rsp_class == 2'd0 && rsp_data == '0;
+    if (!match && want.miss_allowed && rsp_status == ST_MISS && rsp_class == 2'd0 && rsp_data == '0) begin
+      match = 1'b1;
+      foreach (pending_commands[position])
+        if (pending_commands[position].order == tag_sequence[tag]) begin
+          pending_commands.delete(position);
+          break;
+        end
+    end
+
+    if (!match) begin
+      int first_byte;
+      first_byte = -1;
+      for (int byte_index = 63; byte_index >= 0; byte_index--)
+        if (rsp_data[8 * byte_index +: 8] != want.data[8 * byte_index +: 8])
+          first_byte = byte_index;
+      fail($sformatf("response tag %02h (request %0d accepted at cycle %0d, index %0d): status %0d class %0d, expected status %0d class %0d; first wrong data byte %0d, low data %h expected %h",
+                     rsp_tag, tag_sequence[tag], tag_cycle[tag], want.index, rsp_status, rsp_class,
+                     want.status, want.size, first_byte, rsp_data[127:0], want.data[127:0]));
+    end
+
+    tag_state[tag] = TAG_FREE;
+    outstanding    = outstanding - 1;
+    response_count = response_count + 1;
+  endtask
+
+  task automatic check_command();
+    int       match;
+    outcome_t want;
+
+    if (!(mcmd_valid && mcmd_ready))
+      return;
+
+    match = -1;
+    for (int position = 0; position < pending_commands.size(); position++) begin
+      want = pending_commands[position].outcome;
+      if (want.command_write != mcmd_write || want.command_address != mcmd_addr)
+        continue;
+      if (int'(mcmd_tag[7:6]) != want.slice)
+        continue;
+      if (mcmd_write && (want.command_mask != mcmd_mask ||
+          ((mcmd_data ^ want.command_data) & bits_of_mask(mcmd_mask)) != '0))
+        continue;
+      match = position;
+      break;
+    end
+
+    if (match < 0) begin
+      string nearest;
+      nearest = "none pending at that address";
+      foreach (pending_commands[position]) begin
+        want = pending_commands[position].outcome;
+        if (want.command_address == mcmd_addr && want.command_write == mcmd_write) begin
+          nearest = $sformatf("request %0d (index %0d): mask %h slice %0d low data %h",
+                              pending_commands[position].order, want.index, want.command_mask,
+                              want.slice, want.command_data[127:0]);
+          break;
+        end
+      end
+      fail($sformatf("unexpected memory %s: address %h mask %h tag %02h low data %h; nearest expected: %s",
+                     kind_text(mcmd_write), mcmd_addr, mcmd_mask, mcmd_tag, mcmd_data[127:0], nearest));
+      return;
+    end
+
+    // bytes that two commands share must reach memory in acceptance order
+    want = pending_commands[match].outcome;
+    for (int position = 0; position < match; position++) begin
+      outcome_t older;
+      older = pending_commands[position].outcome;
+      if (older.command_address == mcmd_addr && (older.command_mask & want.command_mask) != '0 &&
+          (older.command_write || mcmd_write))
+        fail($sformatf("memory %s at %h for request %0d issued ahead of the %s of earlier request %0d",
+                       kind_text(mcmd_write), mcmd_addr, pending_commands[match].order,
+                       kind_text(older.command_write), pending_commands[position].order));
+    end
+
+    if (probe_latency && cycle - pending_commands[match].accept_cycle > worst_latency)
+      worst_latency = cycle - pending_commands[match].accept_cycle;
+
+    pending_commands.delete(match);
+  endtask
+
+  // a stalled valid must hold its word
+  task automatic check_handshakes();
+    if (response_stalled && !(rsp_valid && rsp_data == held_rsp_data &&
+                              held_rsp_fields == {4'b0, rsp_class, rsp_tag, rsp_status}))
+      fail("response changed or withdrawn while rsp_ready was low");
+    if (command_stalled && !(mcmd_valid && mcmd_data == held_cmd_data && mcmd_mask == held_cmd_mask &&
+                             held_cmd_fields == {mcmd_write, mcmd_addr, mcmd_tag}))
+      fail("memory command changed or withdrawn while mcmd_ready was low");
+
+    response_stalled = rsp_valid && !rsp_ready;
+    held_rsp_data    = rsp_data;
+    held_rsp_fields  = {4'b0, rsp_class, rsp_tag, rsp_status};
+    command_stalled  = mcmd_valid && !mcmd_ready;
+    held_cmd_data    = mcmd_data;
+    held_cmd_mask    = mcmd_mask;
+    held_cmd_fields  = {mcmd_write, mcmd_addr, mcmd_tag};
+  endtask
+
+  task automatic drive_response_ready();
+    if (response_hold_low)
+      rsp_ready <= 1'b0;
+    else if (response_stall_percent > 0)
+      rsp_ready <= ($urandom_range(99) >= response_stall_percent);
+    else
+      rsp_ready <= 1'b1;
+  endtask
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+
+    if (!rst_n) begin
+      reset_edges   = reset_edges + 1;
+      release_edges = 0;
+
+      // a request taken at the edge that starts a reset is lost with the rest
+      if (req_valid && req_ready && presenting) begin
+        tag_state[req_tag] = TAG_FREE;
+        presenting         = 1'b0;
+      end
+      if (reset_edges >= 8 && (req_ready || rsp_valid || mcmd_valid))
+        fail($sformatf("port active during core reset: req_ready %0b rsp_valid %0b mcmd_valid %0b",
+                       req_ready, rsp_valid, mcmd_valid));
+      response_stalled = 1'b0;
+      command_stalled  = 1'b0;
+    end else begin
+      reset_edges   = 0;
+      release_edges = release_edges + 1;
+      if (!ready_seen) begin
+        if (req_ready)
+          ready_seen = 1'b1;
+        else if (release_edges > 9) begin
+          fail("req_ready still low 9 cycles after the core reset ended");
+          ready_seen = 1'b1;
+        end
+      end
+      check_response();
+      check_command();
+      check_handshakes();
+      accept_request();
+    end
+
+    if (count_returns && mret_valid)
+      return_cycles++;
+
+    present_request();
+    drive_response_ready();
+
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: %0d cycles, %0d outstanding, %0d commands pending", cycle, outstanding,
+                     pending_commands.size()));
+      $display("BENCH FAIL %s: watchdog", test_name);
+      $finish;
+    end
+  end
+
+  // ==========================================================================
+  // Control port
+  // ==========================================================================
+
+  // the requester drives and samples at the falling edge of ctl_clk
+  always @(negedge ctl_clk) begin
+    if (!ctl_rst_n) begin
+      ctl_reset_edges = ctl_reset_edges + 1;
+      if (ctl_reset_edges >= 3 && ctl_ack)
+        fail("ctl_ack high during control reset");
+    end else begin
+      ctl_reset_edges = 0;
+      if (ctl_ack && !ctl_ack_last && !ctl_req_last)
+        fail("ctl_ack rose with no open request");
+    end
+    ctl_ack_last = ctl_ack;
+    ctl_req_last = ctl_req;
+  end
+
+  // four-phase access, driven from the falling edge of ctl_clk
+  task automatic control_run(control_op_t operation);
+    logic [31:0] value;
+    logic [31:0] want;
+    bit          known;
+    int          waited;
+    int          index;
+    bit          init_started;
+
+    index        = int'(operation.data[7:0]);
+    init_started = 1'b0;
+
+    ctl_write             = operation.write;
+    ctl_addr              = operation.address;
+    ctl_wdata             = operation.data;
+    ctl_req               = 1'b1;
+    control_open          = 1'b1;
+    control_acked         = 1'b0;
+    control_hit           = 1'b0;
+    control_aborted       = 1'b0;
+    control_rise_sequence = accept_count;
+    if (operation.write && operation.address == REG_PAGE_INIT) begin
+      init_started           = model.page_init_start(index);
+      init_rise_cycle[index] = cycle;
+    end
+
+    waited = 0;
+    do begin
+      @(negedge ctl_clk);
+      waited++;
+      if (waited > 4000) begin
+        fail($sformatf("no ctl_ack for access to %03h after 4000 control cycles", operation.address));
+        control_aborted = 1'b1;
+      end
+    end while (!ctl_ack && !control_aborted);
+
+    if (control_aborted) begin
+      control_open = 1'b0;
+      ctl_req      = 1'b0;
+      return;
+    end
+
+    value             = ctl_rdata;
+    control_acked     = 1'b1;
+    control_ack_cycle = cycle;
+    ctl_req           = 1'b0;
+
+    if (control_hit && !rst_n)
+      fail($sformatf("access to %03h acknowledged while the core was in reset", operation.address));
+
+    // every command of an earlier request must have left first
+    if (operation.write && !control_hit &&
+        (operation.address == REG_WINDOW_BASE || operation.address == REG_DIR_BASE)) begin
+      foreach (pending_commands[position])
+        if (pending_commands[position].order < control_rise_sequence) begin
+          fail($sformatf("write to %03h acknowledged before the command of request %0d left",
+                         operation.address, pending_commands[position].order));
+          break;
+        end
+    end
+
+    // effect
+    if (operation.write) begin
+      if (!control_hit) begin
+        if (init_started)
+          model.page_init_done(index);
+        model.control_write(operation.address, operation.data);
+      end
+    end else if (operation.raw) begin
+      control_value = value;
+    end else if (control_hit) begin
+      if (value != '0)
+        fail($sformatf("read of %03h open across a core reset returned %h, not 0", operation.address, value));
+    end else begin
+      want = model.control_read(operation.address, known);
+      if (known && value != want)
+        fail($sformatf("register %03h reads %h, expected %h", operation.address, value, want));
+    end
+
+    waited = 0;
+    do begin
+      @(negedge ctl_clk);
+      waited++;
+      if (waited > 100) begin
+        fail("ctl_ack stays high after ctl_req fell");
+        break;
+      end
+    end while (ctl_ack && !control_aborted);
+
+    control_open = 1'b0;
+  endtask
+
+  // one requester, so every access runs in this process
+  initial begin
+    control_op_t operation;
+    forever begin
+      @(negedge ctl_clk);
+      if (control_queue.size() > 0 && ctl_rst_n) begin
+        operation = control_queue.pop_front();
+        control_run(operation);
+        control_finished++;
+      end
+    end
+  end
+
+  task automatic post_control(bit write, logic [11:0] address, logic [31:0] data, bit raw = 1'b0);
+    control_op_t operation;
+    operation.write   = write;
+    operation.address = address;
+    operation.data    = data;
+    operation.raw     = raw;
+    control_queue.push_back(operation);
+    control_posted++;
+  endtask
+
+  function automatic bit control_busy();
+    return control_finished < control_posted;
+  endfunction
+
+  task automatic wait_control();
+    while (control_busy())
+      @(negedge ctl_clk);
+  endtask
+
+  // returns once the posted access has raised ctl_req
+  task automatic wait_control_open();
+    while (control_busy() && !control_open)
+      @(posedge clk);
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data);
+    post_control(1'b1, address, data);
+    wait_control();
+  endtask
+
+  task automatic check_register(logic [11:0] address);
+    post_control(1'b0, address, '0);
+    wait_control();
+  endtask
+
+  task automatic check_mapped();
+    for (int word = 0; word < 8; word++)
+      post_control(1'b0, REG_MAPPED + 12'(word), '0);
+    wait_control();
+  endtask
+
+  task automatic map_page(int index);
+    post_control(1'b1, REG_DIR_INDEX, 32'(index));
+    post_control(1'b1, REG_DIR_BASE, 32'(page_base(index)));
+    post_control(1'b1, REG_PAGE_INIT, 32'(index));
+    wait_control();
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic forget_requests();
+    for (int tag = 0; tag < 256; tag++)
+      if (tag_state[tag] == TAG_ACCEPTED)
+        tag_state[tag] = TAG_FREE;
+    outstanding = 0;
+    pending_commands.delete();
+  endtask
+
+  task automatic core_reset(int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    if (control_open && !control_acked)
+      control_hit = 1'b1;
+    model.reset_core();
+    forget_requests();
+    repeat (length) @(posedge clk);
+    @(negedge clk);
+    rst_n              = 1'b1;
+    ready_seen         = 1'b0;
+    core_release_cycle = cycle;
+  endtask
+
+  // the requester is reset with the port, so ctl_req falls at once
+  task automatic control_reset(int length);
+    @(negedge ctl_clk);
+    ctl_rst_n = 1'b0;
+    ctl_req   = 1'b0;
+    if (control_open)
+      control_aborted = 1'b1;
+    model.reset_control();
+    repeat (length) @(negedge ctl_clk);
+    @(posedge ctl_clk);
+    #4.0;
+    ctl_rst_n = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Sequencing
+  // ==========================================================================
+
+  function automatic bit quiet();
+    return request_queue.size() == 0 && !presenting && generate_left == 0 && outstanding == 0 &&
+           pending_commands.size() == 0 && u_memory.pending_returns() == 0;
+  endfunction
+
+  task automatic wait_quiet(int limit = 10000);
+    int waited;
+    waited = 0;
+    while (!quiet()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("not quiet after %0d cycles: %0d queued, %0d to generate, %0d outstanding, %0d commands pending",
+                       limit, request_queue.size(), generate_left, outstanding, pending_commands.size()));
+        foreach (tag_state[tag])
+          if (tag_state[tag] == TAG_ACCEPTED) begin
+            fail($sformatf("no response for tag %02h, request %0d accepted at cycle %0d (index %0d, status %0d)",
+                           tag, tag_sequence[tag], tag_cycle[tag], expected[tag].index, expected[tag].status));
+            break;
+          end
+        if (pending_commands.size() > 0)
+          fail($sformatf("command of request %0d never issued (%s at %h)", pending_commands[0].order,
+                         kind_text(pending_commands[0].outcome.command_write),
+                         pending_commands[0].outcome.command_address));
+        forget_requests();
+        request_queue.delete();
+        generate_left = 0;
+        break;
+      end
+    end
+    repeat (4) @(posedge clk);
+  endtask
+
+  task automatic wait_accepted(int limit = 5000);
+    int waited;
+    waited = 0;
+    while (request_queue.size() > 0 || presenting || generate_left > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("requests not accepted after %0d cycles", limit));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_commands(int limit = 5000);
+    int waited;
+    waited = 0;
+    while (pending_commands.size() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d memory commands still pending after %0d cycles", pending_commands.size(), limit));
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic power_up();
+    rst_n     = 1'b0;
+    ctl_rst_n = 1'b0;
+    repeat (40) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge ctl_clk);
+    ctl_rst_n = 1'b1;
+    repeat (4) @(posedge ctl_clk);
+  endtask
+
+  // clear CORE_RESET_SEEN, set the window, map pages 0 to count-1
+  task automatic setup_pages(int count);
+    write_register(REG_STATUS, 32'h1);
+    check_register(REG_STATUS);
+    check_register(REG_ID);
+    write_register(REG_WINDOW_BASE, 32'(window));
+    write_register(REG_DIR_STATE, 32'h0A);
+    for (int index = 0; index < count; index++)
+      map_page(index);
+    check_mapped();
+    traffic_pages.delete();
+    for (int index = 0; index < count; index++)
+      traffic_pages.push_back(index);
+  endtask
+
+  task automatic end_checks();
+    wait_quiet();
+    check_register(REG_DROPPED);
+    check_register(REG_STATUS);
+    check_register(REG_WINDOW_BASE);
+    check_mapped();
+  endtask
+
+  function automatic real rate_after(longint start);
+    longint count;
+    longint last;
+    count = 0;
+    last  = start;
+    foreach (accept_log[position])
+      if (accept_log[position] > start) begin
+        count++;
+        last = accept_log[position];
+      end
+    if (last == start)
+      return 0.0;
+    return 100.0 * real'(count) / real'(last - start);
+  endfunction
+
+  function automatic longint worst_interval();
+    longint worst;
+    worst = 0;
+    for (int position = 1; position < accept_log.size(); position++)
+      if (accept_log[position] - accept_log[position - 1] > worst)
+        worst = accept_log[position] - accept_log[position - 1];
+    return worst;
+  endfunction
+
+  task automatic show_intervals();
+    string text;
+    text = "";
+    for (int position = 1; position < accept_log.size(); position++)
+      text = {text, $sformatf(" %0d", accept_log[position] - accept_log[position - 1])};
+    $display("acceptance intervals:%s", text);
+  endtask
+
+  function automatic real mean_interval(int skip);
+    int last;
+    last = accept_log.size() - 1;
+    if (last <= skip)
+      return 0.0;
+    return real'(accept_log[last] - accept_log[skip]) / real'(last - skip);
+  endfunction
+
+  // ==========================================================================
+  // Tests: throughput and power
+  // ==========================================================================
+
+  // workload and quarter load
+  task automatic test_load(int interval, int count);
+    longint start;
+    setup_pages(256);
+    wait_cycles(50);
+    $display("FIGURE window_start_ns %0.1f", $realtime);
+
+    start = cycle;
+    accept_log.delete();
+    logging = 1'b1;
+    start_generator(GEN_WORKLOAD, count, interval);
+    wait_accepted(count * interval * 2 + 1000);
+    logging = 1'b0;
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+    if (interval == 1)
+      $display("FIGURE sustained_rate_pct %0.2f", rate_after(start + 200));
+    $display("accepted %0d requests in %0d cycles", accept_log.size(), last_accept_cycle - start);
+    end_checks();
+  endtask
+
+  task automatic test_idle();
+    setup_pages(256);
+    for (int index = 0; index < 256; index++)
+      push(OP_WRITE, line_address(index, 0), 2'($urandom));
+    wait_quiet();
+    $display("FIGURE window_start_ns %0.1f", $realtime);
+    wait_cycles(4000);
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+    end_checks();
+  endtask
+
+  task automatic test_rates();
+    longint start;
+    real    write_mean;
+    real    read_mean;
+    longint page_worst;
+
+    setup_pages(64);
+
+    // allocating writes over all slices
+    start = cycle;
+    accept_log.delete();
+    logging = 1'b1;
+    start_generator(GEN_ALLOC, 1600, 1);
+    wait_accepted();
+    logging = 1'b0;
+    $display("FIGURE alloc_rate_pct %0.2f", rate_after(start + 200));
+    wait_quiet();
+
+    // uncontended reads, acceptance to mcmd_valid
+    worst_latency = 0;
+    probe_latency = 1'b1;
+    for (int count = 0; count < 32; count++) begin
+      int index;
+      index = traffic_pages[$urandom_range(traffic_pages.size() - 1)];
+      push(OP_READ, line_address(index, 16 + $urandom_range(15)), 2'd0, ST_OK);
+      wait_quiet(2000);
+      wait_cycles($urandom_range(3));
+    end
+    probe_latency = 1'b0;
+    $display("FIGURE read_command_cycles %0d", worst_latency);
+
+    // allocating writes to one page, then to one line
+    accept_log.delete();
+    logging = 1'b1;
+    for (int line = 0; line < 16; line++)
+      push(OP_WRITE, line_address(61, line), 2'd0, ST_OK);
+    wait_accepted();
+    logging = 1'b0;
+    page_worst = worst_interval();
+    $display("one page: worst acceptance interval %0d cycles", page_worst);
+    show_intervals();
+    wait_quiet();
+
+    accept_log.delete();
+    logging = 1'b1;
+    for (int count = 0; count < 24; count++)
+      push(OP_WRITE, line_address(62, 5), 2'(1 + count % 2), ST_OK);
+    wait_accepted();
+    logging = 1'b0;
+    $display("one line: worst acceptance interval %0d cycles", worst_interval());
+    show_intervals();
+    if (worst_interval() > page_worst)
+      page_worst = worst_interval();
+    $display("one line: mean acceptance interval %0.2f cycles over the last 12", mean_interval(accept_log.size() - 13));
+    $display("FIGURE page_loop_cycles %0d", page_worst);
+    wait_quiet();
+
+    // one slice, allocating writes to one pointer bank, then reads
+    stream_slice = 2;
+    accept_log.delete();
+    logging = 1'b1;
+    start_generator(GEN_SLICE_WRITE, 400, 1);
+    wait_accepted();
+    logging = 1'b0;
+    write_mean = mean_interval(16);
+    wait_quiet();
+
+    accept_log.delete();
+    logging = 1'b1;
+    start_generator(GEN_SLICE_READ, 400, 1);
+    wait_accepted();
+    logging = 1'b0;
+    read_mean = mean_interval(16);
+    $display("slice stream: allocating writes %0.3f, reads %0.3f cycles", write_mean, read_mean);
+    $display("FIGURE slice_interval_cycles %0.3f", (write_mean > read_mean) ? write_mean : read_mean);
+    end_checks();
+  endtask
+
+  // ==========================================================================
+  // Tests: hazards and allocation
+  // ==========================================================================
+
+  // reads and allocating writes to one line while returns arrive every cycle
+  task automatic test_hazards();
+    setup_pages(64);
+    memory_stall_percent   = 20;
+    response_stall_percent = 20;
+
+    for (int round = 0; round < 8; round++) begin
+      int slice;
+      int page;
+      int line;
+      int held;
+      slice = round % 4;
+      page  = 16 + 4 * (round / 4) + slice;
+      line  = 9 + round;
+
+      for (int index = slice; index < 16; index += 4)
+        for (int other = 0; other < 14; other++)
+          push(OP_WRITE, line_address(index, other), 2'($urandom));
+      wait_quiet();
+
+      // park reads in the slice until nearly every slot holds one
+      memory_hold = 1'b1;
+      held        = 48 + round;
+      for (int count = 0; count < held; count++)
+        push(OP_READ, line_address(slice + 4 * (count % 4), count % 14), 2'd0, ST_OK);
+      wait_accepted();
+      wait_commands();
+      wait_cycles(64);
+      memory_hold   = 1'b0;
+      return_cycles = 0;
+      count_returns = 1'b1;
+
+      push(OP_WRITE, line_address(page, line), 2'd0, ST_OK);
+      push(OP_READ,  line_address(page, line), 2'd0, ST_OK);
+      push(OP_WRITE, line_address(page, line), 2'd1, ST_OK);
+      push(OP_READ,  line_address(page, line), 2'd0, ST_OK);
+      push(OP_READ,  line_address(page, line), 2'd0, ST_OK);
+      push(OP_WRITE, line_address(page, line), 2'd1, ST_OK);
+      push(OP_READ,  line_address(page, line), 2'd0, ST_OK);
+      push(OP_WRITE, line_address(page, line), 2'd3, ST_OK);
+      push(OP_WRITE, line_address(page, line), 2'd2, ST_OK);
+      push(OP_READ,  line_address(page, line), 2'd0, ST_OK);
+      push(OP_FREE,  line_address(page, line), 2'd0, ST_OK);
+      push(OP_READ,  line_address(page, line), 2'd0, ST_OK);
+      push(OP_WRITE, line_address(page, line), 2'd0, ST_OK);
+      push(OP_WRITE, line_address(page, line + 1), 2'd0, ST_OK);
+      push(OP_WRITE, line_address(page, line + 2), 2'd1, ST_OK);
+      push(OP_READ,  line_address(page, line + 1), 2'd0, ST_OK);
+      push(OP_WRITE, line_address(page, line + 1), 2'd3, ST_OK);
+      push(OP_READ,  line_address(page, line), 2'd0, ST_OK);
+      push(OP_READ,  line_address(page, line + 1), 2'd0, ST_OK);
+      push(OP_FREE,  line_address(page, line + 2), 2'd0, ST_OK);
+      push(OP_WRITE, line_address(page, line + 3), 2'd1, ST_OK);
+      push(OP_READ,  line_address(page, line + 2), 2'd0, ST_OK);
+      push(OP_READ,  line_address(page, line + 3), 2'd0, ST_OK);
+
+      // allocating writes to two pages of one pointer bank, back to back
+      for (int count = 0; count < 8; count++)
+        push(OP_WRITE, line_address(slice + 8 * (count % 2), 20 + round + count / 2), 2'(count % 3), ST_OK);
+
+      wait_cycles(held + 2);
+      count_returns = 1'b0;
+      if (return_cycles < held)
+        fail($sformatf("bench: only %0d returns in the %0d cycles after release", return_cycles, held));
+      for (int count = 0; count < 16; count++)
+        push(OP_READ, line_address(slice + 4 * (count % 4), count % 14), 2'd0, ST_OK);
+      wait_quiet();
+    end
+    end_checks();
+  endtask
+
+  task automatic test_space();
+    int full;
+    int broken;
+    setup_pages(16);
+    memory_stall_percent   = 20;
+    response_stall_percent = 20;
+    full   = 7;
+    broken = 12;
+
+    // full region
+    for (int line = 0; line < 32; line++)
+      push(OP_WRITE, line_address(full, line), 2'd3, ST_OK);
+    push(OP_WRITE, line_address(full, 32), 2'd0, ST_NOSPACE);
+    push(OP_READ,  line_address(full, 32), 2'd0, ST_OK);
+    push(OP_WRITE, line_address(full, 0),  2'd3, ST_OK);
+    push(OP_WRITE, line_address(full, 1),  2'd2, ST_OK);
+    push(OP_WRITE, line_address(full, 33), 2'd2, ST_OK);
+    push(OP_WRITE, line_address(full, 34), 2'd0, ST_NOSPACE);
+    push(OP_WRITE, line_address(full, 2),  2'd1, ST_OK);
+    push(OP_WRITE, line_address(full, 34), 2'd1, ST_OK);
+    push(OP_WRITE, line_address(full, 35), 2'd0, ST_OK);
+    push(OP_WRITE, line_address(full, 36), 2'd0, ST_OK);
+    push(OP_WRITE, line_address(full, 37), 2'd1, ST_OK);
+    push(OP_WRITE, line_address(full, 38), 2'd0, ST_NOSPACE);
+    push(OP_WRITE, line_address(full, 3),  2'd3, ST_OK);
+    for (int line = 0; line < 40; line++)
+      push(OP_READ, line_address(full, line), 2'd0, ST_OK);
+    wait_quiet();
+
+    // fragmented region, 256 bytes free in 32-byte blocks and none of 64
+    for (int line = 0; line < 32; line++)
+      push(OP_WRITE, line_address(broken, line), 2'd3, ST_OK);
+    for (int line = 0; line < 16; line++)
+      push(OP_WRITE, line_address(broken, line), 2'd2, ST_OK);
+    for (int line = 32; line < 40; line++)
+      push(OP_WRITE, line_address(broken, line), 2'd3, ST_OK);
+    push(OP_WRITE, line_address(broken, 40), 2'd0, ST_NOSPACE);
+    for (int line = 0; line < 16; line += 2)
+      push(OP_FREE, line_address(broken, line), 2'd0, ST_OK);
+    push(OP_WRITE, line_address(broken, 40), 2'd3, ST_NOSPACE);
+    push(OP_WRITE, line_address(broken, 41), 2'd2, ST_OK);
+    push(OP_WRITE, line_address(broken, 42), 2'd0, ST_OK);
+    push(OP_FREE,  line_address(broken, 1),  2'd0, ST_OK);
+    push(OP_FREE,  line_address(broken, 42), 2'd0, ST_OK);
+    push(OP_WRITE, line_address(broken, 40), 2'd3, ST_NOSPACE);
+    push(OP_FREE,  line_address(broken, 41), 2'd0, ST_OK);
+    push(OP_WRITE, line_address(broken, 40), 2'd3, ST_OK);
+    push(OP_WRITE, line_address(broken, 5),  2'd3, ST_OK);
+    push(OP_WRITE, line_address(broken, 43), 2'd2, ST_OK);
+    push(OP_WRITE, line_address(broken, 3),  2'd3, ST_NOSPACE);
+    for (int line = 0; line < 44; line++)
+      push(OP_READ, line_address(broken, line), 2'd0, ST_OK);
+    wait_quiet();
+
+    // router answers and invalid lines
+    for (int opcode = 0; opcode < 3; opcode++) begin
+      push(2'(opcode), outside_address(3), 2'd1, ST_MISS);
+      push(2'(opcode), line_address(40 + opcode, 3), 2'd1, ST_UNMAPPED);
+    end
+    push(OP_INIT, line_address(full, 0), 2'd3, ST_OK);
+    push(OP_INIT, line_address(3, 8), 2'd0, ST_OK);
+    push(OP_INIT, line_address(44, 8), 2'd0, ST_OK);
+    push(OP_INIT, outside_address(8), 2'd0, ST_OK);
+    push(OP_READ, line_address(full, 0), 2'd0, ST_OK);
+    push(OP_FREE, line_address(3, 50), 2'd0, ST_OK);
+    push(OP_READ, line_address(3, 50), 2'd0, ST_OK);
+    push(OP_FREE, line_address(full, 63), 2'd0, ST_OK);
+    push(OP_READ, line_address(full, 35), 2'd0, ST_OK);
+    end_checks();
+  endtask
+
+  // ==========================================================================
+  // Tests: remapping and window changes
+  // ==========================================================================
+
+  task automatic test_remap();
+    int          page;
+    logic [21:0] old_window;
+    setup_pages(16);
+    memory_stall_percent   = 20;
+    response_stall_percent = 20;
+    page = 5;
+
+    // a used page
+    push(OP_WRITE, line_address(page, 0),  2'd3, ST_OK);
+    push(OP_WRITE, line_address(page, 9),  2'd2, ST_OK);
+    push(OP_WRITE, line_address(page, 17), 2'd1, ST_OK);
+    push(OP_WRITE, line_address(page, 63), 2'd0, ST_OK);
+    push(OP_READ,  line_address(page, 9),  2'd0, ST_OK);
+    wait_quiet();
+
+    // directory rewrite unmaps it
+    base_generation = 1;
+    write_register(REG_DIR_INDEX, 32'(page));
+    write_register(REG_DIR_BASE, 32'(page_base(page)));
+    check_register(REG_DIR_BASE);
+    check_register(REG_MAPPED);
+    push(OP_READ,  line_address(page, 9), 2'd0, ST_UNMAPPED);
+    push(OP_WRITE, line_address(page, 9), 2'd0, ST_UNMAPPED);
+    wait_quiet();
+
+    // reads run during the init, then traffic right behind it
+    post_control(1'b1, REG_PAGE_INIT, 32'(page));
+    wait_control_open();
+    while (control_busy()) begin
+      if (request_queue.size() == 0)
+        push(($urandom_range(3) == 0) ? OP_FREE : OP_READ, line_address(page, 9 + 8 * $urandom_range(1)), 2'd0);
+      wait_cycles(1);
+    end
+    push(OP_READ,  line_address(page, 9),  2'd0, ST_OK);
+    push(OP_WRITE, line_address(page, 9),  2'd3, ST_OK);
+    push(OP_READ,  line_address(page, 9),  2'd0, ST_OK);
+    push(OP_WRITE, line_address(page, 0),  2'd0, ST_OK);
+    push(OP_WRITE, line_address(page, 17), 2'd1, ST_OK);
+    push(OP_READ,  line_address(page, 0),  2'd0, ST_OK);
+    push(OP_READ,  line_address(page, 17), 2'd0, ST_OK);
+    push(OP_READ,  line_address(page, 63), 2'd0, ST_OK);
+    push(OP_FREE,  line_address(page, 9),  2'd0, ST_OK);
+    push(OP_WRITE, line_address(page, 9),  2'd2, ST_OK);
+    push(OP_WRITE, line_address(page, 10), 2'd3, ST_OK);
+    push(OP_READ,  line_address(page, 9),  2'd0, ST_OK);
+    push(OP_READ,  line_address(page, 10), 2'd0, ST_OK);
+    wait_quiet();
+    check_mapped();
+
+    // init of a used page right behind requests to it
+    for (int line = 0; line < 8; line++)
+      push(OP_WRITE, line_address(6, 8 * line), 2'(line % 4), ST_OK);
+    push(OP_READ, line_address(6, 8), 2'd0, ST_OK);
+    wait_accepted();
+    write_register(REG_PAGE_INIT, 32'd6);
+    push(OP_READ,  line_address(6, 8),  2'd0, ST_OK);
+    push(OP_WRITE, line_address(6, 16), 2'd3, ST_OK);
+    push(OP_READ,  line_address(6, 16), 2'd0, ST_OK);
+    wait_quiet();
+
+    // window change while the memory holds every command
+    memory_ready_low = 1'b1;
+    for (int count = 0; count < 48; count++) begin
+      int index;
+      index = count % 16;
+      if (count < 32)
+        push(OP_WRITE, line_address(index, 20 + count / 16), 2'($urandom), ST_OK);
+      else
+        push(OP_READ, line_address(index, 20), 2'd0, ST_OK);
+    end
+    wait_accepted();
+    old_window        = window;
+    window            = window ^ 22'h15A5A;
+    window_after      = window;
+    window_write_open = 1'b1;
+    post_control(1'b1, REG_WINDOW_BASE, 32'(window));
+    wait_control_open();
+    push(OP_READ, {old_window ^ 22'h3, 8'd1, 6'd0}, 2'd0, ST_MISS);
+    push(OP_WRITE, {old_window ^ 22'h3, 8'd2, 6'd0}, 2'd0, ST_MISS);
+    for (int index = 0; index < 4; index++)
+      push(OP_READ, {old_window, 8'(index), 6'd20}, 2'd0);
+    wait_cycles(400);
+    if (!control_busy())
+      fail("WINDOW_BASE write finished while memory commands were still held");
+    memory_ready_low = 1'b0;
+    wait_control();
+    window_write_open = 1'b0;
+    wait_quiet();
+    check_register(REG_WINDOW_BASE);
+    check_mapped();
+    push(OP_READ, {old_window, 8'd1, 6'd20}, 2'd0, ST_MISS);
+    push(OP_READ, line_address(1, 20), 2'd0, ST_UNMAPPED);
+    wait_quiet();
+
+    // region of page 0 moves to page 1 in another slice
+    base_generation = 2;
+    map_page(0);
+    map_page(1);
+    memory_ready_low = 1'b1;
+    push(OP_WRITE, line_address(0, 4), 2'd3, ST_OK);
+    wait_accepted();
+    write_register(REG_DIR_INDEX, 32'd1);
+    post_control(1'b1, REG_DIR_BASE, 32'(page_base(0)));
+    wait_cycles(300);
+    if (!control_busy())
+      fail("DIR_BASE write finished while a memory write was still held");
+    memory_ready_low = 1'b0;
+    wait_control();
+    write_register(REG_PAGE_INIT, 32'd1);
+    push(OP_WRITE, line_address(1, 7), 2'd3, ST_OK);
+    push(OP_READ,  line_address(1, 7), 2'd0, ST_OK);
+    wait_quiet();
+    write_register(REG_DIR_INDEX, 32'd0);
+    base_generation = 3;
+    write_register(REG_DIR_BASE, 32'(page_base(0)));
+    push(OP_READ, line_address(1, 7), 2'd0, ST_OK);
+    push(OP_READ, line_address(0, 4), 2'd0, ST_UNMAPPED);
+    end_checks();
+  endtask
+
+  // ==========================================================================
+  // Tests: control port
+  // ==========================================================================
+
+  task automatic control_sequence();
+    longint start;
+    check_register(REG_ID);
+    check_register(REG_STATUS);
+    write_register(REG_STATUS, 32'h1);
+    check_register(REG_STATUS);
+    check_register(REG_WINDOW_BASE);
+    write_register(REG_DIR_INDEX, 32'h3C);
+    check_register(REG_DIR_INDEX);
+    write_register(REG_DIR_INDEX, 32'hFFFF_FF31);
+    check_register(REG_DIR_INDEX);
+    write_register(REG_DIR_STATE, 32'hFFFF_FFF7);
+    check_register(REG_DIR_STATE);
+    base_generation = 5;
+    write_register(REG_DIR_BASE, {3'b111, page_base(49)});
+    check_register(REG_DIR_BASE);
+    write_register(REG_DIR_STATE, 32'h2);
+    check_register(REG_DIR_STATE);
+
+    // a directory access gets a cycle within 17 even at full load
+    start = cycle;
+    check_register(REG_DIR_BASE);
+    $display("DIR_BASE read under full traffic took %0d cycles", cycle - start);
+    if (cycle - start > 200)
+      fail($sformatf("DIR_BASE read under full traffic took %0d cycles", cycle - start));
+    check_register(REG_DIR_STATE);
+    write_register(REG_PAGE_INIT, 32'd49);
+    check_register(REG_PAGE_INIT);
+    check_mapped();
+    check_register(REG_DROPPED);
+    check_register(12'h008);
+    check_register(12'h00F);
+    check_register(12'h018);
+    check_register(12'h7FF);
+    check_register(12'hFFF);
+    write_register(12'h008, 32'hFFFF_FFFF);
+    check_register(12'h008);
+    write_register(REG_ID, 32'h0);
+    check_register(REG_ID);
+    write_register(REG_MAPPED + 12'd1, 32'h0);
+    check_mapped();
+    write_register(REG_DIR_BASE, 32'(page_base(49)));
+    check_register(REG_MAPPED + 12'd1);
+    write_register(REG_DIR_INDEX, 32'd50);
+    write_register(REG_DIR_BASE, 32'(page_base(50)));
+    write_register(REG_PAGE_INIT, 32'd50);
+    check_mapped();
+  endtask
+
+  task automatic test_control();
+    logic [21:0] new_window;
+    setup_pages(48);
+    memory_stall_percent   = 20;
+    response_stall_percent = 20;
+
+    // every register under full traffic
+    start_generator(GEN_WORKLOAD, 100000, 1);
+    control_sequence();
+    generate_left = 0;
+    wait_quiet();
+
+    // returns with no outstanding read are dropped and counted
+    for (int count = 0; count < 260; count++) begin
+      u_memory.inject_spurious(8'hC0 | 8'(count % 64));
+      model.count_dropped(3);
+    end
+    for (int count = 0; count < 5; count++) begin
+      u_memory.inject_spurious(8'h40 | 8'(count));
+      model.count_dropped(1);
+    end
+    wait_quiet();
+    check_register(REG_DROPPED);
+    write_register(REG_DROPPED, 32'h0);
+    check_register(REG_DROPPED);
+
+    // router responses held back by rsp_ready
+    response_hold_low = 1'b1;
+    for (int count = 0; count < 300; count++) begin
+      case (count % 10)
+        3:       push(OP_READ, line_address(60, count % 64), 2'd0, ST_UNMAPPED);
+        6:       push(OP_READ, line_address(count % 48, 0), 2'd0, ST_OK);
+        default: push(2'($urandom_range(2)), outside_address(count % 64), 2'($urandom), ST_MISS);
+      endcase
+    end
+    wait_cycles(1500);
+    $display("%0d requests held inside the store with rsp_ready low", accept_count - response_count);
+    response_hold_low = 1'b0;
+    wait_quiet();
+
+    // window write under traffic that misses both windows
+    new_window = window ^ 22'h1111;
+    start_generator(GEN_MISS, 100000, 1);
+    write_register(REG_WINDOW_BASE, 32'(new_window));
+    generate_left = 0;
+    window = new_window;
+    check_register(REG_WINDOW_BASE);
+    check_mapped();
+    end_checks();
+  endtask
+
+  // ==========================================================================
+  // Tests: resets
+  // ==========================================================================
+
+  task automatic test_core_reset();
+    setup_pages(32);
+    memory_stall_percent   = 20;
+    response_stall_percent = 20;
+
+    // in mid-traffic
+    start_generator(GEN_WORKLOAD, 600, 1);
+    wait_cycles(300);
+    $display("core reset with %0d requests outstanding and %0d commands pending", outstanding,
+             pending_commands.size());
+    core_reset(40);
+    generate_left = 0;
+    push(OP_READ, line_address(4, 1), 2'd0);
+    push(OP_READ, {22'h0, 8'd4, 6'd1}, 2'd0, ST_UNMAPPED);
+    push(OP_WRITE, outside_address(0), 2'd0, ST_MISS);
+    push(OP_INIT, {22'h0, 8'd4, 6'd1}, 2'd0, ST_OK);
+    wait_quiet();
+    check_register(REG_STATUS);
+    check_register(REG_WINDOW_BASE);
+    check_register(REG_DIR_INDEX);
+    check_register(REG_DIR_STATE);
+    check_register(REG_DROPPED);
+    check_mapped();
+
+    // PAGE_INIT does nothing while CORE_RESET_SEEN is set
+    write_register(REG_WINDOW_BASE, 32'(window));
+    map_page(3);
+    check_mapped();
+    push(OP_READ, line_address(3, 0), 2'd0, ST_UNMAPPED);
+    wait_quiet();
+    write_register(REG_STATUS, 32'h1);
+    check_register(REG_STATUS);
+    write_register(REG_PAGE_INIT, 32'd3);
+    check_mapped();
+    push(OP_WRITE, line_address(3, 0), 2'd2, ST_OK);
+    push(OP_READ,  line_address(3, 0), 2'd0, ST_OK);
+    wait_quiet();
+
+    // register read open across a core reset
+    post_control(1'b0, REG_ID, '0);
+    wait_control_open();
+    core_reset(40);
+    wait_control();
+    if (control_ack_cycle <= core_release_cycle)
+      fail("access open across the core reset was acknowledged before the reset ended");
+
+    // window write held by the drain when the reset comes
+    write_register(REG_STATUS, 32'h1);
+    write_register(REG_WINDOW_BASE, 32'(window));
+    for (int index = 0; index < 8; index++)
+      map_page(index);
+    memory_ready_low = 1'b1;
+    for (int count = 0; count < 16; count++)
+      push(OP_WRITE, line_address(count % 8, count / 8), 2'($urandom), ST_OK);
+    wait_accepted();
+    post_control(1'b1, REG_WINDOW_BASE, 32'(window ^ 22'h3));
+    wait_cycles(100);
+    if (!control_busy())
+      fail("WINDOW_BASE write finished while memory commands were still held");
+    core_reset(40);
+    memory_ready_low = 1'b0;
+    wait_control();
+    check_register(REG_WINDOW_BASE);
+
+    // PAGE_INIT open across a core reset
+    write_register(REG_STATUS, 32'h1);
+    write_register(REG_WINDOW_BASE, 32'(window));
+    write_register(REG_DIR_INDEX, 32'd5);
+    write_register(REG_DIR_BASE, 32'(page_base(5)));
+    post_control(1'b1, REG_PAGE_INIT, 32'd5);
+    wait_control_open();
+    wait_cycles(1);
+    core_reset(40);
+    wait_control();
+    check_mapped();
+    check_register(REG_STATUS);
+
+    // working again after a fresh setup
+    setup_pages(16);
+    start_generator(GEN_WORKLOAD, 400, 1);
+    end_checks();
+  endtask
+
+  task automatic test_ctl_reset();
+    longint      accepted_before;
+    setup_pages(32);
+    memory_stall_percent   = 20;
+    response_stall_percent = 20;
+    start_generator(GEN_WORKLOAD, 100000, 1);
+    wait_cycles(100);
+
+    // reset in the middle of a DIR_STATE write, which may or may not take effect
+    post_control(1'b1, REG_DIR_STATE, 32'h15);
+    wait_control_open();
+    accepted_before = accept_count;
+    control_reset(5);
+    check_register(REG_ID);
+    check_register(REG_STATUS);
+    post_control(1'b0, REG_DIR_STATE, '0, 1'b1);
+    wait_control();
+    if (control_value != 32'h0A && control_value != 32'h15)
+      fail($sformatf("DIR_STATE reads %h after a reset of its write, expected 0a or 15", control_value));
+    model.dir_state = control_value[4:0];
+    if (accept_count - accepted_before < 20)
+      fail($sformatf("only %0d requests accepted across the control reset", accept_count - accepted_before));
+
+    // reset in the middle of a read
+    post_control(1'b0, REG_MAPPED, '0);
+    wait_control_open();
+    repeat (2) @(negedge ctl_clk);
+    control_reset(4);
+    check_register(REG_WINDOW_BASE);
+    check_mapped();
+    check_register(REG_STATUS);
+    write_register(REG_STATUS, 32'h1);
+    check_register(REG_STATUS);
+    map_page(40);
+    check_mapped();
+    generate_left = 0;
+    end_checks();
+  endtask
+
+  // ==========================================================================
+  // Test: random mix
+  // ==========================================================================
+
+  task automatic test_random();
+    setup_pages(16);
+    for (int index = 32; index < 48; index++)
+      unmapped_pages.push_back(index);
+    hot_pages = '{0, 1, 2, 3};
+    memory_stall_percent   = 30;
+    response_stall_percent = 30;
+    idle_junk              = 1'b1;
+    memory_junk            = 1'b1;
+    start_generator(GEN_RANDOM, 6000, 1, 2);
+
+    // map more pages and read registers while traffic runs
+    for (int index = 16; index < 32; index++) begin
+      if (index % 3 == 0) begin
+        check_register(REG_DROPPED);
+        check_register(REG_MAPPED);
+      end
+      map_page(index);
+      traffic_pages.push_back(index);
+      if (generate_left == 0)
+        break;
+    end
+    wait_accepted(100000);
+    end_checks();
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    int seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+
+    // each run gets its own window and region bases
+    for (int position = 0; position < test_name.len(); position++)
+      seed = seed * 31 + int'(test_name[position]);
+    void'($urandom(seed));
+
+    model     = new();
+    window    = 22'(($urandom & 22'h3FFFFE) | 22'h100);
+    base_high = 21'($urandom) | 21'h1000;
+
+    power_up();
+
+    case (test_name)
+      "workload":   test_load(1, 4000);
+      "quarter":    test_load(4, 1000);
+      "idle":       test_idle();
+      "rates":      test_rates();
+      "hazards":    test_hazards();
+      "space":      test_space();
+      "remap":      test_remap();
+      "control":    test_control();
+      "core_reset": test_core_reset();
+      "ctl_reset":  test_ctl_reset();
+      "random":     test_random();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    errors += u_memory.errors;
+    $display("%s: %0d requests, %0d responses, %0d memory reads, %0d memory writes, %0d cycles",
+             test_name, accept_count, response_count, u_memory.reads, u_memory.writes, cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  end
+
+endmodule

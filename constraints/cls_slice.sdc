@@ -1,0 +1,81 @@
+# ============================================================================
+# cls_slice.sdc
+# Slice timing constraints, modes func and shift
+# ============================================================================
+
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} elseif {![info exists mode]} {
+  set mode func
+}
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+set period [dict get {func 1176 shift 10000} $mode]
+
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# The SRAM macros have a typical view only, so they take 10% either way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# scan_mode reaches no logic in the slice, whose reset is synchronized at the
+# top, so only scan_en is held.
+if {$mode eq "shift"} {
+  # Shift holds scan_en high for the whole load and unload.
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# ----------------------------------------------------------------------------
+# Port environment
+# ----------------------------------------------------------------------------
+
+# Timing views for the top are written without a driver, because a driving
+# cell on clk would be counted into every arc of the view.
+if {![info exists ::env(SDC_NO_DRIVER)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The top places a register beside every slice pin, so each budget splits one
+# period between that register and the slice (share, and ps in func).
+#   inputs   0.40  470  top flop, repeated wire to the pin, and the spread
+#                       between the two levels' mean clock arrivals
+#   grants   0.60  706  the top's round-robin arbiter also lies between its
+#                       request registers and the pin, while the slice uses a
+#                       grant only at a clock-gate enable and a few flops
+#   outputs  0.40  470  wire from the pin to the top's capture register
+set input_share  0.40
+set grant_share  0.60
+set output_share 0.40
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set grants [get_ports {rsp_grant cmd_grant}]
+set data_inputs [get_ports -filter "direction == input" {in_* ret_* rst_n scan_*}]
+
+set_input_delay {*}$outside -max [expr {$input_share * $period}] $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+
+set_input_delay {*}$outside -max [expr {$grant_share * $period}] $grants
+set_input_delay {*}$outside -min 0 $grants
+
+set_output_delay {*}$outside -max [expr {$output_share * $period}] [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,0 +1,68 @@
+# ============================================================================
+# place.tcl
+# Slice global and detailed placement
+# ============================================================================
+
+source $::env(FLOW_COMMON)/platform.tcl
+source $::env(FLOW_COMMON)/scan.tcl
+source $::env(FLOW_COMMON)/checks.tcl
+
+read_db pdn.odb
+read_timing_views
+read_sdc $::env(SLICE_SDC)
+set_wire_models
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_dont_use $dont_use_cells
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -routability_driven -density 0.60
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+set lengths [stitch_scan_chains 16 500 10.0]
+puts "scan chains: $lengths"
+
+# ----------------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+# Global-route parasitics read about 60 ps worse than placement's here, so
+# repair aims 50 ps past zero.
+repair_timing -setup -setup_margin 50
+
+detailed_placement
+optimize_mirroring
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+global_connect
+check_placement -verbose
+check_macros
+check_supplies
+check_constrained
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_design_area
+
+write_db place.odb

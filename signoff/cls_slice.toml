@@ -1,0 +1,52 @@
+# ============================================================================
+# cls_slice.toml
+# Sign-off configuration of the slice partition
+# ============================================================================
+
+include = "signoff/cls_slice.limits.toml"
+design  = "designs/cls_slice.json"
+patience = 3
+
+[files]
+synth = "build/flow/cls_slice/synth.v"
+odb   = "build/flow/cls_slice/final.odb"
+gds   = "build/flow/cls_slice/final.gds"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/sram/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/sram/fakeram7_64x256.v"]
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/cls_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cls_slice.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched by location after synthesis"
+
+# the top's directory, which the bench around the slice needs
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["tb/sram/fakeram7_256x34.v"]

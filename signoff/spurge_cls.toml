@@ -1,0 +1,66 @@
+# ============================================================================
+# spurge_cls.toml
+# Sign-off configuration of the top level
+# ============================================================================
+
+include  = "signoff/spurge_cls.limits.toml"
+design   = "designs/spurge_cls.json"
+patience = 4
+
+[files]
+synth = "build/flow/spurge_cls/synth.v"
+odb   = "build/flow/spurge_cls/final.odb"
+gds   = "build/flow/spurge_cls/final.gds"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["tb/sram/fakeram7_256x34.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/sram/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/sram/fakeram7_64x256.v"]
+
+[[macro]]
+name = "cls_slice"
+lef  = "build/flow/cls_slice/cls_slice.lef"
+gds  = "build/flow/cls_slice/final.gds"
+lib  = { slow = "build/flow/cls_slice/cls_slice_slow.lib", fast = "build/flow/cls_slice/cls_slice_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/spurge_cls.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/spurge_cls.sdc"]
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ctl_req", "ctl_rst_n", "rst_n"]
+reason = "outside pins asynchronous to the receiving clock"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched by location after synthesis"

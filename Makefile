@@ -1,0 +1,67 @@
+# ============================================================================
+# Makefile
+# Build, check and sign-off targets of Spurge-CLS
+# ============================================================================
+
+SIGNOFF  ?= signoff
+JOBS     ?= 4
+FLOW      = $(MAKE) --no-print-directory -f flow/Makefile
+OPENROAD  = openroad -no_init -exit
+LEVELS    = cls_slice spurge_cls
+
+.PHONY: ci check-rtl mutants coverage place early check-floorplan model signoff handoff clean
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: check-rtl place check-floorplan early
+
+# lock, design description, bench and mutants at each level
+check-rtl:
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants -j $(JOBS) \
+	    --out build/signoff/$$level.rtl || exit 1; \
+	done
+
+coverage:
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only coverage -j $(JOBS) \
+	    --out build/signoff/$$level.coverage || exit 1; \
+	done
+
+# synthesis through placement of the slice, and the top's synthesis
+place:
+	$(FLOW) place-slice
+	$(FLOW) synth-top
+
+# constraints and taps of every level before routing
+early: place
+	$(SIGNOFF) run signoff/cls_slice.toml --early build/flow/cls_slice/place.odb -j $(JOBS)
+	$(SIGNOFF) run signoff/spurge_cls.toml --early build/flow/spurge_cls/synth.v -j $(JOBS)
+
+# floorplan and scan targets of the placed slice, and the check's own self-test
+check-floorplan: place
+	CHECK_LEVEL=cls_slice CHECK_ODB=build/flow/cls_slice/place.odb CHECK_FLOW=flow/cls_slice \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+	if CHECK_LEVEL=cls_slice CHECK_ODB=build/flow/cls_slice/place.odb CHECK_FLOW=flow/cls_slice \
+	  CHECK_DAMAGE=tests/cases/floorplan_damage.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	  > build/check_floorplan_damaged.log 2>&1; then \
+	  echo "check_floorplan passed a damaged database"; exit 1; \
+	else \
+	  grep -E "^FAIL|FLOORPLAN CHECK FAIL" build/check_floorplan_damaged.log; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Protocol models (outside CI)
+# ----------------------------------------------------------------------------
+
+model:
+	$(MAKE) -C model all
+
+# ----------------------------------------------------------------------------
+# Clean
+# ----------------------------------------------------------------------------
+
+clean:
+	rm -rf build/flow build/signoff

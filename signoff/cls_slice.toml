@@ -50,3 +50,37 @@ reason = "scan flops are swapped in and chains stitched by location after synthe
 [[macro]]
 name  = "fakeram7_256x34"
 model = ["tb/sram/fakeram7_256x34.v"]
+
+# ----------------------------------------------------------------------------
+# Port budgets of the partition
+# ----------------------------------------------------------------------------
+
+# Every slice port meets a top register within reach, so the top leaves the
+# slice 60% of the cycle on its side. The grants come from the arbiters at the
+# strip's ends through combinational round robin, so they take 0.70 ns.
+
+[[timing.port]]
+name     = ["rsp_grant", "cmd_grant"]
+modes    = ["func"]
+input_ns = [0.0, 0.70]
+
+[[timing.port]]
+name     = ["rsp_grant", "cmd_grant"]
+modes    = ["shift"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10

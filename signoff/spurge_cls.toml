@@ -3,7 +3,7 @@
 # Sign-off configuration of the top level
 # ============================================================================
 
-include  = "signoff/spurge_cls.limits.toml"
+include  = ["signoff/spurge_cls.limits.toml", "flow/spurge_cls/bumps.toml"]
 design   = "designs/spurge_cls.json"
 patience = 4
 
@@ -32,7 +32,7 @@ model = ["tb/sram/fakeram7_64x256.v"]
 name = "cls_slice"
 lef  = "build/flow/cls_slice/cls_slice.lef"
 gds  = "build/flow/cls_slice/final.gds"
-lib  = { slow = "build/flow/cls_slice/cls_slice_slow.lib", fast = "build/flow/cls_slice/cls_slice_fast.lib" }
+lib  = { slow = "build/flow/cls_slice/cls_slice_slow.lib", typical = "build/flow/cls_slice/cls_slice_typical.lib", fast = "build/flow/cls_slice/cls_slice_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -64,3 +64,33 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched by location after synthesis"
+
+# ----------------------------------------------------------------------------
+# Port budgets in shift and of the scan ports
+# ----------------------------------------------------------------------------
+
+# Shift runs both clocks at 100 MHz and keeps the functional ports' budgets.
+[[timing.port]]
+name      = ["req_*", "rsp_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.530]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name      = ["mcmd_*", "mret_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.530]
+output_ns = [0.0, 0.590]
+
+# The tester gives scan data 40% of the shift period each way.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*", "scan_en", "scan_mode"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*", "scan_en", "scan_mode"]
+modes     = ["func"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]

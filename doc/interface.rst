@@ -102,7 +102,7 @@ its mapped bit is set.
 |                           |          |        |                    | finished                  |
 +---------------------------+----------+--------+--------------------+---------------------------+
 | Write, block found or     | OK       | 0      | Zero               | Once its memory command   |
-| written in place          |          |        |                    | is queued in the slice    |
+| written in place          |          |        |                    | is granted to the port    |
 +---------------------------+----------+--------+--------------------+---------------------------+
 | Write, no free block      | NOSPACE  | 0      | Zero               | When the slice has        |
 |                           |          |        |                    | finished                  |
@@ -531,8 +531,9 @@ The slice follows these rules.
   ``in_page``, gets no response and ends with ``init_done``.
 - The top has already selected the slice by ``mret_tag[7:6]``, and the slice
   takes every return.
-- The slice raises at most one of ``rsp_req`` and ``cmd_req`` in a cycle,
-  because its output stage holds one word. A grant comes only while the
+- The output stage holds one word. It raises both ``rsp_req`` and ``cmd_req``
+  only when it holds a response and a read command, whose ``dout`` is
+  don't-care, so ``dout`` always carries the response. A grant comes only while the
   matching request line is high and is combinational from the top's arbiter.
   The word is taken at that edge, and in the next cycle the slice drives
   ``dout`` and the granted fields from flops. It may raise a request line again

@@ -180,9 +180,9 @@ level below. The new pointer is ``{valid, class, frame, granule}`` of the
 block. Because the search runs after the free, a line can get its own old block
 back.
 
-When no level has a free block, the status is NOSPACE. The original bitmap rows
-and pointer row are written back, so the line keeps its old block and data, and
-no memory command is formed. The search order decides every block address, and
+When no level has a free block, the status is NOSPACE. The bitmap rows and the
+pointer row are left as they were (the loop skips its write-back), so the line
+keeps its old block and data, and no memory command is formed. The search order decides every block address, and
 the reference model follows it exactly: lowest level first, then lowest index.
 
 2.3 Page mapping
@@ -277,7 +277,7 @@ rotates the returned frame down and clears the bytes above its class.
 Memory commands enter the command queue in the order in which they are formed
 and leave in that order. A read entry holds its address and slot. A write entry
 holds address, mask and slot, and its data is read from the staging buffer and
-aligned as the entry leaves. The memory command tag is ``{slice[1:0],
+aligned as the entry leaves. The command queue holds 16 entries. The memory command tag is ``{slice[1:0],
 slot[5:0]}``. A slot stays with its request until its write data has left or
 its read response has been sent, so no two outstanding reads carry the same
 tag. A read return whose slot has no outstanding read is dropped and counted.
@@ -309,8 +309,10 @@ write, so one page takes a loop every 6 cycles, and a slice can start a loop
 every 2 cycles on different pages. Lookups use even cycles and L5 writes odd
 cycles, so each pointer bank sees at most one access a cycle.
 
-An init takes the loop for 16 cycles. Its eight pointer-row writes fall in odd
-cycles, and no other loop starts in that slice until its last row is written.
+An init waits until no loop is in flight in its slice, then holds loop starts
+and lookups for 16 cycles while it writes both bitmap rows and its eight
+pointer rows in odd cycles. No other loop starts in that slice until its last
+row is written.
 
 
 4. Ordering

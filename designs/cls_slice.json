@@ -52,7 +52,9 @@
       "tb/spurge_cls_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -65,7 +67,8 @@
       "+test=control",
       "+test=core_reset",
       "+test=ctl_reset",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=cases"
     ],
     "instance": "dut.u_slice0"
   },

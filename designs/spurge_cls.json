@@ -64,7 +64,9 @@
       "tb/spurge_cls_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -77,7 +79,8 @@
       "+test=control",
       "+test=core_reset",
       "+test=ctl_reset",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=cases"
     ]
   },
   "spec": "doc/specification.rst",

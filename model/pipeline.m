@@ -12,10 +12,20 @@ const
   TAGS       : 2;
   SLOTS      : 2;
   QUEUE      : 1;
+  COMMANDS   : 2;     -- command queue entries, and issue credits
   RETURNS    : 2;
   GRANULES   : 8;
   INIT_ROWS  : 8;
   LOOP_LAST  : 5;
+
+  -- Reads and 8-byte writes of line 0 alone, for runs with four tags that
+  -- fill the return buffer and use up the command credits.
+  RETURN_RUN : false;
+
+  -- checks that must fail when set to false
+  FORWARD    : true;  -- L4 row forwarded into the lookup
+  HAZARD     : true;  -- page hazard against classify and L2
+  PRIORITY   : true;  -- a full return buffer goes ahead of the S0 write
 
 type
   page_t     : 0..1;  -- local pages 0 and 2 in pointer bank 0, page 2 only initialized
@@ -27,13 +37,15 @@ type
   index_t    : 0..GRANULES-1;
   granule_t  : 0..GRANULES-1;
   value_t    : 0..2;
-  data_t     : 0..3;
+  data_t     : 0..3;  -- 3 is a block of mixed writes
   stage_t    : 0..LOOP_LAST;
   rows_t     : 0..INIT_ROWS;
+  entry_t    : 0..RETURNS-1;
 
   opcode_t   : enum { READ, WRITE, FREE, INIT };
   status_t   : enum { OK, NOSPACE };
   slot_use_t : enum { SLOT_FREE, SLOT_BUSY };
+  return_state_t : enum { EMPTY, NEW, READY };
 
   bitmap_t   : array [level_t] of array [index_t] of boolean;
 
@@ -54,13 +66,12 @@ type
     class    : class_t;
     value    : value_t;
     slot     : slot_t;
-    staged   : boolean;
     row      : row_t;
     bitmap   : bitmap_t;
+    forward  : boolean;
     -- reference outcome, fixed at acceptance
     expect_status  : status_t;
     expect_pointer : pointer_t;
-    expect_value   : value_t;
   end;
 
   command_t  : record
@@ -70,36 +81,36 @@ type
     pointer  : pointer_t;
   end;
 
-  response_t : record
-    tag      : tag_t;
-    status   : status_t;
-    data     : data_t;
-    slot     : slot_t;
-    staged   : boolean;  -- read data waits in the staging buffer
-  end;
-
-  output_t   : record
+  command_word_t : record
     valid    : boolean;
-    command  : boolean;
     write    : boolean;
     slot     : slot_t;
     page     : page_t;
     pointer  : pointer_t;
     data     : data_t;
-    tag      : tag_t;
-    status   : status_t;
+  end;
+
+  response_word_t : record
+    valid    : boolean;
+    slot     : slot_t;
+    data     : data_t;
+    returned : boolean;   -- data still held in the return buffer
+    entry    : entry_t;
   end;
 
   slot_r     : record
     use      : slot_use_t;
-    command  : boolean;  -- command not yet sent
-    response : boolean;  -- response not yet sent
-    read     : boolean;  -- read waiting for its frame
     tag      : tag_t;
-    expect   : value_t;
+    waiting  : boolean;   -- read waiting for its frame
+    ready    : boolean;   -- response may be offered
+    staged   : boolean;   -- read data in the staging buffer
+    status   : status_t;
   end;
 
   return_t   : record
+    state    : return_state_t;
+    queued   : boolean;   -- in the response word
+    aged     : boolean;
     slot     : slot_t;
     data     : data_t;
   end;
@@ -116,45 +127,48 @@ type
 -- ----------------------------------------------------------------------------
 
 var
-  odd          : boolean;
-  in_ready     : boolean;
+  odd           : boolean;
+  in_ready      : boolean;
 
   -- front end
-  s0           : request_t;
-  queue        : array [0..QUEUE-1] of request_t;
-  queue_count  : 0..QUEUE;
-  s2           : request_t;
-  loop         : array [stage_t] of request_t;
-  init_rows    : rows_t;
-  init_page    : page_t;
+  s0            : request_t;
+  queue         : array [0..QUEUE-1] of request_t;
+  queue_count   : 0..QUEUE;
+  lookup        : request_t;   -- P in odd cycles, classify in even cycles
+  loop          : array [stage_t] of request_t;
+  init_rows     : rows_t;
+  init_page     : page_t;
 
   -- back end
-  commands     : array [0..SLOTS-1] of command_t;
-  command_count: 0..SLOTS;
-  responses    : array [0..SLOTS-1] of response_t;
-  response_count : 0..SLOTS;
-  output       : output_t;
-  return_buffer: array [0..RETURNS-1] of return_t;
-  return_count : 0..RETURNS;
-  slots        : array [slot_t] of slot_r;
-  staging      : array [slot_t] of data_t;
+  commands      : array [0..COMMANDS-1] of command_t;
+  command_count : 0..COMMANDS;
+  credits       : 0..COMMANDS;
+  command_word  : command_word_t;
+  response_word : response_word_t;
+  offer_command : boolean;
+  offer_response: boolean;
+  favor_response: boolean;
+  favor_fetch   : boolean;
+  returns       : array [entry_t] of return_t;
+  slots         : array [slot_t] of slot_r;
+  staging       : array [slot_t] of data_t;
 
   -- memories of the slice
-  pointers     : array [line_t] of pointer_t;
-  bitmaps      : array [page_t] of bitmap_t;
+  pointers      : array [line_t] of pointer_t;
+  bitmaps       : array [page_t] of bitmap_t;
 
   -- environment
-  memory       : array [page_t] of array [granule_t] of value_t;
-  frames       : array [slot_t] of data_t;
-  frame_ready  : array [slot_t] of boolean;
-  outstanding  : array [tag_t] of outstanding_t;
-  mapped       : array [page_t] of boolean;
-  frozen       : boolean;
+  memory        : array [page_t] of array [granule_t] of value_t;
+  frames        : array [slot_t] of data_t;
+  frame_ready   : array [slot_t] of boolean;
+  outstanding   : array [tag_t] of outstanding_t;
+  mapped        : array [page_t] of boolean;
+  frozen        : boolean;
 
   -- reference tables in acceptance order
-  ref_pointers : array [line_t] of pointer_t;
-  ref_bitmaps  : array [page_t] of bitmap_t;
-  ref_values   : array [line_t] of value_t;
+  ref_pointers  : array [line_t] of pointer_t;
+  ref_bitmaps   : array [page_t] of bitmap_t;
+  ref_values    : array [line_t] of value_t;
 
 -- ----------------------------------------------------------------------------
 -- Functions
@@ -207,6 +221,12 @@ begin
   undefine pointer.granule;
 end;
 
+procedure clear_request(var request : request_t);
+begin
+  undefine request;
+  request.valid := false;
+end;
+
 function holds(request : request_t; slot : slot_t) : boolean;
 begin
   if !request.valid | request.opcode = INIT then return false; end;
@@ -214,10 +234,27 @@ begin
   return request.slot = slot;
 end;
 
-procedure clear_request(var request : request_t);
+function free_slots() : 0..SLOTS;
+var count : 0..SLOTS;
 begin
-  undefine request;
-  request.valid := false;
+  count := 0;
+  for slot : slot_t do
+    if slots[slot].use = SLOT_FREE then count := count + 1; end;
+  end;
+  return count;
+end;
+
+function first_free() : slot_t;
+begin
+  for slot : slot_t do
+    if slots[slot].use = SLOT_FREE then return slot; end;
+  end;
+  error "no free slot";
+end;
+
+function return_full() : boolean;
+begin
+  return returns[0].state != EMPTY & returns[1].state != EMPTY;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -294,11 +331,13 @@ end;
 procedure page_operation(var map : bitmap_t; var pointer : pointer_t;
                          opcode : opcode_t; class : class_t; var status : status_t);
 var saved : bitmap_t;
+var saved_pointer : pointer_t;
 var found : boolean;
 var granule : granule_t;
 begin
   status := OK;
   saved := map;
+  saved_pointer := pointer;
   if pointer.valid then
     free_block(map, pointer.class, pointer.granule);
   end;
@@ -313,15 +352,29 @@ begin
       pointer.granule := granule;
     else
       map := saved;
+      pointer := saved_pointer;
       status := NOSPACE;
     end;
   end;
 end;
 
+-- A write starts the loop unless it is in place, a free only on a valid line.
 function allocating(request : request_t; entry : pointer_t) : boolean;
 begin
-  return request.opcode = FREE
+  return (request.opcode = FREE & entry.valid)
        | (request.opcode = WRITE & !(entry.valid & entry.class = request.class));
+end;
+
+-- L5 writes its rows unless the search failed.
+function loop_writes(request : request_t) : boolean;
+var map : bitmap_t;
+var entry : pointer_t;
+var status : status_t;
+begin
+  map := request.bitmap;
+  entry := request.row[request.line];
+  page_operation(map, entry, request.opcode, request.class, status);
+  return status = OK;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -342,7 +395,7 @@ begin
           live := true;
         end;
       end;
-      for position : 0..SLOTS-1 do
+      for position : 0..COMMANDS-1 do
         if position < command_count then
           if !commands[position].write & commands[position].page = page
              & covers(commands[position].pointer, granule) then
@@ -350,9 +403,9 @@ begin
           end;
         end;
       end;
-      if output.valid then
-        if output.command & !output.write & output.page = page
-           & covers(output.pointer, granule) then
+      if command_word.valid then
+        if !command_word.write & command_word.page = page
+           & covers(command_word.pointer, granule) then
           live := true;
         end;
       end;
@@ -368,16 +421,17 @@ end;
 -- arrival 0: none, 1 and 2: init of a page, then read, free, 8-byte write and
 -- 64-byte write of each line. A write carries the value that its line does not
 -- hold, so two writes in a row to one line differ.
--- Responses are granted at once. Commands may wait for any number of cycles.
+-- Responses are granted as soon as they are offered. Commands may wait for
+-- any number of cycles.
 ruleset arrival : 0..2 + LINES * 4; tag : tag_t; returned : 0..SLOTS;
         command_grant : boolean do
   rule "cycle"
-    -- legal inputs only
     (arrival = 0
      | (arrival <= 2 & mapped[0] & mapped[1])
      | (arrival > 2 & !outstanding[tag].busy & mapped[page_of((arrival - 3) / 4)]))
     & (returned = SLOTS | frame_ready[returned])
-    & (!command_grant | (output.valid & output.command))
+    & (!command_grant | offer_command)
+    & (!RETURN_RUN | arrival = 0 | arrival = 3 | arrival = 5)
   ==>
   var bank_accesses    : 0..4;
   var bitmap_accesses  : 0..4;
@@ -388,203 +442,374 @@ ruleset arrival : 0..2 + LINES * 4; tag : tag_t; returned : 0..SLOTS;
   var head     : request_t;
   var slot     : slot_t;
   var line     : line_t;
-  var command_entered : boolean;
-  var response_entered: boolean;
-  var staging_busy    : boolean;
-  var buffer_write    : boolean;
-  var started         : boolean;
-  var candidate       : boolean;
-  var hazard          : boolean;
-  var mixed           : boolean;
-  var first           : value_t;
-  var taken           : boolean;
-  var response_grant  : boolean;
-  var cooperative     : boolean;
+  var first    : value_t;
+  var mixed    : boolean;
+  var chosen   : entry_t;
+  var response_grant : boolean;
+  var response_busy  : boolean;
+  var written        : boolean;
+  var written_slot   : slot_t;
+  var full           : boolean;
+  var forced         : boolean;
+  var forced_entry   : entry_t;
+  var spare          : boolean;
+  var spare_entry    : entry_t;
+  var s0_go          : boolean;
+  var s0_write       : boolean;
+  var candidate      : boolean;
+  var from_s0        : boolean;
+  var issue          : boolean;
+  var hazard         : boolean;
+  var bypass         : boolean;
+  var want_command   : boolean;
+  var want_response  : boolean;
+  var fetch_command  : boolean;
+  var fetch_response : boolean;
+  var fetch_slot     : slot_t;
+  var fetch_found    : boolean;
+  var zero_found     : boolean;
+  var zero_slot      : slot_t;
+  var cooperative    : boolean;
   var before_s0       : request_t;
   var before_queue    : array [0..QUEUE-1] of request_t;
-  var before_s2       : request_t;
+  var before_lookup   : request_t;
   var before_loop     : array [stage_t] of request_t;
   var before_rows     : rows_t;
-  var before_commands : 0..SLOTS;
-  var before_responses: 0..SLOTS;
-  var before_output   : output_t;
-  var before_returns  : 0..RETURNS;
+  var before_commands : 0..COMMANDS;
+  var before_command  : command_word_t;
+  var before_response : response_word_t;
+  var before_returns  : array [entry_t] of return_t;
   var before_slots    : array [slot_t] of slot_r;
   var before_ready    : array [slot_t] of boolean;
   var before_tags     : array [tag_t] of outstanding_t;
-  var init_started    : boolean;
-  var loop_free       : boolean;
   begin
-    response_grant   := output.valid & !output.command;
+    response_grant := offer_response;
+    response_busy  := response_word.valid;
+    full           := return_full();
+
+    -- the entry that a full return buffer must drain this cycle
+    forced := false;
+    if full then
+      forced := true;
+      if returns[0].state = NEW then
+        forced_entry := 0;
+      elsif returns[1].state = NEW then
+        forced_entry := 1;
+      elsif !returns[0].queued then
+        forced_entry := 0;
+      else
+        forced_entry := 1;
+      end;
+    end;
 
     -- snapshot for the deadlock check
     cooperative := arrival = 0
-                 & command_grant = (output.valid & output.command)
+                 & command_grant = offer_command
                  & (returned < SLOTS | forall ready : slot_t do !frame_ready[ready] end);
-    before_s0        := s0;
-    before_queue     := queue;
-    before_s2        := s2;
-    before_loop      := loop;
-    before_rows      := init_rows;
-    before_commands  := command_count;
-    before_responses := response_count;
-    before_output    := output;
-    before_returns   := return_count;
-    before_slots     := slots;
-    before_ready     := frame_ready;
-    before_tags      := outstanding;
+    before_s0       := s0;
+    before_queue    := queue;
+    before_lookup   := lookup;
+    before_loop     := loop;
+    before_rows     := init_rows;
+    before_commands := command_count;
+    before_command  := command_word;
+    before_response := response_word;
+    before_returns  := returns;
+    before_slots    := slots;
+    before_ready    := frame_ready;
+    before_tags     := outstanding;
 
     bank_accesses    := 0;
     bitmap_accesses  := 0;
     staging_accesses := 0;
-    command_entered  := false;
-    response_entered := false;
+
+    cover "read command and response offered together"
+      offer_command & offer_response & !command_word.write;
 
     -- ------------------------------------------------------------------
-    -- Output register and the top
+    -- Grants of the output words
     -- ------------------------------------------------------------------
 
+    written := false;
     if command_grant then
-      if output.write then
+      slot := command_word.slot;
+      if command_word.write then
         for granule : granule_t do
-          if covers(output.pointer, granule) then
-            memory[output.page][granule] := output.data;
+          if covers(command_word.pointer, granule) then
+            memory[command_word.page][granule] := command_word.data;
           end;
         end;
+        written := true;
+        written_slot := slot;
+        favor_response := true;
       else
-        first := memory[output.page][output.pointer.granule];
+        first := memory[command_word.page][command_word.pointer.granule];
         mixed := false;
         for granule : granule_t do
-          if covers(output.pointer, granule)
-             & memory[output.page][granule] != first then
+          if covers(command_word.pointer, granule)
+             & memory[command_word.page][granule] != first then
             mixed := true;
           end;
         end;
-        assert !frame_ready[output.slot] "two reads on one slot";
-        frame_ready[output.slot] := true;
-        frames[output.slot] := mixed ? 3 : first;
+        assert !frame_ready[slot] "two reads on one slot";
+        frame_ready[slot] := true;
+        frames[slot] := mixed ? 3 : first;
       end;
-      undefine output;
-      output.valid := false;
+      undefine command_word;
+      command_word.valid := false;
     end;
 
     if response_grant then
-      assert outstanding[output.tag].busy "response without a request";
-      assert output.status = outstanding[output.tag].status "wrong status";
-      if outstanding[output.tag].opcode = READ then
-        assert output.data = outstanding[output.tag].value "read data is not the latest write";
+      slot := response_word.slot;
+      assert outstanding[slots[slot].tag].busy "response without a request";
+      assert slots[slot].status = outstanding[slots[slot].tag].status "wrong status";
+      if outstanding[slots[slot].tag].opcode = READ then
+        assert response_word.data = outstanding[slots[slot].tag].value
+               "read data is not the latest write";
       else
-        assert output.data = 0 "data on a response without a block";
+        assert response_word.data = 0 "data on a response without a block";
       end;
-      undefine outstanding[output.tag];
-      outstanding[output.tag].busy := false;
-      undefine output;
-      output.valid := false;
+      undefine outstanding[slots[slot].tag];
+      outstanding[slots[slot].tag].busy := false;
+      if response_word.returned then
+        chosen := response_word.entry;
+        undefine returns[chosen];
+        returns[chosen].state := EMPTY;
+        returns[chosen].queued := false;
+        returns[chosen].aged := false;
+      end;
+      assert !slots[slot].waiting & !frame_ready[slot] "slot released with a read open";
+      undefine slots[slot];
+      slots[slot].use := SLOT_FREE;
+      undefine staging[slot];
+      undefine response_word;
+      response_word.valid := false;
+      favor_response := false;
     end;
 
     -- ------------------------------------------------------------------
-    -- L0: bitmap row read
+    -- Staging port: a full return buffer, the S0 write, a waiting
+    -- return, then a fetch for the output words
     -- ------------------------------------------------------------------
 
-    if loop[0].valid then
-      assert !odd "L0 read in an odd cycle";
-      bitmap_accesses := bitmap_accesses + 2;
-      if loop[0].opcode != INIT then
-        loop[0].bitmap := bitmaps[loop[0].page];
+    s0_go := s0.valid & (s0.opcode = INIT | free_slots() > 0)
+           & (s0.opcode != WRITE | !full | !PRIORITY) & queue_count < QUEUE;
+    s0_write := s0_go & s0.opcode = WRITE;
+    if s0_write & !PRIORITY then forced := false; end;
+
+    if s0_go & s0.opcode != INIT then
+      slot := first_free();
+      s0.slot := slot;
+      slots[slot].use     := SLOT_BUSY;
+      slots[slot].tag     := s0.tag;
+      slots[slot].waiting := false;
+      slots[slot].ready   := false;
+      slots[slot].staged  := false;
+      if s0_write then
+        staging[slot] := s0.value;
+        staging_accesses := staging_accesses + 1;
       end;
     end;
 
+    spare := false;
+    if !full & !s0_write then
+      for position : entry_t do
+        if !spare & !returns[position].queued & returns[position].state != EMPTY
+           & (response_busy | (returns[position].state = READY & returns[position].aged)) then
+          spare := true;
+          spare_entry := position;
+        end;
+      end;
+    end;
+
+    if forced | spare then
+      chosen := forced ? forced_entry : spare_entry;
+      slot := returns[chosen].slot;
+      if returns[chosen].state = NEW then
+        assert slots[slot].waiting "return to a slot with no read";
+      end;
+      staging[slot] := returns[chosen].data;
+      staging_accesses := staging_accesses + 1;
+      slots[slot].waiting := false;
+      slots[slot].ready   := true;
+      slots[slot].staged  := true;
+      slots[slot].status  := OK;
+      undefine returns[chosen];
+      returns[chosen].state := EMPTY;
+      returns[chosen].queued := false;
+      returns[chosen].aged := false;
+    end;
+
     -- ------------------------------------------------------------------
-    -- L5: row write-back and forwarding
+    -- Output words
     -- ------------------------------------------------------------------
 
-    init_started := false;
+    want_command := false;
+    if command_count > 0 & !command_word.valid then
+      want_command := commands[0].write;
+    end;
+    fetch_found := false;
+    for position : slot_t do
+      if !fetch_found & slots[position].use = SLOT_BUSY & slots[position].ready
+         & slots[position].staged then
+        fetch_found := true;
+        fetch_slot := position;
+      end;
+    end;
+    want_response := fetch_found & !response_word.valid;
+
+    fetch_command  := false;
+    fetch_response := false;
+    if !full & !s0_write & !(forced | spare) then
+      if want_command & (!want_response | !favor_fetch) then
+        fetch_command := true;
+      elsif want_response then
+        fetch_response := true;
+      end;
+      if want_command & want_response then favor_fetch := !favor_fetch; end;
+    end;
+
+    -- a read command needs no fetch, a write command only with one
+    if !command_word.valid & command_count > 0 then
+      if !commands[0].write | fetch_command then
+        command_word.valid   := true;
+        command_word.write   := commands[0].write;
+        command_word.slot    := commands[0].slot;
+        command_word.page    := commands[0].page;
+        command_word.pointer := commands[0].pointer;
+        if commands[0].write then
+          command_word.data := staging[commands[0].slot];
+          staging_accesses := staging_accesses + 1;
+        end;
+        for position : 0..COMMANDS-2 do
+          commands[position] := commands[position + 1];
+        end;
+        undefine commands[COMMANDS-1];
+        command_count := command_count - 1;
+        assert credits < COMMANDS "credit overflow";
+        credits := credits + 1;
+      end;
+    end;
+
+    -- a fetched response, a return while no response waits, one without data
+    if !response_word.valid then
+      if fetch_response then
+        staging_accesses := staging_accesses + 1;
+        response_word.valid    := true;
+        response_word.slot     := fetch_slot;
+        response_word.data     := staging[fetch_slot];
+        response_word.returned := false;
+        slots[fetch_slot].ready  := false;
+        slots[fetch_slot].staged := false;
+      else
+        if !response_busy then
+          for position : entry_t do
+            if !response_word.valid & returns[position].state = READY
+               & !returns[position].queued then
+              response_word.valid    := true;
+              response_word.slot     := returns[position].slot;
+              response_word.data     := returns[position].data;
+              response_word.returned := true;
+              response_word.entry    := position;
+              returns[position].queued := true;
+              returns[position].aged   := false;
+            end;
+          end;
+        end;
+        zero_found := false;
+        for position : slot_t do
+          if !zero_found & slots[position].use = SLOT_BUSY & slots[position].ready
+             & !slots[position].staged then
+            zero_found := true;
+            zero_slot := position;
+          end;
+        end;
+        if !response_word.valid & zero_found then
+          response_word.valid    := true;
+          response_word.slot     := zero_slot;
+          response_word.data     := 0;
+          response_word.returned := false;
+          slots[zero_slot].ready := false;
+        end;
+      end;
+    end;
+
+    -- a ready return that found no place is drained after one cycle
+    for position : entry_t do
+      if returns[position].state = READY & !returns[position].queued then
+        returns[position].aged := true;
+      end;
+    end;
+
+    -- a write is answered once its command has been granted
+    if written then
+      slots[written_slot].ready  := true;
+      slots[written_slot].status := OK;
+    end;
+
+    -- ------------------------------------------------------------------
+    -- L5: write-back, command and response
+    -- ------------------------------------------------------------------
 
     if loop[LOOP_LAST].valid then
       head := loop[LOOP_LAST];
       assert odd "L5 write in an even cycle";
 
-      -- the rows written are the latest
-      assert head.bitmap = bitmaps[head.page] | head.opcode = INIT "stale bitmap row";
-      bitmap_accesses := bitmap_accesses + 2;
+      -- no other write reached the rows since they were read
+      assert head.bitmap = bitmaps[head.page] "stale bitmap row";
+      for other : line_t do
+        if page_of(other) = head.page then
+          assert same_pointer(head.row[other], pointers[other]) "stale pointer row";
+        end;
+      end;
 
-      if head.opcode = INIT then
-        -- bitmap rows and the first pointer row
-        clear_bitmap(bitmaps[head.page]);
-        for other : line_t do
-          if page_of(other) = head.page then invalidate(pointers[other]); end;
-        end;
-        bank_accesses := bank_accesses + 1;
-        init_rows := INIT_ROWS - 1;
-        init_page := head.page;
-        init_started := true;
-      else
-        for other : line_t do
-          if page_of(other) = head.page & other != head.line then
-            assert same_pointer(head.row[other], pointers[other]) "stale pointer row";
-          end;
-        end;
+      entry := head.row[head.line];
+      map   := head.bitmap;
+      page_operation(map, entry, head.opcode, head.class, status);
+      assert status = head.expect_status "loop status differs from reference";
+      cover "search fails" RETURN_RUN | status = NOSPACE;
 
-        entry := head.row[head.line];
-        map   := head.bitmap;
-        page_operation(map, entry, head.opcode, head.class, status);
-        assert status = head.expect_status "loop status differs from reference";
-        if status = OK then
-          assert same_pointer(entry, head.expect_pointer) "loop pointer differs from reference";
-        end;
+      -- a failed search leaves the rows as they were read and writes nothing
+      if status = OK then
+        assert same_pointer(entry, head.expect_pointer) "loop pointer differs from reference";
         bitmaps[head.page] := map;
-        head.row[head.line] := entry;
-        for other : line_t do
-          if page_of(other) = head.page then
-            pointers[other] := head.row[other];
-          end;
-        end;
+        pointers[head.line] := entry;
+        bitmap_accesses := bitmap_accesses + 2;
         bank_accesses := bank_accesses + 1;
+      end;
 
-        -- forward the written row into every younger copy
-        if s2.valid & s2.opcode != INIT & s2.page = head.page then
-          for other : line_t do
-            if page_of(other) = head.page then s2.row[other] := head.row[other]; end;
-          end;
+      slot := head.slot;
+      if head.opcode = WRITE & status = OK then
+        assert command_count < COMMANDS "command queue overflow";
+        commands[command_count].write   := true;
+        commands[command_count].slot    := slot;
+        commands[command_count].page    := head.page;
+        commands[command_count].pointer := entry;
+        command_count := command_count + 1;
+      else
+        slots[slot].ready  := true;
+        slots[slot].status := status;
+        if status = NOSPACE then
+          assert credits < COMMANDS "credit overflow";
+          credits := credits + 1;
         end;
-        for stage : 0..LOOP_LAST-1 do
-          if loop[stage].valid & loop[stage].opcode != INIT & loop[stage].page = head.page then
-            for other : line_t do
-              if page_of(other) = head.page then
-                loop[stage].row[other] := head.row[other];
-              end;
-            end;
-          end;
-        end;
-
-        slot := head.slot;
-        if head.opcode = WRITE & status = OK then
-          assert command_count < SLOTS "command queue overflow";
-          commands[command_count].write   := true;
-          commands[command_count].slot    := slot;
-          commands[command_count].page    := head.page;
-          commands[command_count].pointer := entry;
-          command_count := command_count + 1;
-          command_entered := true;
-          slots[slot].command := true;
-        end;
-        assert response_count < SLOTS "response queue overflow";
-        responses[response_count].tag    := head.tag;
-        responses[response_count].status := status;
-        responses[response_count].data   := 0;
-        responses[response_count].slot   := slot;
-        responses[response_count].staged := false;
-        response_count := response_count + 1;
-        response_entered := true;
-        slots[slot].response := true;
       end;
       clear_request(loop[LOOP_LAST]);
-
     end;
 
-    -- remaining init rows in odd cycles, holding no modelled line
-    if init_rows > 0 & odd & !init_started then
+    -- ------------------------------------------------------------------
+    -- Init rows, one in each odd cycle
+    -- ------------------------------------------------------------------
+
+    if init_rows > 0 & odd then
       bank_accesses := bank_accesses + 1;
+      if init_rows = INIT_ROWS then
+        bitmap_accesses := bitmap_accesses + 2;
+        clear_bitmap(bitmaps[init_page]);
+        for other : line_t do
+          if page_of(other) = init_page then invalidate(pointers[other]); end;
+        end;
+      end;
       init_rows := init_rows - 1;
       if init_rows = 0 then
         mapped[init_page] := true;
@@ -593,284 +818,177 @@ ruleset arrival : 0..2 + LINES * 4; tag : tag_t; returned : 0..SLOTS;
     end;
 
     -- ------------------------------------------------------------------
-    -- L0 to L4
+    -- P: the row written at L5 replaces the one read in S1
     -- ------------------------------------------------------------------
 
-    for stage := LOOP_LAST to 1 by -1 do
-      loop[stage] := loop[stage - 1];
-    end;
-    clear_request(loop[0]);
-
-    -- ------------------------------------------------------------------
-    -- S2: classify, command queue entry or loop start
-    -- ------------------------------------------------------------------
-
-    -- init holds the loop issue from its L0 until its last row
-    loop_free := init_rows = 0
-               & forall stage : stage_t do !(loop[stage].valid & loop[stage].opcode = INIT) end;
-
-    started := false;
-    if s2.valid then
-      head := s2;
-      if head.opcode = INIT then
-        -- init takes the loop issue like an allocating operation
-        if odd & loop_free
-           & forall stage : stage_t do !(loop[stage].valid & loop[stage].page = head.page) end then
-          started := true;
-        end;
-      else
-        entry := head.row[head.line];
-        if allocating(head, entry) then
-          -- loop starts in even cycles, 6 cycles after the last one on the page
-          if odd & loop_free
-             & forall stage : 1..LOOP_LAST do
-                 !(loop[stage].valid & loop[stage].page = head.page)
-               end then
-            started := true;
-          end;
-        elsif head.opcode = READ & !entry.valid then
-          -- read of an invalid line
-          assert head.expect_value = 0 "invalid read of a written line";
-          if !response_entered then
-            responses[response_count].tag    := head.tag;
-            responses[response_count].status := OK;
-            responses[response_count].data   := 0;
-            responses[response_count].slot   := head.slot;
-            responses[response_count].staged := false;
-            response_count := response_count + 1;
-            response_entered := true;
-            slots[head.slot].response := true;
-            clear_request(s2);
-          end;
-        elsif !command_entered & !(head.opcode = WRITE & response_entered) then
-          -- S3: read hit or write in place
-          assert same_pointer(entry, head.expect_pointer) "lookup differs from reference";
-          assert command_count < SLOTS "command queue overflow";
-          commands[command_count].write   := head.opcode = WRITE;
-          commands[command_count].slot    := head.slot;
-          commands[command_count].page    := head.page;
-          commands[command_count].pointer := entry;
-          command_count := command_count + 1;
-          command_entered := true;
-          slots[head.slot].command := true;
-          if head.opcode = WRITE then
-            responses[response_count].tag    := head.tag;
-            responses[response_count].status := OK;
-            responses[response_count].data   := 0;
-            responses[response_count].slot   := head.slot;
-            responses[response_count].staged := false;
-            response_count := response_count + 1;
-            response_entered := true;
-            slots[head.slot].response := true;
-          else
-            slots[head.slot].read := true;
-            slots[head.slot].response := true;
-          end;
-          clear_request(s2);
-        end;
+    if lookup.valid & odd & lookup.forward then
+      for other : line_t do
+        if page_of(other) = lookup.page then lookup.row[other] := pointers[other]; end;
       end;
-
-      if started then
-        loop[0] := head;
-        clear_request(s2);
-      end;
+      lookup.forward := false;
     end;
 
     -- ------------------------------------------------------------------
-    -- S1: lookup at the queue head in even cycles
+    -- S1 hazards, from the state at the start of the cycle
     -- ------------------------------------------------------------------
-
-    -- staging port: a full return buffer first, then the S0 write
-    staging_busy := false;
-    buffer_write := false;
-    if return_count = RETURNS then
-      buffer_write := true;
-      staging_busy := true;
-    elsif s0.valid & s0.opcode = WRITE & !s0.staged & !isundefined(s0.slot) then
-      s0.staged := true;
-      staging[s0.slot] := s0.value;
-      staging_accesses := staging_accesses + 1;
-      staging_busy := true;
-    end;
 
     candidate := false;
+    from_s0 := false;
     if queue_count > 0 then
       head := queue[0];
       candidate := true;
-    elsif s0.valid & (s0.opcode = INIT | (!isundefined(s0.slot) & (s0.opcode != WRITE | s0.staged))) then
-      -- queue bypass
+    elsif s0_go then
       head := s0;
       candidate := true;
+      from_s0 := true;
     end;
 
-    if candidate & !odd & !s2.valid then
-      hazard := false;
-      if head.opcode != INIT then
-        for stage : 0..3 do
-          if loop[stage + 1].valid & loop[stage + 1].opcode != INIT then
-            if loop[stage + 1].line = head.line then hazard := true; end;
-          end;
+    issue := false;
+    if candidate & !odd & init_rows = 0 then
+      if head.opcode = INIT then
+        -- init waits until no loop is in flight
+        issue := !(lookup.valid & lookup.opcode != READ)
+               & !loop[2].valid & !loop[4].valid;
+      else
+        -- writes and frees wait for the whole page, reads for their line
+        hazard := false;
+        if HAZARD & lookup.valid & lookup.opcode != READ & lookup.page = head.page then
+          if head.opcode != READ | lookup.line = head.line then hazard := true; end;
         end;
-        if loop[0].valid & loop[0].opcode != INIT then
-          if loop[0].line = head.line then hazard := true; end;
+        if loop[2].valid & loop[2].page = head.page then
+          if head.opcode != READ | loop[2].line = head.line then hazard := true; end;
         end;
-      end;
-
-      if !hazard then
-        if head.opcode != INIT then
-          bank_accesses := bank_accesses + 1;
-          for other : line_t do
-            if page_of(other) = head.page then
-              head.row[other] := pointers[other];
-            end;
-          end;
-        end;
-        s2 := head;
-        if queue_count > 0 then
-          for position : 0..QUEUE-1 do
-            if position < QUEUE-1 then queue[position] := queue[position + 1]; end;
-          end;
-          clear_request(queue[QUEUE-1]);
-          queue_count := queue_count - 1;
-        else
-          clear_request(s0);
-        end;
+        issue := !hazard & (credits > 0 | head.opcode = FREE);
+        cover "lookup waits for a credit"
+          !RETURN_RUN | (!hazard & credits = 0 & head.opcode != FREE);
       end;
     end;
 
     -- ------------------------------------------------------------------
-    -- A0: command or response into the output register
+    -- Classify, two cycles after the lookup
     -- ------------------------------------------------------------------
 
-    -- A0 uses the staging port after S0, a not-full return buffer after A0
-
-    taken := false;
-    if !output.valid then
-      if command_count > 0 then
-        if !commands[0].write | !staging_busy then
-          output.valid   := true;
-          output.command := true;
-          output.write   := commands[0].write;
-          output.slot    := commands[0].slot;
-          output.page    := commands[0].page;
-          output.pointer := commands[0].pointer;
-          if commands[0].write then
-            output.data := staging[commands[0].slot];
-            staging_accesses := staging_accesses + 1;
-            staging_busy := true;
-          end;
-          slots[commands[0].slot].command := false;
-          for position : 0..SLOTS-2 do
-            commands[position] := commands[position + 1];
-          end;
-          undefine commands[SLOTS-1];
-          command_count := command_count - 1;
-          taken := true;
-        end;
-      end;
-      if !taken & response_count > 0 then
-        if !responses[0].staged | !staging_busy then
-          output.valid   := true;
-          output.command := false;
-          output.tag     := responses[0].tag;
-          output.status  := responses[0].status;
-          if responses[0].staged then
-            output.data := staging[responses[0].slot];
-            staging_accesses := staging_accesses + 1;
-            staging_busy := true;
+    if lookup.valid & !odd then
+      entry := lookup.row[lookup.line];
+      slot := lookup.slot;
+      slots[slot].status := OK;
+      if allocating(lookup, entry) then
+        loop[0] := lookup;
+        loop[0].bitmap := bitmaps[lookup.page];
+        bitmap_accesses := bitmap_accesses + 2;
+      else
+        assert same_pointer(entry, lookup.expect_pointer) "lookup differs from reference";
+        if (lookup.opcode = READ & entry.valid) | lookup.opcode = WRITE then
+          -- read of a valid line or write in place
+          bypass := command_count = 0 & !command_word.valid & lookup.opcode = READ;
+          if bypass then
+            command_word.valid   := true;
+            command_word.write   := false;
+            command_word.slot    := slot;
+            command_word.page    := lookup.page;
+            command_word.pointer := entry;
+            credits := credits + 1;
           else
-            output.data := responses[0].data;
+            assert command_count < COMMANDS "command queue overflow";
+            commands[command_count].write   := lookup.opcode = WRITE;
+            commands[command_count].slot    := slot;
+            commands[command_count].page    := lookup.page;
+            commands[command_count].pointer := entry;
+            command_count := command_count + 1;
           end;
-          slots[responses[0].slot].response := false;
-          for position : 0..SLOTS-2 do
-            responses[position] := responses[position + 1];
+          if lookup.opcode = READ then
+            slots[slot].waiting := true;
           end;
-          undefine responses[SLOTS-1];
-          response_count := response_count - 1;
-          taken := true;
+        else
+          -- read or free of an invalid line
+          slots[slot].ready := true;
+          if lookup.opcode = READ then
+            credits := credits + 1;
+          end;
         end;
       end;
+      clear_request(lookup);
     end;
 
-    if !buffer_write & !staging_busy & return_count > 0 then
-      buffer_write := true;
-    end;
+    -- ------------------------------------------------------------------
+    -- S1 lookup or init start
+    -- ------------------------------------------------------------------
 
-    -- return buffer writes its oldest frame into its slot
-    if buffer_write then
-      slot := return_buffer[0].slot;
-      staging[slot] := return_buffer[0].data;
-      staging_accesses := staging_accesses + 1;
-      for position : 0..RETURNS-2 do
-        return_buffer[position] := return_buffer[position + 1];
+    if issue then
+      if head.opcode = INIT then
+        init_rows := INIT_ROWS;
+        init_page := head.page;
+      else
+        bank_accesses := bank_accesses + 1;
+        for other : line_t do
+          if page_of(other) = head.page then head.row[other] := pointers[other]; end;
+        end;
+        -- a loop in L4 writes this row in the next cycle
+        head.forward := FORWARD & loop[4].valid & loop[4].page = head.page
+                      & loop_writes(loop[4]);
+        if head.opcode != FREE then
+          credits := credits - 1;
+        end;
+        lookup := head;
       end;
-      undefine return_buffer[RETURNS-1];
-      return_count := return_count - 1;
-      assert response_count < SLOTS "response queue overflow";
-      responses[response_count].tag    := slots[slot].tag;
-      responses[response_count].status := OK;
-      undefine responses[response_count].data;
-      responses[response_count].slot   := slot;
-      responses[response_count].staged := true;
-      response_count := response_count + 1;
+      if from_s0 then
+        clear_request(s0);
+      else
+        for position : 0..QUEUE-1 do
+          if position < QUEUE-1 then queue[position] := queue[position + 1]; end;
+        end;
+        clear_request(queue[QUEUE-1]);
+        queue_count := queue_count - 1;
+      end;
+    end;
+
+    if s0_go & s0.valid then
+      assert queue_count < QUEUE "request queue overflow";
+      queue[queue_count] := s0;
+      queue_count := queue_count + 1;
+      clear_request(s0);
     end;
 
     -- ------------------------------------------------------------------
     -- Read return
     -- ------------------------------------------------------------------
 
+    -- a new entry is checked in the cycle after it arrives
+    for position : entry_t do
+      if returns[position].state = NEW then
+        assert slots[returns[position].slot].waiting "return to a slot with no read";
+        slots[returns[position].slot].waiting := false;
+        returns[position].state := READY;
+        returns[position].aged := false;
+      end;
+    end;
+
     if returned < SLOTS then
       slot := returned;
-      assert slots[slot].use = SLOT_BUSY & slots[slot].read "return to a slot with no read";
-      slots[slot].read := false;
-      if !output.valid & return_count = 0 then
-        -- response path free: straight to the aligner
-        output.valid   := true;
-        output.command := false;
-        output.tag     := slots[slot].tag;
-        output.status  := OK;
-        output.data    := frames[slot];
-        slots[slot].response := false;
+      cover "return meets a full buffer" !RETURN_RUN | full;
+      if returns[0].state = EMPTY then
+        chosen := 0;
       else
-        assert return_count < RETURNS "read return lost";
-        return_buffer[return_count].slot := slot;
-        return_buffer[return_count].data := frames[slot];
-        return_count := return_count + 1;
+        assert returns[1].state = EMPTY "read return lost";
+        chosen := 1;
       end;
+      returns[chosen].state  := NEW;
+      returns[chosen].queued := false;
+      returns[chosen].aged   := false;
+      returns[chosen].slot   := slot;
+      returns[chosen].data   := frames[slot];
       frame_ready[slot] := false;
       undefine frames[slot];
     end;
 
-    -- slots are released when nothing of their request is left
-    for free : slot_t do
-      if slots[free].use = SLOT_BUSY & !slots[free].command & !slots[free].response
-         & !slots[free].read & !holds(s0, free)
-         & !exists position : 0..QUEUE-1 do holds(queue[position], free) end
-         & !holds(s2, free)
-         & !exists stage : stage_t do holds(loop[stage], free) end
-         & !exists position : 0..RETURNS-1 do
-              position < return_count & return_buffer[position].slot = free end then
-        undefine slots[free];
-        slots[free].use := SLOT_FREE;
-        undefine staging[free];
-      end;
-    end;
-
     -- ------------------------------------------------------------------
-    -- S0 into the queue, and a new request into S0
+    -- New request into S0
     -- ------------------------------------------------------------------
-
-    if s0.valid & (s0.opcode = INIT | (!isundefined(s0.slot) & (s0.opcode != WRITE | s0.staged)))
-       & queue_count < QUEUE then
-      queue[queue_count] := s0;
-      queue_count := queue_count + 1;
-      clear_request(s0);
-    end;
 
     if arrival > 0 & in_ready then
       assert !s0.valid "request overwritten in S0";
       s0.valid := true;
-      s0.staged := false;
+      s0.forward := false;
       if arrival <= 2 then
         s0.opcode := INIT;
         s0.page := arrival - 1;
@@ -904,7 +1022,6 @@ ruleset arrival : 0..2 + LINES * 4; tag : tag_t; returned : 0..SLOTS;
         s0.expect_status := OK;
         if s0.opcode = READ then
           s0.expect_pointer := ref_pointers[line];
-          s0.expect_value   := ref_values[line];
           outstanding[tag].value := ref_values[line];
         elsif allocating(s0, ref_pointers[line]) then
           page_operation(ref_bitmaps[s0.page], ref_pointers[line], s0.opcode, s0.class, status);
@@ -916,21 +1033,7 @@ ruleset arrival : 0..2 + LINES * 4; tag : tag_t; returned : 0..SLOTS;
           end;
         else
           s0.expect_pointer := ref_pointers[line];
-          ref_values[line] := s0.value;
-        end;
-      end;
-    end;
-
-    -- every request except init takes a slot in S0
-    if s0.valid & s0.opcode != INIT & isundefined(s0.slot) then
-      for free : slot_t do
-        if isundefined(s0.slot) & slots[free].use = SLOT_FREE then
-          s0.slot := free;
-          slots[free].use := SLOT_BUSY;
-          slots[free].command := false;
-          slots[free].response := false;
-          slots[free].read := false;
-          slots[free].tag := s0.tag;
+          if s0.opcode = WRITE then ref_values[line] := s0.value; end;
         end;
       end;
     end;
@@ -943,17 +1046,32 @@ ruleset arrival : 0..2 + LINES * 4; tag : tag_t; returned : 0..SLOTS;
     assert bitmap_accesses <= 2 "two accesses to a bitmap macro in one cycle";
     assert staging_accesses <= 1 "two accesses to the staging buffer in one cycle";
 
-    in_ready := queue_count < QUEUE & return_count < RETURNS
-              & exists free : slot_t do slots[free].use = SLOT_FREE end;
+    for stage := LOOP_LAST to 1 by -1 do
+      loop[stage] := loop[stage - 1];
+    end;
+    clear_request(loop[0]);
+
+    -- requests: a write command and a response take turns
+    offer_command  := command_word.valid;
+    offer_response := response_word.valid;
+    if command_word.valid & command_word.write & response_word.valid then
+      offer_command  := !favor_response;
+      offer_response := favor_response;
+    end;
+
+    full := return_full();
+    in_ready := !s0.valid
+              | ((s0.opcode = INIT | free_slots() > 0)
+                 & (s0.opcode != WRITE | !full) & queue_count < QUEUE);
 
     -- Nothing may stand still for two cycles while work is open and the
     -- environment offers every grant and return, because the state is then
     -- the same in both parities and stays so.
     if cooperative
-       & before_s0 = s0 & before_queue = queue & before_s2 = s2 & before_loop = loop
+       & before_s0 = s0 & before_queue = queue & before_lookup = lookup & before_loop = loop
        & before_rows = init_rows & before_commands = command_count
-       & before_responses = response_count & before_output = output
-       & before_returns = return_count & before_slots = slots
+       & before_command = command_word & before_response = response_word
+       & before_returns = returns & before_slots = slots
        & before_ready = frame_ready & before_tags = outstanding
        & (init_rows > 0 | exists busy : tag_t do outstanding[busy].busy end) then
       assert !frozen "deadlock";
@@ -981,19 +1099,28 @@ begin
   clear_request(s0);
   for position : 0..QUEUE-1 do clear_request(queue[position]); end;
   queue_count := 0;
-  clear_request(s2);
+  clear_request(lookup);
   for stage : stage_t do clear_request(loop[stage]); end;
   init_rows := 0;
   undefine init_page;
 
   undefine commands;
   command_count := 0;
-  undefine responses;
-  response_count := 0;
-  undefine output;
-  output.valid := false;
-  undefine return_buffer;
-  return_count := 0;
+  credits := COMMANDS;
+  undefine command_word;
+  command_word.valid := false;
+  undefine response_word;
+  response_word.valid := false;
+  offer_command := false;
+  offer_response := false;
+  favor_response := false;
+  favor_fetch := false;
+  for position : entry_t do
+    undefine returns[position];
+    returns[position].state := EMPTY;
+    returns[position].queued := false;
+    returns[position].aged := false;
+  end;
   for slot : slot_t do
     undefine slots[slot];
     slots[slot].use := SLOT_FREE;
@@ -1044,4 +1171,3 @@ invariant "block ownership"
         owners(page, granule) = 1
       end
     end;
-

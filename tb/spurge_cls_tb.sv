@@ -1743,6 +1743,170 @@ module spurge_cls_tb;
   endtask
 
   // ==========================================================================
+  // Test: directed cases from the protocol models
+  // ==========================================================================
+
+  function automatic logic [11:0] register_address(string name);
+    case (name)
+      "ID":          return REG_ID;
+      "STATUS":      return REG_STATUS;
+      "WINDOW_BASE": return REG_WINDOW_BASE;
+      "PAGE_INIT":   return REG_PAGE_INIT;
+      "DIR_INDEX":   return REG_DIR_INDEX;
+      "DIR_STATE":   return REG_DIR_STATE;
+      "DIR_BASE":    return REG_DIR_BASE;
+      "DROPPED":     return REG_DROPPED;
+      "MAPPED":      return REG_MAPPED;
+      default:       return 12'hFFF;
+    endcase
+  endfunction
+
+  function automatic int status_code(string name);
+    case (name)
+      "ok":       return int'(ST_OK);
+      "miss":     return int'(ST_MISS);
+      "unmapped": return int'(ST_UNMAPPED);
+      "nospace":  return int'(ST_NOSPACE);
+      "any":      return -1;
+      default:    return -2;
+    endcase
+  endfunction
+
+  // Each line is one step: a word and up to four arguments, with # starting a comment.
+  task automatic run_case(string path);
+    int    file;
+    int    line_number;
+    int    count;
+    string text;
+    string word;
+    string argument [4];
+    int    status;
+    int    start;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("case file %s cannot be opened", path));
+      return;
+    end
+    $display("case %s", path);
+    base_generation = 0;
+    line_number     = 0;
+
+    while ($fgets(text, file) > 0) begin
+      line_number++;
+      for (int position = 0; position < text.len(); position++)
+        if (text[position] == "#") begin
+          text = text.substr(0, position - 1);
+          break;
+        end
+      // split on blanks
+      foreach (argument[position])
+        argument[position] = "";
+      word  = "";
+      count = 0;
+      start = -1;
+      for (int position = 0; position <= text.len(); position++) begin
+        bit blank;
+        blank = position == text.len() || text[position] inside {" ", "\t", "\n", "\r"};
+        if (!blank && start < 0)
+          start = position;
+        if (blank && start >= 0) begin
+          if (count == 0)
+            word = text.substr(start, position - 1);
+          else if (count <= 4)
+            argument[count - 1] = text.substr(start, position - 1);
+          count++;
+          start = -1;
+        end
+      end
+      if (count == 0)
+        continue;
+
+      status = (count >= 2) ? status_code(argument[count - 2]) : -2;
+      case (word)
+        "setup":      setup_pages(argument[0].atoi());
+        "generation": base_generation = argument[0].atoi();
+        "map":        map_page(argument[0].atoi());
+        "hold":       memory_ready_low = 1'b1;
+        "release":    memory_ready_low = 1'b0;
+        "read":       push(OP_READ, line_address(argument[0].atoi(), argument[1].atoi()), 2'd0, status);
+        "free":       push(OP_FREE, line_address(argument[0].atoi(), argument[1].atoi()), 2'd0, status);
+        "write":      push(OP_WRITE, line_address(argument[0].atoi(), argument[1].atoi()),
+                           2'(argument[2].atoi()), status);
+        "accepted":   wait_accepted();
+        "quiet":      wait_quiet();
+        "cycles":     wait_cycles(argument[0].atoi());
+        "open":       wait_control_open();
+        "control":    wait_control();
+        "check":      check_register(register_address(argument[0]));
+        "mapped":     check_mapped();
+        "pending": begin
+          if (!control_busy())
+            fail($sformatf("%s line %0d: control access finished while it had to wait", path, line_number));
+        end
+        "post": begin
+          logic [31:0] value;
+          if (argument[1] == "region") begin
+            int generation;
+            generation = base_generation;
+            base_generation = argument[3].atoi();
+            value = 32'(page_base(argument[2].atoi()));
+            base_generation = generation;
+          end else begin
+            value = 32'(argument[1].atoi());
+          end
+          post_control(1'b1, register_address(argument[0]), value);
+        end
+        default: fail($sformatf("%s line %0d: unknown step %s", path, line_number, word));
+      endcase
+
+      if ((word == "read" || word == "write" || word == "free") && status == -2)
+        fail($sformatf("%s line %0d: bad status in %s", path, line_number, text));
+      if (word == "post" && register_address(argument[0]) == 12'hFFF)
+        fail($sformatf("%s line %0d: unknown register %s", path, line_number, argument[0]));
+    end
+
+    $fclose(file);
+    memory_ready_low = 1'b0;
+    wait_control();
+    wait_quiet();
+  endtask
+
+  task automatic test_cases();
+    int    list;
+    int    cases;
+    string text;
+    string name;
+    string path;
+
+    list = $fopen("tests/cases/cases.list", "r");
+    if (list == 0) begin
+      fail("tests/cases/cases.list cannot be opened");
+      return;
+    end
+    cases = 0;
+    while ($fgets(text, list) > 0) begin
+      name = "";
+      for (int position = 0; position < text.len(); position++) begin
+        if (text[position] == "#")
+          break;
+        if (!(text[position] inside {" ", "\t", "\n", "\r"}))
+          name = {name, text.substr(position, position)};
+      end
+      if (name == "")
+        continue;
+      path = {"tests/cases/", name};
+      run_case(path);
+      cases++;
+    end
+    $fclose(list);
+    if (cases == 0)
+      fail("tests/cases/cases.list names no case");
+    $display("%0d cases replayed", cases);
+    end_checks();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -1776,6 +1940,7 @@ module spurge_cls_tb;
       "core_reset": test_core_reset();
       "ctl_reset":  test_ctl_reset();
       "random":     test_random();
+      "cases":      test_cases();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 

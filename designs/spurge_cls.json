@@ -6,6 +6,7 @@
     "rtl/cls_bus_stage.sv",
     "rtl/cls_clock_gate.sv",
     "rtl/cls_control_port.sv",
+    "rtl/cls_copy_register.sv",
     "rtl/cls_page_directory.sv",
     "rtl/cls_port_output.sv",
     "rtl/cls_port_request.sv",

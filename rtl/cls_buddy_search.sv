@@ -25,8 +25,13 @@ module cls_buddy_search
   localparam int GROUPS = 30;
 
   // groups of 16 bits: leaf 0-15, 16-byte 16-23, 32-byte 24-27, 64-byte 28-29
-  localparam int LEVEL_FIRST [4] = '{0, 16, 24, 28};
-  localparam int LEVEL_COUNT [4] = '{16, 8, 4, 2};
+  function automatic int group_base(input int l);
+    group_base = 32 - (32 >> l);
+  endfunction
+
+  function automatic int group_count(input int l);
+    group_count = 16 >> l;
+  endfunction
 
   // Lowest set bit, halving at every level to keep the depth logarithmic.
   // The top bit of eight is the answer when the other seven are clear.
@@ -58,11 +63,11 @@ module cls_buddy_search
     levels[448 +: L64_BITS] = upper_row[L64_BASE +: L64_BITS];
   end
 
-  logic [GROUPS-1:0] group_any;
-  logic [3:0]        group_first [GROUPS];
-  logic [GROUPS-1:0] held_any;
-  logic [3:0]        held_first [GROUPS];
-  logic              search_clk;
+  logic [GROUPS-1:0]      group_any;
+  logic [GROUPS-1:0][3:0] group_first;
+  logic [GROUPS-1:0]      held_any;
+  logic [GROUPS-1:0][3:0] held_first;
+  logic                   search_clk;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
@@ -98,10 +103,10 @@ module cls_buddy_search
       level_groups[l] = '0;
       for (int g = 0; g < 16; g++) begin
         level_first[l][g] = 4'd0;
-      end
-      for (int g = 0; g < LEVEL_COUNT[l]; g++) begin
-        level_groups[l][g] = held_any[LEVEL_FIRST[l] + g];
-        level_first[l][g]  = held_first[LEVEL_FIRST[l] + g];
+        if (g < group_count(l)) begin
+          level_groups[l][g] = held_any[group_base(l) + g];
+          level_first[l][g]  = held_first[group_base(l) + g];
+        end
       end
       level_any[l]   = |level_groups[l];
       level_group[l] = first16(level_groups[l][14:0]);

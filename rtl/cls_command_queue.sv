@@ -77,23 +77,38 @@ module cls_command_queue
   logic       entry_clk;
   logic       control_clk;
 
-  assign incoming = classify_push
-                  ? '{write: classify_write, base: classify_base, frame: classify_frame,
-                      granule: classify_granule, size: classify_size, slot: classify_slot}
-                  : '{write: 1'b1, base: loop_base, frame: loop_frame,
-                      granule: loop_granule, size: loop_size, slot: loop_slot};
+  always_comb begin
+    if (classify_push) begin
+      incoming.write   = classify_write;
+      incoming.base    = classify_base;
+      incoming.frame   = classify_frame;
+      incoming.granule = classify_granule;
+      incoming.size    = classify_size;
+      incoming.slot    = classify_slot;
+    end else begin
+      incoming.write   = 1'b1;
+      incoming.base    = loop_base;
+      incoming.frame   = loop_frame;
+      incoming.granule = loop_granule;
+      incoming.size    = loop_size;
+      incoming.slot    = loop_slot;
+    end
+  end
 
   // an empty queue hands a read from classify straight to the output stage
   assign bypass      = (count == 5'd0) & classify_push & ~classify_write;
   assign head_stored = count != 5'd0;
   assign head_valid  = head_stored | bypass;
 
-  assign head_write   = head_stored ? entries[read_pointer].write   : 1'b0;
-  assign head_base    = head_stored ? entries[read_pointer].base    : classify_base;
-  assign head_frame   = head_stored ? entries[read_pointer].frame   : classify_frame;
-  assign head_granule = head_stored ? entries[read_pointer].granule : classify_granule;
-  assign head_size    = head_stored ? entries[read_pointer].size    : classify_size;
-  assign head_slot    = head_stored ? entries[read_pointer].slot    : classify_slot;
+  command_t head;
+
+  assign head         = entries[read_pointer];
+  assign head_write   = head_stored ? head.write   : 1'b0;
+  assign head_base    = head_stored ? head.base    : classify_base;
+  assign head_frame   = head_stored ? head.frame   : classify_frame;
+  assign head_granule = head_stored ? head.granule : classify_granule;
+  assign head_size    = head_stored ? head.size    : classify_size;
+  assign head_slot    = head_stored ? head.slot    : classify_slot;
 
   command_t second;
 
@@ -109,8 +124,12 @@ module cls_command_queue
   assign pop  = head_pop & head_stored;
   assign push = (classify_push | loop_push) & ~(bypass & head_pop);
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(classify_push && loop_push));
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && (count == 5'(DEPTH))));
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(classify_push && loop_push));
+      assert (!(push && !pop && (count == 5'(DEPTH))));
+    end
+  end
 
   // ==========================================================================
   // Storage

@@ -86,13 +86,13 @@ module cls_output_stage
   output logic                       command_pending
 );
 
-  typedef enum logic [2:0] {
-    SOURCE_NONE    = 3'd0,
-    SOURCE_STAGE0  = 3'd1,
-    SOURCE_STAGE1  = 3'd2,
-    SOURCE_RETURN0 = 3'd3,
-    SOURCE_RETURN1 = 3'd4
-  } source_t;
+  typedef logic [2:0] source_t;
+
+  localparam source_t SOURCE_NONE    = 3'd0;
+  localparam source_t SOURCE_STAGE0  = 3'd1;
+  localparam source_t SOURCE_STAGE1  = 3'd2;
+  localparam source_t SOURCE_RETURN0 = 3'd3;
+  localparam source_t SOURCE_RETURN1 = 3'd4;
 
   typedef enum logic [1:0] {
     STAGE_FREE    = 2'd0,
@@ -181,9 +181,10 @@ module cls_output_stage
   // ==========================================================================
 
   stage_state_t         stage_state [2];
-  word_t                stage_word  [2];
+  word_t [1:0]          stage_word;
   logic [DATA_BITS-1:0] stage_hold  [2];
   logic [1:0]           stage_has;
+  logic [1:0]           stage_is_command;
   logic [1:0]           stage_command;
   logic [1:0]           stage_loading;
   logic                 head_fetched;
@@ -203,7 +204,7 @@ module cls_output_stage
 
   for (genvar k = 0; k < 2; k++) begin : g_stage_flags
     assign stage_has[k]     = (stage_state[k] == STAGE_LOADING) | (stage_state[k] == STAGE_FULL);
-    assign stage_command[k] = stage_has[k] & stage_word[k].command;
+    assign stage_command[k] = stage_has[k] & stage_is_command[k];
     assign stage_loading[k] = stage_state[k] == STAGE_LOADING;
   end
 
@@ -219,8 +220,8 @@ module cls_output_stage
 
   // A second staging register goes to a response only while no write command
   // waits for one, so that commands are not held behind the response port.
-  assign response_held = |((stage_state[0] != STAGE_FREE) & ~stage_word[0].command)
-                       | |((stage_state[1] != STAGE_FREE) & ~stage_word[1].command);
+  assign response_held = ((stage_state[0] != STAGE_FREE) & ~stage_is_command[0])
+                       | ((stage_state[1] != STAGE_FREE) & ~stage_is_command[1]);
 
   assign fetch_command  = fetch_allowed & free_any & want_command
                         & (~want_response | response_held | ~favor_fetch_response);
@@ -273,8 +274,9 @@ module cls_output_stage
       hold <= stage_data;
     end
 
-    assign stage_word[k] = word;
-    assign stage_hold[k] = hold;
+    assign stage_word[k]       = word;
+    assign stage_is_command[k] = word.command;
+    assign stage_hold[k]       = hold;
   end
 
   // ==========================================================================
@@ -284,55 +286,56 @@ module cls_output_stage
   // A read command carries no data, so it may be offered together with a
   // response and dout then carries the response. A write command needs dout
   // for itself and is never offered together with a response.
-  command_entry_t  command_queue  [2];
-  response_entry_t response_queue [2];
-  command_entry_t  command_new;
-  response_entry_t response_new;
-  command_entry_t  command_word_head;
-  response_entry_t response_word_head;
-  logic [1:0]      command_count;
-  logic [1:0]      response_count;
-  logic [1:0]      command_count_next;
-  logic [1:0]      response_count_next;
-  logic            command_head;
-  logic            response_head;
-  logic            command_head_next;
-  logic            response_head_next;
-  logic            command_tail;
-  logic            response_tail;
-  logic            command_ready;
-  logic            response_ready;
-  logic            return_ready;
-  logic            push_command;
-  logic            push_response;
-  logic            push_stage;
-  logic            push_return;
-  logic            push_zero;
-  logic            stage_index;
-  logic            return_index;
-  logic            command_write_next;
-  logic            command_new_next;
-  logic            response_new_next;
-  source_t         command_source_next;
-  source_t         response_source_next;
-  logic [2:0]      command_amount_next;
-  logic [2:0]      response_amount_next;
-  logic [7:0]      command_keep_next;
-  logic [7:0]      response_keep_next;
-  logic            cmd_req_next;
-  logic            rsp_req_next;
-  source_t         data_source;
-  logic [2:0]      data_amount;
-  logic [7:0]      data_keep;
-  logic            conflict;
-  logic            favor_response;
-  logic            grant;
+  command_entry_t [1:0]  command_queue;
+  response_entry_t [1:0] response_queue;
+  command_entry_t        command_new;
+  response_entry_t       response_new;
+  command_entry_t        command_word_head;
+  response_entry_t       response_word_head;
+  logic [1:0]            command_count;
+  logic [1:0]            response_count;
+  logic [1:0]            command_count_next;
+  logic [1:0]            response_count_next;
+  logic                  command_head;
+  logic                  response_head;
+  logic                  command_head_next;
+  logic                  response_head_next;
+  logic                  command_tail;
+  logic                  response_tail;
+  logic                  command_ready;
+  logic                  response_ready;
+  logic                  return_ready;
+  logic                  push_command;
+  logic                  push_response;
+  logic                  push_stage;
+  logic                  push_return;
+  logic                  push_zero;
+  logic                  stage_index;
+  logic                  return_index;
+  logic                  command_write_next;
+  logic                  command_new_next;
+  logic                  response_new_next;
+  source_t               command_source_next;
+  source_t               response_source_next;
+  logic [2:0]            command_amount_next;
+  logic [2:0]            response_amount_next;
+  logic [7:0]            command_keep_next;
+  logic [7:0]            response_keep_next;
+  logic                  cmd_req_next;
+  logic                  rsp_req_next;
+  source_t               data_source;
+  logic [2:0]            data_amount;
+  logic [7:0]            data_keep;
+  logic                  conflict;
+  logic                  favor_response;
+  logic [2:0]            write_run;
+  logic                  grant;
 
   assign grant         = rsp_grant | cmd_grant;
   assign command_tail  = command_head ^ command_count[0];
   assign response_tail = response_head ^ response_count[0];
 
-  assign stage_index  = stage_has[1] & ~stage_word[1].command;
+  assign stage_index  = stage_has[1] & ~stage_is_command[1];
   assign return_index = ~return_present[0];
 
   assign command_ready  = command_valid & (~command_write | head_fetched);
@@ -351,61 +354,51 @@ module cls_output_stage
   // a write command comes with its staging register, a read is built here
   always_comb begin
     if (command_write) begin
-      command_new = '{
-        write  : 1'b1,
-        base   : stage_word[fetched_index].base,
-        frame  : stage_word[fetched_index].frame,
-        slot   : stage_word[fetched_index].slot,
-        amount : stage_word[fetched_index].amount,
-        keep   : stage_word[fetched_index].keep,
-        mask   : stage_word[fetched_index].mask,
-        source : stage_word[fetched_index].source
-      };
+      command_new.write  = 1'b1;
+      command_new.base   = stage_word[fetched_index].base;
+      command_new.frame  = stage_word[fetched_index].frame;
+      command_new.slot   = stage_word[fetched_index].slot;
+      command_new.amount = stage_word[fetched_index].amount;
+      command_new.keep   = stage_word[fetched_index].keep;
+      command_new.mask   = stage_word[fetched_index].mask;
+      command_new.source = stage_word[fetched_index].source;
     end else begin
-      command_new = '{
-        write  : 1'b0,
-        base   : command_base,
-        frame  : command_frame,
-        slot   : command_slot,
-        amount : command_granule,
-        keep   : 8'h00,
-        mask   : span(command_size) << command_granule,
-        source : SOURCE_NONE
-      };
+      command_new.write  = 1'b0;
+      command_new.base   = command_base;
+      command_new.frame  = command_frame;
+      command_new.slot   = command_slot;
+      command_new.amount = command_granule;
+      command_new.keep   = 8'h00;
+      command_new.mask   = span(command_size) << command_granule;
+      command_new.source = SOURCE_NONE;
     end
   end
 
   always_comb begin
     if (push_stage) begin
-      response_new = '{
-        slot   : stage_word[stage_index].slot,
-        tag    : stage_word[stage_index].tag,
-        status : stage_word[stage_index].status,
-        size   : stage_word[stage_index].size,
-        amount : stage_word[stage_index].amount,
-        keep   : stage_word[stage_index].keep,
-        source : stage_word[stage_index].source
-      };
+      response_new.slot   = stage_word[stage_index].slot;
+      response_new.tag    = stage_word[stage_index].tag;
+      response_new.status = stage_word[stage_index].status;
+      response_new.size   = stage_word[stage_index].size;
+      response_new.amount = stage_word[stage_index].amount;
+      response_new.keep   = stage_word[stage_index].keep;
+      response_new.source = stage_word[stage_index].source;
     end else if (push_return) begin
-      response_new = '{
-        slot   : return_slot[return_index],
-        tag    : return_tag[return_index],
-        status : ST_OK,
-        size   : return_size[return_index],
-        amount : 3'd0 - return_granule[return_index],
-        keep   : span(return_size[return_index]),
-        source : return_index ? SOURCE_RETURN1 : SOURCE_RETURN0
-      };
+      response_new.slot   = return_slot[return_index];
+      response_new.tag    = return_tag[return_index];
+      response_new.status = ST_OK;
+      response_new.size   = return_size[return_index];
+      response_new.amount = 3'd0 - return_granule[return_index];
+      response_new.keep   = span(return_size[return_index]);
+      response_new.source = return_index ? SOURCE_RETURN1 : SOURCE_RETURN0;
     end else begin
-      response_new = '{
-        slot   : zero_slot,
-        tag    : zero_tag,
-        status : zero_status,
-        size   : 2'd0,
-        amount : 3'd0,
-        keep   : 8'h00,
-        source : SOURCE_NONE
-      };
+      response_new.slot   = zero_slot;
+      response_new.tag    = zero_tag;
+      response_new.status = zero_status;
+      response_new.size   = 2'd0;
+      response_new.amount = 3'd0;
+      response_new.keep   = 8'h00;
+      response_new.source = SOURCE_NONE;
     end
   end
 
@@ -425,8 +418,11 @@ module cls_output_stage
   );
 
   always_ff @(posedge command_queue_clk) begin
-    if (push_command) begin
-      command_queue[command_tail] <= command_new;
+    if (push_command & ~command_tail) begin
+      command_queue[0] <= command_new;
+    end
+    if (push_command & command_tail) begin
+      command_queue[1] <= command_new;
     end
   end
 
@@ -438,8 +434,11 @@ module cls_output_stage
   );
 
   always_ff @(posedge response_queue_clk) begin
-    if (push_response) begin
-      response_queue[response_tail] <= response_new;
+    if (push_response & ~response_tail) begin
+      response_queue[0] <= response_new;
+    end
+    if (push_response & response_tail) begin
+      response_queue[1] <= response_new;
     end
   end
 
@@ -451,8 +450,12 @@ module cls_output_stage
   assign command_head_next   = command_head ^ cmd_grant;
   assign response_head_next  = response_head ^ rsp_grant;
 
-  // a write command and a response take turns
-  assign conflict = (command_count_next != 2'd0) & command_write_next & (response_count_next != 2'd0);
+  // A write command and a response need dout in the same cycle. The command
+  // goes first, because commands that back up hold the queue's credits and
+  // stop classify, while a waiting response only holds its slot. After seven
+  // write commands in a row a response gets the next turn.
+  assign conflict       = (command_count_next != 2'd0) & command_write_next & (response_count_next != 2'd0);
+  assign favor_response = &write_run;
 
   // A request stays up until it is granted, so that the round-robin
   // arbiters at the top see every slice in its turn.
@@ -523,7 +526,7 @@ module cls_output_stage
       data_source          <= SOURCE_NONE;
       data_amount          <= 3'd0;
       data_keep            <= 8'h00;
-      favor_response       <= 1'b0;
+      write_run            <= 3'd0;
       favor_fetch_response <= 1'b0;
       head_fetched         <= 1'b0;
       second_fetched       <= 1'b0;
@@ -539,10 +542,10 @@ module cls_output_stage
       data_source    <= rsp_req_next ? response_source_next : command_source_next;
       data_amount    <= rsp_req_next ? response_amount_next : command_amount_next;
       data_keep      <= rsp_req_next ? response_keep_next   : command_keep_next;
-      if (cmd_grant & command_word_head.write) begin
-        favor_response <= 1'b1;
-      end else if (rsp_grant) begin
-        favor_response <= 1'b0;
+      if (rsp_grant) begin
+        write_run <= 3'd0;
+      end else if (cmd_grant & command_word_head.write & ~favor_response) begin
+        write_run <= write_run + 3'd1;
       end
       if (want_command & want_response & ~response_held & fetch) begin
         favor_fetch_response <= ~favor_fetch_response;
@@ -626,12 +629,16 @@ module cls_output_stage
     .gated_clk   (command_clk)
   );
 
+  logic [7:0] head_mask;
+
+  assign head_mask = command_word_head.mask;
+
   always_ff @(posedge command_clk) begin
     cmd_write <= command_word_head.write;
     cmd_addr  <= {command_word_head.base, command_word_head.frame, 6'd0};
     cmd_slot  <= command_word_head.slot;
     for (int i = 0; i < 8; i++) begin
-      cmd_mask[8*i +: 8] <= {8{command_word_head.mask[i]}};
+      cmd_mask[8*i +: 8] <= {8{head_mask[i]}};
     end
   end
 
@@ -667,17 +674,25 @@ module cls_output_stage
     released_slot <= response_word_head.slot;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(rsp_grant && !rsp_req));
-  assert property (@(posedge clk) disable iff (!rst_n) !(cmd_grant && !cmd_req));
-  assert property (@(posedge clk) disable iff (!rst_n) !(rsp_req && cmd_req && command_word_head.write));
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(rsp_grant && !rsp_req));
+      assert (!(cmd_grant && !cmd_req));
+      assert (!(rsp_req && cmd_req && command_word_head.write));
+    end
+  end
 
   // the registered dout selects follow the word offered
-  assert property (@(posedge clk) disable iff (!rst_n) !rsp_req
-    || ((data_source == response_word_head.source) && (data_amount == response_word_head.amount)
-        && (data_keep == response_word_head.keep)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(cmd_req && !rsp_req)
-    || ((data_source == command_word_head.source) && (data_amount == command_word_head.amount)
-        && (data_keep == command_word_head.keep)));
+  always @(posedge clk) begin
+    if (rst_n && rsp_req) begin
+      assert ((data_source == response_word_head.source) && (data_amount == response_word_head.amount)
+              && (data_keep == response_word_head.keep));
+    end
+    if (rst_n && cmd_req && !rsp_req) begin
+      assert ((data_source == command_word_head.source) && (data_amount == command_word_head.amount)
+              && (data_keep == command_word_head.keep));
+    end
+  end
 
   // ==========================================================================
   // Status

@@ -137,25 +137,23 @@ module cls_page_loop
   end
 
   always_ff @(posedge pipe_clk) begin
-    stage1   <= '{
-      free   : start_free,
-      page   : start_page,
-      line   : start_line,
-      size   : start_size,
-      base   : start_base,
-      slot   : start_slot,
-      select : select
-    };
-    stage2   <= stage1;
-    stage3   <= stage2;
-    stage4   <= stage3;
-    stage5   <= stage4;
-    found4   <= found3;
-    level4   <= level3;
-    index4   <= index3;
-    found5   <= found4 & ~stage4.free;
-    level5   <= level4;
-    granule5 <= granule4;
+    stage1.free   <= start_free;
+    stage1.page   <= start_page;
+    stage1.line   <= start_line;
+    stage1.size   <= start_size;
+    stage1.base   <= start_base;
+    stage1.slot   <= start_slot;
+    stage1.select <= select;
+    stage2        <= stage1;
+    stage3        <= stage2;
+    stage4        <= stage3;
+    stage5        <= stage4;
+    found4        <= found3;
+    level4        <= level3;
+    index4        <= index3;
+    found5        <= found4 & ~stage4.free;
+    level5        <= level4;
+    granule5      <= granule4;
   end
 
   cls_clock_gate u_start_gate (
@@ -187,19 +185,15 @@ module cls_page_loop
   logic                init_write;
   logic [ROW_BITS-1:0] leaf_alloc;
   logic [ROW_BITS-1:0] upper_alloc;
-  logic [ROW_BITS-1:0] upper_init;
 
-  always_comb begin
-    upper_init = '0;
-    upper_init[L64_BASE +: L64_BITS] = '1;
-  end
+  localparam logic [ROW_BITS-1:0] UPPER_INIT = ((ROW_BITS'(1) << L64_BITS) - ROW_BITS'(1)) << L64_BASE;
 
   assign init_write     = init_active & ~even & (init_row == 3'd0);
   assign bitmap_read    = start;
   assign bitmap_write   = loop_write | init_write;
   assign bitmap_address = start ? start_page : (init_active ? init_page : stage5.page);
   assign leaf_write     = init_active ? '0 : leaf_alloc;
-  assign upper_write    = init_active ? upper_init : upper_alloc;
+  assign upper_write    = init_active ? UPPER_INIT : upper_alloc;
 
   cls_sram_row u_leaf (
     .clk        (clk),
@@ -222,8 +216,15 @@ module cls_page_loop
   );
 
   // both rows are read only in L0 and used in L1
-  assert property (@(posedge clk) disable iff (!rst_n) !$past(bitmap_read) || valid1);
-  assert property (@(posedge clk) disable iff (!rst_n) !(bitmap_read && bitmap_write));
+  logic bitmap_read_last;
+
+  always @(posedge clk) begin
+    bitmap_read_last <= bitmap_read;
+    if (rst_n) begin
+      assert (!(bitmap_read && bitmap_write));
+      assert (!bitmap_read_last || valid1);
+    end
+  end
 
   // ==========================================================================
   // L1: free the old block and merge buddies
@@ -399,7 +400,15 @@ module cls_page_loop
       entry_new.valid   = 1'b1;
     end
     row_new = held_row[stage4.select];
-    row_new[16*stage4.line[2:0] +: 16] = entry_new;
+
+    // Each position is compared instead of writing through a variable part
+    // select. Yosys turns that write into a part select with a negative base,
+    // and the netlist simulation in Verilator 5.046 reads it out of bounds.
+    for (int k = 0; k < 8; k++) begin
+      if (stage4.line[2:0] == 3'(k)) begin
+        row_new[16*k +: 16] = entry_new;
+      end
+    end
   end
 
   cls_clock_gate u_row_gate (

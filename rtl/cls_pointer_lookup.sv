@@ -153,8 +153,14 @@ module cls_pointer_lookup
     );
 
     // every lookup is captured in the cycle that follows it
-    assert property (@(posedge clk) disable iff (!rst_n)
-      !$past(bank_enable[b] && !bank_write[b]) || (stage_valid && !even));
+    logic lookup_last;
+
+    always @(posedge clk) begin
+      lookup_last <= bank_enable[b] & ~bank_write[b];
+      if (rst_n) begin
+        assert (!lookup_last || (stage_valid && !even));
+      end
+    end
   end
 
   // ==========================================================================
@@ -223,7 +229,11 @@ module cls_pointer_lookup
   assign same_size = entry.valid & (entry.size == stage_size);
 
   // reserved pointer bits are always written as zero
-  assert property (@(posedge clk) disable iff (!rst_n) !classify || (entry.reserved == '0));
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!classify || (entry.reserved == '0));
+    end
+  end
 
   always_comb begin
     command_valid = 1'b0;

@@ -128,14 +128,12 @@ module cls_request_queue
   assign stage_slot  = slot_next;
   assign stage_data  = input_data;
 
-  assign input_entry = '{
-    opcode : input_opcode,
-    page   : input_page,
-    line   : input_line,
-    size   : input_size,
-    base   : input_base,
-    slot   : slot_next
-  };
+  assign input_entry.opcode = input_opcode;
+  assign input_entry.page   = input_page;
+  assign input_entry.line   = input_line;
+  assign input_entry.size   = input_size;
+  assign input_entry.base   = input_base;
+  assign input_entry.slot   = slot_next;
 
   // ==========================================================================
   // Queue
@@ -147,13 +145,16 @@ module cls_request_queue
   assign pop  = head_issue & (count != 3'd0);
   assign push = input_go & ~(head_issue & (count == 3'd0));
 
+  entry_t head_entry;
+
+  assign head_entry  = (count != 3'd0) ? entries[read_pointer] : input_entry;
   assign head_valid  = (count != 3'd0) | input_can;
-  assign head_opcode = (count != 3'd0) ? entries[read_pointer].opcode : input_entry.opcode;
-  assign head_page   = (count != 3'd0) ? entries[read_pointer].page   : input_entry.page;
-  assign head_line   = (count != 3'd0) ? entries[read_pointer].line   : input_entry.line;
-  assign head_size   = (count != 3'd0) ? entries[read_pointer].size   : input_entry.size;
-  assign head_base   = (count != 3'd0) ? entries[read_pointer].base   : input_entry.base;
-  assign head_slot   = (count != 3'd0) ? entries[read_pointer].slot   : input_entry.slot;
+  assign head_opcode = head_entry.opcode;
+  assign head_page   = head_entry.page;
+  assign head_line   = head_entry.line;
+  assign head_size   = head_entry.size;
+  assign head_base   = head_entry.base;
+  assign head_slot   = head_entry.slot;
 
   cls_clock_gate u_queue_gate (
     .clk         (clk),

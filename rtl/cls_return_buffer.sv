@@ -95,7 +95,11 @@ module cls_return_buffer
     check_slot <= ret_slot;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(&is_new));
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(&is_new));
+    end
+  end
 
   // ==========================================================================
   // Drain

@@ -60,8 +60,14 @@ module cls_staging_buffer
   );
 
   // one access a cycle, and every read is captured by the output stage
-  assert property (@(posedge clk) disable iff (!rst_n)
-    !(request_write && return_write) && !(write && fetch));
-  assert property (@(posedge clk) disable iff (!rst_n) !$past(fetch) || fetch_capture);
+  logic fetch_last;
+
+  always @(posedge clk) begin
+    fetch_last <= fetch;
+    if (rst_n) begin
+      assert (!(request_write && return_write) && !(write && fetch));
+      assert (!fetch_last || fetch_capture);
+    end
+  end
 
 endmodule

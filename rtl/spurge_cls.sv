@@ -89,8 +89,15 @@ module spurge_cls
 
   // Registered copies, one for the strip and one for each slice
   always_ff @(posedge clk) begin
-    core_reset_n  <= core_reset_sync_n;
-    slice_reset_n <= {4{core_reset_sync_n}};
+    core_reset_n <= core_reset_sync_n;
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_slice_reset
+    cls_copy_register u_copy (
+      .clk (clk),
+      .d   (core_reset_sync_n),
+      .q   (slice_reset_n[k])
+    );
   end
 
   // --------------------------------------------------------------------------

@@ -270,6 +270,13 @@ straight to the aligner and does not use the staging buffer. The slice refuses
 requests when its request queue is full, when it has no free staging slot, or
 when its return buffer could not take another return.
 
+The output stage holds one word for ``dout``. When a write command and a
+response are both waiting, the write command goes first, and a response gets
+the stage after seven write commands in a row. Write commands free the staging
+slots and command-queue entries that new requests need, so serving them first
+keeps the slice accepting at full load. A read command carries no data and can
+leave together with a response.
+
 The aligner is one 512-bit rotator by 0 to 7 granules with byte masking. A
 write rotates its block up to its granule and forms the byte mask. A read
 rotates the returned frame down and clears the bytes above its class.

@@ -1,6 +1,6 @@
-======================================================
+=======================================================
 Mutant check stopped by a part select in the Yosys form
-======================================================
+=======================================================
 
 1. Symptom
 ==========

@@ -1,6 +1,6 @@
-==============
+===============
 Spurge-CLS runs
-==============
+===============
 
 1. Table of runs
 ================

@@ -1,0 +1,81 @@
+# ============================================================================
+# flat_design.tcl
+# Both levels linked flat in sta, with parasitics
+# ============================================================================
+
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set corners $::env(CHECK_CORNERS)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# The SRAMs have one typical view, read into every corner.
+define_corners {*}[dict keys $corners]
+dict for {corner kit_corner} $corners {
+  foreach flavor {RVT LVT SLVT} {
+    foreach pattern {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                     OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                     SEQ_%s_%s_nldm_220123.lib} {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_[format $pattern $flavor $kit_corner]
+    }
+  }
+  foreach sram {fakeram_256x128 fakeram7_64x256 fakeram7_256x34} {
+    read_liberty -corner $corner $lib_dir/$sram.lib
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Netlists and parasitics
+# ----------------------------------------------------------------------------
+
+foreach file [list $::env(SLICE_NETLIST) $::env(TOP_NETLIST)] {
+  if {![file exists $file]} {
+    puts "FAIL $check_name: $file does not exist"
+    exit 1
+  }
+  read_verilog $file
+}
+link_design spurge_cls
+
+set slices [get_cells -filter "ref_name == cls_slice" *]
+if {[llength $slices] != 4} {
+  puts "FAIL $check_name: [llength $slices] instances of cls_slice linked, not 4"
+  exit 1
+}
+
+dict for {corner kit_corner} $corners {
+  set top_spef [string map [list CORNER $corner] $::env(TOP_SPEF)]
+  set slice_spef [string map [list CORNER $corner] $::env(SLICE_SPEF)]
+  foreach file [list $top_spef $slice_spef] {
+    if {![file exists $file]} {
+      puts "FAIL $check_name: $file does not exist"
+      exit 1
+    }
+  }
+  read_spef -corner $corner $top_spef
+  foreach slice $slices {
+    read_spef -corner $corner -path [get_full_name $slice] $slice_spef
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The top's constraints cover every register once the slices are flat. The
+# slice macros take the derate that the slice's own constraints give them.
+set ::env(SIGNOFF_MODE) $::env(CHECK_MODE)
+read_sdc $::env(TOP_SDC)
+set slice_srams [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+set_timing_derate -early -cell_delay 0.90 $slice_srams
+set_timing_derate -late -cell_delay 1.10 $slice_srams
+
+# Before the clock tree is built the clocks stay ideal.
+if {$::env(CHECK_CLOCKS) eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+
+if {[info exists ::env(CHECK_DAMAGE)] && $::env(CHECK_DAMAGE) ne ""} {
+  source $::env(CHECK_DAMAGE)
+}

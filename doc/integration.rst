@@ -126,9 +126,9 @@ responses by tag, because responses leave in any order. It must hold
 7. Scan
 =======
 
-Scan is full, with 76 chains of at most 500 flops. ``scan_in`` and ``scan_out``
+Scan is full, with 78 chains of at most 500 flops. ``scan_in`` and ``scan_out``
 bits ``[16k+15:16k]`` belong to slice k (``u_slice0`` to ``u_slice3``) and bits
-``[75:64]`` to the top. Both clocks shift at 100 MHz. ``scan_en`` forces every
+``[77:64]`` to the top. Both clocks shift at 100 MHz. ``scan_en`` forces every
 clock gate open and blocks SRAM access, and ``scan_mode`` bypasses the reset
 synchronizers. In functional operation the chip holds ``scan_en`` and
 ``scan_mode`` low.

@@ -576,7 +576,7 @@ allotted as the table below shows.
 | ``u_slice0`` to    | 16 each | ``[16k+15:16k]`` for   | 8,000 flops a slice   |
 | ``u_slice3``       |         | slice k                |                       |
 +--------------------+---------+------------------------+-----------------------+
-| Top                | 12      | ``[75:64]``            | 6,000 flops           |
+| Top                | 14      | ``[77:64]``            | 7,000 flops           |
 +--------------------+---------+------------------------+-----------------------+
 
 

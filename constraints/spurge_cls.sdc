@@ -101,9 +101,14 @@ set_input_delay  {*}$core_arrival -min 0            [get_ports {scan_in[*]}]
 set_output_delay {*}$core_arrival -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_arrival -min 0            [get_ports {scan_out[*]}]
 
+# In the flow, scan_en drives every scan flop and clock gate. It changes
+# only between shift and capture, with the clock at the shift period, so
+# its paths get eight core cycles and repair works on slew, not on delay.
+# The bound also replaces the crossing bound on its paths into ctl_clk.
 if {$mode eq "flow"} {
   set_input_delay {*}$core_arrival -max 0 [get_ports scan_en]
   set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]
+  set_max_delay [expr {8 * $clk_period}] -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

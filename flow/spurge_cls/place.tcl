@@ -128,6 +128,25 @@ guide_interface command  {mcmd_valid mcmd_ready mcmd_write mcmd_tag* mcmd_addr* 
 guide_interface control  {ctl_req ctl_ack ctl_write ctl_addr* ctl_wdata* ctl_rdata*} west
 
 # ----------------------------------------------------------------------------
+# Band under the slices
+# ----------------------------------------------------------------------------
+
+# The slices' south-edge pins pull the bus multiplexers and repeaters into
+# the top rows of the strip, where the horizontal tracks then overflow in
+# global routing. A partial blockage holds the 25 um band under the slices
+# to 20% density, so the bus logic spreads down the strip.
+set slice_bottom {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cls_slice"} {
+    lappend slice_bottom [microns [[$inst getBBox] yMin]]
+  }
+}
+set band_top [expr {[tcl::mathfunc::min {*}$slice_bottom] - 2.0}]
+set core [$block getCoreArea]
+create_blockage -max_density 20 -region [list [microns [$core xMin]] \
+  [expr {$band_top - 25.0}] [microns [$core xMax]] $band_top]
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
@@ -139,6 +158,14 @@ global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.55 \
 
 foreach inst $guided {
   $inst setPlacementStatus PLACED
+}
+
+# The detailed placer stalls on a partial blockage, and it has done its
+# work once the cells are spread.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] == 20} {
+    odb::dbBlockage_destroy $blockage
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -65,3 +65,54 @@ proc save_stage {stage} {
   global build_dir
   write_db $build_dir/$stage.odb
 }
+
+# ----------------------------------------------------------------------------
+# Clock arrival over both levels
+# ----------------------------------------------------------------------------
+
+# The slice view's clock-tree arcs give its internal insertion delay (ps).
+# A view written before the slice has a tree shows none (minimum 0), and
+# the specification's mean figure for a slice stands in until one arrives.
+proc slice_latency {} {
+  global slice_slow_lib
+  set channel [open $slice_slow_lib]
+  set text [read $channel]
+  close $channel
+  set arc {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"}
+  set tree_delay [dict create]
+  foreach kind {min max} {
+    if {[regexp [format $arc $kind] $text -> value]} {
+      dict set tree_delay $kind $value
+    }
+  }
+  if {[dict exists $tree_delay min] && [dict get $tree_delay min] > 0} {
+    set latency [expr {([dict get $tree_delay min] + [dict get $tree_delay max]) / 2.0}]
+    puts [format "slice internal latency %.1f ps, from the slice view" $latency]
+  } else {
+    set latency 150.0
+    puts [format "slice internal latency %.1f ps, planned, as the slice view has no tree" $latency]
+  }
+  return $latency
+}
+
+# Insertion delay and skew of clk at the slow corner, counting each slice's
+# flops at its clock pin's arrival plus the slice's own latency (ps).
+proc report_two_levels {slice_latency} {
+  set top {}
+  set slices {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set arrival [expr {[dict get $corners slow] * 1e12}]
+    if {[[[$pin instance] cell] name] eq "cls_slice"} {
+      lappend slices [expr {$arrival + $slice_latency}]
+    } else {
+      lappend top $arrival
+    }
+  }
+  set all [concat $top $slices]
+  puts [format "clk top registers  %5d  %6.1f to %6.1f ps" [llength $top] \
+    [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top]]
+  puts [format "clk slice flops    %5d  %6.1f to %6.1f ps (%.1f ps inside)" [llength $slices] \
+    [tcl::mathfunc::min {*}$slices] [tcl::mathfunc::max {*}$slices] $slice_latency]
+  puts [format "clk both levels    insertion %6.1f ps, skew %6.1f ps" \
+    [tcl::mathfunc::max {*}$all] [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]
+}

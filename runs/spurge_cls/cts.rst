@@ -33,6 +33,12 @@ west half, read return and command on the east half. ``clock_tree_synthesis
 20 clock gates of the strip and on ``ctl_clk``. The SDC is read again with
 ``clock_tree_built`` set, and setup and hold are repaired at both corners.
 
+The picture below is of run 4's database, before routing, with the slices
+in grey, registers in blue, logic in yellow and buffers in green.
+
+.. image:: cts.png
+   :width: 100%
+
 2. Runs
 =======
 
@@ -91,18 +97,21 @@ none                   780-1,001         221
 3. Timing after repair
 ======================
 
-Repair after the tree (run 3) left the figures below, with placement
-parasitics.
+Repair after the tree left the figures below, with placement parasitics.
+Run 4 is the same tree script on the placement that spreads the bus logic
+under the slices (see the record of global routing).
 
-=======================  ==============
-Figure                   Value
-=======================  ==============
-Setup WNS, slow          -163.4 ps
-Setup TNS, slow          -88.9 ns
-Failing setup endpoints  1,281
-Hold WNS, both corners   +7.0 ps
-Hold buffers added       6,164
-=======================  ==============
+=======================  ==========  ==========
+Figure                   Run 3       Run 4
+=======================  ==========  ==========
+Setup WNS, slow          -163.4 ps   -156.7 ps
+Setup TNS, slow          -88.9 ns    -73.2 ns
+Failing setup endpoints  1,281       1,217
+Hold WNS, both corners   +7.0 ps     +8.2 ps
+Hold buffers added       6,164       7,299
+Top registers            780-1,001   781-1,045
+Skew over both levels    221 ps      264 ps
+=======================  ==========  ==========
 
 The worst setup paths end at the clock gates of the command and response
 ports (``u_command_port.u_out_gate``, ``-162.9`` ps). Their enable comes

@@ -44,9 +44,54 @@ registers sit in their bands along the south edge. The middle of the
 strip is nearly empty, so the buses run in the rows under the slices and
 spill into the slices' outlines.
 
-2. Fix
-======
+2. Spreading the bus logic
+==========================
 
 ``place.tcl`` now holds the 25 um band under the slices to 20% density
-with a partial blockage, so that the bus logic spreads down the strip and
-reaches the slice pins on the vertical layers.
+with a partial blockage during global placement. With the blockage still
+in place, the detailed placer ran for over 15 minutes without finishing
+and was stopped, so the blockage is removed once global placement is done.
+
+The same two-iteration session on the new clock-tree database gave the
+report below::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             2968472       1227574           41.35%            12 /  1 / 162032
+    M3             3719011        935333           25.15%             2 / 10 / 23370
+    M4             2850319        969677           34.02%            12 /  2 / 117923
+    M5             2742325        448267           16.35%             1 /  7 / 4890
+    M6             1871874        522267           27.90%             9 /  1 / 35290
+    M7             1759825        156118            8.87%             1 /  5 / 406
+    Total         15911826       4259236           26.77%            37 / 26 / 343911
+
+The figures before and after are compared in the table below.
+
+===============================  =========  =========
+Figure                           Before     After
+===============================  =========  =========
+Density, 115 to 125 um band      42%        26%
+Total overflow, two iterations   1,086,130  343,911
+Worst tile overflow, horizontal  66         12
+===============================  =========  =========
+
+The overflow that is left lies between 120 and 140 um, at the slices'
+south edge and inside their outlines. Of the 26,169 buffers and inverters
+of the database, 8,360 stand in the 7.4 um under the slices, beside their
+7,084 pins. A trial with the blockage kept through ``repair_design`` (on a
+scratch copy of the scripts) left the same 8,343 buffers there after scan,
+because repair places repeaters along the wire and not by density.
+
+3. Open items
+=============
+
+* Global routing does not finish without overflow, so detailed routing,
+  fill, the GDS of a routed database and the full sign-off run were not
+  started. The next trial is to keep the pin repeaters out of the rows
+  under the slices, for example by a hard blockage of a few um along the
+  slice edge during repair, and to judge it by a two-iteration global
+  route as above.
+* The slices' abstracts block M1 to M6 over their whole outline. Routes
+  that global routing pushes into them have no capacity at all.
+* An early sign-off run on the first clock-tree database stopped in sdc,
+  constrained and exceptions, because ``build/flow/cls_slice/cls_slice_typical.lib``
+  does not exist. The configuration names only slow and fast views.

@@ -1,0 +1,261 @@
+# ============================================================================
+# cts.tcl
+# Clock trunk, leaf trees and post-tree repair of the top
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+load_stage scan
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc centre_of {box} {
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# ----------------------------------------------------------------------------
+# Geometry
+# ----------------------------------------------------------------------------
+
+set die        [$block getDieArea]
+set die_width  [microns [$die xMax]]
+set row_height 0.27
+set site_width 0.054
+set margin     1.35
+
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cls_slice"} {
+    lappend slices [$inst getName]
+  }
+}
+set slices [lsort -dictionary $slices]
+set slice_bottom [microns [[[$block findInst [lindex $slices 0]] getBBox] yMin]]
+set trunk_y [expr {$slice_bottom - 3.0}]
+
+set slice_latency [slice_latency]
+
+# ----------------------------------------------------------------------------
+# Present clock sinks
+# ----------------------------------------------------------------------------
+
+# Buffers that placement put on the clock net are taken out, so that the
+# trunk starts from the bare port net.
+proc collect_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set next [[$inst findITerm Y] getNet]
+      lappend sinks {*}[collect_sinks $next]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $next
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+set clock_port [$block findBTerm clk]
+set clock_net  [$clock_port getNet]
+set sinks [collect_sinks $clock_net]
+foreach iterm $sinks {
+  $iterm disconnect
+}
+puts "clk sinks at the top: [llength $sinks]"
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+
+set trunk_master [$db findMaster BUFx12f_ASAP7_75t_R]
+set trunk_width  [microns [$trunk_master getWidth]]
+set trunk_buffers {}
+
+proc trunk_buffer {name x y input} {
+  global block trunk_master trunk_width site_width row_height margin trunk_buffers
+  set inst [odb::dbInst_create $block $trunk_master $name]
+  set x [expr {$margin + round(($x - $trunk_width / 2 - $margin) / $site_width) * $site_width}]
+  set row [expr {int(floor(($y - $margin) / $row_height))}]
+  set y [expr {$margin + $row * $row_height}]
+  $inst setOrient [expr {$row % 2 ? "MX" : "R0"}]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm Y] connect $output
+  $output setSigType CLOCK
+  lappend trunk_buffers $inst
+  return $output
+}
+
+# A run of trunk buffers from one point to another, one every 90 um or
+# less, each driving the next. The last buffer stands at the end point.
+proc trunk_run {name from to input} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / 90.0)))}]
+  set net $input
+  for {set step 1} {$step <= $count} {incr step} {
+    set x [expr {$x0 + ($x1 - $x0) * $step / double($count)}]
+    set y [expr {$y0 + ($y1 - $y0) * $step / double($count)}]
+    set net [trunk_buffer ${name}_$step $x $y $net]
+  }
+  return $net
+}
+
+# The trunk drops down the west margin from the corner pin, runs east
+# along the top of the strip to its middle and splits there into a west
+# and an east half, so that both halves see the same trunk length.
+lassign [centre_of [[lindex [$clock_port getBPins] 0] getBBox]] pin_x pin_y
+set west_x  4.0
+set quarter [expr {$die_width / 4}]
+set middle  [expr {$die_width / 2}]
+
+set root_net   [trunk_buffer clk_trunk_root $west_x [expr {$pin_y - 1.0}] $clock_net]
+set corner_net [trunk_run clk_trunk_west_margin [list $west_x [expr {$pin_y - 1.0}]] \
+  [list $west_x $trunk_y] $root_net]
+set middle_net [trunk_run clk_trunk_strip [list $west_x $trunk_y] [list $middle $trunk_y] $corner_net]
+set half_net [dict create \
+  west [trunk_run clk_trunk_west [list $middle $trunk_y] [list $quarter $trunk_y] $middle_net] \
+  east [trunk_run clk_trunk_east [list $middle $trunk_y] [list [expr {3 * $quarter}] $trunk_y] $middle_net]]
+
+# ----------------------------------------------------------------------------
+# Slice taps
+# ----------------------------------------------------------------------------
+
+# Each slice gate stands under its slice's clock pin and hangs on the half's
+# trunk net with no tree below it. The strip's registers sit one tap buffer
+# and a tree deeper, which roughly offsets the slice's own latency.
+set slice_gates {}
+foreach slice $slices {
+  set clock_pin [[$block findInst $slice] findITerm clk]
+  set gate [[[$clock_pin getNet] getFirstOutput] getInst]
+  lassign [centre_of [$clock_pin getBBox]] clock_x clock_y
+  set half [expr {$clock_x < $middle ? "west" : "east"}]
+  set width [microns [[$gate getMaster] getWidth]]
+  set x [expr {$margin + round(($clock_x - $width / 2 - $margin) / $site_width) * $site_width}]
+  set row [expr {int(floor(($trunk_y - 1.0 - $margin) / $row_height))}]
+  $gate setOrient [expr {$row % 2 ? "MX" : "R0"}]
+  $gate setLocation [expr {round($x * $dbu)}] [expr {round(($margin + $row * $row_height) * $dbu)}]
+  [$gate findITerm CLK] connect [dict get $half_net $half]
+  lappend slice_gates $gate
+
+  # The gate is an ICGx1, too weak for the slice's clock pin on its own.
+  set gated [$clock_pin getNet]
+  $clock_pin disconnect
+  set driver [trunk_buffer ${slice}_clock_driver $clock_x [expr {$trunk_y - 0.5}] $gated]
+  $clock_pin connect $driver
+  puts [format "%-9s gate at %.1f um on the %s half" $slice $clock_x $half]
+}
+
+# ----------------------------------------------------------------------------
+# Strip taps
+# ----------------------------------------------------------------------------
+
+# Every module of the strip goes whole to one half, by the mean position of
+# its sinks, so that each interface's port registers share one branch.
+set by_module [dict create]
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[lsearch -exact $slice_gates $inst] >= 0} continue
+  set module [lindex [split [string trimleft [$inst getName] \\] .] 0]
+  dict lappend by_module $module $iterm
+}
+
+set strip_net [dict create]
+foreach half {west east} {
+  set x [expr {$half eq "west" ? $quarter : 3 * $quarter}]
+  dict set strip_net $half [trunk_buffer clk_strip_$half $x [expr {$trunk_y - 1.5}] [dict get $half_net $half]]
+}
+
+dict for {module members} $by_module {
+  set total 0.0
+  foreach iterm $members {
+    set total [expr {$total + [lindex [centre_of [[$iterm getInst] getBBox]] 0]}]
+  }
+  set mean [expr {$total / [llength $members]}]
+  set half [expr {$mean < $middle ? "west" : "east"}]
+  foreach iterm $members {
+    $iterm connect [dict get $strip_net $half]
+  }
+  puts [format "%-22s %5d sinks at %6.1f um, %s half" $module [llength $members] $mean $half]
+}
+
+# ----------------------------------------------------------------------------
+# Legalize the trunk
+# ----------------------------------------------------------------------------
+
+detailed_placement
+foreach inst [concat $trunk_buffers $slice_gates] {
+  $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Leaf trees
+# ----------------------------------------------------------------------------
+
+# Trees are built below the two strip taps, below every clock gate of the
+# strip and on ctl_clk. The trunk and the slice gates' single-pin nets are
+# left as placed.
+set leaf_nets [list [[dict get $strip_net west] getName] [[dict get $strip_net east] getName] \
+                    [[[$block findBTerm ctl_clk] getNet] getName]]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[lsearch -exact $slice_gates $inst] >= 0} continue
+  lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
+}
+
+set_wire_models
+clock_tree_synthesis \
+  -clk_nets $leaf_nets \
+  -root_buf BUFx12f_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+  -sink_clustering_enable \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Constraints with the tree
+# ----------------------------------------------------------------------------
+
+# Port budgets follow the tree's mean arrival at the port registers, so
+# the SDC is read again now that the tree is built.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_latency -clocks clk -digits 1
+report_two_levels $slice_latency
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+report_checks -path_delay max -format full_clock_expanded -group_path_count 1 -digits 1
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -skip_buffer_removal
+repair_timing -hold -hold_margin 10 -skip_buffer_removal
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_two_levels $slice_latency
+
+save_stage cts

@@ -1,0 +1,47 @@
+# ============================================================================
+# grt.tcl
+# Global route and repair with routed parasitics
+# ============================================================================
+
+source [file dirname [info script]]/setup.tcl
+
+set ::clock_tree_built 1
+load_stage cts
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Signals stay on M2 to M7 and the tree on M4 to M7. M8 and M9 carry only
+# the supply mesh.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $build_dir/reports/congestion_grt.rpt
+estimate_parasitics -global_routing
+
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -skip_last_gasp -skip_buffer_removal
+repair_timing -hold -hold_margin 5 -skip_buffer_removal
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+check_placement -verbose
+
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_guides $build_dir/grt.guide
+save_stage grt

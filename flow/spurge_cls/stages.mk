@@ -1,0 +1,72 @@
+# ============================================================================
+# stages.mk
+# Top-level stages from scan to GDS
+# ============================================================================
+
+# Included by flow/Makefile after the top's placement, whose variables
+# (TOP, TOP_FLOW, TOP_ENV, TOP_SDC, SLICE_VIEWS, stage) it uses.
+
+TOP_SETUP := $(TOP_FLOW)/setup.tcl $(COMMON)/platform.tcl $(COMMON)/checks.tcl
+TOP_AFTER  = $(TOP_SETUP) $(TOP_SDC) $(SLICE_VIEWS)
+
+.PHONY: scan-top cts-top grt-top route-top final-top gds-top picture-top
+scan-top:  $(TOP)/scan.odb
+cts-top:   $(TOP)/cts.odb
+grt-top:   $(TOP)/grt.odb
+route-top: $(TOP)/route.odb
+final-top: $(TOP)/final.odb
+gds-top:   $(TOP)/final.gds
+
+# ----------------------------------------------------------------------------
+# Scan, clock tree, routing, fill
+# ----------------------------------------------------------------------------
+
+$(eval $(call stage,scan,$(TOP),$(TOP_FLOW)/scan.tcl,\
+  $(TOP)/place.odb $(TOP_FLOW)/scan.tcl $(TOP_AFTER),$(TOP_ENV)))
+
+$(eval $(call stage,cts,$(TOP),$(TOP_FLOW)/cts.tcl,\
+  $(TOP)/scan.odb $(TOP_FLOW)/cts.tcl $(TOP_AFTER),$(TOP_ENV)))
+
+$(eval $(call stage,grt,$(TOP),$(TOP_FLOW)/grt.tcl,\
+  $(TOP)/cts.odb $(TOP_FLOW)/grt.tcl $(TOP_AFTER),$(TOP_ENV)))
+
+$(eval $(call stage,route,$(TOP),$(TOP_FLOW)/route.tcl,\
+  $(TOP)/grt.odb $(TOP_FLOW)/route.tcl $(TOP_AFTER),$(TOP_ENV)))
+
+$(eval $(call stage,final,$(TOP),$(TOP_FLOW)/final.tcl,\
+  $(TOP)/route.odb $(TOP_FLOW)/final.tcl $(TOP_AFTER),$(TOP_ENV)))
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The slices' GDS is merged once the slice has one. Until then cls_slice,
+# like the fakeram macros, which ship no layout, stays an empty cell.
+ASAP7      := $(FLOW_HOME)/platforms/asap7
+SLICE_GDS   = $(wildcard $(SLICE)/final.gds)
+TOP_GDS_IN  = $(foreach flavor,L R,$(ASAP7)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) $(SLICE_GDS)
+TOP_LEFS    = $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+              $(foreach flavor,L R,$(ASAP7)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+              $(ASAP7)/lef/fakeram7_256x34.lef $(SLICE)/cls_slice.lef
+GDS_EMPTY   = fakeram.*$(if $(SLICE_GDS),,|cls_slice)
+
+$(TOP)/final.gds: $(TOP)/gds.digest
+	cd $(TOP) && python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(ASAP7)/KLayout/asap7.lyt --output klayout.lyt \
+	  --lef-files $(TOP_LEFS) --reference-dir $(TOP) > gds.log 2>&1
+	cd $(TOP) && GDS_ALLOW_EMPTY='$(GDS_EMPTY)' klayout -zz \
+	  -rd design_name=spurge_cls -rd in_def=final.def -rd in_files="$(TOP_GDS_IN)" \
+	  -rd seal_file= -rd out_file=final.gds -rd tech_file=klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py >> gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
+	@echo "gds: $$(ls -s $(TOP)/final.gds)"
+
+$(TOP)/gds.digest: FORCE $(TOP)/final.odb
+	@$(DIGEST) $@ $(TOP)/final.odb $(TOP_GDS_IN) $(TOP_LEFS)
+
+# ----------------------------------------------------------------------------
+# Picture of the routed top
+# ----------------------------------------------------------------------------
+
+picture-top: $(TOP)/final.odb
+	cd $(TOP) && env $(TOP_ENV) DEF=final.def PICTURE=$(ROOT)/runs/spurge_cls/route.png \
+	  klayout -b -r $(TOP_FLOW)/picture.py > picture.log 2>&1

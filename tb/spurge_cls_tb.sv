@@ -146,7 +146,7 @@ module spurge_cls_tb;
   typedef enum int {TAG_FREE, TAG_PRESENTED, TAG_ACCEPTED} tag_state_t;
 
   typedef enum int {
-    GEN_WORKLOAD, GEN_RANDOM, GEN_MISS, GEN_ALLOC, GEN_SLICE_WRITE, GEN_SLICE_READ
+    GEN_WORKLOAD, GEN_RANDOM, GEN_MISS, GEN_ALLOC, GEN_SLICE_WRITE, GEN_SLICE_READ, GEN_SWEEP_READ
   } generator_t;
 
   typedef struct {
@@ -248,6 +248,8 @@ module spurge_cls_tb;
   longint                accept_log [$];
   bit                    probe_latency       = 1'b0;
   longint                worst_latency       = 0;
+  longint                best_latency        = 0;
+  int                    slice_writes  [4]   = '{default: 0};
   longint                last_accept_cycle   = 0;
   bit                    count_returns       = 1'b0;
   int                    return_cycles       = 0;
@@ -460,6 +462,14 @@ module spurge_cls_tb;
         entry.address = line_address(index, line);
       end
 
+      // reads of written lines, one slice after the other
+      GEN_SWEEP_READ: begin
+        index         = traffic_pages[(generate_count - 1) % traffic_pages.size()];
+        line          = 16 + $urandom_range(15);
+        entry.opcode  = OP_READ;
+        entry.address = line_address(index, line);
+      end
+
       default: ;
     endcase
     return entry;
@@ -666,6 +676,10 @@ module spurge_cls_tb;
 
     if (probe_latency && cycle - pending_commands[match].accept_cycle > worst_latency)
       worst_latency = cycle - pending_commands[match].accept_cycle;
+    if (probe_latency && (best_latency == 0 || cycle - pending_commands[match].accept_cycle < best_latency))
+      best_latency = cycle - pending_commands[match].accept_cycle;
+    if (mcmd_write)
+      slice_writes[mcmd_tag[7:6]]++;
 
     pending_commands.delete(match);
   endtask
@@ -1149,10 +1163,13 @@ module spurge_cls_tb;
     wait_accepted();
     logging = 1'b0;
     $display("FIGURE alloc_rate_pct %0.2f", rate_after(start + 200));
+    if (rate_after(start + 200) < 99.5)
+      fail($sformatf("allocating writes over all slices at %0.2f%%, below 99.5%%", rate_after(start + 200)));
     wait_quiet();
 
     // uncontended reads, acceptance to mcmd_valid
     worst_latency = 0;
+    best_latency  = 0;
     probe_latency = 1'b1;
     for (int count = 0; count < 32; count++) begin
       int index;
@@ -1163,6 +1180,14 @@ module spurge_cls_tb;
     end
     probe_latency = 1'b0;
     $display("FIGURE read_command_cycles %0d", worst_latency);
+    $display("uncontended reads: %0d to %0d cycles from the accepting edge to the command", best_latency,
+             worst_latency);
+
+    // The bench counts from the edge that accepts the request to the edge that takes the
+    // command, one more than the pipeline's 7 cycles, or 8 after an odd cycle.
+    if (worst_latency > 9)
+      fail($sformatf("uncontended reads took up to %0d cycles to the command, expected at most 9",
+                     worst_latency));
 
     // allocating writes to one page, then to one line
     accept_log.delete();
@@ -1188,6 +1213,8 @@ module spurge_cls_tb;
       page_worst = worst_interval();
     $display("one line: mean acceptance interval %0.2f cycles over the last 12", mean_interval(accept_log.size() - 13));
     $display("FIGURE page_loop_cycles %0d", page_worst);
+    if (page_worst > 6)
+      fail($sformatf("one page took an allocating write every %0d cycles, above 6", page_worst));
     wait_quiet();
 
     // one slice, allocating writes to one pointer bank, then reads
@@ -1208,7 +1235,48 @@ module spurge_cls_tb;
     read_mean = mean_interval(16);
     $display("slice stream: allocating writes %0.3f, reads %0.3f cycles", write_mean, read_mean);
     $display("FIGURE slice_interval_cycles %0.3f", (write_mean > read_mean) ? write_mean : read_mean);
+    if (write_mean > 2.01 || read_mean > 2.01)
+      fail($sformatf("one slice took a request every %0.3f (writes) and %0.3f (reads) cycles, above 2.01",
+                     write_mean, read_mean));
+    wait_quiet();
+
+    directory_under_load();
     end_checks();
+  endtask
+
+  // A DIR_BASE read against reads at one a cycle may wait 16 cycles for the
+  // forced gap, and one more control cycle for the acknowledge to be seen.
+  task automatic directory_under_load();
+    longint start;
+    longint idle_worst;
+    longint loaded_worst;
+    longint limit;
+
+    idle_worst = 0;
+    for (int count = 0; count < 3; count++) begin
+      start = cycle;
+      check_register(REG_DIR_BASE);
+      if (cycle - start > idle_worst)
+        idle_worst = cycle - start;
+    end
+
+    start_generator(GEN_SWEEP_READ, 100000, 1);
+    wait_cycles(200);
+    loaded_worst = 0;
+    for (int count = 0; count < 4; count++) begin
+      start = cycle;
+      check_register(REG_DIR_BASE);
+      if (cycle - start > loaded_worst)
+        loaded_worst = cycle - start;
+      wait_cycles($urandom_range(40));
+    end
+    generate_left = 0;
+
+    limit = idle_worst + 17 + longint'($ceil(10.0 / clk_period_ns));
+    $display("DIR_BASE read: %0d cycles idle, %0d under reads at full rate, limit %0d", idle_worst,
+             loaded_worst, limit);
+    if (loaded_worst > limit)
+      fail($sformatf("DIR_BASE read under reads at full rate took %0d cycles, limit %0d", loaded_worst, limit));
   endtask
 
   // ==========================================================================
@@ -1535,6 +1603,55 @@ module spurge_cls_tb;
     check_mapped();
   endtask
 
+  // One slice at a time gets write commands held at mcmd_ready and a response
+  // held behind a router response that rsp_ready keeps in the port. Once the
+  // memory takes commands again, the slice must send seven write commands
+  // ahead of its response, and a DIR_BASE write posted then must wait for
+  // every one of them.
+  task automatic held_responses_and_writes();
+    int sent;
+
+    memory_stall_percent   = 0;
+    response_stall_percent = 0;
+
+    for (int slice = 0; slice < 4; slice++) begin
+      // last word of the slice a response
+      push(OP_READ, line_address(slice, 62), 2'd0, ST_OK);
+      wait_quiet();
+
+      memory_ready_low = 1'b1;
+      for (int count = 0; count < 12; count++)
+        push(OP_WRITE, line_address(slice + 4 * (count % 4), 40 + count / 4), 2'(count % 3), ST_OK);
+      wait_accepted();
+      wait_cycles(60);
+      response_hold_low = 1'b1;
+      push(OP_READ, outside_address(0), 2'd0, ST_MISS);
+      wait_cycles(10);
+      push(OP_READ, line_address(slice, 63), 2'd0, ST_OK);
+      wait_accepted();
+      wait_cycles(20);
+
+      sent             = slice_writes[slice];
+      memory_ready_low = 1'b0;
+      wait_cycles(40);
+      sent = slice_writes[slice] - sent;
+      $display("slice %0d: %0d write commands sent while its response waited", slice, sent);
+      if (sent < 7)
+        fail($sformatf("slice %0d sent %0d write commands ahead of a waiting response, expected at least 7",
+                       slice, sent));
+
+      write_register(REG_DIR_INDEX, 32'd60);
+      post_control(1'b1, REG_DIR_BASE, 32'(page_base(60)));
+      wait_cycles(200);
+      response_hold_low = 1'b0;
+      wait_control();
+      wait_quiet();
+    end
+
+    memory_stall_percent   = 20;
+    response_stall_percent = 20;
+  endtask
+
   task automatic test_control();
     logic [21:0] new_window;
     setup_pages(48);
@@ -1574,6 +1691,8 @@ module spurge_cls_tb;
     $display("%0d requests held inside the store with rsp_ready low", accept_count - response_count);
     response_hold_low = 1'b0;
     wait_quiet();
+
+    held_responses_and_writes();
 
     // window write under traffic that misses both windows
     new_window = window ^ 22'h1111;

@@ -1,0 +1,139 @@
+=========================
+Mutant check of the bench
+=========================
+
+1. Verdicts
+===========
+
+The mutant check of ``signoff run --only mutants`` was run on the top
+(``spurge_cls``) and on the slice partition (``cls_slice``, mutants in
+``dut.u_slice0``), with the default draw, before and after the bench changes
+of section 3. The counts are given in the table below. Mutants that the check
+proved equivalent are replaced and left out of the counts. A hung run counts as
+caught.
+
+==========  =======  ==============  =============  ========
+Level       Draw     Before          After          Bar
+==========  =======  ==============  =============  ========
+spurge_cls  all      27 of 30        28 of 30       26 of 30
+spurge_cls  control  16 of 20        18 of 20       14 of 20
+cls_slice   all      26 of 30        27 of 30       26 of 30
+cls_slice   control  18 of 20        19 of 20       14 of 20
+==========  =======  ==============  =============  ========
+
+With no mutant, all twelve runs pass at both levels. Together they take 12.8 s
+in the top's mutant build and 9.5 s in the slice's (the longest is
+``test=idle`` at 2.7 s).
+
+The mutants that the new checks catch are listed in the table below.
+
+======  ==========  ==============================================  ===============
+Number  Level       Mutant                                          Caught by
+======  ==========  ==============================================  ===============
+14      spurge_cls  ``!control_access`` inverted in ``wait_count``  ``test=rates``
+90      spurge_cls  ``~|busy_q`` stuck at 1 in ``all_clear``        ``test=control``
+98      spurge_cls  ``rsp_req`` stuck at 1 in ``cmd_req_next``      ``test=control``
+17      cls_slice   bit 43 of the ``buddy1`` decode stuck at 0      ``test=cases``
+95      cls_slice   ``count == 0`` stuck at 0 in ``bypass``         ``test=rates``
+======  ==========  ==============================================  ===============
+
+
+2. Survivors
+============
+
+Every mutant that survives was traced in the RTL. Mutants 26, 31, 96, 93, 103
+and 2 change nothing at the ports. Mutants 0 and 18 move only timing that the
+specification leaves open.
+
+**26, top, pointer bank write data bit 75.** Bit 75 of a pointer row is bit 0
+of the reserved field of the fifth entry. Classify reads only ``valid``,
+``size``, ``frame`` and ``granule``, and the page loop writes the row back
+with the bits it read. The only reader of the reserved field is an assertion,
+which the mutant flow removes.
+
+**31 and 96, slot status with one mask bit inverted.** The status of a slot
+is set to OK by classify and by the grant of its write command, and to the
+loop's result when the loop answers. Under either mutant the flop is also set
+to OK at every other enabled edge, the offer of the free slot included. The
+only status other than OK is NOSPACE. It is written by the loop together with
+the answer, and the slot is released after that response with no classify or
+write grant in between. Every use of the slot therefore starts from OK and
+reads the same value as in the design.
+
+**93, top, ``~ctl_reset_n`` stuck at 0 in the access gate.** The address and
+data registers of the control port then miss one ``ctl_clk`` edge, the first
+edge of a control reset that meets an open request. ``request`` falls at that
+edge, so the next edge loads the registers again while the reset is still
+low. The core takes these registers only when its sequencer is idle and
+``request_sync`` rises, which is never inside that one cycle, because a new
+access starts only after the previous acknowledge has fallen. The requester
+holds the pins until the reset in any case.
+
+**103, top, the ``ACCESS_DRAIN`` match inverted for ``window_update``.** The
+window base is written one cycle late, in the release cycle that follows the
+drain, because ``clear_count`` still reads 3 there. ``drain_hold`` falls at the
+same edge and ``req_ready`` comes from a flop, so the first request after the
+drain is accepted a cycle later and checked against the window a cycle after
+that. ``all_clear`` cannot fall in the release cycle, because no request was
+accepted and no slice is busy.
+
+**2, slice, the return buffer's gate enable stuck at 1.** When the original
+enable is low, both entries are empty, no return arrives and ``dropped`` is
+0. Every flop under the gate then loads its present value, and the mutant
+only clocks the gate more often.
+
+**0, slice, ``init_done`` inverted.** The top's sequencer sees the init of
+the page as finished while it is still running, and the ``PAGE_INIT`` write
+is acknowledged before the init has written its rows. The init is already an
+entry of the slice's request queue, ahead of every later request, and the
+lookups behind it wait until its last row is written. Every request accepted
+after the acknowledge therefore still finds the page initialized, which
+``init_again.case`` checks. The specification puts no lower bound on the
+acknowledge.
+
+**18, slice, ``second_valid`` stuck at 0.** The output stage no longer reads
+the staging data of the second write command ahead. After a held
+``mcmd_ready`` is released, one slice then sends write commands one every
+2 cycles instead of 2 every 3 cycles. Results, ordering and the throughput
+figures of the specification do not change. The specification states no
+command rate for one slice, so a check here would hold the design to a
+figure that it does not give.
+
+
+3. Bench changes
+================
+
+The bench and the cases gained the checks listed in the table below. Each
+check takes its limit from the specification.
+
+==========================  ============================================================
+Run                         Check
+==========================  ============================================================
+``test=rates``              Uncontended reads reach the command port in at most 9 cycles
+                            from the accepting edge (7, or 8 after an odd cycle, from
+                            the port register)
+``test=rates``              The throughput figures meet their goals: ``alloc_rate_pct``
+                            >= 99.5, ``page_loop_cycles`` <= 6 and
+                            ``slice_interval_cycles`` <= 2.01
+``test=rates``              A ``DIR_BASE`` read against reads at one a cycle over the
+                            four slices takes at most 17 core cycles and one
+                            ``ctl_clk`` period more than the same read with no traffic
+``test=control``            In each slice in turn, with write commands held at
+                            ``mcmd_ready`` and the slice's response held behind a
+                            router response at ``rsp_ready``, the slice sends at least
+                            seven write commands once the memory takes commands again
+``test=control``            A ``DIR_BASE`` write posted in that state is acknowledged
+                            only after those write commands have left
+``test=cases``              ``buddy_merge.case``: a freed 16-byte block merges with its
+                            free upper buddy, so the next 32-byte line takes the merged
+                            block and the command address shows it
+``test=cases``              ``init_again.case``: a page initialized a second time,
+                            behind allocating writes in its slice, reads as invalid
+                            after the acknowledge
+==========================  ============================================================
+
+Before these changes the read latency and the throughput figures were printed
+but not compared with their limits. The only directory check was a bound of
+200 cycles in ``test=control``, under traffic with 20% stalls. The router
+leaves gaps in that traffic, and a control access that never forces one still
+gets through in time.

@@ -272,7 +272,9 @@ when its return buffer could not take another return.
 
 The output stage holds one word for ``dout``. When a write command and a
 response are both waiting, the write command goes first, and a response gets
-the stage after seven write commands in a row. Write commands free the staging
+the stage after seven write commands in a row. A response that has already
+raised ``rsp_req`` keeps the stage until it is granted, so later write commands
+wait behind it. Write commands free the staging
 slots and command-queue entries that new requests need, so serving them first
 keeps the slice accepting at full load. A read command carries no data and can
 leave together with a response.

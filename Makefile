@@ -33,7 +33,7 @@ coverage:
 # synthesis through placement of the slice, and the top's synthesis
 place:
 	$(FLOW) place-slice
-	$(FLOW) synth-top
+	$(FLOW) synth-top SLICE_VIEW_STAGE=place
 
 # constraints and taps of every level before routing
 early: place

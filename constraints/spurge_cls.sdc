@@ -89,13 +89,9 @@ set_input_delay  {*}$core_arrival -min 0   $memory_inputs
 set_output_delay {*}$core_arrival -max 590 $memory_outputs
 set_output_delay {*}$core_arrival -min 0   $memory_outputs
 
-# Scan data gets 40% of the shift period on each side of the chip boundary.
-# In functional operation nothing samples it, and only the period binds.
-if {$mode eq "shift"} {
-  set scan_budget [expr {0.4 * $clk_period}]
-} else {
-  set scan_budget 0
-}
+# Scan data gets 40% of the clock period on each side of the chip boundary,
+# in shift and, for the slices' chains that pass straight through, in func.
+set scan_budget [expr {0.4 * $clk_period}]
 set_input_delay  {*}$core_arrival -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay  {*}$core_arrival -min 0            [get_ports {scan_in[*]}]
 set_output_delay {*}$core_arrival -max $scan_budget [get_ports {scan_out[*]}]

@@ -51,12 +51,19 @@ SLICE_ENV    := NUM_CORES=8 \
 SLICE_TCL    := $(COMMON)/platform.tcl $(COMMON)/checks.tcl
 
 .PHONY: synth-slice scan-slice floorplan-slice pdn-slice place-slice
+.PHONY: cts-slice grt-slice route-slice final-slice gds-slice slice
 .PHONY: report-slice picture-slice abstract-slice
 synth-slice:     $(SLICE)/synth.v
 scan-slice:      $(SLICE)/scan.odb
 floorplan-slice: $(SLICE)/floorplan.odb
 pdn-slice:       $(SLICE)/pdn.odb
 place-slice:     $(SLICE)/place.odb
+cts-slice:       $(SLICE)/cts.odb
+grt-slice:       $(SLICE)/grt.odb
+route-slice:     $(SLICE)/route.odb
+final-slice:     $(SLICE)/final.odb
+gds-slice:       $(SLICE)/final.gds
+slice:           gds-slice abstract-slice
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -88,6 +95,51 @@ $(eval $(call stage,place,$(SLICE),$(SLICE_FLOW)/place.tcl,\
   $(SLICE)/pdn.odb $(SLICE_FLOW)/place.tcl $(COMMON)/scan.tcl $(SLICE_SDC) $(SLICE_TCL),$(SLICE_ENV)))
 
 # ----------------------------------------------------------------------------
+# Clock tree, routing and fill
+# ----------------------------------------------------------------------------
+
+$(eval $(call stage,cts,$(SLICE),$(SLICE_FLOW)/cts.tcl,\
+  $(SLICE)/place.odb $(SLICE_FLOW)/cts.tcl $(SLICE_SDC) $(SLICE_TCL),$(SLICE_ENV)))
+
+$(eval $(call stage,grt,$(SLICE),$(SLICE_FLOW)/grt.tcl,\
+  $(SLICE)/cts.odb $(SLICE_FLOW)/grt.tcl $(SLICE_SDC) $(SLICE_TCL),$(SLICE_ENV)))
+
+$(eval $(call stage,route,$(SLICE),$(SLICE_FLOW)/route.tcl,\
+  $(SLICE)/grt.odb $(SLICE_FLOW)/route.tcl $(SLICE_TCL),$(SLICE_ENV)))
+
+# final.def, final.v and final.spef are written beside final.odb
+$(eval $(call stage,final,$(SLICE),$(SLICE_FLOW)/final.tcl,\
+  $(SLICE)/route.odb $(SLICE_FLOW)/final.tcl $(SLICE_SDC) $(SLICE_TCL),$(SLICE_ENV)))
+
+$(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef: $(SLICE)/final.odb
+	@test -f $@
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The fakerams have no layout in the platform and stay empty cells, as in
+# the stock flow. The technology file names its LEFs relative to the DEF.
+PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
+SLICE_LEFS      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach flavor,$(call setting_of,ASAP7_USE_VT,$(SLICE_CONFIG)),\
+                    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst VT,,$(flavor))_1x_220121a.lef) \
+                  $(foreach macro,$(call setting_of,SLICE_MACROS,$(SLICE_CONFIG)),$(PLATFORM_DIR)/lef/$(macro).lef)
+SLICE_CELL_GDS  = $(foreach flavor,$(call setting_of,ASAP7_USE_VT,$(SLICE_CONFIG)),\
+                    $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst VT,,$(flavor))_220121a.gds)
+
+$(SLICE)/final.gds: $(SLICE)/final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(SLICE)/klayout.lyt \
+	  --lef-files $(SLICE_LEFS) --reference-dir $(SLICE)
+	cd $(SLICE) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=cls_slice \
+	  -rd in_def=final.def -rd in_files="$(SLICE_CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=final.gds -rd tech_file=klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 \
+	  || { tail -40 $(SLICE)/gds.log; exit 1; }
+	@grep -h 'ERROR' $(SLICE)/gds.log && exit 1 || true
+
+# ----------------------------------------------------------------------------
 # Reports and views
 # ----------------------------------------------------------------------------
 
@@ -99,18 +151,26 @@ report-slice: $(SLICE)/place.odb
 	    || { tail -40 $(SLICE)/report_$$mode.log; exit 1; }; \
 	done
 
-picture-slice: $(SLICE)/place.odb
+picture-slice: $(SLICE)/place.odb $(SLICE)/final.gds
 	cd $(SLICE) && STAGE=place $(OPENROAD) $(COMMON)/write_def.tcl > picture.log 2>&1
 	cd $(SLICE) && env $(SLICE_ENV) DEF=place.def PICTURE=$(ROOT)/runs/cls_slice/place.png \
 	  klayout -b -r $(COMMON)/picture.py >> picture.log 2>&1
+	cd $(SLICE) && GDS=final.gds PICTURE=$(ROOT)/runs/cls_slice/route.png \
+	  klayout -b -r $(COMMON)/layout_picture.py >> picture.log 2>&1
 
 # LEF and one Liberty view a corner for the top, each from its own session
-# and without the input driver, which would be counted into every arc
-abstract-slice: $(SLICE)/cls_slice.lef $(SLICE)/cls_slice_slow.lib $(SLICE)/cls_slice_fast.lib
+# of the routed database and without the input driver, which would be
+# counted into every arc
+# CI builds them from the placed slice (SLICE_VIEW_STAGE=place) so that the
+# top's synthesis need not wait for the slice's routing.
+SLICE_CORNERS    := slow typical fast
+SLICE_VIEW_STAGE ?= final
+abstract-slice: $(SLICE)/cls_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE)/cls_slice_$(corner).lib)
 
-$(SLICE)/cls_slice.lef $(SLICE)/cls_slice_slow.lib $(SLICE)/cls_slice_fast.lib &: $(SLICE)/place.odb
-	for corner in slow fast; do \
-	  cd $(SLICE) && env $(SLICE_ENV) SDC_NO_DRIVER=1 VIEW_CORNER=$$corner STAGE=place \
+$(SLICE)/cls_slice.lef $(foreach corner,$(SLICE_CORNERS),$(SLICE)/cls_slice_$(corner).lib) &: \
+  $(SLICE)/$(SLICE_VIEW_STAGE).odb $(SLICE_FLOW)/abstract.tcl
+	for corner in $(SLICE_CORNERS); do \
+	  cd $(SLICE) && env $(SLICE_ENV) SDC_NO_DRIVER=1 VIEW_CORNER=$$corner STAGE=$(SLICE_VIEW_STAGE) \
 	    $(OPENROAD) $(SLICE_FLOW)/abstract.tcl > abstract_$$corner.log 2>&1 \
 	    || { tail -40 $(SLICE)/abstract_$$corner.log; exit 1; }; \
 	done
@@ -132,7 +192,8 @@ TOP_CONFIG := $(TOP_FLOW)/config.mk
 TOP_RTL     = $(shell $(COMMON)/rtl_files.sh $(ROOT)/rtl spurge_cls)
 TOP_SDC     = $(wildcard $(ROOT)/constraints/spurge_cls*.sdc)
 TOP_TCL     = $(wildcard $(TOP_FLOW)/*.tcl) $(COMMON)/platform.tcl $(COMMON)/scan.tcl $(COMMON)/checks.tcl
-SLICE_VIEWS := $(SLICE)/cls_slice.lef $(SLICE)/cls_slice_slow.lib $(SLICE)/cls_slice_fast.lib
+SLICE_VIEWS := $(SLICE)/cls_slice.lef $(SLICE)/cls_slice_slow.lib $(SLICE)/cls_slice_fast.lib \
+               $(SLICE)/cls_slice_typical.lib
 TOP_ENV     = NUM_CORES=4 \
               ASAP7_USE_VT="$(call setting_of,ASAP7_USE_VT,$(TOP_CONFIG))" \
               MACRO_MASTERS="$(call setting_of,TOP_MACROS,$(TOP_CONFIG))" \
@@ -164,6 +225,9 @@ $(eval $(call stage,place,$(TOP),$(TOP_FLOW)/place.tcl,\
 
 clean-top:
 	rm -rf $(TOP)
+
+# the top's stages after placement
+-include $(TOP_FLOW)/stages.mk
 
 # ============================================================================
 # Continuous integration

@@ -8,11 +8,20 @@ source $::env(FLOW_COMMON)/platform.tcl
 set corner $::env(VIEW_CORNER)
 
 read_db $::env(STAGE).odb
-read_timing_views [dict create $corner [dict get {slow SS fast FF} $corner]]
-read_sdc $::env(SLICE_SDC)
-set_wire_models
-set_routing_layers -signal M2-M6 -clock M4-M6
-estimate_parasitics -placement
+read_timing_views [dict create $corner [dict get {slow SS typical TT fast FF} $corner]]
+
+# Views of the routed slice carry its tree and extracted parasitics. Views of
+# the placed slice, which CI uses, have ideal clocks and estimated wires.
+if {[file exists $::env(STAGE).spef]} {
+  set clock_tree_built 1
+  read_sdc $::env(SLICE_SDC)
+  read_spef $::env(STAGE).spef
+} else {
+  read_sdc $::env(SLICE_SDC)
+  set_wire_models
+  set_routing_layers -signal M2-M6 -clock M4-M6
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name cls_slice_$corner cls_slice_$corner.lib
 if {$corner eq "slow"} {

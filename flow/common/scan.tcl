@@ -11,13 +11,24 @@
 # with different pins, so every DFFHQNx<n> is rebuilt as SDFHx<n> under the
 # same name. SE goes to the scan enable. SI is tied to the flop's own QN until
 # the chains are stitched, so that no input floats.
-proc replace_with_scan_flops {scan_enable} {
+# Reset synchronizers (DFFASRHQN) have no scan twin and stay out of the
+# chains, since scan_mode bypasses them. Their names go to the variable
+# named by skipped_name.
+proc replace_with_scan_flops {scan_enable {skipped_name ""}} {
+  if {$skipped_name ne ""} {
+    upvar 1 $skipped_name skipped
+  }
+  set skipped {}
   set db [ord::get_db]
   set block [ord::get_db_block]
   set enable_net [[$block findBTerm $scan_enable] getNet]
   set replaced 0
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
+    if {[string match DFFASRHQN* $master_name]} {
+      lappend skipped [$inst getName]
+      continue
+    }
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive flavor]} {
       if {[regexp {^(DFF|DHL|DLL)} $master_name]} {
         error "replace_with_scan_flops: [$inst getName] ($master_name) has no scan twin"
@@ -37,6 +48,9 @@ proc replace_with_scan_flops {scan_enable} {
     [$scan_flop findITerm SE] connect $enable_net
     [$scan_flop findITerm SI] connect [dict get $nets QN]
     incr replaced
+  }
+  foreach name $skipped {
+    puts "replace_with_scan_flops: $name left without scan"
   }
   return $replaced
 }

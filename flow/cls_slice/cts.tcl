@@ -1,0 +1,145 @@
+# ============================================================================
+# cts.tcl
+# Slice clock tree and post-tree timing repair
+# ============================================================================
+
+source $::env(FLOW_COMMON)/platform.tcl
+source $::env(FLOW_COMMON)/checks.tcl
+
+read_db place.odb
+read_timing_views
+read_sdc $::env(SLICE_SDC)
+set_wire_models
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder would put the six SRAMs on a macro tree of their own,
+# clocked well ahead of the flops. Their pins are taken off before the tree
+# is built and joined to the register tree afterwards.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  lappend sram_clock_pins $iterm [$iterm getNet]
+  $iterm disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# With both corners loaded the builder picks a dummy load from the fast
+# library, which has no physical master (CTS-0118), so it places none.
+# Leaf clusters of up to 30 flops keep each gated tree two buffers deep.
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_R \
+  -buf_list {BUFx12f_ASAP7_75t_R} \
+  -sink_clustering_enable \
+  -sink_clustering_size 30 \
+  -sink_clustering_max_diameter 60 \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins onto the register tree
+# ----------------------------------------------------------------------------
+
+# Only the ungated part of the tree may clock an SRAM, so the walk from clk
+# stops at the clock gates. Each SRAM gets a buffer of its own beside the
+# nearest buffer of that part, so that the long wire to the macro loads
+# neither that buffer's net nor the gates on it.
+proc ungated_tree_buffers {root_net} {
+  set buffers {}
+  set nets [list $root_net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $buffers
+}
+
+set buffers [ungated_tree_buffers [[$block findBTerm clk] getNet]]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set index 0
+foreach {iterm original} $sram_clock_pins {
+  lassign [$iterm getAvgXY] - pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach buffer $buffers {
+    lassign [$buffer getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $buffer
+      set best_distance $distance
+    }
+  }
+  set sram_buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer$index]
+  set sram_net [odb::dbNet_create $block sram_clock_net$index]
+  $sram_net setSigType CLOCK
+  [$sram_buffer findITerm A] connect [[$best findITerm Y] getNet]
+  [$sram_buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  $sram_buffer setLocation {*}[$best getLocation]
+  $sram_buffer setPlacementStatus PLACED
+  puts [format "sram clock: %s from %s, %.1f um away" [[$iterm getInst] getName] [$best getName] \
+    [expr {$best_distance / 1000.0}]]
+  incr index
+}
+
+# ----------------------------------------------------------------------------
+# Timing after the tree
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the registers' mean clock arrival, which only
+# exists once the tree is built, so the SDC is read again.
+set clock_tree_built 1
+read_sdc $::env(SLICE_SDC)
+
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency -include_internal_latency
+
+repair_design
+repair_timing -setup -setup_margin 20
+repair_timing -hold -hold_margin 10 -setup_margin 0
+
+detailed_placement
+optimize_mirroring
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+global_connect
+check_placement -verbose
+check_supplies
+check_constrained
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_clock_skew
+report_design_area
+
+write_db cts.odb

@@ -9,7 +9,7 @@ FLOW      = $(MAKE) --no-print-directory -f flow/Makefile
 OPENROAD  = openroad -no_init -exit
 LEVELS    = cls_slice spurge_cls
 
-.PHONY: ci check-rtl mutants coverage place early check-floorplan model signoff handoff clean
+.PHONY: ci check-rtl coverage place early check-floorplan model signoff handoff clean
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -51,6 +51,31 @@ check-floorplan: place
 	else \
 	  grep -E "^FAIL|FLOORPLAN CHECK FAIL" build/check_floorplan_damaged.log; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Full sign-off and hand-off views (hours, outside CI)
+# ----------------------------------------------------------------------------
+
+# every level from a clean checkout to GDS, the sign-off command on each,
+# then the project's own checks
+signoff:
+	$(FLOW) gds-slice abstract-slice
+	$(SIGNOFF) run signoff/cls_slice.toml -j 8
+	$(FLOW) gds-top
+	$(SIGNOFF) run signoff/spurge_cls.toml -j 8
+	$(MAKE) own-checks
+
+# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff
+HANDOFF = build/handoff
+handoff: signoff
+	mkdir -p $(HANDOFF)
+	for level in cls_slice spurge_cls; do \
+	  cp build/flow/$$level/final.gds $(HANDOFF)/$$level.gds; \
+	  cp build/flow/$$level/final.v $(HANDOFF)/$$level.v; \
+	  cp build/flow/$$level/final.spef $(HANDOFF)/$$level.spef; \
+	  cp constraints/$$level.sdc $(HANDOFF)/$$level.sdc; \
+	done
+	cp build/flow/cls_slice/cls_slice.lef build/flow/cls_slice/cls_slice_*.lib $(HANDOFF)/
 
 # ----------------------------------------------------------------------------
 # Own checks: scan shift, four-state, flat timing, clock, power ratios,

@@ -143,8 +143,8 @@ A second review of the architecture found the cases in the table below.
 | No. | Failing case                | Severity | Fix, or reason for none     | Covered by        |
 +=====+=============================+==========+=============================+===================+
 | R10 | A region moved to a page in | high     | A ``DIR_BASE`` or           | ``test=remap``,   |
-|     | another slice could be      |          | ``WINDOW_BASE`` write stops | ``make model``    |
-|     | overwritten by an old write |          | acceptance and waits until  |                   |
+|     | another slice could be      |          | ``WINDOW_BASE`` write stops | ``test=cases``,   |
+|     | overwritten by an old write |          | acceptance and waits until  | ``make model``    |
 |     | still queued in the first   |          | every memory command of     |                   |
 |     | slice, because the slices   |          | every earlier request has   |                   |
 |     | keep no order between them  |          | been taken at ``mcmd_*``    |                   |

@@ -34,7 +34,7 @@ of them are estimates.
 | Stream to one slice | <= 2 cycles | 2.000 | bench `test=rates` |
 | Mutants caught, top | >= 26 of 30, >= 14 of 20 | 28 of 30, 18 of 20 | `runs/mutants.rst` |
 | Mutants caught, slice | >= 26 of 30, >= 14 of 20 | 27 of 30, 19 of 20 | `runs/mutants.rst` |
-| Line and branch coverage | >= 90% | 99.08% lines, 98.21% branches (before the survivor tests) | coverage, twelve runs |
+| Line and branch coverage | >= 90% | top 99.08% lines, 98.43% branches; slice 99.20%, 98.62% | `make coverage`, twelve runs |
 | Slice setup WNS, SS, func | >= 0 | +54.5 ps placed; -30.4 ps after tree and global route | slice-P1, slice-G |
 | Slice hold WNS | >= 0 | -1.6 ps after global route | slice-G |
 | Top setup WNS, SS, func | >= 0 | +0.6 ps placed; -156.7 ps after the tree | top-D, top-F |

@@ -3,7 +3,10 @@
 # Slice timing constraints, modes func and shift
 # ============================================================================
 
-if {[info exists ::env(SIGNOFF_MODE)]} {
+# The sign-off command names the mode (func or shift) in SIGNOFF_MODE. The
+# flow, which leaves it unset, times the func clock with scan_en free.
+set in_flow [expr {![info exists ::env(SIGNOFF_MODE)]}]
+if {!$in_flow} {
   set mode $::env(SIGNOFF_MODE)
 } elseif {![info exists mode]} {
   set mode func
@@ -79,3 +82,12 @@ set_input_delay {*}$outside -min 0 $grants
 
 set_output_delay {*}$outside -max [expr {$output_share * $period}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# In the flow, scan_en is timed at the func period although it changes only
+# in shift, where it has 4 ns of the 10 ns period, and is held low in func.
+# Its tree reaches some 7,900 scan flops and 470 clock gates, so at the func
+# input budget repair spent itself on it (-80.8 ps at global route, every
+# worst path ending at an SE pin). The flow gives it the whole func period.
+if {$in_flow} {
+  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+}

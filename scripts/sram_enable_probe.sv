@@ -9,6 +9,7 @@
 module sram_use (
   input logic clk,
   input logic counting,
+  input logic window,
   input logic enable,
   input logic write,
   input logic used
@@ -18,6 +19,11 @@ module sram_use (
   longint reads  = 0;
   longint wasted = 0;
   logic   read_before = 1'b0;
+
+  // accesses and cycles within the bench's measuring window, which give
+  // the access rate at full load for the SRAM power estimate
+  longint window_accesses = 0;
+  longint window_cycles   = 0;
 
   always @(posedge clk) begin
     if (counting) begin
@@ -31,11 +37,21 @@ module sram_use (
         writes++;
     end
     read_before <= counting && enable && !write;
+    if (window) begin
+      window_cycles++;
+      if (enable)
+        window_accesses++;
+    end
   end
 
   final
     if (wasted != 0)
       $display("%m: enabled in %0d cycles without an access", wasted);
+
+  final
+    if (window_cycles != 0)
+      $display("ACCESS_RATE %m %0d accesses in %0d window cycles, %0.4f a cycle",
+               window_accesses, window_cycles, real'(window_accesses) / real'(window_cycles));
 
 endmodule
 
@@ -45,9 +61,11 @@ module sram_enable_probe;
 
   logic clk;
   logic counting;
+  logic window;
 
   assign clk      = bench.clk;
   assign counting = bench.dut.core_reset_n;
+  assign window   = bench.logging;
 
   // ==========================================================================
   // Macros of the top and of each slice
@@ -56,6 +74,7 @@ module sram_enable_probe;
   sram_use u_directory (
     .clk      (clk),
     .counting (counting),
+    .window   (window),
     .enable   (bench.dut.u_page_directory.u_directory.u_ram.ce_in),
     .write    (bench.dut.u_page_directory.u_directory.u_ram.we_in),
     .used     (bench.dut.u_page_directory.base_fresh | bench.dut.u_page_directory.control_capture)
@@ -65,6 +84,7 @@ module sram_enable_probe;
   sram_use u_pointer``k``_0 ( \
     .clk      (clk), \
     .counting (counting), \
+    .window   (window), \
     .enable   (bench.dut.u_slice``k``.u_pointer_lookup.g_bank[0].u_bank.u_ram.ce_in), \
     .write    (bench.dut.u_slice``k``.u_pointer_lookup.g_bank[0].u_bank.u_ram.we_in), \
     .used     (bench.dut.u_slice``k``.u_pointer_lookup.stage_valid & ~bench.dut.u_slice``k``.u_pointer_lookup.even) \
@@ -72,6 +92,7 @@ module sram_enable_probe;
   sram_use u_pointer``k``_1 ( \
     .clk      (clk), \
     .counting (counting), \
+    .window   (window), \
     .enable   (bench.dut.u_slice``k``.u_pointer_lookup.g_bank[1].u_bank.u_ram.ce_in), \
     .write    (bench.dut.u_slice``k``.u_pointer_lookup.g_bank[1].u_bank.u_ram.we_in), \
     .used     (bench.dut.u_slice``k``.u_pointer_lookup.stage_valid & ~bench.dut.u_slice``k``.u_pointer_lookup.even) \
@@ -79,6 +100,7 @@ module sram_enable_probe;
   sram_use u_leaf``k`` ( \
     .clk      (clk), \
     .counting (counting), \
+    .window   (window), \
     .enable   (bench.dut.u_slice``k``.u_page_loop.u_leaf.u_ram.ce_in), \
     .write    (bench.dut.u_slice``k``.u_page_loop.u_leaf.u_ram.we_in), \
     .used     (bench.dut.u_slice``k``.u_page_loop.valid1) \
@@ -86,6 +108,7 @@ module sram_enable_probe;
   sram_use u_upper``k`` ( \
     .clk      (clk), \
     .counting (counting), \
+    .window   (window), \
     .enable   (bench.dut.u_slice``k``.u_page_loop.u_upper.u_ram.ce_in), \
     .write    (bench.dut.u_slice``k``.u_page_loop.u_upper.u_ram.we_in), \
     .used     (bench.dut.u_slice``k``.u_page_loop.valid1) \
@@ -93,6 +116,7 @@ module sram_enable_probe;
   sram_use u_staging_low``k`` ( \
     .clk      (clk), \
     .counting (counting), \
+    .window   (window), \
     .enable   (bench.dut.u_slice``k``.u_staging_buffer.u_low.u_ram.ce_in), \
     .write    (bench.dut.u_slice``k``.u_staging_buffer.u_low.u_ram.we_in), \
     .used     (bench.dut.u_slice``k``.u_staging_buffer.fetch_capture) \
@@ -100,6 +124,7 @@ module sram_enable_probe;
   sram_use u_staging_high``k`` ( \
     .clk      (clk), \
     .counting (counting), \
+    .window   (window), \
     .enable   (bench.dut.u_slice``k``.u_staging_buffer.u_high.u_ram.ce_in), \
     .write    (bench.dut.u_slice``k``.u_staging_buffer.u_high.u_ram.we_in), \
     .used     (bench.dut.u_slice``k``.u_staging_buffer.fetch_capture) \

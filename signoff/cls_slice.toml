@@ -84,3 +84,17 @@ input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# SRAM power from the requirements' estimates scaled by the access rates of
+# the workload's measuring window, written by scripts/sram_power.py from the
+# output of make check-sram-enable. Each type takes its busiest instance.
+[power]
+mode = "func"
+
+[power.macro_mw]
+fakeram_256x128 = 0.690  # 8 instances, highest rate 0.2035 a cycle
+fakeram7_64x256 = 1.529  # 16 instances, highest rate 0.4203 a cycle

@@ -35,6 +35,20 @@ gds  = "build/flow/cls_slice/final.gds"
 lib  = { slow = "build/flow/cls_slice/cls_slice_slow.lib", typical = "build/flow/cls_slice/cls_slice_typical.lib", fast = "build/flow/cls_slice/cls_slice_fast.lib" }
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The bumps are the sources (flow/spurge_cls/bumps.toml). The directory's
+# power is the requirements' estimate scaled by its access rate in the
+# workload's measuring window, written by scripts/sram_power.py from the
+# output of make check-sram-enable. Each slice counts at its own run's power.
+[power]
+mode = "func"
+
+[power.macro_mw]
+fakeram7_256x34 = 1.998  # 1 instance, highest rate 0.9988 a cycle
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

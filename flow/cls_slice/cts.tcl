@@ -5,6 +5,7 @@
 
 source $::env(FLOW_COMMON)/platform.tcl
 source $::env(FLOW_COMMON)/checks.tcl
+source $::env(FLOW_COMMON)/clock_gates.tcl
 
 read_db place.odb
 read_timing_views
@@ -34,16 +35,28 @@ foreach inst [$block getInsts] {
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# Each clock gate is split by location into copies of at most 24 sinks
+# (flow/common/clock_gates.tcl), which drive their registers directly. The
+# tree is then built on the ungated net alone: its sinks are the gates, the
+# few ungated registers, and no delay buffers are needed to balance gated
+# trees of different depths against each other. The builder counts the gates
+# as macro sinks and clusters them four at a time. Clusters of 24 gates
+# within 50 um (-macro_clustering_size) gave leaf nets of 60 fF and more,
+# and a worse tree: registers at 242 to 371 ps against 283 to 343 ps.
+lassign [::clock_gates::split 24] gates_before gates_after
+puts "clock gates: $gates_before split into $gates_after"
+
 # With both corners loaded the builder picks a dummy load from the fast
 # library, which has no physical master (CTS-0118), so it places none.
-# Leaf clusters of up to 30 flops keep each gated tree two buffers deep.
+set root_net [[$block findBTerm clk] getNet]
 repair_clock_inverters
 clock_tree_synthesis \
+  -clk_nets [$root_net getName] \
   -root_buf BUFx12f_ASAP7_75t_R \
   -buf_list {BUFx12f_ASAP7_75t_R} \
   -sink_clustering_enable \
-  -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 60 \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 50 \
   -dont_use_dummy_load \
   -repair_clock_nets
 

@@ -15,7 +15,8 @@ LEVELS    = cls_slice spurge_cls
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: check-rtl place check-floorplan early
+# Coverage runs in CI from RTL freeze on.
+ci: check-rtl coverage place check-floorplan early
 
 # lock, design description, bench and mutants at each level
 check-rtl:

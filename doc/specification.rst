@@ -548,7 +548,12 @@ controller is reset with ``rst_n``, so no read return crosses a core reset.
 
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the wrapper
 ``cls_clock_gate``, whose test enable is ``scan_en``. The gates are listed in
-the table below. A clock path passes at most two gates.
+the table below. A clock path passes at most two gates. Before the clock tree
+is built, the flow copies each gate by location until no copy drives more
+than 24 clock pins, and sizes each copy for its share (``ICGx2`` to
+``ICGx4``). Every copy has the enable and test enable of its gate, and drives
+its registers without a tree. The slice's 96 gates become 470 copies, and the
+top's 20 strip gates 354.
 
 +------------------------------+----------------------------------------------------------+
 | Gate                         | Enable                                                   |
@@ -580,6 +585,11 @@ allotted as the table below shows.
 +--------------------+---------+------------------------+-----------------------+
 | Top                | 14      | ``[77:64]``            | 7,000 flops           |
 +--------------------+---------+------------------------+-----------------------+
+
+As stitched, each slice has 7,897 scan flops in 15 chains of 494 and one of
+487. The top has 6,363 scan flops in 14 chains: 12 of 484 and one of 473 on
+``clk``, and one of 82 on ``ctl_clk``. The four flops of the reset
+synchronizers keep their asynchronous reset and stand outside the chains.
 
 
 8. Floorplan

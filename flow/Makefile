@@ -51,7 +51,7 @@ SLICE_ENV    := NUM_CORES=8 \
 SLICE_TCL    := $(COMMON)/platform.tcl $(COMMON)/checks.tcl
 
 .PHONY: synth-slice scan-slice floorplan-slice pdn-slice place-slice
-.PHONY: cts-slice grt-slice route-slice final-slice gds-slice slice
+.PHONY: cts-slice grt-slice route-slice eco-slice final-slice gds-slice slice
 .PHONY: report-slice picture-slice abstract-slice
 synth-slice:     $(SLICE)/synth.v
 scan-slice:      $(SLICE)/scan.odb
@@ -61,6 +61,7 @@ place-slice:     $(SLICE)/place.odb
 cts-slice:       $(SLICE)/cts.odb
 grt-slice:       $(SLICE)/grt.odb
 route-slice:     $(SLICE)/route.odb
+eco-slice:       $(SLICE)/eco.odb
 final-slice:     $(SLICE)/final.odb
 gds-slice:       $(SLICE)/final.gds
 slice:           gds-slice abstract-slice
@@ -107,9 +108,13 @@ $(eval $(call stage,grt,$(SLICE),$(SLICE_FLOW)/grt.tcl,\
 $(eval $(call stage,route,$(SLICE),$(SLICE_FLOW)/route.tcl,\
   $(SLICE)/grt.odb $(SLICE_FLOW)/route.tcl $(SLICE_TCL),$(SLICE_ENV)))
 
+# hold, slew and port-buffer repair on the routed database
+$(eval $(call stage,eco,$(SLICE),$(SLICE_FLOW)/eco.tcl,\
+  $(SLICE)/route.odb $(SLICE_FLOW)/eco.tcl $(SLICE_SDC) $(SLICE_TCL),$(SLICE_ENV)))
+
 # final.def, final.v and final.spef are written beside final.odb
 $(eval $(call stage,final,$(SLICE),$(SLICE_FLOW)/final.tcl,\
-  $(SLICE)/route.odb $(SLICE_FLOW)/final.tcl $(SLICE_SDC) $(SLICE_TCL),$(SLICE_ENV)))
+  $(SLICE)/eco.odb $(SLICE_FLOW)/final.tcl $(SLICE_SDC) $(SLICE_TCL),$(SLICE_ENV)))
 
 $(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef: $(SLICE)/final.odb
 	@test -f $@
@@ -194,7 +199,7 @@ TOP_SDC     = $(wildcard $(ROOT)/constraints/spurge_cls*.sdc)
 TOP_TCL     = $(wildcard $(TOP_FLOW)/*.tcl) $(COMMON)/platform.tcl $(COMMON)/scan.tcl $(COMMON)/checks.tcl
 SLICE_VIEWS := $(SLICE)/cls_slice.lef $(SLICE)/cls_slice_slow.lib $(SLICE)/cls_slice_fast.lib \
                $(SLICE)/cls_slice_typical.lib
-TOP_ENV     = NUM_CORES=4 \
+TOP_ENV     = NUM_CORES=8 \
               ASAP7_USE_VT="$(call setting_of,ASAP7_USE_VT,$(TOP_CONFIG))" \
               MACRO_MASTERS="$(call setting_of,TOP_MACROS,$(TOP_CONFIG))" \
               SLICE_VIEWS="$(SLICE_VIEWS)" TOP_SDC="$(TOP_SDC)"

@@ -30,11 +30,25 @@ model = ["tb/sram/fakeram7_64x256.v"]
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/cls_slice.sdc"]
+sdc  = ["constraints/cls_slice.sdc", "constraints/cls_slice_func.sdc"]
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/cls_slice.sdc"]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["cmd_addr[0]", "cmd_addr[1]", "cmd_addr[2]", "cmd_addr[3]", "cmd_addr[4]", "cmd_addr[5]"]
+reason = "memory commands move whole 64-byte frames, so the byte offset is zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "the slice's reset is synchronized at the top, so scan_mode has no use inside; the port keeps the slices' test pins alike"
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -6,13 +6,21 @@
 source $::env(FLOW_COMMON)/platform.tcl
 source $::env(FLOW_COMMON)/checks.tcl
 
-read_db route.odb
+read_db eco.odb
 
 # ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold flavor's rows need its own fill (DPL-0050 otherwise).
+set fill_cells {}
+foreach flavor $threshold_flavors {
+  set tag [string map {VT ""} $flavor]
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${size}_ASAP7_75t_$tag
+  }
+}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 check_supplies

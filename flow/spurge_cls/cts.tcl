@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
+source $common_dir/clock_gates.tcl
 
 load_stage scan
 
@@ -38,7 +39,9 @@ foreach inst [$block getInsts] {
 }
 set slices [lsort -dictionary $slices]
 set slice_bottom [microns [[[$block findInst [lindex $slices 0]] getBBox] yMin]]
-set trunk_y [expr {$slice_bottom - 3.0}]
+# The trunk runs just below the band under the slices that placement keeps
+# free for their pins' wires (flow/spurge_cls/place.tcl).
+set trunk_y [expr {$slice_bottom - 13.5}]
 
 set slice_latency [slice_latency]
 
@@ -205,16 +208,17 @@ foreach inst [concat $trunk_buffers $slice_gates] {
 # Leaf trees
 # ----------------------------------------------------------------------------
 
-# Trees are built below the two strip taps, below every clock gate of the
-# strip and on ctl_clk. The trunk and the slice gates' single-pin nets are
-# left as placed.
+# The strip's clock gates are split by location into copies of at most 24
+# sinks that drive their registers directly (flow/common/clock_gates.tcl),
+# which brings each gate's clock within one gate delay of its registers'
+# and so lengthens the budget of its enable. Trees are then built below
+# the two strip taps, whose sinks are the gates and the ungated registers,
+# and on ctl_clk. The trunk and the slice gates' single-pin nets are left
+# as placed.
+lassign [::clock_gates::split 24 $slice_gates] gates_before gates_after
+puts "strip clock gates: $gates_before split into $gates_after"
 set leaf_nets [list [[dict get $strip_net west] getName] [[dict get $strip_net east] getName] \
                     [[[$block findBTerm ctl_clk] getNet] getName]]
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  if {[lsearch -exact $slice_gates $inst] >= 0} continue
-  lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
-}
 
 set_wire_models
 clock_tree_synthesis \

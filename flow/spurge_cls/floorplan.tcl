@@ -93,18 +93,21 @@ foreach slice $slices {
 # Directory macro
 # ----------------------------------------------------------------------------
 
-# The directory stands in the strip under the channel between the middle
-# slices, clear of their pins, with its pin edge facing the router to the
-# west. Its y sits on a 2.16 um grid, where rows and M4 tracks coincide.
+# The directory stands in the south half of the strip under the channel
+# between the middle slices, with its pin edge facing the router to the
+# west. Set 4 um under the slices, it blocked M1 to M4 where the buses from
+# all four slices meet, and global routing overflowed on both its sides
+# from 60 to 120 um; the south half carries far fewer wires. Its y sits on
+# a 2.16 um grid, where rows and M4 tracks coincide.
 set directory        [lindex [get_cells -hierarchical -filter "ref_name == fakeram7_256x34" *] 0]
 set directory_master [[ord::get_db] findMaster fakeram7_256x34]
 set directory_width  [microns [$directory_master getWidth]]
 set directory_height [microns [$directory_master getHeight]]
-set directory_gap    4.0
+set directory_floor  13.0
 
 set channel_middle [expr {([lindex $slice_x 1] + $slice_width + [lindex $slice_x 2]) / 2}]
 set directory_x    [snap [expr {$channel_middle - $directory_width / 2}] $macro_grid]
-set directory_y    [snap [expr {$slice_y - $directory_gap - $directory_height}] 2.16]
+set directory_y    [expr {[snap [expr {$margin + $directory_floor}] 2.16] + 2.16}]
 place_inst -name [get_full_name $directory] -origin [list $directory_x $directory_y] \
   -orientation R0 -status FIRM
 
@@ -118,11 +121,20 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # Rows in the channels and east of the last slice would only collect
 # stray logic, so they are removed. The west margin keeps its rows for the
 # clock trunk's buffers.
-set strip_top [expr {$slice_y - $halo}]
-set west_end  [lindex $slice_x 0]
+# Each slice has 1,771 pins on its south edge. Cells in the rows right
+# under them, mostly the repeaters that repair sets beside each pin, took
+# the horizontal tracks where those pins' wires fan out, and global routing
+# overflowed there. The rows of a 12 um band under the slices are removed,
+# so that band is left to the wires. At 8 um the band still overflowed.
+set fanout_band 12.0
+set strip_top   [expr {$slice_y - $halo}]
+set band_bottom [expr {$slice_y - $fanout_band}]
+set west_end    [lindex $slice_x 0]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[microns [$box yMin]] >= $strip_top && [microns [$box xMin]] >= $west_end} {
+  set row_y [microns [$box yMin]]
+  if {($row_y >= $strip_top && [microns [$box xMin]] >= $west_end)
+      || ($row_y >= $band_bottom && $row_y < $strip_top)} {
     odb::dbRow_destroy $row
   }
 }

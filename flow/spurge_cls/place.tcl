@@ -131,17 +131,16 @@ guide_interface control  {ctl_req ctl_ack ctl_write ctl_addr* ctl_wdata* ctl_rda
 # Band under the slices
 # ----------------------------------------------------------------------------
 
-# The slices' south-edge pins pull the bus multiplexers and repeaters into
-# the top rows of the strip, where the horizontal tracks then overflow in
-# global routing. A partial blockage holds the 25 um band under the slices
-# to 20% density, so the bus logic spreads down the strip.
+# The floorplan leaves the first 12 um under the slices without rows, for
+# their pins' wires. A partial blockage holds the next 25 um to 20% density
+# during global placement, so that the bus logic spreads down the strip.
 set slice_bottom {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "cls_slice"} {
     lappend slice_bottom [microns [[$inst getBBox] yMin]]
   }
 }
-set band_top [expr {[tcl::mathfunc::min {*}$slice_bottom] - 2.0}]
+set band_top [expr {[tcl::mathfunc::min {*}$slice_bottom] - 12.0}]
 set core [$block getCoreArea]
 create_blockage -max_density 20 -region [list [microns [$core xMin]] \
   [expr {$band_top - 25.0}] [microns [$core xMax]] $band_top]
@@ -153,8 +152,13 @@ create_blockage -max_density 20 -region [list [microns [$core xMin]] \
 set place_start [clock seconds]
 # Buffers that the timing-driven passes try out are dropped again: taken
 # from the early, unspread placement they added twelve thousand repeaters.
-global_placement -timing_driven -keep_resize_below_overflow 0 -density 0.55 \
-  -pad_left 1 -pad_right 1
+# The strip's cells fill about 6% of it. At a target density of 0.55 they
+# gathered under the slices' pins, and the buses along the strip then
+# overflowed the horizontal tracks from 80 um up to the slices' edge
+# (264,572 after two global-route iterations, x from 100 to 525 um). A
+# target of 0.30 and routability-driven passes spread them down the strip.
+global_placement -timing_driven -routability_driven -keep_resize_below_overflow 0 \
+  -density 0.30 -pad_left 1 -pad_right 1
 
 foreach inst $guided {
   $inst setPlacementStatus PLACED

@@ -1,0 +1,168 @@
+# ============================================================================
+# eco.tcl
+# Slice hold, slew and port-buffer repair on the routed database
+# ============================================================================
+
+# The routed slice's first sign-off run left a few hold misses on scan
+# paths (QN to SI, and scan_in ports straight into SI pins), one at the
+# typical corner on in_page[0], clock slews over the limit behind the
+# largest gate copies, one pin 0.9 ps over the slew limit, and four scan_in
+# ports that meet a flop with no buffer between. This stage repairs
+# them on extracted parasitics at all three corners, legalizes only the new
+# and resized cells, and routes again only the nets whose pins changed.
+
+source $::env(FLOW_COMMON)/platform.tcl
+source $::env(FLOW_COMMON)/checks.tcl
+
+read_db route.odb
+read_timing_views {slow SS typical TT fast FF}
+set clock_tree_built 1
+read_sdc $::env(SLICE_SDC)
+set_wire_models
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Present state
+# ----------------------------------------------------------------------------
+
+# Each net's pins with their positions and cells, to find afterwards the
+# nets whose pins changed, moved or were resized.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@$x,$y:[[$inst getMaster] getName]"
+  }
+  return [lsort $pins]
+}
+
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set before [$net getName] [net_pins $net]
+}
+set old_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set old_insts [$inst getName] [[$inst getMaster] getName]
+}
+
+# The extracted parasitics go to every corner through a SPEF. Extraction
+# alone fills only the first, and the other corners then time wires as free.
+proc extract_all_corners {} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef eco.spef
+  foreach corner {slow typical fast} {
+    read_spef -corner $corner eco.spef
+  }
+}
+
+extract_all_corners
+puts "before repair:"
+report_worst_slack -min
+report_tns -min
+report_worst_slack -max
+report_checks -path_delay min -format end -group_path_count 5
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+
+# Gate copies with more than 16 sinks (ICGx4) gave clock slews of up to
+# 90 ps at TT against the 60 ps limit. They become ICGx8DC, whose output
+# slew at 46 fF is half that of ICGx4.
+set strong_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_R]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx4_ASAP7_75t_R"} {
+    $inst swapMaster $strong_gate
+    incr swapped
+  }
+}
+puts "clock gates resized: $swapped"
+
+# Input ports whose net reaches anything but a buffer get one.
+set port_buffer [get_lib_cells */BUFx2_ASAP7_75t_R]
+set port_buffer [lindex $port_buffer 0]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] eq "clk"} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+      -buffer_name eco_port_[string map {[ _ ] _} [$bterm getName]]
+    puts "port buffer on [$bterm getName]"
+  }
+}
+
+repair_design -slew_margin 5
+repair_timing -hold -hold_margin 8 -setup_margin 0 -skip_buffer_removal
+
+# Only new and resized cells may move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $old_insts $name] && [dict get $old_insts $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------------
+
+set changed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $old_insts]}] cells added, $changed nets to route again"
+
+detailed_route \
+  -output_drc eco_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+
+# ----------------------------------------------------------------------------
+# Timing after the ECO
+# ----------------------------------------------------------------------------
+
+extract_all_corners
+puts "after repair:"
+report_worst_slack -min
+report_tns -min
+report_worst_slack -max
+report_checks -path_delay min -format end -group_path_count 5
+report_tns -max
+report_check_types -max_slew -max_capacitance -violators
+
+write_db eco.odb

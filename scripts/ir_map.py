@@ -8,7 +8,7 @@ green and yellow, to red at the worst drop of the rail. Tiles without a
 node stay white. A supply rail's drop is counted down from the supply, a
 ground rail's up from zero. Prints the rail's worst drop and the tile size.
 
-usage: ir_map.py VOLTAGE_CSV SUPPLY_VOLTS PICTURE.png [WIDTH_PIXELS]
+usage: ir_map.py VOLTAGE_CSV SUPPLY_VOLTS PICTURE.png [TILES_ACROSS]
 """
 
 import csv
@@ -72,7 +72,8 @@ def main():
     if len(sys.argv) not in (4, 5):
         sys.exit(__doc__)
     path, supply, picture = sys.argv[1], float(sys.argv[2]), sys.argv[3]
-    width = int(sys.argv[4]) if len(sys.argv) == 5 else 600
+    across = int(sys.argv[4]) if len(sys.argv) == 5 else 80
+    scale = max(1, 640 // across)
     nodes = read_nodes(path)
 
     voltages = [v for _, _, v in nodes]
@@ -83,8 +84,8 @@ def main():
     xs = [x for x, _, _ in drops]
     ys = [y for _, y, _ in drops]
     x0, x1, y0, y1 = min(xs), max(xs), min(ys), max(ys)
-    tile = max((x1 - x0) / width, 1e-9)
-    columns = width
+    tile = max((x1 - x0) / across, 1e-9)
+    columns = across
     rows = max(1, int((y1 - y0) / tile) + 1)
 
     grid = {}
@@ -92,17 +93,21 @@ def main():
         key = (min(int((x - x0) / tile), columns - 1), min(int((y - y0) / tile), rows - 1))
         grid[key] = max(grid.get(key, 0.0), d)
 
-    pixels = bytearray([255] * (columns * rows * 3))
+    width, height = columns * scale, rows * scale
+    pixels = bytearray([255] * (width * height * 3))
     for (col, row), d in grid.items():
-        r, g, b = colour(d / worst if worst > 0 else 0.0)
-        offset = ((rows - 1 - row) * columns + col) * 3
-        pixels[offset:offset + 3] = bytes((r, g, b))
-    write_png(picture, columns, rows, pixels)
+        shade = bytes(colour(d / worst if worst > 0 else 0.0))
+        for dy in range(scale):
+            line = (rows - 1 - row) * scale + dy
+            for dx in range(scale):
+                offset = (line * width + col * scale + dx) * 3
+                pixels[offset:offset + 3] = shade
+    write_png(picture, width, height, pixels)
 
     kind = "ground" if ground else "supply"
     print(f"{path}: {kind} rail, {len(nodes)} nodes, worst drop {worst * 1000:.2f} mV "
           f"({100 * worst / supply:.2f}% of {supply} V), tiles of {tile:.2f} um, "
-          f"{columns} x {rows} px")
+          f"{columns} x {rows} tiles")
 
 
 if __name__ == "__main__":

@@ -9,7 +9,7 @@
 # largest gate copies, one pin 0.9 ps over the slew limit, and four scan_in
 # ports that meet a flop with no buffer between. This stage repairs
 # them on extracted parasitics at all three corners, legalizes only the new
-# and resized cells, and routes again only the nets whose pins changed.
+# and resized cells, and routes the slice again.
 
 source $::env(FLOW_COMMON)/platform.tcl
 source $::env(FLOW_COMMON)/checks.tcl
@@ -72,8 +72,6 @@ report_checks -path_delay min -format end -group_path_count 5
 # Repair
 # ----------------------------------------------------------------------------
 
-global_route -start_incremental
-
 # Gate copies with more than 16 sinks (ICGx4) gave clock slews of up to
 # 90 ps at TT against the 60 ps limit. They become ICGx8DC, whose output
 # slew at 46 fF is half that of ICGx4.
@@ -127,25 +125,30 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-global_route -end_incremental
-
 # ----------------------------------------------------------------------------
-# Routing of the changed nets
+# Routing again
 # ----------------------------------------------------------------------------
 
+# The database holds no global route, so an incremental one routed every
+# net afresh, and the detailed router then met the old wires of all of them
+# (785,672 violations in its first pass). Every signal wire is taken off
+# and the slice is routed again from a new global route.
 set changed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
   if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
     incr changed
   }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $old_insts]}] cells added, $changed nets to route again"
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $old_insts]}] cells added, $changed nets changed"
+
+set_global_routing_layer_adjustment M2-M6 0.25
+global_route -congestion_iterations 30 -verbose
 
 detailed_route \
   -output_drc eco_drc.rpt \

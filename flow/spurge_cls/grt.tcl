@@ -29,9 +29,11 @@ report_worst_slack -min -digits 1
 # Repair
 # ----------------------------------------------------------------------------
 
+# Only hold is repaired here. Setup repair on 3,491 failing endpoints (WNS
+# -480 ps, from the port-gate enables and the clock's insertion delay) had
+# not finished its first pass after 20 minutes, and no resizing mends
+# those paths.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin 5 -skip_buffer_removal
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt

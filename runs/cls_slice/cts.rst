@@ -94,15 +94,57 @@ A port that reaches a gate enable therefore loses the difference, and the
 worst path after global routing is ``cmd_grant`` into the enable of
 ``u_output_stage.u_dout_gate`` at -30.3 ps.
 
-The next attempts, not yet run, are to let small gated nets drive their flops
-without a tree (or with a single leaf buffer), to build the root as a trunk
-with taps instead of an H-tree, and to place each gate at the centre of its
-flops. The 175 ps figure remains open until then.
-
-4. Not checked
+4. Split gates
 ==============
 
-- Skew inside the slice is 113 ps between registers at the slow corner, which
-  leaves nothing of the 100 ps limit across both levels.
-- The fast-corner hold margin inside the slice (+2.6 ps with placement
-  parasitics) is below the 4 to 6 ps that flat timing is known to lose.
+Run D (commit ``6278cdd``) takes the next step. Before the tree is built,
+``flow/common/clock_gates.tcl`` copies each of the 96 gates by location until
+no copy drives more than 24 clock pins, which gives 470 copies of ``ICGx2``
+to ``ICGx4``. Each copy stands at the centre of its flops and drives them
+without a tree. The tree is then built on ``clk`` alone, with the copies as
+its sinks. The builder counts them as macro sinks, which it clusters four at
+a time. Clusters of 24 (``-macro_clustering_size``) were tried and dropped,
+because their leaf nets of 60 fF and more made the tree slower (registers at
+242 to 371 ps).
+
+The figures of the last run before the split and of run D are given in the
+table below (slow corner after repair, placement parasitics).
+
+===============================  ============  ============
+Figure                           Before        Run D
+===============================  ============  ============
+Setup WNS                        -37.5 ps      +2.3 ps
+Hold WNS                         +2.6 ps       +5.1 ps
+Register clock arrival           322 to 435    283 to 343
+Register skew                    113 ps        60 ps
+Gates                            96            470
+===============================  ============  ============
+
+A path to the latest register of run D shows five buffer levels and the gate::
+
+  ^ clk (in)                                        44.8   44.8
+  ^ clkbuf_0_clk/Y (BUFx12f_ASAP7_75t_R)            49.8   94.6
+  ^ clkbuf_1_0_0_clk/Y (BUFx12f_ASAP7_75t_R)        43.3  137.9
+  ^ clkbuf_2_1_0_clk/Y (BUFx12f_ASAP7_75t_R)        43.7  181.6
+  ^ clkbuf_4_5_0_clk/Y (BUFx12f_ASAP7_75t_R)        44.2  225.8
+  ^ clkbuf_leaf_18_clk/Y (BUFx12f_ASAP7_75t_R)      38.3  264.1
+  ^ u_pointer_lookup.u_stage_gate.u_icg_split3/GCLK 54.3  318.4
+
+The arrival still misses the 175 ps share by more than 100 ps. The port's
+own input driver takes 45 ps, and an H-tree over 470 sinks takes five levels
+at about 44 ps each. The share stays open.
+
+The routed and extracted slice (run slice-R2) gives 254.3 to 331.7 ps at the
+slow corner (mean 285.1 ps) and 135.8 to 186.2 ps at the fast corner. Its
+sign-off run found clock slews of up to 90.0 ps at the typical corner against
+a limit of 60 ps on 599 register pins, all behind ``ICGx4`` copies with 17 to
+24 sinks. The ECO stage (``flow/cls_slice/eco.tcl``) makes those copies
+``ICGx8DC``, whose output slew at 46 fF is half that of ``ICGx4``.
+
+5. Not checked
+==============
+
+- Skew inside the slice is 77 ps between registers at the slow corner after
+  routing (sign-off's clock_skew_ns), which leaves 23 ps of the 100 ps limit
+  across both levels.
+- Macro clustering between 4 and 24 gates was not tried.

@@ -2,86 +2,139 @@
 cls_slice routing
 =========================
 
-1. Run
+1. Runs
+=======
+
+The slice is routed from the clock tree of run D (cls_slice clock tree,
+section 4), on the flow of commits ``6278cdd`` and ``e76516f``. Global
+routing uses M2 to M6 for signals and M4 to M6 for the clock, with a capacity
+adjustment of 0.25 on every layer, and setup and hold are repaired on its
+parasitics. Detailed routing follows the guides on M1 to M6. The ECO stage
+(``flow/cls_slice/eco.tcl``) then repairs the routed database on extracted
+parasitics at the three corners and routes it again, and the final stage adds
+fill and writes the hand-off files. All runs use 8 threads.
+
+The runs and their figures are given in the table below. Timing is at the
+slow corner for setup and over all loaded corners for hold.
+
+=========  ==============================  ========  =========  ========  ===========
+Run        Stage                           WNS (ps)  TNS (ps)   Hold      Violations
+=========  ==============================  ========  =========  ========  ===========
+slice-G2   global route, after repair      -13.9     -99.4      -4.5      overflow 0
+slice-R2   detailed route                  \-        \-         \-        0
+slice-F2   final, extracted                -11.6     -81.7      -5.7      \-
+slice-E    ECO, routed again, extracted    -24.8     -356.4     -2.5      0
+=========  ==============================  ========  =========  ========  ===========
+
+2. Global and detailed route
+============================
+
+The global route has no overflow. Its use per layer is given in the table
+below. The wire length is 498,680 um.
+
+=====  =========  ========  ======
+Layer  Resource   Demand    Use
+=====  =========  ========  ======
+M2     526,639    188,760   35.8%
+M3     712,401    220,785   31.0%
+M4     548,080    168,113   30.7%
+M5     625,630     55,190    8.8%
+M6     482,270     78,731   16.3%
+=====  =========  ========  ======
+
+The worst path after repair still runs from ``cmd_grant`` into the output
+stage, now at -13.9 ps against -30.4 ps before the gates were split.
+
+Detailed routing ended clean after 29.6 minutes, with a peak of 19.5 GB::
+
+  [INFO DRT-0199]   Number of violations = 19254.
+  [INFO DRT-0199]   Number of violations = 2917.
+  [INFO DRT-0199]   Number of violations = 2238.
+  [INFO DRT-0199]   Number of violations = 63.
+  [INFO DRT-0199]   Number of violations = 11.
+  [INFO DRT-0199]   Number of violations = 11.
+  [INFO DRT-0199]   Number of violations = 0.
+
+The first final stage stopped in fill (``DRT-0050 No fillers found for
+LVTN``), because only RVT fill was listed. Fill now covers each flavor.
+
+3. First sign-off run
+=====================
+
+The first whole ``signoff run signoff/cls_slice.toml`` on the routed slice
+(slice-F2) took 14 minutes. Every layout check passed: routing, grid, IR,
+DRC, LVS, antenna, placement, macros, parasitics and corners. Equivalence,
+the RTL check, crossings, coverage and mutants passed too. It left these
+misses:
+
+* setup in func at SS, -400.7 ps, every worst path from ``scan_en`` to an
+  ``SE`` pin. The func mode did not hold ``scan_en``, which the top holds
+  low in func. A second SDC for that mode now does
+  (``constraints/cls_slice_func.sdc``);
+* hold at SS, TT and FF, down to -13.9 ps on 15 endpoints (scan paths from
+  ``QN`` to ``SI``, ``scan_in`` ports straight into ``SI``, and ``in_page[0]``
+  at TT);
+* clock slew at TT up to 90.0 ps against 60 ps, on 599 register pins behind
+  ``ICGx4`` gate copies with 17 to 24 sinks;
+* one pin 0.9 ps over the slew limit, and four ``scan_in`` ports without a
+  buffer;
+* six constant ``cmd_addr`` bits and the unread ``scan_mode`` port, which are
+  by design and now stand under ``[[allow]]`` with their reasons;
+* the gate-level runs that start from all ones (section 5).
+
+4. ECO
 ======
 
-The slice was built with ``make -C flow slice`` from the clock-tree database
-of cls_slice clock tree, section 1. Global routing uses M2 to M6 for signals
-and M4 to M6 for the clock, with a capacity adjustment of 0.25 on every
-layer. Setup and then hold are repaired on global-route parasitics with
-margins of 10 ps, the moved cells are legalized and their nets routed again.
-Detailed routing then follows the guides on M1 to M6.
+The ECO stage made the 196 ``ICGx4`` copies ``ICGx8DC``, buffered the four
+``scan_in`` ports, repaired one slew and inserted 619 hold buffers, 624 cells
+in all. A first attempt routed only the 1,541 changed nets. The database
+holds no global route, so an incremental one routed every net afresh, and
+the detailed router met the old wires of all of them::
 
-2. Global route
-===============
+    Completing 30% with 785672 violations.
 
-The global route has no overflow. Its usage per layer is given in the table
-below.
+That run was stopped. The stage now takes every signal wire off and routes
+the slice again from a new global route (overflow 0), which ended clean in
+31.1 minutes. Before the repair the stage read the misses below on its own
+extraction. A first version extracted into the slow corner only, so the
+typical and fast corners timed wires as free and hold repair saw 1,360
+failing endpoints. The extraction now reaches every corner through a SPEF.
 
-=====  =========  ========  =====  ========
-Layer  Resource   Demand    Use    Overflow
-=====  =========  ========  =====  ========
-M2     527,088    190,980   36.2%  0
-M3     712,401    223,725   31.4%  0
-M4     548,080    169,266   30.9%  0
-M5     625,630     59,122    9.5%  0
-M6     482,270     75,024   15.6%  0
-=====  =========  ========  =====  ========
+=============  ===========  ===========
+Figure         Before ECO   After ECO
+=============  ===========  ===========
+Setup WNS      -11.6 ps     -24.8 ps
+Setup TNS      -81.7 ps     -356.4 ps
+Hold WNS       -5.7 ps      -2.5 ps
+Hold TNS       -30.3 ps     -2.5 ps
+=============  ===========  ===========
 
-Timing at the slow corner (setup) and at both corners (hold) before and after
-repair on global-route parasitics is given in the table below. The wire
-length is 502,066 um, and the design area after repair is 15,902 um2 (55%).
+The new route lost 13 ps of setup, which the ECO did not repair.
 
-=============  ============  ============
-Figure         Before        After
-=============  ============  ============
-Setup WNS      -37.6 ps      -30.4 ps
-Setup TNS      -1,620.8 ps   -283.5 ps
-Hold WNS       -23.0 ps      -1.6 ps
-Hold TNS       not read      -5.4 ps
-=============  ============  ============
+5. Gate-level runs from all ones
+================================
 
-Setup repair stopped with 14 endpoints still failing (``RSZ-0062``). Two
-families remain. The first is a port into a clock-gate enable, whose gate is
-clocked about 230 ps before the mean register arrival that the port budget
-counts from (cls_slice clock tree, section 3)::
+Every gate-level run that starts from all ones failed at the first clock
+edge, in the response port's skid check (``cls_port_output.sv:148``). The
+slice plays no part: the RTL bench started from ones fails the same way. The
+top's reset reaches its logic through registered copies of the
+synchronizer's output (``core_reset_n`` and ``slice_reset_n``), which have no
+reset of their own. Started at one, they read released for the first edge
+while ``rst_n`` is low, and the logic runs one edge from its start state. In
+silicon this is one edge of arbitrary state, cleared by the held reset, and
+no port shows it, since the port outputs are masked by the synchronizer
+output.
 
-  397.7  397.7   clock network delay (propagated)
-  705.6 1103.3 v input external delay
-   16.5 1119.9 v cmd_grant (in)
-   77.6 1259.1 v _58880_/Y (OR3x4_ASAP7_75t_L)
-   16.4 1275.5 v u_output_stage.u_dout_gate.u_icg/ENA (ICGx1_ASAP7_75t_R)
-  168.4 1344.4   clock network delay (propagated)
-               -30.3   slack (VIOLATED)
+A change that ANDs each copy with the ``rst_n`` pin passes all twelve runs
+from ones, from three random starts and from zeros, in a separate copy of
+the project. It was not taken, because it puts the asynchronous pin onto
+the synchronous reset nets of every flop, which the crossing rule for a
+reset does not allow. The item stays open.
 
-The second runs into the write data of a pointer bank, whose clock arrives
-at 306 ps against 455 ps at the launching flop. ``u_page_loop.init_busy``
-selects the write word of every bit through a buffer tree of fanout 34,
-and the path ends 28.6 ps late at ``wd_in[61]``.
-
-Both come from the clock tree, not from the logic, so the fix belongs there:
-a shallower tree behind the gates and an SRAM clock nearer the register
-arrival.
-
-3. Detailed route
-=================
-
-Detailed routing started with the global route above, timing not yet met by
-about 30 ps. Its first iteration took about 16 minutes on 8 threads. The
-violations left after each iteration are given below, and the run was still
-in its fourth iteration when this record was written::
-
-  [INFO DRT-0199]   Number of violations = 19659.
-  [INFO DRT-0195] Start 1st optimization iteration.
-  [INFO DRT-0199]   Number of violations = 3358.
-  [INFO DRT-0195] Start 2nd optimization iteration.
-  [INFO DRT-0199]   Number of violations = 2510.
-  [INFO DRT-0195] Start 3rd optimization iteration.
-
-4. Not checked
+6. Not checked
 ==============
 
-- The routed database, fill, GDS, views and the sign-off run were not reached
-  in this record.
+- The setup and hold figures above are the flow's own. Sign-off's figures
+  for the ECO database are in the sign-off record.
 - Antennas were not repaired, because the technology LEF of ASAP7 has no
   antenna rules.

@@ -81,17 +81,62 @@ of the database, 8,360 stand in the 7.4 um under the slices, beside their
 scratch copy of the scripts) left the same 8,343 buffers there after scan,
 because repair places repeaters along the wire and not by density.
 
-3. Open items
+3. Pin band, spread placement and directory
+===========================================
+
+Three runs on the flow of commit ``e76516f`` were judged by the same
+two-iteration global route, on the views of the placed slice. Each change
+followed from the congestion map of the run before it.
+
+=====  ==================================================  ==============
+Run    Change                                              Overflow
+=====  ==================================================  ==============
+G1     rows removed 8 um under the slices, strip gates     264,572
+       split (24 sinks a copy)
+G2     placement density 0.30 with routability passes,     91,094
+       in place of 0.55
+G3     rows removed 12 um under the slices, directory      15,948
+       moved from under the slices to the strip's south
+       side
+=====  ==================================================  ==============
+
+After G1 the overflow was horizontal and lay between 80 um and the slices'
+edge at 127.7 um, for x from 100 to 525 um, and some of it inside the
+slices' outlines, where the abstracts leave no horizontal track. The strip's
+cells fill about 6% of it, and at a density of 0.55 they gathered under the
+slices' pins, so the buses ran along the top rows. In G2 the cells spread
+down the strip, and what was left formed a column on both sides of the
+directory (x from 350 to 375 um, y from 60 to 120 um), which blocks M1 to M4
+where the buses of all four slices meet. G3 moved it to the south half,
+which carries few wires, and widened the band under the slices.
+
+The per-layer figures of G3 are given below::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             3017377       1223272           40.54%             9 /  1 / 6479
+    M3             3737957        966898           25.87%             1 /  7 / 1799
+    M4             2862797        964189           33.68%            11 /  1 / 5921
+    M5             2753516        477301           17.33%             1 /  5 / 366
+    M6             1875688        519876           27.72%             5 /  0 / 1337
+    M7             1760456        141359            8.03%             1 /  2 / 46
+    Total         16007791       4292895           26.82%            28 / 16 / 15948
+
+The overflow of G3 over the die, in 5 um tiles, is drawn below by
+``scripts/congestion_map.py`` from the router's congestion report (white for
+none, blue to red up to 712 in one tile).
+
+.. image:: congestion_g3.png
+   :width: 100%
+
+What remains lies under the west slices (x from 125 to 250 um) at the edge
+and at y = 90 um. The spread placement costs timing: after the tree, G2 gave
+a setup WNS of -344.8 ps against -311.8 ps for G1.
+
+4. Open items
 =============
 
-* Global routing does not finish without overflow, so detailed routing,
-  fill, the GDS of a routed database and the full sign-off run were not
-  started. The next trial is to keep the pin repeaters out of the rows
-  under the slices, for example by a hard blockage of a few um along the
-  slice edge during repair, and to judge it by a two-iteration global
-  route as above.
+* Every figure above rests on the placed slice's views and a global route
+  cut off after two extra iterations. The deciding run uses the routed
+  slice's views and the full stage.
 * The slices' abstracts block M1 to M6 over their whole outline. Routes
   that global routing pushes into them have no capacity at all.
-* An early sign-off run on the first clock-tree database stopped in sdc,
-  constrained and exceptions, because ``build/flow/cls_slice/cls_slice_typical.lib``
-  does not exist. The configuration names only slow and fast views.

@@ -6,7 +6,7 @@
 # The routed slice's first sign-off run left a few hold misses on scan
 # paths (QN to SI, and scan_in ports straight into SI pins), one at the
 # typical corner on in_page[0], clock slews over the limit behind the
-# largest gate copies, one pin 0.9 ps over the slew limit, and four scan_in
+# gate copies of more than 8 sinks, one pin 0.9 ps over the slew limit, and four scan_in
 # ports that meet a flop with no buffer between. This stage repairs
 # them on extracted parasitics at all three corners, legalizes only the new
 # and resized cells, and routes the slice again.
@@ -72,14 +72,15 @@ report_checks -path_delay min -format end -group_path_count 5
 # Repair
 # ----------------------------------------------------------------------------
 
-# Gate copies with more than 16 sinks (ICGx4) gave clock slews of up to
-# 90 ps at TT against the 60 ps limit. They become ICGx8DC, whose output
-# slew at 46 fF is half that of ICGx4.
-set strong_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_R]
+# Gate copies with more than 8 sinks (ICGx3, ICGx4) gave clock slews of up
+# to 90 ps at TT against the 60 ps limit. They become ICGx6p67DC and
+# ICGx8DC, whose output slew at 23 to 46 fF is about half as long.
+set stronger [dict create ICGx3_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx8DC_ASAP7_75t_R]
 set swapped 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "ICGx4_ASAP7_75t_R"} {
-    $inst swapMaster $strong_gate
+  set master [[$inst getMaster] getName]
+  if {[dict exists $stronger $master]} {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
     incr swapped
   }
 }
@@ -155,6 +156,10 @@ detailed_route \
   -droute_end_iter 64 \
   -verbose 1
 
+# The database is written before extraction, which drops the router's
+# patches (14,141 Min_Area markers on M2 in sign-off when written after).
+write_db eco.odb
+
 # ----------------------------------------------------------------------------
 # Timing after the ECO
 # ----------------------------------------------------------------------------
@@ -167,5 +172,3 @@ report_worst_slack -max
 report_checks -path_delay min -format end -group_path_count 5
 report_tns -max
 report_check_types -max_slew -max_capacitance -violators
-
-write_db eco.odb

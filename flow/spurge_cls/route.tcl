@@ -11,8 +11,6 @@ read_guides $build_dir/grt.guide
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $build_dir/reports/route_drc.rpt \
   -save_guide_updates \
   -verbose 1

@@ -16,6 +16,10 @@ arbiters of the two outgoing ports and the control port. The design has about
 127,000 placed cells (about 28,000 in each slice and 15,000 of the top's own)
 and 25 SRAM macros. The limits in this document are the specification's.
 
+The RTL is frozen at commit ``76ec1f6``, the last commit that changed
+``rtl/``. A later RTL change needs a reason from a report, a review or a
+failing test, written in its commit and in the run record.
+
 
 1. Addressing and storage
 =========================

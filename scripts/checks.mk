@@ -50,15 +50,16 @@ FLAT_ENV = SLICE_NETLIST=$(SLICE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) SLICE_SPEF=
            CHECK_CORNERS="$(TIMING_CORNERS)"
 
 .PHONY: own-checks own-checks-damaged
-.PHONY: check-scan check-xprop check-flat-timing check-clock check-power check-gating check-slvt check-sram-enable
+.PHONY: check-scan check-xprop check-flat-timing check-clock check-power check-gating check-slvt check-sram-enable check-ir ir-maps
 .PHONY: check-scan-damaged check-xprop-damaged check-flat-timing-damaged check-clock-damaged
-.PHONY: check-power-damaged check-gating-damaged check-slvt-damaged check-sram-enable-damaged
+.PHONY: check-power-damaged check-gating-damaged check-slvt-damaged check-sram-enable-damaged check-ir-damaged
 
 own-checks: check-scan check-xprop check-flat-timing check-clock check-power check-gating \
-            check-slvt check-sram-enable
+            check-slvt check-sram-enable check-ir
 
 own-checks-damaged: check-scan-damaged check-xprop-damaged check-flat-timing-damaged check-clock-damaged \
-                    check-power-damaged check-gating-damaged check-slvt-damaged check-sram-enable-damaged
+                    check-power-damaged check-gating-damaged check-slvt-damaged check-sram-enable-damaged \
+                    check-ir-damaged
 
 # Runs a check on a damaged input, which must end in a FAIL verdict.
 #   $(1) command   $(2) log   $(3) check
@@ -272,3 +273,26 @@ check-sram-enable-damaged: scripts/sram_enable_probe.sv tests/cases/sram_enable_
 	  tests/cases/sram_enable_damage.sv > $(CHECKS)/sram_enable/damaged_build.log 2>&1 \
 	  || { grep -A3 %Error $(CHECKS)/sram_enable/damaged_build.log | head; exit 1; }
 	@$(call expect_failure,$(CHECKS)/sram_enable/damaged/probe +test=workload,$(CHECKS)/sram_enable/damaged.log,check_sram_enable)
+
+# ============================================================================
+# Static IR drop over both levels, and the maps of each rail
+# ============================================================================
+
+# Both levels' sign-off runs leave each rail's node voltages under ir/.
+SUPPLY_VOLTS := 0.7
+SLICE_IR     := build/signoff/cls_slice/ir
+TOP_IR       := build/signoff/spurge_cls/ir
+
+check-ir:
+	@mkdir -p $(CHECKS)/ir
+	@$(call expect_pass,python3 scripts/check_ir.py $(SUPPLY_VOLTS) $(SLICE_IR) $(TOP_IR),$(CHECKS)/ir/ir.log,check_ir)
+
+check-ir-damaged:
+	@mkdir -p $(CHECKS)/ir
+	@$(call expect_failure,python3 scripts/check_ir.py $(SUPPLY_VOLTS) $(SLICE_IR) tests/cases/ir_damage,$(CHECKS)/ir/damaged.log,check_ir)
+
+ir-maps:
+	for rail in VDD VSS; do \
+	  python3 scripts/ir_map.py $(SLICE_IR)/$$rail.voltage.csv $(SUPPLY_VOLTS) runs/cls_slice/ir_$$rail.png 80 || exit 1; \
+	  python3 scripts/ir_map.py $(TOP_IR)/$$rail.voltage.csv $(SUPPLY_VOLTS) runs/spurge_cls/ir_$$rail.png 150 || exit 1; \
+	done

@@ -721,7 +721,10 @@ a checkerboard. ::
     bumps       14 x 5              = 70     VDD where i + j is even, else VSS
 
 The static IR drop is analysed with each rail fed at its own bumps' coordinates
-and with currents from the full-load run's measured activity. The limit of 3%
+and with currents from the full-load run's measured activity, following the
+static rail analysis of *Tutorial IR Drops* (section 3, Static Rail Analysis):
+average power per instance from the measured activity, then the voltage at
+every node of each rail's grid from its sources. The limit of 3%
 applies at 1.25 times full-load power. Because the drop scales with current, it
 is judged at full load, and it is divided between the two levels, whose drops
 add. The top takes the larger part because its mesh carries the whole outline's

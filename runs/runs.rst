@@ -23,11 +23,25 @@ top-C     spurge_cls  placement  +0.6    0        \-    \-         \-     \-    
 top-D     spurge_cls  placement  +0.6    0        +0.6  \-         \-     5,608  ``spurge_cls/place.rst``
 top-E     spurge_cls  cts        -163.4  -88,900  +7.0  1,086,130  \-     \-     ``spurge_cls/cts.rst``
 top-F     spurge_cls  cts        -156.7  -73,200  +8.2  343,911    \-     \-     ``spurge_cls/route.rst``
+slice-D   cls_slice   cts        +2.3    0        +5.1  \-         \-     \-     ``cls_slice/cts.rst``
+slice-G2  cls_slice   grt        -13.9   -99.4    -4.5  0          \-     \-     ``cls_slice/route.rst``
+slice-R2  cls_slice   drt        \-      \-       \-    \-         0      \-     ``cls_slice/route.rst``
+slice-F2  cls_slice   final      -11.6   -81.7    -5.7  \-         \-     \-     ``cls_slice/route.rst``
+slice-E1  cls_slice   eco        -24.8   -356.4   -2.5  \-         0      \-     ``cls_slice/route.rst``
+slice-E2  cls_slice   sign-off   -31.8   -455     -42.2 \-         0      6,750  ``signoff.rst``
+top-G1    spurge_cls  grt trial  -311.8  \-       \-    264,572    \-     \-     ``spurge_cls/route.rst``
+top-G2    spurge_cls  grt trial  -344.8  \-       \-    91,094     \-     \-     ``spurge_cls/route.rst``
+top-G3    spurge_cls  grt trial  \-      \-       \-    15,948     \-     \-     ``spurge_cls/route.rst``
+top-R     spurge_cls  final      -548.0  -736,500 -22.0 0          0      \-     ``spurge_cls/route.rst``
 ========  ==========  =========  ======  =======  ====  =========  =====  =====  ========================
 
 The top's placement hold figure uses ideal clocks. Slice design areas after
 the tree and global route, macros included, were 15,852 and 15,902 um2. The
-slice's detailed route (slice-R) stopped before it finished, with 2,510
-violations after its third pass. The top's overflow figures are from global
-routes cut off after two extra iterations, so detailed routing was not
-started. Neither level has a whole sign-off run.
+first slice route (slice-R) stopped with 2,510 violations after its third
+pass; slice-R2 ended clean. Run slice-E1's database lost the router's patches
+to extraction, which sign-off found (14,141 ``Min_Area`` markers), and
+slice-E2 is the second ECO round, judged by the sign-off command. Trials
+top-G1 to top-G3 are global routes cut off after two extra iterations, and
+their slack is that after the tree. Run top-R is the deciding top run, on
+views of slice-F2. The slack of the final stages is the flow's own, on its
+own extraction.

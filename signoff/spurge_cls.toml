@@ -70,6 +70,15 @@ from   = ["ctl_req", "ctl_rst_n", "rst_n"]
 reason = "outside pins asynchronous to the receiving clock"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ctl_wdata[29]", "ctl_wdata[30]", "ctl_wdata[31]"]
+reason = "the widest control register (a region base) has 29 bits, and the port keeps the interface's 32-bit width"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -1,6 +1,6 @@
-=======================
-Global route of the top
-=======================
+==================
+Routing of the top
+==================
 
 1. First pass
 =============
@@ -132,11 +132,55 @@ What remains lies under the west slices (x from 125 to 250 um) at the edge
 and at y = 90 um. The spread placement costs timing: after the tree, G2 gave
 a setup WNS of -344.8 ps against -311.8 ps for G1.
 
-4. Open items
+4. Deciding run
+===============
+
+The deciding run (top-R) uses the views of the routed slice from before its
+ECO stage (run slice-F2), copied aside so that the slice's ECO could run at
+the same time, and the scripts of commits ``e76516f`` and ``457671f``. The
+netlist is the top's synthesis of this session on RTL ``76ec1f6``. The
+stages ran on 8 threads. Their figures are given in the table below (slow
+corner for setup, both corners for hold).
+
+===========  ===============================  ==========  ===========  ========
+Stage        Result                           Setup WNS   Setup TNS    Hold
+===========  ===============================  ==========  ===========  ========
+cts          354 strip gate copies, 4,046     -341.3 ps   -227.1 ns    +7.7 ps
+             hold buffers
+grt          overflow 0 after 11 extra        -490.9 ps   -763.8 ns    -27.9 ps
+             iterations (13 min)
+grt repair   161 hold buffers                 -495.6 ps   -745.8 ns    -2.3 ps
+route        0 violations after 8 passes      \-          \-           \-
+             (65.7 min, 24.5 GB peak)
+final        extracted                        -548.0 ps   -736.5 ns    -22.0 ps
+===========  ===============================  ==========  ===========  ========
+
+The detailed route's violations after each pass were::
+
+    20649  4502  3046  179  8  1  1  0
+
+Setup repair after global routing was stopped after more than 20 minutes in
+its first pass over 3,491 failing endpoints, and the stage now repairs hold
+only. The worst paths end at the clock-gate enables of the command and
+response ports, whose enables come from ``mcmd_ready`` and ``rsp_ready`` and
+whose budgets count from the port registers' mean clock arrival. Splitting
+the strip's gates brought each gate's clock closer to its registers, but the
+enable now fans out to many copies along the port band, which took the
+worst slack at the tree from -156.7 ps to -311.8 ps. No resizing mends these
+paths. The fix belongs to the ports' structure (an enable registered a cycle
+earlier, or a hold multiplexer in place of the gate on those registers).
+
+Clock insertion over both levels is 1,018 ps and skew 225 ps at the slow
+corner (``report_two_levels`` in the final stage, with the slice's own
+258.6 ps from its view), against 595 ps and 100 ps.
+
+5. Open items
 =============
 
-* Every figure above rests on the placed slice's views and a global route
-  cut off after two extra iterations. The deciding run uses the routed
-  slice's views and the full stage.
+* Setup misses by 548 ps and hold by 22 ps after extraction; the causes are
+  above.
+* The top was built on the slice's views from before its ECO stage, while
+  its GDS and sign-off run use the slice after the ECO. The slice's pins and
+  outline did not change.
 * The slices' abstracts block M1 to M6 over their whole outline. Routes
   that global routing pushes into them have no capacity at all.

@@ -18,3 +18,23 @@ cls_slice,setup_slack_ns,-0.031763
 cls_slice,synth_cells,42805
 cls_slice,timed_endpoints,36502
 cls_slice,wire_length_um,427564
+spurge_cls,bench_alloc_rate_pct,100
+spurge_cls,bench_page_loop_cycles,6
+spurge_cls,bench_read_command_cycles,9
+spurge_cls,bench_slice_interval_cycles,2
+spurge_cls,bench_sustained_rate_pct,99.92
+spurge_cls,bench_window_end_ns,82820.4
+spurge_cls,bench_window_start_ns,78111.7
+spurge_cls,cell_area_um2,6891.7
+spurge_cls,core_area_um2,222136
+spurge_cls,die_area_um2,224963
+spurge_cls,excepted_endpoints,454
+spurge_cls,exceptions,11
+spurge_cls,hold_slack_ns,-0.021993
+spurge_cls,max_delays_ns,1.176
+spurge_cls,period_ns,1.176
+spurge_cls,power_mw,48.4743
+spurge_cls,setup_slack_ns,-3.84176
+spurge_cls,synth_cells,23416
+spurge_cls,timed_endpoints,37627
+spurge_cls,wire_length_um,2.53825e+06

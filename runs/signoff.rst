@@ -64,3 +64,65 @@ the standard-cell area stays below a tenth of that.
 
 .. image:: cls_slice/ir_VSS.png
    :width: 45%
+
+2. Top
+======
+
+``signoff run signoff/spurge_cls.toml -j 8 --record`` ran on the routed top
+(run top-S, on top-R's database with the slice of slice-E2) and took 46
+minutes, most of it in DRC. The verdict of each check is given in the table
+below, with the same marking as above.
+
+===========  ======================  ================================================
+Check        Verdict                 Figure or cause
+===========  ======================  ================================================
+lock         passed
+design       passed
+size         passed                  20,521 logic cells of its own, 174,173 in all
+bench        passed
+coverage     passed                  99.08% of lines, 98.43% of branches
+mutants      passed                  93.3% (control 90%)
+goals        passed                  the five bench goals
+equiv        passed, row removed
+rtl          passed, row removed
+placement    passed, row removed     utilization 57.0%
+grid         passed, row removed
+routing      passed, row removed
+antenna      passed, row removed     ASAP7 has no antenna rules
+power        passed, row removed     48.47 mW, each slice at its own run's 9.94 mW
+ir           passed, row removed     1.65% (11.58 mV), limit 1.9%
+drc          passed, row removed     450 of 2,250 windows
+lvs          passed, row removed
+corners      passed, row removed
+parasitics   passed, row removed
+sdc          passed, row removed
+constrained  passed, row removed
+exceptions   passed, row removed
+record       passed, row removed     first recorded run
+structure    open, since mended      ``ctl_wdata[29:31]`` unread; now under
+                                     ``[[allow]]``, and ``--only structure`` passes
+crossings    open                    156 crossings with no entry
+macros       open                    the slice's LEF changed after the top was built
+slack        open                    setup -582.9 ps (SS, func); hold -22.0 ps (SS)
+clocks       open                    slew 310.1 ps at TT; port-register skew 101.1 ps
+electrical   open                    slew up to 1.98 ns on the scan enable tree
+gatesim      open                    runs from all ones and from seed 1 fail
+levels       open                    the slice's run is not PASS
+===========  ======================  ================================================
+
+The top's IR maps (VDD, then VSS) are below. The slices' outlines stay white,
+since their rails are analysed in the slice's own run, and the worst drop
+lies at the directory SRAM's supply pin.
+
+.. image:: spurge_cls/ir_VDD.png
+   :width: 90%
+
+.. image:: spurge_cls/ir_VSS.png
+   :width: 90%
+
+3. Not checked
+==============
+
+- DRC ran on a fifth of each level's windows, as the command draws them.
+- The crossing entries that the command drafted were not added, because
+  each needs its scheme checked against the design first.

@@ -138,7 +138,7 @@ a setup WNS of -344.8 ps against -311.8 ps for G1.
 The deciding run (top-R) uses the views of the routed slice from before its
 ECO stage (run slice-F2), copied aside so that the slice's ECO could run at
 the same time, and the scripts of commits ``e76516f`` and ``457671f``. The
-netlist is the top's synthesis of this session on RTL ``76ec1f6``. The
+netlist is the top's synthesis on RTL ``76ec1f6``. The
 stages ran on 8 threads. Their figures are given in the table below (slow
 corner for setup, both corners for hold).
 

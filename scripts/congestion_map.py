@@ -12,7 +12,7 @@ usage: congestion_map.py REPORT WIDTH_UM HEIGHT_UM PICTURE.png [TILE_UM]
 import re
 import sys
 
-from ir_map import colour, write_png
+from ir_map import write_tiles
 
 CELL = re.compile(r"overflow:(\d+)\s*\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
 
@@ -37,19 +37,7 @@ def main():
         total += int(overflow)
     worst = max(grid.values()) if grid else 0
 
-    scale = 3
-    width, height = columns * scale, rows * scale
-    pixels = bytearray([255] * (width * height * 3))
-    for (col, row), overflow in grid.items():
-        if not (0 <= col < columns and 0 <= row < rows):
-            continue
-        shade = bytes(colour(overflow / worst))
-        for dy in range(scale):
-            line = (rows - 1 - row) * scale + dy
-            for dx in range(scale):
-                offset = (line * width + col * scale + dx) * 3
-                pixels[offset:offset + 3] = shade
-    write_png(picture, width, height, pixels)
+    write_tiles(picture, grid, columns, rows, 3, worst)
     print(f"{report}: {len(cells)} cells, overflow {total}, worst tile {worst}, tiles of {tile} um")
 
 

@@ -53,6 +53,22 @@ def colour(fraction):
     return tuple(int(a + (b - a) * part) for a, b in zip(stops[low], stops[low + 1]))
 
 
+def write_tiles(path, grid, columns, rows, scale, worst):
+    """Writes a picture of tiles, each scale pixels wide, coloured by value."""
+    width, height = columns * scale, rows * scale
+    pixels = bytearray([255] * (width * height * 3))
+    for (col, row), value in grid.items():
+        if not (0 <= col < columns and 0 <= row < rows):
+            continue
+        shade = bytes(colour(value / worst if worst > 0 else 0.0))
+        for dy in range(scale):
+            line = (rows - 1 - row) * scale + dy
+            for dx in range(scale):
+                offset = (line * width + col * scale + dx) * 3
+                pixels[offset:offset + 3] = shade
+    write_png(path, width, height, pixels)
+
+
 def write_png(path, width, height, pixels):
     raw = b"".join(b"\x00" + bytes(pixels[row * width * 3:(row + 1) * width * 3])
                    for row in range(height))
@@ -93,16 +109,7 @@ def main():
         key = (min(int((x - x0) / tile), columns - 1), min(int((y - y0) / tile), rows - 1))
         grid[key] = max(grid.get(key, 0.0), d)
 
-    width, height = columns * scale, rows * scale
-    pixels = bytearray([255] * (width * height * 3))
-    for (col, row), d in grid.items():
-        shade = bytes(colour(d / worst if worst > 0 else 0.0))
-        for dy in range(scale):
-            line = (rows - 1 - row) * scale + dy
-            for dx in range(scale):
-                offset = (line * width + col * scale + dx) * 3
-                pixels[offset:offset + 3] = shade
-    write_png(picture, width, height, pixels)
+    write_tiles(picture, grid, columns, rows, scale, worst)
 
     kind = "ground" if ground else "supply"
     print(f"{path}: {kind} rail, {len(nodes)} nodes, worst drop {worst * 1000:.2f} mV "

@@ -111,6 +111,30 @@ Hold TNS       -30.3 ps     -2.5 ps
 
 The new route lost 13 ps of setup, which the ECO did not repair.
 
+Sign-off of that round (slice-E1) found the router's patches missing, with
+14,141 ``Min_Area`` markers on M2 and thousands of corner-spacing markers,
+because the stage wrote its database after extraction. Clock slew at TT was
+still 78.3 ps, now behind ``ICGx3`` copies of 9 to 16 sinks. The second
+round (slice-E2, commit ``c754f77``) writes the database before extraction
+and makes the ``ICGx3`` copies ``ICGx6p67DC`` as well (468 gates resized,
+658 hold buffers). Its route ended clean, and sign-off passed routing, DRC
+and LVS. The larger gates moved the gated clocks after hold had been
+repaired, so hold got worse, as the table below shows (sign-off figures).
+
+=====================  ============  ============
+Figure                 slice-E1      slice-E2
+=====================  ============  ============
+Setup WNS, SS          -0.02 ps      -31.8 ps
+Hold WNS, FF           -5.3 ps       -42.2 ps
+Hold endpoints, FF     36            341
+Clock slew, TT         78.3 ps       68.3 ps
+Routing markers        20,000 and    0
+                       more
+=====================  ============  ============
+
+A third round would repair hold on the routed and extracted database
+without moving clock cells.
+
 5. Gate-level runs from all ones
 ================================
 

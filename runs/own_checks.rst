@@ -89,3 +89,61 @@ The power check passed on an analysis that gave 8.4e18 mW at full load and
 
 Neither cause was found. ``check-ir`` and ``make power-reports`` were not run on
 these databases.
+
+
+5. Causes of the invalid figures
+================================
+
+Both causes were found on the same inputs as section 4 (runs slice-S3 and
+top-S2).
+
+**Flat parasitics.** With two corners defined in one sta session, every net
+read by ``read_spef -corner`` showed no wire capacitance in ``report_net`` and
+``report_parasitic_annotation`` counted all 209,919 drivers as unannotated.
+Read in a session with one corner and no ``-corner`` option, the top's
+parasitics and one copy of the slice's for each instance annotate every
+driver but 88, none of which has a load (85 dummy loads of the top's tree and
+three unused ``ctl_wdata`` bits)::
+
+  Found 88 unannotated drivers.
+  Found 0 partially unannotated drivers.
+
+``flat_design.tcl`` now takes one corner a session, and the make target runs
+each mode at SS (setup and hold) and at FF (hold). The check still stops on an
+unannotated driver that has a load.
+
+**Power.** ``read_vcd`` read the netlist runs' dumps, whose first time stamp is
+78.4 us, as negative and 1e15 W figures. The same dumps with their times moved
+to start at zero give figures of the expected size. The dump recipe now moves
+them with one ``awk`` step.
+
+The figures on these inputs with both fixes are given in the table below.
+``check_power`` was run by hand on the existing dumps after the recipe's
+``awk`` step, the others through make.
+
+===================  ===========================================================
+Check                Verdict line
+===================  ===========================================================
+check_flat_timing    ``FAIL check_flat_timing func SS: setup -916.4 ps (TNS
+                     -1487587.4 ps), hold -7.9 ps``
+\                    ``PASS check_flat_timing shift SS: setup +365.8 ps (TNS 0.0
+                     ps), hold +26.5 ps``
+\                    ``FAIL check_flat_timing func FF: hold -34.5 ps``
+\                    ``FAIL check_flat_timing shift FF: hold -7.9 ps``
+check_clock          ``FAIL check_clock: insertion 1174.4 ps (at most 595), skew
+                     353.9 ps (at most 100) over both levels``
+check_power          ``PASS check_power: idle 3.8% (at most 15%), quarter 33.6%
+                     (at most 40%) of full load 78.74 mW, standard cells at TT``
+===================  ===========================================================
+
+Flat timing now agrees with each level's own. Setup at SS reads -916.4 ps flat
+against -916.1 ps for the top alone, on the same command chain path. Hold at
+FF reads -34.5 ps flat, on scan paths inside the slices' request queue
+(``stage_data[283]`` into ``stage_data[276]``), against -42.2 ps for the slice
+alone on ``ret_data``. The damaged flat run still fails::
+
+  expected: FAIL check_flat_timing func SS: setup -1201.9 ps (TNS -985677.1 ps), hold +40.5 ps
+
+The clock figure is the first valid one over both levels. Insertion is 1,174
+ps against 595, and skew 354 ps against 100. The earlier 699.9 ps and 315.5 ps
+were read without wires.

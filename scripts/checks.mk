@@ -47,8 +47,7 @@ BENCH_FILES := tb/cls_mem_model.sv tb/cls_ref_model.sv tb/spurge_cls_tb.sv
 TOP_RTL      = $(shell flow/common/rtl_files.sh rtl spurge_cls)
 
 FLAT_ENV = SLICE_NETLIST=$(SLICE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) SLICE_SPEF=$(SLICE_SPEF) \
-           TOP_SPEF=$(TOP_SPEF) TOP_SDC=$(TOP_SDC) CHECK_SDC=$(TOP_SIGNED_SDC) CHECK_CLOCKS=$(CHECK_CLOCKS) \
-           CHECK_CORNERS="$(TIMING_CORNERS)"
+           TOP_SPEF=$(TOP_SPEF) TOP_SDC=$(TOP_SDC) CHECK_SDC=$(TOP_SIGNED_SDC) CHECK_CLOCKS=$(CHECK_CLOCKS)
 
 .PHONY: own-checks own-checks-damaged
 .PHONY: check-scan check-xprop check-flat-timing check-clock check-power check-gating check-slvt check-sram-enable check-ir ir-maps
@@ -174,26 +173,35 @@ check-xprop-damaged:
 # Flat timing and clock over both levels
 # ============================================================================
 
+# one session for each mode and corner: the parasitics corner, then the kit's
 check-flat-timing: $(FLAT_INPUTS)
 	@mkdir -p $(CHECKS)/flat
-	@for mode in func shift; do \
-	  $(call expect_pass,env $(FLAT_ENV) CHECK_MODE=$$mode $(CHECK_STA) scripts/check_flat_timing.tcl,$(CHECKS)/flat/$$mode.log,check_flat_timing $$mode) \
-	  || failed=1; \
+	@set -- $(TIMING_CORNERS); \
+	while [ $$# -ge 2 ]; do \
+	  for mode in func shift; do \
+	    $(call expect_pass,env $(FLAT_ENV) CHECK_MODE=$$mode CHECK_CORNER=$$1 CHECK_KIT_CORNER=$$2 \
+	      $(CHECK_STA) scripts/check_flat_timing.tcl,$(CHECKS)/flat/$$mode.$$1.log,check_flat_timing $$mode $$1) \
+	    || failed=1; \
+	  done; \
+	  shift 2; \
 	done; test -z "$$failed"
 
 check-flat-timing-damaged: $(FLAT_INPUTS)
 	@mkdir -p $(CHECKS)/flat
-	@$(call expect_failure,env $(FLAT_ENV) CHECK_MODE=func CHECK_CLOCKS=ideal CHECK_DAMAGE=tests/cases/flat_timing_damage.tcl \
+	@$(call expect_failure,env $(FLAT_ENV) CHECK_MODE=func CHECK_CORNER=$(word 1,$(TIMING_CORNERS)) \
+	  CHECK_KIT_CORNER=$(word 2,$(TIMING_CORNERS)) CHECK_CLOCKS=ideal CHECK_DAMAGE=tests/cases/flat_timing_damage.tcl \
 	  $(CHECK_STA) scripts/check_flat_timing.tcl,$(CHECKS)/flat/damaged.log,check_flat_timing func)
 
 check-clock: $(FLAT_INPUTS)
 	@mkdir -p $(CHECKS)/clock
-	@$(call expect_pass,env $(FLAT_ENV) CHECK_CORNERS="$(wordlist 1,2,$(TIMING_CORNERS))" CHECK_MODE=func \
+	@$(call expect_pass,env $(FLAT_ENV) CHECK_CORNER=$(word 1,$(TIMING_CORNERS)) \
+	  CHECK_KIT_CORNER=$(word 2,$(TIMING_CORNERS)) CHECK_MODE=func \
 	  $(CHECK_STA) scripts/check_clock.tcl,$(CHECKS)/clock/clock.log,check_clock)
 
 check-clock-damaged: $(FLAT_INPUTS)
 	@mkdir -p $(CHECKS)/clock
-	@$(call expect_failure,env $(FLAT_ENV) CHECK_CORNERS="$(wordlist 1,2,$(TIMING_CORNERS))" CHECK_MODE=func \
+	@$(call expect_failure,env $(FLAT_ENV) CHECK_CORNER=$(word 1,$(TIMING_CORNERS)) \
+	  CHECK_KIT_CORNER=$(word 2,$(TIMING_CORNERS)) CHECK_MODE=func \
 	  CHECK_DAMAGE=tests/cases/clock_damage.tcl $(CHECK_STA) scripts/check_clock.tcl,$(CHECKS)/clock/damaged.log,check_clock)
 
 # ============================================================================
@@ -218,6 +226,8 @@ dump_span = from=$$(awk '/^FIGURE window_start_ns/ {print $$3 + 300}' $(1)); \
             test -n "$$from" -a -n "$$end" || { echo "FAIL check_power: no window in $(1)"; exit 1; }; \
             to=$$(awk -v from=$$from -v end=$$end 'BEGIN {print (from + 1200 < end) ? from + 1200 : end}')
 
+# The dump's times are moved to start at zero, because sta's read_vcd gave
+# negative and 1e15 W figures for a dump that starts 78 us into the run.
 $(CHECKS)/power/%.vcd: $(CHECKS)/power/probe $(CHECKS)/rtl_sim/probe
 	$(CHECKS)/rtl_sim/probe +test=$* > $(CHECKS)/power/$*_rtl.log 2>&1
 	$(call dump_span,$(CHECKS)/power/$*_rtl.log); \
@@ -225,7 +235,9 @@ $(CHECKS)/power/%.vcd: $(CHECKS)/power/probe $(CHECKS)/rtl_sim/probe
 	  > $(CHECKS)/power/$*_gates.log 2>&1 || { tail -5 $(CHECKS)/power/$*_gates.log; exit 1; }; \
 	grep -q "^FIGURE window_start_ns $$(awk '/^FIGURE window_start_ns/ {print $$3}' $(CHECKS)/power/$*_rtl.log)$$" \
 	  $(CHECKS)/power/$*_gates.log || { echo "FAIL check_power: the netlist run of $* does not follow the RTL run"; exit 1; }
-	mv $@.tmp $@
+	awk 'substr($$0, 1, 1) == "#" { t = substr($$0, 2) + 0; if (base == "") base = t; printf "#%d\n", t - base; next } { print }' \
+	  $@.tmp > $@.rebased && rm $@.tmp
+	mv $@.rebased $@
 
 POWER_ENV = SLICE_NETLIST=$(SLICE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) TOP_SDC=$(TOP_SDC) CHECK_CLOCKS=$(CHECK_CLOCKS) \
             SLICE_SPEF=$(subst CORNER,$(POWER_CORNER),$(SLICE_SPEF)) TOP_SPEF=$(subst CORNER,$(POWER_CORNER),$(TOP_SPEF)) \

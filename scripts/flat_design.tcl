@@ -4,25 +4,27 @@
 # ============================================================================
 
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set corners $::env(CHECK_CORNERS)
+
+# One corner per session. With several corners defined, read_spef -corner
+# left every flat driver without parasitics (209,919 of them in the first
+# such runs), and the figures were those of bare pin-to-pin connections.
+set corner     $::env(CHECK_CORNER)
+set kit_corner $::env(CHECK_KIT_CORNER)
 
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
 
 # The SRAMs have one typical view, read into every corner.
-define_corners {*}[dict keys $corners]
-dict for {corner kit_corner} $corners {
-  foreach flavor {RVT LVT SLVT} {
-    foreach pattern {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
-                     OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
-                     SEQ_%s_%s_nldm_220123.lib} {
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_[format $pattern $flavor $kit_corner]
-    }
+foreach flavor {RVT LVT SLVT} {
+  foreach pattern {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                   OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                   SEQ_%s_%s_nldm_220123.lib} {
+    read_liberty $lib_dir/asap7sc7p5t_[format $pattern $flavor $kit_corner]
   }
-  foreach sram {fakeram_256x128 fakeram7_64x256 fakeram7_256x34} {
-    read_liberty -corner $corner $lib_dir/$sram.lib
-  }
+}
+foreach sram {fakeram_256x128 fakeram7_64x256 fakeram7_256x34} {
+  read_liberty $lib_dir/$sram.lib
 }
 
 # ----------------------------------------------------------------------------
@@ -44,33 +46,56 @@ if {[llength $slices] != 4} {
   exit 1
 }
 
-dict for {corner kit_corner} $corners {
-  set top_spef [string map [list CORNER $corner] $::env(TOP_SPEF)]
-  set slice_spef [string map [list CORNER $corner] $::env(SLICE_SPEF)]
-  foreach file [list $top_spef $slice_spef] {
-    if {![file exists $file]} {
-      puts "FAIL $check_name: $file does not exist"
-      exit 1
-    }
+set top_spef [string map [list CORNER $corner] $::env(TOP_SPEF)]
+set slice_spef [string map [list CORNER $corner] $::env(SLICE_SPEF)]
+foreach file [list $top_spef $slice_spef] {
+  if {![file exists $file]} {
+    puts "FAIL $check_name: $file does not exist"
+    exit 1
   }
-  read_spef -corner $corner $top_spef
-  foreach slice $slices {
-    read_spef -corner $corner -path [get_full_name $slice] $slice_spef
-  }
+}
+read_spef $top_spef
+foreach slice $slices {
+  read_spef -path [get_full_name $slice] $slice_spef
 }
 
 # A net that the parasitics miss is timed as a bare pin-to-pin connection,
-# which reads far too fast, so any unannotated driver stops the check.
+# which reads far too fast, so any unannotated driver stops the check. Only
+# a driver without loads may stand unannotated (the tree's dummy loads and
+# unused inputs).
 if {$::env(CHECK_CLOCKS) eq "propagated"} {
-  sta::with_output_to_variable annotation { report_parasitic_annotation }
+  sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     puts "FAIL $check_name: no parasitic annotation report"
     exit 1
   }
-  if {$unannotated > 0} {
-    puts "FAIL $check_name: $unannotated drivers have no parasitics"
+  set listed 0
+  set missing {}
+  foreach line [split $annotation "\n"] {
+    if {![regexp {^ (\S+)$} $line -> name]} continue
+    incr listed
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      lappend missing $name
+      continue
+    }
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      lappend missing $name
+    }
+  }
+  if {$listed != $unannotated} {
+    puts "FAIL $check_name: $unannotated unannotated drivers reported, $listed listed"
     exit 1
   }
+  if {[llength $missing] > 0} {
+    puts "FAIL $check_name: [llength $missing] drivers with loads have no parasitics, such as [lrange $missing 0 4]"
+    exit 1
+  }
+  puts "parasitics: $unannotated drivers unannotated, none of them with a load"
 }
 
 # ----------------------------------------------------------------------------

@@ -92,11 +92,12 @@ set_output_delay {*}$core_arrival -min 0   $memory_outputs
 # Scan data gets 40% of the shift period on each side of the chip boundary,
 # counted from the clock of each chain. The scan stage stitches the control
 # clock's flops into the last chain, so its ports count from ctl_clk.
-set control_scan_in  [get_ports {scan_in[77]}]
-set control_scan_out [get_ports {scan_out[77]}]
+set control_chain    [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+set control_scan_in  [get_ports "scan_in\[$control_chain\]"]
+set control_scan_out [get_ports "scan_out\[$control_chain\]"]
 set core_scan_in  {}
 set core_scan_out {}
-for {set chain 0} {$chain < 77} {incr chain} {
+for {set chain 0} {$chain < $control_chain} {incr chain} {
   lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }

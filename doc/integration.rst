@@ -262,10 +262,10 @@ load, and every minimum delay is 0. The budgets are given in the table below.
 +----------------------------------------------+-------------+--------------------+--------------------+
 | ``ctl_ack``, ``ctl_rdata``                   | ``ctl_clk`` |                    | 4,000 ps           |
 +----------------------------------------------+-------------+--------------------+--------------------+
-| ``scan_in[76:0]``, ``scan_out[76:0]``        | ``clk``     | 4,000 ps in        | 4,000 ps in        |
+| ``scan_in[90:0]``, ``scan_out[90:0]``        | ``clk``     | 4,000 ps in        | 4,000 ps in        |
 |                                              |             | ``shift``          | ``shift``          |
 +----------------------------------------------+-------------+--------------------+--------------------+
-| ``scan_in[77]``, ``scan_out[77]``            | ``ctl_clk`` | 4,000 ps           | 4,000 ps           |
+| ``scan_in[91]``, ``scan_out[91]``            | ``ctl_clk`` | 4,000 ps           | 4,000 ps           |
 +----------------------------------------------+-------------+--------------------+--------------------+
 | ``rst_n``, ``ctl_rst_n``                     | none        | 1,176 ps maximum   |                    |
 |                                              |             | delay, no hold     |                    |
@@ -315,7 +315,7 @@ their synchronizers.
 6. Scan
 =======
 
-Scan is full, with 78 chains that shift at 100 MHz on both clocks. In
+Scan is full, with 92 chains that shift at 100 MHz on both clocks. In
 ``shift``, ``scan_en`` and ``scan_mode`` are high. ``scan_en`` forces every
 clock gate open and blocks SRAM access, and ``scan_mode`` bypasses the reset
 synchronizers. The chains and their ports are given in the table below (k = 0
@@ -331,11 +331,11 @@ chain. A chain marked inverting returns the complement of the bits shifted in.
 | ``[16k+15]``       | ``u_slice0`` to            | ``clk``     | 1 each    | 487, inverting       |
 |                    | ``u_slice3`` (slice k)     |             |           |                      |
 +--------------------+----------------------------+-------------+-----------+----------------------+
-| ``[75:64]``        | top                        | ``clk``     | 12        | 484                  |
+| ``[89:64]``        | top                        | ``clk``     | 26        | 447, inverting       |
 +--------------------+----------------------------+-------------+-----------+----------------------+
-| ``[76]``           | top                        | ``clk``     | 1         | 473, inverting       |
+| ``[90]``           | top                        | ``clk``     | 1         | 446                  |
 +--------------------+----------------------------+-------------+-----------+----------------------+
-| ``[77]``           | top                        | ``ctl_clk`` | 1         | 82                   |
+| ``[91]``           | top                        | ``ctl_clk`` | 1         | 82                   |
 +--------------------+----------------------------+-------------+-----------+----------------------+
 
 The chip's test controller drives ``scan_en`` and ``scan_mode`` low in

@@ -313,9 +313,9 @@ The clock, reset and scan ports are listed in the table below.
 +---------------+-----+------+---------------------------------------------------+
 | ``scan_mode`` | in  | 1    | Scan test mode                                    |
 +---------------+-----+------+---------------------------------------------------+
-| ``scan_in``   | in  | 78   | Chain inputs                                      |
+| ``scan_in``   | in  | 92   | Chain inputs                                      |
 +---------------+-----+------+---------------------------------------------------+
-| ``scan_out``  | out | 78   | Chain outputs                                     |
+| ``scan_out``  | out | 92   | Chain outputs                                     |
 +---------------+-----+------+---------------------------------------------------+
 
 Each reset lasts at least its shortest length (Spurge-CLS Specification,
@@ -351,7 +351,7 @@ the first ``ctl_clk`` cycle after it rises.
 
 In shift mode ``scan_en`` and ``scan_mode`` are high and both clocks run at 100
 MHz. ``scan_in[16k+15:16k]`` and ``scan_out[16k+15:16k]`` are the chains of
-slice k, and bits ``[77:64]`` the top's own.
+slice k, and bits ``[91:64]`` the top's own.
 
 
 8. Where requests meet

@@ -230,10 +230,17 @@ acceptance.
 The response arbiter stands at the west end of the strip and the command
 arbiter at the east end. Each grants one source a cycle, round robin, from the
 sources' registered request lines. The response arbiter has a fifth source, the
-router's own response queue. The granted slice drives its word in the next
-cycle onto a bus that runs along the strip as a chain of multiplexers, one
-stage under each slice, into the port register. A bus crosses the strip in one
-cycle. A grant is given only when the port path can take the word.
+router's own response queue. Each bus runs along the strip as a chain of OR
+stages, one under each slice. In the cycle after its grant, the granted slice's
+word is captured by the stage under that slice, and in the next cycle the
+captured word crosses the strip into the port register. An idle stage holds
+zeros, because its register is cleared in the cycle after each word. Each
+output port holds four words: the port register and a queue of three entries.
+Every arriving word is written into the queue, and a word that goes on to the
+port register in the same cycle leaves it at once, so the ready pin reaches only
+the port register's load and the queue's indices. A grant is given only when the
+words held and the two words on their way leave room for one more. That flag is
+registered, so the arbiters see neither the ready pins nor the port's count.
 
 Read returns are registered at the east end and broadcast along the strip on
 their own bus. ``mret_tag[7:6]`` selects the slice and ``mret_tag[5:0]`` is the
@@ -385,9 +392,11 @@ from acceptance to ``mcmd_valid`` is 10 cycles.
 +-------+------------------------------------------------------------------------------+
 | 5     | ``cmd_req`` registered at the command arbiter and granted                    |
 +-------+------------------------------------------------------------------------------+
-| 6     | The slice drives the strip bus into the port register                        |
+| 6     | The slice's command stage captures the word under the slice                  |
 +-------+------------------------------------------------------------------------------+
-| 7     | ``mcmd_valid``, or 8 when the lookup waited for an even cycle                |
+| 7     | The captured word crosses the strip into the port register                   |
++-------+------------------------------------------------------------------------------+
+| 8     | ``mcmd_valid``, or 9 when the lookup waited for an even cycle                |
 +-------+------------------------------------------------------------------------------+
 
 The page loop takes 6 cycles against the limit of 6.
@@ -521,10 +530,13 @@ crossings are timed with a bounded delay of one ``clk`` period.
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer (``cls_reset_sync``) in its own domain. The top sends each slice a
 registered copy of the synchronized core reset, so the slice's ``rst_n`` is
-synchronous to ``clk``. Each copy (``cls_reset_copy``, one for the strip and one
-for each slice) is cleared asynchronously by the ``rst_n`` pin and released one
-edge after the synchronizer, so every stage of the distribution holds reset from
-the first edge, whatever state the flops power up in. ``scan_mode`` holds the
+synchronous to ``clk``. Each copy (``cls_reset_copy``, one for the strip, one
+for each slice and one beside the pins of each wide port) is cleared
+asynchronously by the ``rst_n`` pin and released one edge after the
+synchronizer, so every stage of the distribution holds reset from the first
+edge, whatever state the flops power up in. The copies beside the pins gate
+``req_ready``, ``rsp_valid`` and ``mcmd_valid``, which therefore fall as soon
+as ``rst_n`` falls. ``scan_mode`` holds the
 copies' clear inactive in test. The path from the pin to each clear is bounded
 like the synchronizers' (section 7.1), because an assertion that reached one
 slice much later than another would let that slice run on for some cycles. All
@@ -580,9 +592,9 @@ top's 20 strip gates 354.
 At least 90% of the flops of each level are behind a gate of that level.
 
 A gate whose registers load on a ready pin opens on register state alone. The
-output ports' gates open while a word waits (``skid0_valid``, ``skid1_valid``
-or a word arriving), and the register file's gates while an initialization is
-awaited. The ready pins (``mcmd_ready``, ``rsp_ready``) and the slices'
+output port register's gate opens while a word waits (a queue entry valid or a
+word arriving), each queue entry's gate exactly on its write, and the register
+file's gates while an initialization is awaited. The ready pins (``mcmd_ready``, ``rsp_ready``) and the slices'
 ``init_done`` then reach only load multiplexers in front of the registers, whose
 path is timed against the registers' own clock rather than the earlier clock of
 the gate. Each register loads exactly as it did with the gate alone, and an
@@ -603,14 +615,15 @@ allotted as the table below shows.
 | ``u_slice0`` to    | 16 each | ``[16k+15:16k]`` for   | 8,000 flops a slice   |
 | ``u_slice3``       |         | slice k                |                       |
 +--------------------+---------+------------------------+-----------------------+
-| Top                | 14      | ``[77:64]``            | 7,000 flops           |
+| Top                | 28      | ``[91:64]``            | 14,000 flops          |
 +--------------------+---------+------------------------+-----------------------+
 
 As stitched, each slice has 7,897 scan flops in 15 chains of 494 and one of
-487. The top has 6,363 scan flops in 14 chains: 12 of 484 and one of 473 on
-``clk``, and one of 82 on ``ctl_clk``. The four flops of the reset
-synchronizers and the five reset copies keep their asynchronous reset and stand
-outside the chains.
+487. The top has 12,150 scan flops in 28 chains: 26 of 447 and one of 446 on
+``clk``, and one of 82 on ``ctl_clk``. The capture registers of the bus stages
+and the third queue entries (about 5,800 flops) doubled the top's chains. The
+four flops of the reset synchronizers and the eight reset copies keep their
+asynchronous reset and stand outside the chains.
 
 
 8. Floorplan

@@ -37,7 +37,7 @@ package cls_pkg;
 
   // scan chains
   localparam int SLICE_CHAINS    = 16;
-  localparam int TOP_CHAINS      = 14;
+  localparam int TOP_CHAINS      = 28;
   localparam int SCAN_CHAINS     = 4 * SLICE_CHAINS + TOP_CHAINS;
 
   // opcodes; INIT is internal to the store and never seen at req_opcode

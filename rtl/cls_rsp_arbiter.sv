@@ -42,21 +42,21 @@ module cls_rsp_arbiter
   assign own_taken    = grant[4];
   assign word_granted = |grant;
 
-  // Own response word, driven in the cycle after its grant like a slice's
+  // Own response word, driven two cycles after its grant like a slice's
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       own_selected <= 1'b0;
       own_tag_q    <= '0;
       own_status_q <= '0;
+      own_fields   <= '0;
     end else begin
       own_selected <= own_taken;
       if (own_taken) begin
         own_tag_q    <= own_tag;
         own_status_q <= own_status;
       end
+      own_fields <= own_selected ? {2'b00, own_tag_q, own_status_q} : '0;
     end
   end
-
-  assign own_fields = own_selected ? {2'b00, own_tag_q, own_status_q} : '0;
 
 endmodule

@@ -108,6 +108,37 @@ module spurge_cls
     );
   end
 
+  // One copy beside each wide port's pins resets the port and gates its
+  // valid or ready, because the synchronizer stands at the west end and the
+  // command port's pins at the east end.
+  logic request_pins_reset_n;
+  logic response_pins_reset_n;
+  logic command_pins_reset_n;
+
+  cls_reset_copy u_request_pins_reset (
+    .clk       (clk),
+    .arst_n    (rst_n),
+    .scan_mode (scan_mode),
+    .d         (core_reset_sync_n),
+    .q         (request_pins_reset_n)
+  );
+
+  cls_reset_copy u_response_pins_reset (
+    .clk       (clk),
+    .arst_n    (rst_n),
+    .scan_mode (scan_mode),
+    .d         (core_reset_sync_n),
+    .q         (response_pins_reset_n)
+  );
+
+  cls_reset_copy u_command_pins_reset (
+    .clk       (clk),
+    .arst_n    (rst_n),
+    .scan_mode (scan_mode),
+    .d         (core_reset_sync_n),
+    .q         (command_pins_reset_n)
+  );
+
   // --------------------------------------------------------------------------
   // Slice signals
   // --------------------------------------------------------------------------
@@ -367,8 +398,8 @@ module spurge_cls
 
   cls_port_request u_request_port (
     .clk           (clk),
-    .rst_n         (core_reset_n),
-    .reset_async_n (core_reset_sync_n),
+    .rst_n         (request_pins_reset_n),
+    .reset_async_n (request_pins_reset_n),
     .scan_en       (scan_en),
     .req_valid     (req_valid),
     .req_ready     (req_ready),
@@ -542,7 +573,7 @@ module spurge_cls
 
   cls_rsp_arbiter u_rsp_arbiter (
     .clk           (clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (response_pins_reset_n),
     .slice_request (slice_rsp_req),
     .own_valid     (own_valid),
     .own_tag       (own_tag),
@@ -561,12 +592,15 @@ module spurge_cls
     cls_bus_stage #(
       .WIDTH (RSP_WORD_BITS)
     ) u_stage (
-      .clk        (clk),
-      .rst_n      (core_reset_n),
-      .grant      (slice_rsp_grant[k]),
-      .word       ({slice_dout[k], slice_rsp_class[k], slice_rsp_tag[k], slice_rsp_status[k]}),
-      .upstream   (response_chain[k+1]),
-      .downstream (response_chain[k])
+      .clk          (clk),
+      .arst_n       (rst_n),
+      .scan_mode    (scan_mode),
+      .reset_sync_n (core_reset_sync_n),
+      .scan_en      (scan_en),
+      .grant        (slice_rsp_grant[k]),
+      .word         ({slice_dout[k], slice_rsp_class[k], slice_rsp_tag[k], slice_rsp_status[k]}),
+      .upstream     (response_chain[k+1]),
+      .downstream   (response_chain[k])
     );
   end
 
@@ -576,8 +610,8 @@ module spurge_cls
     .WIDTH (RSP_WORD_BITS)
   ) u_response_port (
     .clk           (clk),
-    .rst_n         (core_reset_n),
-    .reset_async_n (core_reset_sync_n),
+    .rst_n         (response_pins_reset_n),
+    .reset_async_n (response_pins_reset_n),
     .scan_en       (scan_en),
     .word_granted  (response_granted),
     .word          (response_word),
@@ -602,7 +636,7 @@ module spurge_cls
     .SOURCES (4)
   ) u_cmd_arbiter (
     .clk     (clk),
-    .rst_n   (core_reset_n),
+    .rst_n   (command_pins_reset_n),
     .request (slice_cmd_req),
     .room    (command_room),
     .grant   (slice_cmd_grant)
@@ -618,13 +652,16 @@ module spurge_cls
     cls_bus_stage #(
       .WIDTH (CMD_WORD_BITS)
     ) u_stage (
-      .clk   (clk),
-      .rst_n (core_reset_n),
-      .grant (slice_cmd_grant[k]),
-      .word  ({slice_dout[k], slice_cmd_write[k], slice_cmd_addr[k][MEM_ADDR_BITS-1:6], 6'd0,
-               slice_cmd_mask[k], 2'(k), slice_cmd_slot[k]}),
-      .upstream   (command_chain[k]),
-      .downstream (command_chain[k+1])
+      .clk          (clk),
+      .arst_n       (rst_n),
+      .scan_mode    (scan_mode),
+      .reset_sync_n (core_reset_sync_n),
+      .scan_en      (scan_en),
+      .grant        (slice_cmd_grant[k]),
+      .word         ({slice_dout[k], slice_cmd_write[k], slice_cmd_addr[k][MEM_ADDR_BITS-1:6], 6'd0,
+                      slice_cmd_mask[k], 2'(k), slice_cmd_slot[k]}),
+      .upstream     (command_chain[k]),
+      .downstream   (command_chain[k+1])
     );
   end
 
@@ -632,8 +669,8 @@ module spurge_cls
     .WIDTH (CMD_WORD_BITS)
   ) u_command_port (
     .clk           (clk),
-    .rst_n         (core_reset_n),
-    .reset_async_n (core_reset_sync_n),
+    .rst_n         (command_pins_reset_n),
+    .reset_async_n (command_pins_reset_n),
     .scan_en       (scan_en),
     .word_granted  (|slice_cmd_grant),
     .word          (command_chain[4]),

@@ -47,7 +47,7 @@ set targets {
     pin_layers      {M4 M5 M6 M7}
     macro_halo      2.0
     chain_length    500
-    chains          78
+    chains          92
     channel         12.0
   }
 }

@@ -70,7 +70,7 @@ module xprop_tb;
     .ctl_rst_n  (ctl_rst_n),
     .scan_en    (1'b0),
     .scan_mode  (1'b0),
-    .scan_in    (78'd0),
+    .scan_in    ('0),
     .scan_out   (scan_out),
     .req_valid  (req_valid),
     .req_ready  (req_ready),

@@ -1197,9 +1197,9 @@ module spurge_cls_tb;
              worst_latency);
 
     // The bench counts from the edge that accepts the request to the edge that takes the
-    // command, one more than the pipeline's 7 cycles, or 8 after an odd cycle.
-    if (worst_latency > 9)
-      fail($sformatf("uncontended reads took up to %0d cycles to the command, expected at most 9",
+    // command, one more than the pipeline's 8 cycles, or 9 after an odd cycle.
+    if (worst_latency > 10)
+      fail($sformatf("uncontended reads took up to %0d cycles to the command, expected at most 10",
                      worst_latency));
 
     // allocating writes to one page, then to one line

@@ -29,11 +29,13 @@ report_worst_slack -min -digits 1
 # Repair
 # ----------------------------------------------------------------------------
 
-# Only hold is repaired here. Setup repair on 3,491 failing endpoints (WNS
-# -480 ps, from the port-gate enables and the clock's insertion delay) had
-# not finished its first pass after 20 minutes, and no resizing mends
-# those paths.
+# Slew and capacitance are repaired again on the routed estimate, because
+# the band under the slices routed longer than placement assumed (0.89 ns of
+# slew on its long-wire repeaters). Setup repair follows, with its passes
+# bounded, and hold repair comes last.
 global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_passes 200
 repair_timing -hold -hold_margin 5 -skip_buffer_removal
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt

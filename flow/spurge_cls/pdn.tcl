@@ -24,13 +24,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M8 and M9 form the mesh under the bumps over the whole outline. M7 straps
 # step it down to the slices' M6 pins and to the strip's M6 straps, because
-# M6 and M8 run the same way and never cross.
+# M6 and M8 run the same way and never cross. The strip's M6 straps stand at
+# half the M7 pitch, because the clusters of long-wire repeaters under the
+# slices dropped 17 mV with the M5 straps spanning 10.8 um between them.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 3.8   -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 3.8   -pitch 10.8 -offset 1.5

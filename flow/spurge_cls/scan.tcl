@@ -76,7 +76,7 @@ puts "left out, no scan twin: [join [lsort $unscanned] {, }]"
 # takes a band of the strip from west to east and is walked in a serpentine
 # over 10 um rows, so every SI net stays short.
 set first_port  64
-set chain_count 14
+set chain_count [expr {[llength [lsearch -all -glob [lmap term [$block getBTerms] {$term getName}] {scan_in\[*}]] - $first_port}]
 set max_length  500
 set row_step    [expr {round(10.0 * $dbu)}]
 

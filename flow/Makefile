@@ -201,7 +201,10 @@ TOP_SDC     = $(wildcard $(ROOT)/constraints/spurge_cls*.sdc)
 TOP_TCL     = $(TOP_FLOW)/setup.tcl $(COMMON)/platform.tcl $(COMMON)/checks.tcl
 SLICE_VIEWS := $(SLICE)/cls_slice.lef $(SLICE)/cls_slice_slow.lib $(SLICE)/cls_slice_fast.lib \
                $(SLICE)/cls_slice_typical.lib
-TOP_ENV     = NUM_CORES=8 \
+# The thread count is pinned, since a stage repeats exactly only at the same
+# count. A trial in its own folder may set another.
+TOP_CORES  ?= 8
+TOP_ENV     = NUM_CORES=$(TOP_CORES) \
               ASAP7_USE_VT="$(call setting_of,ASAP7_USE_VT,$(TOP_CONFIG))" \
               MACRO_MASTERS="$(call setting_of,TOP_MACROS,$(TOP_CONFIG))" \
               SLICE_VIEWS="$(SLICE_VIEWS)" TOP_SDC="$(TOP_SDC)"

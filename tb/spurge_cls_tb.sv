@@ -221,6 +221,10 @@ module spurge_cls_tb;
   // handshake and reset monitors
   int                    reset_edges         = 0;
   int                    release_edges       = 0;
+  bit                    reset_in_run        = 1'b0;
+  bit                    reset_met_ready     = 1'b0;
+  bit                    reset_met_response  = 1'b0;
+  bit                    reset_met_command   = 1'b0;
   bit                    ready_seen          = 1'b0;
   bit                    response_stalled    = 1'b0;
   bit                    command_stalled     = 1'b0;
@@ -736,7 +740,7 @@ module spurge_cls_tb;
         tag_state[req_tag] = TAG_FREE;
         presenting         = 1'b0;
       end
-      if (reset_edges >= 8 && (req_ready || rsp_valid || mcmd_valid))
+      if ((reset_edges >= 8 || reset_in_run) && (req_ready || rsp_valid || mcmd_valid))
         fail($sformatf("port active during core reset: req_ready %0b rsp_valid %0b mcmd_valid %0b",
                        req_ready, rsp_valid, mcmd_valid));
       response_stalled = 1'b0;
@@ -956,16 +960,27 @@ module spurge_cls_tb;
     pending_commands.delete();
   endtask
 
+  // No port may transfer while the core is in reset, so the pins fall with
+  // rst_n itself, ahead of the next rising edge of clk.
   task automatic core_reset(int length);
     @(negedge clk);
-    rst_n = 1'b0;
+    reset_met_ready    = reset_met_ready | req_ready;
+    reset_met_response = reset_met_response | rsp_valid;
+    reset_met_command  = reset_met_command | mcmd_valid;
+    reset_in_run       = 1'b1;
+    rst_n              = 1'b0;
     if (control_open && !control_acked)
       control_hit = 1'b1;
     model.reset_core();
     forget_requests();
+    #(clk_period_ns / 4.0);
+    if (req_ready || rsp_valid || mcmd_valid)
+      fail($sformatf("port still active a quarter cycle after rst_n fell: req_ready %0b rsp_valid %0b mcmd_valid %0b",
+                     req_ready, rsp_valid, mcmd_valid));
     repeat (length) @(posedge clk);
     @(negedge clk);
     rst_n              = 1'b1;
+    reset_in_run       = 1'b0;
     ready_seen         = 1'b0;
     core_release_cycle = cycle;
   endtask
@@ -1665,6 +1680,62 @@ module spurge_cls_tb;
     response_stall_percent = 20;
   endtask
 
+  // A response alone in a slice takes its output word and keeps it until
+  // granted, so with the response port full and rsp_ready low an allocating
+  // write behind it cannot leave the slice. A DIR_BASE write posted then
+  // must wait for that write command, although the router is idle and the
+  // command port empty.
+  task automatic drain_behind_held_response();
+    int sent;
+    int judged = 0;
+
+    memory_stall_percent   = 0;
+    response_stall_percent = 0;
+
+    for (int slice = 0; slice < 4; slice++) begin
+      // more responses than the port holds, none from this slice
+      response_hold_low = 1'b1;
+      push(OP_READ, outside_address(0), 2'd0, ST_MISS);
+      for (int other = 0; other < 4; other++)
+        for (int page = 0; page < 3; page++)
+          if (other != slice)
+            push(OP_READ, line_address(other + 4 * page, 60), 2'd0, ST_OK);
+      wait_accepted();
+      wait_cycles(30);
+
+      // an invalid line, so a response and no command
+      push(OP_READ, line_address(slice, 61), 2'd0, ST_OK);
+      wait_accepted();
+      wait_cycles(20);
+
+      sent = slice_writes[slice];
+      push(OP_WRITE, line_address(slice + 4, 61), 2'(slice % 4), ST_OK);
+      wait_accepted();
+      wait_cycles(40);
+
+      write_register(REG_DIR_INDEX, 32'd60);
+      post_control(1'b1, REG_DIR_BASE, 32'(page_base(60)));
+      wait_cycles(200);
+      // The drain is judged only where the write command is still inside
+      // the slice; the order of a response and a later write in one slice
+      // is not what this test checks.
+      if (slice_writes[slice] == sent) begin
+        judged++;
+        if (!control_busy())
+          fail($sformatf("DIR_BASE write finished while a write command of slice %0d waited behind its held response",
+                         slice));
+      end
+      response_hold_low = 1'b0;
+      wait_control();
+      wait_quiet();
+    end
+
+    if (judged == 0)
+      fail("no slice kept a write command behind its held response, so no drain was judged");
+    memory_stall_percent   = 20;
+    response_stall_percent = 20;
+  endtask
+
   task automatic test_control();
     logic [21:0] new_window;
     setup_pages(48);
@@ -1706,6 +1777,7 @@ module spurge_cls_tb;
     wait_quiet();
 
     held_responses_and_writes();
+    drain_behind_held_response();
 
     // window write under traffic that misses both windows
     new_window = window ^ 22'h1111;
@@ -1727,13 +1799,18 @@ module spurge_cls_tb;
     memory_stall_percent   = 20;
     response_stall_percent = 20;
 
-    // in mid-traffic
+    // in mid-traffic, with words waiting at both output ports
     start_generator(GEN_WORKLOAD, 600, 1);
     wait_cycles(300);
+    memory_ready_low  = 1'b1;
+    response_hold_low = 1'b1;
+    wait_cycles(6);
     $display("core reset with %0d requests outstanding and %0d commands pending", outstanding,
              pending_commands.size());
     core_reset(40);
-    generate_left = 0;
+    memory_ready_low  = 1'b0;
+    response_hold_low = 1'b0;
+    generate_left     = 0;
     push(OP_READ, line_address(4, 1), 2'd0);
     push(OP_READ, {22'h0, 8'd4, 6'd1}, 2'd0, ST_UNMAPPED);
     push(OP_WRITE, outside_address(0), 2'd0, ST_MISS);
@@ -1803,6 +1880,10 @@ module spurge_cls_tb;
     setup_pages(16);
     start_generator(GEN_WORKLOAD, 400, 1);
     end_checks();
+
+    if (!(reset_met_ready && reset_met_response && reset_met_command))
+      fail($sformatf("the core resets never started with each port active (req_ready %0b, rsp_valid %0b, mcmd_valid %0b seen high)",
+                     reset_met_ready, reset_met_response, reset_met_command));
   endtask
 
   task automatic test_ctl_reset();

@@ -593,12 +593,17 @@ At least 90% of the flops of each level are behind a gate of that level.
 
 A gate whose registers load on a ready pin opens on register state alone. The
 output port register's gate opens while a word waits (a queue entry valid or a
-word arriving), each queue entry's gate exactly on its write, and the register
-file's gates while an initialization is awaited. The ready pins (``mcmd_ready``, ``rsp_ready``) and the slices'
-``init_done`` then reach only load multiplexers in front of the registers, whose
-path is timed against the registers' own clock rather than the earlier clock of
-the gate. Each register loads exactly as it did with the gate alone, and an
-assertion beside each gate checks that every load falls inside its opening.
+word arriving), each queue entry's gate exactly on its write, the register
+file's gates while an initialization is awaited, and the router's skid, issue
+and base gates while a request waits at its port entry or skid entry or an
+init is awaited. The ready pins (``mcmd_ready``, ``rsp_ready``), the slices'
+``init_done`` and their ``in_ready`` then reach only load multiplexers in front
+of the registers, whose path is timed against the registers' own clock rather
+than the earlier clock of the gate. Each register loads exactly as it did with
+the gate alone, and an assertion beside each gate checks that every load falls
+inside its opening. The slices' ``init_done`` and ``init_page`` are registered
+in the register file before use, so the mapped bit is set, and the
+``PAGE_INIT`` write finishes, one cycle after the pulse.
 
 7.4 Scan
 --------

@@ -168,7 +168,22 @@ module cls_register_file
 
   assign init_index    = data_q[7:0];
   assign init_slice    = init_index[1:0];
-  assign init_finished = init_done[init_slice] & (init_page[init_slice] == init_index[7:2]);
+  // The slices' init_done and init_page enter registers here first, so that
+  // their paths from the slices cross the strip in a cycle of their own. The
+  // mapped bit is set, and the PAGE_INIT write finishes, one cycle later.
+  logic [3:0]      init_done_q;
+  logic [3:0][5:0] init_page_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      init_done_q <= '0;
+    end else begin
+      init_done_q <= init_done;
+    end
+    init_page_q <= init_page;
+  end
+
+  assign init_finished = init_done_q[init_slice] & (init_page_q[init_slice] == init_index[7:2]);
 
   // Read value of the plain registers
   always_comb begin
@@ -292,7 +307,7 @@ module cls_register_file
       end
     endcase
 
-    // The slice's init_done comes late in the cycle, so it enters only here
+    // The registered init_done enters only here
     // and the state's next value, never the gate enables below.
     finish_open    = finish | init_waiting;
     mapped_set_one = init_waiting & init_finished;

@@ -181,11 +181,24 @@ module cls_router
   // Skid entry
   // --------------------------------------------------------------------------
 
+  // The router's gates open on register state alone: a request at the port
+  // entry, in the skid entry or an init awaited. The slices' in_ready, which
+  // decides whether the head leaves, reaches only the load multiplexers in
+  // front of the registers, whose path is timed against the registers' own
+  // clock rather than the earlier clock of the gate. An empty skid entry may
+  // load a word that it never keeps, since skid_live stays low.
   logic skid_clk;
+  logic skid_open;
+  logic issue_open;
+  logic base_open;
+
+  assign skid_open  = port_live & ~skid_live;
+  assign issue_open = head_live | init_request;
+  assign base_open  = base_fresh | init_request;
 
   cls_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (skid_load | ~rst_n),
+    .enable      (skid_open | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
@@ -215,14 +228,14 @@ module cls_router
 
   cls_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (issue_load | ~rst_n),
+    .enable      (issue_open | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
 
   cls_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (issue_request | ~rst_n),
+    .enable      (head_live | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
@@ -231,7 +244,7 @@ module cls_router
   // request that waits keeps its base here.
   cls_clock_gate u_base_gate (
     .clk         (clk),
-    .enable      (base_fresh | inject | ~rst_n),
+    .enable      (base_open | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (base_clk)
   );
@@ -244,7 +257,7 @@ module cls_router
       issue_line   <= '0;
       issue_class  <= '0;
       issue_tag    <= '0;
-    end else begin
+    end else if (issue_request) begin
       issue_opcode <= head_opcode;
       issue_slice  <= head_index[1:0];
       issue_page   <= head_index[7:2];
@@ -255,11 +268,15 @@ module cls_router
   end
 
   always_ff @(posedge data_clk) begin
-    issue_data <= head_data;
+    if (issue_request) begin
+      issue_data <= head_data;
+    end
   end
 
   always_ff @(posedge base_clk) begin
-    issue_base <= inject ? '0 : dir_base;
+    if (base_fresh | inject) begin
+      issue_base <= inject ? '0 : dir_base;
+    end
   end
 
   always_comb begin
@@ -323,6 +340,10 @@ module cls_router
       assert (!(push && !own_taken && own_count == 3'(OWN_DEPTH)));
       assert (!(arrived && port_held));
       assert (!(own_taken && !own_valid));
+      // every load falls inside its gate's opening
+      assert (!skid_load || skid_open);
+      assert (!issue_load || issue_open);
+      assert (!(base_fresh || inject) || base_open);
     end
   end
 

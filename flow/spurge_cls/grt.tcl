@@ -25,6 +25,10 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 
+# the worst path in full and the worst endpoints, before repair
+report_checks -path_delay max -format full_clock_expanded -fields {fanout capacitance slew} -digits 1
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end -digits 1
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------

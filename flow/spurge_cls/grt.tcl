@@ -35,11 +35,14 @@ report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -forma
 
 # Slew and capacitance are repaired again on the routed estimate, because
 # the band under the slices routed longer than placement assumed (0.89 ns of
-# slew on its long-wire repeaters). Setup repair follows, with its passes
-# bounded, and hold repair comes last.
+# slew on its long-wire repeaters); hold repair follows. On the trial of the
+# re-pipelined top (views of the placed slice) repair_design found 1,106 slew
+# violations and mended them all in about 25 minutes, since each repeater
+# sends the incremental router over its net again. Setup repair there took
+# 15 minutes for -494.6 to -447.6 ps, on paths that no resizing mends (the
+# slices' request and grant round trips), and is left to the tree's stage.
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_passes 200
 repair_timing -hold -hold_margin 5 -skip_buffer_removal
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt

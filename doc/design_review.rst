@@ -180,3 +180,53 @@ A second review of the architecture found the cases in the table below.
 |     | architecture but not kept   |          | returned still follows      |                   |
 |     | by the pipeline             |          | acceptance order            |                   |
 +-----+-----------------------------+----------+-----------------------------+-------------------+
+
+
+3. Review of the strip bus and router gate changes
+==================================================
+
+A third review covered the top's strip bus stages, output queues and reset
+copies (commit ``17eb5ef``) and the router gates and registered ``init_done``
+(commit ``e606348``), from the requirements, the specification and the RTL,
+with random and directed simulations of the output path. It found no word
+lost, duplicated or reordered, no handshake broken, no register loaded outside
+its gate and no word left behind after a core reset. Its cases are listed in
+the table below.
+
++-----+-----------------------------+----------+-----------------------------+-------------------+
+| No. | Failing case                | Severity | Fix, or reason for none     | Covered by        |
++=====+=============================+==========+=============================+===================+
+| R16 | The read-latency table of   | medium   | Table recounted. The worst  | ``test=rates``    |
+|     | section 5.1 was one cycle   |          | uncontended read gives      | (limit 10)        |
+|     | short. The worst read       |          | ``mcmd_valid`` in cycle 10, |                   |
+|     | raises ``mcmd_valid`` in    |          | exactly at the limit        |                   |
+|     | cycle 10, not 9             |          |                             |                   |
++-----+-----------------------------+----------+-----------------------------+-------------------+
+| R17 | The router's skid entry     | low      | Stated in section 7.3 as    | power reports     |
+|     | (560 flops) loads at every  |          | the exception. A load       |                   |
+|     | request that reaches the    |          | multiplexer on              |                   |
+|     | port entry, 4,000 openings  |          | ``skid_load`` waits for the |                   |
+|     | for 3 loads in the workload |          | next RTL change             |                   |
++-----+-----------------------------+----------+-----------------------------+-------------------+
+| R18 | The specification counted   | low      | Count corrected in sections | scan stage        |
+|     | eight reset copies. The RTL |          | 7.2 and 7.4. The scan stage | (chains by cell   |
+|     | has sixteen, one in each    |          | leaves them out by cell     | type)             |
+|     | bus stage as well           |          | type, so the chains were    |                   |
+|     |                             |          | not affected                |                   |
++-----+-----------------------------+----------+-----------------------------+-------------------+
+| R19 | Section 7.3 gave the base   | low      | Text corrected. The missing | none              |
+|     | gate's opening wrongly, and |          | assertion waits for the     |                   |
+|     | the router's data gate has  |          | next RTL change, since its  |                   |
+|     | no assertion beside it      |          | load lies inside its        |                   |
+|     |                             |          | opening by construction     |                   |
++-----+-----------------------------+----------+-----------------------------+-------------------+
+| R20 | The README and a comment of | low      | README rewritten with this  | none              |
+|     | the top's SDC still         |          | round's figures. The SDC    |                   |
+|     | described the design before |          | comment waits, since any    |                   |
+|     | ``17eb5ef``                 |          | SDC change sends the top    |                   |
+|     |                             |          | back to placement           |                   |
++-----+-----------------------------+----------+-----------------------------+-------------------+
+
+The review did not cover gate-level simulation, the timing of the new load
+multiplexers, scan shift and capture, the flow's gate copies, a control reset
+while a page init is awaited, or any formal proof.

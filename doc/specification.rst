@@ -388,16 +388,22 @@ from acceptance to ``mcmd_valid`` is 10 cycles.
 | 3     | S0 with the queue bypassed and the S1 pointer read (one cycle later when     |
 |       | this cycle is odd)                                                           |
 +-------+------------------------------------------------------------------------------+
-| 4     | S2 classification and S3 command queue entry. A read needs no staging read   |
+| 4     | S2 classification                                                            |
 +-------+------------------------------------------------------------------------------+
-| 5     | ``cmd_req`` registered at the command arbiter and granted                    |
+| 5     | S3 command queue entry. A read needs no staging read                         |
 +-------+------------------------------------------------------------------------------+
-| 6     | The slice's command stage captures the word under the slice                  |
+| 6     | ``cmd_req`` from the output register, at the command arbiter, and granted    |
 +-------+------------------------------------------------------------------------------+
-| 7     | The captured word crosses the strip into the port register                   |
+| 7     | The slice's command stage captures the word under the slice                  |
 +-------+------------------------------------------------------------------------------+
-| 8     | ``mcmd_valid``, or 9 when the lookup waited for an even cycle                |
+| 8     | The captured word crosses the strip into the port register                   |
 +-------+------------------------------------------------------------------------------+
+| 9     | ``mcmd_valid``, or 10 when the lookup waited for an even cycle               |
++-------+------------------------------------------------------------------------------+
+
+The worst case meets the limit with no cycle to spare, so any further stage
+on the command path breaks it. An idle slice's clock stops with its phase
+held, so reads that follow one another after idle gaps all take 10 cycles.
 
 The page loop takes 6 cycles against the limit of 6.
 
@@ -531,7 +537,8 @@ Each reset is asserted asynchronously and released through a two-flop
 synchronizer (``cls_reset_sync``) in its own domain. The top sends each slice a
 registered copy of the synchronized core reset, so the slice's ``rst_n`` is
 synchronous to ``clk``. Each copy (``cls_reset_copy``, one for the strip, one
-for each slice and one beside the pins of each wide port) is cleared
+for each slice, one beside the pins of each wide port and one in each of the
+eight bus stages, sixteen in all) is cleared
 asynchronously by the ``rst_n`` pin and released one edge after the
 synchronizer, so every stage of the distribution holds reset from the first
 edge, whatever state the flops power up in. The copies beside the pins gate
@@ -594,14 +601,18 @@ At least 90% of the flops of each level are behind a gate of that level.
 A gate whose registers load on a ready pin opens on register state alone. The
 output port register's gate opens while a word waits (a queue entry valid or a
 word arriving), each queue entry's gate exactly on its write, the register
-file's gates while an initialization is awaited, and the router's skid, issue
-and base gates while a request waits at its port entry or skid entry or an
-init is awaited. The ready pins (``mcmd_ready``, ``rsp_ready``), the slices'
+file's gates while an initialization is awaited, the router's skid gate while
+the port entry holds a request and the skid entry is empty, its issue gates
+while a request or an init waits, and its base gate in the cycle after a
+directory read or while an init is awaited. The ready pins (``mcmd_ready``, ``rsp_ready``), the slices'
 ``init_done`` and their ``in_ready`` then reach only load multiplexers in front
 of the registers, whose path is timed against the registers' own clock rather
 than the earlier clock of the gate. Each register loads exactly as it did with
-the gate alone, and an assertion beside each gate checks that every load falls
-inside its opening. The slices' ``init_done`` and ``init_page`` are registered
+the gate alone, except the router's skid entry. It loads at every opening of
+its gate, and a word that it did not have to keep is never used, because
+``skid_live`` stays low. An assertion beside each gate checks that every load
+falls inside its opening, except at the router's data gate, whose load
+(``issue_request``) lies inside its opening (``head_live``) by construction. The slices' ``init_done`` and ``init_page`` are registered
 in the register file before use, so the mapped bit is set, and the
 ``PAGE_INIT`` write finishes, one cycle after the pulse.
 
@@ -627,7 +638,7 @@ As stitched, each slice has 7,897 scan flops in 15 chains of 494 and one of
 487. The top has 12,150 scan flops in 28 chains: 26 of 447 and one of 446 on
 ``clk``, and one of 82 on ``ctl_clk``. The capture registers of the bus stages
 and the third queue entries (about 5,800 flops) doubled the top's chains. The
-four flops of the reset synchronizers and the eight reset copies keep their
+four flops of the reset synchronizers and the sixteen reset copies keep their
 asynchronous reset and stand outside the chains.
 
 

@@ -137,3 +137,49 @@ but not compared with their limits. The only directory check was a bound of
 200 cycles in ``test=control``, under traffic with 20% stalls. The router
 leaves gaps in that traffic, and a control access that never forces one still
 gets through in time.
+
+
+4. Draw of the strip re-pipelining
+==================================
+
+The RTL of commits ``17eb5ef`` and ``c2b628d`` (words captured under their
+slices, output queues, router gates on register state, ``init_done``
+registered) changes the default draw, so the numbers below are those of the
+new draw. ``signoff run signoff/spurge_cls.toml --only mutants`` was run on
+the top before and after the bench change of commit ``592d21a``.
+
+==========  =======  ==============  =============  ========
+Level       Draw     Before          After          Bar
+==========  =======  ==============  =============  ========
+spurge_cls  all      26 of 30        26 of 30       26 of 30
+spurge_cls  control  17 of 20        18 of 20       14 of 20
+==========  =======  ==============  =============  ========
+
+The bench change posts a ``DIR_BASE`` write while a slice keeps a write
+command behind its own response at a full response port, and requires the
+drain to wait for that command. It catches mutant 90 (``~|busy_q`` stuck at 1
+in ``all_clear``). The six survivors were traced in the RTL:
+
+**27, 32, 93 and 103.** These are the mutants 26, 31, 93 and 103 of the
+earlier draw (section 2), on the same lines, and the reasons given there
+hold unchanged.
+
+**14, the reset copy of response stage 3 stuck released.** The stage's
+``selected`` and ``held`` copies load ``grant & rst_n``. The grant is the
+response arbiter's choice among the slices' ``rsp_req``, which each slice
+clears at its first edges in reset, so with the stage's copy stuck the copies
+still fall within the first cycles of reset, and the captured word is
+cleared at the next edge, at which the gate is open on ``held``. A core reset
+lasts at least 32 cycles (Spurge-CLS Specification, section 7.2), and the
+response port is held in reset throughout, so no word of the stage reaches
+``rsp_data``. No bench check was found that can tell the mutant apart at the
+ports.
+
+**24, ``slice_started[2]`` stuck at 0.** ``slice_settled[2]`` then stays 0, and
+the clock gate of slice 2 stays open. Every register of the slice loads as
+before, since each of its own gates and enables decides what it loads, so
+nothing changes at the ports. The mutant shows only as clock power in an
+idle slice; the bench, which runs on RTL and on netlists where the slice is
+a macro, has no view of the slice's clock. The idle and quarter-load power
+ratios (``make check-power``) judge that power, on netlists, outside the
+mutant check.

@@ -1212,7 +1212,7 @@ module spurge_cls_tb;
              worst_latency);
 
     // The bench counts from the edge that accepts the request to the edge that takes the
-    // command, one more than the pipeline's 8 cycles, or 9 after an odd cycle.
+    // command, which ends the cycle of mcmd_valid: 9, or 10 after an odd cycle.
     if (worst_latency > 10)
       fail($sformatf("uncontended reads took up to %0d cycles to the command, expected at most 10",
                      worst_latency));

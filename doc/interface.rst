@@ -387,8 +387,8 @@ cover the rule, or says that none does.
 |                            | its response transfers                                     | ``random``           |
 +----------------------------+------------------------------------------------------------+----------------------+
 | Allocating requests to one | Take effect in acceptance order, so block addresses are    | ``rates``, ``cases`` |
-| page                       | those of the allocation rule applied in that order. Loops  | (``buddy_merge``)    |
-|                            | on one page start at least 6 cycles apart                  |                      |
+| page                       | those of the allocation rule applied in that order. Loops  | (``buddy_merge``,    |
+|                            | on one page start at least 6 cycles apart                  | ``buddy_pair``)      |
 +----------------------------+------------------------------------------------------------+----------------------+
 | Writes of different lines  | Their byte masks are disjoint. Within a slice they leave   | ``space``, ``cases`` |
 | into one frame             | in acceptance order, and the memory controller must apply  | (``buddy_merge``)    |

@@ -183,3 +183,95 @@ idle slice; the bench, which runs on RTL and on netlists where the slice is
 a macro, has no view of the slice's clock. The idle and quarter-load power
 ratios (``make check-power``) judge that power, on netlists, outside the
 mutant check.
+
+
+5. Slice draw after the re-pipelined top
+========================================
+
+The output ports gained a port register and a three-entry queue, and each
+slice's words are now captured under the slice before they cross the strip.
+With the same draw in ``dut.u_slice0``, the slice's check then caught 23 of 30,
+against 28 of 30 before. One new case (``buddy_pair.case``) brings it back to
+24 of 30, which is still under the bar. The counts are given in the table
+below.
+
+==========  =======  ==============  =============  ========
+Level       Draw     Before          After          Bar
+==========  =======  ==============  =============  ========
+cls_slice   all      23 of 30        24 of 30       26 of 30
+cls_slice   control  18 of 20        18 of 20       14 of 20
+spurge_cls  all      not run         26 of 30       26 of 30
+spurge_cls  control  not run         18 of 20       14 of 20
+==========  =======  ==============  =============  ========
+
+The top's figures after the new case are those of section 4, with one of
+the 26 caught by a hung run. With no mutant the bench passes all 16 items and
+coverage passes.
+
+**20, bit 40 of the upper row kept in a merge.** Bit 40 of the upper row is
+the 16-byte block at granule 0 of frame 10. When the block at granule 2 is
+freed while granule 0 is free, the pair merges and bit 40 must clear. Under the
+mutant it stays set beside the whole frame, so the frame is handed out twice.
+``buddy_pair.case`` fills frames 0 to 9 of page 8, splits frame 10 with two
+16-byte lines, frees both and writes two 16-byte lines again. The second one
+must land at granule 2, and the mutant puts it at granule 0. The bench reports
+this line::
+
+    unexpected memory write: address 02ad784280 mask 000000000000ffff tag 00 ...;
+    nearest expected: request 52 (index 8): mask 00000000ffff0000 slice 0
+
+The other new survivors were run against the design on ``test=workload``,
+``rates``, ``control``, ``idle``, ``hazards`` and ``space`` with the same
+seed, and the printed figures were compared. None changes a result, an order
+that the documents fix or a stated bound.
+
+**30 and 90, a ``pending`` term of the output stage or return buffer stuck at
+1.** Either term feeds only the slice's ``active``, which opens the slice's
+clock gate at the top. The slice clock then never stops. Every register of the
+slice sits behind its own gate as well, except the cycle parity, which now
+advances at every core edge instead of freezing while the slice sleeps. The
+parity only decides whether a lookup or loop start waits one cycle for an even
+cycle. In ``test=rates`` the 32 uncontended reads take 10 cycles each from the
+accepting edge to the command on the design, and 9 or 10 under either mutant.
+The specification allows 9 or 10 cycles from acceptance to ``mcmd_valid``
+(Spurge-CLS Specification, section 5.1) and does not say which parity a slice
+holds, so no bench check can tell them apart. The idle run is identical apart
+from the simulation time.
+
+**15, the return buffer's ``state[1] != EMPTY`` inverted in ``pending``.**
+``pending`` is then high whenever entry 1 is empty, which in an idle slice is
+mutant 90 again. It is low only with entry 0 empty and entry 1 taken, and
+another term of ``active`` is high in every such cycle. A new entry raises
+``check_valid``, which holds the slot table's ``refresh`` high in the next
+cycle. A ready entry with entry 0 empty is offered to the output stage at
+once, and either enters its response queue or waits while that queue is not
+empty, and both hold the output stage's ``pending``. The case most likely to
+expose it is two spurious returns back to back into idle slice 0: the second
+drop sits in entry 1 with entry 0 already empty, and a ``dropped`` pulse that
+outlived the clock would be counted again. A ``DROPPED`` check after that
+burst was tried and passed under the mutant, because ``refresh`` keeps the
+clock for the cycle that clears the pulse, so it was not kept.
+
+**14, ``STAGE_LOADING`` left out of ``stage_has``.** A staging register that
+is being loaded is then not counted as holding a word for one cycle. A write
+command in that cycle is still at the head of the slice's command queue, whose
+count keeps ``busy`` high, so no drain ends early. A response read back from
+the staging buffer enters the response queue one cycle later, when the
+register is full, and a zero response or a direct return may go ahead of it.
+The sequence is as follows.
+
+=====  ======================================  ======================================
+Cycle  Design                                  Mutant
+=====  ======================================  ======================================
+n      Staged response fetched                 Staged response fetched
+n+1    Register loading, response pushed       Register loading, nothing pushed
+n+2    ``rsp_req`` high                        Register full, response pushed
+n+3    Granted at the earliest                 ``rsp_req`` high
+=====  ======================================  ======================================
+
+Responses leave in any order, and a read response is only bound to follow the
+return of its frame (Spurge-CLS Interface, section 3). In the runs above only
+cycle counts and, in ``test=control``, the number of requests the generator
+issued in its window differ.
+
+Survivors 0, 2, 18 and 96 are unchanged and keep the reasons of section 2.

@@ -37,6 +37,11 @@ slice-E3  cls_slice   eco        -35.0   \-          -46.9  \-         2,122  \-
 slice-S3  cls_slice   sign-off   -31.8   -455        -42.2  \-         0      6,750  ``signoff.rst``
 top-T     spurge_cls  final      -916.1  -1,344,700  -23.4  0          0      \-     ``closure.rst``
 top-S2    spurge_cls  sign-off   -916.1  -1,331,000  -7.9   \-         0      \-     ``signoff.rst``
+slice-E4  cls_slice   final      -27.5   -386.5      -46.1  0          0      6,750  ``closure2.rst``
+slice-S5  cls_slice   sign-off   -31.8   -455        -42.2  \-         0      6,750  ``closure2.rst``
+top-U     spurge_cls  grt trial  -494.6  -309,062    -82.6  0          \-     \-     ``closure2.rst``
+top-V     spurge_cls  final      -619.3  -241,811    -66.3  0          0      \-     ``closure2.rst``
+top-S3    spurge_cls  sign-off   -619.3  -287,200    -59.9  \-         2      \-     ``closure2.rst``
 ========  ==========  =========  ======  ==========  =====  =========  =====  =====  ========================
 
 The top's placement hold figure uses ideal clocks. Slice design areas after
@@ -56,3 +61,10 @@ at 2,122 violations (``closure.rst``, section 7). Run slice-S3 judged the
 database of slice-E2 again, with the new top RTL and testbench. Run top-T is
 the top of this round, built from synthesis on the views of slice-E2, and
 top-S2 its sign-off run.
+
+Run slice-E4 is the flow of slice-E2 run again from synthesis in an empty
+build folder, and it repeated slice-E2's figures. Run top-U is a trial to
+global route on views of the placed slice, whose slack is that after global
+route, before repair. Top-V is the re-pipelined top on the views of
+slice-E4, and top-S3 its sign-off run (round 2 record, ``closure2.rst``).
+

@@ -24,98 +24,95 @@ hands the block over with its misses listed. Every open item stands in
 
 ## Targets and results
 
-The slice's figures come from run slice-S3 (commit `06f495c`, on the database
-of slice-E2, flow of commit `c754f77`). The top's come from run top-S2
-(commit `625bb5a`, on the database of run top-T, flow of commit `8c39c38`),
-and the own checks ran on the netlists and parasitics of those two runs. Each run is described in
-`runs/runs.rst`, `runs/signoff.rst` and `runs/closure.rst`. The SRAM macros
-have a typical timing view only, so every path through them, and their
-power, are estimates.
+The slice's figures come from run slice-S5 (commit `4802168`, on the
+database of slice-E4, which is the flow of slice-E2 run again from synthesis
+and repeated its figures). The top's come from run top-S3 (commit `4802168`,
+on the database of run top-V, RTL and flow of commit `ffa2285`). The own
+checks were not run on these databases; where a row gives an own check's
+figure, it names the earlier runs it came from. Each run is described in
+`runs/runs.rst`, `runs/signoff.rst`, `runs/closure.rst` and
+`runs/closure2.rst`. The SRAM macros have a typical timing view only, so
+every path through them, and their power, are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained acceptance, full load | >= 99.5% | 99.92% | bench, slice-S3 and top-S2 |
+| Sustained acceptance, full load | >= 99.5% | 99.92% | bench, slice-S5 and top-S3 |
 | Allocating writes, round robin | >= 99.5% | 100.00% | bench |
-| Uncontended read to `mcmd_valid` | <= 10 cycles | 9 | bench |
+| Uncontended read to `mcmd_valid` | <= 10 cycles | 10 | bench, slice-S5 and top-S3 |
 | Allocating writes to one page | <= 6 cycles | 6 | bench |
 | Stream to one slice | <= 2 cycles | 2.000 | bench |
-| Line and branch coverage | >= 90% | slice 99.20% and 98.62%; top 99.10% and 98.47% | slice-S3, top-S2 |
-| Mutants caught | the command's bars | slice 93.3% (control 95%); top 90% (control 90%) | slice-S3, top-S2 |
-| Gate-level runs from all ones and three seeds | every run passes | slice 24 of 24; top 24 of 24 | slice-S3, top-S2 |
-| Slice setup, SS, func | >= 0 | -31.8 ps, 38 endpoints (`cmd_grant` into gate enables) | slice-S3 |
-| Slice hold, SS, TT, FF | >= 0 | -17.7, -33.6 and -42.2 ps (`ret_data` into the return buffer) | slice-S3 |
-| Top setup, SS, func | >= 0 | -916.1 ps, 4,180 endpoints (the command chain across the strip); `mcmd_valid` -82.9 ps | top-S2 |
-| Top hold | >= 0 | -7.9 ps at FF (4 endpoints), -13.2 ps at SS in shift (1) | top-S2 |
-| Flat timing over both levels | no violation | not valid: the flat design reads 209,919 drivers without parasitics, and the check now stops on them | `make check-flat-timing` |
-| Clock insertion over both levels, SS | <= 595 ps | not valid (same cause) | `make check-clock` |
-| Clock skew over both levels | <= 100 ps | not valid (same cause) | `make check-clock` |
-| Clock slew at TT | <= 60 ps | slice 68.3 ps (22 pins); top 186.3 ps (122 pins) | slice-S3, top-S2 |
-| Port-register skew, SS | <= 58.8 ps | slice 67.8 ps; top 109.1 ps (4 of 4,519 port registers) | slice-S3, top-S2 |
-| Electrical (slew, capacitance, fanout) | the command's bars | slice passed; top slew up to 0.887 ns on 2,396 pins (long wires under the slices) | slice-S3, top-S2 |
-| Crossings | every one listed and of its scheme | slice passed; top passed | slice-S3, top-S2 |
-| Routing, DRC and LVS | the command's bars | slice passed; top passed | slice-S3, top-S2 |
-| Static IR drop per rail, own level, full load | slice 0.5%, top 1.9% | slice 0.685% (VDD); top 2.43% (VDD), 2.31% (VSS) | slice-S3, top-S2 |
+| Line and branch coverage | >= 90% | top 99.12% and 98.50% | top-S3 |
+| Mutants caught | the command's bars | slice 80% (24 of 30, bar 85%, open; control 90%); top 86.7% (control 90%) | slice-S5, top-S3 |
+| Gate-level runs from all ones and three seeds | every run passes | slice 24 of 24; top passed | slice-S5, top-S3 |
+| Slice setup, SS, func | >= 0 | -31.8 ps, 38 endpoints (`cmd_grant` into gate enables) | slice-S5 |
+| Slice hold, SS, TT, FF | >= 0 | -17.7, -33.6 and -42.2 ps (`ret_data` into the return buffer) | slice-S5 |
+| Top setup, SS, func | >= 0 | -619.3 ps, 2,690 endpoints (the slices' grant round trips, `u_slice0` `cmd_req` to `cmd_grant`) | top-S3 |
+| Top hold | >= 0 | -66.3 ps at SS, -59.9 ps at FF (388 endpoints, scan paths between bus stages); output hold -3.8 ps on `rsp_data` | top-S3 |
+| Flat timing over both levels | no violation | not run on slice-S5 and top-S3; func setup -916.4 ps, hold -34.5 ps at FF on slice-S3 and top-S2 | `make check-flat-timing` |
+| Clock insertion over both levels, SS | <= 595 ps | not run on slice-S5 and top-S3; 1174.4 ps on slice-S3 and top-S2 | `make check-clock` |
+| Clock skew over both levels | <= 100 ps | not run on slice-S5 and top-S3; 353.9 ps on slice-S3 and top-S2 | `make check-clock` |
+| Clock slew at TT | <= 60 ps | slice 68.3 ps (22 pins); top 202.1 ps (85 pins) | slice-S5, top-S3 |
+| Port-register skew, SS | <= 58.8 ps | slice 67.8 ps; top 116.2 ps (984 of 2,243 port registers) | slice-S5, top-S3 |
+| Electrical (slew, capacitance, fanout) | the command's bars | slice passed; top slew up to 0.928 ns on 312 pins | slice-S5, top-S3 |
+| Crossings | every one listed and of its scheme | slice passed; top passed | slice-S5, top-S3 |
+| Routing, DRC and LVS | the command's bars | slice passed; top routing and LVS passed, DRC 2 markers of V1.S.2 | slice-S5, top-S3 |
+| Static IR drop per rail, own level, full load | slice 0.5%, top 1.9% | slice 0.681% (VDD); top 2.04% (VDD), VSS 1.68% passes | slice-S5, top-S3 |
 | Static IR drop over both levels at 1.25 x full load | <= 3% | not run on these databases; VDD 4.38%, VSS 4.42% on slice-E2 and top-S | `make power-reports` |
-| Power at full load, measuring window, TT | (reported) | slice 32.22 mW (22.31 mW SRAM estimate); top top 175.34 mW, of which 133.33 mW in macros (each slice at its own run's power) | slice-S3, top-S2 |
-| Idle and quarter-load cell power | <= 15%, <= 40% of full | no valid figure on these netlists (the analysis read 8.4e18 mW); idle 3.1%, quarter 32.8% on slice-E2 and top-S | `make check-power` |
-| Logic cells | ceilings 56,000 a slice, 30,000 for the top | slice 38,413; top top's own 27,945 (30,407 from synthesis) | sign-off size |
-| Outline | slice <= 30,000 um2, top <= 227,000 um2 | slice 29,764 um2; top 224,963 um2 | sign-off goals |
-| Slice utilization | 52% | 54.7% after the tree, hold repair and ECO (52.2% placed) | slice-S3 |
-| Scan chain length | <= 500 flops | slice 16 chains, longest 494; top 14 chains, longest 484 | scan stages |
-| Scan shift through every chain | every bit | slice 2,055 bits; top with the slices 78 chains, 10,588 bits | `make check-scan` |
-| Flops behind clock gates | >= 90% | slice 99.9% of 7,897; top 96.8% of 6,349 | `make check-gating` |
-| SLVT share of cells | <= 32% | 0% of 254,072 cells | `make check-slvt` |
-| No SRAM enabled without an access | every cycle, three loads | 0 of 25 macros in each of the workload, quarter and idle runs | `make check-sram-enable` |
-| No unknown control output after reset | none | none in 1,857 cycles | `make check-xprop` |
-| CI on a clean clone, empty HOME | about 17 min | 12 min 22 s at commit `6c4f2c2` (10 min 27 s at `4b13c6d`) | `make -j3 ci` |
+| Power at full load, measuring window, TT | (reported) | slice 31.94 mW; top 184.15 mW (each slice at its own run's power) | slice-S5, top-S3 |
+| Idle and quarter-load cell power | <= 15%, <= 40% of full | not run on slice-S5 and top-S3; idle 3.8%, quarter 33.6% on slice-S3 and top-S2 | `make check-power` |
+| Logic cells | ceilings 56,000 a slice, 30,000 for the top | slice 42,805 from synthesis; top 36,999 from synthesis | slice-S5, top-S3 |
+| Outline | slice <= 30,000 um2, top <= 227,000 um2 | slice 29,764 um2; top 224,963 um2 | slice-S5, top-S3 |
+| Slice utilization | 52% | 54.7% after the tree, hold repair and ECO (52.2% placed) | slice-S5 |
+| Scan chain length | <= 500 flops | slice 16 chains, longest 494; top 28 chains, longest 447 | scan stages |
+| Scan shift through every chain | every bit | slice 2,055 bits; top with the slices 78 chains, 10,588 bits | `make check-scan` on slice-S3 and top-S2 |
+| Flops behind clock gates | >= 90% | slice 99.9% of 7,897; top 96.8% of 6,349 | `make check-gating` on slice-S3 and top-S2 |
+| SLVT share of cells | <= 32% | 0% of 254,072 cells | `make check-slvt` on slice-S3 and top-S2 |
+| No SRAM enabled without an access | every cycle, three loads | 0 of 25 macros in each of the workload, quarter and idle runs | `make check-sram-enable` on slice-S3 and top-S2 |
+| No unknown control output after reset | none | none in 1,857 cycles | `make check-xprop` on slice-S3 and top-S2 |
+| CI on a clean clone, empty HOME | about 17 min | 12 min 29 s at commit `4802168` | `make -j3 ci` |
 
 ## Closed and open
 
 Closed: the specification, interface, review and integration documents; the
-protocol models; the RTL of both levels at full size, with the changes of this
-round each reasoned in its commit and in `runs/closure.rst`; the testbench,
-its locked figures, coverage and the mutant bars at both levels; synthesis
-through GDS at both levels; the gate-level runs from all ones and three seeds
-at both levels; the top's crossings, macros, routing, DRC and LVS; the
-slice's every check but IR, slack and clocks; scan shift through all 78
-chains, four-state, clock gating, SLVT share and SRAM enables on three loads;
-the hand-off views (`make handoff-views`); CI under its aim.
+protocol models; the RTL of both levels at full size, with this round's
+changes reasoned in their commits and in `runs/closure2.rst`; the testbench,
+its locked figures and coverage, and the top's mutant bars; synthesis through
+GDS at both levels from an empty build folder; the gate-level runs; the
+crossings, macros, routing and LVS of both levels; the slice's every check
+but slack, clocks, IR and mutants; the top's VSS drop; CI under its aim.
 
 Open, each with its figure in `signoff/pending`:
 
-- top setup (-916.1 ps). The worst paths now run through the command chain,
-  which crosses the strip in one cycle. A register stage in the middle of the
-  command and response chains is the next change.
-- the slice's setup (-31.8 ps, `cmd_grant` into gate enables) and input hold
-  (-42.2 ps at FF, `ret_data`), after an ECO that repaired hold last did not
-  converge in detailed routing; the top's small hold misses.
-- IR at full load at both levels (slice 0.685%, top 2.43%), judged over the
-  measuring window since this round.
-- clock insertion and skew over both levels, clock slew and port-register
-  skew at both levels, and the top's long-wire slews under the slices. The
-  clock distribution was not redesigned this round.
-- the flat checks (timing and clock over both levels), which find 209,919
-  drivers without parasitics in the flat design and stop, and the power ratio
-  check, whose analysis on the new netlists gave no valid figure. Their causes
-  are not found, and the power reports were not run on the final databases.
+- setup at both levels. The top's worst paths are now the slices' grant
+  round trips (-619.3 ps), and the slice's own miss (-31.8 ps) is the same
+  grant into its gate enables. A grant that the slice takes from a register
+  is the next change, at both levels.
+- hold: the slice's input hold on `ret_data` (-42.2 ps at FF), and the top's
+  scan paths between bus stages (-66.3 ps) and `rsp_data` output hold.
+- the clock distribution (slew, port-register skew, insertion and skew over
+  both levels), which was not redesigned.
+- IR on VDD at both levels (slice 0.681%, top 2.04%), the top's slews on 312
+  pins, and two DRC markers of V1.S.2 at the top, not traced.
+- the slice's mutant check (24 of 30 against 26): behind the top's new
+  queues, four survivors change only the slice clock's activity or a
+  response's queue entry by one cycle (`runs/mutants.rst`, section 5).
+- the own checks, power reports and IR maps were not run on slice-S5 and
+  top-S3, so their figures are those of the earlier databases.
 
 ## Release 1.0
 
-Release 1.0 is this commit, handed over with its misses listed; it is not
-signed off. The verdicts are given in the table below.
+Release 1.0 is handed over with its misses listed; it is not signed off. The
+verdicts of this round's runs, all at commit `4802168`, are given in the
+table below.
 
 | Level | Plain run | Release run |
 |---|---|---|
-| `cls_slice` | slice-S3: `SIGNOFF OPEN`, 25 passed; ir, slack, clocks open | `SIGNOFF FAIL`, 26 passed; ir, slack, clocks failed (commit `06f495c`) |
-| `spurge_cls` | top-S2: `SIGNOFF FAIL`, 21 passed; ir failed; slack, clocks, electrical, levels open; crossings, macros and gatesim failed only on rows that the run found empty and that are since removed | not run: a release run takes the whole 56 minutes again, and with items open its verdict can only be a failure |
+| `cls_slice` | slice-S5: `SIGNOFF OPEN`, 24 passed; mutants, ir, slack, clocks open | `SIGNOFF FAIL`, 25 passed; mutants, ir, slack, clocks failed (bench of `592d21a`, before the slice's mutant row) |
+| `spurge_cls` | top-S3: `SIGNOFF FAIL`, 23 passed; drc failed; ir, slack, clocks, electrical, levels open | `SIGNOFF FAIL`, 24 passed; ir, drc, slack, clocks, electrical, levels failed |
 
-The own checks on slice-S3 and top-S2 passed for scan shift (78 chains,
-10,588 bits), four-state, clock gating, SLVT share and SRAM enables on three
-loads. Flat timing, the clock over both levels and the power ratios failed
-without a valid figure, as the pending list says. Every pending row and its
-figure stands in `signoff/pending`. The views are built by `make
-handoff-views` from the signed-off databases, and `make signoff handoff`
-builds the release from a clean checkout.
+Every pending row and its figure stands in `signoff/pending`. The views are
+built by `make handoff-views` from the signed-off databases, and `make
+signoff handoff` builds the release from a clean checkout.
 
 ## Use
 

@@ -9,11 +9,12 @@
 TOP_SETUP := $(TOP_FLOW)/setup.tcl $(COMMON)/platform.tcl $(COMMON)/checks.tcl
 TOP_AFTER  = $(TOP_SETUP) $(TOP_SDC) $(SLICE_VIEWS)
 
-.PHONY: scan-top cts-top grt-top route-top final-top gds-top picture-top
+.PHONY: scan-top cts-top grt-top route-top eco-top final-top gds-top picture-top
 scan-top:  $(TOP)/scan.odb
 cts-top:   $(TOP)/cts.odb
 grt-top:   $(TOP)/grt.odb
 route-top: $(TOP)/route.odb
+eco-top:   $(TOP)/eco.odb
 final-top: $(TOP)/final.odb
 gds-top:   $(TOP)/final.gds
 
@@ -35,6 +36,17 @@ $(eval $(call stage,route,$(TOP),$(TOP_FLOW)/route.tcl,\
 
 $(eval $(call stage,final,$(TOP),$(TOP_FLOW)/final.tcl,\
   $(TOP)/route.odb $(TOP_FLOW)/final.tcl $(TOP_AFTER),$(TOP_ENV)))
+
+# ----------------------------------------------------------------------------
+# ECO trial
+# ----------------------------------------------------------------------------
+
+# The ECO stage routes every wire again, the clock tree's too, and its first
+# run (top-E1) came out worse in setup, hold and slew than the database it
+# started from. It stays off the path to the final stage until it holds the
+# clock wires.
+$(eval $(call stage,eco,$(TOP),$(TOP_FLOW)/eco.tcl,\
+  $(TOP)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_AFTER),$(TOP_ENV)))
 
 # ----------------------------------------------------------------------------
 # GDS

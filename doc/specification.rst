@@ -635,8 +635,8 @@ allotted as the table below shows.
 +--------------------+---------+------------------------+-----------------------+
 
 As stitched, each slice has 7,897 scan flops in 15 chains of 494 and one of
-487. The top has 12,150 scan flops in 28 chains: 26 of 447 and one of 446 on
-``clk``, and one of 82 on ``ctl_clk``. The capture registers of the bus stages
+487. The top has 12,178 scan flops in 28 chains: 27 of 448 on ``clk`` and one
+of 82 on ``ctl_clk``. The capture registers of the bus stages
 and the third queue entries (about 5,800 flops) doubled the top's chains. The
 four flops of the reset synchronizers and the sixteen reset copies keep their
 asynchronous reset and stand outside the chains.
@@ -848,6 +848,28 @@ These figures are estimates from a typical-only SRAM model.
 +-----------------------+-------+-------------+---------------+---------------+--------------+
 
 When idle, the 25 macros draw 2.5 mW.
+
+10.3 Measured power
+-------------------
+
+The measured power of both levels is given in the table below, in mW at the
+typical corner, from ``make power-reports`` on the final netlists and
+parasitics of runs slice-S5 and top-S3 (commit ``5004398``). The slice row is
+the slice that draws most at full load (``u_slice3``), analysed in place. The
+SRAM figures are the estimates of section 10.2 at the access rates that each
+run measures. The share is standard-cell power as a part of full load, against
+the limits of 15% (idle) and 40% (quarter load).
+
+==========  =======  ==========  =========  ======  ======  ======  =======  =====
+Level       Load     Clock tree  Registers  Logic   Cells   SRAMs   Total    Share
+==========  =======  ==========  =========  ======  ======  ======  =======  =====
+spurge_cls  full     21.366      17.271     48.805  87.442  25.027  112.469
+spurge_cls  quarter  13.380      4.701      12.464  30.545  7.609   38.154   34.9%
+spurge_cls  idle     4.831       0.410      0.057   5.299   2.500   7.799    6.1%
+cls_slice   full     3.383       1.926      4.589   9.898   6.058   15.956
+cls_slice   quarter  1.985       0.505      1.223   3.712   1.688   5.400    37.5%
+cls_slice   idle     0.001       0.002      0.008   0.011   0.600   0.611    0.1%
+==========  =======  ==========  =========  ======  ======  ======  =======  =====
 
 
 11. Control registers

@@ -147,3 +147,59 @@ alone on ``ret_data``. The damaged flat run still fails::
 The clock figure is the first valid one over both levels. Insertion is 1,174
 ps against 595, and skew 354 ps against 100. The earlier 699.9 ps and 315.5 ps
 were read without wires.
+
+
+6. Runs on slice-S5 and top-S3
+==============================
+
+``make -k -j2 own-checks power-reports CHECK_THREADS=4`` ran on the netlists
+and parasitics of runs slice-S5 and top-S3 (commit ``5004398``, 23 minutes).
+Its verdict lines are given in the table below.
+
+===================  ===========================================================
+Check                Verdict line
+===================  ===========================================================
+check_flat_timing    ``FAIL check_flat_timing func SS: setup -665.9 ps (TNS
+                     -469182.7 ps), hold -66.3 ps``
+\                    ``FAIL check_flat_timing shift SS: setup +80.9 ps (TNS 0.0
+                     ps), hold -17.8 ps``
+\                    ``FAIL check_flat_timing func FF: hold -59.9 ps``
+\                    ``FAIL check_flat_timing shift FF: hold -44.5 ps``
+check_clock          ``FAIL check_clock: insertion 1407.5 ps (at most 595), skew
+                     493.8 ps (at most 100) over both levels``
+check_scan           ``PASS check_scan: 16 chains of cls_slice, longest 494
+                     flops, 2055 bits compared``
+\                    ``PASS check_scan: 92 chains of spurge_cls, longest 494
+                     flops, 13458 bits compared``
+check_xprop          ``PASS check_xprop: no unknown control output in 1857
+                     cycles after reset, 68 responses, 64 commands``
+check_gating         ``PASS check_gating: cls_slice 99.9% of 7897, spurge_cls
+                     97.2% of 12198 flops behind clock gates (at least 90%)``
+check_slvt           ``PASS check_slvt: 0.0% SLVT, 0 of 260618 cells (at most
+                     32%)``
+check_sram_enable    ``PASS`` on workload, quarter and idle, 0 enables without
+                     an access in each
+check_power          ``PASS check_power: idle 6.1% (at most 15%), quarter 34.9%
+                     (at most 40%) of full load 87.44 mW, standard cells at TT``
+check_ir             ``FAIL check_ir: VDD 3.40% over 3.0%``
+\                    ``PASS check_ir: VDD 1.99%, VSS 1.45% of 0.7 V at 1.25
+                     times the reported full load (at most 3.0%)``
+===================  ===========================================================
+
+Flat setup reads -665.9 ps on the slice's side of the grant round trip
+(``u_slice0`` ``cmd_req`` into the split copies of its ``dout`` gate), 46.6 ps
+worse than the top alone (-619.3 ps), because flat timing sees the gate copy's
+own clock inside the slice where the slice's view gives one arc. Flat hold
+equals the top's own figures at SS and FF in ``func`` (-66.3 and -59.9 ps, the
+scan paths between bus stages). In ``shift`` at FF it reads -44.5 ps from a
+stage's ``held`` copy into the split enables of its own clock gate.
+
+The two ``check_ir`` lines differ in the power that they scale to.
+``make check-ir`` adds each level's worst drop from its sign-off solution and
+multiplies by 1.25, and the solutions were made at 31.90 mW for a slice and
+184.00 mW for the top, which take every SRAM at its busiest macro type's rate.
+``make power-reports`` scales the same solutions to the full-load power that
+the bench's run measures (15.96 and 112.47 mW, SRAMs at their measured access
+rates) and reads 1.99%. Both scale one solution uniformly. The first is the
+more conservative, and the limit is judged by it, so the IR drop over both
+levels stays open at 3.40% on VDD.

@@ -170,3 +170,77 @@ load.
   rail, and was not solved at that load.
 - The slice level is shown for the busiest slice only. The other three are
   summarized in section 3.
+
+
+6. Reports on slice-S5 and top-S3
+=================================
+
+Sections 1 to 4 were read on slice-E2 and top-S. ``make power-reports`` ran
+again on the final netlists and parasitics of runs slice-S5 and top-S3
+(commit ``5004398``), with the same method. The totals of each level and load
+are given in the table below, in mW at TT. The slice level is the slice that
+draws most at full load, now ``u_slice3``.
+
+==========  =======  ==========  =========  ======  ======  ======  =======  =====
+Level       Load     Clock tree  Registers  Logic   Cells   SRAMs   Total    Share
+==========  =======  ==========  =========  ======  ======  ======  =======  =====
+spurge_cls  full     21.366      17.271     48.805  87.442  25.027  112.469
+spurge_cls  quarter  13.380      4.701      12.464  30.545  7.609   38.154   34.9%
+spurge_cls  idle     4.831       0.410      0.057   5.299   2.500   7.799    6.1%
+cls_slice   full     3.383       1.926      4.589   9.898   6.058   15.956
+cls_slice   quarter  1.985       0.505      1.223   3.712   1.688   5.400    37.5%
+cls_slice   idle     0.001       0.002      0.008   0.011   0.600   0.611    0.1%
+==========  =======  ==========  =========  ======  ======  ======  =======  =====
+
+The four slices at full load, and their cell power at quarter load and idle as
+a share of full load, are given in the table below.
+
+========  ======  ======  =======  =====
+Slice     Total   Cells   Quarter  Idle
+========  ======  ======  =======  =====
+u_slice0  14.447  9.256   31.4%    0.1%
+u_slice1  15.676  9.808   38.6%    0.1%
+u_slice2  15.673  9.763   44.4%    0.1%
+u_slice3  15.956  9.898   37.5%    0.1%
+========  ======  ======  =======  =====
+
+The idle share of the top rose from 3.1% to 6.1%, because the re-pipelined
+top clocks about twice the registers (12,198 against 6,349), and its clock
+tree draws 4.83 mW when idle against 2.00 mW.
+
+The IR drop at each load, scaled from the sign-off solutions as in section 4,
+is given in the table below in mV and as a share of 0.7 V. The solutions of
+slice-S5 and top-S3 were made at 31.90 and 184.00 mW, which take every SRAM at
+its busiest macro type's rate, so the scaled figures lie well under the
+solutions' own drops (4.76 and 14.29 mV on VDD).
+
+=======  ====  ==============  ==============  ===============
+Load     Rail  cls_slice       spurge_cls      Both levels
+=======  ====  ==============  ==============  ===============
+full     VDD   2.38 (0.34%)    8.74 (1.25%)    11.12 (1.59%)
+full     VSS   0.92 (0.13%)    7.19 (1.03%)    8.11 (1.16%)
+quarter  VDD   0.81 (0.12%)    2.96 (0.42%)    3.77 (0.54%)
+quarter  VSS   0.31 (0.04%)    2.44 (0.35%)    2.75 (0.39%)
+idle     VDD   0.09 (0.01%)    0.61 (0.09%)    0.70 (0.10%)
+idle     VSS   0.04 (0.01%)    0.50 (0.07%)    0.53 (0.08%)
+=======  ====  ==============  ==============  ===============
+
+The verdicts were these::
+
+  PASS check_power: idle 6.1% (at most 15%), quarter 34.9% (at most 40%) of full load 87.44 mW, standard cells at TT
+  PASS check_sram_enable: test=workload, 25 macros, 15308 writes and 18448 used reads, 0 enables without an access
+  PASS check_sram_enable: test=quarter, 25 macros, 5402 writes and 4074 used reads, 0 enables without an access
+  PASS check_sram_enable: test=idle, 25 macros, 4096 writes and 1536 used reads, 0 enables without an access
+  PASS check_ir: VDD 1.99%, VSS 1.45% of 0.7 V at 1.25 times the reported full load (at most 3.0%)
+
+``make check-ir``, which scales nothing and adds the solutions' own drops,
+fails at 1.25 times those solutions::
+
+  FAIL check_ir: VDD 3.40% over 3.0%
+
+The limit is judged by the second, more conservative figure (``runs/own_checks.rst``,
+section 6). The maps of each rail at each level (``runs/cls_slice/ir_VDD.png``
+and the others) were drawn again from the sign-off solutions of slice-S5 and
+top-S3 by ``make ir-maps``. The worst drops there are 4.76 mV (VDD) and 1.84
+mV (VSS) in the slice, and 14.29 mV (VDD) and 11.76 mV (VSS) at the top.
+

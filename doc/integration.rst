@@ -72,15 +72,16 @@ the sign-off file uses ``|`` as its hierarchy divider, because some names of
 the flat netlist contain a slash (``u_copy/_0_``, for example), and a reader
 must take the divider from the header.
 
-The port budgets count from the register nearest the mean clock arrival of the
-interface, which differs between corners. Each SDC is therefore written for one
+The port budgets count from the clock pin of the top-level register whose
+arrival lies nearest the mean arrival of all the top's registers on that clock,
+which differs between corners. Each SDC is therefore written for one
 mode and one corner, names that register's clock pin as the reference pin of
 its port delays, and needs nothing but the netlist and the Liberty views. Times
 are in ps and capacitances in fF, as in the ASAP7 libraries. The SDC files are
-written from the constraints of the repository, which have changed since run
-top-S in the scan ports only. ``scan_in[77]`` and ``scan_out[77]`` now count
-from ``ctl_clk``, and the scan data ports carry no path in ``func``. In
-``func`` the registers named are those of the sign-off runs at every corner of
+written from the constraints of the repository on the database of run top-V,
+which run top-S3 signed. ``scan_in[91]`` and ``scan_out[91]`` count from
+``ctl_clk``, and the scan data ports carry no path in ``func``. In ``func``
+the registers named are those of the sign-off runs at every corner of
 both levels. In ``shift`` they differ, since the sign-off runs named the
 ``func`` registers in both modes. The cause has not been found.
 
@@ -88,7 +89,7 @@ both levels. In ``shift`` they differ, since the sign-off runs named the
 2. Pins
 =======
 
-All 2,477 signal pins are on the die boundary, 0.024 um wide on M4 (west
+All 2,505 signal pins are on the die boundary, 0.024 um wide on M4 (west
 edge) and M5 (south edge). The pin groups by edge are listed in the table
 below, generated from ``spurge_cls.lef`` by ``scripts/pin_table.py``.
 Positions are those of the pin centres along the edge, from the south-west
@@ -118,11 +119,11 @@ and east edges have no pins.
 +----------------+--------+------+-------+--------+----------------+
 | ``scan_en``    | input  | 1    | west  | M4     | 44.4           |
 +----------------+--------+------+-------+--------+----------------+
-| ``scan_mode``  | input  | 1    | west  | M4     | 44.8           |
+| ``scan_mode``  | input  | 1    | west  | M4     | 44.7           |
 +----------------+--------+------+-------+--------+----------------+
-| ``scan_in``    | input  | 78   | west  | M4     | 45.3 to 78.4   |
+| ``scan_in``    | input  | 92   | west  | M4     | 45.1 to 78.3   |
 +----------------+--------+------+-------+--------+----------------+
-| ``scan_out``   | output | 78   | west  | M4     | 78.9 to 112.0  |
+| ``scan_out``   | output | 92   | west  | M4     | 78.7 to 112.0  |
 +----------------+--------+------+-------+--------+----------------+
 | ``clk``        | input  | 1    | west  | M4     | 297.0          |
 +----------------+--------+------+-------+--------+----------------+
@@ -187,44 +188,47 @@ both modes and is asynchronous to ``clk``. The two crossings between them are
 bounded to one ``clk`` period in the SDC, with no hold check.
 
 The clock-tree arcs of the Liberty views are given in the table below, in ps
-for the rising and the falling edge. At ``clk`` the minimum arc lies above the
-maximum at every corner, and both lie above the flat check below. The cause
-has not been found, so the spine must not be balanced against these arcs until
-it is, and the flat figures stand for the block.
+for the rising and the falling edge. They were written from the database of
+run top-V with the slice views of slice-E4. The ``clk`` arcs span the top's own
+registers and the slices' pins, and the slices' flops add their own latency
+inside.
 
-+-------------+--------------------------+----------------+----------------+----------------+
-| Clock       | Arc                      | slow           | typical        | fast           |
-+=============+==========================+================+================+================+
-| ``clk``     | ``min_clock_tree_path``  | 770.0 / 812.8  | 617.2 / 662.7  | 529.6 / 574.2  |
-+-------------+--------------------------+----------------+----------------+----------------+
-| ``clk``     | ``max_clock_tree_path``  | 724.5 / 758.4  | 589.0 / 636.0  | 510.6 / 560.9  |
-+-------------+--------------------------+----------------+----------------+----------------+
-| ``ctl_clk`` | ``min_clock_tree_path``  | 91.1 / 98.1    | 70.1 / 73.5    | 57.0 / 57.1    |
-+-------------+--------------------------+----------------+----------------+----------------+
-| ``ctl_clk`` | ``max_clock_tree_path``  | 114.9 / 120.5  | 91.5 / 95.0    | 78.3 / 80.6    |
-+-------------+--------------------------+----------------+----------------+----------------+
++-------------+--------------------------+------------------+------------------+----------------+
+| Clock       | Arc                      | slow             | typical          | fast           |
++=============+==========================+==================+==================+================+
+| ``clk``     | ``min_clock_tree_path``  | 926.8 / 951.8    | 715.6 / 749.5    | 587.7 / 621.2  |
++-------------+--------------------------+------------------+------------------+----------------+
+| ``clk``     | ``max_clock_tree_path``  | 1305.1 / 1328.9  | 1014.4 / 1063.2  | 839.3 / 893.0  |
++-------------+--------------------------+------------------+------------------+----------------+
+| ``ctl_clk`` | ``min_clock_tree_path``  | 94.8 / 101.9     | 68.5 / 70.8      | 53.7 / 54.2    |
++-------------+--------------------------+------------------+------------------+----------------+
+| ``ctl_clk`` | ``max_clock_tree_path``  | 109.2 / 115.6    | 86.4 / 89.9      | 73.0 / 75.4    |
++-------------+--------------------------+------------------+------------------+----------------+
 
-The insertion delay and skew that the chip sees over both levels have no
-valid figure yet. The project's flat clock check reads the sign-off runs'
-netlists and parasitics, but 209,919 drivers of the flat design come out
-without parasitics, so its earlier figures (627.0 ps of insertion and 311.5 ps
-of skew) are not valid, and it now stops. The figures that each level's own
-run gives are listed in the table below.
+The insertion delay and skew that the chip sees over both levels come from the
+project's flat clock check (``make check-clock``) on the netlists and
+parasitics of runs slice-S5 and top-S3, which counts every flop of the slices
+at its own clock pin. They and the figures of each level's own sign-off run are
+given in the table below. The clock distribution misses its limits at both
+levels and has not been redesigned.
 
 +--------------------------------+------------------------------+----------+------------------------------+
 | Figure                         | Value                        | Limit    | Source                       |
 +================================+==============================+==========+==============================+
-| Port-register skew of the top, | 109.1 ps on 4 of 4,519 port  | 58.8 ps  | run top-S2                   |
-| SS                             | registers                    |          |                              |
+| Insertion delay over both      | 1,407.5 ps at SS             | 595 ps   | ``make check-clock``, runs   |
+| levels                         |                              |          | slice-S5 and top-S3          |
 +--------------------------------+------------------------------+----------+------------------------------+
-| Clock slew of the top, TT      | 186.3 ps on 122 of 6,349     | 60 ps    | run top-S2                   |
+| Skew over both levels          | 493.8 ps at SS (913.7 to     | 100 ps   | ``make check-clock``, runs   |
+|                                | 1,407.5 ps)                  |          | slice-S5 and top-S3          |
++--------------------------------+------------------------------+----------+------------------------------+
+| Port-register skew of the top, | 116.2 ps on 984 of 2,243     | 58.8 ps  | run top-S3                   |
+| SS                             | port registers               |          |                              |
++--------------------------------+------------------------------+----------+------------------------------+
+| Clock slew of the top, TT      | 202.1 ps on 85 of 12,198     | 60 ps    | run top-S3                   |
 |                                | register pins                |          |                              |
 +--------------------------------+------------------------------+----------+------------------------------+
-| Register clock arrival inside  | 254.9 to 351.0 ps from the   |          | run slice-S3                 |
-| a slice, SS                    | slice's clock pin            |          |                              |
-+--------------------------------+------------------------------+----------+------------------------------+
-| Insertion delay and skew over  | no valid figure              | 595 ps,  | open                         |
-| both levels                    |                              | 100 ps   |                              |
+| Register clock arrival inside  | 254.9 to 351.0 ps from the   | 175 ps   | run slice-S5                 |
+| a slice, SS                    | slice's clock pin            | share    |                              |
 +--------------------------------+------------------------------+----------+------------------------------+
 
 
@@ -232,9 +236,10 @@ run gives are listed in the table below.
 ===============
 
 Every port of the four wide interfaces and of the control port has a register
-next to its pin. Its budget counts from the mean clock arrival at that
-interface's port registers, which the SDC expresses as a reference pin (section
-1). The input delay is the part of the cycle that the chip's logic may take to
+next to its pin. The budgets of every ``clk`` port count from one reference pin,
+the clock pin of the top-level register whose arrival lies nearest the mean
+arrival of all the top's ``clk`` registers (section 1), and those of the control
+port likewise from ``ctl_clk``. The input delay is the part of the cycle that the chip's logic may take to
 deliver an input, and the output delay is the part that it keeps for an
 output. Every port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF
 load, and every minimum delay is 0. The budgets are given in the table below.
@@ -331,9 +336,7 @@ chain. A chain marked inverting returns the complement of the bits shifted in.
 | ``[16k+15]``       | ``u_slice0`` to            | ``clk``     | 1 each    | 487, inverting       |
 |                    | ``u_slice3`` (slice k)     |             |           |                      |
 +--------------------+----------------------------+-------------+-----------+----------------------+
-| ``[89:64]``        | top                        | ``clk``     | 26        | 447, inverting       |
-+--------------------+----------------------------+-------------+-----------+----------------------+
-| ``[90]``           | top                        | ``clk``     | 1         | 446                  |
+| ``[90:64]``        | top                        | ``clk``     | 27        | 448                  |
 +--------------------+----------------------------+-------------+-----------+----------------------+
 | ``[91]``           | top                        | ``ctl_clk`` | 1         | 82                   |
 +--------------------+----------------------------+-------------+-----------+----------------------+
@@ -371,6 +374,8 @@ effects are defined in Spurge-CLS Interface, section 6.
 | 0x007           | ``DROPPED``      | RW      | 0          | Dropped-return counts of the four slices     |
 +-----------------+------------------+---------+------------+----------------------------------------------+
 | 0x010 to 0x017  | ``MAPPED``       | RO      | 0          | Mapped bits of the 256 pages                 |
++-----------------+------------------+---------+------------+----------------------------------------------+
+| Others          |                  |         |            | Read 0, writes ignored                       |
 +-----------------+------------------+---------+------------+----------------------------------------------+
 
 After power-up, and after any reset, ``CORE_RESET_SEEN`` reads 1 and
@@ -454,17 +459,22 @@ limit. The supply figures are given in the table below.
 +====================================+==================================+================================+
 | Supply                             | VDD and VSS, 0.7 V               | ASAP7                          |
 +------------------------------------+----------------------------------+--------------------------------+
-| Full-load power                    | 48.47 mW, about 69 mA            | run top-S, each slice at its   |
-|                                    |                                  | own run's 9.94 mW              |
+| Full-load power, measured          | 112.47 mW, about 161 mA, of      | ``make power-reports`` on runs |
+|                                    | which 25.03 mW SRAM estimates    | slice-S5 and top-S3, TT        |
 +------------------------------------+----------------------------------+--------------------------------+
-| Static IR drop of the top's own    | 1.65% (11.58 mV), limit 1.9%     | run top-S                      |
-| grid, full load                    |                                  |                                |
+| Power of the sign-off IR solution  | 184.15 mW, every SRAM at its     | run top-S3                     |
+|                                    | busiest macro type's rate        |                                |
 +------------------------------------+----------------------------------+--------------------------------+
-| Static IR drop inside a slice,     | 0.08% (0.57 mV), limit 0.5%      | run slice-E2                   |
-| full load                          |                                  |                                |
+| Static IR drop of the top's own    | VDD 2.04% (14.29 mV), VSS 1.68%  | run top-S3                     |
+| grid, full load                    | (11.76 mV), limit 1.9%           |                                |
 +------------------------------------+----------------------------------+--------------------------------+
-| Static IR drop over both levels,   | VDD 2.15%, VSS 2.17%, limit 3%   | ``make check-ir`` on runs      |
-| 1.25 x full load                   |                                  | slice-E2 and top-S             |
+| Static IR drop inside a slice,     | VDD 0.68% (4.76 mV), VSS 0.26%   | run slice-S5                   |
+| full load                          | (1.84 mV), limit 0.5%            |                                |
++------------------------------------+----------------------------------+--------------------------------+
+| Static IR drop over both levels,   | VDD 3.40%, VSS 2.43% from the    | ``make check-ir`` and ``make   |
+| 1.25 x full load                   | sign-off solutions; VDD 1.99%,   | power-reports`` on runs        |
+|                                    | VSS 1.45% scaled to the measured | slice-S5 and top-S3            |
+|                                    | full load; limit 3%              |                                |
 +------------------------------------+----------------------------------+--------------------------------+
 
 
@@ -472,38 +482,49 @@ limit. The supply figures are given in the table below.
 ==============
 
 The items that the sign-off runs and the project's own checks still list as
-missed are given in the table below, with their figures.
+missed are given in the table below, with their figures. Each stands in
+``signoff/pending``.
 
 +----------------------------------------+--------------------------------------------------------------------------+
 | Item                                   | Figure and cause                                                         |
 +========================================+==========================================================================+
 | Slice timing                           | Setup -31.8 ps at SS in ``func`` on 38 endpoints, from ``cmd_grant``     |
 |                                        | into the output stage's gate enables. Hold -17.7, -33.6 and -42.2 ps at  |
-|                                        | SS, TT and FF, from ``ret_data`` into the return buffer (run slice-S3)   |
+|                                        | SS, TT and FF, from ``ret_data`` into the return buffer (run slice-S5)   |
 +----------------------------------------+--------------------------------------------------------------------------+
 | Slice clocks                           | Clock slew 68.3 ps at TT on 22 register pins (limit 60 ps). Port-        |
-|                                        | register skew 67.8 ps at SS (limit 58.8 ps) (run slice-S3)               |
+|                                        | register skew 67.8 ps at SS on 26 of 2,565 port registers (limit 58.8    |
+|                                        | ps) (run slice-S5)                                                       |
 +----------------------------------------+--------------------------------------------------------------------------+
-| Slice IR                               | 0.685% on VDD at full load over the measuring window (limit 0.5%) (run   |
-|                                        | slice-S3)                                                                |
+| Slice IR                               | 0.681% on VDD at full load (limit 0.5%), at                              |
+|                                        | ``u_slot_table.u_flag_gate.u_icg`` (run slice-S5)                        |
 +----------------------------------------+--------------------------------------------------------------------------+
-| Top timing                             | Setup -916.1 ps at SS in ``func`` on 4,180 endpoints, through the        |
-|                                        | command chain, which crosses the strip in one cycle, into the command    |
-|                                        | port. ``mcmd_valid`` -82.9 ps. Hold -7.9 ps at FF on 4 endpoints and     |
-|                                        | -13.2 ps in ``shift`` on ``scan_in[67]`` (run top-S2)                    |
+| Slice mutants                          | 24 of 30 caught against a bar of 26. Four survivors change only internal |
+|                                        | timing behind the top's queues (run slice-S5)                            |
 +----------------------------------------+--------------------------------------------------------------------------+
-| Top electrical                         | Slew up to 0.887 ns on 2,396 pins at SS (limit 0.32 ns), on long wires   |
-|                                        | in the band under the slices (run top-S2)                                |
+| Top timing                             | Setup -619.3 ps at SS in ``func`` on 2,690 endpoints, on the grant round |
+|                                        | trips from the slices' requests through the arbiter into the slices'     |
+|                                        | gate enables. Hold -66.3 ps at SS and -59.9 ps at FF on 388 scan paths   |
+|                                        | between bus stages. Output hold -3.8 ps at FF on ``rsp_data`` (108 pins) |
+|                                        | (run top-S3)                                                             |
 +----------------------------------------+--------------------------------------------------------------------------+
-| Top clocks                             | Clock slew 186.3 ps at TT on 122 register pins. Port-register skew 109.1 |
-|                                        | ps at SS on 4 of 4,519 port registers (run top-S2)                       |
+| Top electrical                         | Slew up to 0.928 ns on 312 pins at SS (limit 0.32 ns) (run top-S3)       |
 +----------------------------------------+--------------------------------------------------------------------------+
-| Top IR                                 | 2.43% on VDD and 2.31% on VSS at full load (limit 1.9%), in the band     |
-|                                        | under the slices (run top-S2)                                            |
+| Top clocks                             | Clock slew 202.1 ps at TT on 85 register pins. Port-register skew 116.2  |
+|                                        | ps at SS on 984 of 2,243 port registers (run top-S3)                     |
 +----------------------------------------+--------------------------------------------------------------------------+
-| Levels                                 | The slice's sign-off run is not PASS                                     |
+| Top IR                                 | 2.04% on VDD at full load (limit 1.9%). VSS passes at 1.68% (run top-S3) |
 +----------------------------------------+--------------------------------------------------------------------------+
-| Flat timing and clock over both levels | The project's flat checks find 209,919 drivers without parasitics in the |
-|                                        | flat design and stop, so no valid flat figure exists. The top's own      |
-|                                        | clock latency is given in section 3                                      |
+| Top DRC                                | 2 markers of V1.S.2 at (354.95, 76.78) and (501.39, 33.04) in the top's  |
+|                                        | own routing (run top-S3)                                                 |
++----------------------------------------+--------------------------------------------------------------------------+
+| Levels                                 | The slice's sign-off run is OPEN, not PASS                               |
++----------------------------------------+--------------------------------------------------------------------------+
+| Flat timing                            | Setup -665.9 ps at SS in ``func``. Hold -66.3 ps at SS and -59.9 ps at   |
+|                                        | FF in ``func``, -44.5 ps at FF in ``shift`` (``make check-flat-timing``  |
+|                                        | on runs slice-S5 and top-S3)                                             |
++----------------------------------------+--------------------------------------------------------------------------+
+| Clock over both levels                 | Insertion 1,407.5 ps and skew 493.8 ps at SS (section 3)                 |
++----------------------------------------+--------------------------------------------------------------------------+
+| IR over both levels                    | VDD 3.40% at 1.25 times the sign-off solutions (limit 3%) (section 10)   |
 +----------------------------------------+--------------------------------------------------------------------------+

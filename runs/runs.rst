@@ -42,6 +42,8 @@ slice-S5  cls_slice   sign-off   -31.8   -455        -42.2  \-         0      6,
 top-U     spurge_cls  grt trial  -494.6  -309,062    -82.6  0          \-     \-     ``closure2.rst``
 top-V     spurge_cls  final      -619.3  -241,811    -66.3  0          0      \-     ``closure2.rst``
 top-S3    spurge_cls  sign-off   -619.3  -287,200    -59.9  \-         2      \-     ``closure2.rst``
+slice-S6  cls_slice   release    -31.8   -455        -42.2  \-         0      6,750  ``closure3.rst``
+top-E1    spurge_cls  eco trial  -651.4  -316,571    -85.4  0          0      \-     ``closure3.rst``
 ========  ==========  =========  ======  ==========  =====  =========  =====  =====  ========================
 
 The top's placement hold figure uses ideal clocks. Slice design areas after
@@ -68,3 +70,7 @@ global route on views of the placed slice, whose slack is that after global
 route, before repair. Top-V is the re-pipelined top on the views of
 slice-E4, and top-S3 its sign-off run (round 2 record, ``closure2.rst``).
 
+Run slice-S6 is the slice's release run on the database of slice-E4 at commit
+``5004398``. Run top-E1 is the top's ECO stage on the routed database of
+top-V. It routed the clock nets again with the signals and came out worse than
+top-V, so its database was not used (round 3 record, ``closure3.rst``).

@@ -28,10 +28,10 @@ The slice's figures come from run slice-S5 (commit `4802168`, on the
 database of slice-E4, which is the flow of slice-E2 run again from synthesis
 and repeated its figures). The top's come from run top-S3 (commit `4802168`,
 on the database of run top-V, RTL and flow of commit `ffa2285`). The own
-checks were not run on these databases; where a row gives an own check's
-figure, it names the earlier runs it came from. Each run is described in
-`runs/runs.rst`, `runs/signoff.rst`, `runs/closure.rst` and
-`runs/closure2.rst`. The SRAM macros have a typical timing view only, so
+checks and power reports ran on the netlists and parasitics of those two runs
+at commit `5004398` (`runs/own_checks.rst`, section 6, and `runs/power.rst`,
+section 6). Each run is described in `runs/runs.rst`, `runs/signoff.rst`,
+`runs/closure.rst`, `runs/closure2.rst` and `runs/closure3.rst`. The SRAM macros have a typical timing view only, so
 every path through them, and their power, are estimates.
 
 | Target | Limit | Measured | Run |
@@ -48,27 +48,28 @@ every path through them, and their power, are estimates.
 | Slice hold, SS, TT, FF | >= 0 | -17.7, -33.6 and -42.2 ps (`ret_data` into the return buffer) | slice-S5 |
 | Top setup, SS, func | >= 0 | -619.3 ps, 2,690 endpoints (the slices' grant round trips, `u_slice0` `cmd_req` to `cmd_grant`) | top-S3 |
 | Top hold | >= 0 | -66.3 ps at SS, -59.9 ps at FF (388 endpoints, scan paths between bus stages); output hold -3.8 ps on `rsp_data` | top-S3 |
-| Flat timing over both levels | no violation | not run on slice-S5 and top-S3; func setup -916.4 ps, hold -34.5 ps at FF on slice-S3 and top-S2 | `make check-flat-timing` |
-| Clock insertion over both levels, SS | <= 595 ps | not run on slice-S5 and top-S3; 1174.4 ps on slice-S3 and top-S2 | `make check-clock` |
-| Clock skew over both levels | <= 100 ps | not run on slice-S5 and top-S3; 353.9 ps on slice-S3 and top-S2 | `make check-clock` |
+| Flat timing over both levels | no violation | func setup -665.9 ps at SS; hold -66.3 ps at SS and -59.9 ps at FF in func, -44.5 ps at FF in shift | `make check-flat-timing` on slice-S5 and top-S3 |
+| Clock insertion over both levels, SS | <= 595 ps | 1,407.5 ps | `make check-clock` on slice-S5 and top-S3 |
+| Clock skew over both levels | <= 100 ps | 493.8 ps | `make check-clock` on slice-S5 and top-S3 |
 | Clock slew at TT | <= 60 ps | slice 68.3 ps (22 pins); top 202.1 ps (85 pins) | slice-S5, top-S3 |
 | Port-register skew, SS | <= 58.8 ps | slice 67.8 ps; top 116.2 ps (984 of 2,243 port registers) | slice-S5, top-S3 |
 | Electrical (slew, capacitance, fanout) | the command's bars | slice passed; top slew up to 0.928 ns on 312 pins | slice-S5, top-S3 |
 | Crossings | every one listed and of its scheme | slice passed; top passed | slice-S5, top-S3 |
 | Routing, DRC and LVS | the command's bars | slice passed; top routing and LVS passed, DRC 2 markers of V1.S.2 | slice-S5, top-S3 |
 | Static IR drop per rail, own level, full load | slice 0.5%, top 1.9% | slice 0.681% (VDD); top 2.04% (VDD), VSS 1.68% passes | slice-S5, top-S3 |
-| Static IR drop over both levels at 1.25 x full load | <= 3% | not run on these databases; VDD 4.38%, VSS 4.42% on slice-E2 and top-S | `make power-reports` |
-| Power at full load, measuring window, TT | (reported) | slice 31.94 mW; top 184.15 mW (each slice at its own run's power) | slice-S5, top-S3 |
-| Idle and quarter-load cell power | <= 15%, <= 40% of full | not run on slice-S5 and top-S3; idle 3.8%, quarter 33.6% on slice-S3 and top-S2 | `make check-power` |
+| Static IR drop over both levels at 1.25 x full load | <= 3% | VDD 3.40%, VSS 2.43% from the sign-off solutions (open); VDD 1.99%, VSS 1.45% scaled to the measured full load | `make check-ir` and `make power-reports` on slice-S5 and top-S3 |
+| Power at full load, sign-off command's window, TT | (reported) | slice 31.94 mW; top 184.15 mW (each slice at its own run's power, every SRAM at its busiest macro type's rate) | slice-S5, top-S3 |
+| Power by load, TT, measured activity | (reported) | full 112.47 mW, quarter 38.15 mW, idle 7.80 mW, of which SRAM estimates 25.03, 7.61 and 2.50 mW | `make power-reports` on slice-S5 and top-S3 |
+| Idle and quarter-load cell power | <= 15%, <= 40% of full | idle 6.1%, quarter 34.9% of 87.44 mW | `make check-power` on slice-S5 and top-S3 |
 | Logic cells | ceilings 56,000 a slice, 30,000 for the top | slice 42,805 from synthesis; top 36,999 from synthesis | slice-S5, top-S3 |
 | Outline | slice <= 30,000 um2, top <= 227,000 um2 | slice 29,764 um2; top 224,963 um2 | slice-S5, top-S3 |
 | Slice utilization | 52% | 54.7% after the tree, hold repair and ECO (52.2% placed) | slice-S5 |
-| Scan chain length | <= 500 flops | slice 16 chains, longest 494; top 28 chains, longest 447 | scan stages |
-| Scan shift through every chain | every bit | slice 2,055 bits; top with the slices 78 chains, 10,588 bits | `make check-scan` on slice-S3 and top-S2 |
-| Flops behind clock gates | >= 90% | slice 99.9% of 7,897; top 96.8% of 6,349 | `make check-gating` on slice-S3 and top-S2 |
-| SLVT share of cells | <= 32% | 0% of 254,072 cells | `make check-slvt` on slice-S3 and top-S2 |
-| No SRAM enabled without an access | every cycle, three loads | 0 of 25 macros in each of the workload, quarter and idle runs | `make check-sram-enable` on slice-S3 and top-S2 |
-| No unknown control output after reset | none | none in 1,857 cycles | `make check-xprop` on slice-S3 and top-S2 |
+| Scan chain length | <= 500 flops | slice 16 chains, longest 494; top 28 chains, longest 448 | scan stages |
+| Scan shift through every chain | every bit | slice 2,055 bits; top with the slices 92 chains, 13,458 bits | `make check-scan` on slice-S5 and top-S3 |
+| Flops behind clock gates | >= 90% | slice 99.9% of 7,897; top 97.2% of 12,198 | `make check-gating` on slice-S5 and top-S3 |
+| SLVT share of cells | <= 32% | 0% of 260,618 cells | `make check-slvt` on slice-S5 and top-S3 |
+| No SRAM enabled without an access | every cycle, three loads | 0 of 25 macros in each of the workload, quarter and idle runs | `make check-sram-enable` on slice-S5 and top-S3 |
+| No unknown control output after reset | none | none in 1,857 cycles | `make check-xprop` at commit `5004398` |
 | CI on a clean clone, empty HOME | about 17 min | 12 min 29 s at commit `4802168` | `make -j3 ci` |
 
 ## Closed and open
@@ -79,7 +80,9 @@ changes reasoned in their commits and in `runs/closure2.rst`; the testbench,
 its locked figures and coverage, and the top's mutant bars; synthesis through
 GDS at both levels from an empty build folder; the gate-level runs; the
 crossings, macros, routing and LVS of both levels; the slice's every check
-but slack, clocks, IR and mutants; the top's VSS drop; CI under its aim.
+but slack, clocks, IR and mutants; the top's VSS drop; the power reports by
+load, the IR maps of each rail and level, and the hand-off views, all on the
+released databases; CI under its aim.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -88,7 +91,11 @@ Open, each with its figure in `signoff/pending`:
   grant into its gate enables. A grant that the slice takes from a register
   is the next change, at both levels.
 - hold: the slice's input hold on `ret_data` (-42.2 ps at FF), and the top's
-  scan paths between bus stages (-66.3 ps) and `rsp_data` output hold.
+  scan paths between bus stages (-66.3 ps) and `rsp_data` output hold. An
+  ECO stage on the routed top (run top-E1) repaired hold and slew, but it
+  routed the clock nets again with the signals, which moved the clock
+  arrivals, and came out worse (hold -85.4 ps, setup -651.4 ps). Its
+  database was not used (`runs/closure3.rst`, section 2).
 - the clock distribution (slew, port-register skew, insertion and skew over
   both levels), which was not redesigned.
 - IR on VDD at both levels (slice 0.681%, top 2.04%), the top's slews on 312
@@ -96,23 +103,31 @@ Open, each with its figure in `signoff/pending`:
 - the slice's mutant check (24 of 30 against 26): behind the top's new
   queues, four survivors change only the slice clock's activity or a
   response's queue entry by one cycle (`runs/mutants.rst`, section 5).
-- the own checks, power reports and IR maps were not run on slice-S5 and
-  top-S3, so their figures are those of the earlier databases.
+- IR over both levels at 1.25 times full load: VDD 3.40% from the sign-off
+  solutions, which take every SRAM at its busiest rate. Scaled to the
+  bench's measured full load it reads 1.99%.
+- flat timing and the clock over both levels (insertion 1,407.5 ps, skew
+  493.8 ps).
 
 ## Release 1.0
 
 Release 1.0 is handed over with its misses listed; it is not signed off. The
-verdicts of this round's runs, all at commit `4802168`, are given in the
-table below.
+verdicts of the runs on the released databases are given in the table below.
+The plain runs and the top's release run are at commit `4802168`, and the
+slice's release run (slice-S6) at commit `5004398`.
 
 | Level | Plain run | Release run |
 |---|---|---|
-| `cls_slice` | slice-S5: `SIGNOFF OPEN`, 24 passed; mutants, ir, slack, clocks open | `SIGNOFF FAIL`, 25 passed; mutants, ir, slack, clocks failed (bench of `592d21a`, before the slice's mutant row) |
+| `cls_slice` | slice-S5: `SIGNOFF OPEN`, 24 passed; mutants, ir, slack, clocks open | slice-S6: `SIGNOFF FAIL`, 25 passed; mutants, ir, slack, clocks failed |
 | `spurge_cls` | top-S3: `SIGNOFF FAIL`, 23 passed; drc failed; ir, slack, clocks, electrical, levels open | `SIGNOFF FAIL`, 24 passed; ir, drc, slack, clocks, electrical, levels failed |
 
-Every pending row and its figure stands in `signoff/pending`. The views are
-built by `make handoff-views` from the signed-off databases, and `make
-signoff handoff` builds the release from a clean checkout.
+The own checks on the released databases passed for scan shift, four-state
+outputs, gating, SLVT share, SRAM enables and the power ratios, and failed for
+flat timing, the clock over both levels and IR over both levels
+(`runs/own_checks.rst`, section 6). Every pending row and its figure stands
+in `signoff/pending`. The views were built by `make handoff-views` from the
+databases that slice-S5 and top-S3 judged, and `make signoff handoff` builds
+the release from a clean checkout.
 
 ## Use
 
@@ -134,6 +149,7 @@ Verilator, KLayout, Icarus Verilog, and rumur for the protocol models.
 | `make coverage` | line and branch coverage at both levels |
 | `make -f flow/Makefile gds-slice abstract-slice` | the slice to GDS, with its LEF and one Liberty view a corner |
 | `make -f flow/Makefile gds-top` | the top to GDS on the slice's views |
+| `make -f flow/Makefile eco-top` | the top's ECO trial on its routed database, off the path to GDS |
 | `make -f flow/Makefile check-bumps` | compares the committed bump feed points with the present power grid |
 | `make -f flow/Makefile picture-block` | the picture of the whole block from both final DEFs |
 

@@ -11,8 +11,7 @@
 # global route that repair_design had read. Sign-off also found two V1.S.2
 # markers in the top's own routing. This stage repairs slew, capacitance
 # and hold on extracted parasitics at the slow and fast corners, legalizes
-# only the new and resized cells, and routes every signal net again from a
-# new global route, as the slice's ECO does.
+# only the new and resized cells, and routes only the nets that changed.
 
 source [file dirname [info script]]/setup.tcl
 
@@ -77,6 +76,12 @@ report_state "before repair"
 # Repair
 # ----------------------------------------------------------------------------
 
+# The routed database keeps its global-route guides, so the incremental
+# global route reroutes only the nets that the repair and legalization touch.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+
 # Slew and capacitance first, then hold last, so that no resizing follows
 # the hold buffers. The hold margin of 10 ps covers the difference that
 # sign-off's own extraction and one corner a session made on the slice
@@ -102,32 +107,27 @@ foreach inst $locked {
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
-# Routing again
+# Routing the changed nets
 # ----------------------------------------------------------------------------
 
-# An incremental global route on a database without one routes every net
-# afresh, and the detailed router then meets the old wires of all of them
-# (the slice's ECO saw 785,672 violations in its first pass that way). Every
-# signal wire is taken off and the top is routed again from a new global
-# route, with the settings of its route stages.
+# A first run (top-E1) took every wire off and routed the top again from a
+# new global route. The clock nets were routed again too, a stage gate's
+# output took 93.3 ps against 33.7, and hold came out worse than before the
+# repair. Only the wires of nets whose pins changed or moved are taken off.
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
+
 set changed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-    incr changed
-  }
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
+  incr changed
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $old_insts]}] cells added, $changed nets changed"
-
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_iterations 30 -verbose \
-  -congestion_report_file $build_dir/reports/congestion_eco.rpt
 
 detailed_route \
   -output_drc $build_dir/reports/eco_drc.rpt \

@@ -6,7 +6,7 @@ Closure by violation class, round 3
 =======
 
 This round adds an ECO stage to the top, which repairs slew, capacitance and
-hold on the routed database and routes it again, and runs the own checks and
+hold on the routed database and routes it again, tries it twice, and runs the own checks and
 power reports on the databases of round 2. The slice's RTL and flow did not
 change, so its database is that of slice-E4. The runs are listed in the
 table below. All flow stages ran on 8 threads.
@@ -16,6 +16,7 @@ Run        Level       What ran                                              Com
 =========  ==========  ====================================================  ==========
 slice-S6   cls_slice   release run on the database of slice-E4               ``5004398``
 top-E1     spurge_cls  ECO stage on the routed database of top-V               ``50f7179``
+top-E2     spurge_cls  the ECO again, routing the changed nets only, stopped  ``ca8215e``
 =========  ==========  ====================================================  ==========
 
 The own checks and power reports on slice-S5 and top-S3 are recorded in
@@ -85,8 +86,25 @@ Routing the clock nets again moves the clock arrivals that the hold repair
 was computed against, so the ECO cannot converge this way. The database of
 top-E1 was not used. The final stage still starts from top-V's route, and
 the ECO stage stays in ``flow/spurge_cls/stages.mk`` off that path. It needs
-the clock wires held (for example as special wires, which the routers leave
-in place) and only the changed signal nets routed again before its next run.
+the clock wires held and only the changed nets routed again.
+
+The second run, top-E2, tried that with the same repair (commit ``ca8215e``).
+The routed database keeps its global-route guides, so ``global_route
+-start_incremental`` and ``-end_incremental`` around the repair rerouted only
+the changed nets globally, and only the wires of the 2,557 nets whose pins
+changed or moved were taken off. The detailed router still took every net's
+guide and routed the whole top again against the wires that it found in
+place::
+
+  Completing 10% with 556878 violations.
+  Completing 20% with 2315099 violations.
+  Completing 30% with 3853808 violations.
+  elapsed time = 00:08:07, memory = 33811.58 (MB).
+
+It was stopped there, 18 minutes into the stage. Routing the changed nets
+alone needs the unchanged nets kept away from the detailed router, for
+example as special wires that it treats as fixed, and that was not built in
+this round.
 
 
 3. The grant round trip

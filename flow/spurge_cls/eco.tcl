@@ -114,6 +114,9 @@ check_placement -verbose
 # new global route. The clock nets were routed again too, a stage gate's
 # output took 93.3 ps against 33.7, and hold came out worse than before the
 # repair. Only the wires of nets whose pins changed or moved are taken off.
+# The second run (top-E2) was stopped in its first pass, because the router
+# still took every net's guide and met the old wires (3,853,808 violations
+# at 30% of the pass, 33.8 GB).
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
 
 set changed 0

@@ -41,10 +41,10 @@ $(eval $(call stage,final,$(TOP),$(TOP_FLOW)/final.tcl,\
 # ECO trial
 # ----------------------------------------------------------------------------
 
-# The ECO stage routes every wire again, the clock tree's too, and its first
-# run (top-E1) came out worse in setup, hold and slew than the database it
-# started from. It stays off the path to the final stage until it holds the
-# clock wires.
+# The ECO stage has not yet routed its changes alone. Its first run (top-E1)
+# routed every wire again, the clock tree's too, and came out worse than the
+# database it started from; its second (top-E2) did not converge. It stays
+# off the path to the final stage.
 $(eval $(call stage,eco,$(TOP),$(TOP_FLOW)/eco.tcl,\
   $(TOP)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_AFTER),$(TOP_ENV)))
 

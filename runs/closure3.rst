@@ -15,7 +15,7 @@ table below. All flow stages ran on 8 threads.
 Run        Level       What ran                                              Commit
 =========  ==========  ====================================================  ==========
 slice-S6   cls_slice   release run on the database of slice-E4               ``5004398``
-top-E1     spurge_cls  ECO stage on the routed database of top-V               ``50f7179``
+top-E1     spurge_cls  ECO stage on the routed database of top-V             ``50f7179``
 top-E2     spurge_cls  the ECO again, routing the changed nets only, stopped  ``ca8215e``
 =========  ==========  ====================================================  ==========
 

@@ -16,7 +16,7 @@ Run        Level       What ran                                              Com
 =========  ==========  ====================================================  ==========
 slice-S6   cls_slice   release run on the database of slice-E4               ``5004398``
 top-E1     spurge_cls  ECO stage on the routed database of top-V             ``50f7179``
-top-E2     spurge_cls  the ECO again, routing the changed nets only, stopped  ``ca8215e``
+top-E2     spurge_cls  the ECO again, changed nets only, stopped             ``ca8215e``
 =========  ==========  ====================================================  ==========
 
 The own checks and power reports on slice-S5 and top-S3 are recorded in

@@ -119,11 +119,17 @@ check_placement -verbose
 # at 30% of the pass, 33.8 GB).
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
 
+# The unchanged nets lose their guides and keep their wires. The router
+# still routed every net (top-E3, 2,315,074 violations at 20% of the first
+# pass), so it takes its guides from the global router's own state.
 set changed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} {
+    $net clearGuides
+    continue
+  }
   incr changed
   set wire [$net getWire]
   if {$wire ne "NULL"} {

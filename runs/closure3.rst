@@ -6,7 +6,7 @@ Closure by violation class, round 3
 =======
 
 This round adds an ECO stage to the top, which repairs slew, capacitance and
-hold on the routed database and routes it again, tries it twice, and runs the own checks and
+hold on the routed database and routes it again, tries it three times, and runs the own checks and
 power reports on the databases of round 2. The slice's RTL and flow did not
 change, so its database is that of slice-E4. The runs are listed in the
 table below. All flow stages ran on 8 threads.
@@ -17,6 +17,7 @@ Run        Level       What ran                                              Com
 slice-S6   cls_slice   release run on the database of slice-E4               ``5004398``
 top-E1     spurge_cls  ECO stage on the routed database of top-V             ``50f7179``
 top-E2     spurge_cls  the ECO again, changed nets only, stopped             ``ca8215e``
+top-E3     spurge_cls  the ECO again, other nets' guides taken off, stopped  ``195c9f9``
 =========  ==========  ====================================================  ==========
 
 The own checks and power reports on slice-S5 and top-S3 are recorded in
@@ -101,9 +102,14 @@ place::
   Completing 30% with 3853808 violations.
   elapsed time = 00:08:07, memory = 33811.58 (MB).
 
-It was stopped there, 18 minutes into the stage. Routing the changed nets
-alone needs the unchanged nets kept away from the detailed router, for
-example as special wires that it treats as fixed, and that was not built in
+It was stopped there, 18 minutes into the stage. A third run, top-E3, took
+the guides of every unchanged net off the database before the detailed
+route. The router's first pass read the same counts (556,851 violations at
+10%, 2,315,074 at 20%), so it takes its guides from the global router's
+state in the session and not from the database, and the run was stopped.
+Routing the changed nets alone needs the unchanged nets kept away from the
+detailed router, for example as special wires that it treats as fixed, or a
+session whose global route knows only the changed nets. Neither was built in
 this round.
 
 

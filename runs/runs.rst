@@ -45,6 +45,7 @@ top-S3    spurge_cls  sign-off   -619.3  -287,200    -59.9  \-         2      \-
 slice-S6  cls_slice   release    -31.8   -455        -42.2  \-         0      6,750  ``closure3.rst``
 top-E1    spurge_cls  eco trial  -651.4  -316,571    -85.4  0          0      \-     ``closure3.rst``
 top-E2    spurge_cls  eco trial  \-      \-          \-     \-         3.85M  \-     ``closure3.rst``
+top-E3    spurge_cls  eco trial  \-      \-          \-     \-         2.32M  \-     ``closure3.rst``
 ========  ==========  =========  ======  ==========  =====  =========  =====  =====  ========================
 
 The top's placement hold figure uses ideal clocks. Slice design areas after
@@ -76,4 +77,6 @@ Run slice-S6 is the slice's release run on the database of slice-E4 at commit
 top-V. It routed the clock nets again with the signals and came out worse than
 top-V, so its database was not used. Run top-E2 routed only the changed nets'
 guides, but the detailed router routed every net again and was stopped at
-30% of its first pass (round 3 record, ``closure3.rst``).
+30% of its first pass. Run top-E3 took the other nets' guides off first and
+was stopped at 20% of that pass, with the same counts (round 3 record,
+``closure3.rst``).

@@ -76,11 +76,7 @@ report_state "before repair"
 # Repair
 # ----------------------------------------------------------------------------
 
-# The routed database keeps its global-route guides, so the incremental
-# global route reroutes only the nets that the repair and legalization touch.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -start_incremental
 
 # Slew and capacitance first, then hold last, so that no resizing follows
 # the hold buffers. The hold margin of 10 ps covers the difference that
@@ -113,15 +109,13 @@ check_placement -verbose
 # A first run (top-E1) took every wire off and routed the top again from a
 # new global route. The clock nets were routed again too, a stage gate's
 # output took 93.3 ps against 33.7, and hold came out worse than before the
-# repair. Only the wires of nets whose pins changed or moved are taken off.
-# The second run (top-E2) was stopped in its first pass, because the router
-# still took every net's guide and met the old wires (3,853,808 violations
-# at 30% of the pass, 33.8 GB).
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_eco.rpt
-
-# The unchanged nets lose their guides and keep their wires. The router
-# still routed every net (top-E3, 2,315,074 violations at 20% of the first
-# pass), so it takes its guides from the global router's own state.
+# repair. In the next two (top-E2, top-E3) an incremental global route gave
+# the detailed router every net's guide, and it routed the whole top again
+# against the old wires. This run holds no global route in the session: the
+# changed nets keep their old guides and lose their wires, and the other
+# nets lose their guides and keep their wires. The router's first pass read
+# the same counts again (top-E4, 556,454 violations at 10%), and the run was
+# stopped.
 set changed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue

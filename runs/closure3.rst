@@ -6,7 +6,7 @@ Closure by violation class, round 3
 =======
 
 This round adds an ECO stage to the top, which repairs slew, capacitance and
-hold on the routed database and routes it again, tries it three times, and runs the own checks and
+hold on the routed database and routes it again, tries it four times, and runs the own checks and
 power reports on the databases of round 2. The slice's RTL and flow did not
 change, so its database is that of slice-E4. The runs are listed in the
 table below. All flow stages ran on 8 threads.
@@ -18,6 +18,7 @@ slice-S6   cls_slice   release run on the database of slice-E4               ``5
 top-E1     spurge_cls  ECO stage on the routed database of top-V             ``50f7179``
 top-E2     spurge_cls  the ECO again, changed nets only, stopped             ``ca8215e``
 top-E3     spurge_cls  the ECO again, other nets' guides taken off, stopped  ``195c9f9``
+top-E4     spurge_cls  the ECO again, no global route, stopped               ``ccb2e0a``
 =========  ==========  ====================================================  ==========
 
 The own checks and power reports on slice-S5 and top-S3 are recorded in
@@ -107,10 +108,15 @@ the guides of every unchanged net off the database before the detailed
 route. The router's first pass read the same counts (556,851 violations at
 10%, 2,315,074 at 20%), so it takes its guides from the global router's
 state in the session and not from the database, and the run was stopped.
-Routing the changed nets alone needs the unchanged nets kept away from the
-detailed router, for example as special wires that it treats as fixed, or a
-session whose global route knows only the changed nets. Neither was built in
-this round.
+A fourth run, top-E4, held no global route in the session at all. The changed
+nets kept their old guides and lost their wires, and the other nets lost
+their guides and kept their wires. Its first pass read the same count again
+(556,454 violations at 10%), and it was stopped. The counts hardly differ
+between the three runs and come to some 15 times the 37,591 of a whole new
+route's first pass, so the router treats the wires it finds in place as
+unrouted shapes, whichever nets have guides. Routing the changed nets alone
+needs the unchanged nets kept out of the router, for example as special
+wires that it treats as fixed, and that was not built in this round.
 
 
 3. The grant round trip

@@ -46,6 +46,7 @@ slice-S6  cls_slice   release    -31.8   -455        -42.2  \-         0      6,
 top-E1    spurge_cls  eco trial  -651.4  -316,571    -85.4  0          0      \-     ``closure3.rst``
 top-E2    spurge_cls  eco trial  \-      \-          \-     \-         3.85M  \-     ``closure3.rst``
 top-E3    spurge_cls  eco trial  \-      \-          \-     \-         2.32M  \-     ``closure3.rst``
+top-E4    spurge_cls  eco trial  \-      \-          \-     \-         0.56M  \-     ``closure3.rst``
 ========  ==========  =========  ======  ==========  =====  =========  =====  =====  ========================
 
 The top's placement hold figure uses ideal clocks. Slice design areas after
@@ -78,5 +79,6 @@ top-V. It routed the clock nets again with the signals and came out worse than
 top-V, so its database was not used. Run top-E2 routed only the changed nets'
 guides, but the detailed router routed every net again and was stopped at
 30% of its first pass. Run top-E3 took the other nets' guides off first and
-was stopped at 20% of that pass, with the same counts (round 3 record,
-``closure3.rst``).
+was stopped at 20% of that pass, with the same counts. Run top-E4 held no
+global route in the session and was stopped at 10% of its first pass, again
+with the same count (round 3 record, ``closure3.rst``).

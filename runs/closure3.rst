@@ -112,9 +112,9 @@ A fourth run, top-E4, held no global route in the session at all. The changed
 nets kept their old guides and lost their wires, and the other nets lost
 their guides and kept their wires. Its first pass read the same count again
 (556,454 violations at 10%), and it was stopped. The counts hardly differ
-between the three runs and come to some 15 times the 37,591 of a whole new
-route's first pass, so the router treats the wires it finds in place as
-unrouted shapes, whichever nets have guides. Routing the changed nets alone
+between the three runs, whichever nets had guides, which points to the wires
+left in place as the source of the violations. The cause inside the router
+was not traced. Routing the changed nets alone
 needs the unchanged nets kept out of the router, for example as special
 wires that it treats as fixed, and that was not built in this round.
 

@@ -94,8 +94,10 @@ Open, each with its figure in `signoff/pending`:
   scan paths between bus stages (-66.3 ps) and `rsp_data` output hold. An
   ECO stage on the routed top (run top-E1) repaired hold and slew, but it
   routed the clock nets again with the signals, which moved the clock
-  arrivals, and came out worse (hold -85.4 ps, setup -651.4 ps). Its
-  database was not used (`runs/closure3.rst`, section 2).
+  arrivals, and came out worse (hold -85.4 ps, setup -651.4 ps). Three
+  more runs that routed only the changed nets (top-E2 to top-E4) were
+  stopped in the router's first pass, which met the wires left in place
+  (`runs/closure3.rst`, section 2). No ECO database was used.
 - the clock distribution (slew, port-register skew, insertion and skew over
   both levels), which was not redesigned.
 - IR on VDD at both levels (slice 0.681%, top 2.04%), the top's slews on 312

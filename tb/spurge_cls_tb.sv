@@ -15,6 +15,7 @@ module spurge_cls_tb;
   // ==========================================================================
 
   real  clk_period_ns = 1.176;
+  real  ctl_period_ns = 10.0;
   logic clk           = 1'b0;
   logic ctl_clk       = 1'b0;
   logic rst_n         = 1'b0;
@@ -41,7 +42,7 @@ module spurge_cls_tb;
   // control clock, phase unrelated to clk
   initial begin
     #3.1;
-    forever #5.0 ctl_clk = ~ctl_clk;
+    forever #(ctl_period_ns / 2.0) ctl_clk = ~ctl_clk;
   end
 
   // ==========================================================================
@@ -259,6 +260,7 @@ module spurge_cls_tb;
   int                    ctl_reset_edges     = 0;
   logic                  ctl_ack_last        = 1'b0;
   logic                  ctl_req_last        = 1'b0;
+  int                    plain_write_cycles  = 0;
 
   // measurement
   bit                    logging             = 1'b0;
@@ -266,6 +268,7 @@ module spurge_cls_tb;
   bit                    probe_latency       = 1'b0;
   longint                worst_latency       = 0;
   longint                best_latency        = 0;
+  bit                    slice_read_seen [4] = '{default: 1'b0};
   int                    slice_writes  [4]   = '{default: 0};
   longint                last_accept_cycle   = 0;
   bit                    count_returns       = 1'b0;
@@ -691,10 +694,23 @@ module spurge_cls_tb;
                        kind_text(older.command_write), pending_commands[position].order));
     end
 
-    if (probe_latency && cycle - pending_commands[match].accept_cycle > worst_latency)
-      worst_latency = cycle - pending_commands[match].accept_cycle;
-    if (probe_latency && (best_latency == 0 || cycle - pending_commands[match].accept_cycle < best_latency))
-      best_latency = cycle - pending_commands[match].accept_cycle;
+    if (probe_latency) begin
+      longint latency;
+      latency = cycle - pending_commands[match].accept_cycle;
+      if (latency > worst_latency)
+        worst_latency = latency;
+      if (best_latency == 0 || latency < best_latency)
+        best_latency = latency;
+
+      // A slice's clock stops between these reads and keeps its phase, so
+      // once the slice has served one of them, each later one waits for an
+      // even cycle and takes 10 cycles. Its first read follows the writes
+      // above, which may leave either phase.
+      if (slice_read_seen[want.slice] && latency != 10)
+        fail($sformatf("read to slice %0d after an idle gap took %0d cycles to the command, expected 10",
+                       want.slice, latency));
+      slice_read_seen[want.slice] = 1'b1;
+    end
     if (mcmd_write)
       slice_writes[mcmd_tag[7:6]]++;
 
@@ -841,6 +857,21 @@ module spurge_cls_tb;
     control_acked     = 1'b1;
     control_ack_cycle = cycle;
     ctl_req           = 1'b0;
+
+    // A PAGE_INIT is acknowledged only after its init has written rows for
+    // 16 clk cycles. Against the shortest plain write, the request crossing
+    // may gain one clk cycle and the acknowledge may lose one ctl_clk cycle.
+    if (operation.write && !control_hit &&
+        (operation.address == REG_DIR_INDEX || operation.address == REG_DIR_STATE) &&
+        (plain_write_cycles == 0 || waited < plain_write_cycles))
+      plain_write_cycles = waited;
+    if (init_started && !control_hit && plain_write_cycles > 0) begin
+      int init_cycles;
+      init_cycles = plain_write_cycles + int'($floor(15.0 * clk_period_ns / ctl_period_ns));
+      if (waited < init_cycles)
+        fail($sformatf("PAGE_INIT of index %0d acknowledged after %0d ctl_clk cycles, expected at least %0d",
+                       index, waited, init_cycles));
+    end
 
     if (control_hit && !rst_n)
       fail($sformatf("access to %03h acknowledged while the core was in reset", operation.address));
@@ -1198,6 +1229,8 @@ module spurge_cls_tb;
     // uncontended reads, acceptance to mcmd_valid
     worst_latency = 0;
     best_latency  = 0;
+    foreach (slice_read_seen[slice])
+      slice_read_seen[slice] = 1'b0;
     probe_latency = 1'b1;
     for (int count = 0; count < 32; count++) begin
       int index;
@@ -1300,7 +1333,7 @@ module spurge_cls_tb;
     end
     generate_left = 0;
 
-    limit = idle_worst + 17 + longint'($ceil(10.0 / clk_period_ns));
+    limit = idle_worst + 17 + longint'($ceil(ctl_period_ns / clk_period_ns));
     $display("DIR_BASE read: %0d cycles idle, %0d under reads at full rate, limit %0d", idle_worst,
              loaded_worst, limit);
     if (loaded_worst > limit)

@@ -37,9 +37,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ----------------------------------------------------------------------------
 
 # The fakeram supplies are M4 bars across the whole macro, tapped by M5
-# straps over it.
+# straps over it. The tap cells cut the rows 2 um from each macro, and the
+# macro grid's halo removes the core straps within it. At a halo of 2 um the
+# core straps ended on the first row's rail without a via, and that rail fed
+# 35 um of cells from one end (0.681% on VDD, run slice-S5). A halo of 1 um
+# carries the core straps across that rail.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
-  -cells $macro_masters -halo {2.0 2.0 2.0 2.0}
+  -cells $macro_masters -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

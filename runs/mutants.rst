@@ -275,3 +275,102 @@ cycle counts and, in ``test=control``, the number of requests the generator
 issued in its window differ.
 
 Survivors 0, 2, 18 and 96 are unchanged and keep the reasons of section 2.
+
+
+6. Idle slice clock and page init
+=================================
+
+Two statements of the specification give the bench port checks that tell
+apart four of the slice's survivors (0, 15, 30 and 90) and one of the top's
+(24). The bench cannot reach inside the design, so both checks judge timing
+at the ports. They are listed in the table below.
+
+==============  ====================================================  =============================
+Run             Check                                                 Statement
+==============  ====================================================  =============================
+``test=rates``  An uncontended read to a slice that has already       Spurge-CLS Specification,
+                served a read of the same series takes exactly 10     section 5.1
+                cycles from the accepting edge to the command
+every run       A ``PAGE_INIT`` write that starts an init takes at    Spurge-CLS Specification,
+                least one ``ctl_clk`` cycle longer than the shortest  sections 2.3 and 3.3
+                plain write (``DIR_INDEX`` or ``DIR_STATE``)
+==============  ====================================================  =============================
+
+**Reads after idle gaps.** An idle slice's clock stops with its phase held,
+so reads that follow one another after idle gaps all take 10 cycles. A read's
+lookup waits for an even cycle and the rest of its work takes a fixed number
+of slice edges, so every read leaves its slice in the same phase. The first
+read of each slice in the series follows allocating writes, which may leave
+either phase, and is held only to the limit of 10. The series offers a read
+only after the previous response has been taken and 4 to 7 further cycles
+have passed. A probe of the slice clock gate in a local build, which is not
+part of the bench, showed the gate of ``u_slice0`` closing 2 cycles after
+the grant of a read command and 4 cycles after the grant of a response. Every
+read of the series then reached the slice at least 7 cycles, and every return
+at least 17 cycles, after its gate had closed. Mutants 15, 30 and 90 of the
+slice keep ``active`` high in an idle slice, and mutant 24 of the top keeps
+the gate of slice 2 open, so the cycle parity at each delivery follows the
+gap instead. The run of slice mutant 30 reports::
+
+    ERROR cycle 19118 (22482180): read to slice 0 after an idle gap took 9 cycles to the command, expected 10
+
+**Page init acknowledge.** The ``PAGE_INIT`` write is acknowledged after the
+slice has pulsed ``init_done``, and the init writes its rows over 16 cycles
+before that pulse. A plain register write waits for no such work. Against
+the shortest plain write of the run, the crossing of ``ctl_req`` may gain one
+``clk`` cycle and the acknowledge may lose up to one ``ctl_clk`` cycle, so a
+``PAGE_INIT`` takes at least floor(15 x 1.176 / 10) = 1 ``ctl_clk`` cycle
+more. In the design, plain writes take 4 ``ctl_clk`` cycles and each of the
+64 ``PAGE_INIT`` writes of ``test=rates`` takes 6. Slice mutant 0
+(``init_done`` inverted) holds ``init_done`` high from the start of the init,
+and 49 of those 64 writes are then acknowledged after 4 cycles and the rest
+after 5. Accesses that a core reset meets, and ``PAGE_INIT`` writes with
+``CORE_RESET_SEEN`` set, are not judged. The run of mutant 0 reports::
+
+    ERROR cycle 1644 (1933100): PAGE_INIT of index 4 acknowledged after 4 ctl_clk cycles, expected at least 5
+
+The mutant check was run with ``-j 4`` on commit ``0cf63b3`` before the
+change and on the bench of commit ``6034d56`` after it. The counts are given
+in the table below.
+
+==========  =======  ========  ========  ========  ==================================
+Level       Draw     Before    After     Bar       Newly caught
+==========  =======  ========  ========  ========  ==================================
+cls_slice   all      24 of 30  27 of 30  26 of 30  0 (``test=space``), 15 and 30
+                                                   (``test=rates``)
+cls_slice   control  18 of 20  19 of 20  14 of 20  90 (``test=rates``)
+spurge_cls  all      26 of 30  27 of 30  26 of 30  24 (``test=rates``)
+spurge_cls  control  18 of 20  18 of 20  14 of 20
+==========  =======  ========  ========  ========  ==================================
+
+With no mutant, ``--only design,bench`` passes at both levels (15 and 16
+bench items). The twelve runs simulate 442 us together, as before, so the
+bench takes the same time. The pending row of the slice's mutant check was
+removed.
+
+The survivors left at the slice are 2, 14, 18 and 96, and at the top 14, 27,
+32, 93 and 103, whose reasons are those of sections 2 and 4. For the slice
+they are as follows.
+
+**2 and 96.** Neither changes a register's value or a port (section 2).
+
+**14, ``STAGE_LOADING`` left out of ``stage_has``.** A staged response enters
+its queue one cycle later (section 5). Responses leave in any order
+(Spurge-CLS Interface, section 3), and no document bounds the time from a
+read's return to its response.
+
+**18, ``second_valid`` stuck at 0.** Write commands leave a slice one every
+2 cycles instead of 2 every 3 after a held ``mcmd_ready`` is released. The
+specification states no command rate for one slice (section 2).
+
+The new checks were also run on the design with seeds 1 to 40 in all twelve
+runs, and neither fired. At other seeds than the default, however,
+``test=control`` fails at 13 of the 40 seeds and ``test=ctl_reset`` at 2, with
+the bench before this change as well. A read response is lost and a later
+response carries the tag of a request that has already been answered, for
+example at seed 8, where the read of tag 47 to slice 2 gets no response::
+
+    ERROR cycle 17608 (20706420): response with tag 12 and status 0, but no request with that tag is outstanding
+
+The cause is not traced. The gate-level runs were not repeated with the new
+checks.

@@ -118,7 +118,7 @@ module cls_slot_table
   assign check_ok = waiting[check_slot];
 
   assign take_mask     = take                      ? (SLOTS'(1) << slot_next)     : '0;
-  assign offer_mask    = offer                     ? (SLOTS'(1) << slot_next)     : '0;
+  assign offer_mask    = (offer & slot_valid)      ? (SLOTS'(1) << slot_next)     : '0;
   assign classify_mask = classify_valid            ? (SLOTS'(1) << classify_slot) : '0;
   assign wait_mask     = classify_wait             ? (SLOTS'(1) << classify_slot) : '0;
   assign respond_mask  = classify_respond          ? (SLOTS'(1) << classify_slot) : '0;
@@ -221,7 +221,9 @@ module cls_slot_table
 
     // The tag goes into the offered slot whether or not the request takes it
     // this cycle, and classify writes the fields of every request it sees,
-    // so that each enable comes straight from a register.
+    // so that each enable comes straight from a register. With no slot free,
+    // slot_next reads 63, a held slot, so the tag write also needs
+    // slot_valid.
     cls_clock_gate u_entry_gate (
       .clk         (clk),
       .enable      (offer_mask[i] | classify_mask[i] | loop_mask[i] | written_mask[i] | ~rst_n),

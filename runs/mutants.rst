@@ -372,5 +372,6 @@ example at seed 8, where the read of tag 47 to slice 2 gets no response::
 
     ERROR cycle 17608 (20706420): response with tag 12 and status 0, but no request with that tag is outstanding
 
-The cause is not traced. The gate-level runs were not repeated with the new
-checks.
+The cause was not traced then. It is a tag write into a held staging slot,
+traced and fixed in the run record Response Tag Overwritten in a Full Slice.
+The gate-level runs were not repeated with the new checks.

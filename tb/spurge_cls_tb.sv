@@ -1412,6 +1412,16 @@ module spurge_cls_tb;
         push(OP_READ, line_address(slice + 4 * (count % 4), count % 14), 2'd0, ST_OK);
       wait_quiet();
     end
+
+    // every slot of slice 1 held by a read, with more requests waiting behind them
+    memory_hold = 1'b1;
+    for (int count = 0; count < SLOTS + 8; count++)
+      push(OP_READ, line_address(1 + 4 * (count % 4), count % 14), 2'd0, ST_OK);
+    wait_cycles(200);
+    if (request_queue.size() == 0 && !presenting)
+      fail($sformatf("%0d reads taken by slice 1 while no read returned", SLOTS + 8));
+    memory_hold = 1'b0;
+    wait_quiet();
     end_checks();
   endtask
 

@@ -110,6 +110,9 @@ Open, each with its figure in `signoff/pending`:
   bench's measured full load it reads 1.99%.
 - flat timing and the clock over both levels (insertion 1,407.5 ps, skew
   493.8 ps).
+- the released databases predate the slot table fix of the run record
+  Response Tag Overwritten in a Full Slice. Without it a full slice can send a
+  response with a wrong tag, so both levels must be built again.
 
 ## Release 1.0
 

@@ -43,7 +43,10 @@ foreach inst [$block getInsts] {
 # as macro sinks and clusters them four at a time. Clusters of 24 gates
 # within 50 um (-macro_clustering_size) gave leaf nets of 60 fF and more,
 # and a worse tree: registers at 242 to 371 ps against 283 to 343 ps.
-lassign [::clock_gates::split 24] gates_before gates_after
+# Copies also split until their sinks span at most 20 um. A copy of 18 port
+# registers spread over 40 um reached 105 ps of slew at TT at its far sinks
+# (32 ps at its output) and the latest port-register arrival (run slice-S7).
+lassign [::clock_gates::split 24 {} 20] gates_before gates_after
 puts "clock gates: $gates_before split into $gates_after"
 
 # With both corners loaded the builder picks a dummy load from the fast

@@ -24,9 +24,10 @@ namespace eval clock_gates {
     return [list $x $y]
   }
 
-  # clusters of at most max_sinks, split at the median of the longer side
-  proc bisect {sinks max_sinks} {
-    if {[llength $sinks] <= $max_sinks} {
+  # clusters of at most max_sinks and max_span (dbu, 0 for no limit), split
+  # at the median of the longer side
+  proc bisect {sinks max_sinks {max_span 0}} {
+    if {[llength $sinks] <= 1} {
       return [list $sinks]
     }
     set xs {}
@@ -38,6 +39,10 @@ namespace eval clock_gates {
     }
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set span_over [expr {$max_span > 0 && max($width, $height) > $max_span}]
+    if {[llength $sinks] <= $max_sinks && !$span_over} {
+      return [list $sinks]
+    }
     set axis [expr {$width >= $height ? 0 : 1}]
     set keyed {}
     foreach sink $sinks {
@@ -53,7 +58,7 @@ namespace eval clock_gates {
     foreach pair [lrange $keyed $half end] {
       lappend high [lindex $pair 1]
     }
-    return [concat [bisect $low $max_sinks] [bisect $high $max_sinks]]
+    return [concat [bisect $low $max_sinks $max_span] [bisect $high $max_sinks $max_span]]
   }
 
   proc master_for {count} {
@@ -80,8 +85,9 @@ namespace eval clock_gates {
 
   # Returns the number of gates before and after. Gates in skip are left
   # as they are.
-  proc split {max_sinks {skip {}}} {
+  proc split {max_sinks {skip {}} {max_span_um 0}} {
     set block [ord::get_db_block]
+    set max_span [expr {round($max_span_um * [$block getDbUnitsPerMicron])}]
     set gates {}
     foreach inst [$block getInsts] {
       if {[string match ICG* [[$inst getMaster] getName]] && [lsearch -exact $skip $inst] < 0} {
@@ -104,7 +110,7 @@ namespace eval clock_gates {
       if {![llength $sinks]} {
         continue
       }
-      set clusters [bisect $sinks $max_sinks]
+      set clusters [bisect $sinks $max_sinks $max_span]
       set index 0
       foreach cluster $clusters {
         set master [master_for [llength $cluster]]

@@ -17,7 +17,7 @@ LEVELS    = cls_slice spurge_cls
 
 # Coverage runs in CI from RTL freeze on. With make -j3 the RTL checks,
 # coverage and the slice's flow run side by side.
-ci: check-rtl coverage place check-floorplan early
+ci: check-rtl coverage seeds place check-floorplan early
 
 # lock, design description, bench and mutants at each level
 check-rtl:
@@ -83,6 +83,29 @@ handoff-views:
 # ----------------------------------------------------------------------------
 
 include scripts/checks.mk
+
+# ----------------------------------------------------------------------------
+# Bench runs over a range of seeds
+# ----------------------------------------------------------------------------
+
+SEEDS        := build/seeds
+FIRST        ?= 1
+LAST         ?= 8
+SEED_TIMEOUT ?= 300
+
+.PHONY: seeds
+
+$(SEEDS)/bench: scripts/cell_models.v $(SRAM_MODELS) $(BENCH_FILES) rtl/*.sv
+	mkdir -p $(SEEDS)
+	$(CHECK_VERILATOR) --top-module spurge_cls_tb -Mdir $(SEEDS)/obj -o bench \
+	  scripts/cell_models.v $(TOP_RTL) $(SRAM_MODELS) $(BENCH_FILES) \
+	  > $(SEEDS)/build.log 2>&1 || { grep -A3 %Error $(SEEDS)/build.log | head -20; exit 1; }
+	cp $(SEEDS)/obj/bench $@
+
+# every run of the top's bench at seeds FIRST to LAST
+seeds: $(SEEDS)/bench
+	python3 scripts/seeds.py --bench $< --design designs/spurge_cls.json --first $(FIRST) --last $(LAST) \
+	  --jobs $(JOBS) --timeout $(SEED_TIMEOUT) --logs $(SEEDS)/logs
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI)

@@ -109,3 +109,50 @@ mutant check was not run again. The new step comes after all earlier work of
 
 The gate-level runs, coverage and the physical levels were not run on the
 changed slice. The databases of runs slice-S5 and top-S3 predate the fix.
+
+
+5. Seed regression
+==================
+
+The failure stayed hidden because every run of the bench uses one seed. The
+target ``make seeds`` now builds the testbench on the top's RTL once with
+Verilator and runs each of the twelve listed runs at seeds ``FIRST`` to ``LAST`` (1 to 8 by default), ``JOBS`` at a
+time (4 by default). A run that is still going after ``SEED_TIMEOUT`` (300 s)
+is stopped. The slice's design description lists the same testbench and
+runs, so one sweep covers both levels. One line is printed for each run, with
+its first ``ERROR``, ``BENCH FAIL`` or ``%Error`` line, and then a count of
+failing seeds for each run. A run passes only when it exits with status 0,
+prints none of those lines, and its last line before Verilator's closing
+report is ``BENCH PASS``. Otherwise it fails, and so does the target.
+
+Verilator prints its report after ``$finish``, so the report lines are
+skipped when the last line is read. Before they were, every run of the first
+trial failed with no verdict. The time-out, crash and exit-status checks
+were each seen to fail a run, with a time-out of 0.3 s on the real bench and
+with stand-in executables that end on a signal or with status 3.
+
+The target was run on a scratch copy of the repository in which
+``cls_slot_table`` was taken from the commit before the fix, at seed 8 only.
+Two of the twelve runs failed, and the line printed for ``test=control`` is
+the first error of section 1::
+
+    test=control             seed 8    FAIL     1.0 s  ERROR cycle 17608 (20706420): response with tag 12 and status 0, but no request with that tag is outstanding
+    test=hazards             seed 8    FAIL     0.9 s  ERROR cycle 23533 (27674220): response with tag 1b and status 0, but no request with that tag is outstanding
+    FAIL seeds: 10 of 12 runs passed at seeds 8 to 8 in 3 s, logs in build/seeds/logs
+
+The sweeps are given in the table below. All but the first are on the
+present RTL, and the times are wall clock on the shared machine.
+
+==============================  ====  =====  =======  ========  ==========
+Sweep                           JOBS  Runs   Failing  Run time  Total
+==============================  ====  =====  =======  ========  ==========
+Seed 8, old slot table          3     12     2        3 s       1 min 9 s
+Seeds 1 to 8                    3     96     0        21 s      1 min 30 s
+Seeds 1 to 8, empty ``HOME``    3     96     0        22 s      1 min 32 s
+Seeds 1 to 40                   4     480    0        90 s      1 min 30 s
+==============================  ====  =====  =======  ========  ==========
+
+The total includes the build of the testbench (about 70 s), except for the
+sweep of seeds 1 to 40, which used the bench already built. The default
+sweep takes well under 3 minutes, so ``seeds`` is part of ``make ci``.
+Only the RTL is swept, and the gate-level runs are not part of the target.

@@ -142,7 +142,7 @@ Verilator, KLayout, Icarus Verilog, and rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make -j3 ci` | the test command, with the RTL checks, coverage and the slice flow side by side: lock, design, bench and mutants at both levels, coverage, slice synthesis through placement, the top's synthesis on views of the placed slice, the floorplan check and the early sign-off of both levels |
+| `make -j3 ci` | the test command, with the RTL checks, coverage and the slice flow side by side: lock, design, bench and mutants at both levels, coverage, the bench at seeds 1 to 8, slice synthesis through placement, the top's synthesis on views of the placed slice, the floorplan check and the early sign-off of both levels |
 | `make signoff` | every level to GDS, the sign-off command on each, then the own checks and the power reports (hours) |
 | `make own-checks` | the project's own checks (scan shift, four-state, flat timing, clock, power ratios, gating, SLVT, SRAM enables, IR over both levels); `CHECK_STAGE=place` runs most of them on the placed databases |
 | `make own-checks-damaged` | each own check on its damaged input, which it must fail |
@@ -152,6 +152,7 @@ Verilator, KLayout, Icarus Verilog, and rumur for the protocol models.
 | `make handoff-views` | GDS, netlist, LEF, Liberty and SPEF of each corner and SDC of each mode of both levels in `build/handoff`, from the signed-off databases |
 | `make model` | model-checks the two protocol models (outside CI) |
 | `make coverage` | line and branch coverage at both levels |
+| `make seeds` | every bench run of the top at seeds `FIRST` to `LAST` (1 to 8), `JOBS` at a time |
 | `make -f flow/Makefile gds-slice abstract-slice` | the slice to GDS, with its LEF and one Liberty view a corner |
 | `make -f flow/Makefile gds-top` | the top to GDS on the slice's views |
 | `make -f flow/Makefile eco-top` | the top's ECO trial on its routed database, off the path to GDS |

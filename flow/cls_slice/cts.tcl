@@ -43,11 +43,23 @@ foreach inst [$block getInsts] {
 # as macro sinks and clusters them four at a time. Clusters of 24 gates
 # within 50 um (-macro_clustering_size) gave leaf nets of 60 fF and more,
 # and a worse tree: registers at 242 to 371 ps against 283 to 343 ps.
-# Copies also split until their sinks span at most 20 um. A copy of 18 port
-# registers spread over 40 um reached 105 ps of slew at TT at its far sinks
-# (32 ps at its output) and the latest port-register arrival (run slice-S7).
+# Copies also split until their sinks span at most 20 um. In run slice-S7
+# the sinks of one copy spanned up to 56.5 um.
 lassign [::clock_gates::split 24 {} 20] gates_before gates_after
 puts "clock gates: $gates_before split into $gates_after"
+
+# Copies of more than 8 sinks take the strong variants here, while every cell
+# can still move. The ECO swapped them on the routed slice with the other
+# cells locked, and legalization pushed 72 copies more than 10 um (up to
+# 33.6 um) from their sinks, which then saw 99 ps of clock slew at TT (run
+# slice-S8).
+set stronger [dict create ICGx3_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx8DC_ASAP7_75t_R]
+foreach gate [$block getInsts] {
+  set master [[$gate getMaster] getName]
+  if {[dict exists $stronger $master]} {
+    $gate swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
+  }
+}
 
 # With both corners loaded the builder picks a dummy load from the fast
 # library, which has no physical master (CTS-0118), so it places none.

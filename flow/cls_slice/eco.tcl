@@ -6,7 +6,8 @@
 # The routed slice's first sign-off run left a few hold misses on scan
 # paths (QN to SI, and scan_in ports straight into SI pins), one at the
 # typical corner on in_page[0], clock slews over the limit behind the
-# gate copies of more than 8 sinks, one pin 0.9 ps over the slew limit, and four scan_in
+# gate copies of more than 8 sinks (now sized at the tree's stage), one pin
+# 0.9 ps over the slew limit, and four scan_in
 # ports that meet a flop with no buffer between. This stage repairs
 # them on extracted parasitics at all three corners, legalizes only the new
 # and resized cells, and routes the slice again.
@@ -71,20 +72,6 @@ report_checks -path_delay min -format end -group_path_count 5
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-
-# Gate copies with more than 8 sinks (ICGx3, ICGx4) gave clock slews of up
-# to 90 ps at TT against the 60 ps limit. They become ICGx6p67DC and
-# ICGx8DC, whose output slew at 23 to 46 fF is about half as long.
-set stronger [dict create ICGx3_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx8DC_ASAP7_75t_R]
-set swapped 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[dict exists $stronger $master]} {
-    $inst swapMaster [[ord::get_db] findMaster [dict get $stronger $master]]
-    incr swapped
-  }
-}
-puts "clock gates resized: $swapped"
 
 # Input ports whose net reaches anything but a buffer get one.
 set port_buffer [get_lib_cells */BUFx2_ASAP7_75t_R]

@@ -16,9 +16,10 @@ arbiters of the two outgoing ports and the control port. The design has about
 127,000 placed cells (about 28,000 in each slice and 15,000 of the top's own)
 and 25 SRAM macros. The limits in this document are the specification's.
 
-The RTL is frozen at commit ``76ec1f6``, the last commit that changed
-``rtl/``. A later RTL change needs a reason from a report, a review or a
-failing test, written in its commit and in the run record.
+The RTL was frozen at commit ``76ec1f6``. Every later RTL change has a reason
+from a report, a review or a failing test, written in its commit and in a run
+record. The last is commit ``fdb95b3``, the slot table fix of the run record
+Response Tag Overwritten in a Full Slice.
 
 
 1. Addressing and storage

@@ -47,6 +47,10 @@ top-E1    spurge_cls  eco trial  -651.4  -316,571    -85.4  0          0      \-
 top-E2    spurge_cls  eco trial  \-      \-          \-     \-         3.85M  \-     ``closure3.rst``
 top-E3    spurge_cls  eco trial  \-      \-          \-     \-         2.32M  \-     ``closure3.rst``
 top-E4    spurge_cls  eco trial  \-      \-          \-     \-         0.56M  \-     ``closure3.rst``
+slice-E5  cls_slice   final      -21.5   -288.3      -68.4  0          0      6,750  ``closure4.rst``
+slice-S7  cls_slice   sign-off   -24.9   -375        -64.6  \-         0      6,750  ``closure4.rst``
+slice-E6  cls_slice   final      -51.7   -3,160.0    -53.2  0          0      6,828  ``closure4.rst``
+slice-S8  cls_slice   sign-off   -22.3   -407        -60.8  \-         0      6,828  ``closure4.rst``
 ========  ==========  =========  ======  ==========  =====  =========  =====  =====  ========================
 
 The top's placement hold figure uses ideal clocks. Slice design areas after
@@ -82,3 +86,10 @@ guides, but the detailed router routed every net again and was stopped at
 was stopped at 20% of that pass, with the same counts. Run top-E4 held no
 global route in the session and was stopped at 10% of its first pass, again
 with the same count (round 3 record, ``closure3.rst``).
+
+Run slice-E5 is the slice built again from synthesis with the grid's 1 um
+macro halo, and slice-S7 its sign-off run. Run slice-E6 adds the slot table
+fix and the 20 um span limit on the gate copies, and slice-S8 is its
+sign-off run (round 4 record, ``closure4.rst``). The final stage's setup of
+slice-E6 (-51.7 ps) is the flow's own figure on ``rst_n`` into the gate
+enables, and sign-off read -22.3 ps on the same path.

@@ -128,6 +128,19 @@ that now runs in CI. The two new bench checks that brought the slice's
 mutant count from 24 to 27 of 30 are recorded in the mutation record,
 section 6.
 
+With the fix in place, the top's mutant check in CI at commit ``f98326c``
+caught 25 of 30 against its bar of 26, where it had caught 27 before the
+fix::
+
+  FAIL  mutants      1 of 2 items passed, 690 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+
+Mutants 6, 9 and 99 had been caught by ``test=control``, and their change
+let the slot table fault show there. Mutants 6 and 99 change the turn
+between a slice's write commands and its response in the output stage, and
+9 holds the return buffer's second spare request low. They stand as the
+pending row ``spurge_cls:mutants`` until the bench tells them apart.
+
 
 5. Slice figures
 ================

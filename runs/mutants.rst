@@ -375,3 +375,101 @@ example at seed 8, where the read of tag 47 to slice 2 gets no response::
 The cause was not traced then. It is a tag write into a held staging slot,
 traced and fixed in the run record Response Tag Overwritten in a Full Slice.
 The gate-level runs were not repeated with the new checks.
+
+
+7. Output word after the slot table fix
+=======================================
+
+With the slot table fix of commit ``fdb95b3``, the top's check caught 25 of 30
+mutants of its draw against a bar of 26. Mutants 6, 9 and 99 had been caught
+by ``test=control`` only because their timing let the slot table fault show.
+Mutants 6 and 99 sit in the turn-taking of write commands and responses at a
+slice's output word (Spurge-CLS Specification, section 3.2, and Spurge-CLS
+Interface, section 8, row "Response and commands of one slice"). The check
+added to ``test=control`` is given in the table below.
+
+================  ==================================================  ============================
+Run               Check                                               Statement
+================  ==================================================  ============================
+``test=control``  In each slice in turn, a read of an invalid line    Spurge-CLS Specification,
+                  answers while the response port is full of other    section 3.2 (a response that
+                  responses and ``rsp_ready`` is low. Three           has raised ``rsp_req`` keeps
+                  allocating writes accepted after it send no write   the stage until it is
+                  command until ``rsp_ready`` rises                   granted)
+================  ==================================================  ============================
+
+Mutant 6 inverts ``rsp_req & ~rsp_grant`` in the logic of ``cmd_req_next``
+of slice 0. The held response then gives its word up to the write commands
+behind it, and the run of mutant 6 reports::
+
+    ERROR cycle 24963 (29357076): slice 0 sent 3 write commands while its raised response waited, expected none
+
+On the design the check saw no write command in any slice at seeds 1 to 8 of
+``test=control``, and mutant 6 fired it at every one of those seeds.
+
+**A seven-write check was tried and not kept.** The documents state that a
+response gets the output word after seven write commands in a row, so that a
+requester holding ``rsp_ready`` low stops a slice's write commands after seven
+more. A run was built in which every slice had twelve write commands queued
+behind reads that filled the command port, with the response port full and
+``rsp_ready`` low, and each slice was required to send exactly seven once the
+memory took commands again. The design itself fails that check, so it was
+removed. Slices 0, 1 and 2 sent eight write commands and slice 3 sent six.
+A probe of the output stage in a local build, not part of the bench, showed
+the cause for slice 0. The eighth write command is requested in the cycle
+of the seventh grant, while ``write_run`` still reads 6, and it keeps the
+word until it is granted.
+
+========  ===============  ===============  ==============================
+Time, ns  ``write_run``    ``cmd_grant``    ``rsp_req`` in the next cycle
+========  ===============  ===============  ==============================
+28824     6                1                0
+28828     7                1                1
+========  ===============  ===============  ==============================
+
+A slice alone at the command port gives up earlier. Its staging reads supply
+two write commands every three cycles, and in the gap the waiting response
+finds no write command beside it and takes the word. In a version of the
+test that served one slice at a time, each slice sent three. The design
+therefore holds neither bound of the documents at the ports. The count of eight
+departs from the specification and is left to a change of the RTL or of the
+specification, which this bench change does not make.
+
+The mutant check was run with ``-j 2`` on an export of commit ``f98326c``
+before the change and on the working tree with this change after it. The
+slice was run only after the change. The counts are given in the table below.
+
+==========  =======  ========  ========  ========  ===============================
+Level       Draw     Before    After     Bar       Newly caught
+==========  =======  ========  ========  ========  ===============================
+spurge_cls  all      25 of 30  26 of 30  26 of 30  6 (``test=control``)
+spurge_cls  control  17 of 20  17 of 20  14 of 20
+cls_slice   all      not run   27 of 30  26 of 30
+cls_slice   control  not run   19 of 20  14 of 20
+==========  =======  ========  ========  ========  ===============================
+
+With no mutant, ``--only lock,design,bench`` passes at both levels (15 bench
+items at the slice and 16 at the top), and ``make seeds`` passes all 96 runs
+at seeds 1 to 8. ``test=control`` simulates 31 us against 30 us before. At the
+top the check reports that nothing fails under the pending row of its mutant
+check any more. The survivors of the slice are 2, 14, 18 and 96, as in
+section 6. Those of the top are 9, 14, 27, 32, 93, 99 and 103, where 14, 27,
+32, 93 and 103 keep the reasons of sections 2 and 4.
+
+**99, ``rsp_req`` stuck at 1 in the same term of slice 3.** The mutant
+shortens the run of write commands that a slice sends ahead of a held
+response. In the seven-write test slice 3 sent two, against six in the
+design, and every request was still answered once ``rsp_ready`` rose. A check
+of that length would need the bound that the design does not keep, so
+mutant 99 survives until the count of seven is settled in the RTL or in the
+specification.
+
+**9, ``spare_want[1]`` stuck at 0 in the return buffer of slice 3.** Entry 1
+of the buffer no longer drains on its own into the staging buffer. It still
+leaves through the output stage, by the forced drain when both entries are
+taken, or as a dropped return, so no return is lost and every response
+carries the same data. The buffer only stays full for longer, and the slice
+then refuses requests in cycles where the design would accept them. The
+specification states when the slice refuses requests but not how soon the
+buffer empties, and the bench cannot see the buffer at the ports, so no
+check was tried.

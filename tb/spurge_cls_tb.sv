@@ -1779,6 +1779,55 @@ module spurge_cls_tb;
     response_stall_percent = 20;
   endtask
 
+  // A response that has raised its request before any write command waits
+  // keeps the slice's output word until it is granted, so with the response
+  // port full and rsp_ready low, writes that follow it must stay in the slice.
+  task automatic writes_behind_raised_response();
+    int sent;
+    int other;
+
+    memory_stall_percent   = 0;
+    response_stall_percent = 0;
+
+    for (int slice = 0; slice < 4; slice++) begin
+      wait_quiet();
+
+      // response port full
+      response_hold_low = 1'b1;
+      push(OP_READ, outside_address(0), 2'd0, ST_MISS);
+      for (int count = 0; count < 6; count++) begin
+        other = (slice + 1 + count % 3) % 4;
+        push(OP_READ, line_address(other + 4 * (count / 3), 57), 2'd0, ST_OK);
+      end
+      wait_accepted();
+      wait_cycles(30);
+
+      // an invalid line, so a response and no command
+      if (model.pointer[slice][58].valid)
+        fail($sformatf("line 58 of page %0d is valid, so the read would not answer at once", slice));
+      push(OP_READ, line_address(slice, 58), 2'd0, ST_OK);
+      wait_accepted();
+      wait_cycles(20);
+
+      sent = slice_writes[slice];
+      for (int count = 0; count < 3; count++)
+        push(OP_WRITE, line_address(slice + 4 * count, 59), 2'((count + slice) % 4), ST_OK);
+      wait_accepted();
+      wait_cycles(80);
+      sent = slice_writes[slice] - sent;
+      $display("slice %0d: %0d write commands sent behind its raised response", slice, sent);
+      if (sent != 0)
+        fail($sformatf("slice %0d sent %0d write commands while its raised response waited, expected none",
+                       slice, sent));
+
+      response_hold_low = 1'b0;
+      wait_quiet();
+    end
+
+    memory_stall_percent   = 20;
+    response_stall_percent = 20;
+  endtask
+
   task automatic test_control();
     logic [21:0] new_window;
     setup_pages(48);
@@ -1821,6 +1870,7 @@ module spurge_cls_tb;
 
     held_responses_and_writes();
     drain_behind_held_response();
+    writes_behind_raised_response();
 
     // window write under traffic that misses both windows
     new_window = window ^ 22'h1111;

@@ -501,6 +501,10 @@ missed are given in the table below, with their figures. Each stands in
 |                                        | own request got none. Both release databases carry it. The RTL is fixed  |
 |                                        | and the slice was built again (run slice-S8), but the top has not been   |
 +----------------------------------------+--------------------------------------------------------------------------+
+| Write commands ahead of a response     | The documents give a waiting response the output word after seven write  |
+|                                        | commands in a row. The RTL sends eight when the eighth is requested in   |
+|                                        | the cycle of the seventh grant, and fewer when the writes come with gaps |
++----------------------------------------+--------------------------------------------------------------------------+
 | Slice IR                               | 0.681% on VDD at full load (limit 0.5%), at                              |
 |                                        | ``u_slot_table.u_flag_gate.u_icg`` (run slice-S5). The slice built with  |
 |                                        | the new grid halo reads 0.47% (run slice-S8)                             |

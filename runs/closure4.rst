@@ -138,8 +138,12 @@ fix::
 Mutants 6, 9 and 99 had been caught by ``test=control``, and their change
 let the slot table fault show there. Mutants 6 and 99 change the turn
 between a slice's write commands and its response in the output stage, and
-9 holds the return buffer's second spare request low. They stand as the
-pending row ``spurge_cls:mutants`` until the bench tells them apart.
+9 holds the return buffer's second spare request low. A new check in ``test=control``
+(commit ``28cfd45``, mutation record, section 7) catches mutant 6, and the
+top's count is 26 of 30 again, so the pending row that stood for a while
+was removed. While writing it, the bench found that the RTL does not keep
+the documented turn of seven write commands ahead of a waiting response
+(eight in three slices, six in the fourth). That stands open.
 
 
 5. Slice figures

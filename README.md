@@ -43,7 +43,7 @@ every path through them, and their power, are estimates.
 | Allocating writes to one page | <= 6 cycles | 6 | bench |
 | Stream to one slice | <= 2 cycles | 2.000 | bench |
 | Line and branch coverage | >= 90% | top 99.12% and 98.50% | top-S3 |
-| Mutants caught | the command's bars | slice 90% (27 of 30, bar 26; control 19 of 20); top 83.3% (25 of 30, bar 26, open; control 18 of 20) | slice-S8; top in CI at commit `f98326c` (`runs/closure4.rst`, section 4) |
+| Mutants caught | the command's bars | slice 90% (27 of 30, bar 26; control 19 of 20); top 86.7% (26 of 30, bar 26; control 17 of 20) | slice-S8; top at commit `28cfd45` (`runs/mutants.rst`, section 7) |
 | Gate-level runs from all ones and three seeds | every run passes | slice 24 of 24; top passed | slice-S8, top-S3 |
 | Slice setup, SS, func | >= 0 | -22.3 ps, 47 endpoints (`rst_n` into gate enables) | slice-S8 |
 | Slice hold, SS, TT, FF | >= 0 | -24.7, -48.6 and -60.8 ps (`ret_data` into the return buffer) | slice-S8 |
@@ -110,8 +110,12 @@ Open, each with its figure in `signoff/pending`:
   the tree's stage instead and has not been judged yet.
 - the slice's slew on 5 pins (0.336 ns against 0.32 ns), on a wire that the
   ECO's new route made longer than the repair before it.
-- the top's mutant check (25 of 30 against 26). Three mutants that the
-  slot table fault had exposed survive since its fix.
+- the turn of a slice's write commands against a waiting response. The
+  documents say a response gets the output word after seven write commands
+  in a row, but the RTL lets an eighth through when it is requested in the
+  cycle of the seventh grant, and a slice alone lets the response in after
+  three (`runs/mutants.rst`, section 7). Either the RTL or the documents
+  must change.
 - IR on VDD at the top (2.04%), the top's slews on 312 pins, and two DRC
   markers of V1.S.2 at the top, not traced.
 - IR over both levels at 1.25 times full load: VDD 3.40% from the sign-off

@@ -499,7 +499,7 @@ missed are given in the table below, with their figures. Each stands in
 | Slot table fault                       | With every staging slot of a slice held, a waiting request's tag was     |
 |                                        | written into slot 63, whose response then left with that tag while its   |
 |                                        | own request got none. Both release databases carry it. The RTL is fixed  |
-|                                        | and the slice was built again (run slice-S8), but the top has not been   |
+|                                        | and the slice was built again (run slice-S9), but the top has not been   |
 +----------------------------------------+--------------------------------------------------------------------------+
 | Write commands ahead of a response     | The documents give a waiting response the output word after seven write  |
 |                                        | commands in a row. The RTL sends eight when the eighth is requested in   |
@@ -507,10 +507,10 @@ missed are given in the table below, with their figures. Each stands in
 +----------------------------------------+--------------------------------------------------------------------------+
 | Slice IR                               | 0.681% on VDD at full load (limit 0.5%), at                              |
 |                                        | ``u_slot_table.u_flag_gate.u_icg`` (run slice-S5). The slice built with  |
-|                                        | the new grid halo reads 0.47% (run slice-S8)                             |
+|                                        | the new grid halo reads 0.529% at a tree buffer (run slice-S9)           |
 +----------------------------------------+--------------------------------------------------------------------------+
 | Slice mutants                          | 24 of 30 caught against a bar of 26 (run slice-S5). The bench's two new  |
-|                                        | checks catch 27 of 30 on the same RTL (run slice-S8 as well)             |
+|                                        | checks catch 27 of 30 on the same RTL (run slice-S9 as well)             |
 +----------------------------------------+--------------------------------------------------------------------------+
 | Top timing                             | Setup -619.3 ps at SS in ``func`` on 2,690 endpoints, on the grant round |
 |                                        | trips from the slices' requests through the arbiter into the slices'     |

@@ -10,7 +10,8 @@ This round rebuilt the slice from an empty build folder. The first build
 by run slice-S7. The second (slice-E6) adds the slot table fix of the run
 record on the lost response and a span limit on the slice's clock gate
 copies, and was judged by run slice-S8. A third (slice-E7) sizes the gate
-copies at the tree's stage. The top was not built on any of them, so its
+copies at the tree's stage, and was judged by run slice-S9. The top was not
+built on any of them, so its
 figures remain those of top-S3 on the views of slice-E4. The runs are listed
 in the table below. All flow stages ran on 8 threads and every sign-off run
 on 6 jobs.
@@ -23,6 +24,7 @@ slice-S7   cls_slice   sign-off of slice-E5                                     
 slice-E6   cls_slice   flow with the slot table fix and 20 um gate copy spans    ``8f4ed68``
 slice-S8   cls_slice   sign-off of slice-E6                                      ``66ae2f8``
 slice-E7   cls_slice   flow with the gate copies sized at the tree's stage       ``36b8a65``
+slice-S9   cls_slice   sign-off of slice-E7                                      ``b871e42``
 =========  ==========  ========================================================  ==========
 
 The slot table fix was merged while slice-S7 ran, so its ``rtl`` check
@@ -109,7 +111,16 @@ cell locked. In the full pin band the larger copies were pushed up to
 33.6 um from their sinks, whose clock then crossed that wire. The tree's
 stage now makes the swap before the tree is built, while every cell can
 move, as the top's tree stage does, and the ECO no longer resizes the copies
-(commit ``36b8a65``). Run slice-E7 carries that change.
+(commit ``36b8a65``). Run slice-E7 carries that change. After its detailed
+route no copy stands more than 3.1 um from its sinks, and run slice-S9
+passes every clock item::
+
+  clock slew 57.3 ps at TT (limit 60), port-register skew 31.4 ps at SS (limit 58.8)
+
+The same copies had made the port registers' clocks late, and the hold
+misses of ``ret_data`` and ``in_data`` came from them. In slice-S9 hold
+passes at SS (+22.1 ps) and TT (+4.7 ps) and misses by 9.0 ps at FF, against
+-60.8 ps in slice-S8.
 
 The span limit also lengthened the path from ``rst_n`` into the copies'
 enables, whose ``~rst_n`` term now reaches 661 copies. It is the worst setup
@@ -149,36 +160,46 @@ the documented turn of seven write commands ahead of a waiting response
 5. Slice figures
 ================
 
-The sign-off figures of the three slice runs are compared in the table
-below. Slack is at SS in ``func`` unless a corner is named.
+The sign-off figures of the slice runs are compared in the table below.
+Slack is at SS in ``func`` unless a corner is named.
 
-===========================  ==================  ==================  ==================
-Figure                       slice-S5            slice-S7            slice-S8
-===========================  ==================  ==================  ==================
-Verdict                      OPEN                FAIL (rtl, ir)      FAIL (ir,
-                                                                     electrical)
-Setup                        -31.8 ps            -24.9 ps            -22.3 ps
-Hold, SS / TT / FF           -17.7 / -33.6 /     -36.9 / -54.4 /     -24.7 / -48.6 /
-                             -42.2 ps            -64.6 ps            -60.8 ps
-Clock slew, TT               68.3 ps             105.6 ps            98.7 ps
-Port-register skew, SS       67.8 ps             86.4 ps             83.2 ps
-IR drop, VDD                 0.681%              0.26%               0.47%
-Electrical                   passes              passes              5 pins, 0.336 ns
-Mutants caught               24 of 30            27 of 30            27 of 30
-Cell area                    6,750 um2           6,750 um2           6,828 um2
-===========================  ==================  ==================  ==================
+=======================  ==============  ==============  ==============  ==============
+Figure                   slice-S5        slice-S7        slice-S8        slice-S9
+=======================  ==============  ==============  ==============  ==============
+Verdict                  OPEN            FAIL            FAIL            FAIL
+Setup                    -31.8 ps        -24.9 ps        -22.3 ps        -6.7 ps
+Hold, SS                 -17.7 ps        -36.9 ps        -24.7 ps        +22.1 ps
+Hold, TT                 -33.6 ps        -54.4 ps        -48.6 ps        +4.7 ps
+Hold, FF                 -42.2 ps        -64.6 ps        -60.8 ps        -9.0 ps
+Clock slew, TT           68.3 ps         105.6 ps        98.7 ps         57.3 ps
+Port-register skew, SS   67.8 ps         86.4 ps         83.2 ps         31.4 ps
+IR drop, VDD             0.681%          0.26%           0.47%           0.529%
+Electrical               passes          passes          5 pins          passes
+DRC markers              0               0               0               2 (V1.S.2)
+Mutants caught           24 of 30        27 of 30        27 of 30        27 of 30
+Cell area                6,750 um2       6,750 um2       6,828 um2       6,851 um2
+=======================  ==============  ==============  ==============  ==============
 
-The ``ir`` failures of slice-S7 and slice-S8 are the pending row that the
-drop no longer needed, which has been removed. The drop of slice-S8 lies at a
-clock buffer at the west end of a row beside the low staging macro
-(``clkbuf_4_0_0_clk``, 36.9, 26.7), not on an unconnected rail. The listing
-of rail gaps was also run on the top's grid (on the views of slice-E6), and
-no rail there runs more than 4.7 um from a row end to its first via.
+Slice-S7 failed on ``rtl`` (section 1) and on ``ir`` only through the
+pending row that its drop no longer needed. Slice-S8 failed on
+``electrical`` and on the same stale row, and slice-S9 on ``ir``, ``drc``,
+``record`` (the figures of ``runs/signoff.csv`` were those of slice-S5) and
+two stale rows (``clocks``, ``electrical``). The rows and the figures now
+follow slice-S9.
 
-Hold in slice-S7 and slice-S8 is worse than in slice-S5 on the same paths
-(``ret_data`` and ``in_data`` into their port registers). These figures move
-by some 20 ps between builds whose changes lie elsewhere, and the cause of
-the hold class, which is repair before the ECO's new route, is unchanged.
+The drop of slice-S9 lies at ``clkbuf_4_0_0_clk`` (36.9, 25.1), a tree
+buffer (BUFx12f) at the west end of a row beside the low staging macro, the
+same place as in slice-S8. The nearest VDD strap is 2.4 um east, and the
+west end of the row has none, so the buffer's current flows along the rails::
+
+  fail drop/VDD: 0.52871 % (at most 0.5), 3.7 mV at clkbuf_4_0_0_clk (36.936, 25.11)
+  fail drop/VSS: 0.50929 % (at most 0.5), 3.56 mV at clkbuf_4_0_0_clk (36.936, 24.84)
+
+The two V1.S.2 markers of slice-S9 are of the rule that the top's route also
+breaks twice. They came from the ECO's detailed route and were not traced.
+The listing of rail gaps was also run on the top's grid (on the views of
+slice-E6), and no rail there runs more than 4.7 um from a row end to its
+first via.
 
 
 6. Not done in this round
@@ -187,8 +208,9 @@ the hold class, which is repair before the ECO's new route, is unchanged.
 - The top was not built on a slice with the slot table fix. Its figures and
   the own checks over both levels remain those of top-S3 on slice-E4, which
   predates the fix.
-- Run slice-E7 was started at commit ``36b8a65``, and its sign-off had not
-  run when this record was written.
+- The slice's remaining misses: setup -6.7 ps on 5 endpoints, hold -9.0 ps
+  at FF, the drop beside the low staging macro (0.529%) and two V1.S.2
+  markers.
 - The grant round trips, the clock distribution over both levels, the
   slice's hold, the top's hold, slew, DRC and IR, as in the round 3 record.
 - The repair buffer on the top's clock net in front of

@@ -51,6 +51,8 @@ slice-E5  cls_slice   final      -21.5   -288.3      -68.4  0          0      6,
 slice-S7  cls_slice   sign-off   -24.9   -375        -64.6  \-         0      6,750  ``closure4.rst``
 slice-E6  cls_slice   final      -51.7   -3,160.0    -53.2  0          0      6,828  ``closure4.rst``
 slice-S8  cls_slice   sign-off   -22.3   -407        -60.8  \-         0      6,828  ``closure4.rst``
+slice-E7  cls_slice   final      -6.7    -20.5       -5.3   0          0      6,851  ``closure4.rst``
+slice-S9  cls_slice   sign-off   -6.7    -20.5       -9.0   \-         2      6,851  ``closure4.rst``
 ========  ==========  =========  ======  ==========  =====  =========  =====  =====  ========================
 
 The top's placement hold figure uses ideal clocks. Slice design areas after
@@ -93,3 +95,5 @@ fix and the 20 um span limit on the gate copies, and slice-S8 is its
 sign-off run (round 4 record, ``closure4.rst``). The final stage's setup of
 slice-E6 (-51.7 ps) is the flow's own figure on ``rst_n`` into the gate
 enables, and sign-off read -22.3 ps on the same path.
+Run slice-E7 chooses the strong gate copies at the tree's stage instead of
+in the ECO, and slice-S9 is its sign-off run.

@@ -24,47 +24,47 @@ hands the block over with its misses listed. Every open item stands in
 
 ## Targets and results
 
-The slice's figures come from run slice-S8 (commit `66ae2f8`, on the
-database of slice-E6, which carries the slot table fix and the grid's new
-macro halo of round 4). The top's come from run top-S3 (commit `4802168`,
+The slice's figures come from run slice-S9 (commit `b871e42`, on the
+database of slice-E7, which carries the slot table fix, the grid's new macro
+halo and the gate copies sized at the tree's stage, all of round 4). The top's come from run top-S3 (commit `4802168`,
 on the database of run top-V, RTL and flow of commit `ffa2285`), which was
 built on the views of slice-E4, before the slot table fix. The own checks
 over both levels and the power reports ran on slice-S5 and top-S3 at commit
 `5004398` (`runs/own_checks.rst`, section 6, and `runs/power.rst`, section
-6), and were not run again on slice-E6. Each run is described in `runs/runs.rst`, `runs/signoff.rst`,
+6), and were not run again on the new slice. Each run is described in `runs/runs.rst`, `runs/signoff.rst`,
 `runs/closure.rst` to `runs/closure4.rst`. The SRAM macros have a typical timing view only, so
 every path through them, and their power, are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained acceptance, full load | >= 99.5% | 99.92% | bench, slice-S8 and top-S3 |
+| Sustained acceptance, full load | >= 99.5% | 99.92% | bench, slice-S9 and top-S3 |
 | Allocating writes, round robin | >= 99.5% | 100.00% | bench |
-| Uncontended read to `mcmd_valid` | <= 10 cycles | 10 | bench, slice-S8 and top-S3 |
+| Uncontended read to `mcmd_valid` | <= 10 cycles | 10 | bench, slice-S9 and top-S3 |
 | Allocating writes to one page | <= 6 cycles | 6 | bench |
 | Stream to one slice | <= 2 cycles | 2.000 | bench |
 | Line and branch coverage | >= 90% | top 99.12% and 98.50% | top-S3 |
-| Mutants caught | the command's bars | slice 90% (27 of 30, bar 26; control 19 of 20); top 86.7% (26 of 30, bar 26; control 17 of 20) | slice-S8; top at commit `28cfd45` (`runs/mutants.rst`, section 7) |
-| Gate-level runs from all ones and three seeds | every run passes | slice 24 of 24; top passed | slice-S8, top-S3 |
-| Slice setup, SS, func | >= 0 | -22.3 ps, 47 endpoints (`rst_n` into gate enables) | slice-S8 |
-| Slice hold, SS, TT, FF | >= 0 | -24.7, -48.6 and -60.8 ps (`ret_data` into the return buffer) | slice-S8 |
+| Mutants caught | the command's bars | slice 90% (27 of 30, bar 26; control 19 of 20); top 86.7% (26 of 30, bar 26; control 17 of 20) | slice-S9; top at commit `28cfd45` (`runs/mutants.rst`, section 7) |
+| Gate-level runs from all ones and three seeds | every run passes | slice 24 of 24; top passed | slice-S9, top-S3 |
+| Slice setup, SS, func | >= 0 | -6.7 ps, 5 endpoints (TNS -20.5 ps, into the page loop's row buffer) | slice-S9 |
+| Slice hold, SS, TT, FF | >= 0 | +22.1 and +4.7 ps pass; -9.0 ps at FF on 102 endpoints (`ret_data` into the return buffer) | slice-S9 |
 | Top setup, SS, func | >= 0 | -619.3 ps, 2,690 endpoints (the slices' grant round trips, `u_slice0` `cmd_req` to `cmd_grant`) | top-S3 |
 | Top hold | >= 0 | -66.3 ps at SS, -59.9 ps at FF (388 endpoints, scan paths between bus stages); output hold -3.8 ps on `rsp_data` | top-S3 |
 | Flat timing over both levels | no violation | func setup -665.9 ps at SS; hold -66.3 ps at SS and -59.9 ps at FF in func, -44.5 ps at FF in shift | `make check-flat-timing` on slice-S5 and top-S3 |
 | Clock insertion over both levels, SS | <= 595 ps | 1,407.5 ps | `make check-clock` on slice-S5 and top-S3 |
 | Clock skew over both levels | <= 100 ps | 493.8 ps | `make check-clock` on slice-S5 and top-S3 |
-| Clock slew at TT | <= 60 ps | slice 98.7 ps (33 pins); top 202.1 ps (85 pins) | slice-S8, top-S3 |
-| Port-register skew, SS | <= 58.8 ps | slice 83.2 ps (58 of 2,562 port registers); top 116.2 ps (984 of 2,243 port registers) | slice-S8, top-S3 |
-| Electrical (slew, capacitance, fanout) | the command's bars | slice slew 0.336 ns on 5 pins; top slew up to 0.928 ns on 312 pins | slice-S8, top-S3 |
-| Crossings | every one listed and of its scheme | slice passed; top passed | slice-S8, top-S3 |
-| Routing, DRC and LVS | the command's bars | slice passed; top routing and LVS passed, DRC 2 markers of V1.S.2 | slice-S8, top-S3 |
-| Static IR drop per rail, own level, full load | slice 0.5%, top 1.9% | slice 0.47% (VDD) and 0.48% (VSS), both pass (0.26% in slice-S7); top 2.04% (VDD), VSS 1.68% passes | slice-S8, top-S3 |
+| Clock slew at TT | <= 60 ps | slice 57.3 ps (passes); top 202.1 ps (85 pins) | slice-S9, top-S3 |
+| Port-register skew, SS | <= 58.8 ps | slice 31.4 ps (passes); top 116.2 ps (984 of 2,243 port registers) | slice-S9, top-S3 |
+| Electrical (slew, capacitance, fanout) | the command's bars | slice passed; top slew up to 0.928 ns on 312 pins | slice-S9, top-S3 |
+| Crossings | every one listed and of its scheme | slice passed; top passed | slice-S9, top-S3 |
+| Routing, DRC and LVS | the command's bars | slice routing and LVS passed, DRC 2 markers of V1.S.2; top routing and LVS passed, DRC 2 markers of V1.S.2 | slice-S9, top-S3 |
+| Static IR drop per rail, own level, full load | slice 0.5%, top 1.9% | slice 0.529% (VDD) and 0.509% (VSS) at a tree buffer beside a macro (0.26% in slice-S7, 0.47% in slice-S8); top 2.04% (VDD), VSS 1.68% passes | slice-S9, top-S3 |
 | Static IR drop over both levels at 1.25 x full load | <= 3% | VDD 3.40%, VSS 2.43% from the sign-off solutions (open); VDD 1.99%, VSS 1.45% scaled to the measured full load | `make check-ir` and `make power-reports` on slice-S5 and top-S3 |
-| Power at full load, sign-off command's window, TT | (reported) | slice 32.47 mW; top 184.15 mW (each slice at its own run's power, every SRAM at its busiest macro type's rate) | slice-S8, top-S3 |
+| Power at full load, sign-off command's window, TT | (reported) | slice 32.32 mW; top 184.15 mW (each slice at its own run's power, every SRAM at its busiest macro type's rate) | slice-S9, top-S3 |
 | Power by load, TT, measured activity | (reported) | full 112.47 mW, quarter 38.15 mW, idle 7.80 mW, of which SRAM estimates 25.03, 7.61 and 2.50 mW | `make power-reports` on slice-S5 and top-S3 |
 | Idle and quarter-load cell power | <= 15%, <= 40% of full | idle 6.1%, quarter 34.9% of 87.44 mW | `make check-power` on slice-S5 and top-S3 |
-| Logic cells | ceilings 56,000 a slice, 30,000 for the top | slice 42,607 from synthesis; top 36,999 from synthesis | slice-S8, top-S3 |
-| Outline | slice <= 30,000 um2, top <= 227,000 um2 | slice 29,755 um2; top 224,963 um2 | slice-S8, top-S3 |
-| Slice utilization | 52% | 54.7% after the tree, hold repair and ECO (6,828 um2 of cells and 9,033 um2 of macros in 29,014 um2) | slice-S8 |
+| Logic cells | ceilings 56,000 a slice, 30,000 for the top | slice 42,607 from synthesis; top 36,999 from synthesis | slice-S9, top-S3 |
+| Outline | slice <= 30,000 um2, top <= 227,000 um2 | slice 29,755 um2; top 224,963 um2 | slice-S9, top-S3 |
+| Slice utilization | 52% | 55.1% after the tree, hold repair and ECO (6,851 um2 of cells and 9,033 um2 of macros in 29,014 um2) | slice-S9 |
 | Scan chain length | <= 500 flops | slice 16 chains, longest 494; top 28 chains, longest 448 | scan stages |
 | Scan shift through every chain | every bit | slice 2,055 bits; top with the slices 92 chains, 13,458 bits | `make check-scan` on slice-S5 and top-S3 |
 | Flops behind clock gates | >= 90% | slice 99.9% of 7,897; top 97.2% of 12,198 | `make check-gating` on slice-S5 and top-S3 |
@@ -81,7 +81,7 @@ changes reasoned in their commits and in `runs/closure2.rst`; the testbench,
 its locked figures and coverage, and the top's mutant bars; synthesis through
 GDS at both levels from an empty build folder; the gate-level runs; the
 crossings, macros, routing and LVS of both levels; the slice's every check
-but slack, clocks and electrical, its IR drop and mutant bar included
+but slack, IR and DRC, its clocks, electrical and mutant bar included
 (round 4, `runs/closure4.rst`); the top's VSS drop; the bench at seeds 1 to
 40 (`runs/lost_response.rst`); the power reports by
 load, the IR maps of each rail and level, and the hand-off views, all on the
@@ -90,12 +90,9 @@ released databases; CI under its aim.
 Open, each with its figure in `signoff/pending`:
 
 - setup at both levels. The top's worst paths are the slices' grant round
-  trips (-619.3 ps). The slice's own miss (-22.3 ps in slice-S8) is `rst_n`
-  into its gate copies' enables, and before that the grant into the same
-  enables. A grant that the slice takes from a register is the next change,
-  at both levels, and the enables' `rst_n` term wants a register beside the
-  gates as well.
-- hold: the slice's input hold on `ret_data` (-60.8 ps at FF), and the top's
+  trips (-619.3 ps). A grant that the slice takes from a register is the
+  next change, at both levels. The slice misses by 6.7 ps on 5 endpoints.
+- hold: the slice's input hold on `ret_data` (-9.0 ps at FF), and the top's
   scan paths between bus stages (-66.3 ps) and `rsp_data` output hold. An
   ECO stage on the routed top (run top-E1) repaired hold and slew, but it
   routed the clock nets again with the signals, which moved the clock
@@ -103,21 +100,18 @@ Open, each with its figure in `signoff/pending`:
   more runs that routed only the changed nets (top-E2 to top-E4) were
   stopped in the router's first pass, which met the wires left in place
   (`runs/closure3.rst`, section 2). No ECO database was used.
-- the clock distribution (slew, port-register skew, insertion and skew over
-  both levels), which was not redesigned. The slice's clock slew (98.7 ps in
-  slice-S8) comes from gate copies that the ECO resized and legalization
-  then pushed up to 33.6 um from their sinks. Run slice-E7 sizes them at
-  the tree's stage instead and has not been judged yet.
-- the slice's slew on 5 pins (0.336 ns against 0.32 ns), on a wire that the
-  ECO's new route made longer than the repair before it.
+- the clock distribution of the top and over both levels, which was not
+  redesigned. The slice's own clock items pass since its gate copies are
+  sized at the tree's stage (slice-S9).
 - the turn of a slice's write commands against a waiting response. The
   documents say a response gets the output word after seven write commands
   in a row, but the RTL lets an eighth through when it is requested in the
   cycle of the seventh grant, and a slice alone lets the response in after
   three (`runs/mutants.rst`, section 7). Either the RTL or the documents
   must change.
-- IR on VDD at the top (2.04%), the top's slews on 312 pins, and two DRC
-  markers of V1.S.2 at the top, not traced.
+- IR: the slice's 0.529% at a tree buffer beside the low staging macro, and
+  the top's 2.04% on VDD. The top's slews on 312 pins, and two DRC markers of
+  V1.S.2 at each level, not traced.
 - IR over both levels at 1.25 times full load: VDD 3.40% from the sign-off
   solutions, which take every SRAM at its busiest rate. Scaled to the
   bench's measured full load it reads 1.99%.
@@ -126,7 +120,7 @@ Open, each with its figure in `signoff/pending`:
 - the top's databases (top-S3, release 1.0) predate the slot table fix of
   the run record Response Tag Overwritten in a Full Slice. Without it a full
   slice can send a response with a wrong tag. The slice was built again with
-  the fix (slice-E6, judged by slice-S8), and the top has not been.
+  the fix (slice-E7, judged by slice-S9), and the top has not been.
 
 ## Release 1.0
 
@@ -142,10 +136,11 @@ slice's release run (slice-S6) at commit `5004398`.
 
 Both databases of release 1.0 carry the slot table fault of the run record
 Response Tag Overwritten in a Full Slice, so release 1.0 must not be
-integrated as it stands. The slice with the fix (slice-E6) was judged by run
-slice-S8 at commit `66ae2f8`: `SIGNOFF FAIL`, 25 passed; ir (a pending row
-that the drop no longer needed, since removed) and electrical failed; slack
-and clocks open. The top has not been built on it.
+integrated as it stands. The slice with the fix (slice-E7) was judged by run
+slice-S9 at commit `b871e42`: `SIGNOFF FAIL`, 23 passed; ir, drc, record
+(the committed figures were slice-S5's, since updated) and two pending rows
+that nothing failed under any longer (clocks, electrical, since removed)
+failed; slack open. The top has not been built on it.
 
 The own checks on the released databases passed for scan shift, four-state
 outputs, gating, SLVT share, SRAM enables and the power ratios, and failed for

@@ -71,7 +71,7 @@ every path through them, and their power, are estimates.
 | SLVT share of cells | <= 32% | 0% of 260,618 cells | `make check-slvt` on slice-S5 and top-S3 |
 | No SRAM enabled without an access | every cycle, three loads | 0 of 25 macros in each of the workload, quarter and idle runs | `make check-sram-enable` on slice-S5 and top-S3 |
 | No unknown control output after reset | none | none in 1,857 cycles | `make check-xprop` at commit `5004398` |
-| CI on a clean clone, empty HOME | about 17 min | 20 min 11 s at commit `65191bd`, with the seed sweep and while a slice flow and a mutant run shared the machine; 13 min 47 s at commit `e64191f` on an idle machine, before the seed sweep | `make -j3 ci` |
+| CI on a clean clone, empty HOME | about 17 min | 13 min 48 s at commit `0af73af`, with the seed sweep | `make -j3 ci` |
 
 ## Closed and open
 

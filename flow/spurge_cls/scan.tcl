@@ -54,6 +54,12 @@ foreach inst [$block getInsts] {
   foreach pin {CLK D QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
+  set gated 0
+  foreach driver [[dict get $nets CLK] getITerms] {
+    if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set gated 1
+    }
+  }
   odb::dbInst_destroy $inst
   set flop [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavor] $name]
   $flop setOrient $orient
@@ -63,7 +69,7 @@ foreach inst [$block getInsts] {
     [$flop findITerm $pin] connect $net
   }
   [$flop findITerm SE] connect $enable_net
-  lappend flops [list $flop {*}$origin]
+  lappend flops [list $flop {*}$origin $gated]
 }
 puts "scan flops: [llength $flops]"
 puts "left out, no scan twin: [join [lsort $unscanned] {, }]"
@@ -74,7 +80,12 @@ puts "left out, no scan twin: [join [lsort $unscanned] {, }]"
 
 # Chains are allotted to each clock in proportion to its flops. Each chain
 # takes a band of the strip from west to east and is walked in a serpentine
-# over 10 um rows, so every SI net stays short.
+# over 10 um rows, so every SI net stays short. A band is walked twice,
+# first over the flops behind clock gates and then over the ungated ones.
+# The gated flops' clock arrives about 180 ps after the ungated flops', so a
+# chain that mixed them needed hold buffers on every step from an ungated
+# flop into a gated one (7,713 at the tree's stage, and -66.3 ps left at
+# sign-off in run top-S3).
 set first_port  64
 set chain_count [expr {[llength [lsearch -all -glob [lmap term [$block getBTerms] {$term getName}] {scan_in\[*}]] - $first_port}]
 set max_length  500
@@ -108,12 +119,15 @@ foreach clock {clk ctl_clk} {
   for {set band 0} {$band < $chains} {incr band} {
     set ordered {}
     foreach flop [lrange $members [expr {$band * $per_chain}] [expr {($band + 1) * $per_chain - 1}]] {
-      lassign $flop inst x y
+      lassign $flop inst x y gated
       set row [expr {$y / $row_step}]
-      lappend ordered [list $inst $row [expr {$row % 2 ? -$x : $x}]]
+      lappend ordered [list $inst $row [expr {$row % 2 ? -$x : $x}] [expr {1 - $gated}]]
     }
     set ordered [lsort -integer -index 2 $ordered]
     set ordered [lsort -integer -index 1 $ordered]
+    set ordered [lsort -integer -index 3 $ordered]
+    puts [format "chain %2d  %4d gated, then %4d ungated" [expr {$first_port + $chain}] \
+      [llength [lsearch -all -index 3 $ordered 0]] [llength [lsearch -all -index 3 $ordered 1]]]
     set ordered [lmap item $ordered {lindex $item 0}]
     if {[synchronizer_input [lindex $ordered end]]} {
       set ordered [linsert [lrange $ordered 0 end-1] 0 [lindex $ordered end]]

@@ -78,8 +78,8 @@ which differs between corners. Each SDC is therefore written for one
 mode and one corner, names that register's clock pin as the reference pin of
 its port delays, and needs nothing but the netlist and the Liberty views. Times
 are in ps and capacitances in fF, as in the ASAP7 libraries. The SDC files are
-written from the constraints of the repository on the database of run top-V,
-which run top-S3 signed. ``scan_in[91]`` and ``scan_out[91]`` count from
+written from the constraints of the repository on the database of run top-W,
+which run top-S5 judged. ``scan_in[91]`` and ``scan_out[91]`` count from
 ``ctl_clk``, and the scan data ports carry no path in ``func``. In ``func``
 the registers named are those of the sign-off runs at every corner of
 both levels. In ``shift`` they differ, since the sign-off runs named the
@@ -207,28 +207,28 @@ inside.
 
 The insertion delay and skew that the chip sees over both levels come from the
 project's flat clock check (``make check-clock``) on the netlists and
-parasitics of runs slice-S5 and top-S3, which counts every flop of the slices
-at its own clock pin. They and the figures of each level's own sign-off run are
-given in the table below. The clock distribution misses its limits at both
-levels and has not been redesigned.
+parasitics of release 1.1 (slice-E7 and top-W), which counts every flop of the
+slices at its own clock pin. They and the figures of each level's own sign-off
+run are given in the table below. The clock distribution misses its limits at
+both levels and has not been redesigned.
 
 +--------------------------------+------------------------------+----------+------------------------------+
 | Figure                         | Value                        | Limit    | Source                       |
 +================================+==============================+==========+==============================+
-| Insertion delay over both      | 1,407.5 ps at SS             | 595 ps   | ``make check-clock``, runs   |
-| levels                         |                              |          | slice-S5 and top-S3          |
+| Insertion delay over both      | 1,340.7 ps at SS             | 595 ps   | ``make check-clock`` on      |
+| levels                         |                              |          | slice-E7 and top-W           |
 +--------------------------------+------------------------------+----------+------------------------------+
-| Skew over both levels          | 493.8 ps at SS (913.7 to     | 100 ps   | ``make check-clock``, runs   |
-|                                | 1,407.5 ps)                  |          | slice-S5 and top-S3          |
+| Skew over both levels          | 431.3 ps at SS               | 100 ps   | ``make check-clock`` on      |
+|                                |                              |          | slice-E7 and top-W           |
 +--------------------------------+------------------------------+----------+------------------------------+
-| Port-register skew of the top, | 116.2 ps on 984 of 2,243     | 58.8 ps  | run top-S3                   |
+| Port-register skew of the top, | 109.1 ps on 903 of 2,243     | 58.8 ps  | run top-S5                   |
 | SS                             | port registers               |          |                              |
 +--------------------------------+------------------------------+----------+------------------------------+
-| Clock slew of the top, TT      | 202.1 ps on 85 of 12,198     | 60 ps    | run top-S3                   |
+| Clock slew of the top, TT      | 329.5 ps on 101 of 12,198    | 60 ps    | run top-S5                   |
 |                                | register pins                |          |                              |
 +--------------------------------+------------------------------+----------+------------------------------+
-| Register clock arrival inside  | 254.9 to 351.0 ps from the   | 175 ps   | run slice-S5                 |
-| a slice, SS                    | slice's clock pin            | share    |                              |
+| Clock slew and port-register   | 57.3 ps at TT and 31.4 ps at | 60 ps,   | run slice-S10                |
+| skew of a slice                | SS, both pass                | 58.8 ps  |                              |
 +--------------------------------+------------------------------+----------+------------------------------+
 
 
@@ -459,22 +459,22 @@ limit. The supply figures are given in the table below.
 +====================================+==================================+================================+
 | Supply                             | VDD and VSS, 0.7 V               | ASAP7                          |
 +------------------------------------+----------------------------------+--------------------------------+
-| Full-load power, measured          | 112.47 mW, about 161 mA, of      | ``make power-reports`` on runs |
-|                                    | which 25.03 mW SRAM estimates    | slice-S5 and top-S3, TT        |
+| Full-load power, measured          | 114.14 mW, about 163 mA, of      | ``make power-reports`` on      |
+|                                    | which 25.03 mW SRAM estimates    | slice-E7 and top-W, TT         |
 +------------------------------------+----------------------------------+--------------------------------+
-| Power of the sign-off IR solution  | 184.15 mW, every SRAM at its     | run top-S3                     |
+| Power of the sign-off IR solution  | 186.00 mW, every SRAM at its     | run top-S5                     |
 |                                    | busiest macro type's rate        |                                |
 +------------------------------------+----------------------------------+--------------------------------+
-| Static IR drop of the top's own    | VDD 2.04% (14.29 mV), VSS 1.68%  | run top-S3                     |
-| grid, full load                    | (11.76 mV), limit 1.9%           |                                |
+| Static IR drop of the top's own    | VDD 2.10% (14.7 mV), VSS 1.70%   | run top-S5                     |
+| grid, full load                    | (11.9 mV), limit 1.9%            |                                |
 +------------------------------------+----------------------------------+--------------------------------+
-| Static IR drop inside a slice,     | VDD 0.68% (4.76 mV), VSS 0.26%   | run slice-S5                   |
-| full load                          | (1.84 mV), limit 0.5%            |                                |
+| Static IR drop inside a slice,     | VDD 0.53% (3.70 mV), VSS 0.51%   | run slice-S10                  |
+| full load                          | (3.56 mV), limit 0.5%            |                                |
 +------------------------------------+----------------------------------+--------------------------------+
-| Static IR drop over both levels,   | VDD 3.40%, VSS 2.43% from the    | ``make check-ir`` and ``make   |
-| 1.25 x full load                   | sign-off solutions; VDD 1.99%,   | power-reports`` on runs        |
-|                                    | VSS 1.45% scaled to the measured | slice-S5 and top-S3            |
-|                                    | full load; limit 3%              |                                |
+| Static IR drop over both levels,   | VDD 3.28% from the sign-off      | ``make check-ir`` and ``make   |
+| 1.25 x full load                   | solutions; VDD 1.94%, VSS 1.63%  | power-reports`` on slice-E7    |
+|                                    | scaled to the measured full      | and top-W                      |
+|                                    | load; limit 3%                   |                                |
 +------------------------------------+----------------------------------+--------------------------------+
 
 
@@ -488,53 +488,42 @@ missed are given in the table below, with their figures. Each stands in
 +----------------------------------------+--------------------------------------------------------------------------+
 | Item                                   | Figure and cause                                                         |
 +========================================+==========================================================================+
-| Slice timing                           | Setup -31.8 ps at SS in ``func`` on 38 endpoints, from ``cmd_grant``     |
-|                                        | into the output stage's gate enables. Hold -17.7, -33.6 and -42.2 ps at  |
-|                                        | SS, TT and FF, from ``ret_data`` into the return buffer (run slice-S5)   |
+| Slice timing                           | Setup -6.7 ps at SS in ``func`` on 5 endpoints, into the page loop's row |
+|                                        | buffer. Hold -9.0 ps at FF on 102 endpoints, from ``ret_data`` into the  |
+|                                        | return buffer; SS and TT pass (run slice-S10)                            |
 +----------------------------------------+--------------------------------------------------------------------------+
-| Slice clocks                           | Clock slew 68.3 ps at TT on 22 register pins (limit 60 ps). Port-        |
-|                                        | register skew 67.8 ps at SS on 26 of 2,565 port registers (limit 58.8    |
-|                                        | ps) (run slice-S5)                                                       |
+| Slice IR                               | 0.529% on VDD and 0.509% on VSS at full load (limit 0.5%), at a tree     |
+|                                        | buffer beside the low staging macro (run slice-S10)                      |
 +----------------------------------------+--------------------------------------------------------------------------+
-| Slot table fault                       | With every staging slot of a slice held, a waiting request's tag was     |
-|                                        | written into slot 63, whose response then left with that tag while its   |
-|                                        | own request got none. Both release databases carry it. The RTL is fixed  |
-|                                        | and the slice was built again (run slice-S9), but the top has not been   |
+| Slice DRC                              | 2 markers of V1.S.2 left by the ECO's detailed route (run slice-S10)     |
 +----------------------------------------+--------------------------------------------------------------------------+
 | Write commands ahead of a response     | The documents give a waiting response the output word after seven write  |
 |                                        | commands in a row. The RTL sends eight when the eighth is requested in   |
 |                                        | the cycle of the seventh grant, and fewer when the writes come with gaps |
 +----------------------------------------+--------------------------------------------------------------------------+
-| Slice IR                               | 0.681% on VDD at full load (limit 0.5%), at                              |
-|                                        | ``u_slot_table.u_flag_gate.u_icg`` (run slice-S5). The slice built with  |
-|                                        | the new grid halo reads 0.529% at a tree buffer (run slice-S9)           |
-+----------------------------------------+--------------------------------------------------------------------------+
-| Slice mutants                          | 24 of 30 caught against a bar of 26 (run slice-S5). The bench's two new  |
-|                                        | checks catch 27 of 30 on the same RTL (run slice-S9 as well)             |
-+----------------------------------------+--------------------------------------------------------------------------+
-| Top timing                             | Setup -619.3 ps at SS in ``func`` on 2,690 endpoints, on the grant round |
+| Top timing                             | Setup -515.6 ps at SS in ``func`` on 2,572 endpoints, on the grant round |
 |                                        | trips from the slices' requests through the arbiter into the slices'     |
-|                                        | gate enables. Hold -66.3 ps at SS and -59.9 ps at FF on 388 scan paths   |
-|                                        | between bus stages. Output hold -3.8 ps at FF on ``rsp_data`` (108 pins) |
-|                                        | (run top-S3)                                                             |
+|                                        | gate enables. Hold passes at SS, -31.5 ps at TT and -52.4 ps at FF on 90 |
+|                                        | scan steps between flops of two clock gates. Output hold -8.9 ps at FF   |
+|                                        | on ``rsp_data`` (84 pins) (run top-S5)                                   |
 +----------------------------------------+--------------------------------------------------------------------------+
-| Top electrical                         | Slew up to 0.928 ns on 312 pins at SS (limit 0.32 ns) (run top-S3)       |
+| Top electrical                         | Slew up to 0.798 ns on 293 pins at SS (limit 0.32 ns) (run top-S5)       |
 +----------------------------------------+--------------------------------------------------------------------------+
-| Top clocks                             | Clock slew 202.1 ps at TT on 85 register pins. Port-register skew 116.2  |
-|                                        | ps at SS on 984 of 2,243 port registers (run top-S3)                     |
+| Top clocks                             | Clock slew 329.5 ps at TT on 101 register pins. Port-register skew 109.1 |
+|                                        | ps at SS on 903 of 2,243 port registers (run top-S5)                     |
 +----------------------------------------+--------------------------------------------------------------------------+
-| Top IR                                 | 2.04% on VDD at full load (limit 1.9%). VSS passes at 1.68% (run top-S3) |
+| Top IR                                 | 2.10% on VDD at full load (limit 1.9%). VSS passes (run top-S5)          |
 +----------------------------------------+--------------------------------------------------------------------------+
-| Top DRC                                | 2 markers of V1.S.2 at (354.95, 76.78) and (501.39, 33.04) in the top's  |
-|                                        | own routing (run top-S3)                                                 |
+| Top DRC                                | 2 markers of V1.S.2 at (62.31, 56.80) and (433.03, 185.05) in the top's  |
+|                                        | own routing (run top-S5)                                                 |
 +----------------------------------------+--------------------------------------------------------------------------+
 | Levels                                 | The slice's sign-off run is OPEN, not PASS                               |
 +----------------------------------------+--------------------------------------------------------------------------+
-| Flat timing                            | Setup -665.9 ps at SS in ``func``. Hold -66.3 ps at SS and -59.9 ps at   |
-|                                        | FF in ``func``, -44.5 ps at FF in ``shift`` (``make check-flat-timing``  |
-|                                        | on runs slice-S5 and top-S3)                                             |
+| Flat timing                            | Setup -558.0 ps at SS in ``func``. Hold passes at SS, -52.4 ps at FF in  |
+|                                        | ``func`` and -10.2 ps at FF in ``shift`` (``make check-flat-timing`` on  |
+|                                        | slice-E7 and top-W)                                                      |
 +----------------------------------------+--------------------------------------------------------------------------+
-| Clock over both levels                 | Insertion 1,407.5 ps and skew 493.8 ps at SS (section 3)                 |
+| Clock over both levels                 | Insertion 1,340.7 ps and skew 431.3 ps at SS (section 3)                 |
 +----------------------------------------+--------------------------------------------------------------------------+
-| IR over both levels                    | VDD 3.40% at 1.25 times the sign-off solutions (limit 3%) (section 10)   |
+| IR over both levels                    | VDD 3.28% at 1.25 times the sign-off solutions (limit 3%) (section 10)   |
 +----------------------------------------+--------------------------------------------------------------------------+

@@ -244,3 +244,49 @@ and the others) were drawn again from the sign-off solutions of slice-S5 and
 top-S3 by ``make ir-maps``. The worst drops there are 4.76 mV (VDD) and 1.84
 mV (VSS) in the slice, and 14.29 mV (VDD) and 11.76 mV (VSS) at the top.
 
+
+
+7. Reports on slice-E7 and top-W
+================================
+
+``make power-reports`` ran again on the sign-off copies of the databases of
+release 1.1 (slice-E7, judged by slice-S10, and top-W, judged by top-S5) at
+commit ``b5f1bef``, with the same method. The totals of each level and load
+are given in the table below, in mW at TT. The slice level is ``u_slice3``.
+
+==========  =======  ==========  =========  ======  ======  ======  =======  =====
+Level       Load     Clock tree  Registers  Logic   Cells   SRAMs   Total    Share
+==========  =======  ==========  =========  ======  ======  ======  =======  =====
+spurge_cls  full     22.669      17.309     49.136  89.114  25.027  114.141
+spurge_cls  quarter  14.255      4.718      12.516  31.489  7.609   39.098   35.3%
+spurge_cls  idle     4.846       0.417      0.061   5.324   2.500   7.824    6.0%
+cls_slice   full     3.709       1.931      4.638   10.279  6.058   16.337
+cls_slice   quarter  2.209       0.507      1.237   3.953   1.688   5.641    38.5%
+cls_slice   idle     0.001       0.002      0.009   0.012   0.600   0.612    0.1%
+==========  =======  ==========  =========  ======  ======  ======  =======  =====
+
+The IR drop of the worst node at each load, scaled from the sign-off
+solutions (32.30 and 186.00 mW), is given in the table below in mV and as a
+share of 0.7 V.
+
+=======  ====  ==============  ==============  ==============
+Load     Rail  cls_slice       spurge_cls      Both levels
+=======  ====  ==============  ==============  ==============
+full     VDD   1.87 (0.27%)    9.01 (1.29%)    10.88 (1.55%)
+full     VSS   1.80 (0.26%)    7.30 (1.04%)    9.11 (1.30%)
+quarter  VDD   0.65 (0.09%)    3.08 (0.44%)    3.73 (0.53%)
+quarter  VSS   0.62 (0.09%)    2.50 (0.36%)    3.12 (0.45%)
+idle     VDD   0.07 (0.01%)    0.62 (0.09%)    0.69 (0.10%)
+idle     VSS   0.07 (0.01%)    0.50 (0.07%)    0.57 (0.08%)
+=======  ====  ==============  ==============  ==============
+
+The checks that the target runs::
+
+  PASS check_power: idle 6.0% (at most 15%), quarter 35.3% (at most 40%) of full load 89.11 mW, standard cells at TT
+  PASS check_ir: VDD 1.94%, VSS 1.63% of 0.7 V at 1.25 times the reported full load (at most 3.0%)
+  FAIL check_ir: VDD 3.28% over 3.0%
+
+The failing line is ``make check-ir``, which adds the two sign-off
+solutions at 1.25 times their own power, with every SRAM at its busiest
+macro type's rate. The SRAM figures are estimates from the requirements,
+scaled by the access rates that each run measured.

@@ -53,6 +53,12 @@ slice-E6  cls_slice   final      -51.7   -3,160.0    -53.2  0          0      6,
 slice-S8  cls_slice   sign-off   -22.3   -407        -60.8  \-         0      6,828  ``closure4.rst``
 slice-E7  cls_slice   final      -6.7    -20.5       -5.3   0          0      6,851  ``closure4.rst``
 slice-S9  cls_slice   sign-off   -6.7    -20.5       -9.0   \-         2      6,851  ``closure4.rst``
+slice-S10 cls_slice   sign-off   -6.7    -20.5       -9.0   \-         2      6,851  ``closure5.rst``
+slice-S11 cls_slice   release    -6.7    -20.5       -9.0   \-         2      6,851  ``closure5.rst``
+top-W0    spurge_cls  cts        -317.4  -115,110    -116.7 \-         \-     \-     ``closure5.rst``
+top-W     spurge_cls  final      -515.6  -261,137    -52.4  0          0      \-     ``closure5.rst``
+top-S4    spurge_cls  sign-off   -515.6  -270,800    -52.4  \-         \-     \-     ``closure5.rst``
+top-S5    spurge_cls  release    -515.6  -270,800    -52.4  \-         2      \-     ``closure5.rst``
 ========  ==========  =========  ======  ==========  =====  =========  =====  =====  ========================
 
 The top's placement hold figure uses ideal clocks. Slice design areas after
@@ -97,3 +103,11 @@ slice-E6 (-51.7 ps) is the flow's own figure on ``rst_n`` into the gate
 enables, and sign-off read -22.3 ps on the same path.
 Run slice-E7 chooses the strong gate copies at the tree's stage instead of
 in the ECO, and slice-S9 is its sign-off run.
+
+Runs slice-S10 and slice-S11 are the plain and release runs on the database
+of slice-E7 for release 1.1. Run top-W0 is the top built on the views of
+slice-E7 and stopped at global route, whose figures are those after the
+tree's repair. Top-W is the top of release 1.1, with the new scan chain
+order, and top-S5 its release run. Its plain run top-S4 was stopped by the
+kernel's out-of-memory killer after 49 minutes, and its figures are those it
+had printed (round 5 record, ``closure5.rst``).

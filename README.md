@@ -18,60 +18,64 @@ picture-block`).
 
 The design is **not signed off**. Both levels are routed, filled and streamed
 to GDS, and each has had whole runs of the sign-off command (`signoff`),
-recorded in `runs/signoff.csv` and `runs/signoff.rst`. Release 1.0 (below)
-hands the block over with its misses listed. Every open item stands in
+recorded in `runs/signoff.csv` and `runs/signoff.rst`. Release 1.1 (below)
+hands the block over with its misses listed, on databases that carry the slot
+table fix. Release 1.0 must not be integrated. Every open item stands in
 `signoff/pending` with its figure.
 
 ## Targets and results
 
-The slice's figures come from run slice-S9 (commit `b871e42`, on the
+The slice's figures come from run slice-S10 (commit `cf744cb`, on the
 database of slice-E7, which carries the slot table fix, the grid's new macro
-halo and the gate copies sized at the tree's stage, all of round 4). The top's come from run top-S3 (commit `4802168`,
-on the database of run top-V, RTL and flow of commit `ffa2285`), which was
-built on the views of slice-E4, before the slot table fix. The own checks
-over both levels and the power reports ran on slice-S5 and top-S3 at commit
-`5004398` (`runs/own_checks.rst`, section 6, and `runs/power.rst`, section
-6), and were not run again on the new slice. Each run is described in `runs/runs.rst`, `runs/signoff.rst`,
-`runs/closure.rst` to `runs/closure4.rst`. The SRAM macros have a typical timing view only, so
+halo and the gate copies sized at the tree's stage, all of round 4). Run
+slice-S9 had read the same figures from the same database. The top's come
+from its release run top-S5 (commit `b5f1bef`, on the database of run top-W,
+built on the views of slice-E7 with the scan chain order of round 5). The
+top's plain run on that database (top-S4) was stopped by the kernel's
+out-of-memory killer after 49 minutes, so the top has no plain verdict in
+this round. The own checks over both levels and the power reports ran on
+slice-E7 and top-W at commit `b5f1bef` (`runs/closure5.rst`). Each run is
+described in `runs/runs.rst`, `runs/signoff.rst` and `runs/closure.rst` to
+`runs/closure5.rst`. The SRAM macros have a typical timing view only, so
 every path through them, and their power, are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained acceptance, full load | >= 99.5% | 99.92% | bench, slice-S9 and top-S3 |
+| Sustained acceptance, full load | >= 99.5% | 99.92% | bench, slice-S10 and top-S5 |
 | Allocating writes, round robin | >= 99.5% | 100.00% | bench |
-| Uncontended read to `mcmd_valid` | <= 10 cycles | 10 | bench, slice-S9 and top-S3 |
+| Uncontended read to `mcmd_valid` | <= 10 cycles | 10 | bench, slice-S10 and top-S5 |
 | Allocating writes to one page | <= 6 cycles | 6 | bench |
 | Stream to one slice | <= 2 cycles | 2.000 | bench |
-| Line and branch coverage | >= 90% | top 99.12% and 98.50% | top-S3 |
-| Mutants caught | the command's bars | slice 90% (27 of 30, bar 26; control 19 of 20); top 86.7% (26 of 30, bar 26; control 17 of 20) | slice-S9; top at commit `28cfd45` (`runs/mutants.rst`, section 7) |
-| Gate-level runs from all ones and three seeds | every run passes | slice 24 of 24; top passed | slice-S9, top-S3 |
-| Slice setup, SS, func | >= 0 | -6.7 ps, 5 endpoints (TNS -20.5 ps, into the page loop's row buffer) | slice-S9 |
-| Slice hold, SS, TT, FF | >= 0 | +22.1 and +4.7 ps pass; -9.0 ps at FF on 102 endpoints (`ret_data` into the return buffer) | slice-S9 |
-| Top setup, SS, func | >= 0 | -619.3 ps, 2,690 endpoints (the slices' grant round trips, `u_slice0` `cmd_req` to `cmd_grant`) | top-S3 |
-| Top hold | >= 0 | -66.3 ps at SS, -59.9 ps at FF (388 endpoints, scan paths between bus stages); output hold -3.8 ps on `rsp_data` | top-S3 |
-| Flat timing over both levels | no violation | func setup -665.9 ps at SS; hold -66.3 ps at SS and -59.9 ps at FF in func, -44.5 ps at FF in shift | `make check-flat-timing` on slice-S5 and top-S3 |
-| Clock insertion over both levels, SS | <= 595 ps | 1,407.5 ps | `make check-clock` on slice-S5 and top-S3 |
-| Clock skew over both levels | <= 100 ps | 493.8 ps | `make check-clock` on slice-S5 and top-S3 |
-| Clock slew at TT | <= 60 ps | slice 57.3 ps (passes); top 202.1 ps (85 pins) | slice-S9, top-S3 |
-| Port-register skew, SS | <= 58.8 ps | slice 31.4 ps (passes); top 116.2 ps (984 of 2,243 port registers) | slice-S9, top-S3 |
-| Electrical (slew, capacitance, fanout) | the command's bars | slice passed; top slew up to 0.928 ns on 312 pins | slice-S9, top-S3 |
-| Crossings | every one listed and of its scheme | slice passed; top passed | slice-S9, top-S3 |
-| Routing, DRC and LVS | the command's bars | slice routing and LVS passed, DRC 2 markers of V1.S.2; top routing and LVS passed, DRC 2 markers of V1.S.2 | slice-S9, top-S3 |
-| Static IR drop per rail, own level, full load | slice 0.5%, top 1.9% | slice 0.529% (VDD) and 0.509% (VSS) at a tree buffer beside a macro (0.26% in slice-S7, 0.47% in slice-S8); top 2.04% (VDD), VSS 1.68% passes | slice-S9, top-S3 |
-| Static IR drop over both levels at 1.25 x full load | <= 3% | VDD 3.40%, VSS 2.43% from the sign-off solutions (open); VDD 1.99%, VSS 1.45% scaled to the measured full load | `make check-ir` and `make power-reports` on slice-S5 and top-S3 |
-| Power at full load, sign-off command's window, TT | (reported) | slice 32.32 mW; top 184.15 mW (each slice at its own run's power, every SRAM at its busiest macro type's rate) | slice-S9, top-S3 |
-| Power by load, TT, measured activity | (reported) | full 112.47 mW, quarter 38.15 mW, idle 7.80 mW, of which SRAM estimates 25.03, 7.61 and 2.50 mW | `make power-reports` on slice-S5 and top-S3 |
-| Idle and quarter-load cell power | <= 15%, <= 40% of full | idle 6.1%, quarter 34.9% of 87.44 mW | `make check-power` on slice-S5 and top-S3 |
-| Logic cells | ceilings 56,000 a slice, 30,000 for the top | slice 42,607 from synthesis; top 36,999 from synthesis | slice-S9, top-S3 |
-| Outline | slice <= 30,000 um2, top <= 227,000 um2 | slice 29,755 um2; top 224,963 um2 | slice-S9, top-S3 |
-| Slice utilization | 52% | 55.1% after the tree, hold repair and ECO (6,851 um2 of cells and 9,033 um2 of macros in 29,014 um2) | slice-S9 |
+| Line and branch coverage | >= 90% | top 99.12% and 98.50% | top-S5 |
+| Mutants caught | the command's bars | slice 90% (27 of 30, bar 26; control 19 of 20); top 86.7% (26 of 30, bar 26; control 17 of 20) | slice-S10, top-S5 |
+| Gate-level runs from all ones and three seeds | every run passes | slice 24 of 24; top 24 of 24 | slice-S10, top-S5 |
+| Slice setup, SS, func | >= 0 | -6.7 ps, 5 endpoints (TNS -20.5 ps, into the page loop's row buffer) | slice-S10 |
+| Slice hold, SS, TT, FF | >= 0 | +22.1 and +4.7 ps pass; -9.0 ps at FF on 102 endpoints (`ret_data` into the return buffer) | slice-S10 |
+| Top setup, SS, func | >= 0 | -515.6 ps, 2,572 endpoints (the slices' grant round trips, `u_slice3` `rsp_req` to `rsp_grant`); -175.3 ps at TT | top-S5 |
+| Top hold | >= 0 | passes at SS; -31.5 ps at TT (4 endpoints), -52.4 ps at FF (90 endpoints, scan steps between flops of two clock gates); output hold -8.9 ps on `rsp_data` | top-S5 |
+| Flat timing over both levels | no violation | func setup -558.0 ps at SS; hold passes at SS, -52.4 ps at FF in func, -10.2 ps at FF in shift | `make check-flat-timing` on slice-E7 and top-W |
+| Clock insertion over both levels, SS | <= 595 ps | 1,340.7 ps | `make check-clock` on slice-E7 and top-W |
+| Clock skew over both levels | <= 100 ps | 431.3 ps | `make check-clock` on slice-E7 and top-W |
+| Clock slew at TT | <= 60 ps | slice 57.3 ps (passes); top 329.5 ps (101 pins, a tree leaf net whose 11 sinks span 124 um) | slice-S10, top-S5 |
+| Port-register skew, SS | <= 58.8 ps | slice 31.4 ps (passes); top 109.1 ps (903 of 2,243 port registers) | slice-S10, top-S5 |
+| Electrical (slew, capacitance, fanout) | the command's bars | slice passed; top slew up to 0.798 ns on 293 pins | slice-S10, top-S5 |
+| Crossings | every one listed and of its scheme | slice passed; top passed | slice-S10, top-S5 |
+| Routing, DRC and LVS | the command's bars | slice routing and LVS passed, DRC 2 markers of V1.S.2; top routing and LVS passed, DRC 2 markers of V1.S.2 | slice-S10, top-S5 |
+| Static IR drop per rail, own level, full load | slice 0.5%, top 1.9% | slice 0.529% (VDD) and 0.509% (VSS) at a tree buffer beside a macro; top 2.10% (VDD), VSS passes | slice-S10, top-S5 |
+| Static IR drop over both levels at 1.25 x full load | <= 3% | VDD 3.28% from the sign-off solutions (open); VDD 1.94%, VSS 1.63% scaled to the measured full load | `make check-ir` and `make power-reports` on slice-E7 and top-W |
+| Power at full load, sign-off command's window, TT | (reported) | slice 32.32 mW; top 185.63 mW (each slice at its own run's power, every SRAM at its busiest macro type's rate) | slice-S10, top-S5 |
+| Power by load, TT, measured activity | (reported) | full 114.14 mW, quarter 39.10 mW, idle 7.82 mW, of which SRAM estimates 25.03, 7.61 and 2.50 mW | `make power-reports` on slice-E7 and top-W |
+| Idle and quarter-load cell power | <= 15%, <= 40% of full | idle 6.0%, quarter 35.3% of 89.11 mW | `make check-power` on slice-E7 and top-W |
+| Logic cells | ceilings 56,000 a slice, 30,000 for the top | slice 42,607 from synthesis; top 36,999 from synthesis | slice-S10, top-S5 |
+| Outline | slice <= 30,000 um2, top <= 227,000 um2 | slice 29,755 um2; top 224,550 um2 | slice-S10, top-S5 |
+| Slice utilization | 52% | 55.1% after the tree, hold repair and ECO (6,851 um2 of cells and 9,033 um2 of macros in 29,014 um2) | slice-S10 |
 | Scan chain length | <= 500 flops | slice 16 chains, longest 494; top 28 chains, longest 448 | scan stages |
-| Scan shift through every chain | every bit | slice 2,055 bits; top with the slices 92 chains, 13,458 bits | `make check-scan` on slice-S5 and top-S3 |
-| Flops behind clock gates | >= 90% | slice 99.9% of 7,897; top 97.2% of 12,198 | `make check-gating` on slice-S5 and top-S3 |
-| SLVT share of cells | <= 32% | 0% of 260,618 cells | `make check-slvt` on slice-S5 and top-S3 |
-| No SRAM enabled without an access | every cycle, three loads | 0 of 25 macros in each of the workload, quarter and idle runs | `make check-sram-enable` on slice-S5 and top-S3 |
-| No unknown control output after reset | none | none in 1,857 cycles | `make check-xprop` at commit `5004398` |
-| CI on a clean clone, empty HOME | about 17 min | 13 min 48 s at commit `0af73af`, with the seed sweep | `make -j3 ci` |
+| Scan shift through every chain | every bit | slice 2,055 bits; top with the slices 92 chains, 13,458 bits | `make check-scan` on slice-E7 and top-W |
+| Flops behind clock gates | >= 90% | slice 99.9% of 7,897; top 97.2% of 12,198 | `make check-gating` on slice-E7 and top-W |
+| SLVT share of cells | <= 32% | 0% of 265,689 cells | `make check-slvt` on slice-E7 and top-W |
+| No SRAM enabled without an access | every cycle, three loads | 0 of 25 macros in each of the workload, quarter and idle runs | `make check-sram-enable` on slice-E7 and top-W |
+| No unknown control output after reset | none | none in 1,857 cycles | `make check-xprop` at commit `b5f1bef` |
+| CI on a clean clone, empty HOME | about 17 min | 19 min 43 s at commit `fc97529`, on a machine busy with the top's detailed route; 13 min 48 s at `0af73af` | `make -j3 ci` |
 
 ## Closed and open
 
@@ -85,24 +89,23 @@ but slack, IR and DRC, its clocks, electrical and mutant bar included
 (round 4, `runs/closure4.rst`); the top's VSS drop; the bench at seeds 1 to
 40 (`runs/lost_response.rst`); the power reports by
 load, the IR maps of each rail and level, and the hand-off views, all on the
-released databases; CI under its aim.
+databases of release 1.1 (round 5, `runs/closure5.rst`); the top's hold at
+SS; CI, under its aim on an idle machine.
 
 Open, each with its figure in `signoff/pending`:
 
 - setup at both levels. The top's worst paths are the slices' grant round
-  trips (-619.3 ps). A grant that the slice takes from a register is the
-  next change, at both levels. The slice misses by 6.7 ps on 5 endpoints.
-- hold: the slice's input hold on `ret_data` (-9.0 ps at FF), and the top's
-  scan paths between bus stages (-66.3 ps) and `rsp_data` output hold. An
-  ECO stage on the routed top (run top-E1) repaired hold and slew, but it
-  routed the clock nets again with the signals, which moved the clock
-  arrivals, and came out worse (hold -85.4 ps, setup -651.4 ps). Three
-  more runs that routed only the changed nets (top-E2 to top-E4) were
-  stopped in the router's first pass, which met the wires left in place
-  (`runs/closure3.rst`, section 2). No ECO database was used.
+  trips (-515.6 ps in top-S5). A grant that the slice takes from a register
+  is the next change, at both levels. The slice misses by 6.7 ps on 5
+  endpoints.
+- hold: the slice's input hold on `ret_data` (-9.0 ps at FF), the top's scan
+  steps between flops of two clock gates (-52.4 ps at FF, -31.5 ps at TT;
+  SS passes since the chains walk gated flops first, `runs/closure5.rst`,
+  section 2) and `rsp_data` output hold (-8.9 ps). No ECO database of the
+  top was used (`runs/closure3.rst`, section 2).
 - the clock distribution of the top and over both levels, which was not
-  redesigned. The slice's own clock items pass since its gate copies are
-  sized at the tree's stage (slice-S9).
+  redesigned. The top's clock slew (329.5 ps) sits on a tree leaf net whose
+  11 sinks span 124 um.
 - the turn of a slice's write commands against a waiting response. The
   documents say a response gets the output word after seven write commands
   in a row, but the RTL lets an eighth through when it is requested in the
@@ -110,45 +113,40 @@ Open, each with its figure in `signoff/pending`:
   three (`runs/mutants.rst`, section 7). Either the RTL or the documents
   must change.
 - IR: the slice's 0.529% at a tree buffer beside the low staging macro, and
-  the top's 2.04% on VDD. The top's slews on 312 pins, and two DRC markers of
+  the top's 2.10% on VDD. The top's slews on 293 pins, and two DRC markers of
   V1.S.2 at each level, not traced.
-- IR over both levels at 1.25 times full load: VDD 3.40% from the sign-off
-  solutions, which take every SRAM at its busiest rate. Scaled to the
-  bench's measured full load it reads 1.99%.
-- flat timing and the clock over both levels (insertion 1,407.5 ps, skew
-  493.8 ps).
-- the top's databases (top-S3, release 1.0) predate the slot table fix of
-  the run record Response Tag Overwritten in a Full Slice. Without it a full
-  slice can send a response with a wrong tag. The slice was built again with
-  the fix (slice-E7, judged by slice-S9), and the top has not been.
+- IR over both levels at 1.25 times full load (`make check-ir`): VDD 3.28%
+  from the sign-off solutions, which take every SRAM at its busiest rate.
+  Scaled to the bench's measured full load it reads 1.94%.
+- flat timing and the clock over both levels (insertion 1,340.7 ps, skew
+  431.3 ps).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is handed over with its misses listed; it is not signed off. The
-verdicts of the runs on the released databases are given in the table below.
-The plain runs and the top's release run are at commit `4802168`, and the
-slice's release run (slice-S6) at commit `5004398`.
+Release 1.1 hands over the databases of slice-E7 and top-W, both with the
+slot table fix. It is not signed off. The verdicts of the runs on the
+released databases are given in the table below.
 
 | Level | Plain run | Release run |
 |---|---|---|
-| `cls_slice` | slice-S5: `SIGNOFF OPEN`, 24 passed; mutants, ir, slack, clocks open | slice-S6: `SIGNOFF FAIL`, 25 passed; mutants, ir, slack, clocks failed |
-| `spurge_cls` | top-S3: `SIGNOFF FAIL`, 23 passed; drc failed; ir, slack, clocks, electrical, levels open | `SIGNOFF FAIL`, 24 passed; ir, drc, slack, clocks, electrical, levels failed |
+| `cls_slice` | slice-S10 at `cf744cb`: `SIGNOFF OPEN`, 26 passed; ir, drc, slack open | slice-S11 at `fc97529`: `SIGNOFF FAIL`, 26 passed; ir, drc, slack failed |
+| `spurge_cls` | top-S4 at `b5f1bef`: stopped by the out-of-memory killer after 49 minutes, no verdict | top-S5 at `b5f1bef`: `SIGNOFF FAIL`, 23 passed; ir, drc, slack, clocks, electrical, levels, record failed |
 
-Both databases of release 1.0 carry the slot table fault of the run record
-Response Tag Overwritten in a Full Slice, so release 1.0 must not be
-integrated as it stands. The slice with the fix (slice-E7) was judged by run
-slice-S9 at commit `b871e42`: `SIGNOFF FAIL`, 23 passed; ir, drc, record
-(the committed figures were slice-S5's, since updated) and two pending rows
-that nothing failed under any longer (clocks, electrical, since removed)
-failed; slack open. The top has not been built on it.
+The record check of top-S5 failed because `runs/signoff.csv` held top-S3's
+setup figure; the file now holds top-S5's figures. The own checks on the
+released databases passed for scan shift, four-state outputs, gating, SLVT
+share, SRAM enables and the power ratios, and failed for flat timing, the
+clock over both levels and IR over both levels (`runs/closure5.rst`,
+section 4). The views were built by `make handoff-views` from the sign-off copies of
+the databases in the folders of slice-S10 and top-S4, which the rule checks
+against the flow's final databases before writing. The own checks read the
+same copies, and `make check-ir` read top-S5's IR solution, since top-S4 was
+stopped before its IR step. `make signoff handoff` builds the release from a
+clean checkout.
 
-The own checks on the released databases passed for scan shift, four-state
-outputs, gating, SLVT share, SRAM enables and the power ratios, and failed for
-flat timing, the clock over both levels and IR over both levels
-(`runs/own_checks.rst`, section 6). Every pending row and its figure stands
-in `signoff/pending`. The views were built by `make handoff-views` from the
-databases that slice-S5 and top-S3 judged, and `make signoff handoff` builds
-the release from a clean checkout.
+Release 1.0 (commits `4802168` and `5004398`, runs slice-S5, slice-S6,
+top-S3) carries the slot table fault of the run record Response Tag
+Overwritten in a Full Slice and must not be integrated.
 
 ## Use
 

@@ -75,7 +75,7 @@ every path through them, and their power, are estimates.
 | SLVT share of cells | <= 32% | 0% of 265,689 cells | `make check-slvt` on slice-E7 and top-W |
 | No SRAM enabled without an access | every cycle, three loads | 0 of 25 macros in each of the workload, quarter and idle runs | `make check-sram-enable` on slice-E7 and top-W |
 | No unknown control output after reset | none | none in 1,857 cycles | `make check-xprop` at commit `b5f1bef` |
-| CI on a clean clone, empty HOME | about 17 min | 19 min 43 s at commit `fc97529`, on a machine busy with the top's detailed route; 13 min 48 s at `0af73af` | `make -j3 ci` |
+| CI on a clean clone, empty HOME | about 17 min | 13 min 25 s at commit `5462a21`; 19 min 43 s at `fc97529` on a machine busy with the top's detailed route | `make -j3 ci` |
 
 ## Closed and open
 

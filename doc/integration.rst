@@ -424,8 +424,8 @@ The requester must keep the tags of its outstanding requests distinct and match
 responses by tag, because responses leave in any order. It must hold
 ``req_valid`` and the request stable until the transfer. It may hold
 ``rsp_ready`` low for any time without losing a response, but a slice that
-holds a response then stops its write commands after seven more, so a long
-hold also delays memory writes and any drain.
+holds a response then stops its write commands after at most seven more, so a
+long hold also delays memory writes and any drain.
 
 
 10. Supply and bumps
@@ -500,10 +500,6 @@ missed are given in the table below, with their figures. Each stands in
 |                                        | written into slot 63, whose response then left with that tag while its   |
 |                                        | own request got none. Both release databases carry it. The RTL is fixed  |
 |                                        | and the slice was built again (run slice-S9), but the top has not been   |
-+----------------------------------------+--------------------------------------------------------------------------+
-| Write commands ahead of a response     | The documents give a waiting response the output word after seven write  |
-|                                        | commands in a row. The RTL sends eight when the eighth is requested in   |
-|                                        | the cycle of the seventh grant, and fewer when the writes come with gaps |
 +----------------------------------------+--------------------------------------------------------------------------+
 | Slice IR                               | 0.681% on VDD at full load (limit 0.5%), at                              |
 |                                        | ``u_slot_table.u_flag_gate.u_icg`` (run slice-S5). The slice built with  |

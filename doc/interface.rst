@@ -426,10 +426,18 @@ cover the rule, or says that none does.
 |                            |                                                            | (``region_move``)    |
 +----------------------------+------------------------------------------------------------+----------------------+
 | Response and commands of   | They share the slice's output word. Write commands go      | ``control`` (at      |
-| one slice                  | ahead of a waiting response, and after seven in a row the  | least seven sent,    |
-|                            | response takes the next turn. A requester that holds       | then a ``DIR_BASE``  |
-|                            | ``rsp_ready`` low therefore stops that slice's write       | drain)               |
-|                            | commands after seven more, and with them any drain         |                      |
+| one slice                  | ahead of a waiting response, but at most seven of them are | least seven sent,    |
+|                            | granted between the cycle in which the response begins to  | then a ``DIR_BASE``  |
+|                            | wait and its grant. Exactly seven are granted when the     | drain). The bound of |
+|                            | slice holds that many and is granted at most every second  | seven is not checked |
+|                            | cycle, for example while two or more slices have write     |                      |
+|                            | commands waiting. Granted back to back, a slice may run    |                      |
+|                            | out of write data read from staging, and the response then |                      |
+|                            | takes the next turn early. A response that has taken its   |                      |
+|                            | turn keeps the word until it is granted, so a requester    |                      |
+|                            | that holds ``rsp_ready`` low with the response port full   |                      |
+|                            | stops that slice's write commands after at most seven      |                      |
+|                            | more, and with them any drain                              |                      |
 +----------------------------+------------------------------------------------------------+----------------------+
 | Write response and its     | The response is sent once the command has been granted to  | none checks this     |
 | command                    | the command port. It can leave before the command          | order                |

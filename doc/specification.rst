@@ -283,13 +283,16 @@ requests when its request queue is full, when it has no free staging slot, or
 when its return buffer could not take another return.
 
 The output stage holds one word for ``dout``. When a write command and a
-response are both waiting, the write command goes first, and a response gets
-the stage after seven write commands in a row. A response that has already
-raised ``rsp_req`` keeps the stage until it is granted, so later write commands
-wait behind it. Write commands free the staging
-slots and command-queue entries that new requests need, so serving them first
-keeps the slice accepting at full load. A read command carries no data and can
-leave together with a response.
+response both wait for it, the write command goes first. A waiting response is
+offered once seven write commands of its slice have been granted since it began
+to wait, or earlier, in the first cycle in which the slice has no write command
+ready (one whose data has been read from the staging buffer). A response that
+has raised ``rsp_req`` keeps the stage until it is granted, so later write
+commands wait behind it. Write commands free the staging slots and
+command-queue entries that new requests need, so serving them first keeps the
+slice accepting at full load. A read command carries no data and can leave
+together with a response. The rule as seen at the ports is given in Spurge-CLS
+Interface, section 8.
 
 The aligner is one 512-bit rotator by 0 to 7 granules with byte masking. A
 write rotates its block up to its granule and forms the byte mask. A read

@@ -327,6 +327,7 @@ module cls_output_stage
   logic [2:0]            data_amount;
   logic [7:0]            data_keep;
   logic                  conflict;
+  logic                  run_six;
   logic                  favor_response;
   logic [2:0]            write_run;
   logic                  grant;
@@ -452,10 +453,15 @@ module cls_output_stage
 
   // A write command and a response need dout in the same cycle. The command
   // goes first, because commands that back up hold the queue's credits and
-  // stop classify, while a waiting response only holds its slot. After seven
-  // write commands in a row a response gets the next turn.
-  assign conflict       = (command_count_next != 2'd0) & command_write_next & (response_count_next != 2'd0);
-  assign favor_response = &write_run;
+  // stop classify, while a waiting response only holds its slot. A waiting
+  // response takes the word once seven write commands have been granted
+  // since it began to wait, or as soon as no write command is ready.
+  assign conflict = (command_count_next != 2'd0) & command_write_next & (response_count_next != 2'd0);
+
+  // The seventh grant is seen in its own cycle, from a term of register
+  // state and one gate on the grant.
+  assign run_six        = (write_run == 3'd6) & command_word_head.write & (response_count != 2'd0);
+  assign favor_response = ((&write_run) & ~rsp_grant) | (run_six & cmd_grant);
 
   // A request stays up until it is granted, so that the round-robin
   // arbiters at the top see every slice in its turn.
@@ -542,9 +548,9 @@ module cls_output_stage
       data_source    <= rsp_req_next ? response_source_next : command_source_next;
       data_amount    <= rsp_req_next ? response_amount_next : command_amount_next;
       data_keep      <= rsp_req_next ? response_keep_next   : command_keep_next;
-      if (rsp_grant) begin
+      if (rsp_grant | (response_count == 2'd0)) begin
         write_run <= 3'd0;
-      end else if (cmd_grant & command_word_head.write & ~favor_response) begin
+      end else if (cmd_grant & command_word_head.write) begin
         write_run <= write_run + 3'd1;
       end
       if (want_command & want_response & ~response_held & fetch) begin
@@ -679,6 +685,8 @@ module cls_output_stage
       assert (!(rsp_grant && !rsp_req));
       assert (!(cmd_grant && !cmd_req));
       assert (!(rsp_req && cmd_req && command_word_head.write));
+      // no eighth write command while a response waits
+      assert (!((&write_run) && cmd_grant && command_word_head.write && (response_count != 2'd0)));
     end
   end
 

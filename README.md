@@ -103,12 +103,6 @@ Open, each with its figure in `signoff/pending`:
 - the clock distribution of the top and over both levels, which was not
   redesigned. The slice's own clock items pass since its gate copies are
   sized at the tree's stage (slice-S9).
-- the turn of a slice's write commands against a waiting response. The
-  documents say a response gets the output word after seven write commands
-  in a row, but the RTL lets an eighth through when it is requested in the
-  cycle of the seventh grant, and a slice alone lets the response in after
-  three (`runs/mutants.rst`, section 7). Either the RTL or the documents
-  must change.
 - IR: the slice's 0.529% at a tree buffer beside the low staging macro, and
   the top's 2.04% on VDD. The top's slews on 312 pins, and two DRC markers of
   V1.S.2 at each level, not traced.

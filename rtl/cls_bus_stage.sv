@@ -12,6 +12,7 @@ module cls_bus_stage #(
   input  logic             reset_sync_n,
   input  logic             scan_en,
   input  logic             grant,
+  output logic             granted,
   input  logic [WIDTH-1:0] word,
   input  logic [WIDTH-1:0] upstream,
   output logic [WIDTH-1:0] downstream
@@ -34,6 +35,14 @@ module cls_bus_stage #(
     .scan_mode (scan_mode),
     .d         (reset_sync_n),
     .q         (rst_n)
+  );
+
+  // The slice gets a copy of its own, beside its pins, so that the arbiter
+  // and the slice's use of the grant fall in different cycles.
+  cls_copy_register u_slice_copy (
+    .clk (clk),
+    .d   (grant & rst_n),
+    .q   (granted)
   );
 
   for (genvar i = 0; i < COPIES; i++) begin : g_select

@@ -42,6 +42,7 @@ module cls_output_stage
   output logic                       staged_taken,
 
   // return buffer entries
+  input  logic                       return_held,
   input  logic [1:0]                 return_present,
   input  logic [1:0][SLOT_BITS-1:0]  return_slot,
   input  logic [1:0][TAG_BITS-1:0]   return_tag,
@@ -191,6 +192,9 @@ module cls_output_stage
   logic                 fetched_index;
   logic                 second_fetched;
   logic                 second_index;
+  logic [1:0]           stage_release;
+  logic [1:0]           stage_may_release;
+  logic [1:0]           stage_free;
   logic                 free_any;
   logic                 free_index;
   logic                 want_head;
@@ -208,8 +212,12 @@ module cls_output_stage
     assign stage_loading[k] = stage_state[k] == STAGE_LOADING;
   end
 
-  assign free_any      = (stage_state[0] == STAGE_FREE) | (stage_state[1] == STAGE_FREE);
-  assign free_index    = stage_state[0] != STAGE_FREE;
+  // A register whose word is granted now can be read into at once, because
+  // its word reached dout in the cycle of the offer.
+  assign stage_free[0] = (stage_state[0] == STAGE_FREE) | stage_release[0];
+  assign stage_free[1] = (stage_state[1] == STAGE_FREE) | stage_release[1];
+  assign free_any      = |stage_free;
+  assign free_index    = ~stage_free[0];
 
   // the command behind the head is read early so that write commands can
   // leave back to back
@@ -220,8 +228,8 @@ module cls_output_stage
 
   // A second staging register goes to a response only while no write command
   // waits for one, so that commands are not held behind the response port.
-  assign response_held = ((stage_state[0] != STAGE_FREE) & ~stage_is_command[0])
-                       | ((stage_state[1] != STAGE_FREE) & ~stage_is_command[1]);
+  assign response_held = (~stage_free[0] & ~stage_is_command[0])
+                       | (~stage_free[1] & ~stage_is_command[1]);
 
   assign fetch_command  = fetch_allowed & free_any & want_command
                         & (~want_response | response_held | ~favor_fetch_response);
@@ -252,15 +260,19 @@ module cls_output_stage
     word_t                word;
     logic [DATA_BITS-1:0] hold;
 
+    // The gate opens on every register that may be read into, because a
+    // grant can free one in the cycle of the read.
     cls_clock_gate u_word_gate (
       .clk         (clk),
-      .enable      ((fetch & (free_index == 1'(k))) | ~rst_n),
+      .enable      ((stage_state[k] == STAGE_FREE) | stage_may_release[k] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (word_clk)
     );
 
     always_ff @(posedge word_clk) begin
-      word <= fetch_word;
+      if (fetch & (free_index == 1'(k))) begin
+        word <= fetch_word;
+      end
     end
 
     cls_clock_gate u_hold_gate (
@@ -312,27 +324,39 @@ module cls_output_stage
   logic                  push_zero;
   logic                  stage_index;
   logic                  return_index;
-  logic                  command_write_next;
+  command_entry_t        command_offered;
+  response_entry_t       response_offered;
   logic                  command_new_next;
-  logic                  response_new_next;
-  source_t               command_source_next;
-  source_t               response_source_next;
-  logic [2:0]            command_amount_next;
-  logic [2:0]            response_amount_next;
-  logic [7:0]            command_keep_next;
-  logic [7:0]            response_keep_next;
+  logic                  command_new_behind;
+  logic                  command_write_next;
+  logic                  command_write_behind;
+  logic                  command_more;
+  logic                  command_more_write;
+  logic                  response_more;
+  logic                  response_waits;
+  logic                  offered_write;
+  logic                  write_ready;
+  logic                  write_allowed;
+  logic                  seventh_pending;
   logic                  cmd_req_next;
   logic                  rsp_req_next;
+  logic                  cmd_offer;
+  logic                  rsp_offer;
+  logic                  cmd_offer_last;
+  logic                  rsp_offer_last;
+  logic                  cmd_kept;
+  logic                  rsp_kept;
+  logic                  held;
+  logic                  held_next;
+  logic                  rsp_turn;
+  logic                  rsp_turn_last;
+  logic                  offered_write_last;
+  logic [2:0]            write_run;
+  logic [2:0]            write_run_next;
   source_t               data_source;
   logic [2:0]            data_amount;
   logic [7:0]            data_keep;
-  logic                  conflict;
-  logic                  run_six;
-  logic                  favor_response;
-  logic [2:0]            write_run;
-  logic                  grant;
 
-  assign grant         = rsp_grant | cmd_grant;
   assign command_tail  = command_head ^ command_count[0];
   assign response_tail = response_head ^ response_count[0];
 
@@ -340,10 +364,11 @@ module cls_output_stage
   assign return_index = ~return_present[0];
 
   assign command_ready  = command_valid & (~command_write | head_fetched);
-  // A return is offered straight from its buffer only to an empty response
-  // queue. Otherwise it would hold the buffer while the response port is
-  // busy, and a full buffer stops write requests.
-  assign return_ready   = (|return_present) & (response_count == 2'd0);
+  // A return is offered straight from its buffer only to a response queue
+  // that is empty or loses its last word now. Otherwise it would hold the
+  // buffer while the response port is busy, and a full buffer stops write
+  // requests.
+  assign return_ready   = (|return_present) & ((response_count == 2'd0) | ((response_count == 2'd1) & rsp_grant));
   assign response_ready = (|(stage_has & ~stage_command)) | return_ready | zero_valid;
 
   assign push_command  = (command_count != 2'd2) & command_ready;
@@ -427,9 +452,15 @@ module cls_output_stage
     end
   end
 
+  // A returned word can enter as the grant arrives, so this gate opens on
+  // every source that may push and the entries load on push_response.
+  logic response_open;
+
+  assign response_open = (|(stage_has & ~stage_command)) | return_held | zero_valid;
+
   cls_clock_gate u_response_queue_gate (
     .clk         (clk),
-    .enable      (push_response | ~rst_n),
+    .enable      (response_open | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (response_queue_clk)
   );
@@ -446,54 +477,81 @@ module cls_output_stage
   assign command_word_head  = command_queue[command_head];
   assign response_word_head = response_queue[response_head];
 
+  for (genvar k = 0; k < 2; k++) begin : g_release
+    localparam source_t STAGE_SOURCE = (k == 0) ? SOURCE_STAGE0 : SOURCE_STAGE1;
+
+    assign stage_may_release[k] = (cmd_offer_last & (command_word_head.source == STAGE_SOURCE))
+                                | (rsp_offer_last & (response_word_head.source == STAGE_SOURCE));
+    assign stage_release[k]     = (cmd_grant & (command_word_head.source == STAGE_SOURCE))
+                                | (rsp_grant & (response_word_head.source == STAGE_SOURCE));
+  end
+
+  // A grant answers the offer of the previous cycle. The word offered now is
+  // therefore the one behind any word taken now.
   assign command_count_next  = command_count + 2'(push_command) - 2'(cmd_grant);
   assign response_count_next = response_count + 2'(push_response) - 2'(rsp_grant);
   assign command_head_next   = command_head ^ cmd_grant;
   assign response_head_next  = response_head ^ rsp_grant;
 
-  // A write command and a response need dout in the same cycle. The command
-  // goes first, because commands that back up hold the queue's credits and
-  // stop classify, while a waiting response only holds its slot. A waiting
-  // response takes the word once seven write commands have been granted
-  // since it began to wait, or as soon as no write command is ready.
-  assign conflict = (command_count_next != 2'd0) & command_write_next & (response_count_next != 2'd0);
+  assign command_offered  = command_queue[command_head_next];
+  assign response_offered = response_queue[response_head_next];
 
-  // The seventh grant is seen in its own cycle, from a term of register
-  // state and one gate on the grant.
-  assign run_six        = (write_run == 3'd6) & command_word_head.write & (response_count != 2'd0);
-  assign favor_response = ((&write_run) & ~rsp_grant) | (run_six & cmd_grant);
+  // A refused word stays offered while both request lines are low, because
+  // the top keeps it eligible then and dout still holds it. The top keeps
+  // the same state from its own registered choice.
+  assign cmd_kept  = cmd_offer_last & ~cmd_grant & ~cmd_req & ~rsp_req;
+  assign rsp_kept  = rsp_offer_last & ~rsp_grant & ~cmd_req & ~rsp_req;
+  assign cmd_offer = cmd_req | cmd_kept;
+  assign rsp_offer = rsp_req | rsp_kept;
 
-  // A request stays up until it is granted, so that the round-robin
-  // arbiters at the top see every slice in its turn.
+  // next command and the one behind it, either of them arriving now
+  assign command_new_next     = push_command & (command_tail == command_head_next);
+  assign command_new_behind   = push_command & (command_tail != command_head_next);
+  assign command_write_next   = command_new_next ? command_new.write : command_queue[command_head_next].write;
+  assign command_write_behind = command_new_behind ? command_new.write : command_queue[~command_head_next].write;
+
+  // A line may be raised in the next cycle beside a word offered now only
+  // while a second word stands behind it, because the grant for the first
+  // is seen only then. Either word may then be offered.
+  assign command_more       = cmd_offer ? (command_count_next == 2'd2) : (command_count_next != 2'd0);
+  assign command_more_write = command_write_next | (cmd_offer & command_write_behind);
+  assign response_more      = rsp_offer ? (response_count_next == 2'd2) : (response_count_next != 2'd0);
+
+  // Turn of the output word. Write commands go first, because commands that
+  // back up hold the queue's credits and stop classify, while a waiting
+  // response only holds its slot. A waiting response is offered in every
+  // cycle without a write command to offer. It takes its turn after seven
+  // write grants, or when no write command was offered in the previous
+  // cycle, and once refused in its turn it keeps the word until granted.
+  // A response refused beside a write offered in the previous cycle does not
+  // keep it, because that write may have been refused too and still goes
+  // first. The seventh grant is awaited, so that the count is exact.
+  assign response_waits  = response_count_next != 2'd0;
+  assign offered_write   = cmd_offer & command_offered.write;
+  assign write_ready     = command_more & command_more_write;
+  assign write_run_next  = (rsp_grant | (response_count == 2'd0)) ? 3'd0
+                         : write_run + 3'(cmd_grant & command_word_head.write);
+  assign rsp_turn        = ~rsp_req | ~offered_write_last;
+  assign held_next       = ~rsp_grant & (held | (rsp_offer_last & rsp_turn_last));
+  assign write_allowed   = ~held_next & (~response_waits | ({1'b0, write_run_next} + 4'(offered_write) < 4'd7));
+  assign seventh_pending = response_waits & offered_write & (write_run_next == 3'd6);
+
+  // A read command needs no dout, so it may be offered beside a response.
   always_comb begin
-    if (!conflict) begin
-      cmd_req_next = command_count_next != 2'd0;
-      rsp_req_next = response_count_next != 2'd0;
-    end else if (cmd_req & ~cmd_grant) begin
+    if (write_ready & write_allowed) begin
       cmd_req_next = 1'b1;
       rsp_req_next = 1'b0;
-    end else if (rsp_req & ~rsp_grant) begin
-      cmd_req_next = 1'b0;
-      rsp_req_next = 1'b1;
     end else begin
-      cmd_req_next = ~favor_response;
-      rsp_req_next = favor_response;
+      cmd_req_next = command_more & ~command_more_write;
+      rsp_req_next = response_more & ~seventh_pending;
     end
   end
 
   // With both requests up the command is a read, so dout follows the
-  // response whichever of the two is granted. The selects for dout are
-  // registered with the requests to keep them off the data path.
-  assign command_new_next  = push_command & (command_tail == command_head_next);
-  assign response_new_next = push_response & (response_tail == response_head_next);
-
-  assign command_source_next  = command_new_next  ? command_new.source  : command_queue[command_head_next].source;
-  assign command_amount_next  = command_new_next  ? command_new.amount  : command_queue[command_head_next].amount;
-  assign command_keep_next    = command_new_next  ? command_new.keep    : command_queue[command_head_next].keep;
-  assign command_write_next   = command_new_next  ? command_new.write   : command_queue[command_head_next].write;
-  assign response_source_next = response_new_next ? response_new.source : response_queue[response_head_next].source;
-  assign response_amount_next = response_new_next ? response_new.amount : response_queue[response_head_next].amount;
-  assign response_keep_next   = response_new_next ? response_new.keep   : response_queue[response_head_next].keep;
+  // response.
+  assign data_source = rsp_req ? response_offered.source : command_offered.source;
+  assign data_amount = rsp_req ? response_offered.amount : command_offered.amount;
+  assign data_keep   = rsp_req ? response_offered.keep   : command_offered.keep;
 
   // ==========================================================================
   // Control
@@ -501,10 +559,17 @@ module cls_output_stage
 
   logic control_clk;
 
-  // the grants reach only this gate, the drive gates and the flops below
+  logic control_open;
+
+  // The grants come from the top's registers and reach no gate enable. The
+  // gate opens while a request is up or a word was offered in the previous
+  // cycle, which covers every cycle that can bring a grant.
+  assign control_open = push_command | response_open | cmd_req | rsp_req | cmd_offer_last | rsp_offer_last
+                      | (fetch_allowed & (want_command | want_response)) | (|stage_loading);
+
   cls_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (push_command | push_response | grant | fetch | (|stage_loading) | ~rst_n),
+    .enable      (control_open | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
@@ -529,9 +594,11 @@ module cls_output_stage
       response_head        <= 1'b0;
       rsp_req              <= 1'b0;
       cmd_req              <= 1'b0;
-      data_source          <= SOURCE_NONE;
-      data_amount          <= 3'd0;
-      data_keep            <= 8'h00;
+      rsp_offer_last       <= 1'b0;
+      cmd_offer_last       <= 1'b0;
+      rsp_turn_last        <= 1'b0;
+      offered_write_last   <= 1'b0;
+      held                 <= 1'b0;
       write_run            <= 3'd0;
       favor_fetch_response <= 1'b0;
       head_fetched         <= 1'b0;
@@ -539,20 +606,18 @@ module cls_output_stage
       stage_state[0]       <= STAGE_FREE;
       stage_state[1]       <= STAGE_FREE;
     end else begin
-      command_count  <= command_count_next;
-      response_count <= response_count_next;
-      command_head   <= command_head_next;
-      response_head  <= response_head_next;
-      cmd_req        <= cmd_req_next;
-      rsp_req        <= rsp_req_next;
-      data_source    <= rsp_req_next ? response_source_next : command_source_next;
-      data_amount    <= rsp_req_next ? response_amount_next : command_amount_next;
-      data_keep      <= rsp_req_next ? response_keep_next   : command_keep_next;
-      if (rsp_grant | (response_count == 2'd0)) begin
-        write_run <= 3'd0;
-      end else if (cmd_grant & command_word_head.write) begin
-        write_run <= write_run + 3'd1;
-      end
+      command_count      <= command_count_next;
+      response_count     <= response_count_next;
+      command_head       <= command_head_next;
+      response_head      <= response_head_next;
+      cmd_req            <= cmd_req_next;
+      rsp_req            <= rsp_req_next;
+      cmd_offer_last     <= cmd_offer;
+      rsp_offer_last     <= rsp_offer;
+      rsp_turn_last      <= rsp_turn;
+      offered_write_last <= offered_write;
+      held               <= held_next;
+      write_run          <= write_run_next;
       if (want_command & want_response & ~response_held & fetch) begin
         favor_fetch_response <= ~favor_fetch_response;
       end
@@ -570,11 +635,10 @@ module cls_output_stage
         end
       end
       for (int k = 0; k < 2; k++) begin
-        if ((cmd_grant && (command_word_head.source == ((k == 0) ? SOURCE_STAGE0 : SOURCE_STAGE1)))
-         || (rsp_grant && (response_word_head.source == ((k == 0) ? SOURCE_STAGE0 : SOURCE_STAGE1)))) begin
-          stage_state[k] <= STAGE_FREE;
-        end else if (fetch && (free_index == 1'(k))) begin
+        if (fetch && (free_index == 1'(k))) begin
           stage_state[k] <= STAGE_LOADING;
+        end else if (stage_release[k]) begin
+          stage_state[k] <= STAGE_FREE;
         end else if ((push_command && command_write && (fetched_index == 1'(k)))
                   || (push_stage && (stage_index == 1'(k)))) begin
           stage_state[k] <= STAGE_QUEUED;
@@ -617,9 +681,11 @@ module cls_output_stage
     .data_out (aligned)
   );
 
+  // Every offered word is driven in the next cycle, granted or not, and the
+  // stage under the slice captures it there when the grant arrives.
   cls_clock_gate u_dout_gate (
     .clk         (clk),
-    .enable      (grant | ~rst_n),
+    .enable      (cmd_req | rsp_req | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (dout_clk)
   );
@@ -630,40 +696,40 @@ module cls_output_stage
 
   cls_clock_gate u_command_gate (
     .clk         (clk),
-    .enable      (cmd_grant | ~rst_n),
+    .enable      (cmd_req | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (command_clk)
   );
 
-  logic [7:0] head_mask;
+  logic [7:0] offered_mask;
 
-  assign head_mask = command_word_head.mask;
+  assign offered_mask = command_offered.mask;
 
   always_ff @(posedge command_clk) begin
-    cmd_write <= command_word_head.write;
-    cmd_addr  <= {command_word_head.base, command_word_head.frame, 6'd0};
-    cmd_slot  <= command_word_head.slot;
+    cmd_write <= command_offered.write;
+    cmd_addr  <= {command_offered.base, command_offered.frame, 6'd0};
+    cmd_slot  <= command_offered.slot;
     for (int i = 0; i < 8; i++) begin
-      cmd_mask[8*i +: 8] <= {8{head_mask[i]}};
+      cmd_mask[8*i +: 8] <= {8{offered_mask[i]}};
     end
   end
 
   cls_clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (rsp_grant | ~rst_n),
+    .enable      (rsp_req | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );
 
   always_ff @(posedge response_clk) begin
-    rsp_class  <= response_word_head.size;
-    rsp_tag    <= response_word_head.tag;
-    rsp_status <= response_word_head.status;
+    rsp_class  <= response_offered.size;
+    rsp_tag    <= response_offered.tag;
+    rsp_status <= response_offered.status;
   end
 
   cls_clock_gate u_granted_gate (
     .clk         (clk),
-    .enable      (grant | granted_write | granted_response | ~rst_n),
+    .enable      (cmd_offer_last | rsp_offer_last | granted_write | granted_response | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (granted_clk)
   );
@@ -682,23 +748,21 @@ module cls_output_stage
 
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(rsp_grant && !rsp_req));
-      assert (!(cmd_grant && !cmd_req));
-      assert (!(rsp_req && cmd_req && command_word_head.write));
+      // a grant answers an offer of the previous cycle
+      assert (!(rsp_grant && !rsp_offer_last));
+      assert (!(cmd_grant && !cmd_offer_last));
+      // an offered word is held, apart from any word taken now
+      assert (!rsp_req || (response_count > 2'(rsp_grant)));
+      assert (!cmd_req || (command_count > 2'(cmd_grant)));
+      // a write command never shares dout with a response
+      assert (!(rsp_req && cmd_req && command_offered.write));
       // no eighth write command while a response waits
       assert (!((&write_run) && cmd_grant && command_word_head.write && (response_count != 2'd0)));
-    end
-  end
-
-  // the registered dout selects follow the word offered
-  always @(posedge clk) begin
-    if (rst_n && rsp_req) begin
-      assert ((data_source == response_word_head.source) && (data_amount == response_word_head.amount)
-              && (data_keep == response_word_head.keep));
-    end
-    if (rst_n && cmd_req && !rsp_req) begin
-      assert ((data_source == command_word_head.source) && (data_amount == command_word_head.amount)
-              && (data_keep == command_word_head.keep));
+      // the control registers change only inside their gate's opening
+      assert (control_open || ((cmd_req_next == cmd_req) && (rsp_req_next == rsp_req)
+                               && (cmd_offer_last == cmd_offer) && (rsp_offer_last == rsp_offer)
+                               && (offered_write_last == offered_write)
+                               && (held_next == held) && (write_run_next == write_run)));
     end
   end
 
@@ -706,8 +770,11 @@ module cls_output_stage
   // Status
   // ==========================================================================
 
+  // A lone response offered in the previous cycle is counted as leaving, so
+  // that returns behind it keep the direct path. The choice uses registers
+  // only, because it comes before staging reads.
   assign command_pending = (|stage_command) | (command_count != 2'd0);
-  assign response_busy   = response_count != 2'd0;
+  assign response_busy   = (response_count == 2'd2) | ((response_count == 2'd1) & ~rsp_offer_last);
 
   assign pending = (command_count != 2'd0) | (response_count != 2'd0)
                  | (stage_state[0] != STAGE_FREE) | (stage_state[1] != STAGE_FREE)

@@ -144,7 +144,7 @@ module cls_return_buffer
   end
 
   assign spare_drain = |spare;
-  assign present     = is_ready & ~queued & ~forced_drain & ~spare & {2{~|queued}};
+  assign present     = is_ready & ~queued & ~forced_drain & ~spare & {2{~|(queued & ~release_entry)}};
   assign drain       = forced_drain | spare;
   assign drain_write = |(drain & (is_ready | (is_new & {2{check_ok}})));
   assign drain_slot  = entry_slot[drain[1]];

@@ -1,6 +1,6 @@
 // ============================================================================
 // cls_round_robin.sv
-// One-hot round-robin arbiter with registered priority masks
+// One-hot arbiter, least recently granted first
 // ============================================================================
 
 module cls_round_robin #(
@@ -9,6 +9,7 @@ module cls_round_robin #(
   input  logic               clk,
   input  logic               rst_n,
   input  logic [SOURCES-1:0] request,
+  input  logic [SOURCES-1:0] quiet,
   input  logic               room,
   output logic [SOURCES-1:0] grant
 );
@@ -22,27 +23,38 @@ module cls_round_robin #(
   logic [PRIORITY_BITS-1:0] ahead_next;
   logic [PRIORITY_BITS-1:0] ahead_reset;
 
-  // Grant
-  for (genvar k = 0; k < SOURCES; k++) begin : g_grant
-    assign grant[k] = room & request[k] & ~|(request & ahead[SOURCES*k +: SOURCES]);
+  // A source refused in the previous cycle stays a requester while its
+  // quiet input is high, because it then holds the word that it offered.
+  logic [SOURCES-1:0] refused;
+  logic [SOURCES-1:0] offered;
+
+  assign offered = request | (refused & quiet);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refused <= '0;
+    end else begin
+      refused <= offered & ~grant;
+    end
   end
 
-  // Rotation past the granted source
+  // Grant
+  for (genvar k = 0; k < SOURCES; k++) begin : g_grant
+    assign grant[k] = room & offered[k] & ~|(offered & ahead[SOURCES*k +: SOURCES]);
+  end
+
+  // The granted source drops behind every other, and the others keep their
+  // order. A slice's offer can lapse for a cycle while it offers a word of
+  // the other kind, and a rotation past the granted source could then leave
+  // it behind sources that were granted after it.
   for (genvar k = 0; k < SOURCES; k++) begin : g_mask
     for (genvar j = 0; j < SOURCES; j++) begin : g_bit
-      logic [SOURCES-1:0] passes;
-
-      for (genvar i = 0; i < SOURCES; i++) begin : g_source
-        // after a grant to i the order starts at i + 1
-        if ((j - i - 1 + 2 * SOURCES) % SOURCES < (k - i - 1 + 2 * SOURCES) % SOURCES) begin : g_ahead
-          assign passes[i] = grant[i];
-        end else begin : g_behind
-          assign passes[i] = 1'b0;
-        end
-      end
-
       assign ahead_reset[SOURCES*k+j] = (j < k);
-      assign ahead_next[SOURCES*k+j]  = |passes;
+      if (j == k) begin : g_self
+        assign ahead_next[SOURCES*k+j] = 1'b0;
+      end else begin : g_other
+        assign ahead_next[SOURCES*k+j] = grant[k] | (~grant[j] & ahead[SOURCES*k+j]);
+      end
     end
   end
 

@@ -10,6 +10,7 @@ module cls_rsp_arbiter
   input  logic                rst_n,
 
   input  logic [3:0]          slice_request,
+  input  logic [3:0]          slice_quiet,
   input  logic                own_valid,
   input  logic [TAG_BITS-1:0] own_tag,
   input  logic [1:0]          own_status,
@@ -34,6 +35,7 @@ module cls_rsp_arbiter
     .clk     (clk),
     .rst_n   (rst_n),
     .request ({own_valid, slice_request}),
+    .quiet   ({1'b0, slice_quiet}),
     .room    (room),
     .grant   (grant)
   );

@@ -572,6 +572,7 @@ module cls_slice
     .staged_size      (staged_size),
     .staged_granule   (staged_granule),
     .staged_taken     (staged_taken),
+    .return_held      (return_pending),
     .return_present   (return_present),
     .return_slot      (return_slot),
     .return_tag       (return_tag),

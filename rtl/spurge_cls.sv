@@ -165,12 +165,14 @@ module spurge_cls
   logic [DATA_BITS-1:0] ret_data;
 
   logic [3:0]               slice_rsp_req;
+  logic [3:0]               slice_rsp_choice;
   logic [3:0]               slice_rsp_grant;
   logic [3:0][1:0]          slice_rsp_class;
   logic [3:0][TAG_BITS-1:0] slice_rsp_tag;
   logic [3:0][1:0]          slice_rsp_status;
 
   logic [3:0]                    slice_cmd_req;
+  logic [3:0]                    slice_cmd_choice;
   logic [3:0]                    slice_cmd_grant;
   logic [3:0]                    slice_cmd_write;
   logic [3:0][MEM_ADDR_BITS-1:0] slice_cmd_addr;
@@ -178,6 +180,11 @@ module spurge_cls
   logic [3:0][SLOT_BITS-1:0]     slice_cmd_slot;
 
   logic [3:0][DATA_BITS-1:0] slice_dout;
+
+  // a slice with both request lines low keeps dout and its fields
+  logic [3:0] slice_quiet;
+
+  assign slice_quiet = ~slice_rsp_req & ~slice_cmd_req;
 
   // --------------------------------------------------------------------------
   // Slice clocks
@@ -575,17 +582,20 @@ module spurge_cls
     .clk           (clk),
     .rst_n         (response_pins_reset_n),
     .slice_request (slice_rsp_req),
+    .slice_quiet   (slice_quiet),
     .own_valid     (own_valid),
     .own_tag       (own_tag),
     .own_status    (own_status),
     .room          (response_room),
-    .slice_grant   (slice_rsp_grant),
+    .slice_grant   (slice_rsp_choice),
     .own_taken     (own_taken),
     .word_granted  (response_granted),
     .own_fields    (own_fields)
   );
 
-  // The chain runs from the east end to the port at the west end.
+  // The arbiter's choice enters a slice only as the registered copy in the
+  // slice's own stage, one cycle after the offer that it answers. The chain
+  // runs from the east end to the port at the west end.
   assign response_chain[4] = '0;
 
   for (genvar k = 0; k < 4; k++) begin : g_response_stage
@@ -597,7 +607,8 @@ module spurge_cls
       .scan_mode    (scan_mode),
       .reset_sync_n (core_reset_sync_n),
       .scan_en      (scan_en),
-      .grant        (slice_rsp_grant[k]),
+      .grant        (slice_rsp_choice[k]),
+      .granted      (slice_rsp_grant[k]),
       .word         ({slice_dout[k], slice_rsp_class[k], slice_rsp_tag[k], slice_rsp_status[k]}),
       .upstream     (response_chain[k+1]),
       .downstream   (response_chain[k])
@@ -638,8 +649,9 @@ module spurge_cls
     .clk     (clk),
     .rst_n   (command_pins_reset_n),
     .request (slice_cmd_req),
+    .quiet   (slice_quiet),
     .room    (command_room),
-    .grant   (slice_cmd_grant)
+    .grant   (slice_cmd_choice)
   );
 
   // The chain runs from the west end to the port at the east end. Each stage
@@ -657,7 +669,8 @@ module spurge_cls
       .scan_mode    (scan_mode),
       .reset_sync_n (core_reset_sync_n),
       .scan_en      (scan_en),
-      .grant        (slice_cmd_grant[k]),
+      .grant        (slice_cmd_choice[k]),
+      .granted      (slice_cmd_grant[k]),
       .word         ({slice_dout[k], slice_cmd_write[k], slice_cmd_addr[k][MEM_ADDR_BITS-1:6], 6'd0,
                       slice_cmd_mask[k], 2'(k), slice_cmd_slot[k]}),
       .upstream     (command_chain[k]),
@@ -672,7 +685,7 @@ module spurge_cls
     .rst_n         (command_pins_reset_n),
     .reset_async_n (command_pins_reset_n),
     .scan_en       (scan_en),
-    .word_granted  (|slice_cmd_grant),
+    .word_granted  (|slice_cmd_choice),
     .word          (command_chain[4]),
     .room          (command_room),
     .empty         (command_empty),

@@ -57,28 +57,22 @@ set_load 10 [all_outputs]
 # ----------------------------------------------------------------------------
 
 # The top places a register beside every slice pin, so each budget splits one
-# period between that register and the slice (share, and ps in func).
+# period between that register and the slice (share, and ps in func). The
+# grants come from the copies in the top's bus stages and take the input
+# budget.
 #   inputs   0.40  470  top flop, repeated wire to the pin, and the spread
 #                       between the two levels' mean clock arrivals
-#   grants   0.60  706  the top's round-robin arbiter also lies between its
-#                       request registers and the pin, while the slice uses a
-#                       grant only at a clock-gate enable and a few flops
 #   outputs  0.40  470  wire from the pin to the top's capture register
 set input_share  0.40
-set grant_share  0.60
 set output_share 0.40
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set grants [get_ports {rsp_grant cmd_grant}]
-set data_inputs [get_ports -filter "direction == input" {in_* ret_* rst_n scan_*}]
+set data_inputs [get_ports -filter "direction == input" {in_* ret_* *_grant rst_n scan_*}]
 
 set_input_delay {*}$outside -max [expr {$input_share * $period}] $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
-
-set_input_delay {*}$outside -max [expr {$grant_share * $period}] $grants
-set_input_delay {*}$outside -min 0 $grants
 
 set_output_delay {*}$outside -max [expr {$output_share * $period}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

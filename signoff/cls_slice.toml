@@ -70,18 +70,7 @@ model = ["tb/sram/fakeram7_256x34.v"]
 # ----------------------------------------------------------------------------
 
 # Every slice port meets a top register within reach, so the top leaves the
-# slice 60% of the cycle on its side. The grants come from the arbiters at the
-# strip's ends through combinational round robin, so they take 0.70 ns.
-
-[[timing.port]]
-name     = ["rsp_grant", "cmd_grant"]
-modes    = ["func"]
-input_ns = [0.0, 0.70]
-
-[[timing.port]]
-name     = ["rsp_grant", "cmd_grant"]
-modes    = ["shift"]
-input_ns = [0.0, 6.0]
+# slice 60% of the cycle on its side. The grants are such registers too.
 
 [[timing.port]]
 name      = "*"

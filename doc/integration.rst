@@ -283,9 +283,10 @@ no path in ``func``. ``scan_en`` and ``scan_mode`` are held by case analysis in
 both modes (section 6). The sign-off configuration holds the same budgets, and
 the scan ports to 470 ps each way in ``func``.
 
-The slice's budgets are internal to the block: 470 ps on its inputs and outputs
-and 706 ps on ``rsp_grant`` and ``cmd_grant`` in ``func``, and 4 ns (6 ns on the
-grants) in ``shift``, from the slice's mean register clock arrival.
+The slice's budgets are internal to the block: 470 ps on every input and
+output in ``func``, ``rsp_grant`` and ``cmd_grant`` included, and 4 ns in
+``shift``, from the slice's mean register clock arrival. The grants come from
+registers in the top's bus stages, like the slice's other inputs.
 
 
 5. Resets
@@ -483,7 +484,9 @@ limit. The supply figures are given in the table below.
 
 The items that the sign-off runs and the project's own checks still list as
 missed are given in the table below, with their figures. Each stands in
-``signoff/pending``.
+``signoff/pending``. The timing figures of both levels come from runs on the
+RTL before the grants were registered (run record Registered Grant), and
+neither level has been placed again since.
 
 +----------------------------------------+--------------------------------------------------------------------------+
 | Item                                   | Figure and cause                                                         |

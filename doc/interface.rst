@@ -414,30 +414,32 @@ cover the rule, or says that none does.
 | Return with no outstanding | Dropped and counted in ``DROPPED`` for slice               | ``control``          |
 | read                       | ``mret_tag[7:6]``, saturating at 255                       |                      |
 +----------------------------+------------------------------------------------------------+----------------------+
-| Response port              | Five sources (four slices and the router) take turns round | ``control``          |
-|                            | robin. None is lost while ``rsp_ready`` is low. The router |                      |
-|                            | stops accepting requests before its own queue could        |                      |
-|                            | overflow                                                   |                      |
+| Response port              | Five sources (four slices and the router) take turns, the  | ``control``          |
+|                            | one served least recently first. None is lost while        |                      |
+|                            | ``rsp_ready`` is low. The router stops accepting requests  |                      |
+|                            | before its own queue could overflow                        |                      |
 +----------------------------+------------------------------------------------------------+----------------------+
-| Memory command port        | The four slices take turns round robin. Within a slice,    | every test, with     |
-|                            | commands leave in the order formed, and across slices the  | ``mcmd_ready`` held  |
-|                            | order is free                                              | low in ``remap`` and |
+| Memory command port        | The four slices take turns, the one served least recently  | every test, with     |
+|                            | first. Within a slice, commands leave in the order formed, | ``mcmd_ready`` held  |
+|                            | and across slices the order is free                        | low in ``remap`` and |
 |                            |                                                            | ``cases``            |
 |                            |                                                            | (``region_move``)    |
 +----------------------------+------------------------------------------------------------+----------------------+
-| Response and commands of   | They share the slice's output word. Write commands go      | ``control`` (at      |
-| one slice                  | ahead of a waiting response, but at most seven of them are | least seven sent,    |
-|                            | granted between the cycle in which the response begins to  | then a ``DIR_BASE``  |
-|                            | wait and its grant. Exactly seven are granted when the     | drain). The bound of |
-|                            | slice holds that many and is granted at most every second  | seven is not checked |
-|                            | cycle, for example while two or more slices have write     |                      |
-|                            | commands waiting. Granted back to back, a slice may run    |                      |
-|                            | out of write data read from staging, and the response then |                      |
-|                            | takes the next turn early. A response that has taken its   |                      |
-|                            | turn keeps the word until it is granted, so a requester    |                      |
-|                            | that holds ``rsp_ready`` low with the response port full   |                      |
-|                            | stops that slice's write commands after at most seven      |                      |
-|                            | more, and with them any drain                              |                      |
+| Response and commands of   | They share the slice's output word, and write commands go  | ``control`` (at      |
+| one slice                  | first. Between the cycle in which a response of the slice  | least seven sent,    |
+|                            | begins to wait and its grant, at most seven write commands | then a ``DIR_BASE``  |
+|                            | of the slice are granted. While the response port refuses  | drain). The bound of |
+|                            | it, exactly seven are granted when the slice holds that    | seven is not checked |
+|                            | many write commands formed before it began to wait and no  |                      |
+|                            | request or read return reaches the slice meanwhile, and no |                      |
+|                            | further write command until it is taken. It takes its turn |                      |
+|                            | earlier only in a cycle that follows one in which the      |                      |
+|                            | slice offered no write command, while no write command is  |                      |
+|                            | ready to leave. A response refused in its turn keeps the   |                      |
+|                            | word, so write commands formed later wait behind it. A     |                      |
+|                            | requester that holds ``rsp_ready`` low with the response   |                      |
+|                            | port full therefore stops that slice's write commands      |                      |
+|                            | after at most seven more, and with them any drain          |                      |
 +----------------------------+------------------------------------------------------------+----------------------+
 | Write response and its     | The response is sent once the command has been granted to  | none checks this     |
 | command                    | the command port. It can leave before the command          | order                |
@@ -569,29 +571,31 @@ the slice's ``clk``.
 +--------------------+-----+------+---------------------------------------------------------------+
 | ``ret_data``       | in  | 512  | Returned frame                                                |
 +--------------------+-----+------+---------------------------------------------------------------+
-| ``rsp_req``        | out | 1    | A response is waiting. From a flop                            |
+| ``rsp_req``        | out | 1    | A response is offered in this cycle. From a flop              |
 +--------------------+-----+------+---------------------------------------------------------------+
-| ``rsp_grant``      | in  | 1    | Response taken at this edge                                   |
+| ``rsp_grant``      | in  | 1    | The response offered in the previous cycle is taken. From a   |
+|                    |     |      | register at the top                                           |
 +--------------------+-----+------+---------------------------------------------------------------+
-| ``rsp_class``      | out | 2    | Class of the granted response                                 |
+| ``rsp_class``      | out | 2    | Class of the response offered in the previous cycle           |
 +--------------------+-----+------+---------------------------------------------------------------+
-| ``rsp_tag``        | out | 8    | Tag of the granted response                                   |
+| ``rsp_tag``        | out | 8    | Tag of that response                                          |
 +--------------------+-----+------+---------------------------------------------------------------+
-| ``rsp_status``     | out | 2    | Status of the granted response                                |
+| ``rsp_status``     | out | 2    | Status of that response                                       |
 +--------------------+-----+------+---------------------------------------------------------------+
-| ``cmd_req``        | out | 1    | A command is waiting. From a flop                             |
+| ``cmd_req``        | out | 1    | A command is offered in this cycle. From a flop               |
 +--------------------+-----+------+---------------------------------------------------------------+
-| ``cmd_grant``      | in  | 1    | Command taken at this edge                                    |
+| ``cmd_grant``      | in  | 1    | The command offered in the previous cycle is taken. From a    |
+|                    |     |      | register at the top                                           |
 +--------------------+-----+------+---------------------------------------------------------------+
-| ``cmd_write``      | out | 1    | Write of the granted command                                  |
+| ``cmd_write``      | out | 1    | Write of the command offered in the previous cycle            |
 +--------------------+-----+------+---------------------------------------------------------------+
-| ``cmd_addr``       | out | 40   | Address of the granted command                                |
+| ``cmd_addr``       | out | 40   | Address of that command                                       |
 +--------------------+-----+------+---------------------------------------------------------------+
-| ``cmd_mask``       | out | 64   | Byte mask of the granted command                              |
+| ``cmd_mask``       | out | 64   | Byte mask of that command                                     |
 +--------------------+-----+------+---------------------------------------------------------------+
-| ``cmd_slot``       | out | 6    | Slot of the granted command                                   |
+| ``cmd_slot``       | out | 6    | Slot of that command                                          |
 +--------------------+-----+------+---------------------------------------------------------------+
-| ``dout``           | out | 512  | Data of the granted response or command                       |
+| ``dout``           | out | 512  | Data of the response or command offered in the previous cycle |
 +--------------------+-----+------+---------------------------------------------------------------+
 | ``active``         | out | 1    | A clock edge could change a slice register other than through |
 |                    |     |      | ``in_valid`` or ``ret_valid``                                 |
@@ -613,13 +617,21 @@ The slice follows these rules.
   ``in_page``, gets no response and ends with ``init_done``.
 - The top has already selected the slice by ``mret_tag[7:6]``, and the slice
   takes every return.
-- The output stage holds one word. It raises both ``rsp_req`` and ``cmd_req``
-  only when it holds a response and a read command, whose ``dout`` is
-  don't-care, so ``dout`` always carries the response. A grant comes only while the
-  matching request line is high and is combinational from the top's arbiter.
-  The word is taken at that edge, and in the next cycle the slice drives
-  ``dout`` and the granted fields from flops. It may raise a request line again
-  in that cycle, so one word a cycle can leave a slice.
+- A request line high in cycle N offers a word. In cycle N+1 the slice drives
+  that word's ``dout`` and fields from flops, taken or not, and the top's grant
+  for it arrives, also from a flop. The stage under the slice captures the
+  word at the end of N+1 when it is granted. A grant comes only in the cycle
+  after an offer.
+- A refused word stays offered while both request lines are low, and
+  ``dout`` and the fields keep it. The top's arbiters count such a slice as
+  requesting on the line that was refused, and may grant it then.
+- A line is high in two consecutive cycles only while the slice holds a second
+  word of that kind. The second offer carries the first word if it was refused
+  and the second if it was taken, so words of one kind leave in order and none
+  leaves twice.
+- Both lines are high together only when the command is a read, whose
+  ``dout`` is don't-care, so ``dout`` always carries the response. One word a
+  cycle can leave a slice.
 - The top uses ``active`` for the slice's clock gate, ``busy`` for the drain,
   ``init_done`` to set the mapped bit and ``return_dropped`` for the
   ``DROPPED`` count.

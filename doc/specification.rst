@@ -18,8 +18,9 @@ and 25 SRAM macros. The limits in this document are the specification's.
 
 The RTL was frozen at commit ``76ec1f6``. Every later RTL change has a reason
 from a report, a review or a failing test, written in its commit and in a run
-record. The last is commit ``fdb95b3``, the slot table fix of the run record
-Response Tag Overwritten in a Full Slice.
+record. The last two are the count of seven write commands of commit
+``fda6159`` and the registered grant that follows it, both in the run record
+Registered Grant.
 
 
 1. Addressing and storage
@@ -229,12 +230,18 @@ request. If it has waited 16 cycles it forces a one-cycle gap in request
 acceptance.
 
 The response arbiter stands at the west end of the strip and the command
-arbiter at the east end. Each grants one source a cycle, round robin, from the
-sources' registered request lines. The response arbiter has a fifth source, the
-router's own response queue. Each bus runs along the strip as a chain of OR
-stages, one under each slice. In the cycle after its grant, the granted slice's
-word is captured by the stage under that slice, and in the next cycle the
-captured word crosses the strip into the port register. An idle stage holds
+arbiter at the east end. Each chooses one source a cycle from the sources'
+registered request lines, the source chosen least recently first. The response
+arbiter has a fifth source, the router's own response queue. A slice refused in
+one cycle stays a requester in the next while both its request lines are low,
+because it then still drives the refused word (section 3.2). Each bus runs
+along the strip as a chain of OR stages, one under each slice. Each stage
+registers the choice of its slice, and that register drives the slice's
+``rsp_grant`` or ``cmd_grant``, so the grant reaches a slice one cycle after
+the choice and no arbiter logic shares a cycle with the slice's use of it. In
+the cycle after the choice, the chosen slice's word is captured by the stage
+under that slice, and in the next cycle the captured word crosses the strip
+into the port register. An idle stage holds
 zeros, because its register is cleared in the cycle after each word. Each
 output port holds four words: the port register and a queue of three entries.
 Every arriving word is written into the queue, and a word that goes on to the
@@ -282,17 +289,35 @@ straight to the aligner and does not use the staging buffer. The slice refuses
 requests when its request queue is full, when it has no free staging slot, or
 when its return buffer could not take another return.
 
-The output stage holds one word for ``dout``. When a write command and a
-response both wait for it, the write command goes first. A waiting response is
-offered once seven write commands of its slice have been granted since it began
-to wait, or earlier, in the first cycle in which the slice has no write command
-ready (one whose data has been read from the staging buffer). A response that
-has raised ``rsp_req`` keeps the stage until it is granted, so later write
-commands wait behind it. Write commands free the staging slots and
-command-queue entries that new requests need, so serving them first keeps the
-slice accepting at full load. A read command carries no data and can leave
-together with a response. The rule as seen at the ports is given in Spurge-CLS
-Interface, section 8.
+The output stage holds one word for ``dout``. A request line (``cmd_req`` or
+``rsp_req``) raised in a cycle offers a word, and the slice loads that word into
+its drive registers at the end of the cycle, so it drives ``dout`` and the
+word's fields in the next cycle whether or not the word is taken. The grant for
+the offer arrives in that next cycle, and the slice then retires the word. The
+offers follow the rules below.
+
+1. A refused word stays offered while the slice raises neither request line,
+   because the drive registers still hold it.
+2. A line is raised in the cycle after an offer of the same kind only while a
+   second word of that kind waits behind the offered one. That offer carries
+   the first word if it was refused and the second if it was taken.
+3. Both lines are raised together only when the command is a read, which needs
+   no ``dout``. ``dout`` then carries the response.
+4. When a write command and a response both wait, the write command goes
+   first. The response is offered in the cycles that carry no write command.
+5. A response takes its turn once seven write commands of its slice have been
+   granted since it began to wait, or when the slice offered no write command
+   in the previous cycle. No write command is offered after the seventh until
+   the response is granted, and the response waits for the seventh grant
+   before it is offered.
+6. A response refused in its turn keeps the word until it is granted, so later
+   write commands wait behind it. A response refused in the cycle after a
+   write command was offered does not keep it.
+
+Write commands free the staging slots and command-queue entries that new
+requests need, so serving them first keeps the slice accepting at full load.
+The rules as seen at the ports are given in Spurge-CLS Interface, sections 8
+and 9.
 
 The aligner is one 512-bit rotator by 0 to 7 granules with byte masking. A
 write rotates its block up to its granule and forms the byte mask. A read
@@ -396,9 +421,11 @@ from acceptance to ``mcmd_valid`` is 10 cycles.
 +-------+------------------------------------------------------------------------------+
 | 5     | S3 command queue entry. A read needs no staging read                         |
 +-------+------------------------------------------------------------------------------+
-| 6     | ``cmd_req`` from the output register, at the command arbiter, and granted    |
+| 6     | ``cmd_req`` from the output register, chosen by the command arbiter. The     |
+|       | slice loads the command into its drive registers                             |
 +-------+------------------------------------------------------------------------------+
-| 7     | The slice's command stage captures the word under the slice                  |
+| 7     | The grant reaches the slice from the stage's register, and the stage         |
+|       | captures the command under the slice                                         |
 +-------+------------------------------------------------------------------------------+
 | 8     | The captured word crosses the strip into the port register                   |
 +-------+------------------------------------------------------------------------------+
@@ -406,7 +433,9 @@ from acceptance to ``mcmd_valid`` is 10 cycles.
 +-------+------------------------------------------------------------------------------+
 
 The worst case meets the limit with no cycle to spare, so any further stage
-on the command path breaks it. An idle slice's clock stops with its phase
+on the command path breaks it. The grant's register adds none, because the
+slice drives every offered word in the cycle after the offer, the cycle in
+which the grant arrives. An idle slice's clock stops with its phase
 held, so reads that follow one another after idle gaps all take 10 cycles.
 
 The page loop takes 6 cycles against the limit of 6.
@@ -611,7 +640,13 @@ while a request or an init waits, and its base gate in the cycle after a
 directory read or while an init is awaited. The ready pins (``mcmd_ready``, ``rsp_ready``), the slices'
 ``init_done`` and their ``in_ready`` then reach only load multiplexers in front
 of the registers, whose path is timed against the registers' own clock rather
-than the earlier clock of the gate. Each register loads exactly as it did with
+than the earlier clock of the gate. The same holds for the grants inside a
+slice. The output stage's drive gates open on its own request registers, its
+control gate while a request is up or a word was offered in the previous
+cycle, its staging-word gates while the register is free or its word was
+offered, and its response-queue gate while a source of responses holds one.
+``rsp_grant`` and ``cmd_grant`` then reach only load multiplexers, the queue
+pointers and the offer logic. Each register loads exactly as it did with
 the gate alone, except the router's skid entry. It loads at every opening of
 its gate, and a word that it did not have to keep is never used, because
 ``skid_live`` stays low. An assertion beside each gate checks that every load

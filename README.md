@@ -90,8 +90,9 @@ released databases; CI under its aim.
 Open, each with its figure in `signoff/pending`:
 
 - setup at both levels. The top's worst paths are the slices' grant round
-  trips (-619.3 ps). A grant that the slice takes from a register is the
-  next change, at both levels. The slice misses by 6.7 ps on 5 endpoints.
+  trips (-619.3 ps). The RTL now registers each grant at the top and opens
+  no slice gate on it (`runs/registered_grant.rst`), but neither level has
+  been placed again since. The slice misses by 6.7 ps on 5 endpoints.
 - hold: the slice's input hold on `ret_data` (-9.0 ps at FF), and the top's
   scan paths between bus stages (-66.3 ps) and `rsp_data` output hold. An
   ECO stage on the routed top (run top-E1) repaired hold and slew, but it

@@ -473,3 +473,73 @@ then refuses requests in cycles where the design would accept them. The
 specification states when the slice refuses requests but not how soon the
 buffer empties, and the bench cannot see the buffer at the ports, so no
 check was tried.
+
+
+8. Registered grant
+===================
+
+The RTL of the registered grant (run record Registered Grant) changes the
+output stage and the arbiters, so the draw moved at both levels.
+``make check-rtl JOBS=4`` ran the lock, design, bench and mutant checks at both
+levels on that RTL, with no bench change. The counts are given in the table
+below.
+
+==========  =======  ==========  ========
+Level       Draw     Caught      Bar
+==========  =======  ==========  ========
+cls_slice   all      26 of 30    26 of 30
+cls_slice   control  17 of 20    14 of 20
+spurge_cls  all      26 of 30    26 of 30
+spurge_cls  control  16 of 20    14 of 20
+==========  =======  ==========  ========
+
+``make coverage JOBS=4`` on the same RTL reached 615 of 620 lines (99.2%) and
+274 of 278 branches (98.6%) at the slice, and 1,016 of 1,025 lines (99.1%) and
+451 of 458 branches (98.5%) at the top, against 90% each.
+
+The survivors are listed in the table below. Those marked new sit in logic
+that this change added or rewrote.
+
+======  ==========  ========================================================  =====
+Number  Level       Mutant                                                    New
+======  ==========  ========================================================  =====
+2       cls_slice   ``ret_valid`` stuck at 1 in the return buffer's gate
+                    enable
+17      cls_slice   ``~stage_free[1] & ~stage_is_command[1]`` inverted in     yes
+                    ``response_held``
+18      cls_slice   ``stage_state[k] == STAGE_LOADING`` stuck at 0 in
+                    ``stage_has``
+23      cls_slice   ``second_valid`` of the command queue stuck at 0
+92      cls_slice   ``command_write_behind`` stuck at 1                       yes
+99      cls_slice   ``count == 5'd0`` stuck at 0 in the command queue's
+                    ``bypass``
+100     cls_slice   ``classify_mask[33]`` inverted in the slot table
+9       spurge_cls  ``spare_want[1]`` stuck at 0 in the return buffer of
+                    slice 3
+14      spurge_cls  reset copy of response stage 3 stuck released
+27      spurge_cls  ``write_data[75]`` of pointer bank 0 inverted
+32      spurge_cls  ``written_mask[25]`` inverted in the slot table of
+                    slice 1
+93      spurge_cls  ``~ctl_reset_n`` stuck at 0 in the control port's gate
+96      spurge_cls  ``rsp_turn_last`` stuck at 1 in slice 3                   yes
+103     spurge_cls  ``if (drained)`` inverted in ``window_update``
+105     spurge_cls  ``response_waits`` stuck at 0 in ``seventh_pending`` of    yes
+                    slice 0
+======  ==========  ========================================================  =====
+
+Mutants 96 and 105 change only how many write commands leave ahead of a
+waiting response. With 96 every refused response keeps the word, so a slice
+may stop after fewer than seven, and with 105 a response may be offered while
+the seventh write command still waits for its grant. The bench checks at
+least seven only where the response port has room, so a check of the count
+of seven (Spurge-CLS Interface, section 8) would be needed to catch them.
+Mutant 92 makes the word behind every offered command count as a write, so a
+read command and a response are no longer offered together in that case.
+Mutant 17 lets a second staging register take a response while a write
+command waits. Both change only when words leave, which the bench does not
+bound. The other survivors sit in logic that this change did not touch.
+Those on the places traced in sections 2 to 7 (the return buffer's spare
+request, the reset copy of a response stage, the control port's access gate,
+``window_update``, ``second_valid`` and ``STAGE_LOADING`` in ``stage_has``)
+keep the reasons given there, and the rest (slice 2, 99 and 100, top 27 and
+32) were not traced.

@@ -336,6 +336,7 @@ module cls_output_stage
   logic                  response_waits;
   logic                  offered_write;
   logic                  write_ready;
+  logic                  command_waits;
   logic                  write_allowed;
   logic                  seventh_pending;
   logic                  cmd_req_next;
@@ -522,16 +523,18 @@ module cls_output_stage
   // response only holds its slot. A waiting response is offered in every
   // cycle without a write command to offer. It takes its turn after seven
   // write grants, or when no write command was offered in the previous
-  // cycle, and once refused in its turn it keeps the word until granted.
-  // A response refused beside a write offered in the previous cycle does not
-  // keep it, because that write may have been refused too and still goes
-  // first. The seventh grant is awaited, so that the count is exact.
+  // cycle and the slice holds no command, and once refused in its turn it
+  // keeps the word until granted. A response that only fills a gap between
+  // commands does not keep it, because a refusal at a busy response port
+  // would then hold back every command already formed. The seventh grant is
+  // awaited, so that the count is exact.
   assign response_waits  = response_count_next != 2'd0;
   assign offered_write   = cmd_offer & command_offered.write;
   assign write_ready     = command_more & command_more_write;
   assign write_run_next  = (rsp_grant | (response_count == 2'd0)) ? 3'd0
                          : write_run + 3'(cmd_grant & command_word_head.write);
-  assign rsp_turn        = ~rsp_req | ~offered_write_last;
+  assign command_waits   = command_valid | (command_count_next != 2'd0);
+  assign rsp_turn        = ~rsp_req | ~(offered_write_last | command_waits);
   assign held_next       = ~rsp_grant & (held | (rsp_offer_last & rsp_turn_last));
   assign write_allowed   = ~held_next & (~response_waits | ({1'b0, write_run_next} + 4'(offered_write) < 4'd7));
   assign seventh_pending = response_waits & offered_write & (write_run_next == 3'd6);

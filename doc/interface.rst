@@ -434,9 +434,9 @@ cover the rule, or says that none does.
 |                            | request or read return reaches the slice meanwhile, and no |                      |
 |                            | further write command until it is taken. It takes its turn |                      |
 |                            | earlier only in a cycle that follows one in which the      |                      |
-|                            | slice offered no write command, while no write command is  |                      |
-|                            | ready to leave. A response refused in its turn keeps the   |                      |
-|                            | word, so write commands formed later wait behind it. A     |                      |
+|                            | slice offered no write command, while no command of the    |                      |
+|                            | slice waits to leave. A response refused in its turn keeps |                      |
+|                            | the word, so write commands formed later wait behind it. A |                      |
 |                            | requester that holds ``rsp_ready`` low with the response   |                      |
 |                            | port full therefore stops that slice's write commands      |                      |
 |                            | after at most seven more, and with them any drain          |                      |

@@ -18,9 +18,9 @@ and 25 SRAM macros. The limits in this document are the specification's.
 
 The RTL was frozen at commit ``76ec1f6``. Every later RTL change has a reason
 from a report, a review or a failing test, written in its commit and in a run
-record. The last two are the count of seven write commands of commit
-``fda6159`` and the registered grant that follows it, both in the run record
-Registered Grant.
+record. The last three are the count of seven write commands of commit
+``fda6159``, the registered grant that follows it and the response turn of
+commit ``009bf3d``, all in the run record Registered Grant.
 
 
 1. Addressing and storage
@@ -307,12 +307,14 @@ offers follow the rules below.
    first. The response is offered in the cycles that carry no write command.
 5. A response takes its turn once seven write commands of its slice have been
    granted since it began to wait, or when the slice offered no write command
-   in the previous cycle. No write command is offered after the seventh until
-   the response is granted, and the response waits for the seventh grant
-   before it is offered.
-6. A response refused in its turn keeps the word until it is granted, so later
-   write commands wait behind it. A response refused in the cycle after a
-   write command was offered does not keep it.
+   in the previous cycle and holds no command in its command queue or output
+   stage. No write command is offered after the seventh until the response is
+   granted, and the response waits for the seventh grant before it is
+   offered.
+6. A response refused in its turn keeps the word until it is granted, so
+   write commands formed later wait behind it. A response refused outside its
+   turn does not keep it, so commands already formed are not held behind a
+   busy response port.
 
 Write commands free the staging slots and command-queue entries that new
 requests need, so serving them first keeps the slice accepting at full load.

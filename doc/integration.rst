@@ -283,9 +283,10 @@ no path in ``func``. ``scan_en`` and ``scan_mode`` are held by case analysis in
 both modes (section 6). The sign-off configuration holds the same budgets, and
 the scan ports to 470 ps each way in ``func``.
 
-The slice's budgets are internal to the block: 470 ps on its inputs and outputs
-and 706 ps on ``rsp_grant`` and ``cmd_grant`` in ``func``, and 4 ns (6 ns on the
-grants) in ``shift``, from the slice's mean register clock arrival.
+The slice's budgets are internal to the block: 470 ps on every input and
+output in ``func``, ``rsp_grant`` and ``cmd_grant`` included, and 4 ns in
+``shift``, from the slice's mean register clock arrival. The grants come from
+registers in the top's bus stages, like the slice's other inputs.
 
 
 5. Resets
@@ -424,8 +425,8 @@ The requester must keep the tags of its outstanding requests distinct and match
 responses by tag, because responses leave in any order. It must hold
 ``req_valid`` and the request stable until the transfer. It may hold
 ``rsp_ready`` low for any time without losing a response, but a slice that
-holds a response then stops its write commands after seven more, so a long
-hold also delays memory writes and any drain.
+holds a response then stops its write commands after at most seven more, so a
+long hold also delays memory writes and any drain.
 
 
 10. Supply and bumps
@@ -483,7 +484,9 @@ limit. The supply figures are given in the table below.
 
 The items that the sign-off runs and the project's own checks still list as
 missed are given in the table below, with their figures. Each stands in
-``signoff/pending``.
+``signoff/pending``. The timing figures of both levels come from runs on the
+RTL before the grants were registered (run record Registered Grant), and
+neither level has been placed again since.
 
 +----------------------------------------+--------------------------------------------------------------------------+
 | Item                                   | Figure and cause                                                         |
@@ -497,9 +500,9 @@ missed are given in the table below, with their figures. Each stands in
 +----------------------------------------+--------------------------------------------------------------------------+
 | Slice DRC                              | 2 markers of V1.S.2 left by the ECO's detailed route (run slice-S10)     |
 +----------------------------------------+--------------------------------------------------------------------------+
-| Write commands ahead of a response     | The documents give a waiting response the output word after seven write  |
-|                                        | commands in a row. The RTL sends eight when the eighth is requested in   |
-|                                        | the cycle of the seventh grant, and fewer when the writes come with gaps |
+| Write commands ahead of a response     | The release 1.1 databases send eight write commands ahead of a waiting   |
+|                                        | response when the eighth is requested in the cycle of the seventh grant. |
+|                                        | The RTL now sends exactly seven; not yet built into a database           |
 +----------------------------------------+--------------------------------------------------------------------------+
 | Top timing                             | Setup -515.6 ps at SS in ``func`` on 2,572 endpoints, on the grant round |
 |                                        | trips from the slices' requests through the arbiter into the slices'     |

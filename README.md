@@ -95,8 +95,9 @@ SS; CI, under its aim on an idle machine.
 Open, each with its figure in `signoff/pending`:
 
 - setup at both levels. The top's worst paths are the slices' grant round
-  trips (-515.6 ps in top-S5). A grant that the slice takes from a register
-  is the next change, at both levels. The slice misses by 6.7 ps on 5
+  trips (-515.6 ps in top-S5). The RTL now registers each grant at the top
+  and opens no slice gate on it (`runs/registered_grant.rst`); the databases
+  of release 1.1 predate that change. The slice misses by 6.7 ps on 5
   endpoints.
 - hold: the slice's input hold on `ret_data` (-9.0 ps at FF), the top's scan
   steps between flops of two clock gates (-52.4 ps at FF, -31.5 ps at TT;
@@ -106,12 +107,10 @@ Open, each with its figure in `signoff/pending`:
 - the clock distribution of the top and over both levels, which was not
   redesigned. The top's clock slew (329.5 ps) sits on a tree leaf net whose
   11 sinks span 124 um.
-- the turn of a slice's write commands against a waiting response. The
-  documents say a response gets the output word after seven write commands
-  in a row, but the RTL lets an eighth through when it is requested in the
-  cycle of the seventh grant, and a slice alone lets the response in after
-  three (`runs/mutants.rst`, section 7). Either the RTL or the documents
-  must change.
+- the databases of release 1.1 let an eighth write command ahead of a
+  waiting response when it is requested in the cycle of the seventh grant.
+  The RTL now gives the response the word after exactly seven
+  (`runs/registered_grant.rst`).
 - IR: the slice's 0.529% at a tree buffer beside the low staging macro, and
   the top's 2.10% on VDD. The top's slews on 293 pins, and two DRC markers of
   V1.S.2 at each level, not traced.

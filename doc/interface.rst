@@ -425,15 +425,15 @@ cover the rule, or says that none does.
 |                            |                                                            | ``cases``            |
 |                            |                                                            | (``region_move``)    |
 +----------------------------+------------------------------------------------------------+----------------------+
-| Response and commands of   | They share the slice's output word, and write commands go  | ``control`` (at      |
-| one slice                  | first. Between the cycle in which a response of the slice  | least seven sent,    |
-|                            | begins to wait and its grant, at most seven write commands | then a ``DIR_BASE``  |
-|                            | of the slice are granted. While the response port refuses  | drain). The bound of |
-|                            | it, exactly seven are granted when the slice holds that    | seven is not checked |
-|                            | many write commands formed before it began to wait and no  |                      |
-|                            | request or read return reaches the slice meanwhile, and no |                      |
-|                            | further write command until it is taken. It takes its turn |                      |
-|                            | earlier only in a cycle that follows one in which the      |                      |
+| Response and commands of   | They share the slice's output word, and write commands go  | ``control`` (exactly |
+| one slice                  | first. Between the cycle in which a response of the slice  | seven with one, two  |
+|                            | begins to wait and its grant, at most seven write commands | and four slices      |
+|                            | of the slice are granted. While the response port refuses  | sending, three then  |
+|                            | it, exactly seven are granted when the slice holds that    | none after an early  |
+|                            | many write commands formed before it began to wait and no  | turn, at most seven  |
+|                            | request or read return reaches the slice meanwhile, and no | under memory stalls, |
+|                            | further write command until it is taken. It takes its turn | then a ``DIR_BASE``  |
+|                            | earlier only in a cycle that follows one in which the      | drain)               |
 |                            | slice offered no write command, while no write command is  |                      |
 |                            | ready to leave. A response refused in its turn keeps the   |                      |
 |                            | word, so write commands formed later wait behind it. A     |                      |

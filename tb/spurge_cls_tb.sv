@@ -274,6 +274,10 @@ module spurge_cls_tb;
   bit                    count_returns       = 1'b0;
   int                    return_cycles       = 0;
 
+  // write commands of slices whose response waits at a full response port
+  bit [3:0]              bound_slices        = '0;
+  int                    bound_start   [4]   = '{default: 0};
+
   initial begin
     for (int tag = 0; tag < 256; tag++) begin
       tag_state[tag]       = TAG_FREE;
@@ -711,8 +715,14 @@ module spurge_cls_tb;
                        want.slice, latency));
       slice_read_seen[want.slice] = 1'b1;
     end
-    if (mcmd_write)
-      slice_writes[mcmd_tag[7:6]]++;
+    if (mcmd_write) begin
+      int slice;
+      slice = int'(mcmd_tag[7:6]);
+      slice_writes[slice]++;
+      if (bound_slices[slice] && slice_writes[slice] - bound_start[slice] > 7)
+        fail($sformatf("slice %0d sent write command %0d while its response waited at a full response port, at most 7 allowed",
+                       slice, slice_writes[slice] - bound_start[slice]));
+    end
 
     pending_commands.delete(match);
   endtask
@@ -1828,6 +1838,120 @@ module spurge_cls_tb;
     response_stall_percent = 20;
   endtask
 
+  // One read of each slice waits in the command port with mcmd_ready low and
+  // its return held, and router answers fill the response port with rsp_ready
+  // low. No word of a slice is then on its way to either port, and a
+  // response formed from here on waits in its slice until rsp_ready rises.
+  task automatic hold_both_ports();
+    memory_ready_low  = 1'b1;
+    memory_hold       = 1'b1;
+    response_hold_low = 1'b1;
+    for (int slice = 0; slice < 4; slice++)
+      push(OP_READ, line_address(16 + slice, 50), 2'd0, ST_OK);
+    for (int count = 0; count < 5; count++)
+      push(OP_READ, outside_address(0), 2'd0, ST_MISS);
+    wait_accepted();
+    wait_cycles(40);
+  endtask
+
+  // Each sending slice forms write commands, then answers a read of an
+  // invalid line, whose response waits at the full response port. Once
+  // mcmd_ready rises, every write command that the slice sends until
+  // rsp_ready rises was granted while that response waited. Later writes
+  // reach the slice 60 cycles after that. A negative want judges only the
+  // bound of seven, which check_command applies to each write of a sender.
+  task automatic writes_ahead_of_held_response(logic [3:0] senders, int formed, int later, int want,
+                                               int stall_percent = 0);
+    int sent;
+
+    memory_stall_percent   = 0;
+    response_stall_percent = 0;
+    wait_quiet();
+    hold_both_ports();
+
+    // write commands formed ahead of the response
+    for (int count = 0; count < formed; count++)
+      for (int slice = 0; slice < 4; slice++)
+        if (senders[slice])
+          push(OP_WRITE, line_address(16 + slice + 4 * (count % 8), 44 + count / 8), 2'($urandom_range(2)),
+               ST_OK);
+    wait_accepted();
+    wait_cycles(60);
+
+    // an invalid line, so a response and no command
+    for (int slice = 0; slice < 4; slice++)
+      if (senders[slice]) begin
+        if (model.pointer[16 + slice][56].valid)
+          fail($sformatf("line 56 of page %0d is valid, so the read would form a command", 16 + slice));
+        push(OP_READ, line_address(16 + slice, 56), 2'd0, ST_OK);
+      end
+    wait_accepted();
+    wait_cycles(30);
+
+    // memory takes commands again
+    foreach (bound_start[slice])
+      bound_start[slice] = slice_writes[slice];
+    bound_slices         = senders;
+    memory_stall_percent = stall_percent;
+    memory_ready_low     = 1'b0;
+    wait_cycles(60);
+
+    // writes that reach the slice while its response waits
+    for (int count = 0; count < later; count++)
+      for (int slice = 0; slice < 4; slice++)
+        if (senders[slice])
+          push(OP_WRITE, line_address(16 + slice + 4 * (count % 8), 46 + count / 8), 2'($urandom_range(2)),
+               ST_OK);
+    wait_accepted();
+    wait_cycles(200);
+
+    for (int slice = 0; slice < 4; slice++)
+      if (senders[slice]) begin
+        sent = slice_writes[slice] - bound_start[slice];
+        $display("slices %b, %0d writes formed and %0d later: slice %0d sent %0d while its response was held",
+                 senders, formed, later, slice, sent);
+        if (want >= 0 && sent != want)
+          fail($sformatf("slice %0d sent %0d write commands while its response was held (%0d formed ahead of it, %0d later), expected %0d",
+                         slice, sent, formed, later, want));
+      end
+    bound_slices = '0;
+
+    response_hold_low    = 1'b0;
+    memory_hold          = 1'b0;
+    memory_stall_percent = 0;
+    wait_quiet();
+  endtask
+
+  task automatic write_counts_at_held_response();
+    int formed;
+
+    for (int slice = 0; slice < 4; slice++)
+      push(OP_WRITE, line_address(16 + slice, 50), 2'd1, ST_OK);
+    wait_quiet();
+
+    // exactly seven, one slice at a time, two at a time and all four
+    for (int slice = 0; slice < 4; slice++)
+      writes_ahead_of_held_response(4'(1 << slice), 10, 0, 7);
+    writes_ahead_of_held_response(4'b0011, 10, 0, 7);
+    writes_ahead_of_held_response(4'b1100, 10, 0, 7);
+    writes_ahead_of_held_response(4'b1111, 10, 0, 7);
+
+    // Three write commands leave, the response then takes its turn early and
+    // keeps the word, so the six later writes stay in the slice.
+    for (int slice = 0; slice < 4; slice++)
+      writes_ahead_of_held_response(4'(1 << slice), 3, 6, 3);
+    writes_ahead_of_held_response(4'b1111, 3, 6, 3);
+
+    // bound of seven with memory stalls and later writes
+    for (int round = 0; round < 4; round++) begin
+      formed = $urandom_range(10);
+      writes_ahead_of_held_response(4'($urandom_range(15, 1)), formed, $urandom_range(14 - formed), -1, 50);
+    end
+
+    memory_stall_percent   = 20;
+    response_stall_percent = 20;
+  endtask
+
   task automatic test_control();
     logic [21:0] new_window;
     setup_pages(48);
@@ -1871,6 +1995,7 @@ module spurge_cls_tb;
     held_responses_and_writes();
     drain_behind_held_response();
     writes_behind_raised_response();
+    write_counts_at_held_response();
 
     // window write under traffic that misses both windows
     new_window = window ^ 22'h1111;

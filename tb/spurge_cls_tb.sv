@@ -277,6 +277,8 @@ module spurge_cls_tb;
   // write commands of slices whose response waits at a full response port
   bit [3:0]              bound_slices        = '0;
   int                    bound_start   [4]   = '{default: 0};
+  int                    bound_tag     [4]   = '{default: -1};
+  int                    bound_ahead   [4]   = '{default: -1};
 
   initial begin
     for (int tag = 0; tag < 256; tag++) begin
@@ -643,6 +645,12 @@ module spurge_cls_tb;
                      want.status, want.size, first_byte, rsp_data[127:0], want.data[127:0]));
     end
 
+    foreach (bound_tag[slice])
+      if (bound_tag[slice] == tag) begin
+        bound_ahead[slice] = slice_writes[slice] - bound_start[slice];
+        bound_tag[slice]   = -1;
+      end
+
     tag_state[tag] = TAG_FREE;
     outstanding    = outstanding - 1;
     response_count = response_count + 1;
@@ -719,8 +727,8 @@ module spurge_cls_tb;
       int slice;
       slice = int'(mcmd_tag[7:6]);
       slice_writes[slice]++;
-      if (bound_slices[slice] && slice_writes[slice] - bound_start[slice] > 7)
-        fail($sformatf("slice %0d sent write command %0d while its response waited at a full response port, at most 7 allowed",
+      if (bound_slices[slice] && bound_tag[slice] >= 0 && slice_writes[slice] - bound_start[slice] > 7)
+        fail($sformatf("slice %0d sent write command %0d while its response waited, at most 7 allowed",
                        slice, slice_writes[slice] - bound_start[slice]));
     end
 
@@ -1839,35 +1847,40 @@ module spurge_cls_tb;
   endtask
 
   // One read of each slice waits in the command port with mcmd_ready low and
-  // its return held, and router answers fill the response port with rsp_ready
-  // low. No word of a slice is then on its way to either port, and a
-  // response formed from here on waits in its slice until rsp_ready rises.
-  task automatic hold_both_ports();
+  // its return held, and router answers may fill the response port with
+  // rsp_ready low. No word of a slice is then on its way to a port.
+  task automatic hold_ports(bit responses);
     memory_ready_low  = 1'b1;
     memory_hold       = 1'b1;
-    response_hold_low = 1'b1;
+    response_hold_low = responses;
     for (int slice = 0; slice < 4; slice++)
       push(OP_READ, line_address(16 + slice, 50), 2'd0, ST_OK);
-    for (int count = 0; count < 5; count++)
-      push(OP_READ, outside_address(0), 2'd0, ST_MISS);
+    if (responses)
+      for (int count = 0; count < 5; count++)
+        push(OP_READ, outside_address(0), 2'd0, ST_MISS);
     wait_accepted();
     wait_cycles(40);
   endtask
 
   // Each sending slice forms write commands, then answers a read of an
-  // invalid line, whose response waits at the full response port. Once
-  // mcmd_ready rises, every write command that the slice sends until
-  // rsp_ready rises was granted while that response waited. Later writes
-  // reach the slice 60 cycles after that. A negative want judges only the
-  // bound of seven, which check_command applies to each write of a sender.
-  task automatic writes_ahead_of_held_response(logic [3:0] senders, int formed, int later, int want,
-                                               int stall_percent = 0);
+  // invalid line, whose response waits behind them. Once mcmd_ready rises,
+  // every write command that the slice sends until that response leaves was
+  // granted while it waited. Later writes reach the slice 60 cycles after
+  // that. A negative want judges only the bound of seven, which
+  // check_command applies to each write of a sender.
+  //
+  // With the response port held full the count runs until rsp_ready rises.
+  // With the port free, both ports move one word a cycle at the same delay
+  // from the grant, so no write granted after the response reaches mcmd_*
+  // ahead of it.
+  task automatic writes_ahead_of_response(logic [3:0] senders, int formed, int later, int want,
+                                          int stall_percent = 0, bit port_free = 1'b0);
     int sent;
 
     memory_stall_percent   = 0;
     response_stall_percent = 0;
     wait_quiet();
-    hold_both_ports();
+    hold_ports(!port_free);
 
     // write commands formed ahead of the response
     for (int count = 0; count < formed; count++)
@@ -1888,6 +1901,16 @@ module spurge_cls_tb;
     wait_accepted();
     wait_cycles(30);
 
+    // the response to watch in each sender
+    foreach (bound_tag[slice]) begin
+      bound_tag[slice]   = -1;
+      bound_ahead[slice] = -1;
+      foreach (tag_state[tag])
+        if (senders[slice] && tag_state[tag] == TAG_ACCEPTED && expected[tag].status == ST_OK &&
+            !expected[tag].has_command && expected[tag].index == 16 + slice)
+          bound_tag[slice] = tag;
+    end
+
     // memory takes commands again
     foreach (bound_start[slice])
       bound_start[slice] = slice_writes[slice];
@@ -1907,14 +1930,16 @@ module spurge_cls_tb;
 
     for (int slice = 0; slice < 4; slice++)
       if (senders[slice]) begin
-        sent = slice_writes[slice] - bound_start[slice];
-        $display("slices %b, %0d writes formed and %0d later: slice %0d sent %0d while its response was held",
-                 senders, formed, later, slice, sent);
+        sent = port_free ? bound_ahead[slice] : slice_writes[slice] - bound_start[slice];
+        $display("slices %b, %0d writes formed and %0d later, response port %s: slice %0d sent %0d ahead of its response",
+                 senders, formed, later, port_free ? "free" : "held", slice, sent);
         if (want >= 0 && sent != want)
-          fail($sformatf("slice %0d sent %0d write commands while its response was held (%0d formed ahead of it, %0d later), expected %0d",
-                         slice, sent, formed, later, want));
+          fail($sformatf("slice %0d sent %0d write commands ahead of its response (%0d formed ahead of it, %0d later, response port %s), expected %0d",
+                         slice, sent, formed, later, port_free ? "free" : "held", want));
       end
     bound_slices = '0;
+    foreach (bound_tag[slice])
+      bound_tag[slice] = -1;
 
     response_hold_low    = 1'b0;
     memory_hold          = 1'b0;
@@ -1931,21 +1956,28 @@ module spurge_cls_tb;
 
     // exactly seven, one slice at a time, two at a time and all four
     for (int slice = 0; slice < 4; slice++)
-      writes_ahead_of_held_response(4'(1 << slice), 10, 0, 7);
-    writes_ahead_of_held_response(4'b0011, 10, 0, 7);
-    writes_ahead_of_held_response(4'b1100, 10, 0, 7);
-    writes_ahead_of_held_response(4'b1111, 10, 0, 7);
+      writes_ahead_of_response(4'(1 << slice), 10, 0, 7);
+    writes_ahead_of_response(4'b0011, 10, 0, 7);
+    writes_ahead_of_response(4'b1100, 10, 0, 7);
+    writes_ahead_of_response(4'b1111, 10, 0, 7);
 
     // Three write commands leave, the response then takes its turn early and
     // keeps the word, so the six later writes stay in the slice.
     for (int slice = 0; slice < 4; slice++)
-      writes_ahead_of_held_response(4'(1 << slice), 3, 6, 3);
-    writes_ahead_of_held_response(4'b1111, 3, 6, 3);
+      writes_ahead_of_response(4'(1 << slice), 3, 6, 3);
+    writes_ahead_of_response(4'b1111, 3, 6, 3);
+
+    // With the response port free, the response is offered in the first
+    // cycle without a write command and may leave then, so only the bound
+    // of seven is judged.
+    writes_ahead_of_response(4'b0001, 10, 0, -1, 0, 1'b1);
+    writes_ahead_of_response(4'b0101, 10, 0, -1, 0, 1'b1);
+    writes_ahead_of_response(4'b1111, 10, 0, -1, 0, 1'b1);
 
     // bound of seven with memory stalls and later writes
     for (int round = 0; round < 4; round++) begin
       formed = $urandom_range(10);
-      writes_ahead_of_held_response(4'($urandom_range(15, 1)), formed, $urandom_range(14 - formed), -1, 50);
+      writes_ahead_of_response(4'($urandom_range(15, 1)), formed, $urandom_range(14 - formed), -1, 50);
     end
 
     memory_stall_percent   = 20;

@@ -1909,6 +1909,8 @@ module spurge_cls_tb;
         if (senders[slice] && tag_state[tag] == TAG_ACCEPTED && expected[tag].status == ST_OK &&
             !expected[tag].has_command && expected[tag].index == 16 + slice)
           bound_tag[slice] = tag;
+      if (senders[slice] && bound_tag[slice] < 0)
+        fail($sformatf("no response of slice %0d found waiting behind its write commands", slice));
     end
 
     // memory takes commands again

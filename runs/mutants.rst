@@ -543,3 +543,115 @@ request, the reset copy of a response stage, the control port's access gate,
 ``window_update``, ``second_valid`` and ``STAGE_LOADING`` in ``stage_has``)
 keep the reasons given there, and the rest (slice 2, 99 and 100, top 27 and
 32) were not traced.
+
+
+9. Count of seven
+=================
+
+The bench now checks how many write commands a slice sends while one of its
+responses waits (Spurge-CLS Interface, section 8, row "Response and commands
+of one slice"). Every case runs in ``test=control``. One read of each slice
+is parked in the command port with ``mcmd_ready`` low and its return held,
+and five router answers fill the response port with ``rsp_ready`` low, so no
+word of any slice is on its way to a port. The sending slices then form their
+write commands and answer a read of an invalid line, whose response waits
+behind them. Every write command that a sender sends after ``mcmd_ready``
+rises, until that response leaves, was granted while the response waited.
+The cases are listed in the table below.
+
+=================  ===========================================================
+Case               Check
+=================  ===========================================================
+Exactly seven      Ten write commands formed in each sender and no request
+                   after the response. Each sender sends exactly seven and no
+                   more until ``rsp_ready`` rises, with slices 0 to 3 alone,
+                   slices 0 and 1, slices 2 and 3, and all four sending
+Early turn         Three formed in each sender, and six more sent 60 cycles
+                   after ``mcmd_ready`` rises. Each sender sends exactly three,
+                   alone and with all four sending
+Response port      The same ten with ``rsp_ready`` high, one, two and four
+free               slices sending
+Stalls             Four rounds with random senders, 0 to 10 formed and up to
+                   14 in all, and ``mcmd_ready`` low in half of the cycles
+Bound of seven     In every case, the eighth write command of a sender before
+                   its response leaves fails the run at once
+=================  ===========================================================
+
+With the response port free, the response leaves in the first cycle in which
+its slice offers no write command, after 2 write commands with one slice
+sending and after 1 or 2 with more. Responses are offered in every cycle
+without a write command (Spurge-CLS Specification, section 3.2, rule 4), and
+the exact count of seven applies only while the port refuses the response,
+so those cases judge the bound alone. In the stalled rounds every sender sent
+the smaller of seven and the number formed, at seeds 1 to 16.
+
+Each check was shown to fail on an edited copy of ``cls_output_stage.sv``
+in the build folder, built with the bench of commit ``09dcb2b`` and run on
+``test=control`` at seed 1. The RTL in the repository was not changed. The
+results are given in the table below.
+
+==================================  ============================================
+Copy                                Result
+==================================  ============================================
+Count to eight (limits 8 and 7,     Every sender sends all ten, the bound fails
+the design's own assertion on the   at each eighth write command
+eighth grant removed, as the
+mutant flow removes assertions)
+Count to six (limits 6 and 5)       Every sender sends six, 12 errors
+No early turn (``rsp_turn`` tied    Each sender sends seven of three formed and
+to 0)                               six later, and the check of section 7
+                                    fails as well
+``seventh_pending`` without         Passes, as the design does
+``response_waits`` (mutant 105 in
+every slice)
+==================================  ============================================
+
+The runs reported, for example::
+
+    ERROR cycle 25179 (29609916): slice 0 sent write command 8 while its response waited at a full response port, at most 7 allowed
+    ERROR cycle 25423 (29898036): slice 0 sent 6 write commands while its response was held (10 formed ahead of it, 0 later), expected 7
+    ERROR cycle 28488 (33502476): slice 0 sent 7 write commands while its response was held (3 formed ahead of it, 6 later), expected 3
+
+``make check-rtl JOBS=2`` ran the lock, design, bench and mutant checks at
+both levels on commit ``b95e369``, and all passed. Commit ``09dcb2b`` alone
+gave the same counts. The counts before the change are those of section 8.
+They are given in the table below.
+
+==========  =======  ========  ========  ========  ===============================
+Level       Draw     Before    After     Bar       Newly caught
+==========  =======  ========  ========  ========  ===============================
+cls_slice   all      26 of 30  26 of 30  26 of 30
+cls_slice   control  17 of 20  17 of 20  14 of 20
+spurge_cls  all      26 of 30  26 of 30  26 of 30
+spurge_cls  control  16 of 20  17 of 20  14 of 20  96 (``test=control``)
+==========  =======  ========  ========  ========  ===============================
+
+Top mutants 6, 18, 20 and 97 were caught in the first of the two runs and
+hung in the second, on a loaded machine. Both count as caught.
+
+Mutant 96 (``rsp_turn_last`` stuck at 1 in slice 3) keeps every refused
+response, so slice 3 stops early. Its run reports::
+
+    ERROR cycle 26792 (31507980): slice 3 sent 3 write commands while its response was held (10 formed ahead of it, 0 later), expected 7
+
+**105, ``response_waits`` stuck at 0 in ``seventh_pending`` of slice 0.**
+The response is then offered in the cycle after the seventh write command is
+offered, before that command's grant. It changes a result only when the
+seventh command is refused in that cycle. With the response port full the
+response is refused as well, does not keep the word, and the seventh command
+is offered again, so the count stays at seven. With room in the port the
+response may leave after six, which the design also does whenever its slice
+has no write command ready. The slice's ports do not show when a response
+begins to wait, so no check at either level's ports can count the grants
+since then, and the mutant survives.
+
+The other survivors keep the reasons of section 8. Slice mutant 99 (``count
+== 5'd0`` stuck at 0 in the command queue's bypass) is not a mutant of the
+count of seven and was not traced. With no mutant, ``test=control``
+simulates 42 us against 31 us before and takes about 1 s. ``make seeds``
+passed all 96 runs at seeds 1 to 8. ``make coverage JOBS=2`` passed with the
+figures of section 8, 615 of 620 lines and 274 of 278 branches at the slice
+and 1,016 of 1,025 lines and 451 of 458 branches at the top. Both ran
+on commit ``cca8a94``, in which a sender with no response found waiting
+fails the run, so that the bound cannot lapse unseen. The mutant check was
+not repeated on it.

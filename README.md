@@ -43,7 +43,7 @@ every path through them, and their power, are estimates.
 | Allocating writes to one page | <= 6 cycles | 6 | bench |
 | Stream to one slice | <= 2 cycles | 2.000 | bench |
 | Line and branch coverage | >= 90% | top 99.12% and 98.50% | top-S3 |
-| Mutants caught | the command's bars | slice 90% (27 of 30, bar 26; control 19 of 20); top 86.7% (26 of 30, bar 26; control 17 of 20) | slice-S9; top at commit `28cfd45` (`runs/mutants.rst`, section 7) |
+| Mutants caught | the command's bars | slice 86.7% (26 of 30, bar 26; control 17 of 20); top 86.7% (26 of 30, bar 26; control 17 of 20) | RTL checks at commit `b95e369` (`runs/mutants.rst`, section 9) |
 | Gate-level runs from all ones and three seeds | every run passes | slice 24 of 24; top passed | slice-S9, top-S3 |
 | Slice setup, SS, func | >= 0 | -6.7 ps, 5 endpoints (TNS -20.5 ps, into the page loop's row buffer) | slice-S9 |
 | Slice hold, SS, TT, FF | >= 0 | +22.1 and +4.7 ps pass; -9.0 ps at FF on 102 endpoints (`ret_data` into the return buffer) | slice-S9 |

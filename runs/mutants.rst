@@ -569,8 +569,8 @@ Exactly seven      Ten write commands formed in each sender and no request
 Early turn         Three formed in each sender, and six more sent 60 cycles
                    after ``mcmd_ready`` rises. Each sender sends exactly three,
                    alone and with all four sending
-Response port      The same ten with ``rsp_ready`` high, one, two and four
-free               slices sending
+Free port          The same ten with ``rsp_ready`` high, one, two and four
+                   slices sending
 Stalls             Four rounds with random senders, 0 to 10 formed and up to
                    14 in all, and ``mcmd_ready`` low in half of the cycles
 Bound of seven     In every case, the eighth write command of a sender before
@@ -590,21 +590,19 @@ in the build folder, built with the bench of commit ``09dcb2b`` and run on
 ``test=control`` at seed 1. The RTL in the repository was not changed. The
 results are given in the table below.
 
-==================================  ============================================
-Copy                                Result
-==================================  ============================================
-Count to eight (limits 8 and 7,     Every sender sends all ten, the bound fails
-the design's own assertion on the   at each eighth write command
-eighth grant removed, as the
-mutant flow removes assertions)
-Count to six (limits 6 and 5)       Every sender sends six, 12 errors
-No early turn (``rsp_turn`` tied    Each sender sends seven of three formed and
-to 0)                               six later, and the check of section 7
-                                    fails as well
-``seventh_pending`` without         Passes, as the design does
-``response_waits`` (mutant 105 in
-every slice)
-==================================  ============================================
+==============  ================================================================
+Copy            Result
+==============  ================================================================
+Count to eight  Limits 8 and 7, with the design's own assertion on the eighth
+                grant removed, as the mutant flow removes assertions. Every
+                sender sends all ten, and the bound fails at each eighth write
+                command
+Count to six    Limits 6 and 5. Every sender sends six, 12 errors
+No early turn   ``rsp_turn`` tied to 0. Each sender sends seven of three formed
+                and six later, and the check of section 7 fails as well
+Mutant 105      ``seventh_pending`` without ``response_waits`` in every slice.
+                Passes, as the design does
+==============  ================================================================
 
 The runs reported, for example::
 

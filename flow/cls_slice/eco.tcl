@@ -94,7 +94,10 @@ foreach bterm [$block getBTerms] {
 }
 
 repair_design -slew_margin 5
-repair_timing -hold -hold_margin 8 -setup_margin 0 -skip_buffer_removal
+# The margin covers what the new route below takes from hold: with 8 ps,
+# the ECO's own report read -5.3 ps after the route and sign-off -9.0 ps at
+# FF on ret_data (run slice-S10), 17 ps under the margin.
+repair_timing -hold -hold_margin 20 -setup_margin 0 -skip_buffer_removal
 
 # Only new and resized cells may move in legalization.
 set locked {}

@@ -183,9 +183,11 @@ buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 # leave its wire to the four slices without repeaters.
 unset_case_analysis [get_ports scan_mode]
 
-# Strip buses get a repeater at least every 200 um, close to the spacing
-# that the resizer finds best for delay on these wires.
-repair_design -max_wire_length 200 -slew_margin 10 -cap_margin 10
+# Strip buses get a repeater at least every 100 um. With 200 um, the
+# resizer's choice for delay, repeaters of the return data 112 um apart in
+# the band under the slices read 0.80 ns of slew at SS once routed
+# (wire60833/A, run top-S5), since the band's wires detour.
+repair_design -max_wire_length 100 -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_mode]
 
 # ----------------------------------------------------------------------------

@@ -186,7 +186,7 @@ detailed_placement
 estimate_parasitics -placement
 
 unset_case_analysis [get_ports scan_mode]
-repair_design -max_wire_length 200 -slew_margin 10 -cap_margin 10
+repair_design -max_wire_length 100 -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_mode]
 
 detailed_placement

@@ -74,6 +74,7 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 50 \
   -dont_use_dummy_load \
   -repair_clock_nets
+::clock_gates::reconnect_dropped
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins onto the register tree

@@ -141,4 +141,45 @@ namespace eval clock_gates {
     }
     return [list $before $after]
   }
+
+  # The tree builder can leave a sink without a clock: in the slice of
+  # commit 5b21502 it disconnected the CLK pin of one gate copy of two
+  # registers and never connected it again (CTS-0179 on its registers).
+  # Every standard cell whose CLK pin is left bare goes to the nearest leaf
+  # buffer of the tree, and the count is printed.
+  proc reconnect_dropped {} {
+    set block [ord::get_db_block]
+    set leaves {}
+    foreach inst [$block getInsts] {
+      if {[string match clkbuf_leaf_* [$inst getName]]} {
+        lappend leaves $inst
+      }
+    }
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} continue
+      set pin [$inst findITerm CLK]
+      if {$pin eq "NULL" || [$pin getNet] ne "NULL"} continue
+      if {![llength $leaves]} {
+        error "[$inst getName]/CLK has no clock and the tree has no leaf buffer"
+      }
+      lassign [sink_position $pin] x y
+      set best ""
+      set best_distance 0
+      foreach leaf $leaves {
+        lassign [$leaf getLocation] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      $pin connect [[$best findITerm Y] getNet]
+      puts [format "clock pin reconnected: %s/CLK to %s, %.1f um away" [$inst getName] \
+        [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+      incr count
+    }
+    puts "clock pins reconnected after the tree: $count"
+    return $count
+  }
 }

@@ -303,6 +303,7 @@ clock_tree_synthesis \
   -macro_clustering_size 4 \
   -macro_clustering_max_diameter 40 \
   -repair_clock_nets
+::clock_gates::reconnect_dropped
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

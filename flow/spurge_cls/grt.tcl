@@ -42,7 +42,10 @@ report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -forma
 # 15 minutes for -494.6 to -447.6 ps, on paths that no resizing mends (the
 # slices' request and grant round trips), and is left to the tree's stage.
 global_route -start_incremental
-repair_design -max_wire_length 100 -slew_margin 15 -cap_margin 15
+# A limit of 100 um on wire length here kept repair_design working for
+# more than 105 minutes on one thread without a result (run top-X), so the
+# global route's repair keeps the resizer's own length.
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -hold -hold_margin 5 -skip_buffer_removal
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt

@@ -288,20 +288,12 @@ foreach gate [$block getInsts] {
 set leaf_nets [list [[dict get $strip_net west] getName] [[dict get $strip_net east] getName] \
                     [[[$block findBTerm ctl_clk] getNet] getName]]
 
-# Left to itself, the builder clustered the ungated registers by the
-# buffers' load alone and the gates four at a time within 348 um: in top-W
-# leaf nets of 7 to 11 sinks spanned 109 to 207 um, and the longest gave
-# 329.5 ps of clock slew at TT (run top-S5). Clusters are now held to 40 um.
 set_wire_models
 clock_tree_synthesis \
   -clk_nets $leaf_nets \
   -root_buf BUFx12f_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -sink_clustering_enable \
-  -sink_clustering_size 10 \
-  -sink_clustering_max_diameter 40 \
-  -macro_clustering_size 4 \
-  -macro_clustering_max_diameter 40 \
   -repair_clock_nets
 ::clock_gates::reconnect_dropped
 set_propagated_clock [all_clocks]

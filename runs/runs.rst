@@ -10,56 +10,59 @@ ps at the slow corner in func mode unless the stage says otherwise. Hold is at
 the fast corner. Area is the placed standard-cell area in um2, macros left
 out. A dash means the stage does not give the figure.
 
-========  ==========  =========  ======  ==========  =====  =========  =====  =====  ========================
-Run       Level       Stage      WNS     TNS         Hold   Overflow   DRC    Area   Record
-========  ==========  =========  ======  ==========  =====  =========  =====  =====  ========================
-slice-P1  cls_slice   placement  +54.5   0           \-     \-         \-     5,679  ``cls_slice/place.rst``
-slice-C   cls_slice   cts        -37.5   -200.7      +2.6   \-         \-     \-     ``cls_slice/cts.rst``
-slice-G   cls_slice   grt        -30.4   -283.5      -1.6   0          \-     \-     ``cls_slice/route.rst``
-slice-R   cls_slice   drt        \-      \-          \-     \-         2,510  \-     ``cls_slice/route.rst``
-top-A     spurge_cls  placement  -61.8   -63.8       \-     \-         \-     \-     ``spurge_cls/place.rst``
-top-B     spurge_cls  placement  +4.0    0           \-     \-         \-     \-     ``spurge_cls/place.rst``
-top-C     spurge_cls  placement  +0.6    0           \-     \-         \-     \-     ``spurge_cls/place.rst``
-top-D     spurge_cls  placement  +0.6    0           +0.6   \-         \-     5,608  ``spurge_cls/place.rst``
-top-E     spurge_cls  cts        -163.4  -88,900     +7.0   1,086,130  \-     \-     ``spurge_cls/cts.rst``
-top-F     spurge_cls  cts        -156.7  -73,200     +8.2   343,911    \-     \-     ``spurge_cls/route.rst``
-slice-D   cls_slice   cts        +2.3    0           +5.1   \-         \-     \-     ``cls_slice/cts.rst``
-slice-G2  cls_slice   grt        -13.9   -99.4       -4.5   0          \-     \-     ``cls_slice/route.rst``
-slice-R2  cls_slice   drt        \-      \-          \-     \-         0      \-     ``cls_slice/route.rst``
-slice-F2  cls_slice   final      -11.6   -81.7       -5.7   \-         \-     \-     ``cls_slice/route.rst``
-slice-E1  cls_slice   eco        -24.8   -356.4      -2.5   \-         0      \-     ``cls_slice/route.rst``
-slice-E2  cls_slice   sign-off   -31.8   -455        -42.2  \-         0      6,750  ``signoff.rst``
-top-G1    spurge_cls  grt trial  -311.8  \-          \-     264,572    \-     \-     ``spurge_cls/route.rst``
-top-G2    spurge_cls  grt trial  -344.8  \-          \-     91,094     \-     \-     ``spurge_cls/route.rst``
-top-G3    spurge_cls  grt trial  \-      \-          \-     15,948     \-     \-     ``spurge_cls/route.rst``
-top-R     spurge_cls  final      -548.0  -736,500    -22.0  0          0      \-     ``spurge_cls/route.rst``
-slice-E3  cls_slice   eco        -35.0   \-          -46.9  \-         2,122  \-     ``closure.rst``
-slice-S3  cls_slice   sign-off   -31.8   -455        -42.2  \-         0      6,750  ``signoff.rst``
-top-T     spurge_cls  final      -916.1  -1,344,700  -23.4  0          0      \-     ``closure.rst``
-top-S2    spurge_cls  sign-off   -916.1  -1,331,000  -7.9   \-         0      \-     ``signoff.rst``
-slice-E4  cls_slice   final      -27.5   -386.5      -46.1  0          0      6,750  ``closure2.rst``
-slice-S5  cls_slice   sign-off   -31.8   -455        -42.2  \-         0      6,750  ``closure2.rst``
-top-U     spurge_cls  grt trial  -494.6  -309,062    -82.6  0          \-     \-     ``closure2.rst``
-top-V     spurge_cls  final      -619.3  -241,811    -66.3  0          0      \-     ``closure2.rst``
-top-S3    spurge_cls  sign-off   -619.3  -287,200    -59.9  \-         2      \-     ``closure2.rst``
-slice-S6  cls_slice   release    -31.8   -455        -42.2  \-         0      6,750  ``closure3.rst``
-top-E1    spurge_cls  eco trial  -651.4  -316,571    -85.4  0          0      \-     ``closure3.rst``
-top-E2    spurge_cls  eco trial  \-      \-          \-     \-         3.85M  \-     ``closure3.rst``
-top-E3    spurge_cls  eco trial  \-      \-          \-     \-         2.32M  \-     ``closure3.rst``
-top-E4    spurge_cls  eco trial  \-      \-          \-     \-         0.56M  \-     ``closure3.rst``
-slice-E5  cls_slice   final      -21.5   -288.3      -68.4  0          0      6,750  ``closure4.rst``
-slice-S7  cls_slice   sign-off   -24.9   -375        -64.6  \-         0      6,750  ``closure4.rst``
-slice-E6  cls_slice   final      -51.7   -3,160.0    -53.2  0          0      6,828  ``closure4.rst``
-slice-S8  cls_slice   sign-off   -22.3   -407        -60.8  \-         0      6,828  ``closure4.rst``
-slice-E7  cls_slice   final      -6.7    -20.5       -5.3   0          0      6,851  ``closure4.rst``
-slice-S9  cls_slice   sign-off   -6.7    -20.5       -9.0   \-         2      6,851  ``closure4.rst``
-slice-S10 cls_slice   sign-off   -6.7    -20.5       -9.0   \-         2      6,851  ``closure5.rst``
-slice-S11 cls_slice   release    -6.7    -20.5       -9.0   \-         2      6,851  ``closure5.rst``
-top-W0    spurge_cls  cts        -317.4  -115,110    -116.7 \-         \-     \-     ``closure5.rst``
-top-W     spurge_cls  final      -515.6  -261,137    -52.4  0          0      \-     ``closure5.rst``
-top-S4    spurge_cls  sign-off   -515.6  -270,800    -52.4  \-         \-     \-     ``closure5.rst``
-top-S5    spurge_cls  release    -515.6  -270,800    -52.4  \-         2      \-     ``closure5.rst``
-========  ==========  =========  ======  ==========  =====  =========  =====  =====  ========================
+==========  ===========  ==========  =======  ===========  =======  ==========  ======  ======  ========================
+Run         Level        Stage       WNS      TNS          Hold     Overflow    DRC     Area    Record
+==========  ===========  ==========  =======  ===========  =======  ==========  ======  ======  ========================
+slice-P1    cls_slice    placement   +54.5    0            \-       \-          \-      5,679   ``cls_slice/place.rst``
+slice-C     cls_slice    cts         -37.5    -200.7       +2.6     \-          \-      \-      ``cls_slice/cts.rst``
+slice-G     cls_slice    grt         -30.4    -283.5       -1.6     0           \-      \-      ``cls_slice/route.rst``
+slice-R     cls_slice    drt         \-       \-           \-       \-          2,510   \-      ``cls_slice/route.rst``
+top-A       spurge_cls   placement   -61.8    -63.8        \-       \-          \-      \-      ``spurge_cls/place.rst``
+top-B       spurge_cls   placement   +4.0     0            \-       \-          \-      \-      ``spurge_cls/place.rst``
+top-C       spurge_cls   placement   +0.6     0            \-       \-          \-      \-      ``spurge_cls/place.rst``
+top-D       spurge_cls   placement   +0.6     0            +0.6     \-          \-      5,608   ``spurge_cls/place.rst``
+top-E       spurge_cls   cts         -163.4   -88,900      +7.0     1,086,130   \-      \-      ``spurge_cls/cts.rst``
+top-F       spurge_cls   cts         -156.7   -73,200      +8.2     343,911     \-      \-      ``spurge_cls/route.rst``
+slice-D     cls_slice    cts         +2.3     0            +5.1     \-          \-      \-      ``cls_slice/cts.rst``
+slice-G2    cls_slice    grt         -13.9    -99.4        -4.5     0           \-      \-      ``cls_slice/route.rst``
+slice-R2    cls_slice    drt         \-       \-           \-       \-          0       \-      ``cls_slice/route.rst``
+slice-F2    cls_slice    final       -11.6    -81.7        -5.7     \-          \-      \-      ``cls_slice/route.rst``
+slice-E1    cls_slice    eco         -24.8    -356.4       -2.5     \-          0       \-      ``cls_slice/route.rst``
+slice-E2    cls_slice    sign-off    -31.8    -455         -42.2    \-          0       6,750   ``signoff.rst``
+top-G1      spurge_cls   grt trial   -311.8   \-           \-       264,572     \-      \-      ``spurge_cls/route.rst``
+top-G2      spurge_cls   grt trial   -344.8   \-           \-       91,094      \-      \-      ``spurge_cls/route.rst``
+top-G3      spurge_cls   grt trial   \-       \-           \-       15,948      \-      \-      ``spurge_cls/route.rst``
+top-R       spurge_cls   final       -548.0   -736,500     -22.0    0           0       \-      ``spurge_cls/route.rst``
+slice-E3    cls_slice    eco         -35.0    \-           -46.9    \-          2,122   \-      ``closure.rst``
+slice-S3    cls_slice    sign-off    -31.8    -455         -42.2    \-          0       6,750   ``signoff.rst``
+top-T       spurge_cls   final       -916.1   -1,344,700   -23.4    0           0       \-      ``closure.rst``
+top-S2      spurge_cls   sign-off    -916.1   -1,331,000   -7.9     \-          0       \-      ``signoff.rst``
+slice-E4    cls_slice    final       -27.5    -386.5       -46.1    0           0       6,750   ``closure2.rst``
+slice-S5    cls_slice    sign-off    -31.8    -455         -42.2    \-          0       6,750   ``closure2.rst``
+top-U       spurge_cls   grt trial   -494.6   -309,062     -82.6    0           \-      \-      ``closure2.rst``
+top-V       spurge_cls   final       -619.3   -241,811     -66.3    0           0       \-      ``closure2.rst``
+top-S3      spurge_cls   sign-off    -619.3   -287,200     -59.9    \-          2       \-      ``closure2.rst``
+slice-S6    cls_slice    release     -31.8    -455         -42.2    \-          0       6,750   ``closure3.rst``
+top-E1      spurge_cls   eco trial   -651.4   -316,571     -85.4    0           0       \-      ``closure3.rst``
+top-E2      spurge_cls   eco trial   \-       \-           \-       \-          3.85M   \-      ``closure3.rst``
+top-E3      spurge_cls   eco trial   \-       \-           \-       \-          2.32M   \-      ``closure3.rst``
+top-E4      spurge_cls   eco trial   \-       \-           \-       \-          0.56M   \-      ``closure3.rst``
+slice-E5    cls_slice    final       -21.5    -288.3       -68.4    0           0       6,750   ``closure4.rst``
+slice-S7    cls_slice    sign-off    -24.9    -375         -64.6    \-          0       6,750   ``closure4.rst``
+slice-E6    cls_slice    final       -51.7    -3,160.0     -53.2    0           0       6,828   ``closure4.rst``
+slice-S8    cls_slice    sign-off    -22.3    -407         -60.8    \-          0       6,828   ``closure4.rst``
+slice-E7    cls_slice    final       -6.7     -20.5        -5.3     0           0       6,851   ``closure4.rst``
+slice-S9    cls_slice    sign-off    -6.7     -20.5        -9.0     \-          2       6,851   ``closure4.rst``
+slice-S10   cls_slice    sign-off    -6.7     -20.5        -9.0     \-          2       6,851   ``closure5.rst``
+slice-S11   cls_slice    release     -6.7     -20.5        -9.0     \-          2       6,851   ``closure5.rst``
+top-W0      spurge_cls   cts         -317.4   -115,110     -116.7   \-          \-      \-      ``closure5.rst``
+top-W       spurge_cls   final       -515.6   -261,137     -52.4    0           0       \-      ``closure5.rst``
+top-S4      spurge_cls   sign-off    -515.6   -270,800     -52.4    \-          \-      \-      ``closure5.rst``
+top-S5      spurge_cls   release     -515.6   -270,800     -52.4    \-          2       \-      ``closure5.rst``
+slice-E8    cls_slice    final       -113.4   -50,309      +7.2     0           0       7,247   ``closure6.rst``
+slice-S12   cls_slice    sign-off    -114.3   -50,890      +10.1    \-          0       7,247   ``closure6.rst``
+top-X       spurge_cls   cts         -344.0   -68,331      +7.1     \-          \-      \-      ``closure6.rst``
+==========  ===========  ==========  =======  ===========  =======  ==========  ======  ======  ========================
 
 The top's placement hold figure uses ideal clocks. Slice design areas after
 the tree and global route, macros included, were 15,852 and 15,902 um2. The
@@ -111,3 +114,9 @@ tree's repair. Top-W is the top of release 1.1, with the new scan chain
 order, and top-S5 its release run. Its plain run top-S4 was stopped by the
 kernel's out-of-memory killer after 49 minutes, and its figures are those it
 had printed (round 5 record, ``closure5.rst``).
+
+Run slice-E8 is the slice built again from synthesis with the registered
+grant, and slice-S12 its sign-off run. Run top-X is the top built from
+synthesis on the views of slice-E8. It was stopped in the repair of its
+global route, and its figures are those after the tree's repair (round 6
+record, ``closure6.rst``).

@@ -3,21 +3,21 @@ cls_slice,bench_alloc_rate_pct,100
 cls_slice,bench_page_loop_cycles,6
 cls_slice,bench_read_command_cycles,10
 cls_slice,bench_slice_interval_cycles,2
-cls_slice,bench_sustained_rate_pct,99.92
-cls_slice,bench_window_end_ns,82820.4
+cls_slice,bench_sustained_rate_pct,99.87
+cls_slice,bench_window_end_ns,82822.7
 cls_slice,bench_window_start_ns,78111.7
-cls_slice,cell_area_um2,6851.43
-cls_slice,core_area_um2,29014.2
-cls_slice,die_area_um2,29754.7
+cls_slice,cell_area_um2,7246.71
+cls_slice,core_area_um2,29088
+cls_slice,die_area_um2,29829.5
 cls_slice,excepted_endpoints,0
 cls_slice,exceptions,2
-cls_slice,hold_slack_ns,-0.008961
+cls_slice,hold_slack_ns,0.007274
 cls_slice,period_ns,1.176
-cls_slice,power_mw,32.3209
-cls_slice,setup_slack_ns,-0.006739
-cls_slice,synth_cells,42607
-cls_slice,timed_endpoints,36884
-cls_slice,wire_length_um,427225
+cls_slice,power_mw,34.3605
+cls_slice,setup_slack_ns,-0.114251
+cls_slice,synth_cells,42837
+cls_slice,timed_endpoints,36762
+cls_slice,wire_length_um,437341
 spurge_cls,bench_alloc_rate_pct,100
 spurge_cls,bench_page_loop_cycles,6
 spurge_cls,bench_read_command_cycles,10

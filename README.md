@@ -23,6 +23,13 @@ hands the block over with its misses listed, on databases that carry the slot
 table fix. Release 1.0 must not be integrated. Every open item stands in
 `signoff/pending` with its figure.
 
+The RTL on main is newer than release 1.1: it registers each grant at the
+top and gives a waiting response the output word after exactly seven write
+commands (`runs/registered_grant.rst`). The slice was built again on it
+(slice-E8, judged by slice-S12, section "Main after release 1.1"). The top
+has not been routed on it, so the table below still gives the figures of
+the release 1.1 databases.
+
 ## Targets and results
 
 The slice's figures come from run slice-S10 (commit `cf744cb`, on the
@@ -97,8 +104,14 @@ Open, each with its figure in `signoff/pending`:
 - setup at both levels. The top's worst paths are the slices' grant round
   trips (-515.6 ps in top-S5). The RTL now registers each grant at the top
   and opens no slice gate on it (`runs/registered_grant.rst`); the databases
-  of release 1.1 predate that change. The slice misses by 6.7 ps on 5
-  endpoints.
+  of release 1.1 predate that change. On that RTL the slice misses by
+  114.3 ps on 1,252 endpoints (slice-S12), since the grant still chooses the
+  offered word at the start of the drive registers' datapath
+  (`runs/closure6.rst`, section 3).
+- on slice-S12 also the clock slew (62.96 ps on 7 pins, limit 60 ps) and the
+  `rtl` check, which finds the next state of bit 0 of `keep` in the output
+  stage's queues different from the RTL (`runs/closure6.rst`, section 5).
+  Its hold, IR (0.377%) and DRC pass.
 - hold: the slice's input hold on `ret_data` (-9.0 ps at FF), the top's scan
   steps between flops of two clock gates (-52.4 ps at FF, -31.5 ps at TT;
   SS passes since the chains walk gated flops first, `runs/closure5.rst`,
@@ -111,14 +124,40 @@ Open, each with its figure in `signoff/pending`:
   waiting response when it is requested in the cycle of the seventh grant.
   The RTL now gives the response the word after exactly seven
   (`runs/registered_grant.rst`).
-- IR: the slice's 0.529% at a tree buffer beside the low staging macro, and
-  the top's 2.10% on VDD. The top's slews on 293 pins, and two DRC markers of
+- IR: the slice's 0.529% at a tree buffer beside the low staging macro in
+  release 1.1, and the top's 2.10% on VDD. The top's slews on 293 pins, and two DRC markers of
   V1.S.2 at each level, not traced.
 - IR over both levels at 1.25 times full load (`make check-ir`): VDD 3.28%
   from the sign-off solutions, which take every SRAM at its busiest rate.
   Scaled to the bench's measured full load it reads 1.94%.
 - flat timing and the clock over both levels (insertion 1,340.7 ps, skew
   431.3 ps).
+
+## Main after release 1.1
+
+Run slice-S12 judged the slice built on main's RTL (slice-E8, commit
+`9fe16ec`), with the ECO's hold margin raised to 20 ps. Its verdict was
+`SIGNOFF FAIL cls_slice (not signed off): 23 passed; failed: rtl, ir, drc,
+clocks, record; open: slack`. The `ir` and `drc` items passed and failed only
+through their stale pending rows, which were then removed, and the pending
+rows and `runs/signoff.csv` now follow slice-S12. The figures are given in
+the table below.
+
+| Figure | slice-S10 (release 1.1) | slice-S12 (main) |
+|---|---|---|
+| Setup, SS | -6.7 ps | -114.3 ps, 1,252 endpoints, grant into the drive registers |
+| Hold, SS, TT, FF | +22.1, +4.7, -9.0 ps | +7.3, +11.0, +10.1 ps |
+| Clock slew, TT | 57.3 ps | 62.96 ps on 7 pins |
+| IR drop, VDD and VSS | 0.529%, 0.509% | 0.377%, 0.328% |
+| DRC markers | 2 (V1.S.2) | 0 |
+| Mutants caught | 27 of 30 | 26 of 30 (control 17 of 20) |
+| Cell area, utilization | 6,851 um2, 55.1% | 7,247 um2, 56.3% |
+| Power, TT | 32.32 mW | 34.36 mW |
+
+The top's flow on slice-E8 (top-X) reached its tree stage (setup -344.0 ps,
+hold +7.1 ps) and was stopped in the repair of its global route, whose
+wire-length limit has since been taken out again (`runs/closure6.rst`,
+section 6). The top has no database or sign-off run on main's RTL.
 
 ## Release 1.1
 

@@ -107,16 +107,7 @@ set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set index 0
 foreach {iterm original} $sram_clock_pins {
   lassign [$iterm getAvgXY] - pin_x pin_y
-  set best ""
-  set best_distance 0
-  foreach buffer $buffers {
-    lassign [$buffer getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $buffer
-      set best_distance $distance
-    }
-  }
+  lassign [::clock_gates::nearest $buffers $pin_x $pin_y] best best_distance
   set sram_buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer$index]
   set sram_net [odb::dbNet_create $block sram_clock_net$index]
   $sram_net setSigType CLOCK

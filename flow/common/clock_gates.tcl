@@ -142,6 +142,21 @@ namespace eval clock_gates {
     return [list $before $after]
   }
 
+  # instance of a list nearest to a point, and its distance
+  proc nearest {insts x y} {
+    set best ""
+    set best_distance 0
+    foreach inst $insts {
+      lassign [$inst getLocation] ix iy
+      set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    return [list $best $best_distance]
+  }
+
   # The tree builder can leave a sink without a clock: in the slice of
   # commit 5b21502 it disconnected the CLK pin of one gate copy of two
   # registers and never connected it again (CTS-0179 on its registers).
@@ -163,17 +178,7 @@ namespace eval clock_gates {
       if {![llength $leaves]} {
         error "[$inst getName]/CLK has no clock and the tree has no leaf buffer"
       }
-      lassign [sink_position $pin] x y
-      set best ""
-      set best_distance 0
-      foreach leaf $leaves {
-        lassign [$leaf getLocation] lx ly
-        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-          set best $leaf
-          set best_distance $distance
-        }
-      }
+      lassign [nearest $leaves {*}[sink_position $pin]] best best_distance
       $pin connect [[$best findITerm Y] getNet]
       puts [format "clock pin reconnected: %s/CLK to %s, %.1f um away" [$inst getName] \
         [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]

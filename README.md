@@ -82,7 +82,7 @@ every path through them, and their power, are estimates.
 | SLVT share of cells | <= 32% | 0% of 265,689 cells | `make check-slvt` on slice-E7 and top-W |
 | No SRAM enabled without an access | every cycle, three loads | 0 of 25 macros in each of the workload, quarter and idle runs | `make check-sram-enable` on slice-E7 and top-W |
 | No unknown control output after reset | none | none in 1,857 cycles | `make check-xprop` at commit `b5f1bef` |
-| CI on a clean clone, empty HOME | about 17 min | 13 min 25 s at commit `5462a21`; 19 min 43 s at `fc97529` on a machine busy with the top's detailed route | `make -j3 ci` |
+| CI on a clean clone, empty HOME | about 17 min | 23 min 20 s at commit `b4cbdb0` on an idle machine (passed, over the aim); 13 min 25 s at `5462a21` | `make -j3 ci` |
 
 ## Closed and open
 
@@ -97,7 +97,7 @@ but slack, IR and DRC, its clocks, electrical and mutant bar included
 40 (`runs/lost_response.rst`); the power reports by
 load, the IR maps of each rail and level, and the hand-off views, all on the
 databases of release 1.1 (round 5, `runs/closure5.rst`); the top's hold at
-SS; CI, under its aim on an idle machine.
+SS.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -132,6 +132,9 @@ Open, each with its figure in `signoff/pending`:
   Scaled to the bench's measured full load it reads 1.94%.
 - flat timing and the clock over both levels (insertion 1,340.7 ps, skew
   431.3 ps).
+- CI time: 23 min 20 s at commit `b4cbdb0` on an idle machine, over its aim
+  of about 17 minutes. The RTL checks of the registered grant and the
+  slice's placement on it take longer, and the time was not broken down.
 
 ## Main after release 1.1
 

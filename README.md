@@ -133,8 +133,7 @@ Open, each with its figure in `signoff/pending`:
 - flat timing and the clock over both levels (insertion 1,340.7 ps, skew
   431.3 ps).
 - CI time: 23 min 20 s at commit `b4cbdb0` on an idle machine, over its aim
-  of about 17 minutes. The RTL checks of the registered grant and the
-  slice's placement on it take longer, and the time was not broken down.
+  of about 17 minutes. The time was not broken down by step.
 
 ## Main after release 1.1
 

@@ -115,6 +115,20 @@ if {$mode eq "func"} {
   set_false_path -to   [get_ports {scan_out[*]}]
 }
 
+# The flow times clk at the functional period only, where the core chains'
+# scan data ports would get 470 ps. They move data only in shift, where they
+# have 0.6 of the 10 ns period inside the chip, and the flow gives them that.
+# At 470 ps they made the worst paths of the global route's repair in run
+# top-X (-659.6 ps, scan_in[14] into slice 3 through seven repeaters), which
+# repair then worked on in place of the functional paths.
+if {$mode eq "flow"} {
+  set shift_inside [expr {0.6 * 10000}]
+  set_input_delay  {*}$core_arrival -max 0 $core_scan_in
+  set_output_delay {*}$core_arrival -max 0 $core_scan_out
+  set_max_delay $shift_inside -from $core_scan_in
+  set_max_delay $shift_inside -to   $core_scan_out
+}
+
 # In the flow, scan_en drives every scan flop and clock gate. It changes
 # only between shift and capture, with the clock at the shift period, so
 # its paths get eight core cycles and repair works on slew, not on delay.

@@ -146,6 +146,60 @@ create_blockage -max_density 20 -region [list [microns [$core xMin]] \
   [expr {$band_top - 25.0}] [microns [$core xMax]] $band_top]
 
 # ----------------------------------------------------------------------------
+# Grant copies beside the slice pins
+# ----------------------------------------------------------------------------
+
+# Each slice's cmd_grant and rsp_grant come from a copy register in its bus
+# stage (u_slice_copy) and the inverter after it, whose only load is the
+# slice pin. The slice's budget for the grants (a share of 0.25, 294 ps)
+# counts on them beside the pin. Left to the placer, the response grant's
+# copy of slice 0 stood 160 ps of repeated wire away (run top-X), since the
+# arbiter pulls at its input. Both cells go in the first rows under the pin
+# (the command grant's in the first, the response grant's, whose pin stands
+# about a micron away, in the second) and stay there through global
+# placement.
+set row_height 0.27
+foreach slice [$block getInsts] {
+  if {[[$slice getMaster] getName] ne "cls_slice"} continue
+  foreach pin {cmd_grant rsp_grant} row {1 2} {
+    set iterm [$slice findITerm $pin]
+    set box [$iterm getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set cells {}
+    set net [$iterm getNet]
+    # from the pin back through the inverter to the register
+    while {[llength $cells] < 2 && $net ne "NULL"} {
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver [$other getInst] }
+      }
+      if {$driver eq ""} break
+      lappend cells $driver
+      set input ""
+      foreach other [$driver getITerms] {
+        if {[$other isInputSignal] && [[$other getMTerm] getName] in {A D}} {
+          set input [$other getNet]
+        }
+      }
+      if {$input eq "" || [string match *DFF* [[$driver getMaster] getName]] || [string match SDF* [[$driver getMaster] getName]]} break
+      set net $input
+    }
+    set register [lindex $cells end]
+    if {![string match *u_slice_copy* [$register getName]]} {
+      error "[$slice getName]/$pin: no copy register behind the pin, found [$register getName]"
+    }
+    set y [expr {$band_top - $row * $row_height}]
+    foreach cell [lreverse $cells] {
+      $cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $cell setPlacementStatus FIRM
+      lappend guided $cell
+      set x [expr {$x + [microns [[$cell getMaster] getWidth]] + 0.054}]
+    }
+    puts [format "grant copy: %s/%s from %s at %.1f um" [$slice getName] $pin [$register getName] $x]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 

@@ -15,35 +15,42 @@ LEVELS    = cls_slice spurge_cls
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Coverage runs in CI from RTL freeze on. With make -j3 the RTL checks,
-# coverage and the slice's flow run side by side.
+# Coverage runs in CI from RTL freeze on. Each level's RTL checks and
+# coverage are targets of their own, so that make -j runs them beside the
+# slice's flow, which is the longest chain: the slice to placement, then the
+# top's synthesis on its views. Each level's early run follows its own part
+# of that chain.
 ci: check-rtl coverage seeds place check-floorplan early
 
-# lock, design description, bench and mutants at each level
-check-rtl:
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants -j $(JOBS) \
-	    --out build/signoff/$$level.rtl || exit 1; \
-	done
+.PHONY: $(foreach level,$(LEVELS),early-$(level)) place-slice
 
-coverage:
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only coverage -j $(JOBS) \
-	    --out build/signoff/$$level.coverage || exit 1; \
-	done
+# lock, design description, bench and mutants at each level
+check-rtl: $(foreach level,$(LEVELS),check-rtl-$(level))
+check-rtl-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(JOBS) \
+	  --out build/signoff/$*.rtl
+
+coverage: $(foreach level,$(LEVELS),coverage-$(level))
+coverage-%:
+	$(SIGNOFF) run signoff/$*.toml --only coverage -j $(JOBS) \
+	  --out build/signoff/$*.coverage
 
 # synthesis through placement of the slice, and the top's synthesis
-place:
+place-slice:
 	$(FLOW) place-slice
+
+place: place-slice
 	$(FLOW) synth-top SLICE_VIEW_STAGE=place
 
 # constraints and taps of every level before routing
-early: place
+early: $(foreach level,$(LEVELS),early-$(level))
+early-cls_slice: place-slice
 	$(SIGNOFF) run signoff/cls_slice.toml --early build/flow/cls_slice/place.odb -j $(JOBS)
+early-spurge_cls: place
 	$(SIGNOFF) run signoff/spurge_cls.toml --early build/flow/spurge_cls/synth.v -j $(JOBS)
 
 # floorplan and scan targets of the placed slice, and the check's own self-test
-check-floorplan: place
+check-floorplan: place-slice
 	CHECK_LEVEL=cls_slice CHECK_ODB=build/flow/cls_slice/place.odb CHECK_FLOW=flow/cls_slice \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 	if CHECK_LEVEL=cls_slice CHECK_ODB=build/flow/cls_slice/place.odb CHECK_FLOW=flow/cls_slice \

@@ -82,7 +82,7 @@ every path through them, and their power, are estimates.
 | SLVT share of cells | <= 32% | 0% of 265,689 cells | `make check-slvt` on slice-E7 and top-W |
 | No SRAM enabled without an access | every cycle, three loads | 0 of 25 macros in each of the workload, quarter and idle runs | `make check-sram-enable` on slice-E7 and top-W |
 | No unknown control output after reset | none | none in 1,857 cycles | `make check-xprop` at commit `b5f1bef` |
-| CI on a clean clone, empty HOME | about 17 min | 23 min 20 s at commit `b4cbdb0` on an idle machine (passed, over the aim); 13 min 25 s at `5462a21` | `make -j3 ci` |
+| CI on a clean clone, empty HOME | about 17 min | 23 min 20 s at commit `b4cbdb0` on an idle machine (passed, over the aim); 13 min 25 s at `5462a21` | `make -j4 ci` |
 
 ## Closed and open
 
@@ -196,7 +196,7 @@ Verilator, KLayout, Icarus Verilog, and rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make -j3 ci` | the test command, with the RTL checks, coverage and the slice flow side by side: lock, design, bench and mutants at both levels, coverage, the bench at seeds 1 to 8, slice synthesis through placement, the top's synthesis on views of the placed slice, the floorplan check and the early sign-off of both levels |
+| `make -j4 ci` | the test command, with each level's RTL checks and coverage beside the slice flow: lock, design, bench and mutants at both levels, coverage, the bench at seeds 1 to 8, slice synthesis through placement, the top's synthesis on views of the placed slice, the floorplan check and the early sign-off of both levels |
 | `make signoff` | every level to GDS, the sign-off command on each, then the own checks and the power reports (hours) |
 | `make own-checks` | the project's own checks (scan shift, four-state, flat timing, clock, power ratios, gating, SLVT, SRAM enables, IR over both levels); `CHECK_STAGE=place` runs most of them on the placed databases |
 | `make own-checks-damaged` | each own check on its damaged input, which it must fail |

@@ -57,22 +57,35 @@ set_load 10 [all_outputs]
 # ----------------------------------------------------------------------------
 
 # The top places a register beside every slice pin, so each budget splits one
-# period between that register and the slice (share, and ps in func). The
-# grants come from the copies in the top's bus stages and take the input
-# budget.
+# period between that register and the slice (share, and ps in func).
 #   inputs   0.40  470  top flop, repeated wire to the pin, and the spread
 #                       between the two levels' mean clock arrivals
+#   grants   0.25  294  the copy register in the slice's own bus stage, which
+#                       stands under the slice beside the pin: its clock to
+#                       output and inverter, a local wire, and the spread
 #   outputs  0.40  470  wire from the pin to the top's capture register
+# The grants' share comes from the top placed on the slice of run slice-E8
+# (run top-X, after its clock tree, slow corner): from the copy's clock pin
+# to the slice pin took 194 and 235 ps on the command grants of slices 0 and
+# 3, which need no repeater. A response grant whose copy stood 160 ps of
+# repeated wire away (slice 0, 337 ps) is the top's to place beside its pin.
+# At 0.40 the slice's own timing missed by 114 ps on the grants alone (run
+# slice-S12), while the whole path from the copy through the slice's view
+# met at the top in that run. Flat timing over both levels decides.
 set input_share  0.40
+set grant_share  0.25
 set output_share 0.40
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set data_inputs [get_ports -filter "direction == input" {in_* ret_* *_grant rst_n scan_*}]
+set grant_inputs [get_ports {cmd_grant rsp_grant}]
+set data_inputs  [get_ports -filter "direction == input" {in_* ret_* rst_n scan_*}]
 
 set_input_delay {*}$outside -max [expr {$input_share * $period}] $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
+set_input_delay {*}$outside -max [expr {$grant_share * $period}] $grant_inputs
+set_input_delay {*}$outside -min 0 $grant_inputs
 
 set_output_delay {*}$outside -max [expr {$output_share * $period}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -284,9 +284,11 @@ both modes (section 6). The sign-off configuration holds the same budgets, and
 the scan ports to 470 ps each way in ``func``.
 
 The slice's budgets are internal to the block: 470 ps on every input and
-output in ``func``, ``rsp_grant`` and ``cmd_grant`` included, and 4 ns in
-``shift``, from the slice's mean register clock arrival. The grants come from
-registers in the top's bus stages, like the slice's other inputs.
+output in ``func`` but the grants, and 4 ns in ``shift``, from the slice's
+mean register clock arrival. ``rsp_grant`` and ``cmd_grant`` take 294 ps
+(a share of 0.25) in ``func``, because each comes from a copy register in
+the slice's own bus stage, which the top places beside the slice pin; the
+slice keeps the rest of the cycle for the grant's choice of the offered word.
 
 
 5. Resets

@@ -112,7 +112,6 @@ module cls_output_stage
     logic [1:0]           status;
     logic [1:0]           size;
     logic [2:0]           amount;
-    logic [7:0]           keep;
     logic [7:0]           mask;
     source_t              source;
   } word_t;
@@ -159,7 +158,6 @@ module cls_output_stage
     command_word.frame   = frame;
     command_word.slot    = slot;
     command_word.amount  = granule;
-    command_word.keep    = write ? 8'hff : 8'h00;
     command_word.mask    = span(size) << granule;
     command_word.source  = source;
   endfunction
@@ -173,8 +171,18 @@ module cls_output_stage
     response_word.status = status;
     response_word.size   = size;
     response_word.amount = 3'd0 - granule;
-    response_word.keep   = (source == SOURCE_NONE) ? 8'h00 : span(size);
     response_word.source = source;
+  endfunction
+
+  // The bytes that a word keeps follow from its other fields, so a staging
+  // word holds no register for them. Registers that held them had no reset,
+  // and synthesis replaced them by these functions of the other fields.
+  function automatic logic [7:0] word_keep(input word_t word);
+    if (word.command) begin
+      word_keep = word.write ? 8'hff : 8'h00;
+    end else begin
+      word_keep = (word.source == SOURCE_NONE) ? 8'h00 : span(word.size);
+    end
   endfunction
 
   // ==========================================================================
@@ -386,7 +394,7 @@ module cls_output_stage
       command_new.frame  = stage_word[fetched_index].frame;
       command_new.slot   = stage_word[fetched_index].slot;
       command_new.amount = stage_word[fetched_index].amount;
-      command_new.keep   = stage_word[fetched_index].keep;
+      command_new.keep   = word_keep(stage_word[fetched_index]);
       command_new.mask   = stage_word[fetched_index].mask;
       command_new.source = stage_word[fetched_index].source;
     end else begin
@@ -408,7 +416,7 @@ module cls_output_stage
       response_new.status = stage_word[stage_index].status;
       response_new.size   = stage_word[stage_index].size;
       response_new.amount = stage_word[stage_index].amount;
-      response_new.keep   = stage_word[stage_index].keep;
+      response_new.keep   = word_keep(stage_word[stage_index]);
       response_new.source = stage_word[stage_index].source;
     end else if (push_return) begin
       response_new.slot   = return_slot[return_index];

@@ -61,6 +61,23 @@ foreach gate [$block getInsts] {
   }
 }
 
+# Copies of five to eight sinks take ICGx3 in place of ICGx2. In run
+# slice-S12 an ICGx2 copy with seven sinks over 20 by 14 um
+# (u_slot_table.g_field[19]) gave its registers 63.0 ps of clock slew at TT,
+# against the limit of 60 ps.
+set icgx3 [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+set upsized 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "ICGx2_ASAP7_75t_R"} continue
+  set sinks [llength [[[$gate findITerm GCLK] getNet] getITerms]]
+  # the net's terminals count the gate's own output as well
+  if {$sinks - 1 >= 5} {
+    $gate swapMaster $icgx3
+    incr upsized
+  }
+}
+puts "clock gates: $upsized copies of five to eight sinks upsized to ICGx3"
+
 # With both corners loaded the builder picks a dummy load from the fast
 # library, which has no physical master (CTS-0118), so it places none.
 set root_net [[$block findBTerm clk] getNet]

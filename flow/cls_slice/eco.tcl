@@ -93,6 +93,16 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Setup comes first, by sizing and threshold swaps alone on the routed
+# parasitics, so that hold is repaired last on what setup left. In run
+# slice-E9 the routed slice read -11.6 ps at SS on 17 endpoints of the page
+# loop's row buffer (u_page_loop.freed[4] through the buddy merge logic into
+# g_buffer[0].upper[184]), and the ECO's new route took 3.5 ps more in
+# slice-E8. The margin covers that route.
+repair_timing -setup -setup_margin 20 -skip_pin_swap -skip_gate_cloning -skip_buffering \
+  -skip_buffer_removal
+report_worst_slack -max
+
 repair_design -slew_margin 5
 # The margin covers what the new route below takes from hold: with 8 ps,
 # the ECO's own report read -5.3 ps after the route and sign-off -9.0 ps at

@@ -7,6 +7,89 @@ source $::env(FLOW_COMMON)/platform.tcl
 source $::env(FLOW_COMMON)/checks.tcl
 
 read_db eco.odb
+read_timing_views
+set clock_tree_built 1
+read_sdc $::env(SLICE_SDC)
+set_wire_models
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Last hold misses: clock leaf buffers of the capturing registers
+# ----------------------------------------------------------------------------
+
+# After the ECO's new route a few hold misses of about a picosecond can
+# remain at the fast corner. In slice-E9 they all sat behind one leaf buffer
+# whose net ran 64 ps late at the fast corner (clkbuf_leaf_133_clk, -0.64 ps
+# on u_return_buffer.g_entry[0].data[25] in sign-off run slice-S13). An RVT
+# leaf buffer ahead of a register that misses hold takes the LVT flavor of
+# the same cell, which has the same layout, so no wire moves. A swap stays
+# only if the worst hold gets better and setup keeps its slack and stays
+# positive.
+foreach corner {slow fast} {
+  read_spef -corner $corner eco.spef
+}
+
+proc worst_slack_of {side} {
+  set paths [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    error "no $side path found"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+# the clock net's driver behind a register's clock pin, through one gate copy
+proc leaf_buffer {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach step {gate buffer} {
+    if {$net eq "NULL"} { return "" }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {[string match BUF* $master]} { return $driver }
+    if {![string match ICG* $master]} { return "" }
+    set net [[$driver findITerm CLK] getNet]
+  }
+  return ""
+}
+
+set swaps 0
+set setup_before [worst_slack_of max]
+for {set round 0} {$round < 10} {incr round} {
+  set hold_before [worst_slack_of min]
+  if {$hold_before >= 0} break
+  set candidates {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 50 -endpoint_path_count 1 \
+                  -slack_max 0] {
+    set pin [get_property $path endpoint]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set buffer [leaf_buffer $inst]
+    if {$buffer ne "" && [string match *_ASAP7_75t_R [[$buffer getMaster] getName]]
+        && [lsearch -exact $candidates $buffer] < 0} {
+      lappend candidates $buffer
+    }
+  }
+  if {![llength $candidates]} break
+  set buffer [lindex $candidates 0]
+  set old [[$buffer getMaster] getName]
+  set new [string map {_ASAP7_75t_R _ASAP7_75t_L} $old]
+  replace_cell [get_cells [$buffer getName]] $new
+  set hold_after [worst_slack_of min]
+  set setup_after [worst_slack_of max]
+  if {$hold_after > $hold_before && $setup_after >= min($setup_before, 0.0) && $setup_after > 0} {
+    puts [format "leaf swap: %s %s -> %s, hold %.2f -> %.2f, setup %.2f" [$buffer getName] \
+      $old $new $hold_before $hold_after $setup_after]
+    incr swaps
+  } else {
+    replace_cell [get_cells [$buffer getName]] $old
+    puts [format "leaf swap refused: %s, hold %.2f -> %.2f, setup %.2f" [$buffer getName] \
+      $hold_before $hold_after $setup_after]
+    break
+  }
+}
+puts "leaf swaps: $swaps"
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -39,10 +122,6 @@ write_verilog final.v
 # Routed timing
 # ----------------------------------------------------------------------------
 
-read_timing_views
-set clock_tree_built 1
-read_sdc $::env(SLICE_SDC)
-set_wire_models
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef final.spef
 foreach corner {slow fast} {

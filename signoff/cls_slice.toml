@@ -70,23 +70,74 @@ model = ["tb/sram/fakeram7_256x34.v"]
 # ----------------------------------------------------------------------------
 
 # Every slice port meets a top register within reach, so the top leaves the
-# slice 60% of the cycle on its side. The grants are such registers too.
+# slice 60% of the cycle on its side. The grants come from copy registers
+# beside their pins and leave the slice 75% (the slice's constraints, port
+# budgets). Entries after "*" may only tighten it, so "*" carries the grants'
+# budget and the other inputs are tightened to 40% by name.
 
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
-input_ns  = [0.0, 0.47]
+input_ns  = [0.0, 0.294]
 output_ns = [0.0, 0.47]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
 [[timing.port]]
+name      = "in_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name      = "ret_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 4.0]
+input_ns  = [0.0, 2.5]
 output_ns = [0.0, 4.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
+
+[[timing.port]]
+name      = "in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "ret_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 
 # ----------------------------------------------------------------------------
 # Power

@@ -62,6 +62,12 @@ top-S5      spurge_cls   release     -515.6   -270,800     -52.4    \-          
 slice-E8    cls_slice    final       -113.4   -50,309      +7.2     0           0       7,247   ``closure6.rst``
 slice-S12   cls_slice    sign-off    -114.3   -50,890      +10.1    \-          0       7,247   ``closure6.rst``
 top-X       spurge_cls   cts         -344.0   -68,331      +7.1     \-          \-      \-      ``closure6.rst``
+slice-E9    cls_slice    final       +13.4    0            +1.8     0           0       7,323   ``closure7.rst``
+slice-S13   cls_slice    sign-off    +7.6     0            -0.6     \-          0       7,323   ``closure7.rst``
+slice-S14   cls_slice    sign-off    +7.9     0            +4.2     \-          0       7,323   ``closure7.rst``
+top-G1      spurge_cls   cts         -124.5   -75,857      -3.3     \-          \-      \-      ``closure7.rst``
+top-G1      spurge_cls   grt         -370.7   -348,111     -6.2     0           \-      \-      ``closure7.rst``
+top-Y       spurge_cls   cts         -112.6   -99,988      +1.3     \-          \-      \-      ``closure7.rst``
 ==========  ===========  ==========  =======  ===========  =======  ==========  ======  ======  ========================
 
 The top's placement hold figure uses ideal clocks. Slice design areas after
@@ -120,3 +126,13 @@ grant, and slice-S12 its sign-off run. Run top-X is the top built from
 synthesis on the views of slice-E8. It was stopped in the repair of its
 global route, and its figures are those after the tree's repair (round 6
 record, ``closure6.rst``).
+
+Run slice-E9 is the slice built again from synthesis with the keep bytes
+derived, the grants' budget of 294 ps and ICGx3 gate copies, its ECO
+repairing setup first, and its final stage swapping one clock leaf buffer to
+its LVT flavor. Slice-S13 judged it before that swap, and slice-S14 after,
+with ``SIGNOFF PASS``. Top-G1 is a trial of the top's flow changes on
+slice-E8's views, from placement to the global route, whose figures are
+those after each stage's repair. Top-Y is the top from synthesis on
+slice-E9's views, unfinished when this table was written (round 7 record,
+``closure7.rst``).

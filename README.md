@@ -16,26 +16,28 @@ with their SRAM macros and cells colored by kind, the south strip's cells
 colored by unit, and the clock trunk in red (`make -f flow/Makefile
 picture-block`).
 
-The design is **not signed off**. Both levels are routed, filled and streamed
-to GDS, and each has had whole runs of the sign-off command (`signoff`),
-recorded in `runs/signoff.csv` and `runs/signoff.rst`. Release 1.1 (below)
-hands the block over with its misses listed, on databases that carry the slot
-table fix. Release 1.0 must not be integrated. Every open item stands in
-`signoff/pending` with its figure.
+The design as a whole is **not signed off**. The slice is: on main's RTL,
+run slice-S14 gave `SIGNOFF PASS cls_slice` (28 passed) on the slice built
+by run slice-E9 (commit `ba66b9f`, section "Main after release 1.1"). The
+top is not. It has no routed database on main's RTL, and its last sign-off
+runs (release 1.1, top-S5) failed. Both levels have been routed, filled and
+streamed to GDS, and each has had whole runs of the sign-off command
+(`signoff`), recorded in `runs/signoff.csv` and `runs/signoff.rst`. Release
+1.1 (below) hands the block over with its misses listed, on databases that
+carry the slot table fix. Release 1.0 must not be integrated. Every open
+item stands in `signoff/pending` with its figure.
 
 The RTL on main is newer than release 1.1: it registers each grant at the
 top and gives a waiting response the output word after exactly seven write
-commands (`runs/registered_grant.rst`). The slice was built again on it
-(slice-E8, judged by slice-S12, section "Main after release 1.1"). The top
-has not been routed on it, so the table below still gives the figures of
-the release 1.1 databases.
+commands (`runs/registered_grant.rst`), and a staging word holds no
+register for its keep bytes (`runs/closure7.rst`, section 2).
 
 ## Targets and results
 
-The slice's figures come from run slice-S10 (commit `cf744cb`, on the
-database of slice-E7, which carries the slot table fix, the grid's new macro
-halo and the gate copies sized at the tree's stage, all of round 4). Run
-slice-S9 had read the same figures from the same database. The top's come
+The slice's figures come from run slice-S14 (commit `ba66b9f`, on the
+database of slice-E9, built on main's RTL; `runs/closure7.rst`). The slice
+of release 1.1 (slice-E7, run slice-S10) read setup -6.7 ps and hold
+-9.0 ps at FF, with its other figures close to these. The top's come
 from its release run top-S5 (commit `b5f1bef`, on the database of run top-W,
 built on the views of slice-E7 with the scan chain order of round 5). The
 top's plain run on that database (top-S4) was stopped by the kernel's
@@ -48,41 +50,41 @@ every path through them, and their power, are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained acceptance, full load | >= 99.5% | 99.92% | bench, slice-S10 and top-S5 |
+| Sustained acceptance, full load | >= 99.5% | 99.92% at release 1.1; 99.87% on main | bench, top-S5; slice-S14 |
 | Allocating writes, round robin | >= 99.5% | 100.00% | bench |
-| Uncontended read to `mcmd_valid` | <= 10 cycles | 10 | bench, slice-S10 and top-S5 |
+| Uncontended read to `mcmd_valid` | <= 10 cycles | 10 | bench, slice-S14 and top-S5 |
 | Allocating writes to one page | <= 6 cycles | 6 | bench |
 | Stream to one slice | <= 2 cycles | 2.000 | bench |
 | Line and branch coverage | >= 90% | top 99.12% and 98.50% | top-S5 |
-| Mutants caught | the command's bars | slice 90% (27 of 30, bar 26; control 19 of 20); top 86.7% (26 of 30, bar 26; control 17 of 20) | slice-S10, top-S5 |
-| Gate-level runs from all ones and three seeds | every run passes | slice 24 of 24; top 24 of 24 | slice-S10, top-S5 |
-| Slice setup, SS, func | >= 0 | -6.7 ps, 5 endpoints (TNS -20.5 ps, into the page loop's row buffer) | slice-S10 |
-| Slice hold, SS, TT, FF | >= 0 | +22.1 and +4.7 ps pass; -9.0 ps at FF on 102 endpoints (`ret_data` into the return buffer) | slice-S10 |
+| Mutants caught | the command's bars | slice 86.7% (26 of 30, bar 26; control 17 of 20); top 86.7% (26 of 30, bar 26; control 17 of 20) | slice-S14, top-S5 |
+| Gate-level runs from all ones and three seeds | every run passes | slice 24 of 24; top 24 of 24 | slice-S14, top-S5 |
+| Slice setup, SS, func | >= 0 | +7.9 ps (TT +184.7, FF +275.0) | slice-S14 |
+| Slice hold, SS, TT, FF | >= 0 | +32.8, +20.4, +4.2 ps | slice-S14 |
 | Top setup, SS, func | >= 0 | -515.6 ps, 2,572 endpoints (the slices' grant round trips, `u_slice3` `rsp_req` to `rsp_grant`); -175.3 ps at TT | top-S5 |
 | Top hold | >= 0 | passes at SS; -31.5 ps at TT (4 endpoints), -52.4 ps at FF (90 endpoints, scan steps between flops of two clock gates); output hold -8.9 ps on `rsp_data` | top-S5 |
 | Flat timing over both levels | no violation | func setup -558.0 ps at SS; hold passes at SS, -52.4 ps at FF in func, -10.2 ps at FF in shift | `make check-flat-timing` on slice-E7 and top-W |
 | Clock insertion over both levels, SS | <= 595 ps | 1,340.7 ps | `make check-clock` on slice-E7 and top-W |
 | Clock skew over both levels | <= 100 ps | 431.3 ps | `make check-clock` on slice-E7 and top-W |
-| Clock slew at TT | <= 60 ps | slice 57.3 ps (passes); top 329.5 ps (101 pins, a tree leaf net whose 11 sinks span 124 um) | slice-S10, top-S5 |
-| Port-register skew, SS | <= 58.8 ps | slice 31.4 ps (passes); top 109.1 ps (903 of 2,243 port registers) | slice-S10, top-S5 |
-| Electrical (slew, capacitance, fanout) | the command's bars | slice passed; top slew up to 0.798 ns on 293 pins | slice-S10, top-S5 |
-| Crossings | every one listed and of its scheme | slice passed; top passed | slice-S10, top-S5 |
-| Routing, DRC and LVS | the command's bars | slice routing and LVS passed, DRC 2 markers of V1.S.2; top routing and LVS passed, DRC 2 markers of V1.S.2 | slice-S10, top-S5 |
-| Static IR drop per rail, own level, full load | slice 0.5%, top 1.9% | slice 0.529% (VDD) and 0.509% (VSS) at a tree buffer beside a macro; top 2.10% (VDD), VSS passes | slice-S10, top-S5 |
+| Clock slew at TT | <= 60 ps | slice 39.5 ps (passes); top 329.5 ps (101 pins, a tree leaf net whose 11 sinks span 124 um) | slice-S14, top-S5 |
+| Port-register skew, SS | <= 58.8 ps | slice 41.8 ps (passes); top 109.1 ps (903 of 2,243 port registers) | slice-S14, top-S5 |
+| Electrical (slew, capacitance, fanout) | the command's bars | slice passed; top slew up to 0.798 ns on 293 pins | slice-S14, top-S5 |
+| Crossings | every one listed and of its scheme | slice passed; top passed | slice-S14, top-S5 |
+| Routing, DRC and LVS | the command's bars | slice passed (0 DRC markers); top routing and LVS passed, DRC 2 markers of V1.S.2 | slice-S14, top-S5 |
+| Static IR drop per rail, own level, full load | slice 0.5%, top 1.9% | slice 0.297% (VDD) and 0.302% (VSS); top 2.10% (VDD), VSS passes | slice-S14, top-S5 |
 | Static IR drop over both levels at 1.25 x full load | <= 3% | VDD 3.28% from the sign-off solutions (open); VDD 1.94%, VSS 1.63% scaled to the measured full load | `make check-ir` and `make power-reports` on slice-E7 and top-W |
-| Power at full load, sign-off command's window, TT | (reported) | slice 32.32 mW; top 185.63 mW (each slice at its own run's power, every SRAM at its busiest macro type's rate) | slice-S10, top-S5 |
+| Power at full load, sign-off command's window, TT | (reported) | slice 34.34 mW; top 185.63 mW at release 1.1 (each slice at its own run's power, every SRAM at its busiest macro type's rate) | slice-S14, top-S5 |
 | Power by load, TT, measured activity | (reported) | full 114.14 mW, quarter 39.10 mW, idle 7.82 mW, of which SRAM estimates 25.03, 7.61 and 2.50 mW | `make power-reports` on slice-E7 and top-W |
 | Idle and quarter-load cell power | <= 15%, <= 40% of full | idle 6.0%, quarter 35.3% of 89.11 mW | `make check-power` on slice-E7 and top-W |
-| Logic cells | ceilings 56,000 a slice, 30,000 for the top | slice 42,607 from synthesis; top 36,999 from synthesis | slice-S10, top-S5 |
-| Outline | slice <= 30,000 um2, top <= 227,000 um2 | slice 29,755 um2; top 224,550 um2 | slice-S10, top-S5 |
-| Slice utilization | 52% | 55.1% after the tree, hold repair and ECO (6,851 um2 of cells and 9,033 um2 of macros in 29,014 um2) | slice-S10 |
+| Logic cells | ceilings 56,000 a slice, 30,000 for the top | slice 42,722 from synthesis; top 36,999 from synthesis | slice-S14, top-S5 |
+| Outline | slice <= 30,000 um2, top <= 227,000 um2 | slice 29,848 um2; top 224,550 um2 | slice-S14, top-S5 |
+| Slice utilization | 52% | 56.5% after the tree, hold repair and ECO (7,323 um2 of cells and 9,033 um2 of macros in 29,106 um2) | slice-S14 |
 | Scan chain length | <= 500 flops | slice 16 chains, longest 494; top 28 chains, longest 448 | scan stages |
 | Scan shift through every chain | every bit | slice 2,055 bits; top with the slices 92 chains, 13,458 bits | `make check-scan` on slice-E7 and top-W |
 | Flops behind clock gates | >= 90% | slice 99.9% of 7,897; top 97.2% of 12,198 | `make check-gating` on slice-E7 and top-W |
 | SLVT share of cells | <= 32% | 0% of 265,689 cells | `make check-slvt` on slice-E7 and top-W |
 | No SRAM enabled without an access | every cycle, three loads | 0 of 25 macros in each of the workload, quarter and idle runs | `make check-sram-enable` on slice-E7 and top-W |
 | No unknown control output after reset | none | none in 1,857 cycles | `make check-xprop` at commit `b5f1bef` |
-| CI on a clean clone, empty HOME | about 17 min | 23 min 20 s at commit `b4cbdb0` on an idle machine (passed, over the aim); 13 min 25 s at `5462a21` | `make -j4 ci` |
+| CI on a clean clone, empty HOME | about 17 min | 15 min 55 s at commit `00f780f` (passed), with another run held stopped; 23 min 20 s at `b4cbdb0` | `make -j4 ci` |
 
 ## Closed and open
 
@@ -97,22 +99,21 @@ but slack, IR and DRC, its clocks, electrical and mutant bar included
 40 (`runs/lost_response.rst`); the power reports by
 load, the IR maps of each rail and level, and the hand-off views, all on the
 databases of release 1.1 (round 5, `runs/closure5.rst`); the top's hold at
-SS.
+SS; on main's RTL, every check of the slice (run slice-S14, `SIGNOFF PASS`).
 
 Open, each with its figure in `signoff/pending`:
 
-- setup at both levels. The top's worst paths are the slices' grant round
-  trips (-515.6 ps in top-S5). The RTL now registers each grant at the top
-  and opens no slice gate on it (`runs/registered_grant.rst`); the databases
-  of release 1.1 predate that change. On that RTL the slice misses by
-  114.3 ps on 1,252 endpoints (slice-S12), since the grant still chooses the
-  offered word at the start of the drive registers' datapath
-  (`runs/closure6.rst`, section 3).
-- on slice-S12 also the clock slew (62.96 ps on 7 pins, limit 60 ps) and the
-  `rtl` check, which finds the next state of bit 0 of `keep` in the output
-  stage's queues different from the RTL (`runs/closure6.rst`, section 5).
-  Its hold, IR (0.377%) and DRC pass.
-- hold: the slice's input hold on `ret_data` (-9.0 ps at FF), the top's scan
+- the top on main's RTL: it has no routed database or sign-off run on the
+  views of slice-E9. Its trial on slice-E8's views (top-G1) read -124.5 ps
+  after its tree and -370.7 ps at its global route, with the worst paths at
+  the response port's data registers from `rsp_ready` and at the slices'
+  clock gates (`runs/closure7.rst`, section 6).
+- setup of the top of release 1.1: the slices' grant round trips
+  (-515.6 ps in top-S5), which the registered grant on main replaces.
+- the slice's budget for its grants (294 ps) counts on the top's copy
+  registers beside the slice pins; flat timing over both levels has not
+  been run on slice-E9.
+- hold of release 1.1: the slice's input hold on `ret_data` (-9.0 ps at FF), the top's scan
   steps between flops of two clock gates (-52.4 ps at FF, -31.5 ps at TT;
   SS passes since the chains walk gated flops first, `runs/closure5.rst`,
   section 2) and `rsp_data` output hold (-8.9 ps). No ECO database of the
@@ -125,41 +126,50 @@ Open, each with its figure in `signoff/pending`:
   The RTL now gives the response the word after exactly seven
   (`runs/registered_grant.rst`).
 - IR: the slice's 0.529% at a tree buffer beside the low staging macro in
-  release 1.1, and the top's 2.10% on VDD. The top's slews on 293 pins, and two DRC markers of
-  V1.S.2 at each level, not traced.
+  release 1.1 (0.297% on slice-E9), and the top's 2.10% on VDD. The top's
+  slews on 293 pins, and two DRC markers of V1.S.2 at each level of release
+  1.1, not traced.
 - IR over both levels at 1.25 times full load (`make check-ir`): VDD 3.28%
   from the sign-off solutions, which take every SRAM at its busiest rate.
   Scaled to the bench's measured full load it reads 1.94%.
 - flat timing and the clock over both levels (insertion 1,340.7 ps, skew
   431.3 ps).
-- CI time: 23 min 20 s at commit `b4cbdb0` on an idle machine, over its aim
-  of about 17 minutes. The time was not broken down by step.
+- CI time on a slow machine: 15 min 55 s at commit `00f780f` on this one,
+  under the aim of about 17 minutes, with the slice's placement (613 s) the
+  longest step; it was not measured on a slower machine.
 
 ## Main after release 1.1
 
-Run slice-S12 judged the slice built on main's RTL (slice-E8, commit
-`9fe16ec`), with the ECO's hold margin raised to 20 ps. Its verdict was
-`SIGNOFF FAIL cls_slice (not signed off): 23 passed; failed: rtl, ir, drc,
-clocks, record; open: slack`. The `ir` and `drc` items passed and failed only
-through their stale pending rows, which were then removed, and the pending
-rows and `runs/signoff.csv` now follow slice-S12. The figures are given in
-the table below.
+Run slice-S14 judged the slice built on main's RTL (slice-E9: synthesis to
+route at commit `bf8cce3`, ECO at `485bfd8`, final stage at `4aa410a`;
+sign-off at `ba66b9f`). Its verdict was `SIGNOFF PASS cls_slice: 28 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults, record`, the
+record check being not applicable since the run wrote `runs/signoff.csv`
+(`--record`). The round that got there is `runs/closure7.rst`: the staging
+words' keep bytes derived in the RTL (the `rtl` check), a budget of 294 ps
+for the grants, which come from copy registers beside the slice pins, gate
+copies of five to eight sinks as ICGx3 (clock slew), setup repair first in
+the ECO, and one clock leaf buffer in its LVT flavor for the last hold miss.
 
-| Figure | slice-S10 (release 1.1) | slice-S12 (main) |
+| Figure | slice-S12 (round 6) | slice-S14 (main) |
 |---|---|---|
-| Setup, SS | -6.7 ps | -114.3 ps, 1,252 endpoints, grant into the drive registers |
-| Hold, SS, TT, FF | +22.1, +4.7, -9.0 ps | +7.3, +11.0, +10.1 ps |
-| Clock slew, TT | 57.3 ps | 62.96 ps on 7 pins |
-| IR drop, VDD and VSS | 0.529%, 0.509% | 0.377%, 0.328% |
-| DRC markers | 2 (V1.S.2) | 0 |
-| Mutants caught | 27 of 30 | 26 of 30 (control 17 of 20) |
-| Cell area, utilization | 6,851 um2, 55.1% | 7,247 um2, 56.3% |
-| Power, TT | 32.32 mW | 34.36 mW |
+| Setup, SS | -114.3 ps, 1,252 endpoints | +7.9 ps |
+| Hold, SS, TT, FF | +7.3, +11.0, +10.1 ps | +32.8, +20.4, +4.2 ps |
+| Clock slew, TT | 62.96 ps on 7 pins | 39.5 ps |
+| `rtl` check | 4 registers' next states differ | passes |
+| IR drop, VDD and VSS | 0.377%, 0.328% | 0.297%, 0.302% |
+| DRC markers | 0 | 0 |
+| Mutants caught | 26 of 30 (control 17 of 20) | 26 of 30 (control 17 of 20) |
+| Cell area, utilization | 7,247 um2, 56.3% | 7,323 um2, 56.5% |
+| Power, TT | 34.36 mW | 34.34 mW |
 
-The top's flow on slice-E8 (top-X) reached its tree stage (setup -344.0 ps,
-hold +7.1 ps) and was stopped in the repair of its global route, whose
-wire-length limit has since been taken out again (`runs/closure6.rst`,
-section 6). The top has no database or sign-off run on main's RTL.
+The top's flow was changed so that each slice's grant copies stand beside
+their pins and the scan data ports get their shift room in the flow
+(commit `e27195b`). On slice-E8's views (trial top-G1) the tree stage read
+-124.5 ps against top-X's -344.0 ps. Run top-Y, the top from synthesis on
+slice-E9's views, reached its global route (tree stage -112.6 ps, hold
++1.3 ps) but has no routed database, so the top has no sign-off run on
+main's RTL.
 
 ## Release 1.1
 

@@ -18,6 +18,7 @@ slice-E9   cls_slice   flow from synthesis; ECO with setup repair first; final  
                        stage with the clock leaf swap
 slice-S13  cls_slice   sign-off of slice-E9 before the leaf swap                     ``e23e87e``
 slice-S14  cls_slice   sign-off of slice-E9, recording its figures                   ``ba66b9f``
+slice-S15  cls_slice   release run on slice-E9                                       ``00f780f``
 top-G1     spurge_cls  trial from placement to global route on slice-E8's views      ``e27195b``
 top-Y      spurge_cls  flow from synthesis on slice-E9's views (unfinished)          ``ba66b9f``
 =========  ==========  ============================================================  ===========
@@ -236,7 +237,13 @@ the old budget of 0.47 ns for the grants)::
 
 The run was made with ``--record``, which wrote its figures to
 ``runs/signoff.csv``; the record check is therefore not applicable in it.
-The check lines are in ``runs/cls_slice/signoff_slice-S14.txt``. The main
+The release run slice-S15 on the same database, with those figures
+committed, passed the record check too::
+
+  SIGNOFF PASS cls_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The check lines are in ``runs/cls_slice/signoff_slice-S14.txt`` and
+``runs/cls_slice/release_slice-S15.txt``. The main
 figures are given in the table below.
 
 =======================  =======================  =======================
@@ -269,8 +276,10 @@ changes of section 6 (commit ``ba66b9f``). Its tree stage read setup
 -112.6 ps (TNS -99,988 ps) and hold +1.3 ps, with the top's registers
 clocked from 838.4 to 1,080.5 ps and the slices' flops at about 900 ps
 from the pin (insertion over both levels 1,080.5 ps, skew 242.1 ps, by the
-stage's own estimate). It was still in its global route when this record
-was written, so the top has no routed database or sign-off run on slice-E9.
+stage's own estimate). Its global route read -418.9 ps of setup and
+-125.5 ps of hold before its repair. It was still in that repair when this
+record was written, so the top has no routed database or sign-off run on
+slice-E9.
 
 
 9. Continuous integration
@@ -296,8 +305,6 @@ stayed allocated. The slice's placement took 613 s of it.
   checks and the hand-off views were not run on slice-E9. The grants'
   budget of 294 ps rests on the top-X and top-G1 measurements of section 3
   and 6 until flat timing over both levels is run.
-- The slice's release run (``signoff run --release``) was not made on
-  slice-E9.
 - The top's worst paths after the tree (the response port's data registers
   from ``rsp_ready``, the slices' clock gate enables from the router) and
   its clock distribution are unchanged.

@@ -65,6 +65,7 @@ top-X       spurge_cls   cts         -344.0   -68,331      +7.1     \-          
 slice-E9    cls_slice    final       +13.4    0            +1.8     0           0       7,323   ``closure7.rst``
 slice-S13   cls_slice    sign-off    +7.6     0            -0.6     \-          0       7,323   ``closure7.rst``
 slice-S14   cls_slice    sign-off    +7.9     0            +4.2     \-          0       7,323   ``closure7.rst``
+slice-S15   cls_slice    release     +7.9     0            +4.2     \-          0       7,323   ``closure7.rst``
 top-G1      spurge_cls   cts         -124.5   -75,857      -3.3     \-          \-      \-      ``closure7.rst``
 top-G1      spurge_cls   grt         -370.7   -348,111     -6.2     0           \-      \-      ``closure7.rst``
 top-Y       spurge_cls   cts         -112.6   -99,988      +1.3     \-          \-      \-      ``closure7.rst``
@@ -131,7 +132,7 @@ Run slice-E9 is the slice built again from synthesis with the keep bytes
 derived, the grants' budget of 294 ps and ICGx3 gate copies, its ECO
 repairing setup first, and its final stage swapping one clock leaf buffer to
 its LVT flavor. Slice-S13 judged it before that swap, and slice-S14 after,
-with ``SIGNOFF PASS``. Top-G1 is a trial of the top's flow changes on
+with ``SIGNOFF PASS``, as did its release run slice-S15. Top-G1 is a trial of the top's flow changes on
 slice-E8's views, from placement to the global route, whose figures are
 those after each stage's repair. Top-Y is the top from synthesis on
 slice-E9's views, unfinished when this table was written (round 7 record,

@@ -145,7 +145,9 @@ route at commit `bf8cce3`, ECO at `485bfd8`, final stage at `4aa410a`;
 sign-off at `ba66b9f`). Its verdict was `SIGNOFF PASS cls_slice: 28 passed;
 not applicable: frozen, antenna, rebuilt, levels, faults, record`, the
 record check being not applicable since the run wrote `runs/signoff.csv`
-(`--record`). The round that got there is `runs/closure7.rst`: the staging
+(`--record`). The release run on the same database, slice-S15 at commit
+`00f780f`, gave `SIGNOFF PASS cls_slice: 29 passed`, record included
+(`runs/cls_slice/release_slice-S15.txt`). The round that got there is `runs/closure7.rst`: the staging
 words' keep bytes derived in the RTL (the `rtl` check), a budget of 294 ps
 for the grants, which come from copy registers beside the slice pins, gate
 copies of five to eight sinks as ICGx3 (clock slew), setup repair first in

@@ -277,9 +277,12 @@ changes of section 6 (commit ``ba66b9f``). Its tree stage read setup
 clocked from 838.4 to 1,080.5 ps and the slices' flops at about 900 ps
 from the pin (insertion over both levels 1,080.5 ps, skew 242.1 ps, by the
 stage's own estimate). Its global route read -418.9 ps of setup and
--125.5 ps of hold before its repair. It was still in that repair when this
-record was written, so the top has no routed database or sign-off run on
-slice-E9.
+-125.5 ps of hold before its repair, and -407.5 ps (TNS -467,948 ps) and
+-41.7 ps of hold after it, against -6.2 ps of hold in top-G1; the cause of
+the larger hold miss was not traced. The stage took 106 minutes, 17 of them
+held stopped while CI ran. The detailed route was started and stopped with
+the session's runs, so the top has no routed database or sign-off run on
+slice-E9; its stages through the global route stay in the build folder.
 
 
 9. Continuous integration
@@ -299,7 +302,7 @@ stayed allocated. The slice's placement took 613 s of it.
 ============
 
 - The top was not routed or signed off on slice-E9 (run top-Y stopped in
-  its global route when the session's runs ended), so the design is not
+  its detailed route when the session's runs ended), so the design is not
   signed off as a whole, and the levels check of the top cannot pass yet.
 - Flat timing, the clock and IR over both levels, power by load, the own
   checks and the hand-off views were not run on slice-E9. The grants'

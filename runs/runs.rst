@@ -69,6 +69,7 @@ slice-S15   cls_slice    release     +7.9     0            +4.2     \-          
 top-G1      spurge_cls   cts         -124.5   -75,857      -3.3     \-          \-      \-      ``closure7.rst``
 top-G1      spurge_cls   grt         -370.7   -348,111     -6.2     0           \-      \-      ``closure7.rst``
 top-Y       spurge_cls   cts         -112.6   -99,988      +1.3     \-          \-      \-      ``closure7.rst``
+top-Y       spurge_cls   grt         -407.5   -467,948     -41.7    0           \-      \-      ``closure7.rst``
 ==========  ===========  ==========  =======  ===========  =======  ==========  ======  ======  ========================
 
 The top's placement hold figure uses ideal clocks. Slice design areas after
@@ -135,5 +136,5 @@ its LVT flavor. Slice-S13 judged it before that swap, and slice-S14 after,
 with ``SIGNOFF PASS``, as did its release run slice-S15. Top-G1 is a trial of the top's flow changes on
 slice-E8's views, from placement to the global route, whose figures are
 those after each stage's repair. Top-Y is the top from synthesis on
-slice-E9's views, unfinished when this table was written (round 7 record,
+slice-E9's views, stopped in its detailed route (round 7 record,
 ``closure7.rst``).

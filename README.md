@@ -169,9 +169,10 @@ The top's flow was changed so that each slice's grant copies stand beside
 their pins and the scan data ports get their shift room in the flow
 (commit `e27195b`). On slice-E8's views (trial top-G1) the tree stage read
 -124.5 ps against top-X's -344.0 ps. Run top-Y, the top from synthesis on
-slice-E9's views, reached its global route (tree stage -112.6 ps, hold
-+1.3 ps) but has no routed database, so the top has no sign-off run on
-main's RTL.
+slice-E9's views, passed its global route (tree stage -112.6 ps, hold
++1.3 ps; global route -407.5 ps, hold -41.7 ps) and was stopped in its
+detailed route, so the top has no routed database or sign-off run on main's
+RTL.
 
 ## Release 1.1
 

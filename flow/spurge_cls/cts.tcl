@@ -279,6 +279,40 @@ foreach gate [$block getInsts] {
   if {$master eq "ICGx2_ASAP7_75t_R" && $gate_sinks <= 4} continue
   $gate swapMaster [$db findMaster [dict get $stronger $master]]
 }
+
+# The copies of a gate share its enable net, which now runs from one cell
+# to gates up to 60 um apart. On top-AA's extracted parasitics such a net
+# carried 41.6 fF of wire from an OR3x1, and its slew reached 0.681 ns at
+# SS; repair_design at the global route left those drivers as they were
+# (trial top-K2, 794 ps), while on the extracted database it swapped the
+# OR3x1 for an OR3x4 and the slew fell to 182 ps. A driver of a shared
+# enable net takes its x4 variant here, before any repair.
+set enable_drivers 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [lsearch -exact $slice_gates $gate] >= 0} continue
+  set enable [[$gate findITerm ENA] getNet]
+  if {$enable eq "NULL"} continue
+  set gate_loads 0
+  foreach iterm [$enable getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      incr gate_loads
+    }
+  }
+  if {$gate_loads < 2} continue
+  set driver [$enable getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*)x(1|2|p33|p5|p67)(f?)_(ASAP7_75t_[LR])$} $name -> base size f flavor]} continue
+  set strong [$db findMaster "${base}x4${f}_$flavor"]
+  if {$strong eq "NULL"} {
+    set strong [$db findMaster "${base}x4_$flavor"]
+  }
+  if {$strong eq "NULL"} continue
+  $inst swapMaster $strong
+  incr enable_drivers
+}
+puts "shared enable drivers upsized: $enable_drivers"
 set leaf_nets [list [$strip_net getName] [[[$block findBTerm ctl_clk] getNet] getName]]
 
 set_wire_models

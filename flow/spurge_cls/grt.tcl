@@ -68,14 +68,24 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_checks -path_delay max -format full_clock_expanded -fields {fanout capacitance slew} -digits 1
 
-# The whole route leaves some nets longer than repair_design read them. In
-# run top-AA the enables of split gate copies reached 617 ps of slew after
-# it. Those nets are repaired once more, and the incremental router takes
-# only the nets that changed.
+# After the whole route no repair had looked at setup. In trial top-K2 it
+# read -147.1 ps there, on a path through three repeaters that
+# repair_design had placed for slew (BUFx3, BUFx6f and a BUFx6f taking
+# 191.0 ps) into u_slice2/in_valid; a second slew repair at this point
+# took it to -153.3 ps and left the split gates' enables at up to 794 ps.
+# Setup is repaired here instead, then hold, with a margin of 25 ps: top-AA
+# had its hold repaired with 5 ps before its whole route, and its routed
+# database (sign-off top-S8) missed hold by 17.2 ps at SS and 14.3 ps at
+# FF on scan steps between two command stages' registers. The incremental
+# route is asked for the assignment by resistance as well, since
+# global_route sets that choice afresh on each call and the incremental
+# route above, called without it, put the repaired nets on the low layers.
 global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -skip_last_gasp -skip_buffer_removal
+repair_timing -hold -hold_margin 25 -skip_buffer_removal
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_slew.rpt
+global_route -end_incremental -resistance_aware \
+  -congestion_report_file $build_dir/reports/congestion_setup.rpt
 estimate_parasitics -global_routing
 check_placement -verbose
 

@@ -148,8 +148,22 @@ foreach net [$block getNets] {
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $old_insts]}] cells added, $changed nets changed"
 
+# The hold buffers crowd the rows around the registers they serve.
+# Slice-E11 (commit e6c2612, the same flow as slice-E10 on another machine,
+# whose routed slice came out otherwise) inserted 5,365 of them where
+# slice-E9 had 4,595, and the route at an adjustment of 0.25 stopped with
+# 597 overflows (GRT-0116) in 2.9 million tracks, the tool asking for a
+# lower adjustment. The route is then made again at 0.15, and the detailed
+# route, checked by sign-off's routing check, has the last word on any
+# overflow left.
 set_global_routing_layer_adjustment M2-M6 0.25
-global_route -congestion_iterations 30 -verbose
+if {[catch {global_route -congestion_iterations 30 -verbose \
+              -congestion_report_file eco_congestion.rpt} message]} {
+  puts "eco: global route at an adjustment of 0.25 failed: $message"
+  set_global_routing_layer_adjustment M2-M6 0.15
+  global_route -congestion_iterations 30 -verbose -allow_congestion \
+    -congestion_report_file eco_congestion_retry.rpt
+}
 
 detailed_route \
   -output_drc eco_drc.rpt \

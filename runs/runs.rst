@@ -83,6 +83,13 @@ top-AA      spurge_cls   final       -201.6   -91,364      -17.2    \-          
 top-S8      spurge_cls   sign-off    -201.6   -94,590      -14.3    \-          2       11,077  ``closure9.rst``
 top-K       spurge_cls   cts trial   -74.3    -42,870      +5.1     \-          \-      \-      ``closure9.rst``
 top-K       spurge_cls   grt trial   -44.5    -16,898      -35.5    0           \-      \-      ``closure9.rst``
+slice-E10   cls_slice    final       +13.4    0            +1.8     0           0       7,323   ``closure10.rst``
+slice-S16   cls_slice    sign-off    +7.9     0            +4.2     \-          0       7,323   ``closure10.rst``
+slice-RA    cls_slice    grt trial   -91.2    -21,424      \-       \-          \-      \-      ``closure10.rst``
+top-AB      spurge_cls   cts         -74.3    -49,854      +5.1     \-          \-      \-      ``closure10.rst``
+slice-E11   cls_slice    eco         \-       \-           \-       0           831     \-      ``closure10.rst``
+top-L       spurge_cls   cts trial   -139.8   -63,708      +2.6     \-          \-      \-      ``closure10.rst``
+top-L       spurge_cls   grt trial   -110.1   -33,536      -11.3    0           \-      \-      ``closure10.rst``
 ==========  ===========  ==========  =======  ===========  =======  ==========  ======  ======  ========================
 
 The top's placement hold figure uses ideal clocks. Slice design areas after
@@ -166,3 +173,16 @@ and the final stage's hold is the flow's own worst. Top-K names the trials
 of a new clock tree on top-Y's scan database: the tree stage with its
 repair, and the first global route by resistance without repair (round 9
 record, ``closure9.rst``).
+
+Slice-E10 is the slice built again from an empty folder on a new machine,
+and slice-S16 its sign-off run, with every figure of slice-S14. Slice-RA
+is a trial of the incremental global route by resistance on slice-E10's
+tree database, after a repair that changed many nets; its row is the
+incremental route with the flag. Top-AB is the top built on slice-E10's
+views with the tree and global route stages of commit ``e6c2612``, cut off
+in its global route when the machine was replaced. Slice-E11 is the same
+slice flow on the next machine; its ECO's detailed route did not converge,
+and its row gives the markers at the pass where it was stopped. Top-L is
+a trial of main's top flow on views written from slice-E11's routed
+database before its ECO; its global route row is the first route, before
+repair (round 10 record, ``closure10.rst``).

@@ -18,7 +18,13 @@ picture-block`).
 
 The design as a whole is **not signed off**. The slice is: on main's RTL,
 run slice-S14 gave `SIGNOFF PASS cls_slice` (28 passed) on the slice built
-by run slice-E9, and its release run slice-S15 passed too. The top is not:
+by run slice-E9, and its release run slice-S15 passed too; the slice built
+again from an empty folder at commit `50bffc2` (run slice-E10) gave every
+figure of slice-E9, and its sign-off run slice-S16 (commit `e6c2612`)
+passed with slice-S14's figures. On the machine after that, the same flow
+(slice-E11) inserted more hold buffers in its ECO, which crowded the rows
+along the slice's input pins, and its ECO did not route to the end
+(`runs/closure10.rst`, section 4). The top is not:
 routed again with the global route by resistance (run top-AA, on
 slice-E9's views), its sign-off run top-S8 gave `SIGNOFF OPEN spurge_cls:
 24 passed; open: ir, drc, slack, clocks, electrical`. Release 1.2 (below)
@@ -43,7 +49,7 @@ both levels and the power reports ran on the sign-off copies of slice-S15
 and top-S8 at commit `ea0b647` (`runs/closure9.rst`, section 7). Main's
 flow for the top has changed since (section "Closed and open"), so it no
 longer rebuilds top-AA. Each run is described in `runs/runs.rst`,
-`runs/signoff.rst` and `runs/closure.rst` to `runs/closure9.rst`. The SRAM
+`runs/signoff.rst` and `runs/closure.rst` to `runs/closure10.rst`. The SRAM
 macros have a typical timing view only, so every path through them, and
 their power, are estimates.
 
@@ -83,7 +89,7 @@ their power, are estimates.
 | SLVT share of cells | <= 32% | 0% of 289,590 cells | `make check-slvt` on slice-E9 and top-AA |
 | No SRAM enabled without an access | every cycle, three loads | 0 of 25 macros in each of the workload, quarter and idle runs | `make check-sram-enable` on slice-E9 and top-AA |
 | No unknown control output after reset | none | none in 1,857 cycles | `make check-xprop` at commit `ea0b647` |
-| CI on a clean clone, empty HOME | about 17 min | 9 min 54 s at commit `58f2519` (passed, no other run on the machine); 12 min 0 s at `ea0b647` (passed) with the own checks and a trial global route running beside it | `make -j4 ci` |
+| CI on a clean clone, empty HOME | about 17 min | 9 min 54 s at commit `58f2519` (passed, no other run on the machine); 12 min 0 s at `ea0b647` (passed) with the own checks and a trial global route running beside it; 23 min 43 s at `e6c2612` (passed) on a later, slower machine with the slice's 8-thread build beside it, and 29 min 14 s at `545ebe6` (passed) there with one single-threaded trial beside it (`runs/closure10.rst`, section 8) | `make -j4 ci` |
 
 ## Closed and open
 
@@ -115,7 +121,8 @@ Open (the first six items stand in `signoff/pending` with their figures):
   paths over both levels were not read out of this run.
 - the top's slew (0.681 ns on 114 pins, at split gate copies' enables and
   at the outputs of `mcmd_addr[5:0]`), IR on VDD (2.25%) and two DRC
-  markers of V1.S.2, the last two not traced.
+  markers of V1.S.2. The VDD drop's worst node is where slice 3's current
+  enters the top's grid; the markers' cause is given below.
 - IR over both levels at 1.25 times full load from the sign-off solutions
   (VDD 3.18%), which take every SRAM at its busiest rate; scaled to the
   bench's measured full load it reads 1.93%.
@@ -133,8 +140,26 @@ Open (the first six items stand in `signoff/pending` with their figures):
   section 1).
 - the slice's utilization: 56.5% against the 52% its floorplan was sized
   for.
-- CI time on a slow machine: it was not measured on a slower machine than
-  this one.
+- the slice's ECO on another machine (run slice-E11, commit `e6c2612`):
+  5,365 hold buffers against slice-E9's 4,595, a global route that stopped
+  with 597 overflows, all within 6 um of the input pins, and, after the
+  retry at a lower adjustment (commit `545ebe6`), a detailed route that
+  had not converged when it was stopped (`runs/closure10.rst`, section 4).
+  The flow does not repeat across machines at a fixed thread count, and
+  the first stage that differs was not found.
+- the top's flow of commit `e6c2612` (shared enable drivers, setup and
+  hold repair after the global route, incremental routes by resistance)
+  has not been routed in detail: top-AB was cut off when its machine was
+  replaced. In trial top-L, on the routed slice's views, the incremental
+  route by resistance after the slew repair took about 80 minutes on one
+  thread and left setup at -192.6 ps (from -110.1 ps before the repair),
+  so the stage's premise does not hold at the top (`runs/closure10.rst`,
+  section 5).
+- the cause of the V1.S.2 markers is traced (the router's technology LEF
+  gives V1 no corner spacing; `runs/closure10.rst`, section 6); no fix has
+  been tried.
+- CI time: 29 min 14 s on the slower machine of round 10, against the aim
+  of about 17 minutes.
 
 ## Release 1.2
 

@@ -175,9 +175,10 @@ repair. The worst path runs from ``u_return_bus.ret_data[502]`` across the
 strip into ``u_slice0/ret_data[502]``: 720 ps from the register's output
 to the slice pin through an inverter and eight repeaters (BUFx6f and
 BUFx3), where the stages after nets of 36 and 30 fF take 139 and 116 ps;
-the slice pin's view asks 151.3 ps of setup. The setup repair had reported no pass beyond its
-start after 13 minutes, and the trial was stopped then, so the stage's
-setup and hold repair and its last incremental route were not read.
+the slice pin's view asks 151.3 ps of setup. The setup repair had
+reported no pass beyond its start after 13 minutes, and the trial was
+stopped then, so the stage's setup and hold repair and its last
+incremental route were not read.
 
 The trial does not support the premise of commit ``e6c2612``: at the top,
 the incremental route by resistance took longer than the whole route it

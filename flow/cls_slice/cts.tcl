@@ -6,6 +6,7 @@
 source $::env(FLOW_COMMON)/platform.tcl
 source $::env(FLOW_COMMON)/checks.tcl
 source $::env(FLOW_COMMON)/clock_gates.tcl
+source $::env(FLOW_COMMON)/scan_order.tcl
 
 read_db place.odb
 read_timing_views
@@ -77,6 +78,17 @@ foreach gate [$block getInsts] {
   }
 }
 puts "clock gates: $upsized copies of five to eight sinks upsized to ICGx3"
+
+# ----------------------------------------------------------------------------
+# Scan chains by clock branch
+# ----------------------------------------------------------------------------
+
+# Placement stitched the chains by location, before the gates were split, and
+# most SI nets joined flops of two copies. In run slice-E11, 2,777 of the
+# 4,660 endpoints within the ECO's hold margin were SI pins, and hold buffers
+# were 5,828 of the routed slice's 53,033 cells.
+lassign [order_scan_chains_by_clock 16 10.0] lengths joined removed
+puts "scan chains by clock: $lengths, $joined links within one clock net, $removed buffers removed"
 
 # With both corners loaded the builder picks a dummy load from the fast
 # library, which has no physical master (CTS-0118), so it places none.

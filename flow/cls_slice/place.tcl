@@ -24,7 +24,21 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 # Global placement
 # ----------------------------------------------------------------------------
 
+# Every pin is on the south edge, and the hold buffers of the input ports
+# are legalized beside their pins. In run slice-E11 the ECO's hold buffers
+# filled the rows there and spilled along the edge, and all 318 congested
+# gcells of its global route lay within 6 um of the pins. The first 8 um are
+# held to 25% during global placement, which leaves room for those buffers.
+set core [[ord::get_db_block] getCoreArea]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set pin_band [create_blockage -max_density 25 -region [list [expr {[$core xMin] / double($dbu)}] \
+  $core_bottom [expr {[$core xMax] / double($dbu)}] [expr {$core_bottom + 8.0}]]]
+
 global_placement -timing_driven -routability_driven -density 0.60
+
+# The detailed placer takes a partial blockage for a hard one.
+odb::dbBlockage_destroy $pin_band
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -5,6 +5,8 @@
 
 source [file dirname [info script]]/setup.tcl
 source $common_dir/clock_gates.tcl
+source $common_dir/scan_order.tcl
+source [file dirname [info script]]/chain_order.tcl
 
 load_stage scan
 
@@ -260,6 +262,18 @@ foreach gate [$block getInsts] {
   puts [format "wide gate %s: %d sinks over %.0f um in %d parts" [$gate getName] [llength $sinks] $span $index]
 }
 puts "wide gates: $wide_split copies added"
+
+# ----------------------------------------------------------------------------
+# Scan chains by clock branch
+# ----------------------------------------------------------------------------
+
+# The scan stage ordered each chain by location before the gates were split,
+# so SI nets joined flops of different copies. On top-L's scan database the
+# tree stage found 8,548 hold endpoints and inserted 9,880 hold buffers with
+# that order, and 4,655 and 5,939 with the chains reordered here.
+set scan_ports [llength [lsearch -all -glob [lmap term [$block getBTerms] {$term getName}] {scan_in\[*}]]
+lassign [order_top_chains_by_clock 64 [expr {$scan_ports - 64}] 10.0] lengths joined removed
+puts "scan chains by clock: $lengths, $joined links within one clock net, $removed buffers removed"
 
 # Gates of more than four sinks take the strong variants, as in the
 # slice's ECO, whose output slew at 23 to 46 fF is about half as long. An

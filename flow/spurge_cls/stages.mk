@@ -26,7 +26,7 @@ $(eval $(call stage,scan,$(TOP),$(TOP_FLOW)/scan.tcl,\
   $(TOP)/place.odb $(TOP_FLOW)/scan.tcl $(TOP_AFTER),$(TOP_ENV)))
 
 $(eval $(call stage,cts,$(TOP),$(TOP_FLOW)/cts.tcl,\
-  $(TOP)/scan.odb $(TOP_FLOW)/cts.tcl $(COMMON)/clock_gates.tcl $(TOP_AFTER),$(TOP_ENV)))
+  $(TOP)/scan.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/chain_order.tcl $(COMMON)/scan_order.tcl $(COMMON)/clock_gates.tcl $(TOP_AFTER),$(TOP_ENV)))
 
 $(eval $(call stage,grt,$(TOP),$(TOP_FLOW)/grt.tcl,\
   $(TOP)/cts.odb $(TOP_FLOW)/grt.tcl $(TOP_AFTER),$(TOP_ENV)))

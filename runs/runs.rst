@@ -90,6 +90,16 @@ top-AB      spurge_cls   cts         -74.3    -49,854      +5.1     \-          
 slice-E11   cls_slice    eco         \-       \-           \-       0           831     \-      ``closure10.rst``
 top-L       spurge_cls   cts trial   -139.8   -63,708      +2.6     \-          \-      \-      ``closure10.rst``
 top-L       spurge_cls   grt trial   -110.1   -33,536      -11.3    0           \-      \-      ``closure10.rst``
+slice-CT20  cls_slice    cts trial   +19.9    0            +4.9     \-          \-      \-      ``closure11.rst``
+slice-CT40  cls_slice    cts trial   +20.5    0            +7.1     \-          \-      \-      ``closure11.rst``
+slice-SO    cls_slice    cts trial   +21.9    0            +9.0     \-          \-      \-      ``closure11.rst``
+top-SO      spurge_cls   cts trial   -145.3   -70,602      +5.9     \-          \-      \-      ``closure11.rst``
+slice-E12   cls_slice    cts         +23.0    0            +8.0     \-          \-      \-      ``closure11.rst``
+slice-E12   cls_slice    grt         -12.3    -98.7        +5.7     0           \-      \-      ``closure11.rst``
+slice-E12   cls_slice    drt         \-       \-           \-       \-          0       \-      ``closure11.rst``
+slice-E12   cls_slice    eco         -1.9     -2.1         +9.7     0           0       \-      ``closure11.rst``
+slice-E12   cls_slice    final       +0.8     0            +9.1     \-          \-      \-      ``closure11.rst``
+slice-S17   cls_slice    sign-off    -5.0     -10.5        +11.2    \-          0       7,073   ``closure11.rst``
 ==========  ===========  ==========  =======  ===========  =======  ==========  ======  ======  ========================
 
 The top's placement hold figure uses ideal clocks. Slice design areas after

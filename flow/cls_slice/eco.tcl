@@ -98,8 +98,10 @@ foreach bterm [$block getBTerms] {
 # slice-E9 the routed slice read -11.6 ps at SS on 17 endpoints of the page
 # loop's row buffer (u_page_loop.freed[4] through the buddy merge logic into
 # g_buffer[0].upper[184]), and the ECO's new route took 3.5 ps more in
-# slice-E8. The margin covers that route.
-repair_timing -setup -setup_margin 20 -skip_pin_swap -skip_gate_cloning -skip_buffering \
+# slice-E8. The margin covers that route. In slice-E12 repair left +20.5 ps,
+# the new route gave back 22.4 ps and sign-off's extraction read -5.0 ps
+# (slice-S17), on rst_n into the page loop's gate enables.
+repair_timing -setup -setup_margin 35 -skip_pin_swap -skip_gate_cloning -skip_buffering \
   -skip_buffer_removal
 report_worst_slack -max
 

@@ -211,3 +211,116 @@ Wire length                    443,300 um      436,491 um
 The ECO repairs setup before the new route of every net, which in
 slice-E12 gave back 22.4 ps, more than its margin of 20 ps. The margin is
 now 35 ps (slice-E13).
+
+
+8. The ECO with a setup margin of 35 ps
+=======================================
+
+Slice-E13 ran the ECO of commit ``858dc03`` on slice-E12's routed
+database, then the final stage, GDS and the timing views. Its setup repair
+resized 121 cells (34 upsized, 87 to a faster threshold) on 901 endpoints
+and left +35.0 ps; the hold repair inserted 1,642 buffers, as in slice-E12.
+The global route had no overflow at 0.25, and the detailed route ended
+with 0 violations after seven passes (18,390 in the first). The ECO took
+42.4 minutes.
+
+=============================  ==============  ==============
+Figure                         slice-E12       slice-E13
+=============================  ==============  ==============
+ECO, after setup repair        +20.5 ps        +35.0 ps
+ECO, after the new route       -1.9 ps         +18.7 ps
+ECO, hold after the route      +9.7 ps         +8.1 ps
+Final stage: setup, hold       +0.8, +9.1 ps   +23.1, +6.3 ps
+=============================  ==============  ==============
+
+
+9. Sign-off of slice-E13
+========================
+
+Sign-off run slice-S18 (commit ``858dc03``, 6 jobs, 21 minutes) gave::
+
+  SIGNOFF PASS cls_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its check lines are in ``cls_slice/signoff_slice-S18.txt``, and its
+figures, written to ``signoff.csv``, are set against slice-S16's below.
+
+===================================  ====================  ====================
+Figure                               slice-S16             slice-S18
+===================================  ====================  ====================
+Setup, func, SS / TT / FF            +7.9 / +184.7 /       +16.1 / +191.7 /
+                                     +275.0 ps             +279.1 ps
+Hold, SS / TT / FF                   +32.8 / +20.4 /       +34.9 / +23.4 /
+                                     +4.2 ps               +10.1 ps
+Clock slew, TT                       39.5 ps               44.2 ps
+Port-register skew, SS               41.8 ps               37.3 ps
+IR drop, VDD / VSS                   0.297 / 0.302%        0.289 / 0.325%
+Cell area                            7,323.15 um2          7,073.75 um2
+Utilization, macros counted          56.5%                 55.7%
+Power, sign-off window, TT           34.34 mW              34.12 mW
+Router markers, judged DRC markers   0, 0                  0, 0
+===================================  ====================  ====================
+
+The worst setup path at SS is ``rsp_grant`` into the output stage's word,
+so the reset's paths into the gate enables pass there too. The
+worst hold path at FF is ``ret_data[246]`` into the return buffer. The
+slice's own cells are 250 um2 fewer than slice-E10's, most of it hold
+buffers, and utilization stays above the 52% that the floorplan was sized
+for.
+
+
+10. The top's tree stage on slice-E13
+=====================================
+
+Main's top flow ran from synthesis to the tree stage on slice-E13's views
+(run top-M, commit ``858dc03``). Its chains kept 10,970 of their links on
+one clock net. Against top-L, on views of slice-E11's routed database:
+
+==================================  ==================  ==================
+Tree stage                          top-L               top-M
+==================================  ==================  ==================
+Insertion and skew over both        1,003.1 ps,         1,002.6 ps,
+levels, SS                          188.3 ps            156.0 ps
+Hold endpoints before repair        8,548               2,398
+Hold buffers                        9,880               343
+Setup after repair                  -139.8 ps           -88.4 ps
+                                    (TNS -63,708 ps)    (TNS -58,017 ps)
+Hold after repair                   +2.6 ps             +5.8 ps
+==================================  ==================  ==================
+
+The insertion delay over both levels stays near 1 ns against the limit of
+595 ps. The trunk is built of ``BUFx12f_ASAP7_75t_R`` every 90 um on
+default-width wire, with no non-default rule in the flow, where the
+specification's budget (section 8.3) assumes triple-width wire and a
+repeater every 250 um. On top-L's worst paths the strip's registers sat some 550 ps below the
+strip tap, behind chains of single-fanout buffers in the tree builder's
+H-tree. The top's global route was started after this record and has not
+been read.
+
+
+11. CI
+======
+
+CI passed on a clean clone of commit ``1618ad5`` in 969.6 s (16 min 10 s)
+with an empty HOME, while slice-E12's 8-thread build ran beside it. That
+commit's placement stage, with the pin band, is part of CI.
+
+
+12. Still open
+==============
+
+- The top: setup, hold, clocks, slew, VDD drop and DRC as in top-S8; it
+  has not been routed or signed off on slice-E13 (section 10).
+- The top's clock trunk and strip tree against the insertion limit of
+  595 ps (section 10).
+- The top's global route: the incremental route by resistance after its
+  slew repair (round 10 record, section 5) is still main's; top-M's global
+  route was not read.
+- The own checks over both levels, the power reports and the hand-off on
+  slice-E13.
+- The repeatability of the flow across machines: slice-E13 was built from
+  slice-E11's floorplan on the same machine.
+- The slice's utilization, 55.7% against 52%.
+- The input registers' clock after the route: up to 36 ps after the mean
+  in slice-E11 (section 2), which sets most of the input ports' hold
+  buffers; it was not read on slice-E13.
+- Release 1.2 stays the release; no release run was made this round.

@@ -100,6 +100,10 @@ slice-E12   cls_slice    drt         \-       \-           \-       \-          
 slice-E12   cls_slice    eco         -1.9     -2.1         +9.7     0           0       \-      ``closure11.rst``
 slice-E12   cls_slice    final       +0.8     0            +9.1     \-          \-      \-      ``closure11.rst``
 slice-S17   cls_slice    sign-off    -5.0     -10.5        +11.2    \-          0       7,073   ``closure11.rst``
+slice-E13   cls_slice    eco         +18.7    0            +8.1     0           0       \-      ``closure11.rst``
+slice-E13   cls_slice    final       +23.1    0            +6.3     \-          \-      \-      ``closure11.rst``
+slice-S18   cls_slice    sign-off    +16.1    0            +10.1    \-          0       7,074   ``closure11.rst``
+top-M       spurge_cls   cts         -88.4    -58,017      +5.8     \-          \-      \-      ``closure11.rst``
 ==========  ===========  ==========  =======  ===========  =======  ==========  ======  ======  ========================
 
 The top's placement hold figure uses ideal clocks. Slice design areas after
@@ -196,3 +200,13 @@ and its row gives the markers at the pass where it was stopped. Top-L is
 a trial of main's top flow on views written from slice-E11's routed
 database before its ECO; its global route row is the first route, before
 repair (round 10 record, ``closure10.rst``).
+
+Slice-CT20 and slice-CT40 are trials of the slice's tree stage on
+slice-E11's placement with the gate clusters held within 20 and 40 um, and
+slice-SO and top-SO trials of the tree stages with the scan chains ordered
+by clock branch, on slice-E11's placement and top-L's scan database.
+Slice-E12 is the slice built from its placement with that order and room
+kept beside its pins, on the machine of slice-E11; slice-S17 is its
+sign-off, and slice-E13 its ECO again with a setup margin of 35 ps, signed
+off by slice-S18. Top-M is main's top flow on slice-E13's views (round 11
+record, ``closure11.rst``).

@@ -6,18 +6,18 @@ cls_slice,bench_slice_interval_cycles,2
 cls_slice,bench_sustained_rate_pct,99.87
 cls_slice,bench_window_end_ns,82822.7
 cls_slice,bench_window_start_ns,78111.7
-cls_slice,cell_area_um2,7073.02
+cls_slice,cell_area_um2,7073.75
 cls_slice,core_area_um2,29106.3
 cls_slice,die_area_um2,29848
 cls_slice,excepted_endpoints,0
 cls_slice,exceptions,2
-cls_slice,hold_slack_ns,0.011183
+cls_slice,hold_slack_ns,0.010137
 cls_slice,period_ns,1.176
-cls_slice,power_mw,34.1173
-cls_slice,setup_slack_ns,-0.005004
+cls_slice,power_mw,34.1188
+cls_slice,setup_slack_ns,0.016116
 cls_slice,synth_cells,42722
 cls_slice,timed_endpoints,36750
-cls_slice,wire_length_um,436491
+cls_slice,wire_length_um,436716
 spurge_cls,bench_alloc_rate_pct,100
 spurge_cls,bench_page_loop_cycles,6
 spurge_cls,bench_read_command_cycles,10

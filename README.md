@@ -16,15 +16,15 @@ with their SRAM macros and cells colored by kind, the south strip's cells
 colored by unit, and the clock trunk in red (`make -f flow/Makefile
 picture-block`).
 
-The design as a whole is **not signed off**. The slice is: on main's RTL,
-run slice-S14 gave `SIGNOFF PASS cls_slice` (28 passed) on the slice built
-by run slice-E9, and its release run slice-S15 passed too; the slice built
-again from an empty folder at commit `50bffc2` (run slice-E10) gave every
-figure of slice-E9, and its sign-off run slice-S16 (commit `e6c2612`)
-passed with slice-S14's figures. On the machine after that, the same flow
-(slice-E11) inserted more hold buffers in its ECO, which crowded the rows
-along the slice's input pins, and its ECO did not route to the end
-(`runs/closure10.rst`, section 4). The top is not:
+The design as a whole is **not signed off**. The slice is: main's flow
+(commit `858dc03`) built it on the machine where slice-E11's ECO had not
+routed to the end (run slice-E13), and sign-off run slice-S18 gave
+`SIGNOFF PASS cls_slice` (28 passed; `runs/closure11.rst`, section 9).
+Its scan chains are now ordered by clock branch after the gate split, the
+rows along its pins keep room for the input ports' hold buffers, and its
+ECO inserted 1,642 hold buffers where slice-E11's inserted 5,365. Earlier,
+slice-S14 and its release run slice-S15 passed on slice-E9, and slice-S16
+on slice-E10. The top is not:
 routed again with the global route by resistance (run top-AA, on
 slice-E9's views), its sign-off run top-S8 gave `SIGNOFF OPEN spurge_cls:
 24 passed; open: ir, drc, slack, clocks, electrical`. Release 1.2 (below)
@@ -41,55 +41,56 @@ keep bytes (`runs/closure7.rst`, section 2).
 
 ## Targets and results
 
-The slice's figures come from run slice-S14 (commit `ba66b9f`, on the
-database of slice-E9; `runs/closure7.rst`). The top's come from run top-S8
+The slice's figures come from run slice-S18 (commit `858dc03`, on the
+database of slice-E13; `runs/closure11.rst`). The top's come from run top-S8
 (commit `e84c13d`, on the database of top-AA, built by the flow of commit
 `970dfad` on slice-E9's views; `runs/closure9.rst`). The own checks over
 both levels and the power reports ran on the sign-off copies of slice-S15
 and top-S8 at commit `ea0b647` (`runs/closure9.rst`, section 7). Main's
 flow for the top has changed since (section "Closed and open"), so it no
-longer rebuilds top-AA. Each run is described in `runs/runs.rst`,
-`runs/signoff.rst` and `runs/closure.rst` to `runs/closure10.rst`. The SRAM
+longer rebuilds top-AA. The own checks over both levels have not been run
+on slice-E13. Each run is described in `runs/runs.rst`,
+`runs/signoff.rst` and `runs/closure.rst` to `runs/closure11.rst`. The SRAM
 macros have a typical timing view only, so every path through them, and
 their power, are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained acceptance, full load | >= 99.5% | 99.87% | bench, slice-S14 and top-S8 |
+| Sustained acceptance, full load | >= 99.5% | 99.87% | bench, slice-S18 and top-S8 |
 | Allocating writes, round robin | >= 99.5% | 100.00% | bench |
-| Uncontended read to `mcmd_valid` | <= 10 cycles | 10 | bench, slice-S14 and top-S8 |
+| Uncontended read to `mcmd_valid` | <= 10 cycles | 10 | bench, slice-S18 and top-S8 |
 | Allocating writes to one page | <= 6 cycles | 6 | bench |
 | Stream to one slice | <= 2 cycles | 2.000 | bench |
 | Line and branch coverage | >= 90% | top 99.12% and 98.48% | top-S8 |
-| Mutants caught | the command's bars | slice 86.7% (26 of 30, bar 26; control 17 of 20); top 86.7% (26 of 30, bar 26; control 17 of 20) | slice-S14, top-S8 |
-| Gate-level runs from all ones and three seeds | every run passes | slice 24 of 24; top 24 of 24 | slice-S14, top-S8 |
-| Slice setup, SS, func | >= 0 | +7.9 ps (TT +184.7, FF +275.0) | slice-S14 |
-| Slice hold, SS, TT, FF | >= 0 | +32.8, +20.4, +4.2 ps | slice-S14 |
+| Mutants caught | the command's bars | slice 86.7% (26 of 30, bar 26; control 17 of 20); top 86.7% (26 of 30, bar 26; control 17 of 20) | slice-S18, top-S8 |
+| Gate-level runs from all ones and three seeds | every run passes | slice 24 of 24; top 24 of 24 | slice-S18, top-S8 |
+| Slice setup, SS, func | >= 0 | +16.1 ps (TT +191.7, FF +279.1) | slice-S18 |
+| Slice hold, SS, TT, FF | >= 0 | +34.9, +23.4, +10.1 ps | slice-S18 |
 | Top setup, SS, func | >= 0 | -201.6 ps, 1,782 endpoints (worst from the directory macro's read data into `u_slice3/in_base`); TT, output setup and shift pass | top-S8 |
 | Top hold | >= 0 | -17.2 ps at SS (27 endpoints), -12.0 ps at TT, -14.3 ps at FF (38 endpoints), on scan steps between the captured registers of two stages | top-S8 |
 | Flat timing over both levels | no violation | func setup -256.0 ps and hold -17.2 ps at SS, hold -14.3 ps at FF; shift hold -10.6 ps at FF (setup +172.4 ps, hold +11.5 ps at SS) | `make check-flat-timing` on slice-E9 and top-AA |
 | Clock insertion over both levels, SS | <= 595 ps | 1,172.5 ps | `make check-clock` on slice-E9 and top-AA |
 | Clock skew over both levels | <= 100 ps | 407.9 ps | `make check-clock` on slice-E9 and top-AA |
-| Clock slew at TT | <= 60 ps | slice 39.5 ps (passes); top 180.4 ps (155 pins) | slice-S14, top-S8 |
-| Port-register skew, SS | <= 58.8 ps | slice 41.8 ps (passes); top 80.1 ps (1,022 of 2,243 port registers; 59.8 ps at TT on 5) | slice-S14, top-S8 |
-| Electrical (slew, capacitance, fanout) | the command's bars | slice passed; top slew up to 0.681 ns on 114 pins | slice-S14, top-S8 |
-| Crossings | every one listed and of its scheme | slice passed; top passed | slice-S14, top-S8 |
-| Routing, DRC and LVS | the command's bars | slice passed (0 DRC markers); top routing and LVS passed, DRC 2 markers of V1.S.2 | slice-S14, top-S8 |
-| Static IR drop per rail, own level, full load | slice 0.5%, top 1.9% | slice 0.297% (VDD) and 0.302% (VSS); top 2.25% (VDD), 1.86% (VSS) | slice-S14, top-S8 |
+| Clock slew at TT | <= 60 ps | slice 44.2 ps (passes); top 180.4 ps (155 pins) | slice-S18, top-S8 |
+| Port-register skew, SS | <= 58.8 ps | slice 37.3 ps (passes); top 80.1 ps (1,022 of 2,243 port registers; 59.8 ps at TT on 5) | slice-S18, top-S8 |
+| Electrical (slew, capacitance, fanout) | the command's bars | slice passed; top slew up to 0.681 ns on 114 pins | slice-S18, top-S8 |
+| Crossings | every one listed and of its scheme | slice passed; top passed | slice-S18, top-S8 |
+| Routing, DRC and LVS | the command's bars | slice passed (0 DRC markers); top routing and LVS passed, DRC 2 markers of V1.S.2 | slice-S18, top-S8 |
+| Static IR drop per rail, own level, full load | slice 0.5%, top 1.9% | slice 0.289% (VDD) and 0.325% (VSS); top 2.25% (VDD), 1.86% (VSS) | slice-S18, top-S8 |
 | Static IR drop over both levels at 1.25 x full load | <= 3% | VDD 3.18% from the sign-off solutions (open); VDD 1.93%, VSS 1.64% scaled to the measured full load | `make check-ir` and `make power-reports` on slice-E9 and top-AA |
-| Power at full load, sign-off command's window, TT | (reported) | slice 34.34 mW; top 196.11 mW (each slice at its own run's power, every SRAM at its busiest macro type's rate) | slice-S14, top-S8 |
+| Power at full load, sign-off command's window, TT | (reported) | slice 34.12 mW (slice-S18); top 196.11 mW (each slice at its own run's power, every SRAM at its busiest macro type's rate) | slice-S18, top-S8 |
 | Power by load, TT, measured activity | (reported) | full 121.10 mW, quarter 40.48 mW, idle 8.15 mW, of which SRAM estimates 25.09, 7.61 and 2.50 mW | `make power-reports` on slice-E9 and top-AA |
 | Idle and quarter-load cell power | <= 15%, <= 40% of full | idle 5.9%, quarter 34.2% of 96.01 mW | `make check-power` on slice-E9 and top-AA |
-| Logic cells | ceilings 56,000 a slice, 30,000 for the top | slice 42,722 from synthesis; top 38,591 from synthesis (35,714 logic cells) | slice-S14, top-S8 |
-| Outline | slice <= 30,000 um2, top <= 227,000 um2 | slice 29,848 um2; top 225,360 um2 | slice-S14, top-S8 |
-| Slice utilization | 52% | 56.5% after the tree, hold repair and ECO (7,323 um2 of cells and 9,033 um2 of macros in 29,106 um2) | slice-S14 |
+| Logic cells | ceilings 56,000 a slice, 30,000 for the top | slice 42,722 from synthesis; top 38,591 from synthesis (35,714 logic cells) | slice-S18, top-S8 |
+| Outline | slice <= 30,000 um2, top <= 227,000 um2 | slice 29,848 um2; top 225,360 um2 | slice-S18, top-S8 |
+| Slice utilization | 52% | 55.7% after the tree, hold repair and ECO (7,074 um2 of cells and 9,033 um2 of macros in 29,106 um2) | slice-S18 |
 | Scan chain length | <= 500 flops | slice 16 chains, longest 494; top 28 chains, longest 448 | scan stages |
 | Scan shift through every chain | every bit | slice 16 chains, 2,048 bits; top with the slices 92 chains, 13,386 bits | `make check-scan` on slice-E9 and top-AA |
 | Flops behind clock gates | >= 90% | slice 99.9% of 7,888; top 97.1% of 12,214 | `make check-gating` on slice-E9 and top-AA |
 | SLVT share of cells | <= 32% | 0% of 289,590 cells | `make check-slvt` on slice-E9 and top-AA |
 | No SRAM enabled without an access | every cycle, three loads | 0 of 25 macros in each of the workload, quarter and idle runs | `make check-sram-enable` on slice-E9 and top-AA |
 | No unknown control output after reset | none | none in 1,857 cycles | `make check-xprop` at commit `ea0b647` |
-| CI on a clean clone, empty HOME | about 17 min | 9 min 54 s at commit `58f2519` (passed, no other run on the machine); 12 min 0 s at `ea0b647` (passed) with the own checks and a trial global route running beside it; 23 min 43 s at `e6c2612` (passed) on a later, slower machine with the slice's 8-thread build beside it, and 29 min 14 s at `545ebe6` (passed) there with one single-threaded trial beside it (`runs/closure10.rst`, section 8) | `make -j4 ci` |
+| CI on a clean clone, empty HOME | about 17 min | 9 min 54 s at commit `58f2519` (passed, no other run on the machine); 12 min 0 s at `ea0b647` (passed) with the own checks and a trial global route running beside it; 23 min 43 s at `e6c2612` (passed) on a later, slower machine with the slice's 8-thread build beside it,, 29 min 14 s at `545ebe6` (passed) there with one single-threaded trial beside it (`runs/closure10.rst`, section 8), and 16 min 10 s at `1618ad5` (passed) on that machine with the slice's 8-thread build beside it (`runs/closure11.rst`, section 11) | `make -j4 ci` |
 
 ## Closed and open
 
@@ -98,9 +99,10 @@ protocol models; the RTL of both levels at full size, with each change
 reasoned in its commit and run record; the testbench, its locked figures and
 coverage, and the mutant bars; synthesis through GDS at both levels from an
 empty build folder; the gate-level runs; the crossings, macros, routing and
-LVS of both levels; on main's RTL, every check of the slice (runs slice-S14
-and slice-S15, `SIGNOFF PASS`); the top's `levels` check and its TT and
-output setup (top-S8); the top's VSS drop; the power reports by load, the
+LVS of both levels; on main's RTL and flow, every check of the slice (run
+slice-S18 on slice-E13, `SIGNOFF PASS`; earlier slice-S14 to slice-S16);
+the slice's build on the machine where slice-E11's ECO had stalled; the
+top's `levels` check and its TT and output setup (top-S8); the top's VSS drop; the power reports by load, the
 IR maps of each rail and level and the hand-off views on slice-E9 and
 top-Y (`runs/closure8.rst`), the power reports and the top's IR maps again
 on top-AA (`runs/closure9.rst`, section 7).
@@ -138,15 +140,20 @@ Open (the first six items stand in `signoff/pending` with their figures):
   60 ps later than sign-off's, because no clock edge passes an ICG held
   open by SE in OpenSTA on the kit's Liberty (`doc/integration.rst`,
   section 1).
-- the slice's utilization: 56.5% against the 52% its floorplan was sized
-  for.
-- the slice's ECO on another machine (run slice-E11, commit `e6c2612`):
-  5,365 hold buffers against slice-E9's 4,595, a global route that stopped
-  with 597 overflows, all within 6 um of the input pins, and, after the
-  retry at a lower adjustment (commit `545ebe6`), a detailed route that
-  had not converged when it was stopped (`runs/closure10.rst`, section 4).
-  The flow does not repeat across machines at a fixed thread count, and
-  the first stage that differs was not found.
+- the slice's utilization: 55.7% against the 52% its floorplan was sized
+  for (slice-S18).
+- the flow does not repeat across machines at a fixed thread count
+  (slice-E10 and slice-E11 differ), and the first stage that differs was
+  not found. Slice-E13 was built from the floorplan of slice-E11 on that
+  same machine; an empty build folder on another machine has not been
+  tried with main's flow.
+- the top's clock trunk is default-width wire with a repeater every 90 um
+  and no non-default rule, where the specification's budget assumes
+  triple-width wire and a repeater every 250 um; its tree stage on
+  slice-E13's views (top-M) reads 1,002.6 ps of insertion and 156.0 ps of
+  skew over both levels (`runs/closure11.rst`, section 10). The top has
+  not been routed or signed off on slice-E13, and the own checks over
+  both levels have not been run on it.
 - the top's flow of commit `e6c2612` (shared enable drivers, setup and
   hold repair after the global route, incremental routes by resistance)
   has not been routed in detail: top-AB was cut off when its machine was
@@ -158,8 +165,6 @@ Open (the first six items stand in `signoff/pending` with their figures):
 - the cause of the V1.S.2 markers is traced (the router's technology LEF
   gives V1 no corner spacing; `runs/closure10.rst`, section 6); no fix has
   been tried.
-- CI time: 29 min 14 s on the slower machine of round 10, against the aim
-  of about 17 minutes.
 
 ## Release 1.2
 

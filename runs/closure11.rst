@@ -263,9 +263,16 @@ Router markers, judged DRC markers   0, 0                  0, 0
 The worst setup path at SS is ``rsp_grant`` into the output stage's word,
 so the reset's paths into the gate enables pass there too. The
 worst hold path at FF is ``ret_data[246]`` into the return buffer. The
-slice's own cells are 250 um2 fewer than slice-E10's, most of it hold
-buffers, and utilization stays above the 52% that the floorplan was sized
+slice's own cells are 250 um2 fewer than slice-E10's (the hold buffers
+of each stage were not counted on slice-E10), and utilization stays above the 52% that the floorplan was sized
 for.
+
+The clock arrivals of the input registers were read again on slice-E13's
+final database with its own parasitics, at the fast corner, as in
+section 2. The mean is 156.8 ps; the registers of ``in_data`` lie between
+144.3 and 175.4 ps and those of ``ret_data`` between 148.5 and 173.1 ps,
+up to 19 ps after the mean, where slice-E11's routed tree put them up to
+36 ps after it.
 
 
 10. The top's tree stage on slice-E13
@@ -301,8 +308,10 @@ been read.
 ======
 
 CI passed on a clean clone of commit ``1618ad5`` in 969.6 s (16 min 10 s)
-with an empty HOME, while slice-E12's 8-thread build ran beside it. That
-commit's placement stage, with the pin band, is part of CI.
+with an empty HOME, while slice-E12's 8-thread build ran beside it, and on
+a clean clone of ``67d37db`` in 758.2 s (12 min 38 s) beside top-M's
+8-thread global route. The slice's placement stage, with the pin band, is
+part of CI.
 
 
 12. Still open
@@ -320,7 +329,8 @@ commit's placement stage, with the pin band, is part of CI.
 - The repeatability of the flow across machines: slice-E13 was built from
   slice-E11's floorplan on the same machine.
 - The slice's utilization, 55.7% against 52%.
-- The input registers' clock after the route: up to 36 ps after the mean
-  in slice-E11 (section 2), which sets most of the input ports' hold
-  buffers; it was not read on slice-E13.
+- The input registers' clock after the route, which sets most of the
+  input ports' hold buffers: up to 36 ps after the mean in slice-E11
+  (section 2) and up to 19 ps in slice-E13 (section 9). No step of the
+  flow sets it.
 - Release 1.2 stays the release; no release run was made this round.

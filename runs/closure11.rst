@@ -300,8 +300,9 @@ default-width wire, with no non-default rule in the flow, where the
 specification's budget (section 8.3) assumes triple-width wire and a
 repeater every 250 um. On top-L's worst paths the strip's registers sat some 550 ps below the
 strip tap, behind chains of single-fanout buffers in the tree builder's
-H-tree. The top's global route was started after this record and has not
-been read.
+H-tree. Top-M's global route was stopped to land the round, 45 minutes
+into its first route, at the 17th of its 30 extra iterations against
+overflow; no figure of it was read.
 
 
 11. CI
@@ -323,7 +324,7 @@ part of CI.
   595 ps (section 10).
 - The top's global route: the incremental route by resistance after its
   slew repair (round 10 record, section 5) is still main's; top-M's global
-  route was not read.
+  route was stopped in its first route.
 - The own checks over both levels, the power reports and the hand-off on
   slice-E13.
 - The repeatability of the flow across machines: slice-E13 was built from

@@ -300,7 +300,7 @@ default-width wire, with no non-default rule in the flow, where the
 specification's budget (section 8.3) assumes triple-width wire and a
 repeater every 250 um. On top-L's worst paths the strip's registers sat some 550 ps below the
 strip tap, behind chains of single-fanout buffers in the tree builder's
-H-tree. Top-M's global route was stopped to land the round, 45 minutes
+H-tree. Top-M's global route was stopped to land the round, about 45 minutes
 into its first route, at the 17th of its 30 extra iterations against
 overflow; no figure of it was read.
 

@@ -103,13 +103,18 @@ proc trunk_buffer {name x y input} {
   return $output
 }
 
-# A run of trunk buffers from one point to another, one every 90 um or
+# A run of trunk buffers from one point to another, one every 150 um or
 # less, each driving the next. The last buffer stands at the end point.
+# The trunk's wires are twice the default width (below), which halves
+# their resistance per um, so a repeater drives about half as far again as
+# on default wire for the same slew. At 90 um the buffers' own delay set
+# the trunk's delay: each stage of top-M took 44 to 50 ps on the placement
+# estimate, about 0.53 ps/um.
 proc trunk_run {name from to input} {
   lassign $from x0 y0
   lassign $to x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set count [expr {max(1, int(ceil($length / 90.0)))}]
+  set count [expr {max(1, int(ceil($length / 150.0)))}]
   set net $input
   for {set step 1} {$step <= $count} {incr step} {
     set x [expr {$x0 + ($x1 - $x0) * $step / double($count)}]
@@ -156,11 +161,12 @@ foreach slice $slices {
   [$gate findITerm CLK] connect [dict get $half_net $half]
   lappend slice_gates $gate
 
-  # The gate is an ICGx1, too weak for the slice's clock pin on its own.
-  set gated [$clock_pin getNet]
-  $clock_pin disconnect
-  set driver [trunk_buffer ${slice}_clock_driver $clock_x [expr {$trunk_y - 0.5}] $gated]
-  $clock_pin connect $driver
+  # The RTL's gate is an ICGx1, too weak for the slice's clock pin on its
+  # own. It takes the strongest gate, which drives the pin with no buffer
+  # after it: on top-M's scan database the slices' flops then came 63 ps
+  # earlier on the placement estimate (trial ct-trunk).
+  $gate swapMaster [$db findMaster ICGx8DC_ASAP7_75t_R]
+  [$clock_pin getNet] setSigType CLOCK
   puts [format "%-9s gate at %.1f um on the %s half" $slice $clock_x $half]
 }
 
@@ -340,6 +346,28 @@ clock_tree_synthesis \
   -repair_clock_nets
 ::clock_gates::reconnect_dropped
 set_propagated_clock [all_clocks]
+
+# The trunk's nets, from the clock port to the slices' clock pins and to the
+# strip tap, take a non-default rule of twice the width at twice the
+# spacing on M4 to M7, the clock's layers. The tree below the strip tap
+# keeps default wires. The placement estimate here does not see the rule;
+# the routed extraction does.
+create_ndr -name clk_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+set trunk_nets [list $clock_net]
+foreach inst [concat $trunk_buffers $slice_gates] {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm GCLK]
+  }
+  set net [$output getNet]
+  if {$net ne "NULL" && [$net getName] ne [$strip_net getName]} {
+    lappend trunk_nets $net
+  }
+}
+foreach net $trunk_nets {
+  assign_ndr -ndr clk_trunk -net [$net getName]
+}
+puts "trunk nets with the wide rule: [llength $trunk_nets]"
 
 # ----------------------------------------------------------------------------
 # Ungated registers against the gates

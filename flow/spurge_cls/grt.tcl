@@ -48,38 +48,26 @@ report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -forma
 # without a result (run top-X), so the repair keeps the resizer's own
 # length.
 #
-# Each incremental route is asked for the assignment by resistance, since
-# global_route sets that choice afresh on each call. The flow had routed
-# every net once more, whole, after this repair, because the incremental
-# route without the flag put the repaired nets on the low layers (trial
-# top-Z: -247.6 ps after it, -91.1 ps after a whole route by resistance).
-# With the flag the nets that no repair touched keep the first route. On
-# the slice's tree database (trial slice-RA, 4,969 repeaters inserted)
-# the incremental route with the flag read -91.2 ps after repair and a
-# whole route by resistance -114.1 ps; the whole route, about 47 minutes
-# at the top, is left out.
+# Slew, setup and hold are repaired in one round on the first route's
+# estimate, and the changed nets are then routed once, incrementally and by
+# resistance (global_route sets that choice afresh on each call). The
+# stage had two such rounds, slew first and then setup and hold, each
+# with its own incremental route: in trial top-L the first of them alone
+# took about 80 minutes on one thread, longer than the whole first route
+# (round 10 record, section 5), and it read setup -192.6 ps before the
+# setup repair that the second round then made. Repairing setup on the
+# first route's wires lets the worst of those paths, the long wires across
+# the strip, be resized before the route that follows. Hold is repaired
+# last, with a margin of 25 ps: top-AA, repaired with 5 ps, missed hold by
+# 17.2 ps at SS and 14.3 ps at FF at sign-off (top-S8).
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
 detailed_placement
-global_route -end_incremental -resistance_aware \
-  -congestion_report_file $build_dir/reports/congestion_repair.rpt
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_checks -path_delay max -format full_clock_expanded -fields {fanout capacitance slew} -digits 1
-
-# Setup is repaired on the routed repeaters, then hold last, with a margin
-# of 25 ps. In trial top-K2 setup read -147.1 ps after the slew repair and
-# the whole route that followed it, on a path through three of its repeaters (BUFx3, BUFx6f and a BUFx6f taking
-# 191.0 ps) into u_slice2/in_valid, and no repair looked at setup after it.
-# Top-AA had its hold repaired with 5 ps before its last route, and its
-# routed database (sign-off top-S8) missed hold by 17.2 ps at SS and
-# 14.3 ps at FF on scan steps between two command stages' registers.
-global_route -start_incremental
 repair_timing -setup -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin 25 -skip_buffer_removal
 detailed_placement
 global_route -end_incremental -resistance_aware \
-  -congestion_report_file $build_dir/reports/congestion_setup.rpt
+  -congestion_report_file $build_dir/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 check_placement -verbose
 

@@ -104,6 +104,13 @@ slice-E13   cls_slice    eco         +18.7    0            +8.1     0           
 slice-E13   cls_slice    final       +23.1    0            +6.3     \-          \-      \-      ``closure11.rst``
 slice-S18   cls_slice    sign-off    +16.1    0            +10.1    \-          0       7,074   ``closure11.rst``
 top-M       spurge_cls   cts         -88.4    -58,017      +5.8     \-          \-      \-      ``closure11.rst``
+top-CT1     spurge_cls   cts trial   -83.6    -39,665      +6.8     \-          \-      \-      ``closure12.rst``
+top-CT2     spurge_cls   cts trial   -81.3    -44,837      +3.2     \-          \-      \-      ``closure12.rst``
+top-CT3     spurge_cls   cts trial   -76.5    -53,597      +1.4     \-          \-      \-      ``closure12.rst``
+top-GC      spurge_cls   grt trial   -2411.1  -760,750     -262.1   200,218     \-      \-      ``closure12.rst``
+top-G15     spurge_cls   grt trial   -100.8   -64,657      -0.8     0           \-      \-      ``closure12.rst``
+slice-V1    cls_slice    drt trial   \-       \-           \-       \-          0       \-      ``closure12.rst``
+top-N       spurge_cls   cts         -83.6    -39,665      +6.8     \-          \-      \-      ``closure12.rst``
 ==========  ===========  ==========  =======  ===========  =======  ==========  ======  ======  ========================
 
 The top's placement hold figure uses ideal clocks. Slice design areas after
@@ -210,3 +217,12 @@ kept beside its pins, on the machine of slice-E11; slice-S17 is its
 sign-off, and slice-E13 its ECO again with a setup margin of 35 ps, signed
 off by slice-S18. Top-M is main's top flow on slice-E13's views (round 11
 record, ``closure11.rst``).
+
+Top-CT1 to top-CT3 are trials of the top's tree stage on top-M's scan
+database with the trunk of commit ``fd7d87f``, the last two with other
+settings of the tree builder. Top-GC and top-G15 are trials of the first
+global route on top-M's tree database, by CUGR and by FastRoute at an
+adjustment of 0.15; their rows are before repair. Slice-V1 is a trial of
+the slice's detailed route with V1 cuts kept 23 nm apart. Top-N is main's
+top flow from the tree stage on slice-E13's views (round 12 record,
+``closure12.rst``).

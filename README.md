@@ -147,24 +147,29 @@ Open (the first six items stand in `signoff/pending` with their figures):
   not found. Slice-E13 was built from the floorplan of slice-E11 on that
   same machine; an empty build folder on another machine has not been
   tried with main's flow.
-- the top's clock trunk is default-width wire with a repeater every 90 um
-  and no non-default rule, where the specification's budget assumes
-  triple-width wire and a repeater every 250 um; its tree stage on
-  slice-E13's views (top-M) reads 1,002.6 ps of insertion and 156.0 ps of
-  skew over both levels (`runs/closure11.rst`, section 10). The top has
-  not been routed or signed off on slice-E13, and the own checks over
-  both levels have not been run on it.
-- the top's flow of commit `e6c2612` (shared enable drivers, setup and
-  hold repair after the global route, incremental routes by resistance)
-  has not been routed in detail: top-AB was cut off when its machine was
-  replaced. In trial top-L, on the routed slice's views, the incremental
-  route by resistance after the slew repair took about 80 minutes on one
-  thread and left setup at -192.6 ps (from -110.1 ps before the repair),
-  so the stage's premise does not hold at the top (`runs/closure10.rst`,
-  section 5).
-- the cause of the V1.S.2 markers is traced (the router's technology LEF
-  gives V1 no corner spacing; `runs/closure10.rst`, section 6); no fix has
-  been tried.
+- the top's clock trunk: since commit `fd7d87f` its 15 nets take a
+  non-default rule of twice the width and spacing on M4 to M7, its
+  repeaters stand every 150 um, and each slice's gate is an ICGx8DC that
+  drives the slice's clock pin with no buffer after it. On top-M's scan
+  database the tree stage then read the slices' flops 63 ps earlier and
+  the top's registers 20 ps earlier on the placement estimate, which does
+  not see the wide wire; insertion over both levels is still 982.7 ps and
+  skew 156.0 ps there (trial top-CT1, `runs/closure12.rst`, section 2).
+  The strip's tree below its tap (380 to 535 ps) is the largest term.
+- the top's global route stage repairs slew, setup and hold in one round
+  and routes the changed nets once (commit `fd7d87f`), where it had two
+  rounds of about 80 minutes each; an adjustment of 0.15 ended the first
+  route in 33 minutes against 51 at 0.25 (trial top-G15), and has not
+  been routed in detail (`runs/closure12.rst`, section 3).
+- the top's detailed route keeps V1 cuts 23 nm apart (commit `aa3c685`),
+  against the V1.S.2 markers whose cause round 10 traced; on the slice
+  (trial slice-V1) the route with the rule ended clean in as many passes
+  as without it. The top has not yet been routed with it
+  (`runs/closure12.rst`, section 4).
+- the top is being built from its tree stage on slice-E13's views with
+  these changes (run top-N); it has not been routed in detail or signed
+  off on slice-E13, and the own checks over both levels have not been
+  run on it.
 
 ## Release 1.2
 

@@ -23,8 +23,13 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # the plain assignment, and -91.9 ps (TNS -56,975 ps) and hold -1.6 ps with
 # this one; M6 went from 32% to 39% of its tracks and the wire from
 # 2.97 to 2.76 m.
+set stage_start [clock seconds]
+proc report_time {step} {
+  puts [format "%s: %.1f min into the stage" $step [expr {([clock seconds] - $::stage_start) / 60.0}]]
+}
 global_route -congestion_iterations 30 -verbose -resistance_aware \
   -congestion_report_file $build_dir/reports/congestion_grt.rpt
+report_time "first route"
 estimate_parasitics -global_routing
 
 report_worst_slack -max -digits 1
@@ -48,26 +53,30 @@ report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -forma
 # without a result (run top-X), so the repair keeps the resizer's own
 # length.
 #
-# Slew, setup and hold are repaired in one round on the first route's
-# estimate, and the changed nets are then routed once, incrementally and by
+# Slew and hold are repaired in one round on the first route's estimate,
+# and the changed nets are then routed once, incrementally and by
 # resistance (global_route sets that choice afresh on each call). The
-# stage had two such rounds, slew first and then setup and hold, each
-# with its own incremental route: in trial top-L the first of them alone
-# took about 80 minutes on one thread, longer than the whole first route
-# (round 10 record, section 5), and it read setup -192.6 ps before the
-# setup repair that the second round then made. Repairing setup on the
-# first route's wires lets the worst of those paths, the long wires across
-# the strip, be resized before the route that follows. Hold is repaired
-# last, with a margin of 25 ps: top-AA, repaired with 5 ps, missed hold by
-# 17.2 ps at SS and 14.3 ps at FF at sign-off (top-S8).
+# stage had two rounds, each with its own incremental route; in trial
+# top-L the first of them took about 80 minutes (round 10 record,
+# section 5). Setup is not repaired here: in top-N, repair_timing -setup
+# on this estimate reported no pass beyond its first in about 25 minutes
+# on 1,146 endpoints, because each move has the global router route the
+# changed nets again (a stack read there stood in FastRoute's maze route,
+# called from the resizer's parasitics update), and trial top-L's setup
+# repair at this stage had stalled the same way. The tree stage repairs
+# setup on the placement estimate. Hold is repaired last, with a margin
+# of 25 ps: top-AA, repaired with 5 ps, missed hold by 17.2 ps at SS and
+# 14.3 ps at FF at sign-off (top-S8).
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
 detailed_placement
-repair_timing -setup -skip_last_gasp -skip_buffer_removal
+report_time "slew repair"
 repair_timing -hold -hold_margin 25 -skip_buffer_removal
 detailed_placement
+report_time "hold repair"
 global_route -end_incremental -resistance_aware \
   -congestion_report_file $build_dir/reports/congestion_repair.rpt
+report_time "incremental route"
 estimate_parasitics -global_routing
 check_placement -verbose
 

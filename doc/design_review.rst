@@ -230,3 +230,94 @@ the table below.
 The review did not cover gate-level simulation, the timing of the new load
 multiplexers, scan shift and capture, the flow's gate copies, a control reset
 while a page init is awaited, or any formal proof.
+
+
+4. Review of the clock distribution
+===================================
+
+The changed clock distribution of the top (specification section 8.3 and
+the top's tree stage at commit ``bc6a032``) had an independent review,
+apart from its design, from the requirements, the design documents, the
+tree stage's logs of trial top-CT1 and a timing probe of its database at
+SS on the placement estimate. The findings are listed in the table below.
+None is fixed yet; each stands among the open clock items.
+
++-----+-----------------------------+----------+-----------------------------+-------------------+
+| No. | Failing case                | Severity | Fix, or reason for none     | Covered by        |
++=====+=============================+==========+=============================+===================+
+| R21 | The slice's own tree takes  | critical | Open. A new budget on the   | sign-off          |
+|     | 257.8 ps (305.7 ps to its   |          | built outline, with a       | ``clocks``, ``make|
+|     | latest flop) against 175 ps |          | smaller slice tree and a    | check-clock``     |
+|     | in the budget. The gate of  |          | slice clock pin nearer its  |                   |
+|     | ``u_slice3`` is 830 um of   |          | sinks, needs a slice        |                   |
+|     | wire from the clock port,   |          | rebuild                     |                   |
+|     | so even at the budget's own |          |                             |                   |
+|     | wire rates its latest flop  |          |                             |                   |
+|     | lands near 681 ps (mean     |          |                             |                   |
+|     | latency) or 729 ps          |          |                             |                   |
++-----+-----------------------------+----------+-----------------------------+-------------------+
+| R22 | The slice's earliest and    | critical | Open. The tree stage's      | ``make            |
+|     | latest flops are 95.8 ps    |          | report should add the       | check-clock``     |
+|     | apart, nearly the whole     |          | view's min and max arcs,    | (counts each flop |
+|     | 100 ps skew limit. The tree |          | and the slice tree needs a  | at its own pin)   |
+|     | stage adds only the mean    |          | skew share of about 40 ps   |                   |
+|     | latency, so it reports      |          |                             |                   |
+|     | 156.0 ps of skew over both  |          |                             |                   |
+|     | levels where about 192.3 ps |          |                             |                   |
+|     | is present                  |          |                             |                   |
++-----+-----------------------------+----------+-----------------------------+-------------------+
+| R23 | The tree is balanced on the | high     | Open. Top-N's extracted     | final stage,      |
+|     | placement estimate, which   |          | figures are the first test; | sign-off          |
+|     | times every clock net as    |          | the trunk could be routed   | ``clocks``        |
+|     | default-width M5 wire and   |          | and timed first, then       |                   |
+|     | does not see the trunk's    |          | balanced                    |                   |
+|     | wide rule. Routing should   |          |                             |                   |
+|     | move the slices about 40 ps |          |                             |                   |
+|     | earlier against the strip   |          |                             |                   |
+|     | (hand estimate)             |          |                             |                   |
++-----+-----------------------------+----------+-----------------------------+-------------------+
+| R24 | No step balances the slices | high     | Open. One target arrival,   | ``make            |
+|     | against the strip. The      |          | with each tap padded to it  | check-clock``     |
+|     | slices' flops arrive 62 to  |          | from measured arrivals      |                   |
+|     | 66 ps before the strip's    |          |                             |                   |
+|     | mean of 903.9 ps            |          |                             |                   |
++-----+-----------------------------+----------+-----------------------------+-------------------+
+| R25 | One strip tap gives 9 to 10 | high     | Open. One tap per slice     | sign-off          |
+|     | levels of buffers, with     |          | column off the trunk, the   | ``clocks``        |
+|     | runs of four single-fanout  |          | lighter taps padded to      |                   |
+|     | ``BUFx12f`` 46 um apart. A  |          | equal depth                 |                   |
+|     | register 14 um from the tap |          |                             |                   |
+|     | gets its clock 437 ps after |          |                             |                   |
+|     | it, by a detour to          |          |                             |                   |
+|     | x = 542 um and back         |          |                             |                   |
++-----+-----------------------------+----------+-----------------------------+-------------------+
+| R26 | The tree builder's own      | medium   | Open. Pad each subtree on   | tree stage log    |
+|     | balancing prints no clock   |          | its own mean                |                   |
+|     | name and 1,001 CTS-0179     |          |                             |                   |
+|     | lines. The ungated tree's   |          |                             |                   |
+|     | padding added 136.5 ps      |          |                             |                   |
+|     | where 121.7 ps was needed,  |          |                             |                   |
+|     | so it lands 19.2 ps after   |          |                             |                   |
+|     | the gated registers         |          |                             |                   |
++-----+-----------------------------+----------+-----------------------------+-------------------+
+| R27 | Each interface's port       | high     | Open. One branch of equal   | sign-off          |
+|     | registers are not on one    |          | depth for each interface's  | ``clocks``        |
+|     | branch, as section 8.2      |          | port registers              | (port-register    |
+|     | asks. 17 of the 521         |          |                             | skew)             |
+|     | read-return registers lie   |          |                             |                   |
+|     | outside 58.8 ps of the      |          |                             |                   |
+|     | mean (``return_valid``      |          |                             |                   |
+|     | +78.0 ps, ``ret_data[0]``   |          |                             |                   |
+|     | -68.4 ps)                   |          |                             |                   |
++-----+-----------------------------+----------+-----------------------------+-------------------+
+| R28 | Section 8.3 still derives   | low      | The measured terms were     | none              |
+|     | its budget from the old     |          | added beside it; the        |                   |
+|     | outline and 250 um          |          | derivation waits for the    |                   |
+|     | repeaters, and its sum      |          | new budget of R21           |                   |
+|     | gives 409 ps where          |          |                             |                   |
+|     | 64 + 0.43 x 810 is 412 ps   |          |                             |                   |
++-----+-----------------------------+----------+-----------------------------+-------------------+
+
+The review did not cover routed or extracted figures of the new trunk,
+clock slew at TT, the fast corner, hold, shift mode, the slice gates'
+enable slack, or whether the slice's arcs carry derates.

@@ -802,6 +802,29 @@ the far corner near 670 ps. Near branches are padded so that all flops of
 about 480 ps. The top balances its taps against the slices' own insertion
 delay, which the slice's timing view carries.
 
+The trunk as built differs from this budget in three ways, and the
+measured terms exceed it. Its repeaters stand at most 150 um apart on wires
+of twice the default width and spacing on M4 to M7, under a non-default
+rule of the tree stage. Each slice's gate is an ``ICGx8DC_ASAP7_75t_R``
+that drives the slice's clock pin with no buffer after it. The strip's
+registers hang on one tap at the middle of the trunk, below which the tree
+builder builds the leaf trees. The measured terms at SS are given in the
+table below, from the slice's routed view (slice-E13) and the top's tree
+stage on the placement estimate (run top-CT1), which does not see the wide
+wire.
+
++--------------------------------------------+------------------+-------------+
+| Term                                       | Measured         | Budget      |
++============================================+==================+=============+
+| Slice clock pin to its flops               | 257.8 ps         | 175 ps      |
++--------------------------------------------+------------------+-------------+
+| Clock port to a slice's clock pin          | 580 to 584 ps    | 405 ps      |
++--------------------------------------------+------------------+-------------+
+| Clock port to the strip tap                | 447.9 ps         |             |
++--------------------------------------------+------------------+-------------+
+| Strip tap to the strip's registers         | 380 to 535 ps    |             |
++--------------------------------------------+------------------+-------------+
+
 
 9. Power delivery
 =================

@@ -24,7 +24,9 @@ top-G15        spurge_cls  trial of the first global route at an adjustment of 0
 slice-V1       cls_slice   trial of the slice's detailed route on slice-E12's global   ``fd7d87f``
                            route with V1 cuts 23 nm apart
 top-N          spurge_cls  main's top flow from the tree stage on slice-E13's views    ``fd7d87f``,
-                                                                                       ``aa3c685``
+                                                                                       ``bc6a032``
+top-N15        spurge_cls  trial of top-N's global route stage at an adjustment of     ``bc6a032``
+                           0.15
 =============  ==========  ==========================================================  ===========
 
 Trials ran in folders of their own under the build cache, on copies of
@@ -110,6 +112,11 @@ Setup TNS                           \-              -760,750 ps     -64,657 ps
 Hold                                \-              -262.1 ps       -0.8 ps
 ==================================  ==============  ==============  ==============
 
+The same first route at 0.15 on top-N's tree database (trial top-N15)
+took 37.8 minutes against top-N's 51.2 (56.9 in its second run), with 2.60 m of wire against 2.79 m, setup -78.6 ps (TNS
+-45,835 ps) against -75.8 ps (-32,885 ps) and hold -10.3 ps against
+-44.2 ps before repair.
+
 CUGR (``global_route -use_cugr``) finished in a minute but left 200,218
 units of overflow, and its detours put the trunk's last stage at 149 ps
 and a wire from the return bus into ``u_slice0`` at 1.35 ns: it cannot
@@ -123,7 +130,8 @@ The stage's repair after the first route was two rounds, each ending in
 an incremental route by resistance of the changed nets; in trial top-L
 the first of them took about 80 minutes (round 10 record, section 5).
 Commit ``fd7d87f`` repairs slew, setup and hold in one round on the first
-route's estimate and routes the changed nets once.
+route's estimate and routes the changed nets once. Section 5 gives what
+that did in top-N.
 
 
 4. V1 cuts 23 nm apart
@@ -155,3 +163,85 @@ the kit's rule back before the database is saved, so that sign-off and
 the later stages read the kit's technology. The slice, whose sign-off
 found no V1.S.2 marker, keeps its flow. Whether the rule removes the
 markers is read only by the top's sign-off DRC (section 6).
+
+
+5. Top-N: the top on slice-E13's views
+======================================
+
+Top-N ran main's top flow on slice-E13's views, from the tree stage, on 8
+threads. Its tree stage (commit ``fd7d87f``, 558 s) equals trial
+top-CT1. Its first global route took 51.2 minutes and read setup -75.8 ps
+(TNS -32,885 ps) and hold -44.2 ps before repair, with no overflow.
+
+The repair round then stalled. ``repair_design`` mended 209 slew
+violations with 303 buffers in 207 nets and 30 resized cells, but
+``repair_timing -setup`` reported no pass beyond its first in about 25
+minutes on 1,146 endpoints. A stack read there stood in FastRoute's maze
+route (``mazeRouteMSMDOrder3D``), called from the resizer's parasitics
+update (``updateDirtyRoutes``): with the global route as the source of
+parasitics, every move of the resizer routes the changed nets again, and
+on the top's crowded horizontal layers each such route is a maze route.
+Trial top-L's setup repair at this stage had stalled the same way (round
+10 record, section 5). The run was stopped, and commit ``bc6a032`` leaves
+setup repair to the tree stage, where it runs on the placement estimate,
+and keeps slew and hold repair after the first route.
+
+Top-N then ran the global route stage again from its tree database. Its
+first route took 56.9 minutes with the same figures, and the slew repair
+14.5 minutes. The hold repair found 11,628 endpoints within its margin
+of 25 ps (worst -44.2 ps, TNS -1,915 ps) and, as the setup repair had,
+spends its time in the same maze routes after each pass.
+
+
+6. Review of the clock distribution
+===================================
+
+The changed clock plan had an independent review, recorded in the design
+review (section 4, R21 to R28). Its cases come from top-CT1's log, the
+slice view's arcs and a timing probe of top-CT1's database at SS on the
+placement estimate. The three that decide the next round are these:
+
+- The slice's view gives 209.9 ps to its earliest flop and 305.7 ps to
+  its latest, so the slice alone spends 95.8 ps of the 100 ps skew limit
+  over both levels. The tree stage's report adds only the mean, 257.8 ps,
+  to each slice pin, and reads 156.0 ps of skew where about 192.3 ps is
+  present.
+- With the slice's measured tree, every slice pin would need its clock by
+  337 ps (289 ps for the latest flop) to meet 595 ps; it has it at about
+  581 ps, and ``u_slice3``'s gate is 830 um of wire from the clock port.
+- The port registers of each interface are not on one branch: 17 of the
+  521 read-return registers lie more than 58.8 ps from the registers'
+  mean on the estimate.
+
+Top-CT1's log ends in a Tcl error after its last report, because its
+script copy was edited while it ran to add the setting of top-CT2; its
+figures are top-N's to the digit, and its database was only read.
+
+
+7. CI
+=====
+
+``.ci/run`` on clean clones with an empty HOME passed on commit
+``f24f809`` in 18 min 34 s and on ``33ac18f`` in 17 min 12 s, each with
+the top's global route and a trial running beside it. The commits after
+``33ac18f`` change only the run records and the README.
+
+
+8. Still open
+=============
+
+- The top has not been routed in detail or signed off on slice-E13's
+  views; top-S8 (round 9) stays its last sign-off, with ir, drc, slack,
+  clocks and electrical open in ``signoff/pending``.
+- The top's global route stage: every repair after the first route stalls
+  in the global router's maze routes (section 5). A stage that routes
+  once and repairs slew and hold on the detailed route's extraction, as
+  the slice's ECO does, is the next attempt; it has not been tried.
+- The clock distribution over both levels: R21 to R27 of the design
+  review. Whether the trunk's wide rule shortens the routed trunk has not
+  been measured, since no top database with it has been extracted.
+- V1.S.2: the rule is in the top's route stage and was tried only on the
+  slice (section 4); no top sign-off has judged it.
+- The own checks over both levels, the power reports and the hand-off on
+  slice-E13, the slice's utilization (55.7% against 52%), repeatability
+  across machines, and the release: no release run this round.

@@ -111,6 +111,8 @@ top-GC      spurge_cls   grt trial   -2411.1  -760,750     -262.1   200,218     
 top-G15     spurge_cls   grt trial   -100.8   -64,657      -0.8     0           \-      \-      ``closure12.rst``
 slice-V1    cls_slice    drt trial   \-       \-           \-       \-          0       \-      ``closure12.rst``
 top-N       spurge_cls   cts         -83.6    -39,665      +6.8     \-          \-      \-      ``closure12.rst``
+top-N       spurge_cls   grt         -75.8    -32,885      -44.2    0           \-      \-      ``closure12.rst``
+top-N15     spurge_cls   grt trial   -78.6    -45,835      -10.3    0           \-      \-      ``closure12.rst``
 ==========  ===========  ==========  =======  ===========  =======  ==========  ======  ======  ========================
 
 The top's placement hold figure uses ideal clocks. Slice design areas after
@@ -224,5 +226,6 @@ settings of the tree builder. Top-GC and top-G15 are trials of the first
 global route on top-M's tree database, by CUGR and by FastRoute at an
 adjustment of 0.15; their rows are before repair. Slice-V1 is a trial of
 the slice's detailed route with V1 cuts kept 23 nm apart. Top-N is main's
-top flow from the tree stage on slice-E13's views (round 12 record,
-``closure12.rst``).
+top flow from the tree stage on slice-E13's views, and top-N15 a trial of
+its global route stage at an adjustment of 0.15; their global route rows
+are the first route, before repair (round 12 record, ``closure12.rst``).

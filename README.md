@@ -90,7 +90,7 @@ their power, are estimates.
 | SLVT share of cells | <= 32% | 0% of 289,590 cells | `make check-slvt` on slice-E9 and top-AA |
 | No SRAM enabled without an access | every cycle, three loads | 0 of 25 macros in each of the workload, quarter and idle runs | `make check-sram-enable` on slice-E9 and top-AA |
 | No unknown control output after reset | none | none in 1,857 cycles | `make check-xprop` at commit `ea0b647` |
-| CI on a clean clone, empty HOME | about 17 min | 9 min 54 s at commit `58f2519` (passed, no other run on the machine); 12 min 0 s at `ea0b647` (passed) with the own checks and a trial global route running beside it; 23 min 43 s at `e6c2612` (passed) on a later, slower machine with the slice's 8-thread build beside it,, 29 min 14 s at `545ebe6` (passed) there with one single-threaded trial beside it (`runs/closure10.rst`, section 8), 16 min 10 s at `1618ad5` (passed) on that machine with the slice's 8-thread build beside it, and 12 min 38 s at `67d37db` (passed) with the top's 8-thread global route beside it (`runs/closure11.rst`, section 11) | `make -j4 ci` |
+| CI on a clean clone, empty HOME | about 17 min | 9 min 54 s at commit `58f2519` (passed, no other run on the machine); 12 min 0 s at `ea0b647` (passed) with the own checks and a trial global route running beside it; 23 min 43 s at `e6c2612` (passed) on a later, slower machine with the slice's 8-thread build beside it,, 29 min 14 s at `545ebe6` (passed) there with one single-threaded trial beside it (`runs/closure10.rst`, section 8), 16 min 10 s at `1618ad5` (passed) on that machine with the slice's 8-thread build beside it, 12 min 38 s at `67d37db` (passed) with the top's 8-thread global route beside it (`runs/closure11.rst`, section 11), and 18 min 34 s at `f24f809` and 17 min 12 s at `33ac18f` (both passed) with the top's global route beside them (`runs/closure12.rst`, section 7) | `make -j4 ci` |
 
 ## Closed and open
 
@@ -156,20 +156,30 @@ Open (the first six items stand in `signoff/pending` with their figures):
   not see the wide wire; insertion over both levels is still 982.7 ps and
   skew 156.0 ps there (trial top-CT1, `runs/closure12.rst`, section 2).
   The strip's tree below its tap (380 to 535 ps) is the largest term.
-- the top's global route stage repairs slew, setup and hold in one round
-  and routes the changed nets once (commit `fd7d87f`), where it had two
-  rounds of about 80 minutes each; an adjustment of 0.15 ended the first
-  route in 33 minutes against 51 at 0.25 (trial top-G15), and has not
-  been routed in detail (`runs/closure12.rst`, section 3).
+- the top's global route stage: every repair after the first route
+  stalls, because with the global route as the source of parasitics each
+  resizer move routes the changed nets again by FastRoute's maze route on
+  the crowded horizontal layers. In top-N the setup repair reported no
+  pass beyond its first in about 25 minutes, so commit `bc6a032` leaves
+  setup repair to the tree stage; the slew repair then took 14.5 minutes,
+  and the hold repair (11,628 endpoints within its 25 ps margin) had not
+  finished its first pass after 16 minutes. An adjustment of 0.15 ended
+  the first route in 37.8 minutes against 51.2 at 0.25 (trials top-G15
+  and top-N15) and has not been routed in detail (`runs/closure12.rst`,
+  sections 3 and 5).
 - the top's detailed route keeps V1 cuts 23 nm apart (commit `aa3c685`),
   against the V1.S.2 markers whose cause round 10 traced; on the slice
   (trial slice-V1) the route with the rule ended clean in as many passes
   as without it. The top has not yet been routed with it
   (`runs/closure12.rst`, section 4).
-- the top is being built from its tree stage on slice-E13's views with
-  these changes (run top-N); it has not been routed in detail or signed
-  off on slice-E13, and the own checks over both levels have not been
-  run on it.
+- the top has not been routed in detail or signed off on slice-E13's
+  views (run top-N stands in its global route stage's hold repair), and
+  the own checks over both levels have not been run on it.
+- an independent review of the clock distribution (design review,
+  section 4, R21 to R28) found that the budget cannot meet 595 ps with the
+  slice's measured tree (257.8 ps, 95.8 ps between its earliest and latest
+  flops), that the tree stage's report adds only the slice's mean latency,
+  and that the port registers of each interface are not on one branch.
 
 ## Release 1.2
 

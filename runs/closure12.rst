@@ -189,8 +189,36 @@ and keeps slew and hold repair after the first route.
 Top-N then ran the global route stage again from its tree database. Its
 first route took 56.9 minutes with the same figures, and the slew repair
 14.5 minutes. The hold repair found 11,628 endpoints within its margin
-of 25 ps (worst -44.2 ps, TNS -1,915 ps) and, as the setup repair had,
-spends its time in the same maze routes after each pass.
+of 25 ps (worst -44.2 ps, TNS -1,915 ps). A stack read 7 minutes into it
+stood in the same maze routes, called from the hold repair's pass, and
+after 64 minutes it had reported no pass beyond its first. The run was
+stopped there, at the end of the round, and top-N has no global route
+database.
+
+Trial top-N15 ran the same stage at an adjustment of 0.15. Its first
+route took 39.8 minutes, and its slew repair 5.5 minutes (82 violations,
+111 buffers), against 14.5 minutes (209 violations, 303 buffers) at
+0.25. Its hold repair found 12,020 endpoints within the margin (worst
+-10.3 ps, TNS -57 ps) and had reported no pass beyond its first after 11
+minutes, when it too was stopped.
+
+=================================  ==================  ==================
+Global route stage, top-N's tree   top-N, 0.25         top-N15, 0.15
+=================================  ==================  ==================
+First route                        51.2 and 56.9 min   39.8 min
+Setup, hold after it               -75.8 ps, -44.2 ps  -78.6 ps, -10.3 ps
+Wire length                        2.79 m              2.60 m
+Slew repair                        14.5 min            5.5 min
+Hold repair                        no pass in 64 min   no pass in 11 min
+=================================  ==================  ==================
+
+The trunk could be read only on the first route's estimate, which takes
+each layer's resistance as routed. On it the strip tap's clock arrived at
+370.9 ps in top-N, where top-G15, with top-M's trunk of default wire every
+90 um, read 444.6 ps at the same tap; both are routes by resistance, at
+0.25 and 0.15. An estimate from top-N15's saved guides, read into a new
+session, gave trunk stages of 21 to 39 ps, no more than the buffers' own
+delay, so its wires had no resistance there and it was set aside.
 
 
 6. Review of the clock distribution
@@ -233,10 +261,12 @@ the top's global route and a trial running beside it. The commits after
 - The top has not been routed in detail or signed off on slice-E13's
   views; top-S8 (round 9) stays its last sign-off, with ir, drc, slack,
   clocks and electrical open in ``signoff/pending``.
-- The top's global route stage: every repair after the first route stalls
-  in the global router's maze routes (section 5). A stage that routes
-  once and repairs slew and hold on the detailed route's extraction, as
-  the slice's ECO does, is the next attempt; it has not been tried.
+- The top's global route stage on main (commit ``bc6a032``) does not
+  finish in useful time: its hold repair stalls in the global router's
+  maze routes as the setup repair did (section 5), at 0.25 and at 0.15.
+  A stage that routes once and repairs slew and hold on the detailed
+  route's extraction, as the slice's ECO does, is the next attempt; it
+  has not been tried.
 - The clock distribution over both levels: R21 to R27 of the design
   review. Whether the trunk's wide rule shortens the routed trunk has not
   been measured, since no top database with it has been extracted.

@@ -162,19 +162,21 @@ Open (the first six items stand in `signoff/pending` with their figures):
   the crowded horizontal layers. In top-N the setup repair reported no
   pass beyond its first in about 25 minutes, so commit `bc6a032` leaves
   setup repair to the tree stage; the slew repair then took 14.5 minutes,
-  and the hold repair (11,628 endpoints within its 25 ps margin) had not
-  finished its first pass after 16 minutes. An adjustment of 0.15 ended
-  the first route in 37.8 minutes against 51.2 at 0.25 (trials top-G15
-  and top-N15) and has not been routed in detail (`runs/closure12.rst`,
-  sections 3 and 5).
+  and the hold repair (11,628 endpoints within its 25 ps margin) stalled
+  the same way, with no pass beyond its first in 64 minutes. Main's top
+  flow therefore does not finish its global route stage in useful time.
+  An adjustment of 0.15 ended the first route in 39.8 minutes against
+  51.2 at 0.25 and the slew repair in 5.5 minutes, but its hold repair
+  stalled too (trial top-N15); it has not been routed in detail
+  (`runs/closure12.rst`, sections 3 and 5).
 - the top's detailed route keeps V1 cuts 23 nm apart (commit `aa3c685`),
   against the V1.S.2 markers whose cause round 10 traced; on the slice
   (trial slice-V1) the route with the rule ended clean in as many passes
   as without it. The top has not yet been routed with it
   (`runs/closure12.rst`, section 4).
 - the top has not been routed in detail or signed off on slice-E13's
-  views (run top-N stands in its global route stage's hold repair), and
-  the own checks over both levels have not been run on it.
+  views (run top-N was stopped in its global route stage's hold repair),
+  and the own checks over both levels have not been run on it.
 - an independent review of the clock distribution (design review,
   section 4, R21 to R28) found that the budget cannot meet 595 ps with the
   slice's measured tree (257.8 ps, 95.8 ps between its earliest and latest

@@ -17,6 +17,9 @@ package cls_ref_model_pkg;
     logic [DATA_BITS-1:0]     data;
     bit                       fresh_allowed;
     bit                       miss_allowed;
+    bit                       old_allowed;
+    logic [1:0]               old_size;
+    logic [DATA_BITS-1:0]     old_data;
     bit                       has_command;
     bit                       command_write;
     logic [MEM_ADDR_BITS-1:0] command_address;
@@ -40,6 +43,7 @@ package cls_ref_model_pkg;
     bit                      state_known     [256];
     bit                      mapped          [256];
     bit                      init_pending    [256];
+    bit                      init_of_mapped  [256];
     logic [7:0]              dir_index;
     logic [STATE_BITS-1:0]   dir_state;
     bit                      dir_state_known;
@@ -74,6 +78,7 @@ package cls_ref_model_pkg;
       for (int index = 0; index < 256; index++) begin
         mapped[index]          = 1'b0;
         init_pending[index]    = 1'b0;
+        init_of_mapped[index]  = 1'b0;
         directory_known[index] = 1'b0;
         state_known[index]     = 1'b0;
       end
@@ -205,6 +210,9 @@ package cls_ref_model_pkg;
       result.data            = '0;
       result.fresh_allowed   = 1'b0;
       result.miss_allowed    = 1'b0;
+      result.old_allowed     = 1'b0;
+      result.old_size        = 2'd0;
+      result.old_data        = '0;
       result.has_command     = 1'b0;
       result.command_write   = 1'b0;
       result.command_address = '0;
@@ -220,13 +228,25 @@ package cls_ref_model_pkg;
         result.status = ST_MISS;
         return result;
       end
+      entry = pointer[index][line];
+
+      // A read accepted while the init of a mapped page is open may still
+      // find the old line, so its read command becomes optional.
       if (!mapped[index]) begin
         result.status        = ST_UNMAPPED;
         result.fresh_allowed = init_pending[index] && opcode != OP_WRITE;
+        if (init_pending[index] && init_of_mapped[index] && opcode == OP_READ) begin
+          result.old_allowed = 1'b1;
+          if (entry.valid) begin
+            result.old_size        = entry.size;
+            result.old_data        = block[index][line];
+            result.has_command     = 1'b1;
+            result.command_address = frame_address(index, int'(entry.frame));
+            result.command_mask    = byte_mask(int'(entry.size), int'(entry.granule));
+          end
+        end
         return result;
       end
-
-      entry = pointer[index][line];
 
       case (opcode)
         OP_READ: begin
@@ -295,8 +315,9 @@ package cls_ref_model_pkg;
     function bit page_init_start(int index);
       if (core_reset_seen)
         return 1'b0;
-      mapped[index]       = 1'b0;
-      init_pending[index] = 1'b1;
+      init_of_mapped[index] = mapped[index];
+      mapped[index]         = 1'b0;
+      init_pending[index]   = 1'b1;
       return 1'b1;
     endfunction
 
@@ -304,8 +325,9 @@ package cls_ref_model_pkg;
       if (!init_pending[index])
         return;
       clear_page(index);
-      init_pending[index] = 1'b0;
-      mapped[index]       = 1'b1;
+      init_pending[index]   = 1'b0;
+      init_of_mapped[index] = 1'b0;
+      mapped[index]         = 1'b1;
     endfunction
 
     function void count_dropped(int slice);

@@ -10,6 +10,12 @@ module spurge_cls_tb;
   import cls_pkg::*;
   import cls_ref_model_pkg::*;
 
+  // full-load windows and the longest acceptance-to-response time allowed in
+  // them, in clk cycles
+  localparam int FULL_LOAD_CYCLES    = 10000;
+  localparam int READ_LOAD_CYCLES    = 20000;
+  localparam int RESPONSE_WAIT_LIMIT = 600;
+
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
@@ -160,7 +166,8 @@ module spurge_cls_tb;
   typedef enum int {TAG_FREE, TAG_PRESENTED, TAG_ACCEPTED} tag_state_t;
 
   typedef enum int {
-    GEN_WORKLOAD, GEN_RANDOM, GEN_MISS, GEN_ALLOC, GEN_SLICE_WRITE, GEN_SLICE_READ, GEN_SWEEP_READ
+    GEN_WORKLOAD, GEN_RANDOM, GEN_MISS, GEN_ALLOC, GEN_SLICE_WRITE, GEN_SLICE_READ, GEN_SLICE_MIXED,
+    GEN_SWEEP_READ, GEN_FULL_LOAD, GEN_FULL_READ
   } generator_t;
 
   typedef struct {
@@ -214,6 +221,8 @@ module spurge_cls_tb;
   logic [WINDOW_BITS-1:0] window             = '0;
   logic [20:0]           base_high           = '0;
   int                    base_generation     = 0;
+  bit                    random_bases        = 1'b0;
+  logic [BASE_BITS-1:0]  region_base   [256];
 
   // response ready
   int                    response_stall_percent = 0;
@@ -251,6 +260,7 @@ module spurge_cls_tb;
   bit                    control_acked       = 1'b0;
   bit                    control_hit         = 1'b0;
   bit                    control_aborted     = 1'b0;
+  bit                    control_closed      = 1'b0;
   longint                control_rise_sequence = 0;
   longint                control_ack_cycle   = 0;
   longint                core_release_cycle  = 0;
@@ -273,6 +283,11 @@ module spurge_cls_tb;
   longint                last_accept_cycle   = 0;
   bit                    count_returns       = 1'b0;
   int                    return_cycles       = 0;
+  bit                    timing_waits        = 1'b0;
+  bit                    tag_timed     [256];
+  longint                worst_wait          = 0;
+  int                    timed_responses     = 0;
+  int                    late_responses      = 0;
 
   // write commands of slices whose response waits at a full response port
   bit [3:0]              bound_slices        = '0;
@@ -283,6 +298,8 @@ module spurge_cls_tb;
   initial begin
     for (int tag = 0; tag < 256; tag++) begin
       tag_state[tag]       = TAG_FREE;
+      tag_timed[tag]       = 1'b0;
+      region_base[tag]     = '0;
       tag_sequence[tag]    = 0;
       tag_cycle[tag]       = 0;
       init_rise_cycle[tag] = 0;
@@ -335,6 +352,8 @@ module spurge_cls_tb;
   endfunction
 
   function automatic logic [BASE_BITS-1:0] page_base(int index);
+    if (random_bases)
+      return region_base[index];
     return {base_high + 21'(base_generation), 8'(index)};
   endfunction
 
@@ -488,6 +507,38 @@ module spurge_cls_tb;
         entry.address = line_address(index, line);
       end
 
+      // the 16 pages of one slice in turn, reads of valid lines between writes
+      // that move a line between 8 and 16 bytes
+      GEN_SLICE_MIXED: begin
+        index         = 4 * ((generate_count - 1) % 16) + stream_slice;
+        line          = $urandom_range(15);
+        entry.opcode  = ((generate_count - 1) % 2 == 0) ? OP_READ : OP_WRITE;
+        if (entry.opcode == OP_WRITE)
+          entry.size  = changed_class(index, line, 2);
+        entry.address = line_address(index, line);
+      end
+
+      // full load, reads between class-changing writes on random pages
+      GEN_FULL_LOAD: begin
+        index = $urandom_range(255);
+        line  = $urandom_range(31);
+        if ((generate_count - 1) % 2 == 0) begin
+          entry.opcode = OP_READ;
+        end else begin
+          // a write refused with NOSPACE left the line in its old class
+          if (model.pointer[index][line].valid)
+            line_class[index][line] = int'(model.pointer[index][line].size);
+          entry.opcode = OP_WRITE;
+          entry.size   = changed_class(index, line, 4);
+        end
+        entry.address = line_address(index, line);
+      end
+
+      GEN_FULL_READ: begin
+        entry.opcode  = OP_READ;
+        entry.address = line_address($urandom_range(255), $urandom_range(31));
+      end
+
       // reads of written lines, one slice after the other
       GEN_SWEEP_READ: begin
         index         = traffic_pages[(generate_count - 1) % traffic_pages.size()];
@@ -586,6 +637,7 @@ module spurge_cls_tb;
                      request_text(req_opcode, req_addr, req_class), outcome.status, presented.intended));
 
     expected[req_tag]     = outcome;
+    tag_timed[req_tag]    = timing_waits;
     tag_state[req_tag]    = TAG_ACCEPTED;
     tag_sequence[req_tag] = accept_count;
     tag_cycle[req_tag]    = cycle;
@@ -621,6 +673,20 @@ module spurge_cls_tb;
       return;
     end
 
+    if (tag_timed[tag]) begin
+      longint waited;
+      waited = cycle - tag_cycle[tag];
+      timed_responses++;
+      if (waited > worst_wait)
+        worst_wait = waited;
+      if (waited > RESPONSE_WAIT_LIMIT) begin
+        late_responses++;
+        if (late_responses <= 3)
+          $display("response tag %02h (request %0d, index %0d) came %0d cycles after acceptance",
+                   rsp_tag, tag_sequence[tag], expected[tag].index, waited);
+      end
+    end
+
     want  = expected[tag];
     match = rsp_status == want.status && rsp_class == want.size && rsp_data == want.data;
     if (!match && want.fresh_allowed)
@@ -632,6 +698,23 @@ module spurge_cls_tb;
           pending_commands.delete(position);
           break;
         end
+    end
+    if (want.old_allowed) begin
+      if (!match && rsp_status == ST_OK && rsp_class == want.old_size && rsp_data == want.old_data) begin
+        match = 1'b1;
+      end else if (match && want.has_command) begin
+        bit found;
+        found = 1'b0;
+        foreach (pending_commands[position])
+          if (pending_commands[position].order == tag_sequence[tag]) begin
+            pending_commands.delete(position);
+            found = 1'b1;
+            break;
+          end
+        if (!found)
+          fail($sformatf("response tag %02h (index %0d) has status %0d after its read command of the old line left",
+                         rsp_tag, want.index, rsp_status));
+      end
     end
 
     if (!match) begin
@@ -699,6 +782,8 @@ module spurge_cls_tb;
     for (int position = 0; position < match; position++) begin
       outcome_t older;
       older = pending_commands[position].outcome;
+      if (older.old_allowed)
+        continue;
       if (older.command_address == mcmd_addr && (older.command_mask & want.command_mask) != '0 &&
           (older.command_write || mcmd_write))
         fail($sformatf("memory %s at %h for request %0d issued ahead of the %s of earlier request %0d",
@@ -829,6 +914,11 @@ module spurge_cls_tb;
     ctl_req_last = ctl_req;
   end
 
+  // An access open at a core reset is acknowledged only after the reset ends.
+  always @(posedge ctl_ack)
+    if (reset_in_run && !rst_n)
+      fail("ctl_ack rose while rst_n was low");
+
   // four-phase access, driven from the falling edge of ctl_clk
   task automatic control_run(control_op_t operation);
     logic [31:0] value;
@@ -849,10 +939,15 @@ module spurge_cls_tb;
     control_acked         = 1'b0;
     control_hit           = 1'b0;
     control_aborted       = 1'b0;
+    control_closed        = 1'b0;
     control_rise_sequence = accept_count;
+
+    // The init opens at the next ctl_clk edge, and requests accepted before
+    // that edge still find the old page.
     if (operation.write && operation.address == REG_PAGE_INIT) begin
-      init_started           = model.page_init_start(index);
       init_rise_cycle[index] = cycle;
+      @(posedge ctl_clk);
+      init_started = model.page_init_start(index);
     end
 
     waited = 0;
@@ -905,9 +1000,13 @@ module spurge_cls_tb;
         end
     end
 
-    // effect
+    // Effect. An access acknowledged just before a core reset fell took
+    // effect before it, so the reset in the model has already replaced it.
     if (operation.write) begin
-      if (!control_hit) begin
+      if (control_hit && value != '0)
+        fail($sformatf("write to %03h open across a core reset acknowledged with ctl_rdata %h, not 0",
+                       operation.address, value));
+      if (!control_hit && !control_closed) begin
         if (init_started)
           model.page_init_done(index);
         model.control_write(operation.address, operation.data);
@@ -917,7 +1016,7 @@ module spurge_cls_tb;
     end else if (control_hit) begin
       if (value != '0)
         fail($sformatf("read of %03h open across a core reset returned %h, not 0", operation.address, value));
-    end else begin
+    end else if (!control_closed || operation.address == REG_ID) begin
       want = model.control_read(operation.address, known);
       if (known && value != want)
         fail($sformatf("register %03h reads %h, expected %h", operation.address, value, want));
@@ -1010,16 +1109,22 @@ module spurge_cls_tb;
   endtask
 
   // No port may transfer while the core is in reset, so the pins fall with
-  // rst_n itself, ahead of the next rising edge of clk.
-  task automatic core_reset(int length);
-    @(negedge clk);
+  // rst_n itself, ahead of the next rising edge of clk. The reset falls at
+  // the next falling edge of clk, or at once when at_edge is clear.
+  task automatic core_reset(int length, bit at_edge = 1'b1);
+    if (at_edge)
+      @(negedge clk);
     reset_met_ready    = reset_met_ready | req_ready;
     reset_met_response = reset_met_response | rsp_valid;
     reset_met_command  = reset_met_command | mcmd_valid;
     reset_in_run       = 1'b1;
     rst_n              = 1'b0;
-    if (control_open && !control_acked)
-      control_hit = 1'b1;
+    if (control_open && !control_acked) begin
+      if (ctl_ack)
+        control_closed = 1'b1;
+      else
+        control_hit = 1'b1;
+    end
     model.reset_core();
     forget_requests();
     #(clk_period_ns / 4.0);
@@ -1164,6 +1269,16 @@ module spurge_cls_tb;
     return 100.0 * real'(count) / real'(last - start);
   endfunction
 
+  // acceptances a cycle in percent, over the cycles after first up to last
+  function automatic real rate_between(longint first, longint last);
+    longint count;
+    count = 0;
+    foreach (accept_log[position])
+      if (accept_log[position] > first && accept_log[position] <= last)
+        count++;
+    return 100.0 * real'(count) / real'(last - first);
+  endfunction
+
   function automatic longint worst_interval();
     longint worst;
     worst = 0;
@@ -1193,7 +1308,7 @@ module spurge_cls_tb;
   // Tests: throughput and power
   // ==========================================================================
 
-  // workload and quarter load
+  // quarter load
   task automatic test_load(int interval, int count);
     longint start;
     setup_pages(256);
@@ -1207,9 +1322,99 @@ module spurge_cls_tb;
     wait_accepted(count * interval * 2 + 1000);
     logging = 1'b0;
     $display("FIGURE window_end_ns %0.1f", $realtime);
-    if (interval == 1)
-      $display("FIGURE sustained_rate_pct %0.2f", rate_after(start + 200));
     $display("accepted %0d requests in %0d cycles", accept_log.size(), last_accept_cycle - start);
+    end_checks();
+  endtask
+
+  // Full load over all 256 pages at random region bases, in four windows
+  // with their own seeds, then reads alone. Every response of a request
+  // accepted in these windows is timed.
+  task automatic test_workload(int seed);
+    longint start;
+    real    rate;
+    real    worst_rate;
+    int     window_seed;
+    longint load_wait;
+
+    random_bases = 1'b1;
+    for (int index = 0; index < 256; index++) begin
+      bit fresh;
+      do begin
+        region_base[index] = BASE_BITS'($urandom);
+        fresh = 1'b1;
+        for (int other = 0; other < index; other++)
+          if (region_base[other] == region_base[index])
+            fresh = 1'b0;
+      end while (!fresh);
+    end
+    setup_pages(256);
+
+    // lines 0 to 31 of every page, pages in turn
+    for (int line = 0; line < 32; line++)
+      for (int index = 0; index < 256; index++) begin
+        line_class[index][line] = $urandom_range(3);
+        push(OP_WRITE, line_address(index, line), 2'(line_class[index][line]), ST_OK);
+      end
+    wait_quiet(20000);
+
+    memory_latency_min = 20;
+    memory_latency_max = 59;
+    worst_rate         = 100.0;
+    for (int round = 0; round < 4; round++) begin
+      window_seed = seed * 1000 + round;
+      void'($urandom(window_seed));
+      wait_cycles(1);
+      if (round == 0)
+        $display("FIGURE window_start_ns %0.1f", $realtime);
+
+      start = cycle;
+      accept_log.delete();
+      logging      = 1'b1;
+      timing_waits = 1'b1;
+      start_generator(GEN_FULL_LOAD, 1000000, 1);
+      wait_cycles(FULL_LOAD_CYCLES + 200);
+      generate_left = 0;
+      wait_accepted();
+      logging      = 1'b0;
+      timing_waits = 1'b0;
+      if (round == 0)
+        $display("FIGURE window_end_ns %0.1f", $realtime);
+
+      rate = rate_between(start + 200, start + 200 + FULL_LOAD_CYCLES);
+      if (rate < worst_rate)
+        worst_rate = rate;
+      $display("full load, seed %0d: %0.2f%% over %0d cycles, longest response wait so far %0d cycles",
+               window_seed, rate, FULL_LOAD_CYCLES, worst_wait);
+      wait_quiet();
+    end
+
+    $display("FIGURE sustained_rate_pct %0.2f", worst_rate);
+    if (worst_rate < 99.5)
+      fail($sformatf("full load accepted %0.2f%% of cycles in its worst window, below 99.5%%", worst_rate));
+    load_wait = worst_wait;
+
+    // reads alone at one a cycle
+    worst_wait   = 0;
+    timing_waits = 1'b1;
+    start_generator(GEN_FULL_READ, 1000000, 1);
+    wait_cycles(READ_LOAD_CYCLES);
+    generate_left = 0;
+    wait_accepted();
+    timing_waits = 1'b0;
+    wait_quiet();
+    $display("reads at full rate over %0d cycles: longest response wait %0d cycles", READ_LOAD_CYCLES,
+             worst_wait);
+    if (load_wait > worst_wait)
+      worst_wait = load_wait;
+
+    $display("FIGURE response_wait_cycles %0d", worst_wait);
+    $display("%0d responses timed, %0d after more than %0d cycles", timed_responses, late_responses,
+             RESPONSE_WAIT_LIMIT);
+    if (worst_wait > RESPONSE_WAIT_LIMIT)
+      fail($sformatf("%0d of %0d responses at full load came more than %0d cycles after acceptance, the longest %0d",
+                     late_responses, timed_responses, RESPONSE_WAIT_LIMIT, worst_wait));
+    memory_latency_min = 10;
+    memory_latency_max = 60;
     end_checks();
   endtask
 
@@ -1228,6 +1433,8 @@ module spurge_cls_tb;
     longint start;
     real    write_mean;
     real    read_mean;
+    real    mixed_mean;
+    real    worst_mean;
     longint page_worst;
 
     setup_pages(64);
@@ -1312,12 +1519,40 @@ module spurge_cls_tb;
     wait_accepted();
     logging = 1'b0;
     read_mean = mean_interval(16);
-    $display("slice stream: allocating writes %0.3f, reads %0.3f cycles", write_mean, read_mean);
-    $display("FIGURE slice_interval_cycles %0.3f", (write_mean > read_mean) ? write_mean : read_mean);
+    wait_quiet();
     if (write_mean > 2.01 || read_mean > 2.01)
       fail($sformatf("one slice took a request every %0.3f (writes) and %0.3f (reads) cycles, above 2.01",
                      write_mean, read_mean));
+
+    // one slice, reads and class-changing writes over its 16 pages
+    stream_slice = 3;
+    for (int page = 0; page < 16; page++)
+      for (int line = 0; line < 16; line++) begin
+        push(OP_WRITE, line_address(4 * page + stream_slice, line), 2'd0, ST_OK);
+        line_class[4 * page + stream_slice][line] = 0;
+      end
     wait_quiet();
+    memory_latency_min = 15;
+    memory_latency_max = 34;
+    accept_log.delete();
+    logging = 1'b1;
+    start_generator(GEN_SLICE_MIXED, 1050, 1);
+    wait_accepted();
+    logging = 1'b0;
+    mixed_mean = mean_interval(50);
+    wait_quiet();
+    memory_latency_min = 10;
+    memory_latency_max = 60;
+
+    worst_mean = (write_mean > read_mean) ? write_mean : read_mean;
+    if (mixed_mean > worst_mean)
+      worst_mean = mixed_mean;
+    $display("slice stream: allocating writes %0.3f, reads %0.3f, mixed %0.3f cycles over %0d requests",
+             write_mean, read_mean, mixed_mean, accept_log.size() - 50);
+    $display("FIGURE slice_interval_cycles %0.3f", worst_mean);
+    if (mixed_mean > 2.01)
+      fail($sformatf("one slice took a mixed stream of reads and class-changing writes at one request every %0.3f cycles, above 2.01",
+                     mixed_mean));
 
     directory_under_load();
     end_checks();
@@ -1520,6 +1755,8 @@ module spurge_cls_tb;
 
   task automatic test_remap();
     int          page;
+    longint      first_read;
+    longint      held_reads;
     logic [21:0] old_window;
     setup_pages(16);
     memory_stall_percent   = 20;
@@ -1578,6 +1815,31 @@ module spurge_cls_tb;
     push(OP_WRITE, line_address(6, 16), 2'd3, ST_OK);
     push(OP_READ,  line_address(6, 16), 2'd0, ST_OK);
     wait_quiet();
+
+    // init of a page whose reads the store holds behind mcmd_ready
+    for (int line = 0; line < 16; line++)
+      push(OP_WRITE, line_address(9, line), 2'($urandom), ST_OK);
+    wait_quiet();
+    memory_ready_low = 1'b1;
+    first_read       = accept_count;
+    for (int count = 0; count < 40; count++)
+      push(OP_READ, line_address(9, count % 16), 2'd0);
+    wait_cycles(300);
+    if (!presenting || req_ready)
+      fail("bench: the reads of page 9 did not fill its slice, so the router holds none");
+    held_reads = accept_count - first_read;
+    post_control(1'b1, REG_PAGE_INIT, 32'd9);
+    wait_control_open();
+    wait_cycles(400);
+    memory_ready_low = 1'b0;
+    wait_control();
+    $display("PAGE_INIT of index 9 opened with %0d of its 40 reads accepted", held_reads);
+    push(OP_READ,  line_address(9, 3),  2'd0, ST_OK);
+    push(OP_WRITE, line_address(9, 3),  2'd2, ST_OK);
+    push(OP_READ,  line_address(9, 3),  2'd0, ST_OK);
+    push(OP_READ,  line_address(9, 12), 2'd0, ST_OK);
+    wait_quiet();
+    check_mapped();
 
     // window change while the memory holds every command
     memory_ready_low = 1'b1;
@@ -2046,6 +2308,30 @@ module spurge_cls_tb;
   // Tests: resets
   // ==========================================================================
 
+  // The access opens at the ctl_clk edge that takes ctl_req, and rst_n falls
+  // from half a ctl_clk cycle to three cycles after that edge, over count
+  // steps that never meet an edge of ctl_clk. STATUS is read after each.
+  task automatic resets_across_access(bit write, logic [11:0] address, logic [31:0] data, int count);
+    int open_at_fall;
+    open_at_fall = 0;
+    for (int step = 0; step < count; step++) begin
+      post_control(write, address, data);
+      wait_control_open();
+      @(posedge ctl_clk);
+      #(ctl_period_ns * (0.5 + 2.5 * (real'(step) + 0.5) / real'(count)));
+      core_reset(36, 1'b0);
+      if (control_hit)
+        open_at_fall++;
+      wait_control();
+      check_register(REG_STATUS);
+    end
+    $display("%s of %03h: %0d of %0d accesses open when rst_n fell", kind_text(write), address, open_at_fall,
+             count);
+    if (open_at_fall < count / 2)
+      fail($sformatf("bench: only %0d of %0d accesses to %03h were open when rst_n fell", open_at_fall, count,
+                     address));
+  endtask
+
   task automatic test_core_reset();
     setup_pages(32);
     memory_stall_percent   = 20;
@@ -2096,6 +2382,10 @@ module spurge_cls_tb;
     wait_control();
     if (control_ack_cycle <= core_release_cycle)
       fail("access open across the core reset was acknowledged before the reset ended");
+
+    // reads of ID and writes of STATUS open when the reset falls
+    resets_across_access(1'b0, REG_ID, 32'h0, 60);
+    resets_across_access(1'b1, REG_STATUS, 32'h1, 60);
 
     // window write held by the drain when the reset comes
     write_register(REG_STATUS, 32'h1);
@@ -2394,7 +2684,7 @@ module spurge_cls_tb;
     power_up();
 
     case (test_name)
-      "workload":   test_load(1, 4000);
+      "workload":   test_workload(seed);
       "quarter":    test_load(4, 1000);
       "idle":       test_idle();
       "rates":      test_rates();

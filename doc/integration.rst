@@ -391,7 +391,7 @@ effects are defined in Spurge-CLS Interface, section 6.
 
 After power-up, and after any reset, ``CORE_RESET_SEEN`` reads 1 and
 ``PAGE_INIT`` has no effect until it is cleared. Firmware maps the window in
-this order.
+this order, starting at least 8 ``clk`` cycles after ``rst_n`` rises.
 
 1. Write 1 to ``STATUS`` to clear ``CORE_RESET_SEEN``.
 2. Write ``WINDOW_BASE``. This clears every mapped bit, so it comes first.

@@ -274,9 +274,10 @@ The accesses with side effects are described in the table below.
 | ``DIR_BASE`` read      | Returns the base of entry ``DIR_INDEX`` and loads ``DIR_STATE`` with |
 |                        | the entry's state bits                                               |
 +------------------------+----------------------------------------------------------------------+
-| ``PAGE_INIT`` write,   | The page's mapped bit is cleared and its slice initializes it behind |
-| ``CORE_RESET_SEEN``    | the requests already sent there. The write is acknowledged after the |
-| clear                  | mapped bit is set again                                              |
+| ``PAGE_INIT`` write,   | Request acceptance stops until every earlier request has left the    |
+| ``CORE_RESET_SEEN``    | router. The page's mapped bit is then cleared and its slice          |
+| clear                  | initializes it behind those requests. The write is acknowledged      |
+|                        | after the mapped bit is set again                                    |
 +------------------------+----------------------------------------------------------------------+
 | ``PAGE_INIT`` write,   | Acknowledged without effect                                          |
 | ``CORE_RESET_SEEN``    |                                                                      |
@@ -340,14 +341,18 @@ the table below.
 | ``ctl_ack``    | An access open at any time during the | Low. The open access is dropped and   |
 |                | reset is acknowledged after it ends,  | may or may not have taken effect      |
 |                | without effect and with ``ctl_rdata`` |                                       |
-|                | 0                                     |                                       |
+|                | 0. An access that opens within 8      |                                       |
+|                | ``clk`` cycles after ``rst_n`` rises  |                                       |
+|                | may also be acknowledged without      |                                       |
+|                | effect                                |                                       |
 +----------------+---------------------------------------+---------------------------------------+
 
 After a core reset ``WINDOW_BASE`` is 0 and no page is mapped, so requests get
 MISS or UNMAPPED until pages are mapped again. A request offered in the first
 cycle after a reset waits for ``req_ready`` and is then handled as usual.
 ``ctl_req`` is ignored while ``ctl_rst_n`` is low, and an access may start in
-the first ``ctl_clk`` cycle after it rises.
+the first ``ctl_clk`` cycle after it rises. A ``ctl_req`` that is high when
+``ctl_rst_n`` rises starts an access in that first cycle.
 
 In shift mode ``scan_en`` and ``scan_mode`` are high and both clocks run at 100
 MHz. ``scan_in[16k+15:16k]`` and ``scan_out[16k+15:16k]`` are the chains of
@@ -469,21 +474,21 @@ cover the rule, or says that none does.
 | another slice              | puts every old write at ``mcmd_*`` before any command of   | (``region_move``)    |
 |                            | the new page                                               |                      |
 +----------------------------+------------------------------------------------------------+----------------------+
-| ``PAGE_INIT`` against      | Requests accepted before the access opens complete on the  | ``remap`` (an        |
-| requests to its page       | old state. Requests accepted after it closes find every    | unmapped page, so    |
-|                            | line of the page invalid and its region free. A request    | the old state is     |
-|                            | accepted while it is open gets one of three outcomes: the  | UNMAPPED), ``cases`` |
-|                            | old state, UNMAPPED or the initialized page                | (``init_again``,     |
+| ``PAGE_INIT`` against      | Requests accepted before the access opens complete on the  | ``remap`` (reads of  |
+| requests to its page       | old state. Requests accepted after it closes find every    | a mapped page held   |
+|                            | line of the page invalid and its region free. A request    | in the router and    |
+|                            | accepted while it is open gets one of three outcomes: the  | its slice by         |
+|                            | old state, UNMAPPED or the initialized page                | ``mcmd_ready`` low,  |
+|                            |                                                            | and reads accepted   |
+|                            |                                                            | while the init is    |
+|                            |                                                            | open), ``cases``     |
+|                            |                                                            | (``init_again``,     |
 |                            |                                                            | after the            |
-|                            |                                                            | acknowledge). No     |
-|                            |                                                            | test offers requests |
-|                            |                                                            | to a mapped page     |
-|                            |                                                            | while its init is    |
-|                            |                                                            | open                 |
+|                            |                                                            | acknowledge)         |
 +----------------------------+------------------------------------------------------------+----------------------+
-| ``PAGE_INIT`` against      | No effect on results. Allocating requests in that slice    | ``cases``            |
-| other pages of its slice   | wait up to 16 cycles                                       | (``init_again``).    |
-|                            |                                                            | The 16-cycle wait is |
+| ``PAGE_INIT`` against      | No effect on results. Request acceptance stops until every | ``cases``            |
+| other pages of its slice   | earlier request has left the router, and allocating        | (``init_again``).    |
+|                            | requests in that slice wait up to 16 cycles                | The 16-cycle wait is |
 |                            |                                                            | not measured         |
 +----------------------------+------------------------------------------------------------+----------------------+
 | ``PAGE_INIT`` with         | Acknowledged without effect. The page keeps its mapped bit | ``core_reset``       |
@@ -491,7 +496,9 @@ cover the rule, or says that none does.
 +----------------------------+------------------------------------------------------------+----------------------+
 | ``DROPPED`` access against | The order is free. A write may or may not clear a return   | none                 |
 | a dropped return           | dropped while it is open, and a read returns the count     |                      |
-|                            | before or after it                                         |                      |
+|                            | before or after it. A return is counted within 8 ``clk``   |                      |
+|                            | cycles of its transfer at ``mret_*``, so an access that    |                      |
+|                            | opens sooner may or may not see it                         |                      |
 +----------------------------+------------------------------------------------------------+----------------------+
 | Core reset against traffic | Requests in flight are lost without response, and SRAM     | ``core_reset``       |
 |                            | contents become undefined                                  |                      |
@@ -501,10 +508,13 @@ cover the rule, or says that none does.
 |                            | ``STATUS`` write too, so ``CORE_RESET_SEEN`` stays set     | ``WINDOW_BASE``      |
 |                            |                                                            | write held by its    |
 |                            |                                                            | drain, a             |
-|                            |                                                            | ``PAGE_INIT``). No   |
-|                            |                                                            | test puts a          |
-|                            |                                                            | ``STATUS`` write     |
-|                            |                                                            | across a core reset  |
+|                            |                                                            | ``PAGE_INIT``, and   |
+|                            |                                                            | ``ID`` reads and     |
+|                            |                                                            | ``STATUS`` writes    |
+|                            |                                                            | with the reset's     |
+|                            |                                                            | fall swept over      |
+|                            |                                                            | three ``ctl_clk``    |
+|                            |                                                            | cycles)              |
 +----------------------------+------------------------------------------------------------+----------------------+
 | Control reset against a    | The access may or may not take effect. Traffic is not      | ``ctl_reset`` (a     |
 | control access             | affected, apart from a drain that the access had already   | ``DIR_STATE`` write  |

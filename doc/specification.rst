@@ -195,9 +195,11 @@ the reference model follows it exactly: lowest level first, then lowest index.
 ----------------
 
 Firmware maps a page by writing its directory entry and then writing
-``PAGE_INIT`` with its window index. The top clears the page's mapped bit and
-sends an init operation to the page's slice, ordered behind the requests
-already sent there. The init writes all eight pointer rows of the page as
+``PAGE_INIT`` with its window index. The top stops request acceptance until
+every request accepted before the access opened has left the router for its
+slice. It then clears the page's mapped bit and sends an init operation to the
+page's slice, so the init is ordered behind every request accepted before the
+access opened. The init writes all eight pointer rows of the page as
 invalid and both bitmap rows with the F frames free. The slice then pulses
 ``init_done``, the top sets the mapped bit and the ``PAGE_INIT`` write is
 acknowledged. Until then requests to the page get UNMAPPED, so no request ever

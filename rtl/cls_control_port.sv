@@ -11,6 +11,7 @@ module cls_control_port
   input  logic                     clk,
   input  logic                     core_reset_n,
   input  logic                     scan_en,
+  input  logic                     scan_mode,
 
   // pins on ctl_clk
   input  logic                     ctl_req,
@@ -94,11 +95,14 @@ module cls_control_port
     .sync_out (done_sync)
   );
 
-  cls_sync u_core_running_sync (
-    .clk      (ctl_clk),
-    .rst_n    (ctl_reset_n),
-    .async_in (core_reset_n),
-    .sync_out (core_running)
+  // The core reset clears core_running at once, so that no acknowledge
+  // rises from the edge after its fall. A completion that the reset
+  // withdraws is still seen in done_sync for up to two edges.
+  cls_reset_sync u_core_running_sync (
+    .clk       (ctl_clk),
+    .arst_n    (core_reset_n),
+    .scan_mode (scan_mode),
+    .rst_n     (core_running)
   );
 
   // --------------------------------------------------------------------------
@@ -112,7 +116,7 @@ module cls_control_port
   logic ack_rise;
   logic rdata_clk;
 
-  assign ack_rise = request & done_sync & ~acknowledge & ~acknowledged;
+  assign ack_rise = request & done_sync & core_running & ~acknowledge & ~acknowledged;
 
   always_ff @(posedge ctl_clk) begin
     if (!ctl_reset_n) begin

@@ -50,6 +50,7 @@ module cls_register_file
     ACCESS_STALE,
     ACCESS_IDLE,
     ACCESS_DECODE,
+    ACCESS_INIT_HOLD,
     ACCESS_DRAIN,
     ACCESS_DIRECTORY,
     ACCESS_CAPTURE,
@@ -242,8 +243,7 @@ module cls_register_file
           if (reset_seen_sync) begin
             finish = 1'b1;
           end else begin
-            mapped_clear_one = 1'b1;
-            state_next       = ACCESS_INIT_SEND;
+            state_next = ACCESS_INIT_HOLD;
           end
         end else if (!write_q && is_dir_base) begin
           state_next = ACCESS_DIRECTORY;
@@ -284,6 +284,16 @@ module cls_register_file
         dir_state_update = 1'b1;
         finish           = 1'b1;
         finish_data      = base_word;
+      end
+
+      // Acceptance stops, and the mapped bit is cleared only once every
+      // earlier request has left the router, since the router classifies
+      // a waiting request again in every cycle.
+      ACCESS_INIT_HOLD: begin
+        if (router_idle) begin
+          mapped_clear_one = 1'b1;
+          state_next       = ACCESS_INIT_SEND;
+        end
       end
 
       ACCESS_INIT_SEND: begin
@@ -332,7 +342,8 @@ module cls_register_file
       state      <= state_next;
       aborted    <= (state != ACCESS_IDLE) & (aborted | ~request_sync);
       done       <= (state_next == ACCESS_RELEASE);
-      drain_hold <= (state_next == ACCESS_DRAIN) | ((state_next == ACCESS_DIRECTORY) & write_q);
+      drain_hold <= (state_next == ACCESS_DRAIN) | (state_next == ACCESS_INIT_HOLD) |
+                    ((state_next == ACCESS_DIRECTORY) & write_q);
     end
   end
 
@@ -358,11 +369,12 @@ module cls_register_file
     .gated_clk   (finish_clk)
   );
 
+  // The finish registers keep their value through a core reset, so that
+  // the control port never takes them at an edge where the reset clears
+  // them. The access open across the reset is finished again from
+  // ACCESS_STALE with read data 0.
   always_ff @(posedge finish_clk) begin
-    if (!rst_n) begin
-      read_data        <= '0;
-      clear_reset_seen <= 1'b0;
-    end else if (finish) begin
+    if (rst_n && finish) begin
       read_data        <= finish_data;
       clear_reset_seen <= (state == ACCESS_DECODE) & write_q & is_status & data_q[0];
     end

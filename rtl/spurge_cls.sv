@@ -512,6 +512,7 @@ module spurge_cls
     .clk              (clk),
     .core_reset_n     (core_reset_n),
     .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
     .ctl_req          (ctl_req),
     .ctl_ack          (ctl_ack),
     .ctl_write        (ctl_write),

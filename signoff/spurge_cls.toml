@@ -81,9 +81,9 @@ from   = ["u_control_port.request", "u_control_port.reset_seen", "u_register_fil
 reason = "each is a level that enters the other domain through a two-flop cls_sync (u_request_sync, u_reset_seen_sync, u_done_sync)"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from   = ["u_core_reset_copy.q"]
-reason = "the registered core reset enters ctl_clk only through the two-flop cls_sync u_core_running_sync, which sets CORE_RESET_SEEN"
+reason = "the registered core reset enters ctl_clk only through the cls_reset_sync u_core_running_sync, which it clears at once and which releases through two flops; its output holds off the acknowledge and sets CORE_RESET_SEEN"
 
 # Held control data
 [[crossing]]
@@ -94,7 +94,7 @@ reason = "the access registers stay frozen while the request is high, and the re
 [[crossing]]
 scheme = "qualified"
 from   = ["u_register_file.read_data", "u_register_file.clear_reset_seen"]
-reason = "the finish registers hold from done until the request falls, and the control port takes them only on ack_rise, which needs the synchronized done"
+reason = "the finish registers load only at a finish outside the core reset and keep their value through it; done rises with the load, and a load after a core reset comes while u_core_running_sync still holds ack_rise low, so the control port, which takes them only on ack_rise, never takes them at an edge where they change"
 
 # Scan data in functional operation
 [[crossing]]

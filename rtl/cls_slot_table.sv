@@ -91,6 +91,14 @@ module cls_slot_table
     lowest = {|group_any, group, group_first[group]};
   endfunction
 
+  // first set bit above the last slot served, else the lowest
+  function automatic logic [SLOT_BITS:0] next_after(input logic [SLOTS-1:0] bits,
+                                                    input logic [SLOT_BITS-1:0] last);
+    logic [SLOT_BITS:0] above;
+    above      = lowest(bits & ~((SLOTS'(2) << last) - SLOTS'(1)));
+    next_after = above[SLOT_BITS] ? above : lowest(bits);
+  endfunction
+
   // ==========================================================================
   // Per-slot flags
   // ==========================================================================
@@ -180,9 +188,12 @@ module cls_slot_table
   assign zero_offered   = zero_valid   ? (SLOTS'(1) << zero_slot)   : '0;
   assign staged_offered = staged_valid ? (SLOTS'(1) << staged_slot) : '0;
 
+  // Responses are served in turn from the slot after the last one
+  // offered. By lowest index, a response in a high slot waited as long as
+  // lower slots kept producing responses.
   assign free_first      = lowest(free & ~free_offered);
-  assign zero_first      = lowest(ready & ~staged & ~zero_offered);
-  assign staged_first    = lowest(ready & staged & ~staged_offered);
+  assign zero_first      = next_after(ready & ~staged & ~zero_offered, zero_slot);
+  assign staged_first    = next_after(ready & staged & ~staged_offered, staged_slot);
   assign slot_valid_next = free_first[SLOT_BITS];
 
   always_ff @(posedge flag_clk) begin
@@ -197,9 +208,13 @@ module cls_slot_table
       slot_valid   <= free_first[SLOT_BITS];
       slot_next    <= free_first[SLOT_BITS-1:0];
       zero_valid   <= zero_first[SLOT_BITS];
-      zero_slot    <= zero_first[SLOT_BITS-1:0];
       staged_valid <= staged_first[SLOT_BITS];
-      staged_slot  <= staged_first[SLOT_BITS-1:0];
+      if (zero_first[SLOT_BITS]) begin
+        zero_slot <= zero_first[SLOT_BITS-1:0];
+      end
+      if (staged_first[SLOT_BITS]) begin
+        staged_slot <= staged_first[SLOT_BITS-1:0];
+      end
     end
   end
 

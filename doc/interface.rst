@@ -433,12 +433,15 @@ cover the rule, or says that none does.
 | Response and commands of   | They share the slice's output word, and write commands go  | ``control`` (exactly |
 | one slice                  | first. Between the cycle in which a response of the slice  | seven with one, two  |
 |                            | begins to wait and its grant, at most seven write commands | and four slices      |
-|                            | of the slice are granted. While the response port refuses  | sending, three then  |
-|                            | it, exactly seven are granted when the slice holds that    | none after an early  |
-|                            | many write commands formed before it began to wait and no  | turn, at most seven  |
-|                            | request or read return reaches the slice meanwhile, and no | under memory stalls, |
-|                            | further write command until it is taken. It takes its turn | then a ``DIR_BASE``  |
-|                            | earlier only in a cycle that follows one in which the      | drain)               |
+|                            | of the slice are granted. A write's response begins to     | sending, three then  |
+|                            | wait 4 cycles after its command is granted, so up to three | none after an early  |
+|                            | more write commands of the slice may be granted before the | turn, at most seven  |
+|                            | seven are counted. While the response port refuses it,     | under memory stalls, |
+|                            | exactly seven are granted when the slice holds that many   | then a ``DIR_BASE``  |
+|                            | write commands formed before it began to wait and no       | drain). The 4 cycles |
+|                            | request or read return reaches the slice meanwhile, and no | are not checked      |
+|                            | further write command until it is taken. It takes its turn |                      |
+|                            | earlier only in a cycle that follows one in which the      |                      |
 |                            | slice offered no write command, while no command of the    |                      |
 |                            | slice waits to leave. A response refused in its turn keeps |                      |
 |                            | the word, so write commands formed later wait behind it. A |                      |

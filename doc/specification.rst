@@ -449,13 +449,18 @@ The page loop takes 6 cycles against the limit of 6.
 
 The store takes one request a cycle over the four slices and one every two
 cycles in a slice. The testbench prints the figures in the table below.
-``mcmd_ready`` and ``rsp_ready`` are held high in these runs.
+``mcmd_ready`` and ``rsp_ready`` are held high in these runs, and the memory
+returns each read 20 to 59 cycles after its command at full load and 15 to 34
+cycles in the streams to one slice.
 
 +---------------------------+------------------------------------------------+---------+
 | Figure                    | Measured on                                    | Goal    |
 +===========================+================================================+=========+
-| ``sustained_rate_pct``    | Full load (section 10.1), accepted requests a  | >= 99.5 |
-|                           | cycle after the first 200 cycles, in percent   |         |
+| ``sustained_rate_pct``    | Full load (section 10.1) with every page of    | >= 99.5 |
+|                           | the window mapped and lines 0 to 31 in use,    |         |
+|                           | accepted requests a cycle over 10,000 cycles   |         |
+|                           | after the first 200, in percent, worst of four |         |
+|                           | seeds                                          |         |
 +---------------------------+------------------------------------------------+---------+
 | ``alloc_rate_pct``        | Allocating writes to different pages, round    | >= 99.5 |
 |                           | robin over the slices                          |         |
@@ -466,9 +471,21 @@ cycles in a slice. The testbench prints the figures in the table below.
 | ``page_loop_cycles``      | Allocating writes to one page and to one line, | <= 6    |
 |                           | acceptance interval                            |         |
 +---------------------------+------------------------------------------------+---------+
-| ``slice_interval_cycles`` | A stream to one slice, mean acceptance         | <= 2.01 |
-|                           | interval                                       |         |
+| ``slice_interval_cycles`` | Streams to one slice of allocating writes, of  | <= 2.01 |
+|                           | reads, and of reads alternating with writes    |         |
+|                           | that change the line's class, worst mean       |         |
+|                           | acceptance interval                            |         |
 +---------------------------+------------------------------------------------+---------+
+| ``response_wait_cycles``  | Full load and reads alone at one a cycle,      | <= 600  |
+|                           | longest time from acceptance to response       |         |
++---------------------------+------------------------------------------------+---------+
+
+The design meets the goals for allocating writes and for reads. Traffic that
+mixes reads with class-changing writes misses three of them. A stream of it to
+one slice is accepted about every 2.2 cycles and full load at about 98.5% in
+the worst window, because the slice's single output word then carries about
+four words in five cycles. At full load a response without data can wait
+about 2,800 cycles behind the staged and returned responses of its slice.
 
 5.3 Macro use
 -------------

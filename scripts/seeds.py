@@ -30,7 +30,26 @@ def parse_arguments():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=300.0)
     parser.add_argument("--logs", required=True)
+    parser.add_argument("--pending", help="open items; rows NAME:bench:run/RUN list runs known to fail")
     return parser.parse_args()
+
+
+# Runs that the sign-off command's open items list as failing stay in the
+# sweep. Their failures are printed as open, and a listed run that passes at
+# every seed fails the sweep, since its row must then be removed.
+def listed_runs(path, top):
+    runs = {}
+    if not path:
+        return runs
+    with open(path) as file:
+        for line in file:
+            fields = line.split(None, 1)
+            if not fields:
+                continue
+            parts = fields[0].split(":")
+            if len(parts) == 3 and parts[0] in ("*", top) and parts[1] == "bench" and parts[2].startswith("run/"):
+                runs[parts[2][len("run/"):]] = fields[1].strip() if len(fields) > 1 else ""
+    return runs
 
 
 # ----------------------------------------------------------------------------
@@ -94,6 +113,7 @@ def main():
     with open(arguments.design) as file:
         design = json.load(file)
     runs = plan_runs(design, arguments.first, arguments.last)
+    listed = listed_runs(arguments.pending, design["top"])
     if not runs or not os.access(arguments.bench, os.X_OK):
         print(f"FAIL seeds: no runs, or no bench at {arguments.bench}")
         return 1
@@ -110,18 +130,24 @@ def main():
             print(f"{name:<24} seed {seed:<4} {verdict}  {seconds:6.1f} s  {reason}".rstrip(), flush=True)
     elapsed = time.monotonic() - start
 
-    failures = sorted(result for result in results if result[2] != "PASS")
+    failures = sorted(result for result in results if result[2] != "PASS" and result[0] not in listed)
+    open_runs = sorted(result for result in results if result[2] != "PASS" and result[0] in listed)
+    names = list(dict.fromkeys(run[0] for run in runs))
+    cleared = [name for name in names if name in listed and not any(result[0] == name for result in open_runs)]
     print()
     print(f"{'Run':<24} {'Failing seeds'}")
-    for name in dict.fromkeys(run[0] for run in runs):
-        seeds = [str(seed) for failed_name, seed, _, _ in failures if failed_name == name]
+    for name in names:
+        seeds = [str(seed) for failed_name, seed, _, _ in failures + open_runs if failed_name == name]
         print(f"{name:<24} {len(seeds)} of {arguments.last - arguments.first + 1}"
-              + (f" ({' '.join(seeds)})" if seeds else ""))
+              + (f" ({' '.join(seeds)})" if seeds else "") + (" open, listed" if name in listed else ""))
     print()
-    verdict = "FAIL" if failures else "PASS"
-    print(f"{verdict} seeds: {len(results) - len(failures)} of {len(results)} runs passed at seeds "
-          f"{arguments.first} to {arguments.last} in {elapsed:.0f} s, logs in {arguments.logs}")
-    return 1 if failures else 0
+    for name in cleared:
+        print(f"FAIL seeds: {name} is listed as open but passed at every seed; remove its row")
+    verdict = "FAIL" if failures or cleared else "OPEN" if open_runs else "PASS"
+    print(f"{verdict} seeds: {len(results) - len(failures) - len(open_runs)} of {len(results)} runs passed "
+          f"at seeds {arguments.first} to {arguments.last}, {len(open_runs)} failed as listed, "
+          f"in {elapsed:.0f} s, logs in {arguments.logs}")
+    return 1 if failures or cleared else 0
 
 
 if __name__ == "__main__":

@@ -232,6 +232,7 @@ module spurge_cls_tb;
   int                    reset_edges         = 0;
   int                    release_edges       = 0;
   bit                    reset_in_run        = 1'b0;
+  realtime               reset_fall_time     = 0.0;
   bit                    reset_met_ready     = 1'b0;
   bit                    reset_met_response  = 1'b0;
   bit                    reset_met_command   = 1'b0;
@@ -859,9 +860,12 @@ module spurge_cls_tb;
         tag_state[req_tag] = TAG_FREE;
         presenting         = 1'b0;
       end
-      if ((reset_edges >= 8 || reset_in_run) && (req_ready || rsp_valid || mcmd_valid))
-        fail($sformatf("port active during core reset: req_ready %0b rsp_valid %0b mcmd_valid %0b",
-                       req_ready, rsp_valid, mcmd_valid));
+      // An edge at the very time of the fall races the pins' own clear, which
+      // the quarter-cycle check in core_reset covers.
+      if ((reset_edges >= 8 || (reset_in_run && $realtime > reset_fall_time)) &&
+          (req_ready || rsp_valid || mcmd_valid))
+        fail($sformatf("port active during core reset: req_ready %0b rsp_valid %0b mcmd_valid %0b, rst_n fell at %0t",
+                       req_ready, rsp_valid, mcmd_valid, reset_fall_time));
       response_stalled = 1'b0;
       command_stalled  = 1'b0;
     end else begin
@@ -1118,6 +1122,7 @@ module spurge_cls_tb;
     reset_met_response = reset_met_response | rsp_valid;
     reset_met_command  = reset_met_command | mcmd_valid;
     reset_in_run       = 1'b1;
+    reset_fall_time    = $realtime;
     rst_n              = 1'b0;
     if (control_open && !control_acked) begin
       if (ctl_ack)

@@ -113,6 +113,11 @@ slice-V1    cls_slice    drt trial   \-       \-           \-       \-          
 top-N       spurge_cls   cts         -83.6    -39,665      +6.8     \-          \-      \-      ``closure12.rst``
 top-N       spurge_cls   grt         -75.8    -32,885      -44.2    0           \-      \-      ``closure12.rst``
 top-N15     spurge_cls   grt trial   -78.6    -45,835      -10.3    0           \-      \-      ``closure12.rst``
+slice-E14   cls_slice    placement   +59.5    0            \-       \-          \-      \-      ``closure13.rst``
+slice-E14   cls_slice    cts         +19.0    0            +7.6     \-          \-      \-      ``closure13.rst``
+slice-E14   cls_slice    grt         +3.7     0            +5.3     0           \-      \-      ``closure13.rst``
+top-P       spurge_cls   cts trial   -173.6   -112,706     +8.7     \-          \-      \-      ``closure13.rst``
+top-P       spurge_cls   grt trial   -116.5   -69,618      -39.3    0           \-      \-      ``closure13.rst``
 ==========  ===========  ==========  =======  ===========  =======  ==========  ======  ======  ========================
 
 The top's placement hold figure uses ideal clocks. Slice design areas after
@@ -229,3 +234,11 @@ the slice's detailed route with V1 cuts kept 23 nm apart. Top-N is main's
 top flow from the tree stage on slice-E13's views, and top-N15 a trial of
 its global route stage at an adjustment of 0.15; their global route rows
 are the first route, before repair (round 12 record, ``closure12.rst``).
+
+Slice-E14 is main's slice flow from an empty folder on the RTL of commit
+``a782a5c``, the first slice built from synthesis on this machine. Top-P
+is a trial of the top's flow of commit ``731928b`` from an empty folder,
+with no repair at the global route, on views of the placed slice of the
+previous RTL; its global route row is its only route, and its slack
+reflects views without the slice's tree (round 13 record,
+``closure13.rst``).

@@ -16,7 +16,18 @@ with their SRAM macros and cells colored by kind, the south strip's cells
 colored by unit, and the clock trunk in red (`make -f flow/Makefile
 picture-block`).
 
-The design as a whole is **not signed off**. The slice is: main's flow
+The design as a whole is **not signed off**. Main's RTL changed this
+round (`runs/closure13.rst`): a control access open at a core reset is no
+longer acknowledged during the reset, a `PAGE_INIT` waits until the
+router holds no earlier request, and the slot table serves ready
+responses in turn. Two throughput goals are missed on traffic that mixes
+reads with class-changing writes (2.206 cycles in a slice against 2.01,
+98.49% at full load against 99.5%), and responses wait up to 2,799
+cycles at full load against the bench's bound of 600. Those two bench
+runs fail as listed misses, so coverage, mutants and the gate-level runs
+cannot be judged on main's RTL. The slice is being built again on main's
+RTL (run slice-E14) and has not been signed off on it.
+The slice was last signed off on the previous RTL: main's flow
 (commit `858dc03`) built it on the machine where slice-E11's ECO had not
 routed to the end (run slice-E13), and sign-off run slice-S18 gave
 `SIGNOFF PASS cls_slice` (28 passed; `runs/closure11.rst`, section 9).
@@ -26,7 +37,7 @@ ECO inserted 1,642 hold buffers where slice-E11's inserted 5,365. Earlier,
 slice-S14 and its release run slice-S15 passed on slice-E9, and slice-S16
 on slice-E10. The top is not:
 routed again with the global route by resistance (run top-AA, on
-slice-E9's views), its sign-off run top-S8 gave `SIGNOFF OPEN spurge_cls:
+slice-E9's views, on an older RTL), its sign-off run top-S8 gave `SIGNOFF OPEN spurge_cls:
 24 passed; open: ir, drc, slack, clocks, electrical`. Release 1.2 (below)
 hands over slice-E9 and top-Y, both on main's RTL, with their misses
 listed; top-AA has had no release run. Every open item stands in
@@ -41,8 +52,9 @@ keep bytes (`runs/closure7.rst`, section 2).
 
 ## Targets and results
 
-The slice's figures come from run slice-S18 (commit `858dc03`, on the
-database of slice-E13; `runs/closure11.rst`). The top's come from run top-S8
+The bench figures come from main's RTL (commit `f7dd928`). The slice's
+other figures come from run slice-S18 (commit `858dc03`, on the database of
+slice-E13 and the previous RTL; `runs/closure11.rst`). The top's come from run top-S8
 (commit `e84c13d`, on the database of top-AA, built by the flow of commit
 `970dfad` on slice-E9's views; `runs/closure9.rst`). The own checks over
 both levels and the power reports ran on the sign-off copies of slice-S15
@@ -56,14 +68,15 @@ their power, are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained acceptance, full load | >= 99.5% | 99.87% | bench, slice-S18 and top-S8 |
-| Allocating writes, round robin | >= 99.5% | 100.00% | bench |
-| Uncontended read to `mcmd_valid` | <= 10 cycles | 10 | bench, slice-S18 and top-S8 |
-| Allocating writes to one page | <= 6 cycles | 6 | bench |
-| Stream to one slice | <= 2 cycles | 2.000 | bench |
-| Line and branch coverage | >= 90% | top 99.12% and 98.48% | top-S8 |
-| Mutants caught | the command's bars | slice 86.7% (26 of 30, bar 26; control 17 of 20); top 86.7% (26 of 30, bar 26; control 17 of 20) | slice-S18, top-S8 |
-| Gate-level runs from all ones and three seeds | every run passes | slice 24 of 24; top 24 of 24 | slice-S18, top-S8 |
+| Sustained acceptance, full load | >= 99.5% | **98.49%**, worst of four 10,000-cycle windows (99.21, 99.19, 99.21, 98.49%); missed | bench at `f7dd928` |
+| Allocating writes, round robin | >= 99.5% | 100.00% | bench at `f7dd928` |
+| Uncontended read to `mcmd_valid` | <= 10 cycles | 10 | bench at `f7dd928` |
+| Allocating writes to one page | <= 6 cycles | 6 | bench at `f7dd928` |
+| Stream to one slice | <= 2.01 cycles | **2.206** for reads alternating with class-changing writes (writes alone and reads alone 2.000); missed | bench at `f7dd928` |
+| Response wait at full load | <= 600 cycles (the bench's bound) | **2,799** (reads alone 425); missed | bench at `f7dd928` |
+| Line and branch coverage | >= 90% | not judged on main's RTL, since two runs fail; top 99.12% and 98.48% on the RTL of top-S8 | top-S8 |
+| Mutants caught | the command's bars | not judged on main's RTL, since two runs fail; on the earlier RTL slice 86.7% (26 of 30, bar 26; control 17 of 20), top 86.7% (26 of 30, bar 26; control 17 of 20) | slice-S18, top-S8 |
+| Gate-level runs from all ones and three seeds | every run passes | not judged on main's RTL, since two runs fail; slice 24 of 24 and top 24 of 24 on the earlier RTL | slice-S18, top-S8 |
 | Slice setup, SS, func | >= 0 | +16.1 ps (TT +191.7, FF +279.1) | slice-S18 |
 | Slice hold, SS, TT, FF | >= 0 | +34.9, +23.4, +10.1 ps | slice-S18 |
 | Top setup, SS, func | >= 0 | -201.6 ps, 1,782 endpoints (worst from the directory macro's read data into `u_slice3/in_base`); TT, output setup and shift pass | top-S8 |
@@ -90,12 +103,14 @@ their power, are estimates.
 | SLVT share of cells | <= 32% | 0% of 289,590 cells | `make check-slvt` on slice-E9 and top-AA |
 | No SRAM enabled without an access | every cycle, three loads | 0 of 25 macros in each of the workload, quarter and idle runs | `make check-sram-enable` on slice-E9 and top-AA |
 | No unknown control output after reset | none | none in 1,857 cycles | `make check-xprop` at commit `ea0b647` |
-| CI on a clean clone, empty HOME | about 17 min | 9 min 54 s at commit `58f2519` (passed, no other run on the machine); 12 min 0 s at `ea0b647` (passed) with the own checks and a trial global route running beside it; 23 min 43 s at `e6c2612` (passed) on a later, slower machine with the slice's 8-thread build beside it,, 29 min 14 s at `545ebe6` (passed) there with one single-threaded trial beside it (`runs/closure10.rst`, section 8), 16 min 10 s at `1618ad5` (passed) on that machine with the slice's 8-thread build beside it, 12 min 38 s at `67d37db` (passed) with the top's 8-thread global route beside it (`runs/closure11.rst`, section 11), and 18 min 34 s at `f24f809` and 17 min 12 s at `33ac18f` (both passed) with the top's global route beside them (`runs/closure12.rst`, section 7) | `make -j4 ci` |
+| CI on a clean clone, empty HOME | about 17 min | 9 min 54 s at commit `58f2519` (passed, no other run on the machine); 12 min 0 s at `ea0b647` (passed) with the own checks and a trial global route running beside it; 23 min 43 s at `e6c2612` (passed) on a later, slower machine with the slice's 8-thread build beside it,, 29 min 14 s at `545ebe6` (passed) there with one single-threaded trial beside it (`runs/closure10.rst`, section 8), 16 min 10 s at `1618ad5` (passed) on that machine with the slice's 8-thread build beside it, 12 min 38 s at `67d37db` (passed) with the top's 8-thread global route beside it (`runs/closure11.rst`, section 11), 18 min 34 s at `f24f809` and 17 min 12 s at `33ac18f` (both passed) with the top's global route beside them (`runs/closure12.rst`, section 7), and 32 min 2 s at `f7dd928` (passed, seed sweep open on the two listed runs) beside slice-E14's detailed route (`runs/closure13.rst`, section 9) | `make -j4 ci` |
 
 ## Closed and open
 
 Closed: the specification, interface, review and integration documents; the
-protocol models; the RTL of both levels at full size, with each change
+protocol models; the control port's acknowledge across a core reset and the
+order of a `PAGE_INIT` behind requests held in the router (commit
+`fb23223`, each with its bench test); the RTL of both levels at full size, with each change
 reasoned in its commit and run record; the testbench, its locked figures and
 coverage, and the mutant bars; synthesis through GDS at both levels from an
 empty build folder; the gate-level runs; the crossings, macros, routing and
@@ -107,7 +122,19 @@ IR maps of each rail and level and the hand-off views on slice-E9 and
 top-Y (`runs/closure8.rst`), the power reports and the top's IR maps again
 on top-AA (`runs/closure9.rst`, section 7).
 
-Open (the first six items stand in `signoff/pending` with their figures):
+Open (the first eight items stand in `signoff/pending` with their figures):
+
+- acceptance of traffic that mixes reads with class-changing writes: a
+  stream to one slice every 2.206 cycles (goal 2.01) and full load at
+  98.49% in the worst of four windows (goal 99.5%), from the output
+  stage's offer rules (`runs/closure13.rst`, section 4). The workload and
+  rates runs fail, so coverage, mutants and the gate-level runs cannot
+  be judged on main's RTL.
+- responses wait up to 2,799 cycles at full load (the bench's bound is
+  600): responses without data stand ready behind staged and returned
+  ones in the output stage. Reads alone wait up to 425 cycles since the
+  slot table serves responses in turn (`runs/closure13.rst`, section 5).
+  The interface states no bound yet.
 
 - the top's setup: -201.6 ps at SS in top-S8, worst from the directory
   macro across the strip into slice 3, through repeaters that no setup
@@ -182,6 +209,16 @@ Open (the first six items stand in `signoff/pending` with their figures):
   slice's measured tree (257.8 ps, 95.8 ps between its earliest and latest
   flops), that the tree stage's report adds only the slice's mean latency,
   and that the port registers of each interface are not on one branch.
+- the top has not been built on main's RTL. Its control port, register
+  file and slices changed this round, and top-S8 signed an older RTL. A
+  trial of the top's flow with no repair at the global route (top-P, on
+  views of the placed slice of the previous RTL, 6 threads) ended its
+  first route in 100.2 minutes with 0 overflow, setup -116.5 ps and
+  hold -39.3 ps on the routed estimate (`runs/closure13.rst`, section 8).
+- the workload run's power window now covers the first full-load window
+  of the new mix (about 10,200 cycles), and the quarter-load run keeps
+  the old mix, so the power reports by load and their ratios have not been
+  made again on it.
 
 ## Release 1.2
 

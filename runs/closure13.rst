@@ -277,6 +277,8 @@ every fall meets.
   response, waits for the repair of section 5.
 - The top on main's RTL: not built, routed or signed off. Top-P is a
   trial on the previous RTL and stopped after its first global route.
+  The sign-off command's crossing check needs the top's final database,
+  so the changed crossing entries of section 2 have not been judged.
 - The remaining window of the control port (section 2), by reasoning.
 - The power reports by load, since the workload run's window changed,
   and the quarter-load run, which keeps the old mix.

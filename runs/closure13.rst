@@ -212,9 +212,61 @@ Global route stage: setup, hold    -12.3, +5.7 ps   +3.7, +5.3 ps
 Hold buffers, global route         1,143            202
 Overflow                           0                0
 Detailed route, first pass         18,390 (E13)     19,231
+ECO, before repair: setup          -22.7 ps         -20.4 ps
+ECO, after setup repair            +35.0 ps (E13)   +34.9 ps
+ECO, hold buffers                  1,642 (E13)      1,907
 =================================  ===============  ===============
 
-Placement took 1,162 s, the tree 278 s and the global route 310 s.
+Placement took 1,162 s, the tree 278 s and the global route 310 s. The
+detailed route ended with 0 violations after eight passes (19,231, 3,128,
+2,368, 44, 6, 5, 5, 0) in 91.7 minutes at a peak of 20.6 GB, against
+40.4 minutes and seven passes for slice-E12 on the earlier machine. The
+ECO added 1,917 cells and changed 4,422 nets, and its route of the
+changed nets ended with 0 violations after eight passes (19,184 in the
+first); the ECO took 84.9 minutes at a peak of 23.6 GB, and its routed
+database read setup +1.7 ps and hold +7.5 ps.
+
+Sign-off run slice-S19 (commit ``71af05c``, 6 jobs, 45 minutes beside
+other runs) gave::
+
+  SIGNOFF FAIL cls_slice (not signed off): 20 passed; failed: power, ir, drc, goals; open: bench, coverage, mutants, gatesim
+  fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances ... : 23nm' at (106.22, 106.01) in cls_slice
+  fail die_area_um2: 30007 (at most 30000)
+
+Its check lines are in ``cls_slice/signoff_slice-S19.txt``, and its
+figures, written to ``signoff.csv``, are set against slice-S18's below.
+
+===================================  ====================  ====================
+Figure                               slice-S18             slice-S19
+===================================  ====================  ====================
+Setup, func, SS / TT / FF            +16.1 / +191.7 /      +19.9 / +209.3 /
+                                     +279.1 ps             +304.7 ps
+Hold, SS / TT / FF                   +34.9 / +23.4 /       +29.8 / +17.9 /
+                                     +10.1 ps              +7.5 ps
+Clock slew, TT                       44.2 ps               45.1 ps
+Port-register skew, SS               37.3 ps               37.2 ps
+Cells from synthesis                 42,722                43,852
+Die area                             29,848 um2            30,007 um2
+Cell area                            7,073.75 um2          7,058.83 um2
+Judged DRC markers                   0                     1 (V1.S.2)
+Gate-level runs                      24 of 24              20 of 24
+===================================  ====================  ====================
+
+The marker is the corner-to-corner V1 spacing that round 10 traced at the
+top: the slice's detailed route keeps the router's 18 nm V1 spacing,
+while the top's route has kept 23 nm since commit ``aa3c685``, and trial
+slice-V1 showed the slice routing clean with that rule. The die grew with
+the 1,130 cells that synthesis added, mostly the slot table's two
+searches in turn, since the floorplan sizes the die from the cell count.
+Power and IR take the workload run's activity on the final netlist, and
+that run fails its throughput checks there as on the RTL, so neither
+could be judged; the four gate-level items that fail are workload and
+rates on the synthesized and on the final netlist, each from all four
+starts, with the same figures as on the RTL. Every one of these stands in
+``signoff/pending`` now; the run itself was made before the rows for
+drc, goals, power and ir were added, so its verdict is FAIL rather than
+OPEN. The layout pictures in ``cls_slice/`` were drawn again from
+slice-E14.
 
 
 8. Trial top-P: one global route with no repair
@@ -280,6 +332,8 @@ every fall meets.
   The sign-off command's crossing check needs the top's final database,
   so the changed crossing entries of section 2 have not been judged.
 - The remaining window of the control port (section 2), by reasoning.
+- The slice on main's RTL: the V1.S.2 marker, the die area and power and
+  IR (section 7).
 - The power reports by load, since the workload run's window changed,
   and the quarter-load run, which keeps the old mix.
 - Every item of the round 12 record's list that this round did not touch.

@@ -116,6 +116,9 @@ top-N15     spurge_cls   grt trial   -78.6    -45,835      -10.3    0           
 slice-E14   cls_slice    placement   +59.5    0            \-       \-          \-      \-      ``closure13.rst``
 slice-E14   cls_slice    cts         +19.0    0            +7.6     \-          \-      \-      ``closure13.rst``
 slice-E14   cls_slice    grt         +3.7     0            +5.3     0           \-      \-      ``closure13.rst``
+slice-E14   cls_slice    drt         \-       \-           \-       \-          0       \-      ``closure13.rst``
+slice-E14   cls_slice    eco         +1.7     0            +7.5     \-          0       \-      ``closure13.rst``
+slice-E14   cls_slice    final       +1.7     0            +7.5     \-          \-      \-      ``closure13.rst``
 top-P       spurge_cls   cts trial   -173.6   -112,706     +8.7     \-          \-      \-      ``closure13.rst``
 top-P       spurge_cls   grt trial   -116.5   -69,618      -39.3    0           \-      \-      ``closure13.rst``
 ==========  ===========  ==========  =======  ===========  =======  ==========  ======  ======  ========================
@@ -236,7 +239,8 @@ its global route stage at an adjustment of 0.15; their global route rows
 are the first route, before repair (round 12 record, ``closure12.rst``).
 
 Slice-E14 is main's slice flow from an empty folder on the RTL of commit
-``a782a5c``, the first slice built from synthesis on this machine. Top-P
+``a782a5c``, the first slice built from synthesis on this machine, judged by
+sign-off run slice-S19. Top-P
 is a trial of the top's flow of commit ``731928b`` from an empty folder,
 with no repair at the global route, on views of the placed slice of the
 previous RTL; its global route row is its only route, and its slack

@@ -1,23 +1,17 @@
 name,figure,value
-cls_slice,bench_alloc_rate_pct,100
-cls_slice,bench_page_loop_cycles,6
-cls_slice,bench_read_command_cycles,10
-cls_slice,bench_slice_interval_cycles,2
-cls_slice,bench_sustained_rate_pct,99.87
-cls_slice,bench_window_end_ns,82822.7
-cls_slice,bench_window_start_ns,78111.7
-cls_slice,cell_area_um2,7073.75
-cls_slice,core_area_um2,29106.3
-cls_slice,die_area_um2,29848
+cls_slice,bench_window_end_ns,83373.1
+cls_slice,bench_window_start_ns,78671.5
+cls_slice,cell_area_um2,7058.83
+cls_slice,core_area_um2,29263.3
+cls_slice,die_area_um2,30007
 cls_slice,excepted_endpoints,0
 cls_slice,exceptions,2
-cls_slice,hold_slack_ns,0.010137
+cls_slice,hold_slack_ns,0.007478
 cls_slice,period_ns,1.176
-cls_slice,power_mw,34.1188
-cls_slice,setup_slack_ns,0.016116
-cls_slice,synth_cells,42722
-cls_slice,timed_endpoints,36750
-cls_slice,wire_length_um,436716
+cls_slice,setup_slack_ns,0.019896
+cls_slice,synth_cells,43852
+cls_slice,timed_endpoints,36792
+cls_slice,wire_length_um,438160
 spurge_cls,bench_alloc_rate_pct,100
 spurge_cls,bench_page_loop_cycles,6
 spurge_cls,bench_read_command_cycles,10

@@ -25,8 +25,14 @@ reads with class-changing writes (2.206 cycles in a slice against 2.01,
 98.49% at full load against 99.5%), and responses wait up to 2,799
 cycles at full load against the bench's bound of 600. Those two bench
 runs fail as listed misses, so coverage, mutants and the gate-level runs
-cannot be judged on main's RTL. The slice is being built again on main's
-RTL (run slice-E14) and has not been signed off on it.
+cannot be judged on main's RTL. The slice was built again from an empty
+folder on main's RTL (run slice-E14, commit `a782a5c`'s slice), and its
+sign-off run slice-S19 gave `SIGNOFF FAIL cls_slice: 20 passed; failed:
+power, ir, drc, goals; open: bench, coverage, mutants, gatesim`. Timing,
+clocks, electrical, routing, LVS and equivalence pass (setup +19.9 ps at
+SS, hold +7.5 ps at FF). The failures are one V1.S.2 marker, a die of
+30,007 um2 against 30,000, and power and IR, which cannot be judged while
+the workload run fails (`runs/closure13.rst`, section 7).
 The slice was last signed off on the previous RTL: main's flow
 (commit `858dc03`) built it on the machine where slice-E11's ECO had not
 routed to the end (run slice-E13), and sign-off run slice-S18 gave
@@ -54,7 +60,9 @@ keep bytes (`runs/closure7.rst`, section 2).
 
 The bench figures come from main's RTL (commit `f7dd928`). The slice's
 other figures come from run slice-S18 (commit `858dc03`, on the database of
-slice-E13 and the previous RTL; `runs/closure11.rst`). The top's come from run top-S8
+slice-E13 and the previous RTL; `runs/closure11.rst`), with slice-S19's
+(commit `71af05c`, on slice-E14 and main's RTL; `runs/closure13.rst`)
+beside them where it made them. The top's come from run top-S8
 (commit `e84c13d`, on the database of top-AA, built by the flow of commit
 `970dfad` on slice-E9's views; `runs/closure9.rst`). The own checks over
 both levels and the power reports ran on the sign-off copies of slice-S15
@@ -77,8 +85,8 @@ their power, are estimates.
 | Line and branch coverage | >= 90% | not judged on main's RTL, since two runs fail; top 99.12% and 98.48% on the RTL of top-S8 | top-S8 |
 | Mutants caught | the command's bars | not judged on main's RTL, since two runs fail; on the earlier RTL slice 86.7% (26 of 30, bar 26; control 17 of 20), top 86.7% (26 of 30, bar 26; control 17 of 20) | slice-S18, top-S8 |
 | Gate-level runs from all ones and three seeds | every run passes | not judged on main's RTL, since two runs fail; slice 24 of 24 and top 24 of 24 on the earlier RTL | slice-S18, top-S8 |
-| Slice setup, SS, func | >= 0 | +16.1 ps (TT +191.7, FF +279.1) | slice-S18 |
-| Slice hold, SS, TT, FF | >= 0 | +34.9, +23.4, +10.1 ps | slice-S18 |
+| Slice setup, SS, func | >= 0 | +19.9 ps (TT +209.3, FF +304.7) on main's RTL; +16.1 ps on the previous | slice-S19, slice-S18 |
+| Slice hold, SS, TT, FF | >= 0 | +29.8, +17.9, +7.5 ps on main's RTL; +34.9, +23.4, +10.1 ps on the previous | slice-S19, slice-S18 |
 | Top setup, SS, func | >= 0 | -201.6 ps, 1,782 endpoints (worst from the directory macro's read data into `u_slice3/in_base`); TT, output setup and shift pass | top-S8 |
 | Top hold | >= 0 | -17.2 ps at SS (27 endpoints), -12.0 ps at TT, -14.3 ps at FF (38 endpoints), on scan steps between the captured registers of two stages | top-S8 |
 | Flat timing over both levels | no violation | func setup -256.0 ps and hold -17.2 ps at SS, hold -14.3 ps at FF; shift hold -10.6 ps at FF (setup +172.4 ps, hold +11.5 ps at SS) | `make check-flat-timing` on slice-E9 and top-AA |
@@ -88,14 +96,14 @@ their power, are estimates.
 | Port-register skew, SS | <= 58.8 ps | slice 37.3 ps (passes); top 80.1 ps (1,022 of 2,243 port registers; 59.8 ps at TT on 5) | slice-S18, top-S8 |
 | Electrical (slew, capacitance, fanout) | the command's bars | slice passed; top slew up to 0.681 ns on 114 pins | slice-S18, top-S8 |
 | Crossings | every one listed and of its scheme | slice passed; top passed | slice-S18, top-S8 |
-| Routing, DRC and LVS | the command's bars | slice passed (0 DRC markers); top routing and LVS passed, DRC 2 markers of V1.S.2 | slice-S18, top-S8 |
-| Static IR drop per rail, own level, full load | slice 0.5%, top 1.9% | slice 0.289% (VDD) and 0.325% (VSS); top 2.25% (VDD), 1.86% (VSS) | slice-S18, top-S8 |
+| Routing, DRC and LVS | the command's bars | slice on main's RTL: routing and LVS passed, DRC **1 marker of V1.S.2** (slice-S19; 0 in slice-S18); top routing and LVS passed, DRC 2 markers of V1.S.2 | slice-S19, top-S8 |
+| Static IR drop per rail, own level, full load | slice 0.5%, top 1.9% | slice not judged on main's RTL (the workload run fails); 0.289% (VDD) and 0.325% (VSS) on the previous; top 2.25% (VDD), 1.86% (VSS) | slice-S18, top-S8 |
 | Static IR drop over both levels at 1.25 x full load | <= 3% | VDD 3.18% from the sign-off solutions (open); VDD 1.93%, VSS 1.64% scaled to the measured full load | `make check-ir` and `make power-reports` on slice-E9 and top-AA |
 | Power at full load, sign-off command's window, TT | (reported) | slice 34.12 mW (slice-S18); top 196.11 mW (each slice at its own run's power, every SRAM at its busiest macro type's rate) | slice-S18, top-S8 |
 | Power by load, TT, measured activity | (reported) | full 121.10 mW, quarter 40.48 mW, idle 8.15 mW, of which SRAM estimates 25.09, 7.61 and 2.50 mW | `make power-reports` on slice-E9 and top-AA |
 | Idle and quarter-load cell power | <= 15%, <= 40% of full | idle 5.9%, quarter 34.2% of 96.01 mW | `make check-power` on slice-E9 and top-AA |
-| Logic cells | ceilings 56,000 a slice, 30,000 for the top | slice 42,722 from synthesis; top 38,591 from synthesis (35,714 logic cells) | slice-S18, top-S8 |
-| Outline | slice <= 30,000 um2, top <= 227,000 um2 | slice 29,848 um2; top 225,360 um2 | slice-S18, top-S8 |
+| Logic cells | ceilings 56,000 a slice, 30,000 for the top | slice 43,852 from synthesis on main's RTL (42,722 on the previous); top 38,591 from synthesis (35,714 logic cells) | slice-S19, top-S8 |
+| Outline | slice <= 30,000 um2, top <= 227,000 um2 | slice **30,007 um2** on main's RTL (29,848 on the previous); top 225,360 um2 | slice-S19, top-S8 |
 | Slice utilization | 52% | 55.7% after the tree, hold repair and ECO (7,074 um2 of cells and 9,033 um2 of macros in 29,106 um2) | slice-S18 |
 | Scan chain length | <= 500 flops | slice 16 chains, longest 494; top 28 chains, longest 448 | scan stages |
 | Scan shift through every chain | every bit | slice 16 chains, 2,048 bits; top with the slices 92 chains, 13,386 bits | `make check-scan` on slice-E9 and top-AA |
@@ -111,10 +119,10 @@ Closed: the specification, interface, review and integration documents; the
 protocol models; the control port's acknowledge across a core reset and the
 order of a `PAGE_INIT` behind requests held in the router (commit
 `fb23223`, each with its bench test); the RTL of both levels at full size, with each change
-reasoned in its commit and run record; the testbench, its locked figures and
-coverage, and the mutant bars; synthesis through GDS at both levels from an
+reasoned in its commit and run record; the testbench and its locked figures;
+coverage and the mutant bars on the previous RTL; synthesis through GDS at both levels from an
 empty build folder; the gate-level runs; the crossings, macros, routing and
-LVS of both levels; on main's RTL and flow, every check of the slice (run
+LVS of both levels; on the previous RTL and main's flow, every check of the slice (run
 slice-S18 on slice-E13, `SIGNOFF PASS`; earlier slice-S14 to slice-S16);
 the slice's build on the machine where slice-E11's ECO had stalled; the
 top's `levels` check and its TT and output setup (top-S8); the top's VSS drop; the power reports by load, the
@@ -122,7 +130,14 @@ IR maps of each rail and level and the hand-off views on slice-E9 and
 top-Y (`runs/closure8.rst`), the power reports and the top's IR maps again
 on top-AA (`runs/closure9.rst`, section 7).
 
-Open (the first eight items stand in `signoff/pending` with their figures):
+Open (the first nine items stand in `signoff/pending` with their figures):
+
+- the slice on main's RTL (slice-S19 on slice-E14): one V1.S.2 marker in
+  its own routing, since its detailed route does not keep V1 cuts 23 nm
+  apart as the top's does; a die of 30,007 um2 against 30,000, since the
+  floorplan sizes the die from the synthesized cells (43,852 against
+  42,722); and power and IR, which take the workload run's activity and
+  cannot be judged while that run fails.
 
 - acceptance of traffic that mixes reads with class-changing writes: a
   stream to one slice every 2.206 cycles (goal 2.01) and full load at

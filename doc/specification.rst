@@ -725,7 +725,9 @@ after the flow, against the estimate of 28,000, and the top's own logic has
 of frames a region holds (``FRAMES``) moves the slice's count by only 1.4%
 between 24 and 32, because the bitmaps fill an SRAM row of 256 bits either way.
 The slice's outline is therefore sized from its synthesized cells at 52%
-(174.15 x 170.91 um, 29,764 um2, within the locked 30,000 um2). Its cell area
+(174.15 x 170.91 um, 29,764 um2, within the locked 30,000 um2). Where 52%
+would give more than 30,000 um2, the core keeps its width and loses whole rows
+until the die fits, and utilization rises a little above 52%. Its cell area
 then grows by 752 um2 through the clock-gate copies, hold and clock buffers, to
 54.7%. The growth by kind and stage is given in the run record Closure by Violation
 Class, Round 1, section 11.

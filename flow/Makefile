@@ -106,11 +106,11 @@ $(eval $(call stage,grt,$(SLICE),$(SLICE_FLOW)/grt.tcl,\
   $(SLICE)/cts.odb $(SLICE_FLOW)/grt.tcl $(SLICE_SDC) $(SLICE_TCL),$(SLICE_ENV)))
 
 $(eval $(call stage,route,$(SLICE),$(SLICE_FLOW)/route.tcl,\
-  $(SLICE)/grt.odb $(SLICE_FLOW)/route.tcl $(SLICE_TCL),$(SLICE_ENV)))
+  $(SLICE)/grt.odb $(SLICE_FLOW)/route.tcl $(COMMON)/v1_spacing.tcl $(SLICE_TCL),$(SLICE_ENV)))
 
 # hold, slew and port-buffer repair on the routed database
 $(eval $(call stage,eco,$(SLICE),$(SLICE_FLOW)/eco.tcl,\
-  $(SLICE)/route.odb $(SLICE_FLOW)/eco.tcl $(SLICE_SDC) $(SLICE_TCL),$(SLICE_ENV)))
+  $(SLICE)/route.odb $(SLICE_FLOW)/eco.tcl $(COMMON)/v1_spacing.tcl $(SLICE_SDC) $(SLICE_TCL),$(SLICE_ENV)))
 
 # final.def, final.v and final.spef are written beside final.odb
 $(eval $(call stage,final,$(SLICE),$(SLICE_FLOW)/final.tcl,\

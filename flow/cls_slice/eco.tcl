@@ -167,10 +167,13 @@ if {[catch {global_route -congestion_iterations 30 -verbose \
     -congestion_report_file eco_congestion_retry.rpt
 }
 
+source $::env(FLOW_COMMON)/v1_spacing.tcl
+v1_spacing_widen
 detailed_route \
   -output_drc eco_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
+v1_spacing_restore
 
 # The database is written before extraction, which drops the router's
 # patches (14,141 Min_Area markers on M2 in sign-off when written after).

@@ -38,6 +38,14 @@ set row_height 0.27
 set margin 1.08
 set core_width [snap [expr {sqrt($core_area / $aspect)}] $site_width]
 set core_height [snap [expr {$core_area / $core_width}] $row_height]
+
+# The die may not exceed the specification's 30,000 um2. When 52% would
+# give more, the core keeps its width and loses whole rows until it fits,
+# and utilization rises a little above 52%.
+set die_limit 30000.0
+while {($core_width + 2 * $margin) * ($core_height + 2 * $margin) > $die_limit} {
+  set core_height [expr {round(($core_height - $row_height) * 1000) / 1000.0}]
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 

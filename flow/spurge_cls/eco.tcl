@@ -132,9 +132,12 @@ foreach net [$block getNets] {
 }
 puts "eco: [expr {[llength [$block getInsts]] - [dict size $old_insts]}] cells added, $changed nets changed"
 
+source $common_dir/v1_spacing.tcl
+v1_spacing_widen
 detailed_route \
   -output_drc $build_dir/reports/eco_drc.rpt \
   -verbose 1
+v1_spacing_restore
 
 # The database is written before extraction, which drops the router's
 # patches (the slice's sign-off saw 14,141 Min_Area markers on M2 when the

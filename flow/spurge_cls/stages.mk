@@ -32,7 +32,7 @@ $(eval $(call stage,grt,$(TOP),$(TOP_FLOW)/grt.tcl,\
   $(TOP)/cts.odb $(TOP_FLOW)/grt.tcl $(TOP_AFTER),$(TOP_ENV)))
 
 $(eval $(call stage,route,$(TOP),$(TOP_FLOW)/route.tcl,\
-  $(TOP)/grt.odb $(TOP_FLOW)/route.tcl $(TOP_AFTER),$(TOP_ENV)))
+  $(TOP)/grt.odb $(TOP_FLOW)/route.tcl $(COMMON)/v1_spacing.tcl $(TOP_AFTER),$(TOP_ENV)))
 
 $(eval $(call stage,final,$(TOP),$(TOP_FLOW)/final.tcl,\
   $(TOP)/route.odb $(TOP_FLOW)/final.tcl $(TOP_AFTER),$(TOP_ENV)))
@@ -46,7 +46,7 @@ $(eval $(call stage,final,$(TOP),$(TOP_FLOW)/final.tcl,\
 # database it started from; its second (top-E2) did not converge. It stays
 # off the path to the final stage.
 $(eval $(call stage,eco,$(TOP),$(TOP_FLOW)/eco.tcl,\
-  $(TOP)/route.odb $(TOP_FLOW)/eco.tcl $(TOP_AFTER),$(TOP_ENV)))
+  $(TOP)/route.odb $(TOP_FLOW)/eco.tcl $(COMMON)/v1_spacing.tcl $(TOP_AFTER),$(TOP_ENV)))
 
 # ----------------------------------------------------------------------------
 # GDS

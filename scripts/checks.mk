@@ -210,6 +210,10 @@ check-clock-damaged: $(FLAT_INPUTS)
 
 POWER_TESTS := workload quarter idle
 
+# The workload's goals are judged by its bench run, so its activity comes
+# from a run with +activity, which skips only those goals.
+power_args = +test=$(1)$(if $(filter workload,$(1)), +activity)
+
 $(CHECKS)/power/probe: $(CHECKS)/cells.v scripts/power_probe.sv $(SLICE_NETLIST) $(TOP_NETLIST) $(SRAM_MODELS) $(BENCH_FILES)
 	mkdir -p $(CHECKS)/power
 	$(CHECK_VERILATOR) --trace --top-module power_probe -Mdir $(CHECKS)/power/obj -o probe \
@@ -229,9 +233,9 @@ dump_span = from=$$(awk '/^FIGURE window_start_ns/ {print $$3 + 300}' $(1)); \
 # The dump's times are moved to start at zero, because sta's read_vcd gave
 # negative and 1e15 W figures for a dump that starts 78 us into the run.
 $(CHECKS)/power/%.vcd: $(CHECKS)/power/probe $(CHECKS)/rtl_sim/probe
-	$(CHECKS)/rtl_sim/probe +test=$* > $(CHECKS)/power/$*_rtl.log 2>&1
+	$(CHECKS)/rtl_sim/probe $(call power_args,$*) > $(CHECKS)/power/$*_rtl.log 2>&1
 	$(call dump_span,$(CHECKS)/power/$*_rtl.log); \
-	$(CHECKS)/power/probe +test=$* +dump_from_ns=$$from +dump_to_ns=$$to +dump_file=$@.tmp \
+	$(CHECKS)/power/probe $(call power_args,$*) +dump_from_ns=$$from +dump_to_ns=$$to +dump_file=$@.tmp \
 	  > $(CHECKS)/power/$*_gates.log 2>&1 || { tail -5 $(CHECKS)/power/$*_gates.log; exit 1; }; \
 	grep -q "^FIGURE window_start_ns $$(awk '/^FIGURE window_start_ns/ {print $$3}' $(CHECKS)/power/$*_rtl.log)$$" \
 	  $(CHECKS)/power/$*_gates.log || { echo "FAIL check_power: the netlist run of $* does not follow the RTL run"; exit 1; }
@@ -281,7 +285,7 @@ check-slvt-damaged:
 #   $(1) folder of the logs
 sram_enable_runs = mkdir -p $(1); \
                    for test in $(POWER_TESTS); do \
-                     $(call expect_pass,$(CHECKS)/rtl_sim/probe +test=$$test,$(1)/$$test.log,check_sram_enable) \
+                     $(call expect_pass,$(CHECKS)/rtl_sim/probe +test=$$test $$(test $$test = workload && echo +activity),$(1)/$$test.log,check_sram_enable) \
                      && { grep -q "^BENCH PASS" $(1)/$$test.log \
                           || { echo "FAIL check_sram_enable: the $$test run fails"; false; }; } \
                      || failed=1; \
@@ -334,7 +338,7 @@ REPORTS := $(CHECKS)/power_reports
 $(REPORTS)/%_rates.log: $(CHECKS)/power/%.vcd $(CHECKS)/rtl_sim/probe
 	@mkdir -p $(REPORTS)
 	@$(call dump_span,$(CHECKS)/power/$*_rtl.log); \
-	$(CHECKS)/rtl_sim/probe +test=$* +window_from_ns=$$from +window_to_ns=$$to > $@.tmp 2>&1 \
+	$(CHECKS)/rtl_sim/probe $(call power_args,$*) +window_from_ns=$$from +window_to_ns=$$to > $@.tmp 2>&1 \
 	  || { tail -5 $@.tmp; echo "FAIL sram_power: the $* run with the dump span fails"; exit 1; }
 	@mv $@.tmp $@
 

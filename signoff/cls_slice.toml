@@ -144,15 +144,17 @@ output_ns = [0.0, 4.0]
 # ----------------------------------------------------------------------------
 
 # SRAM power from the requirements' estimates scaled by the access rates of
-# the workload's measuring window, written by scripts/sram_power.py from the
-# output of make check-sram-enable. Each type takes its busiest instance.
-# Cell activity is counted over the workload's measuring window, which runs
-# at full load, not over the whole run with its setup phase.
+# the workload's first full-load window, written by scripts/sram_power.py
+# from the SRAM enable probe run with +activity and that window's
+# +window_from_ns and +window_to_ns. Each type takes its busiest instance.
+# Cell activity is counted over the same window. The activity run skips the
+# throughput and wait goals, which the workload's bench run judges.
 [power]
-mode    = "func"
-from_ns = "window_start_ns"
-to_ns   = "window_end_ns"
+mode     = "func"
+workload = "test=workload +activity"
+from_ns  = "window_start_ns"
+to_ns    = "window_end_ns"
 
 [power.macro_mw]
-fakeram_256x128 = 0.690  # 8 instances, highest rate 0.2035 a cycle
-fakeram7_64x256 = 1.529  # 16 instances, highest rate 0.4203 a cycle
+fakeram_256x128 = 0.655  # 8 instances, highest rate 0.1915 a cycle
+fakeram7_64x256 = 1.728  # 16 instances, highest rate 0.4787 a cycle

@@ -40,17 +40,19 @@ lib  = { slow = "build/flow/cls_slice/cls_slice_slow.lib", typical = "build/flow
 
 # The bumps are the sources (flow/spurge_cls/bumps.toml). The directory's
 # power is the requirements' estimate scaled by its access rate in the
-# workload's measuring window, written by scripts/sram_power.py from the
-# output of make check-sram-enable. Each slice counts at its own run's power.
-# Cell activity is counted over the workload's measuring window, which runs
-# at full load, not over the whole run with its setup phase.
+# workload's first full-load window, written by scripts/sram_power.py from
+# the SRAM enable probe run with +activity and that window's +window_from_ns
+# and +window_to_ns. Each slice counts at its own run's power. Cell activity
+# is counted over the same window. The activity run skips the throughput and
+# wait goals, which the workload's bench run judges.
 [power]
-mode    = "func"
-from_ns = "window_start_ns"
-to_ns   = "window_end_ns"
+mode     = "func"
+workload = "test=workload +activity"
+from_ns  = "window_start_ns"
+to_ns    = "window_end_ns"
 
 [power.macro_mw]
-fakeram7_256x34 = 1.998  # 1 instance, highest rate 0.9988 a cycle
+fakeram7_256x34 = 1.985  # 1 instance, highest rate 0.9921 a cycle
 
 # ----------------------------------------------------------------------------
 # Modes

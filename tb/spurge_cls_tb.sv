@@ -222,6 +222,7 @@ module spurge_cls_tb;
   logic [20:0]           base_high           = '0;
   int                    base_generation     = 0;
   bit                    random_bases        = 1'b0;
+  bit                    activity_only       = 1'b0;
   logic [BASE_BITS-1:0]  region_base   [256];
 
   // response ready
@@ -1394,7 +1395,7 @@ module spurge_cls_tb;
     end
 
     $display("FIGURE sustained_rate_pct %0.2f", worst_rate);
-    if (worst_rate < 99.5)
+    if (worst_rate < 99.5 && !activity_only)
       fail($sformatf("full load accepted %0.2f%% of cycles in its worst window, below 99.5%%", worst_rate));
     load_wait = worst_wait;
 
@@ -1415,7 +1416,7 @@ module spurge_cls_tb;
     $display("FIGURE response_wait_cycles %0d", worst_wait);
     $display("%0d responses timed, %0d after more than %0d cycles", timed_responses, late_responses,
              RESPONSE_WAIT_LIMIT);
-    if (worst_wait > RESPONSE_WAIT_LIMIT)
+    if (worst_wait > RESPONSE_WAIT_LIMIT && !activity_only)
       fail($sformatf("%0d of %0d responses at full load came more than %0d cycles after acceptance, the longest %0d",
                      late_responses, timed_responses, RESPONSE_WAIT_LIMIT, worst_wait));
     memory_latency_min = 10;
@@ -2676,6 +2677,13 @@ module spurge_cls_tb;
     void'($value$plusargs("seed=%d", seed));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+
+    // Power takes its activity from the full-load windows. A run with
+    // +activity skips the throughput and wait goals, which the workload run
+    // judges, and keeps every other check.
+    activity_only = $test$plusargs("activity");
+    if (activity_only)
+      $display("activity run: throughput and response-wait goals are not judged");
 
     // each run gets its own window and region bases
     for (int position = 0; position < test_name.len(); position++)

@@ -484,8 +484,9 @@ The design meets the goals for allocating writes and for reads. Traffic that
 mixes reads with class-changing writes misses three of them. A stream of it to
 one slice is accepted about every 2.2 cycles and full load at about 98.5% in
 the worst window, because the slice's single output word then carries about
-four words in five cycles. At full load a response without data can wait
-about 2,800 cycles behind the staged and returned responses of its slice.
+four words in five cycles. At full load a read response whose data was
+drained into the staging buffer can wait about 2,800 cycles for its staging
+read, because a waiting write command takes that read first.
 
 5.3 Macro use
 -------------

@@ -121,6 +121,12 @@ slice-E14   cls_slice    eco         +1.7     0            +7.5     \-          
 slice-E14   cls_slice    final       +1.7     0            +7.5     \-          \-      \-      ``closure13.rst``
 top-P       spurge_cls   cts trial   -173.6   -112,706     +8.7     \-          \-      \-      ``closure13.rst``
 top-P       spurge_cls   grt trial   -116.5   -69,618      -39.3    0           \-      \-      ``closure13.rst``
+slice-E15   cls_slice    placement   +54.6    0            \-       \-          \-      \-      ``closure14.rst``
+slice-E15   cls_slice    cts         +18.4    0            +7.7     \-          \-      \-      ``closure14.rst``
+slice-E15   cls_slice    grt         +1.9     0            +5.9     0           \-      \-      ``closure14.rst``
+slice-E15   cls_slice    drt         \-       \-           \-       \-          0       \-      ``closure14.rst``
+slice-E15   cls_slice    eco         +22.4    0            +10.4    \-          0       \-      ``closure14.rst``
+slice-E15   cls_slice    final       +22.4    0            +10.4    \-          \-      \-      ``closure14.rst``
 ==========  ===========  ==========  =======  ===========  =======  ==========  ======  ======  ========================
 
 The top's placement hold figure uses ideal clocks. Slice design areas after

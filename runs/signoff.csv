@@ -1,17 +1,18 @@
 name,figure,value
 cls_slice,bench_window_end_ns,83373.1
 cls_slice,bench_window_start_ns,78671.5
-cls_slice,cell_area_um2,7058.83
-cls_slice,core_area_um2,29263.3
-cls_slice,die_area_um2,30007
+cls_slice,cell_area_um2,7147.93
+cls_slice,core_area_um2,29216.7
+cls_slice,die_area_um2,29959.9
 cls_slice,excepted_endpoints,0
 cls_slice,exceptions,2
-cls_slice,hold_slack_ns,0.007478
+cls_slice,hold_slack_ns,0.012019
 cls_slice,period_ns,1.176
-cls_slice,setup_slack_ns,0.019896
+cls_slice,power_mw,36.6846
+cls_slice,setup_slack_ns,0.014726
 cls_slice,synth_cells,43852
 cls_slice,timed_endpoints,36792
-cls_slice,wire_length_um,438160
+cls_slice,wire_length_um,438906
 spurge_cls,bench_alloc_rate_pct,100
 spurge_cls,bench_page_loop_cycles,6
 spurge_cls,bench_read_command_cycles,10

@@ -16,23 +16,26 @@ with their SRAM macros and cells colored by kind, the south strip's cells
 colored by unit, and the clock trunk in red (`make -f flow/Makefile
 picture-block`).
 
-The design as a whole is **not signed off**. Main's RTL changed this
-round (`runs/closure13.rst`): a control access open at a core reset is no
-longer acknowledged during the reset, a `PAGE_INIT` waits until the
-router holds no earlier request, and the slot table serves ready
-responses in turn. Two throughput goals are missed on traffic that mixes
-reads with class-changing writes (2.206 cycles in a slice against 2.01,
-98.49% at full load against 99.5%), and responses wait up to 2,799
+The design as a whole is **not signed off**. Main's RTL is that of
+`runs/closure13.rst`. Two throughput goals are missed on traffic that
+mixes reads with class-changing writes (2.206 cycles in a slice against
+2.01, 98.49% at full load against 99.5%), and responses wait up to 2,799
 cycles at full load against the bench's bound of 600. Those two bench
 runs fail as listed misses, so coverage, mutants and the gate-level runs
-cannot be judged on main's RTL. The slice was built again from an empty
-folder on main's RTL (run slice-E14, commit `a782a5c`'s slice), and its
-sign-off run slice-S19 gave `SIGNOFF FAIL cls_slice: 20 passed; failed:
-power, ir, drc, goals; open: bench, coverage, mutants, gatesim`. Timing,
-clocks, electrical, routing, LVS and equivalence pass (setup +19.9 ps at
-SS, hold +7.5 ps at FF). The failures are one V1.S.2 marker, a die of
-30,007 um2 against 30,000, and power and IR, which cannot be judged while
-the workload run fails (`runs/closure13.rst`, section 7).
+cannot be judged on main's RTL. Trials of the output stage's offer rules
+and of a third staging register met the mixed-stream goal (2.000 cycles)
+but reached at best 98.71% at full load and never bounded the wait, so
+none is merged (`runs/closure14.rst`, sections 3 to 5). The slice was
+built again on main's RTL with its detailed routes keeping V1 cuts 23 nm
+apart and its die capped at 30,000 um2 (run slice-E15, commit `e048b52`),
+and its sign-off run slice-S20 (commit `2452fd3`) gave `SIGNOFF FAIL cls_slice: 20 passed; failed: power, drc, goals;
+open: bench, coverage, mutants, gatesim, ir`. Power, DRC and goals failed
+only on their own pending rows, which every item now passed and which
+have been removed: DRC is clean, the die is 29,960 um2 and power at full
+load is 36.68 mW. Timing, clocks, electrical, routing, LVS and equivalence
+pass (setup +14.7 ps at SS, hold +12.0 ps at FF). The one new miss is the
+slice's IR drop, 0.70% against 0.5%, at one spot beside its north-west
+macro (`runs/closure14.rst`, section 7).
 The slice was last signed off on the previous RTL: main's flow
 (commit `858dc03`) built it on the machine where slice-E11's ECO had not
 routed to the end (run slice-E13), and sign-off run slice-S18 gave
@@ -58,11 +61,11 @@ keep bytes (`runs/closure7.rst`, section 2).
 
 ## Targets and results
 
-The bench figures come from main's RTL (commit `f7dd928`). The slice's
-other figures come from run slice-S18 (commit `858dc03`, on the database of
-slice-E13 and the previous RTL; `runs/closure11.rst`), with slice-S19's
-(commit `71af05c`, on slice-E14 and main's RTL; `runs/closure13.rst`)
-beside them where it made them. The top's come from run top-S8
+The bench figures come from main's RTL (commit `f7dd928`; the RTL has not
+changed since). The slice's other figures come from run slice-S18 (commit
+`858dc03`, on the database of slice-E13 and the previous RTL;
+`runs/closure11.rst`), with slice-S20's (commit `2452fd3`, on slice-E15
+and main's RTL; `runs/closure14.rst`) beside them where it made them. The top's come from run top-S8
 (commit `e84c13d`, on the database of top-AA, built by the flow of commit
 `970dfad` on slice-E9's views; `runs/closure9.rst`). The own checks over
 both levels and the power reports ran on the sign-off copies of slice-S15
@@ -85,33 +88,33 @@ their power, are estimates.
 | Line and branch coverage | >= 90% | not judged on main's RTL, since two runs fail; top 99.12% and 98.48% on the RTL of top-S8 | top-S8 |
 | Mutants caught | the command's bars | not judged on main's RTL, since two runs fail; on the earlier RTL slice 86.7% (26 of 30, bar 26; control 17 of 20), top 86.7% (26 of 30, bar 26; control 17 of 20) | slice-S18, top-S8 |
 | Gate-level runs from all ones and three seeds | every run passes | not judged on main's RTL, since two runs fail; slice 24 of 24 and top 24 of 24 on the earlier RTL | slice-S18, top-S8 |
-| Slice setup, SS, func | >= 0 | +19.9 ps (TT +209.3, FF +304.7) on main's RTL; +16.1 ps on the previous | slice-S19, slice-S18 |
-| Slice hold, SS, TT, FF | >= 0 | +29.8, +17.9, +7.5 ps on main's RTL; +34.9, +23.4, +10.1 ps on the previous | slice-S19, slice-S18 |
+| Slice setup, SS, func | >= 0 | +14.7 ps (TT +173.3, FF +254.1) on main's RTL; +16.1 ps on the previous | slice-S20, slice-S18 |
+| Slice hold, SS, TT, FF | >= 0 | +45.1, +26.4, +12.0 ps on main's RTL; +34.9, +23.4, +10.1 ps on the previous | slice-S20, slice-S18 |
 | Top setup, SS, func | >= 0 | -201.6 ps, 1,782 endpoints (worst from the directory macro's read data into `u_slice3/in_base`); TT, output setup and shift pass | top-S8 |
 | Top hold | >= 0 | -17.2 ps at SS (27 endpoints), -12.0 ps at TT, -14.3 ps at FF (38 endpoints), on scan steps between the captured registers of two stages | top-S8 |
 | Flat timing over both levels | no violation | func setup -256.0 ps and hold -17.2 ps at SS, hold -14.3 ps at FF; shift hold -10.6 ps at FF (setup +172.4 ps, hold +11.5 ps at SS) | `make check-flat-timing` on slice-E9 and top-AA |
 | Clock insertion over both levels, SS | <= 595 ps | 1,172.5 ps | `make check-clock` on slice-E9 and top-AA |
 | Clock skew over both levels | <= 100 ps | 407.9 ps | `make check-clock` on slice-E9 and top-AA |
-| Clock slew at TT | <= 60 ps | slice 44.2 ps (passes); top 180.4 ps (155 pins) | slice-S18, top-S8 |
-| Port-register skew, SS | <= 58.8 ps | slice 37.3 ps (passes); top 80.1 ps (1,022 of 2,243 port registers; 59.8 ps at TT on 5) | slice-S18, top-S8 |
+| Clock slew at TT | <= 60 ps | slice 40.9 ps on main's RTL (passes; 44.2 ps on the previous); top 180.4 ps (155 pins) | slice-S20, top-S8 |
+| Port-register skew, SS | <= 58.8 ps | slice 37.8 ps on main's RTL (passes; 37.3 ps on the previous); top 80.1 ps (1,022 of 2,243 port registers; 59.8 ps at TT on 5) | slice-S20, top-S8 |
 | Electrical (slew, capacitance, fanout) | the command's bars | slice passed; top slew up to 0.681 ns on 114 pins | slice-S18, top-S8 |
 | Crossings | every one listed and of its scheme | slice passed; top passed | slice-S18, top-S8 |
-| Routing, DRC and LVS | the command's bars | slice on main's RTL: routing and LVS passed, DRC **1 marker of V1.S.2** (slice-S19; 0 in slice-S18); top routing and LVS passed, DRC 2 markers of V1.S.2 | slice-S19, top-S8 |
-| Static IR drop per rail, own level, full load | slice 0.5%, top 1.9% | slice not judged on main's RTL (the workload run fails); 0.289% (VDD) and 0.325% (VSS) on the previous; top 2.25% (VDD), 1.86% (VSS) | slice-S18, top-S8 |
+| Routing, DRC and LVS | the command's bars | slice on main's RTL: routing, DRC and LVS passed (slice-S20; slice-S19 had 1 marker of V1.S.2); top routing and LVS passed, DRC 2 markers of V1.S.2 | slice-S20, top-S8 |
+| Static IR drop per rail, own level, full load | slice 0.5%, top 1.9% | slice **0.701% (VDD) and 0.691% (VSS)** on main's RTL, at one spot, under 0.26% elsewhere; 0.289% and 0.325% on the previous; top 2.25% (VDD), 1.86% (VSS) | slice-S20, slice-S18, top-S8 |
 | Static IR drop over both levels at 1.25 x full load | <= 3% | VDD 3.18% from the sign-off solutions (open); VDD 1.93%, VSS 1.64% scaled to the measured full load | `make check-ir` and `make power-reports` on slice-E9 and top-AA |
-| Power at full load, sign-off command's window, TT | (reported) | slice 34.12 mW (slice-S18); top 196.11 mW (each slice at its own run's power, every SRAM at its busiest macro type's rate) | slice-S18, top-S8 |
+| Power at full load, sign-off command's window, TT | (reported) | slice 36.68 mW on main's RTL and full-load mix (slice-S20; 34.12 mW in slice-S18); top 196.11 mW (each slice at its own run's power, every SRAM at its busiest macro type's rate) | slice-S20, top-S8 |
 | Power by load, TT, measured activity | (reported) | full 121.10 mW, quarter 40.48 mW, idle 8.15 mW, of which SRAM estimates 25.09, 7.61 and 2.50 mW | `make power-reports` on slice-E9 and top-AA |
 | Idle and quarter-load cell power | <= 15%, <= 40% of full | idle 5.9%, quarter 34.2% of 96.01 mW | `make check-power` on slice-E9 and top-AA |
-| Logic cells | ceilings 56,000 a slice, 30,000 for the top | slice 43,852 from synthesis on main's RTL (42,722 on the previous); top 38,591 from synthesis (35,714 logic cells) | slice-S19, top-S8 |
-| Outline | slice <= 30,000 um2, top <= 227,000 um2 | slice **30,007 um2** on main's RTL (29,848 on the previous); top 225,360 um2 | slice-S19, top-S8 |
-| Slice utilization | 52% | 55.7% after the tree, hold repair and ECO (7,074 um2 of cells and 9,033 um2 of macros in 29,106 um2) | slice-S18 |
+| Logic cells | ceilings 56,000 a slice, 30,000 for the top | slice 43,852 from synthesis on main's RTL (42,722 on the previous); top 38,591 from synthesis (35,714 logic cells) | slice-S20, top-S8 |
+| Outline | slice <= 30,000 um2, top <= 227,000 um2 | slice 29,960 um2 on main's RTL, with the die capped (30,007 um2 in slice-S19, 29,848 on the previous); top 225,360 um2 | slice-S20, top-S8 |
+| Slice utilization | 52% | 55.4% on main's RTL after the tree, hold repair and ECO (7,148 um2 of cells and 9,033 um2 of macros in 29,217 um2); 55.7% on the previous | slice-S20, slice-S18 |
 | Scan chain length | <= 500 flops | slice 16 chains, longest 494; top 28 chains, longest 448 | scan stages |
 | Scan shift through every chain | every bit | slice 16 chains, 2,048 bits; top with the slices 92 chains, 13,386 bits | `make check-scan` on slice-E9 and top-AA |
 | Flops behind clock gates | >= 90% | slice 99.9% of 7,888; top 97.1% of 12,214 | `make check-gating` on slice-E9 and top-AA |
 | SLVT share of cells | <= 32% | 0% of 289,590 cells | `make check-slvt` on slice-E9 and top-AA |
 | No SRAM enabled without an access | every cycle, three loads | 0 of 25 macros in each of the workload, quarter and idle runs | `make check-sram-enable` on slice-E9 and top-AA |
 | No unknown control output after reset | none | none in 1,857 cycles | `make check-xprop` at commit `ea0b647` |
-| CI on a clean clone, empty HOME | about 17 min | 9 min 54 s at commit `58f2519` (passed, no other run on the machine); 12 min 0 s at `ea0b647` (passed) with the own checks and a trial global route running beside it; 23 min 43 s at `e6c2612` (passed) on a later, slower machine with the slice's 8-thread build beside it,, 29 min 14 s at `545ebe6` (passed) there with one single-threaded trial beside it (`runs/closure10.rst`, section 8), 16 min 10 s at `1618ad5` (passed) on that machine with the slice's 8-thread build beside it, 12 min 38 s at `67d37db` (passed) with the top's 8-thread global route beside it (`runs/closure11.rst`, section 11), 18 min 34 s at `f24f809` and 17 min 12 s at `33ac18f` (both passed) with the top's global route beside them (`runs/closure12.rst`, section 7), and 32 min 2 s at `f7dd928` (passed, seed sweep open on the two listed runs) beside slice-E14's detailed route (`runs/closure13.rst`, section 9) | `make -j4 ci` |
+| CI on a clean clone, empty HOME | about 17 min | 9 min 54 s at commit `58f2519` (passed, no other run on the machine); 12 min 0 s at `ea0b647` (passed) with the own checks and a trial global route running beside it; 23 min 43 s at `e6c2612` (passed) on a later, slower machine with the slice's 8-thread build beside it,, 29 min 14 s at `545ebe6` (passed) there with one single-threaded trial beside it (`runs/closure10.rst`, section 8), 16 min 10 s at `1618ad5` (passed) on that machine with the slice's 8-thread build beside it, 12 min 38 s at `67d37db` (passed) with the top's 8-thread global route beside it (`runs/closure11.rst`, section 11), 18 min 34 s at `f24f809` and 17 min 12 s at `33ac18f` (both passed) with the top's global route beside them (`runs/closure12.rst`, section 7), 32 min 2 s at `f7dd928` (passed, seed sweep open on the two listed runs) beside slice-E14's detailed route (`runs/closure13.rst`, section 9), and 24 min 51 s at `1b7222c` (passed, seed sweep open on the two listed runs) beside slice-E15's ECO | `make -j4 ci` |
 
 ## Closed and open
 
@@ -124,6 +127,8 @@ coverage and the mutant bars on the previous RTL; synthesis through GDS at both 
 empty build folder; the gate-level runs; the crossings, macros, routing and
 LVS of both levels; on the previous RTL and main's flow, every check of the slice (run
 slice-S18 on slice-E13, `SIGNOFF PASS`; earlier slice-S14 to slice-S16);
+on main's RTL, every slice check that the failing bench runs leave
+judgeable, apart from the IR drop (slice-S20 on slice-E15);
 the slice's build on the machine where slice-E11's ECO had stalled; the
 top's `levels` check and its TT and output setup (top-S8); the top's VSS drop; the power reports by load, the
 IR maps of each rail and level and the hand-off views on slice-E9 and
@@ -132,24 +137,30 @@ on top-AA (`runs/closure9.rst`, section 7).
 
 Open (the first nine items stand in `signoff/pending` with their figures):
 
-- the slice on main's RTL (slice-S19 on slice-E14): one V1.S.2 marker in
-  its own routing, since its detailed route does not keep V1 cuts 23 nm
-  apart as the top's does; a die of 30,007 um2 against 30,000, since the
-  floorplan sizes the die from the synthesized cells (43,852 against
-  42,722); and power and IR, which take the workload run's activity and
-  cannot be judged while that run fails.
+- the slice's IR drop on main's RTL (slice-S20 on slice-E15): 0.701% on
+  VDD and 0.691% on VSS against 0.5%, at one spot where two clock buffers
+  stand at the west end of a row beside the north-west macro; elsewhere
+  under 0.26%. Its cause has not been traced.
 
 - acceptance of traffic that mixes reads with class-changing writes: a
   stream to one slice every 2.206 cycles (goal 2.01) and full load at
-  98.49% in the worst of four windows (goal 99.5%), from the output
-  stage's offer rules (`runs/closure13.rst`, section 4). The workload and
-  rates runs fail, so coverage, mutants and the gate-level runs cannot
-  be judged on main's RTL.
+  98.49% in the worst of four windows (goal 99.5%). Each slice chooses
+  between a write command and a response for its one output word a cycle
+  before it sees its last grant, so in the first full-load window no
+  slice offered a response in 232 of 10,201 cycles and none offered a
+  command in 117. The workload and rates runs fail, so coverage, mutants
+  and the gate-level runs cannot be judged on main's RTL. Fifteen settings
+  of the offer rules and a third staging register (586 flops a slice)
+  were measured at four seeds: the best met the mixed stream (2.000) and
+  reached 98.71% at full load (`runs/closure14.rst`, sections 3 to 5,
+  with the patches to repeat them).
 - responses wait up to 2,799 cycles at full load (the bench's bound is
-  600): responses without data stand ready behind staged and returned
-  ones in the output stage. Reads alone wait up to 425 cycles since the
-  slot table serves responses in turn (`runs/closure13.rst`, section 5).
-  The interface states no bound yet.
+  600): every wait over 600 cycles is read data drained into the staging
+  buffer, waiting for a staging read that waiting write commands take
+  first. Reads alone wait up to 425 cycles since the slot table serves
+  responses in turn. With a third staging register the wait moves to
+  responses without data entering the response queue, and no setting
+  tried bounded it. The interface states no bound yet.
 
 - the top's setup: -201.6 ps at SS in top-S8, worst from the directory
   macro across the strip into slice 3, through repeaters that no setup
@@ -211,11 +222,11 @@ Open (the first nine items stand in `signoff/pending` with their figures):
   51.2 at 0.25 and the slew repair in 5.5 minutes, but its hold repair
   stalled too (trial top-N15); it has not been routed in detail
   (`runs/closure12.rst`, sections 3 and 5).
-- the top's detailed route keeps V1 cuts 23 nm apart (commit `aa3c685`),
-  against the V1.S.2 markers whose cause round 10 traced; on the slice
-  (trial slice-V1) the route with the rule ended clean in as many passes
-  as without it. The top has not yet been routed with it
-  (`runs/closure12.rst`, section 4).
+- the top's detailed route and ECO keep V1 cuts 23 nm apart
+  (`flow/common/v1_spacing.tcl`), against the V1.S.2 markers whose cause
+  round 10 traced. The slice's route and ECO keep them too since slice-E15
+  (`runs/closure14.rst`, section 2), but the top has not yet been routed
+  with the rule.
 - the top has not been routed in detail or signed off on slice-E13's
   views (run top-N was stopped in its global route stage's hold repair),
   and the own checks over both levels have not been run on it.
@@ -230,10 +241,12 @@ Open (the first nine items stand in `signoff/pending` with their figures):
   views of the placed slice of the previous RTL, 6 threads) ended its
   first route in 100.2 minutes with 0 overflow, setup -116.5 ps and
   hold -39.3 ps on the routed estimate (`runs/closure13.rst`, section 8).
-- the workload run's power window now covers the first full-load window
-  of the new mix (about 10,200 cycles), and the quarter-load run keeps
-  the old mix, so the power reports by load and their ratios have not been
-  made again on it.
+- the workload run's power window covers the first full-load window of
+  the new mix (about 10,200 cycles), and the sign-off command and the own
+  power checks take its activity from a run with `+activity`, which skips
+  only the throughput and wait goals (`runs/closure14.rst`, section 6).
+  The quarter-load run keeps the old mix, and the power reports by load
+  and their ratios have not been made again.
 
 ## Release 1.2
 

@@ -281,9 +281,15 @@ node, 4.91 mV, is at (63.67, 141.21), where the clock buffers
 ``clkbuf_leaf_49_clk`` and ``sram_clock_buffer0`` stand at the west end of
 a row beside the north-west macro. Over the rest of the slice, taken in
 15 um squares, the drop stays under 1.8 mV (0.26%). Slice-S18 read 0.289%
-on VDD at 34.12 mW on the previous RTL and floorplan. Whether the spot
-comes from the rows that the die's cap removed, from the grid's reach at
-the macro's edge, or from the buffers' place has not been traced.
+on VDD at 34.12 mW on the previous RTL and floorplan. In the final
+database both buffers are BUFx12f cells stacked in two rows at x = 63.18
+um, the first site east of the leaf macro (``u_page_loop.u_leaf.u_ram``,
+which ends at 61.06 um). Their rails begin at 63.07 um, and the nearest M5
+strap that reaches them stands at 66.31 um, since the straps over the
+macro (50.74 and 56.14 um) stop at its edge. Two strong clock buffers
+thus draw their current along about 3 um of M1 and M2 rail. Keeping such
+buffers off a row's end, or a strap at the macro's east edge, are the
+candidates, and neither has been run.
 
 
 

@@ -138,9 +138,9 @@ on top-AA (`runs/closure9.rst`, section 7).
 Open (the first nine items stand in `signoff/pending` with their figures):
 
 - the slice's IR drop on main's RTL (slice-S20 on slice-E15): 0.701% on
-  VDD and 0.691% on VSS against 0.5%, at one spot where two clock buffers
-  stand at the west end of a row beside the north-west macro; elsewhere
-  under 0.26%. Its cause has not been traced.
+  VDD and 0.691% on VSS against 0.5%, at one spot where two BUFx12f
+  clock buffers stand at the west end of their rows beside the leaf macro,
+  about 3 um of rail from the nearest M5 strap; elsewhere under 0.26%.
 
 - acceptance of traffic that mixes reads with class-changing writes: a
   stream to one slice every 2.206 cycles (goal 2.01) and full load at

@@ -100,7 +100,8 @@ $(eval $(call stage,place,$(SLICE),$(SLICE_FLOW)/place.tcl,\
 # ----------------------------------------------------------------------------
 
 $(eval $(call stage,cts,$(SLICE),$(SLICE_FLOW)/cts.tcl,\
-  $(SLICE)/place.odb $(SLICE_FLOW)/cts.tcl $(COMMON)/clock_gates.tcl $(COMMON)/scan_order.tcl $(SLICE_SDC) $(SLICE_TCL),$(SLICE_ENV)))
+  $(SLICE)/place.odb $(SLICE_FLOW)/cts.tcl $(COMMON)/clock_gates.tcl $(COMMON)/scan_order.tcl \
+  $(COMMON)/strap_reach.tcl $(SLICE_SDC) $(SLICE_TCL),$(SLICE_ENV)))
 
 $(eval $(call stage,grt,$(SLICE),$(SLICE_FLOW)/grt.tcl,\
   $(SLICE)/cts.odb $(SLICE_FLOW)/grt.tcl $(SLICE_SDC) $(SLICE_TCL),$(SLICE_ENV)))

@@ -7,6 +7,7 @@ source $::env(FLOW_COMMON)/platform.tcl
 source $::env(FLOW_COMMON)/checks.tcl
 source $::env(FLOW_COMMON)/clock_gates.tcl
 source $::env(FLOW_COMMON)/scan_order.tcl
+source $::env(FLOW_COMMON)/strap_reach.tcl
 
 read_db place.odb
 read_timing_views
@@ -149,6 +150,11 @@ foreach {iterm original} $sram_clock_pins {
     [expr {$best_distance / 1000.0}]]
   incr index
 }
+
+# A clock buffer at a row's end beside a macro draws its current along rail
+# that is fed from one end only (flow/common/strap_reach.tcl). Every clock
+# buffer is kept within 1.5 um of a VDD strap, before legalization.
+puts "strap reach: [move_clock_buffers_to_straps 1.5 1.0] clock buffers moved"
 
 # ----------------------------------------------------------------------------
 # Timing after the tree

@@ -1,23 +1,27 @@
 // ============================================================================
 // cls_round_robin.sv
-// One-hot arbiter, least recently granted first
+// One-hot arbiter, highest level first, least recently granted among equals
 // ============================================================================
 
 module cls_round_robin #(
-  parameter int SOURCES = 4
+  parameter int SOURCES  = 4,
+  // refusals since its last grant after which a source counts as level 3
+  parameter int PATIENCE = 32
 ) (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic [SOURCES-1:0] request,
-  input  logic [SOURCES-1:0] quiet,
-  input  logic               room,
-  output logic [SOURCES-1:0] grant
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic [SOURCES-1:0]      request,
+  input  logic [SOURCES-1:0]      quiet,
+  input  logic [SOURCES-1:0][1:0] level,
+  input  logic                    room,
+  output logic [SOURCES-1:0]      grant
 );
 
   // Bit SOURCES * k + j of ahead is set when source j currently has priority
   // over source k. Keeping the masks in flops leaves one AND-OR level between
   // the request lines and the grant, which crosses the strip in one cycle.
   localparam int PRIORITY_BITS = SOURCES * SOURCES;
+  localparam int COUNT_BITS    = $clog2(PATIENCE + 1);
 
   logic [PRIORITY_BITS-1:0] ahead;
   logic [PRIORITY_BITS-1:0] ahead_next;
@@ -38,9 +42,41 @@ module cls_round_robin #(
     end
   end
 
+  // Only the offers of the highest level compete. A source refused PATIENCE
+  // times since its last grant counts as level 3, so that no source waits
+  // without bound behind sources of a higher level.
+  logic [SOURCES-1:0][COUNT_BITS-1:0] refusals;
+  logic [SOURCES-1:0]                 starved;
+  logic [SOURCES-1:0]                 at_least [1:3];
+  logic [SOURCES-1:0]                 eligible;
+
+  for (genvar k = 0; k < SOURCES; k++) begin : g_level
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        refusals[k] <= '0;
+        starved[k]  <= 1'b0;
+      end else if (grant[k]) begin
+        refusals[k] <= '0;
+        starved[k]  <= 1'b0;
+      end else if (room & offered[k] & ~starved[k]) begin
+        refusals[k] <= refusals[k] + COUNT_BITS'(1);
+        starved[k]  <= refusals[k] == COUNT_BITS'(PATIENCE - 1);
+      end
+    end
+
+    assign at_least[1][k] = starved[k] | (level[k] >= 2'd1);
+    assign at_least[2][k] = starved[k] | (level[k] >= 2'd2);
+    assign at_least[3][k] = starved[k] | (level[k] == 2'd3);
+  end
+
+  assign eligible = |(offered & at_least[3]) ? (offered & at_least[3])
+                  : |(offered & at_least[2]) ? (offered & at_least[2])
+                  : |(offered & at_least[1]) ? (offered & at_least[1])
+                  : offered;
+
   // Grant
   for (genvar k = 0; k < SOURCES; k++) begin : g_grant
-    assign grant[k] = room & offered[k] & ~|(offered & ahead[SOURCES*k +: SOURCES]);
+    assign grant[k] = room & eligible[k] & ~|(eligible & ahead[SOURCES*k +: SOURCES]);
   end
 
   // The granted source drops behind every other, and the others keep their

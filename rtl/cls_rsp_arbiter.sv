@@ -11,6 +11,7 @@ module cls_rsp_arbiter
 
   input  logic [3:0]          slice_request,
   input  logic [3:0]          slice_quiet,
+  input  logic [3:0][1:0]     slice_pressure,
   input  logic                own_valid,
   input  logic [TAG_BITS-1:0] own_tag,
   input  logic [1:0]          own_status,
@@ -36,6 +37,8 @@ module cls_rsp_arbiter
     .rst_n   (rst_n),
     .request ({own_valid, slice_request}),
     .quiet   ({1'b0, slice_quiet}),
+    // the router's own responses stop acceptance while they wait
+    .level   ({2'd3, slice_pressure}),
     .room    (room),
     .grant   (grant)
   );

@@ -36,6 +36,7 @@ module cls_slice
   output logic [1:0]               rsp_class,
   output logic [TAG_BITS-1:0]      rsp_tag,
   output logic [1:0]               rsp_status,
+  output logic                     rsp_has_data,
 
   // memory command to the command arbiter
   output logic                     cmd_req,
@@ -47,6 +48,9 @@ module cls_slice
 
   // shared data of the granted response or command
   output logic [DATA_BITS-1:0]     dout,
+
+  // how few staging slots are free, for both arbiters (0 to 3)
+  output logic [1:0]               pressure,
 
   // status to the top
   output logic                     active,
@@ -320,7 +324,8 @@ module cls_slice
     .staged_size      (staged_size),
     .staged_granule   (staged_granule),
     .staged_taken     (staged_taken),
-    .pending          (slot_pending)
+    .pending          (slot_pending),
+    .pressure         (pressure)
   );
 
   // ==========================================================================
@@ -591,6 +596,7 @@ module cls_slice
     .rsp_class        (rsp_class),
     .rsp_tag          (rsp_tag),
     .rsp_status       (rsp_status),
+    .rsp_has_data     (rsp_has_data),
     .cmd_req          (cmd_req),
     .cmd_grant        (cmd_grant),
     .cmd_write        (cmd_write),

@@ -63,7 +63,11 @@ module cls_slot_table
   output logic [2:0]           staged_granule,
   input  logic                 staged_taken,
 
-  output logic                 pending
+  output logic                 pending,
+
+  // how few staging slots are free: 0 at 48 or more, 1 below 48, 2 below
+  // 32, 3 below 16
+  output logic [1:0]           pressure
 );
 
   // ==========================================================================
@@ -188,9 +192,11 @@ module cls_slot_table
   assign zero_offered   = zero_valid   ? (SLOTS'(1) << zero_slot)   : '0;
   assign staged_offered = staged_valid ? (SLOTS'(1) << staged_slot) : '0;
 
-  // Responses are served in turn from the slot after the last one
-  // offered. By lowest index, a response in a high slot waited as long as
-  // lower slots kept producing responses.
+  // Responses are served in turn by slot index. An offered slot stays
+  // offered until it is taken, and the search then goes on from the slot
+  // after it. A search that moved on in every cycle took whichever slot it
+  // offered when the output stage had room, so that at full load a staged
+  // response waited up to 2,799 cycles.
   assign free_first      = lowest(free & ~free_offered);
   assign zero_first      = next_after(ready & ~staged & ~zero_offered, zero_slot);
   assign staged_first    = next_after(ready & staged & ~staged_offered, staged_slot);
@@ -207,13 +213,17 @@ module cls_slot_table
     end else begin
       slot_valid   <= free_first[SLOT_BITS];
       slot_next    <= free_first[SLOT_BITS-1:0];
-      zero_valid   <= zero_first[SLOT_BITS];
-      staged_valid <= staged_first[SLOT_BITS];
-      if (zero_first[SLOT_BITS]) begin
-        zero_slot <= zero_first[SLOT_BITS-1:0];
+      if (~zero_valid | zero_taken) begin
+        zero_valid <= zero_first[SLOT_BITS];
+        if (zero_first[SLOT_BITS]) begin
+          zero_slot <= zero_first[SLOT_BITS-1:0];
+        end
       end
-      if (staged_first[SLOT_BITS]) begin
-        staged_slot <= staged_first[SLOT_BITS-1:0];
+      if (~staged_valid | staged_taken) begin
+        staged_valid <= staged_first[SLOT_BITS];
+        if (staged_first[SLOT_BITS]) begin
+          staged_slot <= staged_first[SLOT_BITS-1:0];
+        end
       end
     end
   end
@@ -276,6 +286,44 @@ module cls_slot_table
   assign staged_tag     = tags[staged_slot];
   assign staged_size    = sizes[staged_slot];
   assign staged_granule = granules[staged_slot];
+
+  // ==========================================================================
+  // Pressure
+  // ==========================================================================
+
+  // The arbiters at the top serve the slices with the fewest free slots
+  // first. At full load the ports are busy in nearly every cycle, and under
+  // plain round robin one slice's share of them stays a quarter however
+  // many of its slots are taken, so a slice that drew more requests filled
+  // its slots and stopped acceptance for all.
+  logic [SLOT_BITS:0] free_count;
+
+  // Both registers change only in cycles that change the free flags and the
+  // cycle after, which the flag gate covers.
+  always_ff @(posedge flag_clk) begin
+    if (!rst_n) begin
+      free_count <= (SLOT_BITS + 1)'(SLOTS);
+      pressure   <= 2'd0;
+    end else begin
+      free_count <= free_count - (SLOT_BITS + 1)'(take) + (SLOT_BITS + 1)'(released);
+      if (free_count < (SLOT_BITS + 1)'(16)) begin
+        pressure <= 2'd3;
+      end else if (free_count < (SLOT_BITS + 1)'(32)) begin
+        pressure <= 2'd2;
+      end else if (free_count < (SLOT_BITS + 1)'(48)) begin
+        pressure <= 2'd1;
+      end else begin
+        pressure <= 2'd0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      // the count follows the free flags
+      assert (free_count == (SLOT_BITS + 1)'($countones(free)));
+    end
+  end
 
   assign pending = (|ready) | zero_valid | staged_valid | refresh | ~slot_valid;
 

@@ -170,6 +170,8 @@ module spurge_cls
   logic [3:0][1:0]          slice_rsp_class;
   logic [3:0][TAG_BITS-1:0] slice_rsp_tag;
   logic [3:0][1:0]          slice_rsp_status;
+  logic [3:0]               slice_rsp_has_data;
+  logic [3:0][1:0]          slice_pressure;
 
   logic [3:0]                    slice_cmd_req;
   logic [3:0]                    slice_cmd_choice;
@@ -240,6 +242,7 @@ module spurge_cls
     .rsp_class      (slice_rsp_class[0]),
     .rsp_tag        (slice_rsp_tag[0]),
     .rsp_status     (slice_rsp_status[0]),
+    .rsp_has_data   (slice_rsp_has_data[0]),
     .cmd_req        (slice_cmd_req[0]),
     .cmd_grant      (slice_cmd_grant[0]),
     .cmd_write      (slice_cmd_write[0]),
@@ -247,6 +250,7 @@ module spurge_cls
     .cmd_mask       (slice_cmd_mask[0]),
     .cmd_slot       (slice_cmd_slot[0]),
     .dout           (slice_dout[0]),
+    .pressure       (slice_pressure[0]),
     .active         (slice_active[0]),
     .busy           (slice_busy[0]),
     .init_done      (slice_init_done[0]),
@@ -278,6 +282,7 @@ module spurge_cls
     .rsp_class      (slice_rsp_class[1]),
     .rsp_tag        (slice_rsp_tag[1]),
     .rsp_status     (slice_rsp_status[1]),
+    .rsp_has_data   (slice_rsp_has_data[1]),
     .cmd_req        (slice_cmd_req[1]),
     .cmd_grant      (slice_cmd_grant[1]),
     .cmd_write      (slice_cmd_write[1]),
@@ -285,6 +290,7 @@ module spurge_cls
     .cmd_mask       (slice_cmd_mask[1]),
     .cmd_slot       (slice_cmd_slot[1]),
     .dout           (slice_dout[1]),
+    .pressure       (slice_pressure[1]),
     .active         (slice_active[1]),
     .busy           (slice_busy[1]),
     .init_done      (slice_init_done[1]),
@@ -316,6 +322,7 @@ module spurge_cls
     .rsp_class      (slice_rsp_class[2]),
     .rsp_tag        (slice_rsp_tag[2]),
     .rsp_status     (slice_rsp_status[2]),
+    .rsp_has_data   (slice_rsp_has_data[2]),
     .cmd_req        (slice_cmd_req[2]),
     .cmd_grant      (slice_cmd_grant[2]),
     .cmd_write      (slice_cmd_write[2]),
@@ -323,6 +330,7 @@ module spurge_cls
     .cmd_mask       (slice_cmd_mask[2]),
     .cmd_slot       (slice_cmd_slot[2]),
     .dout           (slice_dout[2]),
+    .pressure       (slice_pressure[2]),
     .active         (slice_active[2]),
     .busy           (slice_busy[2]),
     .init_done      (slice_init_done[2]),
@@ -354,6 +362,7 @@ module spurge_cls
     .rsp_class      (slice_rsp_class[3]),
     .rsp_tag        (slice_rsp_tag[3]),
     .rsp_status     (slice_rsp_status[3]),
+    .rsp_has_data   (slice_rsp_has_data[3]),
     .cmd_req        (slice_cmd_req[3]),
     .cmd_grant      (slice_cmd_grant[3]),
     .cmd_write      (slice_cmd_write[3]),
@@ -361,6 +370,7 @@ module spurge_cls
     .cmd_mask       (slice_cmd_mask[3]),
     .cmd_slot       (slice_cmd_slot[3]),
     .dout           (slice_dout[3]),
+    .pressure       (slice_pressure[3]),
     .active         (slice_active[3]),
     .busy           (slice_busy[3]),
     .init_done      (slice_init_done[3]),
@@ -584,6 +594,7 @@ module spurge_cls
     .rst_n         (response_pins_reset_n),
     .slice_request (slice_rsp_req),
     .slice_quiet   (slice_quiet),
+    .slice_pressure (slice_pressure),
     .own_valid     (own_valid),
     .own_tag       (own_tag),
     .own_status    (own_status),
@@ -610,7 +621,9 @@ module spurge_cls
       .scan_en      (scan_en),
       .grant        (slice_rsp_choice[k]),
       .granted      (slice_rsp_grant[k]),
-      .word         ({slice_dout[k], slice_rsp_class[k], slice_rsp_tag[k], slice_rsp_status[k]}),
+      // dout of a response without data may carry a write command's data
+      .word         ({slice_dout[k] & {DATA_BITS{slice_rsp_has_data[k]}}, slice_rsp_class[k],
+                      slice_rsp_tag[k], slice_rsp_status[k]}),
       .upstream     (response_chain[k+1]),
       .downstream   (response_chain[k])
     );
@@ -651,6 +664,7 @@ module spurge_cls
     .rst_n   (command_pins_reset_n),
     .request (slice_cmd_req),
     .quiet   (slice_quiet),
+    .level   (slice_pressure),
     .room    (command_room),
     .grant   (slice_cmd_choice)
   );

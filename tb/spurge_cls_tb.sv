@@ -2177,7 +2177,12 @@ module spurge_cls_tb;
         if (senders[slice] && tag_state[tag] == TAG_ACCEPTED && expected[tag].status == ST_OK &&
             !expected[tag].has_command && expected[tag].index == 16 + slice)
           bound_tag[slice] = tag;
-      if (senders[slice] && bound_tag[slice] < 0)
+      // A response without data is offered beside a write command, so with
+      // the response port free it leaves while the commands wait.
+      if (port_free && bound_tag[slice] >= 0)
+        fail($sformatf("a response of slice %0d without data waited behind write commands at a free response port",
+                       slice));
+      if (!port_free && senders[slice] && bound_tag[slice] < 0)
         fail($sformatf("no response of slice %0d found waiting behind its write commands", slice));
     end
 
@@ -2237,9 +2242,8 @@ module spurge_cls_tb;
       writes_ahead_of_response(4'(1 << slice), 3, 6, 3);
     writes_ahead_of_response(4'b1111, 3, 6, 3);
 
-    // With the response port free, the response is offered in the first
-    // cycle without a write command and may leave then, so only the bound
-    // of seven is judged.
+    // With the response port free, the response leaves beside the first
+    // write command offered, while mcmd_ready is still low.
     writes_ahead_of_response(4'b0001, 10, 0, -1, 0, 1'b1);
     writes_ahead_of_response(4'b0101, 10, 0, -1, 0, 1'b1);
     writes_ahead_of_response(4'b1111, 10, 0, -1, 0, 1'b1);

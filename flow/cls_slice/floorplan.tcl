@@ -149,7 +149,7 @@ proc ports_in_order {patterns} {
 
 set request  [ports_in_order {in_valid in_ready in_opcode in_page in_line in_class in_tag in_base in_data}]
 set return   [ports_in_order {ret_valid ret_slot ret_data}]
-set fields   [ports_in_order {rsp_req rsp_grant rsp_class rsp_tag rsp_status
+set fields   [ports_in_order {rsp_req rsp_grant rsp_class rsp_tag rsp_status rsp_has_data pressure
                               cmd_req cmd_grant cmd_write cmd_addr cmd_mask cmd_slot
                               rst_n scan_en scan_mode scan_in scan_out
                               active busy init_done init_page return_dropped}]

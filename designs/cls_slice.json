@@ -59,6 +59,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=workload +seed=8",
       "+test=quarter",
       "+test=idle",
       "+test=rates",

@@ -419,35 +419,43 @@ cover the rule, or says that none does.
 | Return with no outstanding | Dropped and counted in ``DROPPED`` for slice               | ``control``          |
 | read                       | ``mret_tag[7:6]``, saturating at 255                       |                      |
 +----------------------------+------------------------------------------------------------+----------------------+
-| Response port              | Five sources (four slices and the router) take turns, the  | ``control``          |
-|                            | one served least recently first. None is lost while        |                      |
-|                            | ``rsp_ready`` is low. The router stops accepting requests  |                      |
-|                            | before its own queue could overflow                        |                      |
+| Response port              | Five sources (four slices and the router) take turns, the  | ``control``,         |
+|                            | slices with the fewest free staging slots first and the    | ``workload`` (the    |
+|                            | one served least recently first among equals. A source     | 600-cycle bound at   |
+|                            | refused 32 times since its last grant, and the router,     | full load and for    |
+|                            | rank first. None is lost while ``rsp_ready`` is low. The   | reads alone). The 32 |
+|                            | router stops accepting requests before its own queue could | refusals are not     |
+|                            | overflow. At full load (Spurge-CLS Specification, section  | checked              |
+|                            | 10.1) with both ready pins high and reads returned within  |                      |
+|                            | 59 cycles, every response leaves within 600 cycles of its  |                      |
+|                            | acceptance                                                 |                      |
 +----------------------------+------------------------------------------------------------+----------------------+
-| Memory command port        | The four slices take turns, the one served least recently  | every test, with     |
-|                            | first. Within a slice, commands leave in the order formed, | ``mcmd_ready`` held  |
-|                            | and across slices the order is free                        | low in ``remap`` and |
+| Memory command port        | The four slices take turns as at the response port.        | every test, with     |
+|                            | Within a slice, commands leave in the order formed, and    | ``mcmd_ready`` held  |
+|                            | across slices the order is free                            | low in ``remap`` and |
 |                            |                                                            | ``cases``            |
 |                            |                                                            | (``region_move``)    |
 +----------------------------+------------------------------------------------------------+----------------------+
 | Response and commands of   | They share the slice's output word, and write commands go  | ``control`` (exactly |
-| one slice                  | first. Between the cycle in which a response of the slice  | seven with one, two  |
-|                            | begins to wait and its grant, at most seven write commands | and four slices      |
-|                            | of the slice are granted. A write's response begins to     | sending, three then  |
-|                            | wait 4 cycles after its command is granted, so up to three | none after an early  |
-|                            | more write commands of the slice may be granted before the | turn, at most seven  |
-|                            | seven are counted. While the response port refuses it,     | under memory stalls, |
-|                            | exactly seven are granted when the slice holds that many   | then a ``DIR_BASE``  |
-|                            | write commands formed before it began to wait and no       | drain). The 4 cycles |
-|                            | request or read return reaches the slice meanwhile, and no | are not checked      |
-|                            | further write command until it is taken. It takes its turn |                      |
-|                            | earlier only in a cycle that follows one in which the      |                      |
-|                            | slice offered no write command, while no command of the    |                      |
-|                            | slice waits to leave. A response refused in its turn keeps |                      |
-|                            | the word, so write commands formed later wait behind it. A |                      |
-|                            | requester that holds ``rsp_ready`` low with the response   |                      |
-|                            | port full therefore stops that slice's write commands      |                      |
-|                            | after at most seven more, and with them any drain          |                      |
+| one slice                  | first, though a response without data may leave beside a   | seven with one, two  |
+|                            | write command. Between the cycle in which a response of    | and four slices      |
+|                            | the slice begins to wait and its grant, at most seven      | sending, three then  |
+|                            | write commands of the slice are granted. A write's         | none after an early  |
+|                            | response begins to wait 4 cycles after its command is      | turn, at most seven  |
+|                            | granted, so up to three more write commands of the slice   | under memory stalls, |
+|                            | may be granted before the seven are counted. While the     | a response without   |
+|                            | response port refuses it, exactly seven are granted when   | data leaving beside  |
+|                            | the slice holds that many write commands formed before it  | waiting write        |
+|                            | began to wait and no request or read return reaches the    | commands at a free   |
+|                            | slice meanwhile, and no further write command until it is  | port, then a         |
+|                            | taken. It takes its turn earlier only in a cycle that      | ``DIR_BASE`` drain). |
+|                            | follows one in which the slice offered no write command,   | The 4 cycles are not |
+|                            | while no command of the slice waits to leave. A response   | checked              |
+|                            | refused in its turn keeps the word, so write commands      |                      |
+|                            | formed later wait behind it. A requester that holds        |                      |
+|                            | ``rsp_ready`` low with the response port full therefore    |                      |
+|                            | stops that slice's write commands after at most seven      |                      |
+|                            | more, and with them any drain                              |                      |
 +----------------------------+------------------------------------------------------------+----------------------+
 | Write response and its     | The response is sent once the command has been granted to  | none checks this     |
 | command                    | the command port. It can leave before the command          | order                |

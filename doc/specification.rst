@@ -233,8 +233,14 @@ acceptance.
 
 The response arbiter stands at the west end of the strip and the command
 arbiter at the east end. Each chooses one source a cycle from the sources'
-registered request lines, the source chosen least recently first. The response
-arbiter has a fifth source, the router's own response queue. A slice refused in
+registered request lines. Each slice also reports its ``pressure``, from 0 to
+3, as its free staging slots fall below 48, 32 and 16. Only the offers of the
+highest pressure compete, and among them the source chosen least recently goes
+first. A source refused 32 times since its last grant counts as pressure 3, so
+no source waits without bound. The response arbiter has a fifth source, the
+router's own response queue, which always counts as pressure 3. At full load
+both ports are busy in nearly every cycle, and a slice's share of them would
+otherwise stay a quarter however many of its slots were taken. A slice refused in
 one cycle stays a requester in the next while both its request lines are low,
 because it then still drives the refused word (section 3.2). Each bus runs
 along the strip as a chain of OR stages, one under each slice. Each stage
@@ -286,8 +292,9 @@ stages are listed in the table below.
 Read returns enter through their own input (``ret_valid``, ``ret_slot``,
 ``ret_data``) into a two-entry return buffer. The buffer writes the staging
 buffer in a cycle in which no request writes it, and takes priority when it is
-full, so a return is never lost. When the response path is free, a return goes
-straight to the aligner and does not use the staging buffer. The slice refuses
+full, so a return is never lost. A return enters the response queue whenever
+the queue has room, and its data then go straight to the aligner without using
+the staging buffer. The slice refuses
 requests when its request queue is full, when it has no free staging slot, or
 when its return buffer could not take another return.
 
@@ -303,10 +310,15 @@ offers follow the rules below.
 2. A line is raised in the cycle after an offer of the same kind only while a
    second word of that kind waits behind the offered one. That offer carries
    the first word if it was refused and the second if it was taken.
-3. Both lines are raised together only when the command is a read, which needs
-   no ``dout``. ``dout`` then carries the response.
-4. When a write command and a response both wait, the write command goes
-   first. The response is offered in the cycles that carry no write command.
+3. Both lines are raised together when the command is a read, which needs no
+   ``dout``, or the response has no data. ``dout`` then carries the response's
+   data or the write command's, and the top clears ``dout`` on the response
+   bus for a response without data (``rsp_has_data`` low).
+4. When a write command and a response with data both wait, the write command
+   goes first. The response is offered in the cycles that carry no write
+   command. A read behind an offered write is held back for a cycle while a
+   response can go, so that it leaves beside the next response, unless the
+   slice's last command offer was refused.
 5. A response takes its turn once seven write commands of its slice have been
    granted since it began to wait, or when the slice offered no write command
    in the previous cycle and holds no command in its command queue or output
@@ -316,12 +328,21 @@ offers follow the rules below.
 6. A response refused in its turn keeps the word until it is granted, so
    write commands formed later wait behind it. A response refused outside its
    turn does not keep it, so commands already formed are not held behind a
-   busy response port.
+   busy response port. A response offered beside a write command is outside
+   its turn, also while it is kept.
 
 Write commands free the staging slots and command-queue entries that new
 requests need, so serving them first keeps the slice accepting at full load.
 The rules as seen at the ports are given in Spurge-CLS Interface, sections 8
 and 9.
+
+Responses enter the response queue from three sources: a staging register that
+holds read data fetched from the staging buffer, the return buffer, and the
+slot table's responses without data, in that order of precedence. The slot
+table offers one response without data and one staged response, each chosen
+in turn by slot index. An offered slot stays offered until it is taken, and
+the next search starts from the slot after it, so a response waits for at
+most one response of every other slot of its kind.
 
 The aligner is one 512-bit rotator by 0 to 7 granules with byte masking. A
 write rotates its block up to its granule and forms the byte mask. A read
@@ -480,13 +501,12 @@ cycles in the streams to one slice.
 |                           | longest time from acceptance to response       |         |
 +---------------------------+------------------------------------------------+---------+
 
-The design meets the goals for allocating writes and for reads. Traffic that
-mixes reads with class-changing writes misses three of them. A stream of it to
-one slice is accepted about every 2.2 cycles and full load at about 98.5% in
-the worst window, because the slice's single output word then carries about
-four words in five cycles. At full load a read response whose data was
-drained into the staging buffer can wait about 2,800 cycles for its staging
-read, because a waiting write command takes that read first.
+The design meets every goal but one at every seed of the bench. At full load
+the worst window's rate misses 99.5% at some seeds (99.38% at worst, 99.61% at
+best, over seeds 1 to 8). A slice refuses the router then mostly because its
+return buffer is full: one entry waits in the response queue for the response
+port while the next return arrives, and the forced drain of that return takes
+the staging buffer's port from a write request.
 
 5.3 Macro use
 -------------

@@ -48,7 +48,9 @@ def listed_runs(path, top):
                 continue
             parts = fields[0].split(":")
             if len(parts) == 3 and parts[0] in ("*", top) and parts[1] == "bench" and parts[2].startswith("run/"):
-                runs[parts[2][len("run/"):]] = fields[1].strip() if len(fields) > 1 else ""
+                # a row for one seed of a run lists the run
+                name = ",".join(word for word in parts[2][len("run/"):].split(",") if not word.startswith("seed="))
+                runs[name] = fields[1].strip() if len(fields) > 1 else ""
     return runs
 
 
@@ -56,15 +58,20 @@ def listed_runs(path, top):
 # Runs
 # ----------------------------------------------------------------------------
 
-# The listed seed of an entry is replaced by the sweep's, and the first
-# clock's period goes last, as in the sign-off command's runs.
+# The listed seed of an entry is replaced by the sweep's, so entries that
+# differ only in their seed are one run here. The first clock's period goes
+# last, as in the sign-off command's runs.
 def plan_runs(design, first, last):
     bench = design["bench"]
     period = design["clocks"][0]["period_ns"]
     runs = []
+    names = set()
     for entry in bench["plusargs"]:
         words = [word for word in entry.split() if not word.startswith("+seed=")]
         name = ",".join(word.lstrip("+") for word in words)
+        if name in names:
+            continue
+        names.add(name)
         for seed in range(first, last + 1):
             arguments = words + [f"+seed={seed}", f"+period_ns={period}"]
             runs.append((name, seed, arguments))

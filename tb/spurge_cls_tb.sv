@@ -16,6 +16,12 @@ module spurge_cls_tb;
   localparam int READ_LOAD_CYCLES    = 20000;
   localparam int RESPONSE_WAIT_LIMIT = 600;
 
+  // Write commands at mcmd_* that may pass a response without data from its
+  // read's acceptance, with both ports free and ten writes leaving back to
+  // back. Paired with a write, the response leaves beside the sixth. One
+  // that waits for its turn lets eight or more pass.
+  localparam int RESPONSE_BESIDE_LIMIT = 6;
+
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
@@ -296,6 +302,7 @@ module spurge_cls_tb;
   int                    bound_start   [4]   = '{default: 0};
   int                    bound_tag     [4]   = '{default: -1};
   int                    bound_ahead   [4]   = '{default: -1};
+  int                    watch_slice         = -1;
 
   initial begin
     for (int tag = 0; tag < 256; tag++) begin
@@ -637,6 +644,12 @@ module spurge_cls_tb;
     if (presented.intended >= 0 && int'(outcome.status) != presented.intended)
       fail($sformatf("bench case: %s gives status %0d in the model, the case needs %0d",
                      request_text(req_opcode, req_addr, req_class), outcome.status, presented.intended));
+
+    // the response without data that response_beside_writes watches
+    if (watch_slice >= 0 && outcome.index == 16 + watch_slice && req_opcode == OP_READ && !outcome.has_command) begin
+      bound_tag[watch_slice]   = int'(req_tag);
+      bound_start[watch_slice] = slice_writes[watch_slice];
+    end
 
     expected[req_tag]     = outcome;
     tag_timed[req_tag]    = timing_waits;
@@ -1530,25 +1543,33 @@ module spurge_cls_tb;
       fail($sformatf("one slice took a request every %0.3f (writes) and %0.3f (reads) cycles, above 2.01",
                      write_mean, read_mean));
 
-    // one slice, reads and class-changing writes over its 16 pages
-    stream_slice = 3;
-    for (int page = 0; page < 16; page++)
-      for (int line = 0; line < 16; line++) begin
-        push(OP_WRITE, line_address(4 * page + stream_slice, line), 2'd0, ST_OK);
-        line_class[4 * page + stream_slice][line] = 0;
-      end
-    wait_quiet();
-    memory_latency_min = 15;
-    memory_latency_max = 34;
-    accept_log.delete();
-    logging = 1'b1;
-    start_generator(GEN_SLICE_MIXED, 1050, 1);
-    wait_accepted();
-    logging = 1'b0;
-    mixed_mean = mean_interval(50);
-    wait_quiet();
-    memory_latency_min = 10;
-    memory_latency_max = 60;
+    // each slice in turn, reads and class-changing writes over its 16 pages
+    mixed_mean = 0.0;
+    for (int slice = 0; slice < 4; slice++) begin
+      real slice_mean;
+
+      stream_slice = slice;
+      for (int page = 0; page < 16; page++)
+        for (int line = 0; line < 16; line++) begin
+          push(OP_WRITE, line_address(4 * page + stream_slice, line), 2'd0, ST_OK);
+          line_class[4 * page + stream_slice][line] = 0;
+        end
+      wait_quiet();
+      memory_latency_min = 15;
+      memory_latency_max = 34;
+      accept_log.delete();
+      logging = 1'b1;
+      start_generator(GEN_SLICE_MIXED, 1050, 1);
+      wait_accepted();
+      logging = 1'b0;
+      slice_mean = mean_interval(50);
+      wait_quiet();
+      memory_latency_min = 10;
+      memory_latency_max = 60;
+      $display("slice %0d: mixed stream %0.3f cycles", slice, slice_mean);
+      if (slice_mean > mixed_mean)
+        mixed_mean = slice_mean;
+    end
 
     worst_mean = (write_mean > read_mean) ? write_mean : read_mean;
     if (mixed_mean > worst_mean)
@@ -1557,7 +1578,7 @@ module spurge_cls_tb;
              write_mean, read_mean, mixed_mean, accept_log.size() - 50);
     $display("FIGURE slice_interval_cycles %0.3f", worst_mean);
     if (mixed_mean > 2.01)
-      fail($sformatf("one slice took a mixed stream of reads and class-changing writes at one request every %0.3f cycles, above 2.01",
+      fail($sformatf("a slice took a mixed stream of reads and class-changing writes at one request every %0.3f cycles, above 2.01",
                      mixed_mean));
 
     directory_under_load();
@@ -2258,6 +2279,43 @@ module spurge_cls_tb;
     response_stall_percent = 20;
   endtask
 
+  // A read of an invalid line reaches a slice as its ten write commands start
+  // to leave back to back, with both ports free. Its response, which has no
+  // data, must leave beside one of them, not after its turn of seven.
+  task automatic response_beside_writes();
+    for (int slice = 0; slice < 4; slice++) begin
+      memory_stall_percent   = 0;
+      response_stall_percent = 0;
+      wait_quiet();
+      hold_ports(1'b0);
+      for (int count = 0; count < 10; count++)
+        push(OP_WRITE, line_address(16 + slice + 4 * (count % 8), 44 + count / 8), 2'($urandom_range(2)),
+             ST_OK);
+      wait_accepted();
+      wait_cycles(60);
+      if (model.pointer[16 + slice][56].valid)
+        fail($sformatf("line 56 of page %0d is valid, so the read would form a command", 16 + slice));
+
+      watch_slice        = slice;
+      bound_ahead[slice] = -1;
+      memory_ready_low   = 1'b0;
+      push(OP_READ, line_address(16 + slice, 56), 2'd0, ST_OK);
+      wait_accepted();
+      wait_cycles(100);
+      watch_slice      = -1;
+      bound_tag[slice] = -1;
+      $display("slice %0d: %0d write commands at mcmd_* between the read's acceptance and its response",
+               slice, bound_ahead[slice]);
+      if (bound_ahead[slice] < 0 || bound_ahead[slice] > RESPONSE_BESIDE_LIMIT)
+        fail($sformatf("slice %0d sent %0d write commands between a read of an invalid line and its response, expected at most %0d",
+                       slice, bound_ahead[slice], RESPONSE_BESIDE_LIMIT));
+      memory_hold = 1'b0;
+    end
+
+    memory_stall_percent   = 20;
+    response_stall_percent = 20;
+  endtask
+
   task automatic test_control();
     logic [21:0] new_window;
     setup_pages(48);
@@ -2302,6 +2360,7 @@ module spurge_cls_tb;
     drain_behind_held_response();
     writes_behind_raised_response();
     write_counts_at_held_response();
+    response_beside_writes();
 
     // window write under traffic that misses both windows
     new_window = window ^ 22'h1111;

@@ -321,3 +321,87 @@ None is fixed yet; each stands among the open clock items.
 The review did not cover routed or extracted figures of the new trunk,
 clock slew at TT, the fast corner, hold, shift mode, the slice gates'
 enable slack, or whether the slice's arcs carry derates.
+
+5. Review of the response order and arbitration
+===============================================
+
+The changes of commit ``4740033`` (held slot-table offers, a write command
+beside a response without data, the held-back read, returns entering the
+response queue whenever it has room, and arbitration by pressure) had an
+independent review, apart from their design, from the requirements, the
+draft documents, the change and bench runs of its own, among them the
+workload at seeds 1 to 8, the random run at seeds 1 to 25, and runs with
+the ready pins held low for up to 3,000 cycles. It found no lost,
+duplicated or misrouted word. Its findings are listed in the table below.
+
++-------+-------------------------------+------------+-------------------------------+---------------------+
+| No.   | Failing case                  | Severity   | Fix, or reason for none       | Covered by          |
++=======+===============================+============+===============================+=====================+
+| R29   | Rows of signoff/pending for   | high       | Rows removed. The workload    | sign-off ``bench``; |
+|       | the workload and mixed-stream |            | also runs at seed 8, where it | ``make seeds``      |
+|       | runs still stood with the old |            | misses, so that the sign-off  |                     |
+|       | figures, while both runs pass |            | bench judges the miss         |                     |
+|       | at the bench's default seed,  |            |                               |                     |
+|       | so the sign-off bench failed  |            |                               |                     |
+|       | on stale rows                 |            |                               |                     |
++-------+-------------------------------+------------+-------------------------------+---------------------+
+| R30   | Interface section 9 lacked    | medium     | Ports added and the rule      | none                |
+|       | ``rsp_has_data`` and          |            | restated                      |                     |
+|       | ``pressure`` and said that    |            |                               |                     |
+|       | both request lines rise       |            |                               |                     |
+|       | together only for a read      |            |                               |                     |
+|       | command, while a write        |            |                               |                     |
+|       | command now goes beside a     |            |                               |                     |
+|       | response without data         |            |                               |                     |
++-------+-------------------------------+------------+-------------------------------+---------------------+
+| R31   | The response port row said    | low        | Row restated with the levels, | none                |
+|       | that the slices with the      |            | their thresholds and the      |                     |
+|       | fewest free slots go first    |            | counting of refusals          |                     |
+|       | and the router ranks first.   |            |                               |                     |
+|       | Slices at 17 and 31 free      |            |                               |                     |
+|       | slots are at one level and    |            |                               |                     |
+|       | take turns, and the router    |            |                               |                     |
+|       | ranks with level 3            |            |                               |                     |
++-------+-------------------------------+------------+-------------------------------+---------------------+
+| R32   | Specification rule 5 said     | low        | Rule restated                 | ``control``         |
+|       | that a waiting response is    |            |                               | (exactly seven)     |
+|       | offered only after the        |            |                               |                     |
+|       | seventh write grant. A        |            |                               |                     |
+|       | response without data is      |            |                               |                     |
+|       | offered beside the first six  |            |                               |                     |
++-------+-------------------------------+------------+-------------------------------+---------------------+
+| R33   | The ``rsp_grant`` term in     | low        | Open. The term and comment    | none                |
+|       | ``return_ready`` of the       |            | stay in the RTL that          |                     |
+|       | output stage changes no       |            | slice-E17 laid out, and go at |                     |
+|       | output, since nothing is      |            | the next slice build          |                     |
+|       | pushed into a full response   |            |                               |                     |
+|       | queue, and its comment        |            |                               |                     |
+|       | implies that a return can     |            |                               |                     |
+|       | enter as the last word leaves |            |                               |                     |
++-------+-------------------------------+------------+-------------------------------+---------------------+
+| R34   | Two comments state the        | low        | Counts updated from           | none                |
+|       | earlier rules: the output     |            | slice-E17's floorplan and     |                     |
+|       | stage says that a write       |            | scan stages. The comments are |                     |
+|       | command is never offered      |            | open with R33                 |                     |
+|       | beside a response, and the    |            |                               |                     |
+|       | slot table that a slot passed |            |                               |                     |
+|       | over comes up a cycle later.  |            |                               |                     |
+|       | The slice's pin and scan-flop |            |                               |                     |
+|       | counts in the specification   |            |                               |                     |
+|       | were those of the earlier RTL |            |                               |                     |
++-------+-------------------------------+------------+-------------------------------+---------------------+
+| R35   | The arbiters' grant now       | high       | Open. The levels and starved  | top timing          |
+|       | passes the level select ahead |            | flags depend only on          |                     |
+|       | of the round robin: unsized   |            | registers, so the masks can   |                     |
+|       | and without wires, request to |            | be formed a cycle early,      |                     |
+|       | grant grew from 4 to 6 gates  |            | leaving one select level. The |                     |
+|       | (226 to 374 ps) with five     |            | top has not been built on     |                     |
+|       | sources and from 4 to 7 (176  |            | this RTL                      |                     |
+|       | to 487 ps) with four, at SS.  |            |                               |                     |
+|       | The grant paths already       |            |                               |                     |
+|       | missed in top-L and top-P     |            |                               |                     |
++-------+-------------------------------+------------+-------------------------------+---------------------+
+
+The review did not cover synthesis, placement or timing of either level with
+the change, gate-level runs, mutants, coverage, scan, power or IR, and no
+directed test reaches the 32-refusal bound.

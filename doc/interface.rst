@@ -419,16 +419,18 @@ cover the rule, or says that none does.
 | Return with no outstanding | Dropped and counted in ``DROPPED`` for slice               | ``control``          |
 | read                       | ``mret_tag[7:6]``, saturating at 255                       |                      |
 +----------------------------+------------------------------------------------------------+----------------------+
-| Response port              | Five sources (four slices and the router) take turns, the  | ``control``,         |
-|                            | slices with the fewest free staging slots first and the    | ``workload`` (the    |
-|                            | one served least recently first among equals. A source     | 600-cycle bound at   |
-|                            | refused 32 times since its last grant, and the router,     | full load and for    |
-|                            | rank first. None is lost while ``rsp_ready`` is low. The   | reads alone). The 32 |
-|                            | router stops accepting requests before its own queue could | refusals are not     |
-|                            | overflow. At full load (Spurge-CLS Specification, section  | checked              |
-|                            | 10.1) with both ready pins high and reads returned within  |                      |
-|                            | 59 cycles, every response leaves within 600 cycles of its  |                      |
-|                            | acceptance                                                 |                      |
+| Response port              | Five sources (four slices and the router) take turns. Each | ``control``,         |
+|                            | slice reports its pressure, 0 to 3 as its free staging     | ``workload`` (the    |
+|                            | slots fall below 48, 32 and 16, and only the offers at the | 600-cycle bound at   |
+|                            | highest pressure present compete, the one served least     | full load and for    |
+|                            | recently first. A source refused 32 times in cycles with   | reads alone). The 32 |
+|                            | room at the port since its last grant counts as pressure   | refusals are not     |
+|                            | 3, as the router always does. None is lost while           | checked              |
+|                            | ``rsp_ready`` is low. The router stops accepting requests  |                      |
+|                            | before its own queue could overflow. At full load          |                      |
+|                            | (Spurge-CLS Specification, section 10.1) with both ready   |                      |
+|                            | pins high and reads returned within 59 cycles, every       |                      |
+|                            | response leaves within 600 cycles of its acceptance        |                      |
 +----------------------------+------------------------------------------------------------+----------------------+
 | Memory command port        | The four slices take turns as at the response port.        | every test, with     |
 |                            | Within a slice, commands leave in the order formed, and    | ``mcmd_ready`` held  |
@@ -603,6 +605,8 @@ the slice's ``clk``.
 +--------------------+-----+------+---------------------------------------------------------------+
 | ``rsp_status``     | out | 2    | Status of that response                                       |
 +--------------------+-----+------+---------------------------------------------------------------+
+| ``rsp_has_data``   | out | 1    | That response carries data in ``dout``                        |
++--------------------+-----+------+---------------------------------------------------------------+
 | ``cmd_req``        | out | 1    | A command is offered in this cycle. From a flop               |
 +--------------------+-----+------+---------------------------------------------------------------+
 | ``cmd_grant``      | in  | 1    | The command offered in the previous cycle is taken. From a    |
@@ -617,6 +621,9 @@ the slice's ``clk``.
 | ``cmd_slot``       | out | 6    | Slot of that command                                          |
 +--------------------+-----+------+---------------------------------------------------------------+
 | ``dout``           | out | 512  | Data of the response or command offered in the previous cycle |
++--------------------+-----+------+---------------------------------------------------------------+
+| ``pressure``       | out | 2    | 0 to 3 as the free staging slots fall below 48, 32 and 16.    |
+|                    |     |      | From a flop                                                   |
 +--------------------+-----+------+---------------------------------------------------------------+
 | ``active``         | out | 1    | A clock edge could change a slice register other than through |
 |                    |     |      | ``in_valid`` or ``ret_valid``                                 |
@@ -651,8 +658,10 @@ The slice follows these rules.
   and the second if it was taken, so words of one kind leave in order and none
   leaves twice.
 - Both lines are high together only when the command is a read, whose
-  ``dout`` is don't-care, so ``dout`` always carries the response. One word a
-  cycle can leave a slice.
+  ``dout`` is don't-care, or the response has no data. ``dout`` then carries
+  the response's data or the write command's, and the top clears it on the
+  response bus when ``rsp_has_data`` is low. One word of data a cycle can
+  leave a slice.
 - The top uses ``active`` for the slice's clock gate, ``busy`` for the drain,
   ``init_done`` to set the mapped bit and ``return_dropped`` for the
   ``DROPPED`` count.

@@ -323,8 +323,9 @@ offers follow the rules below.
    granted since it began to wait, or when the slice offered no write command
    in the previous cycle and holds no command in its command queue or output
    stage. No write command is offered after the seventh until the response is
-   granted, and the response waits for the seventh grant before it is
-   offered.
+   granted. The response is not offered beside the seventh, and takes its
+   turn once the seventh is granted. A response without data may be offered
+   beside the first six, outside its turn.
 6. A response refused in its turn keeps the word until it is granted, so
    write commands formed later wait behind it. A response refused outside its
    turn does not keep it, so commands already formed are not held behind a
@@ -715,8 +716,8 @@ allotted as the table below shows.
 | Top                | 28      | ``[91:64]``            | 14,000 flops          |
 +--------------------+---------+------------------------+-----------------------+
 
-As stitched, each slice has 7,897 scan flops in 15 chains of 494 and one of
-487. The top has 12,178 scan flops in 28 chains: 27 of 448 on ``clk`` and one
+As stitched, each slice has 7,900 scan flops in 15 chains of 494 and one of
+490. At its last build the top had 12,178 scan flops in 28 chains: 27 of 448 on ``clk`` and one
 of 82 on ``ctl_clk``. The capture registers of the bus stages
 and the third queue entries (about 5,800 flops) doubled the top's chains. The
 four flops of the reset synchronizers and the sixteen reset copies keep their
@@ -762,12 +763,12 @@ Every signal pin of the slice is on its south edge, on M3 and M5, grouped by
 interface, with the clock pin at the middle of the edge. Supply pins are on M6.
 The pin pitch follows from the pin count. ::
 
-    signal pins                 1,771
+    signal pins                 1,774
     usable edge                 160 - 2 x 5 um corners       =   150 um
-    mean spacing                150 um / 1,771               =    85 nm
+    mean spacing                150 um / 1,774               =    85 nm
     M3 every third track        3 x 36 nm = 108 nm           = 1,388 places
     M5 every fourth track       4 x 48 nm = 192 nm           =   781 places
-    use                         1,771 / 2,169                =    82%
+    use                         1,774 / 2,169                =    82%
 
 8.2 Top
 -------

@@ -121,7 +121,7 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # Rows in the channels and east of the last slice would only collect
 # stray logic, so they are removed. The west margin keeps its rows for the
 # clock trunk's buffers.
-# Each slice has 1,771 pins on its south edge. Cells in the rows right
+# Each slice has 1,774 pins on its south edge. Cells in the rows right
 # under them, mostly the repeaters that repair sets beside each pin, took
 # the horizontal tracks where those pins' wires fan out, and global routing
 # overflowed there. The rows of a 12 um band under the slices are removed,

@@ -1448,6 +1448,17 @@ module spurge_cls_tb;
     end_checks();
   endtask
 
+  // mean acceptance interval of a generated stream, after its first requests
+  task automatic stream_interval(input generator_t kind, input int count, input int skip, output real mean);
+    accept_log.delete();
+    logging = 1'b1;
+    start_generator(kind, count, 1);
+    wait_accepted();
+    logging = 1'b0;
+    mean = mean_interval(skip);
+    wait_quiet();
+  endtask
+
   task automatic test_rates();
     longint start;
     real    write_mean;
@@ -1524,21 +1535,8 @@ module spurge_cls_tb;
 
     // one slice, allocating writes to one pointer bank, then reads
     stream_slice = 2;
-    accept_log.delete();
-    logging = 1'b1;
-    start_generator(GEN_SLICE_WRITE, 400, 1);
-    wait_accepted();
-    logging = 1'b0;
-    write_mean = mean_interval(16);
-    wait_quiet();
-
-    accept_log.delete();
-    logging = 1'b1;
-    start_generator(GEN_SLICE_READ, 400, 1);
-    wait_accepted();
-    logging = 1'b0;
-    read_mean = mean_interval(16);
-    wait_quiet();
+    stream_interval(GEN_SLICE_WRITE, 400, 16, write_mean);
+    stream_interval(GEN_SLICE_READ, 400, 16, read_mean);
     if (write_mean > 2.01 || read_mean > 2.01)
       fail($sformatf("one slice took a request every %0.3f (writes) and %0.3f (reads) cycles, above 2.01",
                      write_mean, read_mean));
@@ -1557,13 +1555,7 @@ module spurge_cls_tb;
       wait_quiet();
       memory_latency_min = 15;
       memory_latency_max = 34;
-      accept_log.delete();
-      logging = 1'b1;
-      start_generator(GEN_SLICE_MIXED, 1050, 1);
-      wait_accepted();
-      logging = 1'b0;
-      slice_mean = mean_interval(50);
-      wait_quiet();
+      stream_interval(GEN_SLICE_MIXED, 1050, 50, slice_mean);
       memory_latency_min = 10;
       memory_latency_max = 60;
       $display("slice %0d: mixed stream %0.3f cycles", slice, slice_mean);

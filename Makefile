@@ -112,7 +112,8 @@ $(SEEDS)/bench: scripts/cell_models.v $(SRAM_MODELS) $(BENCH_FILES) rtl/*.sv
 # every run of the top's bench at seeds FIRST to LAST
 seeds: $(SEEDS)/bench
 	python3 scripts/seeds.py --bench $< --design designs/spurge_cls.json --first $(FIRST) --last $(LAST) \
-	  --jobs $(JOBS) --timeout $(SEED_TIMEOUT) --logs $(SEEDS)/logs --pending signoff/pending
+	  --jobs $(JOBS) --timeout $(SEED_TIMEOUT) --logs $(SEEDS)/logs --pending signoff/pending \
+	  --pending signoff/pending_seeds
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI)

@@ -59,7 +59,6 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=workload +seed=8",
       "+test=quarter",
       "+test=idle",
       "+test=rates",

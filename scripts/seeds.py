@@ -30,48 +30,51 @@ def parse_arguments():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=300.0)
     parser.add_argument("--logs", required=True)
-    parser.add_argument("--pending", help="open items; rows NAME:bench:run/RUN list runs known to fail")
+    parser.add_argument("--pending", action="append", default=[],
+                        help="open items; rows NAME:bench:run/RUN list runs known to fail, and "
+                             "NAME:bench:run/RUN,seed=N one seed of a run")
     return parser.parse_args()
 
 
-# Runs that the sign-off command's open items list as failing stay in the
-# sweep. Their failures are printed as open, and a listed run that passes at
-# every seed fails the sweep, since its row must then be removed.
-def listed_runs(path, top):
+# Runs that the open items list as failing stay in the sweep. A row names a
+# run at every seed, or at one seed. Listed failures are printed as open, and
+# a listed run or seed that passes fails the sweep, since its row must then
+# be removed. Misses at seeds that the sign-off command does not run stand in
+# a file of their own, because it fails a row under which nothing fails.
+def listed_runs(paths, top):
     runs = {}
-    if not path:
-        return runs
-    with open(path) as file:
-        for line in file:
-            fields = line.split(None, 1)
-            if not fields:
-                continue
-            parts = fields[0].split(":")
-            if len(parts) == 3 and parts[0] in ("*", top) and parts[1] == "bench" and parts[2].startswith("run/"):
-                # a row for one seed of a run lists the run
-                name = ",".join(word for word in parts[2][len("run/"):].split(",") if not word.startswith("seed="))
-                runs[name] = fields[1].strip() if len(fields) > 1 else ""
+    for path in paths:
+        with open(path) as file:
+            for line in file:
+                fields = line.split(None, 1)
+                if not fields:
+                    continue
+                parts = fields[0].split(":")
+                if len(parts) == 3 and parts[0] in ("*", top) and parts[1] == "bench" and parts[2].startswith("run/"):
+                    words = parts[2][len("run/"):].split(",")
+                    seeds = [int(word[len("seed="):]) for word in words if word.startswith("seed=")]
+                    name = ",".join(word for word in words if not word.startswith("seed="))
+                    runs[(name, seeds[0] if seeds else None)] = fields[1].strip() if len(fields) > 1 else ""
     return runs
+
+
+def is_listed(listed, name, seed):
+    return (name, None) in listed or (name, seed) in listed
 
 
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
 
-# The listed seed of an entry is replaced by the sweep's, so entries that
-# differ only in their seed are one run here. The first clock's period goes
-# last, as in the sign-off command's runs.
+# The listed seed of an entry is replaced by the sweep's, and the first
+# clock's period goes last, as in the sign-off command's runs.
 def plan_runs(design, first, last):
     bench = design["bench"]
     period = design["clocks"][0]["period_ns"]
     runs = []
-    names = set()
     for entry in bench["plusargs"]:
         words = [word for word in entry.split() if not word.startswith("+seed=")]
         name = ",".join(word.lstrip("+") for word in words)
-        if name in names:
-            continue
-        names.add(name)
         for seed in range(first, last + 1):
             arguments = words + [f"+seed={seed}", f"+period_ns={period}"]
             runs.append((name, seed, arguments))
@@ -137,19 +140,23 @@ def main():
             print(f"{name:<24} seed {seed:<4} {verdict}  {seconds:6.1f} s  {reason}".rstrip(), flush=True)
     elapsed = time.monotonic() - start
 
-    failures = sorted(result for result in results if result[2] != "PASS" and result[0] not in listed)
-    open_runs = sorted(result for result in results if result[2] != "PASS" and result[0] in listed)
+    failures = sorted(result for result in results if result[2] != "PASS" and not is_listed(listed, *result[:2]))
+    open_runs = sorted(result for result in results if result[2] != "PASS" and is_listed(listed, *result[:2]))
     names = list(dict.fromkeys(run[0] for run in runs))
-    cleared = [name for name in names if name in listed and not any(result[0] == name for result in open_runs)]
+    cleared = [f"{name}" + (f" at seed {seed}" if seed is not None else "")
+               for name, seed in listed
+               if name in names and (seed is None or arguments.first <= seed <= arguments.last)
+               and not any(result[0] == name and (seed is None or result[1] == seed) for result in open_runs)]
     print()
     print(f"{'Run':<24} {'Failing seeds'}")
     for name in names:
         seeds = [str(seed) for failed_name, seed, _, _ in failures + open_runs if failed_name == name]
         print(f"{name:<24} {len(seeds)} of {arguments.last - arguments.first + 1}"
-              + (f" ({' '.join(seeds)})" if seeds else "") + (" open, listed" if name in listed else ""))
+              + (f" ({' '.join(seeds)})" if seeds else "")
+              + (" open, listed" if any(is_listed(listed, name, int(seed)) for seed in seeds) else ""))
     print()
     for name in cleared:
-        print(f"FAIL seeds: {name} is listed as open but passed at every seed; remove its row")
+        print(f"FAIL seeds: {name} is listed as open but passed; remove its row")
     verdict = "FAIL" if failures or cleared else "OPEN" if open_runs else "PASS"
     print(f"{verdict} seeds: {len(results) - len(failures) - len(open_runs)} of {len(results)} runs passed "
           f"at seeds {arguments.first} to {arguments.last}, {len(open_runs)} failed as listed, "

@@ -419,15 +419,15 @@ cover the rule, or says that none does.
 | Return with no outstanding | Dropped and counted in ``DROPPED`` for slice               | ``control``          |
 | read                       | ``mret_tag[7:6]``, saturating at 255                       |                      |
 +----------------------------+------------------------------------------------------------+----------------------+
-| Response port              | Five sources (four slices and the router) take turns. Each | ``control``,         |
-|                            | slice reports its pressure, 0 to 3 as its free staging     | ``workload`` (the    |
-|                            | slots fall below 48, 32 and 16, and only the offers at the | 600-cycle bound at   |
-|                            | highest pressure present compete, the one served least     | full load and for    |
-|                            | recently first. A source refused 32 times in cycles with   | reads alone). The 32 |
-|                            | room at the port since its last grant counts as pressure   | refusals are not     |
-|                            | 3, as the router always does. None is lost while           | checked              |
-|                            | ``rsp_ready`` is low. The router stops accepting requests  |                      |
-|                            | before its own queue could overflow. At full load          |                      |
+| Response port              | Five sources (four slices and the router) take turns. Each | ``control`` (a slice |
+|                            | slice reports its pressure, 0 to 3 as its free staging     | at pressure 0 behind |
+|                            | slots fall below 48, 32 and 16, and only the offers at the | three at pressure 2  |
+|                            | highest pressure present compete, the one served least     | leaves after 32      |
+|                            | recently first. A source refused 32 times in cycles with   | refusals),           |
+|                            | room at the port since its last grant counts as pressure   | ``workload`` (the    |
+|                            | 3, as the router always does. None is lost while           | 600-cycle bound at   |
+|                            | ``rsp_ready`` is low. The router stops accepting requests  | full load and for    |
+|                            | before its own queue could overflow. At full load          | reads alone)         |
 |                            | (Spurge-CLS Specification, section 10.1) with both ready   |                      |
 |                            | pins high and reads returned within 59 cycles, every       |                      |
 |                            | response leaves within 600 cycles of its acceptance        |                      |

@@ -22,6 +22,13 @@ module spurge_cls_tb;
   // that waits for its turn lets eight or more pass.
   localparam int RESPONSE_BESIDE_LIMIT = 6;
 
+  // Responses of slices at pressure 2 that leave ahead of one at pressure 0
+  // once the response port opens: the four words that it held, then 32
+  // refusals. The bound of 32 gives 36 here; a counter that never fires
+  // gives 75, and one that counts idle cycles 4.
+  localparam int PRESSURE_AHEAD_LEAST = 32;
+  localparam int PRESSURE_AHEAD_MOST  = 40;
+
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
@@ -303,6 +310,9 @@ module spurge_cls_tb;
   int                    bound_tag     [4]   = '{default: -1};
   int                    bound_ahead   [4]   = '{default: -1};
   int                    watch_slice         = -1;
+  int                    pressure_watch      = -1;
+  int                    pressure_start      = 0;
+  int                    pressure_ahead      = -1;
 
   initial begin
     for (int tag = 0; tag < 256; tag++) begin
@@ -748,6 +758,9 @@ module spurge_cls_tb;
         bound_ahead[slice] = slice_writes[slice] - bound_start[slice];
         bound_tag[slice]   = -1;
       end
+
+    if (want.index == pressure_watch)
+      pressure_ahead = response_count - pressure_start;
 
     tag_state[tag] = TAG_FREE;
     outstanding    = outstanding - 1;
@@ -2271,6 +2284,60 @@ module spurge_cls_tb;
     response_stall_percent = 20;
   endtask
 
+  // Slices 0 to 2 each hold 40 responses without data, and so report
+  // pressure 2, when the response port opens. Slice 3 holds one at pressure
+  // 0. It must wait while the others offer, and goes once its offer has
+  // been refused 32 times with room at the port.
+  task automatic pressure_order();
+    int index;
+    int line;
+    int found;
+
+    memory_stall_percent   = 0;
+    response_stall_percent = 0;
+    wait_quiet();
+    wait_cycles(40);
+    response_hold_low = 1'b1;
+
+    for (int slice = 0; slice < 3; slice++) begin
+      found = 0;
+      for (int page = slice; page < 48 && found < 40; page += 4)
+        for (line = 32; line < 64 && found < 40; line++)
+          if (!model.pointer[page][line].valid) begin
+            push(OP_READ, line_address(page, line), 2'd0, ST_OK);
+            found++;
+          end
+      if (found < 40)
+        fail($sformatf("slice %0d has only %0d invalid lines for the pressure case", slice, found));
+    end
+    wait_accepted();
+    wait_cycles(40);
+
+    index = -1;
+    for (int page = 3; page < 48 && index < 0; page += 4)
+      for (line = 32; line < 64 && index < 0; line++)
+        if (!model.pointer[page][line].valid)
+          index = page;
+    for (line = 32; model.pointer[index][line].valid; line++);
+    push(OP_READ, line_address(index, line), 2'd0, ST_OK);
+    wait_accepted();
+    wait_cycles(40);
+
+    pressure_watch    = index;
+    pressure_start    = response_count;
+    pressure_ahead    = -1;
+    response_hold_low = 1'b0;
+    wait_quiet();
+    pressure_watch = -1;
+    $display("pressure: slice 3's response left after %0d of the other slices' responses", pressure_ahead);
+    if (pressure_ahead < PRESSURE_AHEAD_LEAST || pressure_ahead > PRESSURE_AHEAD_MOST)
+      fail($sformatf("slice 3's response at pressure 0 left after %0d responses of slices at pressure 2, expected %0d to %0d",
+                     pressure_ahead, PRESSURE_AHEAD_LEAST, PRESSURE_AHEAD_MOST));
+
+    memory_stall_percent   = 20;
+    response_stall_percent = 20;
+  endtask
+
   // A read of an invalid line reaches a slice as its ten write commands start
   // to leave back to back, with both ports free. Its response, which has no
   // data, must leave beside one of them, not after its turn of seven.
@@ -2353,6 +2420,7 @@ module spurge_cls_tb;
     writes_behind_raised_response();
     write_counts_at_held_response();
     response_beside_writes();
+    pressure_order();
 
     // window write under traffic that misses both windows
     new_window = window ^ 22'h1111;

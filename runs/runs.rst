@@ -127,6 +127,12 @@ slice-E15   cls_slice    grt         +1.9     0            +5.9     0           
 slice-E15   cls_slice    drt         \-       \-           \-       \-          0       \-      ``closure14.rst``
 slice-E15   cls_slice    eco         +22.4    0            +10.4    \-          0       \-      ``closure14.rst``
 slice-E15   cls_slice    final       +22.4    0            +10.4    \-          \-      \-      ``closure14.rst``
+slice-E16   cls_slice    cts         +20.3    0            +7.1     \-          \-      \-      ``closure15.rst``
+slice-E16   cls_slice    grt         +6.5     0            +5.3     0           \-      \-      ``closure15.rst``
+slice-E17   cls_slice    placement   +50.5    0            \-       \-          \-      \-      ``closure15.rst``
+slice-E17   cls_slice    cts         +16.2    0            +6.5     \-          \-      \-      ``closure15.rst``
+slice-E17   cls_slice    grt         -18.2    -194.3       -13.4    0           \-      \-      ``closure15.rst``
+slice-E17   cls_slice    drt         \-       \-           \-       \-          0       \-      ``closure15.rst``
 ==========  ===========  ==========  =======  ===========  =======  ==========  ======  ======  ========================
 
 The top's placement hold figure uses ideal clocks. Slice design areas after

@@ -17,42 +17,34 @@ colored by unit, and the clock trunk in red (`make -f flow/Makefile
 picture-block`).
 
 The design as a whole is **not signed off**. Main's RTL is that of
-`runs/closure13.rst`. Two throughput goals are missed on traffic that
-mixes reads with class-changing writes (2.206 cycles in a slice against
-2.01, 98.49% at full load against 99.5%), and responses wait up to 2,799
-cycles at full load against the bench's bound of 600. Those two bench
-runs fail as listed misses, so coverage, mutants and the gate-level runs
-cannot be judged on main's RTL. Trials of the output stage's offer rules
-and of a third staging register met the mixed-stream goal (2.000 cycles)
-but reached at best 98.71% at full load and never bounded the wait, so
-none is merged (`runs/closure14.rst`, sections 3 to 5). The slice was
-built again on main's RTL with its detailed routes keeping V1 cuts 23 nm
-apart and its die capped at 30,000 um2 (run slice-E15, commit `e048b52`),
-and its sign-off run slice-S20 (commit `2452fd3`) gave `SIGNOFF FAIL cls_slice: 20 passed; failed: power, drc, goals;
-open: bench, coverage, mutants, gatesim, ir`. Power, DRC and goals failed
-only on their own pending rows, which every item now passed and which
-have been removed: DRC is clean, the die is 29,960 um2 and power at full
-load is 36.68 mW. Timing, clocks, electrical, routing, LVS and equivalence
-pass (setup +14.7 ps at SS, hold +12.0 ps at FF). The one new miss is the
-slice's IR drop, 0.70% against 0.5%, at one spot beside its north-west
-macro (`runs/closure14.rst`, section 7).
+`runs/closure15.rst` (commit `4740033`). The slot table now holds each
+offered response until it is taken, a write command goes out beside a
+response without data, and both arbiters serve the slices with the fewest
+free staging slots first. On the bench at seeds 1 to 8 a stream of reads
+and class-changing writes to any slice is accepted every 2.000 to 2.001
+cycles (goal 2.01), every response leaves within 535 cycles at full load
+(bound 600), and full load passes 99.5% in its worst window at six seeds
+and misses at two (99.47% and 99.38%). Bench, coverage and mutants pass at
+both levels (`runs/closure15.rst`, section 6). The slice was built again on
+this RTL, with its clock buffers kept within reach of the supply straps
+(run slice-E17), but that build had not finished when this was written:
+its global route read setup -18.2 ps and hold -13.4 ps, its detailed route
+was clean after eight passes, and the ECO's repair left setup at -10.2 ps
+on 295 endpoints at `dout`'s drive registers before its own route. It has
+not been signed off (`runs/closure15.rst`, section 7). The slice's
+figures below come from earlier RTL: slice-S20 on the RTL of round 14
+(slice-E15) and slice-S18 on that of round 13, which passed.
 The slice was last signed off on the previous RTL: main's flow
-(commit `858dc03`) built it on the machine where slice-E11's ECO had not
-routed to the end (run slice-E13), and sign-off run slice-S18 gave
-`SIGNOFF PASS cls_slice` (28 passed; `runs/closure11.rst`, section 9).
-Its scan chains are now ordered by clock branch after the gate split, the
-rows along its pins keep room for the input ports' hold buffers, and its
-ECO inserted 1,642 hold buffers where slice-E11's inserted 5,365. Earlier,
-slice-S14 and its release run slice-S15 passed on slice-E9, and slice-S16
-on slice-E10. The top is not:
-routed again with the global route by resistance (run top-AA, on
-slice-E9's views, on an older RTL), its sign-off run top-S8 gave `SIGNOFF OPEN spurge_cls:
-24 passed; open: ir, drc, slack, clocks, electrical`. Release 1.2 (below)
-hands over slice-E9 and top-Y, both on main's RTL, with their misses
-listed; top-AA has had no release run. Every open item stands in
-`signoff/pending` with its figure.
-Releases 1.0 and 1.1 are older: 1.0 must not be integrated, and 1.1
-carries the grant round trips that main's RTL replaces.
+(commit `858dc03`) built it as run slice-E13, and sign-off run slice-S18
+gave `SIGNOFF PASS cls_slice` (28 passed; `runs/closure11.rst`,
+section 9). The top has not been built on main's RTL. Its last routed
+database (top-AA, on slice-E9's views and an older RTL) gave `SIGNOFF
+OPEN spurge_cls: 24 passed; open: ir, drc, slack, clocks, electrical` in
+run top-S8. Release 1.2 (below) hands over slice-E9 and top-Y with their
+misses listed. Every open item stands in `signoff/pending` with its
+figure, and the workload's misses at seeds 7 and 8 in
+`signoff/pending_seeds`. Releases 1.0 and 1.1 are older: 1.0 must not be
+integrated, and 1.1 carries the grant round trips that later RTL replaces.
 
 Main's RTL registers each grant at the top and gives a waiting response
 the output word after exactly seven write commands
@@ -61,11 +53,14 @@ keep bytes (`runs/closure7.rst`, section 2).
 
 ## Targets and results
 
-The bench figures come from main's RTL (commit `f7dd928`; the RTL has not
-changed since). The slice's other figures come from run slice-S18 (commit
-`858dc03`, on the database of slice-E13 and the previous RTL;
-`runs/closure11.rst`), with slice-S20's (commit `2452fd3`, on slice-E15
-and main's RTL; `runs/closure14.rst`) beside them where it made them. The top's come from run top-S8
+The bench figures come from main's RTL (commit `4740033`, with the bench
+of the commit named in each row), at seeds 1 to 8 where a range is given,
+and coverage and mutants from the sign-off command's RTL checks at commit
+`b77ce53` (`runs/closure15.rst`, sections 4 and 6). The slice's other
+figures come from run slice-S20 (commit `2452fd3`, on slice-E15 and the
+RTL of round 14; `runs/closure14.rst`), with slice-S18's (commit `858dc03`,
+on slice-E13 and the RTL of round 13; `runs/closure11.rst`) beside them
+where they differ. The top's come from run top-S8
 (commit `e84c13d`, on the database of top-AA, built by the flow of commit
 `970dfad` on slice-E9's views; `runs/closure9.rst`). The own checks over
 both levels and the power reports ran on the sign-off copies of slice-S15
@@ -73,94 +68,101 @@ and top-S8 at commit `ea0b647` (`runs/closure9.rst`, section 7). Main's
 flow for the top has changed since (section "Closed and open"), so it no
 longer rebuilds top-AA. The own checks over both levels have not been run
 on slice-E13. Each run is described in `runs/runs.rst`,
-`runs/signoff.rst` and `runs/closure.rst` to `runs/closure11.rst`. The SRAM
+`runs/signoff.rst` and `runs/closure.rst` to `runs/closure15.rst`. The SRAM
 macros have a typical timing view only, so every path through them, and
 their power, are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained acceptance, full load | >= 99.5% | **98.49%**, worst of four 10,000-cycle windows (99.21, 99.19, 99.21, 98.49%); missed | bench at `f7dd928` |
-| Allocating writes, round robin | >= 99.5% | 100.00% | bench at `f7dd928` |
-| Uncontended read to `mcmd_valid` | <= 10 cycles | 10 | bench at `f7dd928` |
-| Allocating writes to one page | <= 6 cycles | 6 | bench at `f7dd928` |
-| Stream to one slice | <= 2.01 cycles | **2.206** for reads alternating with class-changing writes (writes alone and reads alone 2.000); missed | bench at `f7dd928` |
-| Response wait at full load | <= 600 cycles (the bench's bound) | **2,799** (reads alone 425); missed | bench at `f7dd928` |
-| Line and branch coverage | >= 90% | not judged on main's RTL, since two runs fail; top 99.12% and 98.48% on the RTL of top-S8 | top-S8 |
-| Mutants caught | the command's bars | not judged on main's RTL, since two runs fail; on the earlier RTL slice 86.7% (26 of 30, bar 26; control 17 of 20), top 86.7% (26 of 30, bar 26; control 17 of 20) | slice-S18, top-S8 |
-| Gate-level runs from all ones and three seeds | every run passes | not judged on main's RTL, since two runs fail; slice 24 of 24 and top 24 of 24 on the earlier RTL | slice-S18, top-S8 |
-| Slice setup, SS, func | >= 0 | +14.7 ps (TT +173.3, FF +254.1) on main's RTL; +16.1 ps on the previous | slice-S20, slice-S18 |
-| Slice hold, SS, TT, FF | >= 0 | +45.1, +26.4, +12.0 ps on main's RTL; +34.9, +23.4, +10.1 ps on the previous | slice-S20, slice-S18 |
+| Sustained acceptance, full load | >= 99.5% | worst window 99.52 to 99.61% at seeds 1 to 6; **99.47% at seed 7 and 99.38% at seed 8**; missed at two seeds of eight | bench at `4740033`, seeds 1 to 8 |
+| Allocating writes, round robin | >= 99.5% | 100.00% | bench at `4740033` |
+| Uncontended read to `mcmd_valid` | <= 10 cycles | 10 | bench at `4740033` |
+| Allocating writes to one page | <= 6 cycles | 6 | bench at `4740033` |
+| Stream to one slice | <= 2.01 cycles | 2.000 to 2.001 for reads alternating with class-changing writes, worst of the four slices (writes alone and reads alone 2.000) | bench at `7dbc655`, seeds 1 to 8 |
+| Response wait at full load | <= 600 cycles (the interface's bound) | 399 to 535 (reads alone 185 to 236) | bench at `4740033`, seeds 1 to 8 |
+| Line and branch coverage | >= 90% | slice 99.25% and 98.71%, top 99.17% and 98.41% | sign-off RTL checks at `b77ce53` |
+| Mutants caught | the command's bars | slice 29 of 30 (bar 26; control 19 of 20, bar 14), top 26 of 30 (control 16 of 20) | sign-off RTL checks at `b77ce53` |
+| Gate-level runs from all ones and three seeds | every run passes | not yet run on main's RTL (the slice's netlist of slice-E17 was not finished); slice 24 of 24 and top 24 of 24 on earlier RTL | slice-S18, top-S8 |
+| Slice setup, SS, func | >= 0 | +14.7 ps (TT +173.3, FF +254.1) on the RTL of round 14; +16.1 ps on the previous | slice-S20, slice-S18 |
+| Slice hold, SS, TT, FF | >= 0 | +45.1, +26.4, +12.0 ps on the RTL of round 14; +34.9, +23.4, +10.1 ps on the previous | slice-S20, slice-S18 |
 | Top setup, SS, func | >= 0 | -201.6 ps, 1,782 endpoints (worst from the directory macro's read data into `u_slice3/in_base`); TT, output setup and shift pass | top-S8 |
 | Top hold | >= 0 | -17.2 ps at SS (27 endpoints), -12.0 ps at TT, -14.3 ps at FF (38 endpoints), on scan steps between the captured registers of two stages | top-S8 |
 | Flat timing over both levels | no violation | func setup -256.0 ps and hold -17.2 ps at SS, hold -14.3 ps at FF; shift hold -10.6 ps at FF (setup +172.4 ps, hold +11.5 ps at SS) | `make check-flat-timing` on slice-E9 and top-AA |
 | Clock insertion over both levels, SS | <= 595 ps | 1,172.5 ps | `make check-clock` on slice-E9 and top-AA |
 | Clock skew over both levels | <= 100 ps | 407.9 ps | `make check-clock` on slice-E9 and top-AA |
-| Clock slew at TT | <= 60 ps | slice 40.9 ps on main's RTL (passes; 44.2 ps on the previous); top 180.4 ps (155 pins) | slice-S20, top-S8 |
-| Port-register skew, SS | <= 58.8 ps | slice 37.8 ps on main's RTL (passes; 37.3 ps on the previous); top 80.1 ps (1,022 of 2,243 port registers; 59.8 ps at TT on 5) | slice-S20, top-S8 |
+| Clock slew at TT | <= 60 ps | slice 40.9 ps on the RTL of round 14 (passes; 44.2 ps on the previous); top 180.4 ps (155 pins) | slice-S20, top-S8 |
+| Port-register skew, SS | <= 58.8 ps | slice 37.8 ps on the RTL of round 14 (passes; 37.3 ps on the previous); top 80.1 ps (1,022 of 2,243 port registers; 59.8 ps at TT on 5) | slice-S20, top-S8 |
 | Electrical (slew, capacitance, fanout) | the command's bars | slice passed; top slew up to 0.681 ns on 114 pins | slice-S18, top-S8 |
 | Crossings | every one listed and of its scheme | slice passed; top passed | slice-S18, top-S8 |
-| Routing, DRC and LVS | the command's bars | slice on main's RTL: routing, DRC and LVS passed (slice-S20; slice-S19 had 1 marker of V1.S.2); top routing and LVS passed, DRC 2 markers of V1.S.2 | slice-S20, top-S8 |
-| Static IR drop per rail, own level, full load | slice 0.5%, top 1.9% | slice **0.701% (VDD) and 0.691% (VSS)** on main's RTL, at one spot, under 0.26% elsewhere; 0.289% and 0.325% on the previous; top 2.25% (VDD), 1.86% (VSS) | slice-S20, slice-S18, top-S8 |
+| Routing, DRC and LVS | the command's bars | slice on the RTL of round 14: routing, DRC and LVS passed (slice-S20; slice-S19 had 1 marker of V1.S.2); top routing and LVS passed, DRC 2 markers of V1.S.2 | slice-S20, top-S8 |
+| Static IR drop per rail, own level, full load | slice 0.5%, top 1.9% | slice **0.701% (VDD) and 0.691% (VSS)** on the RTL of round 14, at one spot, under 0.26% elsewhere; 0.289% and 0.325% on the previous; top 2.25% (VDD), 1.86% (VSS) | slice-S20, slice-S18, top-S8 |
 | Static IR drop over both levels at 1.25 x full load | <= 3% | VDD 3.18% from the sign-off solutions (open); VDD 1.93%, VSS 1.64% scaled to the measured full load | `make check-ir` and `make power-reports` on slice-E9 and top-AA |
-| Power at full load, sign-off command's window, TT | (reported) | slice 36.68 mW on main's RTL and full-load mix (slice-S20; 34.12 mW in slice-S18); top 196.11 mW (each slice at its own run's power, every SRAM at its busiest macro type's rate) | slice-S20, top-S8 |
+| Power at full load, sign-off command's window, TT | (reported) | slice 36.68 mW on the RTL of round 14 and the full-load mix (slice-S20; 34.12 mW in slice-S18); top 196.11 mW (each slice at its own run's power, every SRAM at its busiest macro type's rate) | slice-S20, top-S8 |
 | Power by load, TT, measured activity | (reported) | full 121.10 mW, quarter 40.48 mW, idle 8.15 mW, of which SRAM estimates 25.09, 7.61 and 2.50 mW | `make power-reports` on slice-E9 and top-AA |
 | Idle and quarter-load cell power | <= 15%, <= 40% of full | idle 5.9%, quarter 34.2% of 96.01 mW | `make check-power` on slice-E9 and top-AA |
-| Logic cells | ceilings 56,000 a slice, 30,000 for the top | slice 43,852 from synthesis on main's RTL (42,722 on the previous); top 38,591 from synthesis (35,714 logic cells) | slice-S20, top-S8 |
-| Outline | slice <= 30,000 um2, top <= 227,000 um2 | slice 29,960 um2 on main's RTL, with the die capped (30,007 um2 in slice-S19, 29,848 on the previous); top 225,360 um2 | slice-S20, top-S8 |
-| Slice utilization | 52% | 55.4% on main's RTL after the tree, hold repair and ECO (7,148 um2 of cells and 9,033 um2 of macros in 29,217 um2); 55.7% on the previous | slice-S20, slice-S18 |
+| Logic cells | ceilings 56,000 a slice, 30,000 for the top | slice 43,852 from synthesis on the RTL of round 14 (42,722 on the previous); top 38,591 from synthesis (35,714 logic cells) | slice-S20, top-S8 |
+| Outline | slice <= 30,000 um2, top <= 227,000 um2 | slice 29,960 um2 on the RTL of round 14, with the die capped (30,007 um2 in slice-S19, 29,848 on the previous); top 225,360 um2 | slice-S20, top-S8 |
+| Slice utilization | 52% | 55.4% on the RTL of round 14 after the tree, hold repair and ECO (7,148 um2 of cells and 9,033 um2 of macros in 29,217 um2); 55.7% on the previous | slice-S20, slice-S18 |
 | Scan chain length | <= 500 flops | slice 16 chains, longest 494; top 28 chains, longest 448 | scan stages |
 | Scan shift through every chain | every bit | slice 16 chains, 2,048 bits; top with the slices 92 chains, 13,386 bits | `make check-scan` on slice-E9 and top-AA |
 | Flops behind clock gates | >= 90% | slice 99.9% of 7,888; top 97.1% of 12,214 | `make check-gating` on slice-E9 and top-AA |
 | SLVT share of cells | <= 32% | 0% of 289,590 cells | `make check-slvt` on slice-E9 and top-AA |
 | No SRAM enabled without an access | every cycle, three loads | 0 of 25 macros in each of the workload, quarter and idle runs | `make check-sram-enable` on slice-E9 and top-AA |
 | No unknown control output after reset | none | none in 1,857 cycles | `make check-xprop` at commit `ea0b647` |
-| CI on a clean clone, empty HOME | about 17 min | 9 min 54 s at commit `58f2519` (passed, no other run on the machine); 12 min 0 s at `ea0b647` (passed) with the own checks and a trial global route running beside it; 23 min 43 s at `e6c2612` (passed) on a later, slower machine with the slice's 8-thread build beside it,, 29 min 14 s at `545ebe6` (passed) there with one single-threaded trial beside it (`runs/closure10.rst`, section 8), 16 min 10 s at `1618ad5` (passed) on that machine with the slice's 8-thread build beside it, 12 min 38 s at `67d37db` (passed) with the top's 8-thread global route beside it (`runs/closure11.rst`, section 11), 18 min 34 s at `f24f809` and 17 min 12 s at `33ac18f` (both passed) with the top's global route beside them (`runs/closure12.rst`, section 7), 32 min 2 s at `f7dd928` (passed, seed sweep open on the two listed runs) beside slice-E14's detailed route (`runs/closure13.rst`, section 9), and 24 min 51 s at `1b7222c` (passed, seed sweep open on the two listed runs) beside slice-E15's ECO | `make -j4 ci` |
+| CI on a clean clone, empty HOME | about 17 min | 9 min 54 s at commit `58f2519` (passed, no other run on the machine); 12 min 0 s at `ea0b647` (passed) with the own checks and a trial global route running beside it; 23 min 43 s at `e6c2612` (passed) on a later, slower machine with the slice's 8-thread build beside it,, 29 min 14 s at `545ebe6` (passed) there with one single-threaded trial beside it (`runs/closure10.rst`, section 8), 16 min 10 s at `1618ad5` (passed) on that machine with the slice's 8-thread build beside it, 12 min 38 s at `67d37db` (passed) with the top's 8-thread global route beside it (`runs/closure11.rst`, section 11), 18 min 34 s at `f24f809` and 17 min 12 s at `33ac18f` (both passed) with the top's global route beside them (`runs/closure12.rst`, section 7), 32 min 2 s at `f7dd928` (passed, seed sweep open on the two listed runs) beside slice-E14's detailed route (`runs/closure13.rst`, section 9), 24 min 51 s at `1b7222c` (passed, seed sweep open on the two listed runs) beside slice-E15's ECO, and 28 min 40 s at `b77ce53` (passed, seed sweep open on the workload at seeds 7 and 8) beside slice-E17's detailed route and the sign-off RTL checks (`runs/closure15.rst`, section 7) | `make -j4 ci` |
 
 ## Closed and open
 
 Closed: the specification, interface, review and integration documents; the
 protocol models; the control port's acknowledge across a core reset and the
 order of a `PAGE_INIT` behind requests held in the router (commit
-`fb23223`, each with its bench test); the RTL of both levels at full size, with each change
-reasoned in its commit and run record; the testbench and its locked figures;
-coverage and the mutant bars on the previous RTL; synthesis through GDS at both levels from an
+`fb23223`, each with its bench test); the order of responses, now served
+in turn with a bound of 600 cycles at full load, and the stream of reads
+and class-changing writes to one slice (commit `4740033`, with bench
+tests in `80b5e6a` and `03f665a`); the RTL of both levels at full size,
+with each change reasoned in its commit and run record; the testbench and
+its locked figures; bench, coverage and the mutant bars on main's RTL at
+both levels (`b77ce53`); synthesis through GDS at both levels from an
 empty build folder; the gate-level runs; the crossings, macros, routing and
 LVS of both levels; on the previous RTL and main's flow, every check of the slice (run
 slice-S18 on slice-E13, `SIGNOFF PASS`; earlier slice-S14 to slice-S16);
-on main's RTL, every slice check that the failing bench runs leave
-judgeable, apart from the IR drop (slice-S20 on slice-E15);
+on the RTL of round 14, every slice check that its failing bench runs
+left judgeable, apart from the IR drop (slice-S20 on slice-E15);
 the slice's build on the machine where slice-E11's ECO had stalled; the
 top's `levels` check and its TT and output setup (top-S8); the top's VSS drop; the power reports by load, the
 IR maps of each rail and level and the hand-off views on slice-E9 and
 top-Y (`runs/closure8.rst`), the power reports and the top's IR maps again
 on top-AA (`runs/closure9.rst`, section 7).
 
-Open (the first nine items stand in `signoff/pending` with their figures):
+Open (each item that a check judges stands in `signoff/pending` or
+`signoff/pending_seeds` with its figure):
 
-- the slice's IR drop on main's RTL (slice-S20 on slice-E15): 0.701% on
-  VDD and 0.691% on VSS against 0.5%, at one spot where two BUFx12f
-  clock buffers stand at the west end of their rows beside the leaf macro,
-  about 3 um of rail from the nearest M5 strap; elsewhere under 0.26%.
+- the slice on main's RTL: run slice-E17 had not finished when this was
+  written and has not been signed off. Its ECO's repair left setup at
+  -10.2 ps on 295 endpoints at `dout`'s drive registers: the select of
+  `dout`'s source now waits for the offered command's write bit, which
+  follows `cmd_grant` through the command queue's head (row
+  `cls_slice:slack`). Registering both candidates' write bits a cycle
+  early would leave one select on `cmd_grant`; it has not been tried.
+- the slice's IR drop on the RTL of round 14 (slice-S20): 0.701% on VDD
+  against 0.5%, at two BUFx12f clock buffers stacked at a row's end
+  beside the leaf macro. The tree stage now keeps every clock buffer
+  within 1.5 um of a VDD strap (commit `4ba69b5`), but no sign-off run has
+  judged the result.
 
-- acceptance of traffic that mixes reads with class-changing writes: a
-  stream to one slice every 2.206 cycles (goal 2.01) and full load at
-  98.49% in the worst of four windows (goal 99.5%). Each slice chooses
-  between a write command and a response for its one output word a cycle
-  before it sees its last grant, so in the first full-load window no
-  slice offered a response in 232 of 10,201 cycles and none offered a
-  command in 117. The workload and rates runs fail, so coverage, mutants
-  and the gate-level runs cannot be judged on main's RTL. Fifteen settings
-  of the offer rules and a third staging register (586 flops a slice)
-  were measured at four seeds: the best met the mixed stream (2.000) and
-  reached 98.71% at full load (`runs/closure14.rst`, sections 3 to 5,
-  with the patches to repeat them).
-- responses wait up to 2,799 cycles at full load (the bench's bound is
-  600): every wait over 600 cycles is read data drained into the staging
-  buffer, waiting for a staging read that waiting write commands take
-  first. Reads alone wait up to 425 cycles since the slot table serves
-  responses in turn. With a third staging register the wait moves to
-  responses without data entering the response queue, and no setting
-  tried bounded it. The interface states no bound yet.
+- full load at seeds 7 and 8 of the sweep: 99.47% and 99.38% in the worst
+  window against 99.5% (`signoff/pending_seeds`). A slice then refuses the
+  router mostly because its return buffer is full: one entry waits in the
+  response queue for the response port while the next return arrives,
+  and its forced drain takes the staging buffer's port from a write
+  request (`runs/closure15.rst`, section 4).
+- the command arbiter's bound of 32 refusals is reached by no bench run;
+  the response arbiter's is (control test).
+- from the design review, section 5: a redundant term (R33) and two stale
+  comments (R34) in the RTL that slice-E17 laid out, and the level select
+  that the arbiters' grant now passes, two to three gates deeper than the
+  old grant path, which already missed at the top (R35). The top has not
+  been built on this RTL.
 
 - the top's setup: -201.6 ps at SS in top-S8, worst from the directory
   macro across the strip into slice 3, through repeaters that no setup
@@ -235,9 +237,9 @@ Open (the first nine items stand in `signoff/pending` with their figures):
   slice's measured tree (257.8 ps, 95.8 ps between its earliest and latest
   flops), that the tree stage's report adds only the slice's mean latency,
   and that the port registers of each interface are not on one branch.
-- the top has not been built on main's RTL. Its control port, register
-  file and slices changed this round, and top-S8 signed an older RTL. A
-  trial of the top's flow with no repair at the global route (top-P, on
+- the top has not been built on main's RTL, whose slices, arbiters and
+  response bus changed in rounds 14 and 15, and top-S8 signed an older
+  RTL. A trial of the top's flow with no repair at the global route (top-P, on
   views of the placed slice of the previous RTL, 6 threads) ended its
   first route in 100.2 minutes with 0 overflow, setup -116.5 ps and
   hold -39.3 ps on the routed estimate (`runs/closure13.rst`, section 8).

@@ -209,8 +209,8 @@ spurge_cls  16 of 16 items pass   99.17%, 98.41%        26 of 30 (bar 26)       
 Slice-E17 ran main's flow from synthesis on the new RTL (commit
 ``4740033``), on 8 threads. Its die is 175.014 x 171.180 um (29,959 um2),
 and its scan stage stitched 7,900 flops into 15 chains of 494 and one of
-490. The tree stage moved 79 clock buffers to their straps. Its stages so
-far are given below.
+490. The tree stage moved 79 clock buffers to their straps. Its stages are
+given below, with the flow's own figures.
 
 =========  ==================  ==========  ==========  ==========================
 Stage      Time                Setup, ps   Hold, ps    Notes
@@ -221,36 +221,77 @@ grt        15 min              -18.2       -13.4       0 overflow; repair read
                                                        +10.3 and +10.0 before the
                                                        incremental route
 drt        83 min, 20.5 GB     \-          \-          clean after 8 passes
+eco        102 min, 23.4 GB    -13.6       +9.9        1,536 hold buffers; route
+                                                       clean after 8 passes
+final      5 min               +5.8        +2.9        extracted
 =========  ==================  ==========  ==========  ==========================
 
 The worst setup paths run from ``cmd_grant`` to ``dout``'s drive registers.
 The select of ``dout``'s source now waits for the offered command's write
 bit, which follows ``cmd_grant`` through the command queue's head, ahead of
 the 512-bit source select and the aligner. On the routed database the ECO's
-setup repair took that path from -35.3 ps to -10.2 ps (295 endpoints) by
-resizing and threshold swaps, and then inserted 1,536 hold buffers. The
-ECO's route had not finished when this record was written. Registering the
-write bits of both candidate commands a cycle early would leave one select
-on ``cmd_grant``; it has not been tried.
+setup repair took that path from -35.3 ps to -10.2 ps (295 endpoints) on
+the global-route estimate, by resizing and threshold swaps. Extracted, the
+final stage read +5.8 ps. Registering the write bits of both candidate
+commands a cycle early would leave one select on ``cmd_grant``; it has not
+been tried.
 
 Slice-E16's detailed route, started before slice-E17 and not stopped with
 its stage, went on to the end beside slice-E17's placement and tree stages,
 which took longer for it (place 21 minutes against 15 in slice-E15). Its
 routed database was overwritten by slice-E17's route.
 
-CI passed on a clean clone of commit ``b77ce53`` in 28 min 40 s with an
-empty HOME, beside slice-E17's detailed route and the sign-off RTL checks.
-The seed sweep printed ``OPEN seeds: 94 of 96 runs passed at seeds 1 to
-8, 2 failed as listed``.
+CI passed on clean clones of commits ``b77ce53`` (28 min 40 s) and
+``3d3697b`` (27 min 30 s) with an empty HOME, beside slice-E17's routes and
+the sign-off RTL checks. Each seed sweep printed ``OPEN seeds: 94 of 96 runs
+passed at seeds 1 to 8, 2 failed as listed``.
 
 
-8. Still open
+8. Slice-S21
+============
+
+Sign-off run slice-S21 (``signoff run signoff/cls_slice.toml -j 12
+--record``, commit ``a2c3fc5``, on slice-E17) took 31 minutes on 12 threads
+and ended as below. Its log is kept in ``runs/cls_slice/signoff_slice-S21.txt``.
+
+::
+
+    SIGNOFF PASS cls_slice: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+A first run at commit ``217901e`` was stopped after its slack check found
+nothing failing under the row ``cls_slice:slack``, which had been written
+from the ECO's estimate. The row was removed in ``a2c3fc5``. The figures set
+against slice-S20 are given below.
+
+===============================  ==========================  ==========================
+Figure                           Slice-S20 (slice-E15)       Slice-S21 (slice-E17)
+===============================  ==========================  ==========================
+setup, SS, TT, FF                +14.7, +173.3, +254.1 ps    +2.1, +203.3, +286.1 ps
+hold, SS, TT, FF                 +45.1, +26.4, +12.0 ps      +23.7, +16.7, +4.9 ps
+clock slew, TT                   40.9 ps                     45.2 ps
+port-register skew, SS           37.8 ps                     36.6 ps
+IR drop, VDD and VSS             0.701%, 0.691%              0.246%, 0.251%
+power at full load, TT           36.68 mW                    36.37 mW
+cells from synthesis             43,852                      44,136
+cell area                        7,148 um2                   7,127 um2
+gate-level runs                  not judged                  24 of 24
+coverage, lines and branches     not judged                  99.25%, 98.71%
+mutants, all and control         not judged                  29 of 30, 19 of 20
+===============================  ==========================  ==========================
+
+The worst drop now lies at ``sram_clock_buffer1`` (1.72 mV on VDD) and
+``clkbuf_leaf_43_clk`` (1.76 mV on VSS), both within 1.5 um of a strap. The
+worst setup path runs from ``cmd_grant`` to ``dout[146]``, the path of
+section 7, and the worst hold at FF is on a scan input (+4.9 ps).
+
+
+9. Still open
 =============
 
-- The slice on the new RTL is not finished or signed off, and its setup
-  misses by about 10 ps at ``dout``'s source select.
 - Full load misses 99.5% at seeds 7 and 8 (99.47% and 99.38%), mostly on
   full return buffers.
+- The slice's setup margin is 2.1 ps at SS, at ``dout``'s source select.
 - No run reaches the command arbiter's bound of 32 refusals.
 - The design review's findings R33 to R35 (section 5 of the design review).
 - The top has not been built on the new RTL. Its grant path gains two to

@@ -133,6 +133,9 @@ slice-E17   cls_slice    placement   +50.5    0            \-       \-          
 slice-E17   cls_slice    cts         +16.2    0            +6.5     \-          \-      \-      ``closure15.rst``
 slice-E17   cls_slice    grt         -18.2    -194.3       -13.4    0           \-      \-      ``closure15.rst``
 slice-E17   cls_slice    drt         \-       \-           \-       \-          0       \-      ``closure15.rst``
+slice-E17   cls_slice    eco         -13.6    -31.2        +9.9     \-          0       \-      ``closure15.rst``
+slice-E17   cls_slice    final       +5.8     0            +2.9     \-          \-      \-      ``closure15.rst``
+slice-S21   cls_slice    sign-off    +2.1     0            +4.9     \-          0       7,127   ``closure15.rst``
 ==========  ===========  ==========  =======  ===========  =======  ==========  ======  ======  ========================
 
 The top's placement hold figure uses ideal clocks. Slice design areas after

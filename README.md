@@ -27,13 +27,10 @@ cycles (goal 2.01), every response leaves within 535 cycles at full load
 and misses at two (99.47% and 99.38%). Bench, coverage and mutants pass at
 both levels (`runs/closure15.rst`, section 6). The slice was built again on
 this RTL, with its clock buffers kept within reach of the supply straps
-(run slice-E17), but that build had not finished when this was written:
-its global route read setup -18.2 ps and hold -13.4 ps, its detailed route
-was clean after eight passes, and the ECO's repair left setup at -10.2 ps
-on 295 endpoints at `dout`'s drive registers before its own route. It has
-not been signed off (`runs/closure15.rst`, section 7). The slice's
-figures below come from earlier RTL: slice-S20 on the RTL of round 14
-(slice-E15) and slice-S18 on that of round 13, which passed.
+(run slice-E17), and its sign-off run slice-S21 (commit `a2c3fc5`) gave
+`SIGNOFF PASS cls_slice: 28 passed` (`runs/closure15.rst`, section 8).
+Setup is +2.1 ps at SS, hold +4.9 ps at FF, and the IR drop 0.246% on VDD
+against 0.5%.
 The slice was last signed off on the previous RTL: main's flow
 (commit `858dc03`) built it as run slice-E13, and sign-off run slice-S18
 gave `SIGNOFF PASS cls_slice` (28 passed; `runs/closure11.rst`,
@@ -57,10 +54,10 @@ The bench figures come from main's RTL (commit `4740033`, with the bench
 of the commit named in each row), at seeds 1 to 8 where a range is given,
 and coverage and mutants from the sign-off command's RTL checks at commit
 `b77ce53` (`runs/closure15.rst`, sections 4 and 6). The slice's other
-figures come from run slice-S20 (commit `2452fd3`, on slice-E15 and the
-RTL of round 14; `runs/closure14.rst`), with slice-S18's (commit `858dc03`,
-on slice-E13 and the RTL of round 13; `runs/closure11.rst`) beside them
-where they differ. The top's come from run top-S8
+figures come from run slice-S21 (commit `a2c3fc5`, on slice-E17 and main's
+RTL; `runs/closure15.rst`), with slice-S20's (commit `2452fd3`, on
+slice-E15 and the RTL of round 14; `runs/closure14.rst`) beside them where
+they differ. The top's come from run top-S8
 (commit `e84c13d`, on the database of top-AA, built by the flow of commit
 `970dfad` on slice-E9's views; `runs/closure9.rst`). The own checks over
 both levels and the power reports ran on the sign-off copies of slice-S15
@@ -82,27 +79,27 @@ their power, are estimates.
 | Response wait at full load | <= 600 cycles (the interface's bound) | 399 to 535 (reads alone 185 to 236) | bench at `4740033`, seeds 1 to 8 |
 | Line and branch coverage | >= 90% | slice 99.25% and 98.71%, top 99.17% and 98.41% | sign-off RTL checks at `b77ce53` |
 | Mutants caught | the command's bars | slice 29 of 30 (bar 26; control 19 of 20, bar 14), top 26 of 30 (control 16 of 20) | sign-off RTL checks at `b77ce53` |
-| Gate-level runs from all ones and three seeds | every run passes | not yet run on main's RTL (the slice's netlist of slice-E17 was not finished); slice 24 of 24 and top 24 of 24 on earlier RTL | slice-S18, top-S8 |
-| Slice setup, SS, func | >= 0 | +14.7 ps (TT +173.3, FF +254.1) on the RTL of round 14; +16.1 ps on the previous | slice-S20, slice-S18 |
-| Slice hold, SS, TT, FF | >= 0 | +45.1, +26.4, +12.0 ps on the RTL of round 14; +34.9, +23.4, +10.1 ps on the previous | slice-S20, slice-S18 |
+| Gate-level runs from all ones and three seeds | every run passes | slice 24 of 24 on main's RTL; top 24 of 24 on the RTL of top-S8 | slice-S21, top-S8 |
+| Slice setup, SS, func | >= 0 | +2.1 ps (TT +203.3, FF +286.1) on main's RTL, worst from `cmd_grant` to `dout`; +14.7 ps on the RTL of round 14 | slice-S21, slice-S20 |
+| Slice hold, SS, TT, FF | >= 0 | +23.7, +16.7, +4.9 ps on main's RTL; +45.1, +26.4, +12.0 ps on the RTL of round 14 | slice-S21, slice-S20 |
 | Top setup, SS, func | >= 0 | -201.6 ps, 1,782 endpoints (worst from the directory macro's read data into `u_slice3/in_base`); TT, output setup and shift pass | top-S8 |
 | Top hold | >= 0 | -17.2 ps at SS (27 endpoints), -12.0 ps at TT, -14.3 ps at FF (38 endpoints), on scan steps between the captured registers of two stages | top-S8 |
 | Flat timing over both levels | no violation | func setup -256.0 ps and hold -17.2 ps at SS, hold -14.3 ps at FF; shift hold -10.6 ps at FF (setup +172.4 ps, hold +11.5 ps at SS) | `make check-flat-timing` on slice-E9 and top-AA |
 | Clock insertion over both levels, SS | <= 595 ps | 1,172.5 ps | `make check-clock` on slice-E9 and top-AA |
 | Clock skew over both levels | <= 100 ps | 407.9 ps | `make check-clock` on slice-E9 and top-AA |
-| Clock slew at TT | <= 60 ps | slice 40.9 ps on the RTL of round 14 (passes; 44.2 ps on the previous); top 180.4 ps (155 pins) | slice-S20, top-S8 |
-| Port-register skew, SS | <= 58.8 ps | slice 37.8 ps on the RTL of round 14 (passes; 37.3 ps on the previous); top 80.1 ps (1,022 of 2,243 port registers; 59.8 ps at TT on 5) | slice-S20, top-S8 |
-| Electrical (slew, capacitance, fanout) | the command's bars | slice passed; top slew up to 0.681 ns on 114 pins | slice-S18, top-S8 |
-| Crossings | every one listed and of its scheme | slice passed; top passed | slice-S18, top-S8 |
-| Routing, DRC and LVS | the command's bars | slice on the RTL of round 14: routing, DRC and LVS passed (slice-S20; slice-S19 had 1 marker of V1.S.2); top routing and LVS passed, DRC 2 markers of V1.S.2 | slice-S20, top-S8 |
-| Static IR drop per rail, own level, full load | slice 0.5%, top 1.9% | slice **0.701% (VDD) and 0.691% (VSS)** on the RTL of round 14, at one spot, under 0.26% elsewhere; 0.289% and 0.325% on the previous; top 2.25% (VDD), 1.86% (VSS) | slice-S20, slice-S18, top-S8 |
+| Clock slew at TT | <= 60 ps | slice 45.2 ps on main's RTL (40.9 ps on the RTL of round 14); top 180.4 ps (155 pins) | slice-S21, top-S8 |
+| Port-register skew, SS | <= 58.8 ps | slice 36.6 ps on main's RTL (37.8 ps on the RTL of round 14); top 80.1 ps (1,022 of 2,243 port registers; 59.8 ps at TT on 5) | slice-S21, top-S8 |
+| Electrical (slew, capacitance, fanout) | the command's bars | slice passed; top slew up to 0.681 ns on 114 pins | slice-S21, top-S8 |
+| Crossings | every one listed and of its scheme | slice passed; top passed | slice-S21, top-S8 |
+| Routing, DRC and LVS | the command's bars | slice on main's RTL: routing, DRC and LVS passed; top routing and LVS passed, DRC 2 markers of V1.S.2 | slice-S21, top-S8 |
+| Static IR drop per rail, own level, full load | slice 0.5%, top 1.9% | slice 0.246% (VDD) and 0.251% (VSS) on main's RTL with the clock buffers kept near the straps; 0.701% and 0.691% on the RTL of round 14; top 2.25% (VDD), 1.86% (VSS) | slice-S21, slice-S20, top-S8 |
 | Static IR drop over both levels at 1.25 x full load | <= 3% | VDD 3.18% from the sign-off solutions (open); VDD 1.93%, VSS 1.64% scaled to the measured full load | `make check-ir` and `make power-reports` on slice-E9 and top-AA |
-| Power at full load, sign-off command's window, TT | (reported) | slice 36.68 mW on the RTL of round 14 and the full-load mix (slice-S20; 34.12 mW in slice-S18); top 196.11 mW (each slice at its own run's power, every SRAM at its busiest macro type's rate) | slice-S20, top-S8 |
+| Power at full load, sign-off command's window, TT | (reported) | slice 36.37 mW on main's RTL (36.68 mW in slice-S20); top 196.11 mW (each slice at its own run's power, every SRAM at its busiest macro type's rate) | slice-S21, top-S8 |
 | Power by load, TT, measured activity | (reported) | full 121.10 mW, quarter 40.48 mW, idle 8.15 mW, of which SRAM estimates 25.09, 7.61 and 2.50 mW | `make power-reports` on slice-E9 and top-AA |
 | Idle and quarter-load cell power | <= 15%, <= 40% of full | idle 5.9%, quarter 34.2% of 96.01 mW | `make check-power` on slice-E9 and top-AA |
-| Logic cells | ceilings 56,000 a slice, 30,000 for the top | slice 43,852 from synthesis on the RTL of round 14 (42,722 on the previous); top 38,591 from synthesis (35,714 logic cells) | slice-S20, top-S8 |
-| Outline | slice <= 30,000 um2, top <= 227,000 um2 | slice 29,960 um2 on the RTL of round 14, with the die capped (30,007 um2 in slice-S19, 29,848 on the previous); top 225,360 um2 | slice-S20, top-S8 |
-| Slice utilization | 52% | 55.4% on the RTL of round 14 after the tree, hold repair and ECO (7,148 um2 of cells and 9,033 um2 of macros in 29,217 um2); 55.7% on the previous | slice-S20, slice-S18 |
+| Logic cells | ceilings 56,000 a slice, 30,000 for the top | slice 44,136 from synthesis on main's RTL (43,852 on the RTL of round 14); top 38,591 from synthesis (35,714 logic cells) | slice-S21, top-S8 |
+| Outline | slice <= 30,000 um2, top <= 227,000 um2 | slice 29,959 um2 on main's RTL, with the die capped; top 225,360 um2 | slice-S21, top-S8 |
+| Slice utilization | 52% | 55.3% on main's RTL after the tree, hold repair and ECO (7,127 um2 of cells and 9,033 um2 of macros in 29,216 um2); 55.4% on the RTL of round 14 | slice-S21, slice-S20 |
 | Scan chain length | <= 500 flops | slice 16 chains, longest 494; top 28 chains, longest 448 | scan stages |
 | Scan shift through every chain | every bit | slice 16 chains, 2,048 bits; top with the slices 92 chains, 13,386 bits | `make check-scan` on slice-E9 and top-AA |
 | Flops behind clock gates | >= 90% | slice 99.9% of 7,888; top 97.1% of 12,214 | `make check-gating` on slice-E9 and top-AA |
@@ -124,10 +121,10 @@ with each change reasoned in its commit and run record; the testbench and
 its locked figures; bench, coverage and the mutant bars on main's RTL at
 both levels (`b77ce53`); synthesis through GDS at both levels from an
 empty build folder; the gate-level runs; the crossings, macros, routing and
-LVS of both levels; on the previous RTL and main's flow, every check of the slice (run
-slice-S18 on slice-E13, `SIGNOFF PASS`; earlier slice-S14 to slice-S16);
-on the RTL of round 14, every slice check that its failing bench runs
-left judgeable, apart from the IR drop (slice-S20 on slice-E15);
+LVS of both levels; on main's RTL and flow, every check of the slice (run
+slice-S21 on slice-E17, `SIGNOFF PASS`, 28 passed), the slice's IR drop
+among them; on the RTL of round 13, every check of the slice (slice-S18 on
+slice-E13, `SIGNOFF PASS`; earlier slice-S14 to slice-S16);
 the slice's build on the machine where slice-E11's ECO had stalled; the
 top's `levels` check and its TT and output setup (top-S8); the top's VSS drop; the power reports by load, the
 IR maps of each rail and level and the hand-off views on slice-E9 and
@@ -137,25 +134,16 @@ on top-AA (`runs/closure9.rst`, section 7).
 Open (each item that a check judges stands in `signoff/pending` or
 `signoff/pending_seeds` with its figure):
 
-- the slice on main's RTL: run slice-E17 had not finished when this was
-  written and has not been signed off. Its ECO's repair left setup at
-  -10.2 ps on 295 endpoints at `dout`'s drive registers: the select of
-  `dout`'s source now waits for the offered command's write bit, which
-  follows `cmd_grant` through the command queue's head (row
-  `cls_slice:slack`). Registering both candidates' write bits a cycle
-  early would leave one select on `cmd_grant`; it has not been tried.
-- the slice's IR drop on the RTL of round 14 (slice-S20): 0.701% on VDD
-  against 0.5%, at two BUFx12f clock buffers stacked at a row's end
-  beside the leaf macro. The tree stage now keeps every clock buffer
-  within 1.5 um of a VDD strap (commit `4ba69b5`), but no sign-off run has
-  judged the result.
-
 - full load at seeds 7 and 8 of the sweep: 99.47% and 99.38% in the worst
   window against 99.5% (`signoff/pending_seeds`). A slice then refuses the
   router mostly because its return buffer is full: one entry waits in the
   response queue for the response port while the next return arrives,
   and its forced drain takes the staging buffer's port from a write
   request (`runs/closure15.rst`, section 4).
+- the slice's setup margin on main's RTL is 2.1 ps at SS (slice-S21), on
+  the path from `cmd_grant` through the offered command's write bit to
+  `dout`'s source select. Registering both candidates' write bits a cycle
+  early would shorten it; it has not been tried.
 - the command arbiter's bound of 32 refusals is reached by no bench run;
   the response arbiter's is (control test).
 - from the design review, section 5: a redundant term (R33) and two stale
@@ -195,8 +183,8 @@ Open (each item that a check judges stands in `signoff/pending` or
   60 ps later than sign-off's, because no clock edge passes an ICG held
   open by SE in OpenSTA on the kit's Liberty (`doc/integration.rst`,
   section 1).
-- the slice's utilization: 55.7% against the 52% its floorplan was sized
-  for (slice-S18).
+- the slice's utilization: 55.3% against the 52% its floorplan was sized
+  for (slice-S21).
 - the flow does not repeat across machines at a fixed thread count
   (slice-E10 and slice-E11 differ), and the first stage that differs was
   not found. Slice-E13 was built from the floorplan of slice-E11 on that

@@ -31,10 +31,9 @@ this RTL, with its clock buffers kept within reach of the supply straps
 `SIGNOFF PASS cls_slice: 28 passed` (`runs/closure15.rst`, section 8).
 Setup is +2.1 ps at SS, hold +4.9 ps at FF, and the IR drop 0.246% on VDD
 against 0.5%.
-The slice was last signed off on the previous RTL: main's flow
-(commit `858dc03`) built it as run slice-E13, and sign-off run slice-S18
-gave `SIGNOFF PASS cls_slice` (28 passed; `runs/closure11.rst`,
-section 9). The top has not been built on main's RTL. Its last routed
+Before this round the slice was last signed off on the RTL of round 13
+(slice-S18 on slice-E13, `runs/closure11.rst`, section 9). The top has
+not been built on main's RTL. Its last routed
 database (top-AA, on slice-E9's views and an older RTL) gave `SIGNOFF
 OPEN spurge_cls: 24 passed; open: ir, drc, slack, clocks, electrical` in
 run top-S8. Release 1.2 (below) hands over slice-E9 and top-Y with their

@@ -7,7 +7,7 @@ write commands with responses without data on the slice's output word, and
 let the arbiters serve the fullest slice first. The mixed stream to one slice
 and the wait bound now pass at every seed, and full load passes at six seeds
 of eight. The slice was built again on the new RTL with clock buffers kept
-near the supply straps.
+near the supply straps, and passed sign-off (slice-S21).
 
 
 1. Runs
@@ -19,9 +19,11 @@ The runs of this round are listed in the table below.
 Run         What                                               Commit
 ==========  =================================================  ==========
 slice-E16   main's RTL, clock buffers within reach of the      ``4ba69b5``
-            straps, from the tree stage; stopped after its
-            global route when the new RTL was ready
+            straps, from the tree stage; its build was
+            stopped in the detailed route when the new RTL
+            was ready, but the route ran on (section 7)
 slice-E17   the new RTL, from synthesis                        ``4740033``
+slice-S21   sign-off of slice-E17                              ``a2c3fc5``
 ==========  =================================================  ==========
 
 
@@ -259,7 +261,7 @@ and ended as below. Its log is kept in ``runs/cls_slice/signoff_slice-S21.txt``.
     SIGNOFF PASS cls_slice: 28 passed; not applicable: frozen, antenna,
     rebuilt, levels, faults, record
 
-A first run at commit ``217901e`` was stopped after its slack check found
+A first run at commit ``3d3697b`` was stopped after its slack check found
 nothing failing under the row ``cls_slice:slack``, which had been written
 from the ECO's estimate. The row was removed in ``a2c3fc5``. The figures set
 against slice-S20 are given below.

@@ -47,8 +47,7 @@ module cls_round_robin #(
   // without bound behind sources of a higher level.
   logic [SOURCES-1:0][COUNT_BITS-1:0] refusals;
   logic [SOURCES-1:0]                 starved;
-  logic [SOURCES-1:0]                 at_least [1:3];
-  logic [SOURCES-1:0]                 eligible;
+  logic [SOURCES-1:0][1:0]            rank;
 
   for (genvar k = 0; k < SOURCES; k++) begin : g_level
     always_ff @(posedge clk) begin
@@ -64,19 +63,28 @@ module cls_round_robin #(
       end
     end
 
-    assign at_least[1][k] = starved[k] | (level[k] >= 2'd1);
-    assign at_least[2][k] = starved[k] | (level[k] >= 2'd2);
-    assign at_least[3][k] = starved[k] | (level[k] == 2'd3);
+    assign rank[k] = starved[k] ? 2'd3 : level[k];
   end
 
-  assign eligible = |(offered & at_least[3]) ? (offered & at_least[3])
-                  : |(offered & at_least[2]) ? (offered & at_least[2])
-                  : |(offered & at_least[1]) ? (offered & at_least[1])
-                  : offered;
+  // Bit SOURCES * k + j of beaten is set when an offer of source j would
+  // keep source k from its grant: j ranks above k, or ranks equal and is
+  // ahead of it. It depends on the levels and flops alone, so the offers
+  // still pass one AND-OR level on their way to the grant. A source is
+  // granted when no offer beats it, which is when it ranks highest among
+  // the offers and no offer of that rank is ahead of it.
+  logic [PRIORITY_BITS-1:0] beaten;
+
+  for (genvar k = 0; k < SOURCES; k++) begin : g_beaten
+    for (genvar j = 0; j < SOURCES; j++) begin : g_bit
+      // the self bit of ahead is always clear
+      assign beaten[SOURCES*k+j] = (rank[j] > rank[k])
+                                 | ((rank[j] == rank[k]) & ahead[SOURCES*k+j]);
+    end
+  end
 
   // Grant
   for (genvar k = 0; k < SOURCES; k++) begin : g_grant
-    assign grant[k] = room & eligible[k] & ~|(eligible & ahead[SOURCES*k +: SOURCES]);
+    assign grant[k] = room & offered[k] & ~|(offered & beaten[SOURCES*k +: SOURCES]);
   end
 
   // The granted source drops behind every other, and the others keep their

@@ -29,6 +29,14 @@ module spurge_cls_tb;
   localparam int PRESSURE_AHEAD_LEAST = 32;
   localparam int PRESSURE_AHEAD_MOST  = 40;
 
+  // Commands of slices at pressure 2 that leave ahead of one at pressure 0
+  // once mcmd_ready rises: the four words that the port held, then one for
+  // each of its 32 refusals, every one a cycle in which another slice is
+  // granted. A refusal count that starts at 1 or 2 gives 35 or 34, and one
+  // that never fires gives 48.
+  localparam int COMMAND_AHEAD_LEAST = 36;
+  localparam int COMMAND_AHEAD_MOST  = 36;
+
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
@@ -313,6 +321,10 @@ module spurge_cls_tb;
   int                    pressure_watch      = -1;
   int                    pressure_start      = 0;
   int                    pressure_ahead      = -1;
+  int                    command_total       = 0;
+  int                    command_watch       = -1;
+  int                    command_start       = 0;
+  int                    command_ahead       = -1;
 
   initial begin
     for (int tag = 0; tag < 256; tag++) begin
@@ -844,6 +856,12 @@ module spurge_cls_tb;
         fail($sformatf("slice %0d sent write command %0d while its response waited, at most 7 allowed",
                        slice, slice_writes[slice] - bound_start[slice]));
     end
+
+    if (want.index == command_watch) begin
+      command_ahead = command_total - command_start;
+      command_watch = -1;
+    end
+    command_total++;
 
     pending_commands.delete(match);
   endtask
@@ -2284,11 +2302,11 @@ module spurge_cls_tb;
     response_stall_percent = 20;
   endtask
 
-  // Slices 0 to 2 each hold 40 responses without data, and so report
-  // pressure 2, when the response port opens. Slice 3 holds one at pressure
-  // 0. It must wait while the others offer, and goes once its offer has
-  // been refused 32 times with room at the port.
-  task automatic pressure_order();
+  // The three slices other than the low one each hold 40 responses without
+  // data, and so report pressure 2, when the response port opens. The low
+  // slice holds one at pressure 0. It must wait while the others offer, and
+  // goes once its offer has been refused 32 times with room at the port.
+  task automatic pressure_order(int low);
     int index;
     int line;
     int found;
@@ -2299,7 +2317,9 @@ module spurge_cls_tb;
     wait_cycles(40);
     response_hold_low = 1'b1;
 
-    for (int slice = 0; slice < 3; slice++) begin
+    for (int slice = 0; slice < 4; slice++) begin
+      if (slice == low)
+        continue;
       found = 0;
       for (int page = slice; page < 48 && found < 40; page += 4)
         for (line = 32; line < 64 && found < 40; line++)
@@ -2314,7 +2334,7 @@ module spurge_cls_tb;
     wait_cycles(40);
 
     index = -1;
-    for (int page = 3; page < 48 && index < 0; page += 4)
+    for (int page = low; page < 48 && index < 0; page += 4)
       for (line = 32; line < 64 && index < 0; line++)
         if (!model.pointer[page][line].valid)
           index = page;
@@ -2329,11 +2349,83 @@ module spurge_cls_tb;
     response_hold_low = 1'b0;
     wait_quiet();
     pressure_watch = -1;
-    $display("pressure: slice 3's response left after %0d of the other slices' responses", pressure_ahead);
+    $display("pressure: slice %0d's response left after %0d of the other slices' responses", low, pressure_ahead);
     if (pressure_ahead < PRESSURE_AHEAD_LEAST || pressure_ahead > PRESSURE_AHEAD_MOST)
-      fail($sformatf("slice 3's response at pressure 0 left after %0d responses of slices at pressure 2, expected %0d to %0d",
-                     pressure_ahead, PRESSURE_AHEAD_LEAST, PRESSURE_AHEAD_MOST));
+      fail($sformatf("slice %0d's response at pressure 0 left after %0d responses of slices at pressure 2, expected %0d to %0d",
+                     low, pressure_ahead, PRESSURE_AHEAD_LEAST, PRESSURE_AHEAD_MOST));
 
+    memory_stall_percent   = 20;
+    response_stall_percent = 20;
+  endtask
+
+  // The same order at the command port. The other three slices each take 24
+  // reads of invalid lines and 16 of valid ones while both ready pins are low.
+  // That takes 40 staging slots (pressure 2) and leaves each slice more read
+  // commands than the 32 refusals need. rsp_ready stays low until the
+  // commands have left, so no slot is freed meanwhile. The low slice holds
+  // one read at pressure 0 when mcmd_ready rises.
+  task automatic command_pressure_order(int low);
+    int index;
+    int target;
+    int invalid;
+    int valid;
+
+    memory_stall_percent   = 0;
+    response_stall_percent = 0;
+    wait_quiet();
+    wait_cycles(40);
+    response_hold_low = 1'b1;
+    memory_ready_low  = 1'b1;
+
+    for (int slice = 0; slice < 4; slice++) begin
+      if (slice == low)
+        continue;
+      invalid = 0;
+      valid   = 0;
+      for (int page = slice; page < 48; page += 4)
+        for (int line = 0; line < 64; line++)
+          if (model.pointer[page][line].valid && valid < 16) begin
+            push(OP_READ, line_address(page, line), 2'd0, ST_OK);
+            valid++;
+          end else if (!model.pointer[page][line].valid && invalid < 24) begin
+            push(OP_READ, line_address(page, line), 2'd0, ST_OK);
+            invalid++;
+          end
+      if (valid < 16 || invalid < 24)
+        fail($sformatf("slice %0d has %0d valid and %0d invalid lines for the command pressure case, 16 and 24 needed",
+                       slice, valid, invalid));
+    end
+    wait_accepted();
+    wait_cycles(40);
+
+    index  = -1;
+    target = -1;
+    for (int page = low; page < 48 && index < 0; page += 4)
+      for (int line = 0; line < 64 && index < 0; line++)
+        if (model.pointer[page][line].valid) begin
+          index  = page;
+          target = line;
+        end
+    if (index < 0)
+      fail($sformatf("slice %0d has no valid line for the command pressure case", low));
+    else
+      push(OP_READ, line_address(index, target), 2'd0, ST_OK);
+    wait_accepted();
+    wait_cycles(40);
+
+    command_watch    = index;
+    command_start    = command_total;
+    command_ahead    = -1;
+    memory_ready_low = 1'b0;
+    wait_commands();
+    command_watch = -1;
+    $display("command pressure: slice %0d's read left after %0d commands of the other slices", low, command_ahead);
+    if (command_ahead < COMMAND_AHEAD_LEAST || command_ahead > COMMAND_AHEAD_MOST)
+      fail($sformatf("slice %0d's read command at pressure 0 left after %0d commands of slices at pressure 2, expected %0d to %0d",
+                     low, command_ahead, COMMAND_AHEAD_LEAST, COMMAND_AHEAD_MOST));
+
+    response_hold_low = 1'b0;
+    wait_quiet();
     memory_stall_percent   = 20;
     response_stall_percent = 20;
   endtask
@@ -2420,7 +2512,10 @@ module spurge_cls_tb;
     writes_behind_raised_response();
     write_counts_at_held_response();
     response_beside_writes();
-    pressure_order();
+    for (int low = 0; low < 4; low++) begin
+      pressure_order(low);
+      command_pressure_order(low);
+    end
 
     // window write under traffic that misses both windows
     new_window = window ^ 22'h1111;

@@ -423,18 +423,27 @@ cover the rule, or says that none does.
 |                            | slice reports its pressure, 0 to 3 as its free staging     | at pressure 0 behind |
 |                            | slots fall below 48, 32 and 16, and only the offers at the | three at pressure 2  |
 |                            | highest pressure present compete, the one served least     | leaves after 32      |
-|                            | recently first. A source refused 32 times in cycles with   | refusals),           |
-|                            | room at the port since its last grant counts as pressure   | ``workload`` (the    |
-|                            | 3, as the router always does. None is lost while           | 600-cycle bound at   |
-|                            | ``rsp_ready`` is low. The router stops accepting requests  | full load and for    |
-|                            | before its own queue could overflow. At full load          | reads alone)         |
-|                            | (Spurge-CLS Specification, section 10.1) with both ready   |                      |
+|                            | recently first. A source refused 32 times in cycles with   | refusals, each slice |
+|                            | room at the port since its last grant counts as pressure   | in turn),            |
+|                            | 3, as the router always does. None is lost while           | ``workload`` (the    |
+|                            | ``rsp_ready`` is low. The router stops accepting requests  | 600-cycle bound at   |
+|                            | before its own queue could overflow. At full load          | full load and for    |
+|                            | (Spurge-CLS Specification, section 10.1) with both ready   | reads alone)         |
 |                            | pins high and reads returned within 59 cycles, every       |                      |
 |                            | response leaves within 600 cycles of its acceptance        |                      |
 +----------------------------+------------------------------------------------------------+----------------------+
-| Memory command port        | The four slices take turns as at the response port.        | every test, with     |
-|                            | Within a slice, commands leave in the order formed, and    | ``mcmd_ready`` held  |
-|                            | across slices the order is free                            | low in ``remap`` and |
+| Memory command port        | The four slices take turns as at the response port. Within | ``control`` (a       |
+|                            | a slice, commands leave in the order formed, and across    | slice's command at   |
+|                            | slices the order is free                                   | pressure 0 behind    |
+|                            |                                                            | three slices at      |
+|                            |                                                            | pressure 2 leaves    |
+|                            |                                                            | after exactly 36     |
+|                            |                                                            | commands of theirs,  |
+|                            |                                                            | each slice in turn), |
+|                            |                                                            | every other test,    |
+|                            |                                                            | with ``mcmd_ready``  |
+|                            |                                                            | held low in          |
+|                            |                                                            | ``remap`` and        |
 |                            |                                                            | ``cases``            |
 |                            |                                                            | (``region_move``)    |
 +----------------------------+------------------------------------------------------------+----------------------+

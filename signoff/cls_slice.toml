@@ -156,5 +156,5 @@ from_ns  = "window_start_ns"
 to_ns    = "window_end_ns"
 
 [power.macro_mw]
-fakeram_256x128 = 0.655  # 8 instances, highest rate 0.1915 a cycle
-fakeram7_64x256 = 1.728  # 16 instances, highest rate 0.4787 a cycle
+fakeram_256x128 = 0.656  # 8 instances, highest rate 0.1916 a cycle
+fakeram7_64x256 = 1.740  # 16 instances, highest rate 0.4824 a cycle

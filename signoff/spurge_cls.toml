@@ -52,7 +52,7 @@ from_ns  = "window_start_ns"
 to_ns    = "window_end_ns"
 
 [power.macro_mw]
-fakeram7_256x34 = 1.985  # 1 instance, highest rate 0.9921 a cycle
+fakeram7_256x34 = 1.993  # 1 instances, highest rate 0.9964 a cycle
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -390,18 +390,20 @@ duplicated or misrouted word. Its findings are listed in the table below.
 |       | counts in the specification   |            |                               |                     |
 |       | were those of the earlier RTL |            |                               |                     |
 +-------+-------------------------------+------------+-------------------------------+---------------------+
-| R35   | The arbiters' grant now       | high       | Open. The levels and starved  | top timing          |
-|       | passes the level select ahead |            | flags depend only on          |                     |
-|       | of the round robin: unsized   |            | registers, so the masks can   |                     |
-|       | and without wires, request to |            | be formed a cycle early,      |                     |
-|       | grant grew from 4 to 6 gates  |            | leaving one select level. The |                     |
-|       | (226 to 374 ps) with five     |            | top has not been built on     |                     |
-|       | sources and from 4 to 7 (176  |            | this RTL                      |                     |
-|       | to 487 ps) with four, at SS.  |            |                               |                     |
-|       | The grant paths already       |            |                               |                     |
-|       | missed in top-L and top-P     |            |                               |                     |
+| R35   | The arbiters' grant now       | high       | Fixed in ``01975a0``. Whether | top timing          |
+|       | passes the level select ahead |            | one offer keeps another from  |                     |
+|       | of the round robin: unsized   |            | its grant is formed beside    |                     |
+|       | and without wires, request to |            | the offers from the levels,   |                     |
+|       | grant grew from 4 to 6 gates  |            | counters and priority flops,  |                     |
+|       | (226 to 374 ps) with five     |            | which leaves one AND-OR level |                     |
+|       | sources and from 4 to 7 (176  |            | from offer to grant. Yosys    |                     |
+|       | to 487 ps) with four, at SS.  |            | proves the module equivalent  |                     |
+|       | The grant paths already       |            | to the reviewed one at 4 and  |                     |
+|       | missed in top-L and top-P     |            | 5 sources. The top's routed   |                     |
+|       |                               |            | timing of it is open          |                     |
 +-------+-------------------------------+------------+-------------------------------+---------------------+
 
 The review did not cover synthesis, placement or timing of either level with
-the change, gate-level runs, mutants, coverage, scan, power or IR, and no
-directed test reaches the 32-refusal bound.
+the change, gate-level runs, mutants, coverage, scan, power or IR. No
+directed test reached the 32-refusal bound then. The control run now has one
+at each port, for each slice in turn.

@@ -136,6 +136,10 @@ slice-E17   cls_slice    drt         \-       \-           \-       \-          
 slice-E17   cls_slice    eco         -13.6    -31.2        +9.9     \-          0       \-      ``closure15.rst``
 slice-E17   cls_slice    final       +5.8     0            +2.9     \-          \-      \-      ``closure15.rst``
 slice-S21   cls_slice    sign-off    +2.1     0            +4.9     \-          0       7,127   ``closure15.rst``
+top-Q       spurge_cls   placement   -30.5    \-           \-       \-          \-      \-      ``closure16.rst``
+top-Q       spurge_cls   cts         -169.1   -133,009     +7.1     \-          \-      \-      ``closure16.rst``
+top-Q       spurge_cls   grt         -125.0   -88,894      -13.7    0           \-      \-      ``closure16.rst``
+slice-S22   cls_slice    sign-off    +2.1     0            +4.9     \-          0       7,127   ``closure16.rst``
 ==========  ===========  ==========  =======  ===========  =======  ==========  ======  ======  ========================
 
 The top's placement hold figure uses ideal clocks. Slice design areas after
@@ -261,3 +265,10 @@ with no repair at the global route, on views of the placed slice of the
 previous RTL; its global route row is its only route, and its slack
 reflects views without the slice's tree (round 13 record,
 ``closure13.rst``).
+
+Top-Q is main's top flow from synthesis on slice-E17's views, at commit
+``01975a0``. Its placement row is after the stage's repair with ideal
+clocks, and its global route row is the first route, before repair; the
+stage was stopped in its hold repair (round 16 record, ``closure16.rst``).
+Slice-S22 is slice-E17's sign-off again, with the bench and SRAM rates of
+commit ``273ae7c``.

@@ -14,7 +14,7 @@ cls_slice,excepted_endpoints,0
 cls_slice,exceptions,2
 cls_slice,hold_slack_ns,0.004942
 cls_slice,period_ns,1.176
-cls_slice,power_mw,36.3685
+cls_slice,power_mw,36.4185
 cls_slice,setup_slack_ns,0.002123
 cls_slice,synth_cells,44136
 cls_slice,timed_endpoints,36760

@@ -2382,8 +2382,8 @@ module spurge_cls_tb;
         continue;
       invalid = 0;
       valid   = 0;
-      for (int page = slice; page < 48; page += 4)
-        for (int line = 0; line < 64; line++)
+      for (int page = slice; page < 48 && (valid < 16 || invalid < 24); page += 4)
+        for (int line = 0; line < 64 && (valid < 16 || invalid < 24); line++)
           if (model.pointer[page][line].valid && valid < 16) begin
             push(OP_READ, line_address(page, line), 2'd0, ST_OK);
             valid++;

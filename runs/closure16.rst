@@ -88,6 +88,15 @@ command arbiter, bit 0 of the count stuck at 1                 mcmd    35
 command arbiter, a count that never steps up                   mcmd    48
 =============================================================  ======  ======
 
+Verilator unrolled the new case's constant-bound search loops for each of
+the four low slices, and the bench's generated C++ grew from 9.6 to 49.1 MB.
+The sign-off command's own build of the bench was not slowed much, but the
+seed sweep's build at ``-Os`` was still compiling after 33 minutes in a
+clean-clone run of the test command at ``ae14374``, which was stopped.
+Commit ``da62bbc`` ends the loops once both counts are met, after which they
+pushed nothing, so the requests are the same, and the generated C++ is
+9.8 MB again.
+
 The sign-off command's RTL checks of the top at ``24a2ae8``
 (``--only lock,design,bench,mutants,coverage``) passed: 16 bench items,
 1,072 of 1,081 lines (99.17%) and 491 of 499 branches (98.40%), and mutants

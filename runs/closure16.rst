@@ -19,6 +19,8 @@ Run         What                                               Commit
 ==========  =================================================  ==========
 top-Q       the top from synthesis on the views of slice-E17,   ``01975a0``
             stopped in its global route stage's hold repair
+top-QR      the global route stage again from top-Q's tree      ``2dd918c``
+            database, repairs on the placement estimate
 slice-S22   sign-off of slice-E17 with the new bench and SRAM   ``273ae7c``
             rates
 ==========  =================================================  ==========
@@ -146,6 +148,19 @@ run was stopped. Top-Q has no global route database. The congestion of its
 first route is that of top-N: 38.7% of M2's tracks, 36.1% of M4's and 39.9%
 of M6's in use, against 27.8% of M3's, 15.2% of M5's and 7.1% of M7's.
 
+A trial of the stage (top-QR) then ran from top-Q's tree database with the
+slew and hold repairs on the placement estimate, so that the router would
+route the changed nets once at the end. Its first route repeated top-Q's
+to the figure (140.7 minutes, setup -125.0 ps, hold -13.7 ps). The slew
+repair found 20 violations on the placement estimate, against 209 on the
+route's, and took a minute. The hold repair found 11,407 endpoints within
+its margin (worst +7.1 ps on that estimate) and ended after 9 minutes with
+2,357 buffers and the worst at +16.6 ps, short of the margin but above 0.
+The stage's script (``flow/spurge_cls/grt.tcl``) now runs in this order
+and writes the first route's database before it repairs. The incremental
+route of the changed nets had not ended 22 minutes after the hold repair,
+when this record was written, so the trial has no figures after repair.
+
 The worst paths after the tree and the first route start at input ports
 (``rsp_ready``, ``req_valid``, ``mcmd_ready``) and end at port registers or
 at the enables of their clock gates. Their budgets count from the mean clock
@@ -194,11 +209,9 @@ Gate-level runs                         24 of 24
   of eight entries (section 3) waits for the next build of the slice,
   with R33 and R34 of the design review.
 - The slice's setup margin is 2.1 ps at SS, at ``dout``'s source select.
-- The top's global route stage does not finish: its hold repair stalls in
-  the global router. A trial of the same stage from top-Q's tree database
-  with the repairs on the placement estimate, so that the router runs
-  once for the changed nets at the end, was started at the end of the
-  round and has no result in this record.
+- The top's global route stage with its repairs on the placement estimate
+  (section 5) has not yet ended its incremental route, and the top has no
+  global route database on main's RTL.
 - The top has not been routed in detail or signed off on main's RTL, and
   the own checks over both levels and the power reports by load have not
   been made on it. Top-S8 stays the top's last sign-off.

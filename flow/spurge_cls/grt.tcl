@@ -30,6 +30,7 @@ proc report_time {step} {
 global_route -congestion_iterations 30 -verbose -resistance_aware \
   -congestion_report_file $build_dir/reports/congestion_grt.rpt
 report_time "first route"
+write_db $build_dir/grt_route.odb
 estimate_parasitics -global_routing
 
 report_worst_slack -max -digits 1
@@ -44,29 +45,23 @@ report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -forma
 # Repair
 # ----------------------------------------------------------------------------
 
-# Slew and capacitance are repaired again on the routed estimate, because
-# the band under the slices routed longer than placement assumed (0.89 ns of
-# slew on its long-wire repeaters). On the trial of the re-pipelined top
-# (views of the placed slice) repair_design found 1,106 slew violations and
-# mended them all in about 25 minutes. A limit of 100 um on wire length here
-# kept repair_design working for more than 105 minutes on one thread
-# without a result (run top-X), so the repair keeps the resizer's own
-# length.
-#
-# Slew and hold are repaired in one round on the first route's estimate,
-# and the changed nets are then routed once, incrementally and by
-# resistance (global_route sets that choice afresh on each call). The
-# stage had two rounds, each with its own incremental route; in trial
-# top-L the first of them took about 80 minutes (round 10 record,
-# section 5). Setup is not repaired here: in top-N, repair_timing -setup
-# on this estimate reported no pass beyond its first in about 25 minutes
-# on 1,146 endpoints, because each move has the global router route the
-# changed nets again (a stack read there stood in FastRoute's maze route,
-# called from the resizer's parasitics update), and trial top-L's setup
-# repair at this stage had stalled the same way. The tree stage repairs
-# setup on the placement estimate. Hold is repaired last, with a margin
-# of 25 ps: top-AA, repaired with 5 ps, missed hold by 17.2 ps at SS and
-# 14.3 ps at FF at sign-off (top-S8).
+# Slew, capacitance and hold are repaired in one round on the placement
+# estimate, and the changed nets are then routed once, incrementally and
+# by resistance (global_route sets that choice afresh on each call). With
+# the first route as the source of parasitics, each resizer move routed its
+# nets again by FastRoute's maze route on the crowded horizontal layers:
+# the setup repair of top-N made no pass beyond its first in 25 minutes,
+# and the hold repair none in 64 minutes in top-N and 63 in top-Q. On
+# top-Q's tree database the slew repair then took a minute and the hold
+# repair nine. Placement once underestimated the long wires in the band
+# under the slices (0.89 ns of slew on their repeaters), so slew is
+# reported again on the routed estimate at the end of the stage. A limit of 100 um on wire length
+# kept repair_design working for more than 105 minutes without a result
+# (run top-X), so the repair keeps the resizer's own length. Setup is
+# repaired in the tree stage. Hold takes a margin of 25 ps: top-AA,
+# repaired with 5 ps, missed hold by 17.2 ps at SS and 14.3 ps at FF at
+# sign-off (top-S8).
+estimate_parasitics -placement
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
 detailed_placement

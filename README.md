@@ -223,9 +223,12 @@ Open (each item that a check judges stands in `signoff/pending` or
   (`runs/closure12.rst`, sections 3 and 5). On main's RTL top-Q's first
   route took 139 minutes, and its hold repair (10,988 endpoints) stalled
   the same way, with no pass beyond its first in 63 minutes
-  (`runs/closure16.rst`, section 5). A trial that repairs on the placement
-  estimate, so that the router runs once for the changed nets, has no
-  result yet.
+  (`runs/closure16.rst`, section 5). With the repairs on the placement
+  estimate (trial top-QR) the slew repair took a minute and the hold
+  repair nine (2,357 buffers), and the stage's script now runs that way.
+  The incremental route of the changed nets had not ended 22 minutes
+  later, when the record was written, so the stage is still not known to
+  finish.
 - the top's detailed route and ECO keep V1 cuts 23 nm apart
   (`flow/common/v1_spacing.tcl`), against the V1.S.2 markers whose cause
   round 10 traced. The slice's route and ECO keep them too since slice-E15

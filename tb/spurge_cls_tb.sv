@@ -188,7 +188,7 @@ module spurge_cls_tb;
 
   typedef enum int {
     GEN_WORKLOAD, GEN_RANDOM, GEN_MISS, GEN_ALLOC, GEN_SLICE_WRITE, GEN_SLICE_READ, GEN_SLICE_MIXED,
-    GEN_SWEEP_READ, GEN_FULL_LOAD, GEN_FULL_READ
+    GEN_SLICE_RANDOM_ORDER, GEN_SWEEP_READ, GEN_FULL_LOAD, GEN_FULL_READ
   } generator_t;
 
   typedef struct {
@@ -544,6 +544,16 @@ module spurge_cls_tb;
         index         = 4 * ((generate_count - 1) % 16) + stream_slice;
         line          = $urandom_range(15);
         entry.opcode  = ((generate_count - 1) % 2 == 0) ? OP_READ : OP_WRITE;
+        if (entry.opcode == OP_WRITE)
+          entry.size  = changed_class(index, line, 2);
+        entry.address = line_address(index, line);
+      end
+
+      // the same requests in random order, each line of the 16 pages in turn
+      GEN_SLICE_RANDOM_ORDER: begin
+        index         = 4 * ((generate_count - 1) % 16) + stream_slice;
+        line          = ((generate_count - 1) / 16) % 16;
+        entry.opcode  = ($urandom_range(1) == 0) ? OP_READ : OP_WRITE;
         if (entry.opcode == OP_WRITE)
           entry.size  = changed_class(index, line, 2);
         entry.address = line_address(index, line);
@@ -1495,6 +1505,7 @@ module spurge_cls_tb;
     real    write_mean;
     real    read_mean;
     real    mixed_mean;
+    real    random_order_mean;
     real    worst_mean;
     longint page_worst;
 
@@ -1594,15 +1605,43 @@ module spurge_cls_tb;
         mixed_mean = slice_mean;
     end
 
+    // each slice in turn, the same requests with reads and writes in random order
+    random_order_mean = 0.0;
+    for (int slice = 0; slice < 4; slice++) begin
+      real slice_mean;
+
+      // The page loop starts at the slice so that Verilator keeps it rolled.
+      stream_slice = slice;
+      for (int index = slice; index < 64; index += 4)
+        for (int line = 0; line < 16; line++) begin
+          push(OP_WRITE, line_address(index, line), 2'd0, ST_OK);
+          line_class[index][line] = 0;
+        end
+      wait_quiet();
+      memory_latency_min = 15;
+      memory_latency_max = 34;
+      stream_interval(GEN_SLICE_RANDOM_ORDER, 1050, 50, slice_mean);
+      memory_latency_min = 10;
+      memory_latency_max = 60;
+      $display("slice %0d: random-order stream %0.3f cycles", slice, slice_mean);
+      if (slice_mean > random_order_mean)
+        random_order_mean = slice_mean;
+    end
+
     worst_mean = (write_mean > read_mean) ? write_mean : read_mean;
     if (mixed_mean > worst_mean)
       worst_mean = mixed_mean;
-    $display("slice stream: allocating writes %0.3f, reads %0.3f, mixed %0.3f cycles over %0d requests",
-             write_mean, read_mean, mixed_mean, accept_log.size() - 50);
+    if (random_order_mean > worst_mean)
+      worst_mean = random_order_mean;
+    $display("slice stream: allocating writes %0.3f, reads %0.3f, mixed %0.3f, random order %0.3f cycles over %0d requests",
+             write_mean, read_mean, mixed_mean, random_order_mean, accept_log.size() - 50);
     $display("FIGURE slice_interval_cycles %0.3f", worst_mean);
     if (mixed_mean > 2.01)
       fail($sformatf("a slice took a mixed stream of reads and class-changing writes at one request every %0.3f cycles, above 2.01",
                      mixed_mean));
+    if (random_order_mean > 2.01)
+      fail($sformatf("a slice took a random-order stream of reads and class-changing writes at one request every %0.3f cycles, above 2.01",
+                     random_order_mean));
 
     directory_under_load();
     end_checks();

@@ -306,7 +306,7 @@ module cls_output_stage
 
   // A read command carries no data, so it may be offered together with a
   // response and dout then carries the response. A write command needs dout
-  // for itself and is never offered together with a response.
+  // for itself and is offered only beside a response without data.
   command_entry_t [1:0]  command_queue;
   response_entry_t [1:0] response_queue;
   command_entry_t        command_new;
@@ -385,11 +385,8 @@ module cls_output_stage
 
   assign command_ready  = command_valid & (~command_write | head_fetched);
   // A return enters the response queue whenever the queue has room, so that
-  // its data go out without a staging write and read. In the stream of
-  // reads and class-changing writes to one slice, 337 of 352 read responses
-  // went through the staging buffer when a return entered only an empty
-  // queue, and its one port then set the slice's interval (2.2 cycles).
-  assign return_ready   = (|return_present) & ((response_count != 2'd2) | rsp_grant);
+  // its data go out without a staging write and read.
+  assign return_ready   = (|return_present) & (response_count != 2'd2);
   assign response_ready = (|(stage_has & ~stage_command)) | return_ready | zero_valid;
 
   assign push_command  = (command_count != 2'd2) & command_ready;
@@ -831,11 +828,40 @@ module cls_output_stage
   // Status
   // ==========================================================================
 
+  // The response port counts as contended for 15 cycles after a refused
+  // response offer, and only then does a busy response queue send returns
+  // to the staging buffer early. A slice alone at the port keeps its returns
+  // for the direct path, because a staged return costs the staging port a
+  // write and a read that a run of writes needs.
+  logic       refusal_clk;
+  logic [3:0] refusal_age;
+  logic       response_contended;
+
+  assign response_contended = refusal_age != 4'd15;
+
+  cls_clock_gate u_refusal_gate (
+    .clk         (clk),
+    .enable      (rsp_offer_last | response_contended | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (refusal_clk)
+  );
+
+  always_ff @(posedge refusal_clk) begin
+    if (!rst_n) begin
+      refusal_age <= 4'd15;
+    end else if (rsp_offer_last & ~rsp_grant) begin
+      refusal_age <= 4'd0;
+    end else if (response_contended) begin
+      refusal_age <= refusal_age + 4'd1;
+    end
+  end
+
   // A lone response offered in the previous cycle is counted as leaving, so
   // that returns behind it keep the direct path. The choice uses registers
   // only, because it comes before staging reads.
   assign command_pending = (|stage_command) | (command_count != 2'd0);
-  assign response_busy   = (response_count == 2'd2) | ((response_count == 2'd1) & ~rsp_offer_last);
+  assign response_busy   = ((response_count == 2'd2) | ((response_count == 2'd1) & ~rsp_offer_last))
+                         & response_contended;
 
   assign pending = (command_count != 2'd0) | (response_count != 2'd0)
                  | (stage_state[0] != STAGE_FREE) | (stage_state[1] != STAGE_FREE)

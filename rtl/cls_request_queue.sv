@@ -1,6 +1,6 @@
 // ============================================================================
 // cls_request_queue.sv
-// Slice input register and four-entry request queue
+// Slice input register and eight-entry request queue
 // ============================================================================
 
 module cls_request_queue
@@ -49,7 +49,10 @@ module cls_request_queue
   output logic                 pending
 );
 
-  localparam int DEPTH = 4;
+  // Eight entries let the slice take a run of requests while its head waits
+  // for a command credit, a page hazard or a return-buffer drain, so that
+  // the router is not held behind it.
+  localparam int DEPTH = 8;
 
   typedef struct packed {
     logic [1:0]           opcode;
@@ -107,10 +110,10 @@ module cls_request_queue
   logic [1:0] opcode_next;
   logic       push;
   logic       pop;
-  logic [2:0] count;
-  logic [2:0] count_next;
-  logic [1:0] read_pointer;
-  logic [1:0] write_pointer;
+  logic [3:0] count;
+  logic [3:0] count_next;
+  logic [2:0] read_pointer;
+  logic [2:0] write_pointer;
   entry_t     entries [DEPTH];
   entry_t     input_entry;
 
@@ -119,7 +122,7 @@ module cls_request_queue
 
   // a staging write yields to a full return buffer
   assign input_can = input_valid & (input_init | slot_valid) & (~input_write | ~return_full);
-  assign input_go  = input_can & (count != 3'(DEPTH));
+  assign input_go  = input_can & (count != 4'(DEPTH));
 
   assign slot_offer  = input_valid;
   assign slot_take   = input_go & ~input_init;
@@ -142,13 +145,13 @@ module cls_request_queue
   logic queue_clk;
   logic control_clk;
 
-  assign pop  = head_issue & (count != 3'd0);
-  assign push = input_go & ~(head_issue & (count == 3'd0));
+  assign pop  = head_issue & (count != 4'd0);
+  assign push = input_go & ~(head_issue & (count == 4'd0));
 
   entry_t head_entry;
 
-  assign head_entry  = (count != 3'd0) ? entries[read_pointer] : input_entry;
-  assign head_valid  = (count != 3'd0) | input_can;
+  assign head_entry  = (count != 4'd0) ? entries[read_pointer] : input_entry;
+  assign head_valid  = (count != 4'd0) | input_can;
   assign head_opcode = head_entry.opcode;
   assign head_page   = head_entry.page;
   assign head_line   = head_entry.line;
@@ -173,11 +176,11 @@ module cls_request_queue
   // Control
   // ==========================================================================
 
-  assign count_next = count + 3'(push) - 3'(pop);
+  assign count_next = count + 4'(push) - 4'(pop);
 
   cls_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (input_valid | transfer | (count != 3'd0) | ~rst_n),
+    .enable      (input_valid | transfer | (count != 4'd0) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
@@ -185,14 +188,14 @@ module cls_request_queue
   always_ff @(posedge control_clk) begin
     if (!rst_n) begin
       input_valid   <= 1'b0;
-      count         <= 3'd0;
-      read_pointer  <= 2'd0;
-      write_pointer <= 2'd0;
+      count         <= 4'd0;
+      read_pointer  <= 3'd0;
+      write_pointer <= 3'd0;
     end else begin
       input_valid   <= input_valid_next;
       count         <= count_next;
-      read_pointer  <= read_pointer + 2'(pop);
-      write_pointer <= write_pointer + 2'(push);
+      read_pointer  <= read_pointer + 3'(pop);
+      write_pointer <= write_pointer + 3'(push);
     end
   end
 
@@ -203,7 +206,7 @@ module cls_request_queue
   assign opcode_next      = transfer ? in_opcode : input_opcode;
   assign leaves_next      = ((opcode_next == OP_INIT) | slot_valid_next)
                           & ((opcode_next != OP_WRITE) | ~return_full_next)
-                          & (count_next != 3'(DEPTH));
+                          & (count_next != 4'(DEPTH));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -213,6 +216,6 @@ module cls_request_queue
     end
   end
 
-  assign pending = input_valid | (count != 3'd0);
+  assign pending = input_valid | (count != 4'd0);
 
 endmodule

@@ -55,7 +55,6 @@ module cls_return_buffer
 
   state_t     state  [2];
   logic [1:0] queued;
-  logic [1:0] aged;
   logic [1:0] is_new;
   logic [1:0] is_ready;
   logic [1:0] forced_drain;
@@ -122,15 +121,15 @@ module cls_return_buffer
     end
   end
 
-  // An entry goes to the staging buffer, when no request writes it, once it
-  // has waited a cycle without a place in the output stage, or at once when
-  // the response queue is busy and a direct response would hold the entry.
-  // This comes before staging reads, so the choice uses registered state
-  // only. A new entry is written only if its check passes.
+  // An entry waits here for a place in the response queue. It goes to the
+  // staging buffer early, when no request writes it, only while the output
+  // stage reports its response queue busy at a contended port. This comes
+  // before staging reads, so the choice uses registered state only. A new
+  // entry is written only if its check passes.
   logic [1:0] spare;
   logic [1:0] spare_want;
 
-  assign spare_want = ~queued & ((is_ready & (aged | {2{response_busy}})) | (is_new & {2{response_busy}}));
+  assign spare_want = ~queued & (is_ready | is_new) & {2{response_busy}};
 
   always_comb begin
     spare = 2'b00;
@@ -227,7 +226,6 @@ module cls_return_buffer
       state[0] <= EMPTY;
       state[1] <= EMPTY;
       queued   <= 2'b00;
-      aged     <= 2'b00;
       dropped  <= 1'b0;
     end else begin
       for (int i = 0; i < 2; i++) begin
@@ -239,7 +237,6 @@ module cls_return_buffer
           state[i] <= READY;
         end
         queued[i] <= (queued[i] | queue[i]) & ~release_entry[i];
-        aged[i]   <= is_ready[i] & ~queued[i] & ~queue[i] & ~leaving[i];
       end
       dropped <= check_valid & ~check_ok;
     end

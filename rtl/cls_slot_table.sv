@@ -179,8 +179,7 @@ module cls_slot_table
   // ==========================================================================
 
   // Each search leaves out the slot it offers now, whether or not that slot
-  // is taken this cycle, to keep the handshake off the search path. A slot
-  // passed over comes up again a cycle later.
+  // is taken this cycle, to keep the handshake off the search path.
   logic [SLOTS-1:0]   free_offered;
   logic [SLOTS-1:0]   zero_offered;
   logic [SLOTS-1:0]   staged_offered;

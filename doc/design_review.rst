@@ -28,7 +28,7 @@ The findings of the first review are listed in the table below.
 |     | hazard behind an       |          | data goes into the     |                              |
 |     | allocating write of    |          | staging buffer in S0   |                              |
 |     | the same line met a    |          | and its control fields |                              |
-|     | return three cycles    |          | wait in a four-entry   |                              |
+|     | return three cycles    |          | wait in an eight-entry |                              |
 |     | later, which has no    |          | queue, so the input    |                              |
 |     | ready. One of them was |          | register frees every   |                              |
 |     | overwritten, so a      |          | cycle                  |                              |
@@ -370,10 +370,10 @@ duplicated or misrouted word. Its findings are listed in the table below.
 |       | response without data is      |            |                               |                     |
 |       | offered beside the first six  |            |                               |                     |
 +-------+-------------------------------+------------+-------------------------------+---------------------+
-| R33   | The ``rsp_grant`` term in     | low        | Open. The term and comment    | none                |
-|       | ``return_ready`` of the       |            | stay in the RTL that          |                     |
-|       | output stage changes no       |            | slice-E17 laid out, and go at |                     |
-|       | output, since nothing is      |            | the next slice build          |                     |
+| R33   | The ``rsp_grant`` term in     | low        | Fixed in ``93afb92``: the     | none                |
+|       | ``return_ready`` of the       |            | term and the comment are gone |                     |
+|       | output stage changes no       |            |                               |                     |
+|       | output, since nothing is      |            |                               |                     |
 |       | pushed into a full response   |            |                               |                     |
 |       | queue, and its comment        |            |                               |                     |
 |       | implies that a return can     |            |                               |                     |
@@ -381,8 +381,8 @@ duplicated or misrouted word. Its findings are listed in the table below.
 +-------+-------------------------------+------------+-------------------------------+---------------------+
 | R34   | Two comments state the        | low        | Counts updated from           | none                |
 |       | earlier rules: the output     |            | slice-E17's floorplan and     |                     |
-|       | stage says that a write       |            | scan stages. The comments are |                     |
-|       | command is never offered      |            | open with R33                 |                     |
+|       | stage says that a write       |            | scan stages. Both comments    |                     |
+|       | command is never offered      |            | restated in ``93afb92``       |                     |
 |       | beside a response, and the    |            |                               |                     |
 |       | slot table that a slot passed |            |                               |                     |
 |       | over comes up a cycle later.  |            |                               |                     |

@@ -272,7 +272,7 @@ stages are listed in the table below.
 | Stage    | Work                                                                       |
 +==========+============================================================================+
 | S0       | Input register. A free staging slot is taken and write data is written     |
-|          | into it. The control fields enter a four-entry request queue, which is     |
+|          | into it. The control fields enter an eight-entry request queue, which is   |
 |          | bypassed when empty                                                        |
 +----------+----------------------------------------------------------------------------+
 | S1       | Queue head. Line and page hazard checks, pointer bank read (lookups in     |
@@ -290,13 +290,17 @@ stages are listed in the table below.
 +----------+----------------------------------------------------------------------------+
 
 Read returns enter through their own input (``ret_valid``, ``ret_slot``,
-``ret_data``) into a two-entry return buffer. The buffer writes the staging
-buffer in a cycle in which no request writes it, and takes priority when it is
-full, so a return is never lost. A return enters the response queue whenever
-the queue has room, and its data then go straight to the aligner without using
-the staging buffer. The slice refuses
-requests when its request queue is full, when it has no free staging slot, or
-when its return buffer could not take another return.
+``ret_data``) into a two-entry return buffer. A return enters the response
+queue whenever the queue has room, and its data then go straight to the aligner
+without using the staging buffer. Otherwise it waits in the buffer. A full
+buffer writes one entry into the staging buffer at once, ahead of request data,
+so a return is never lost. An entry is also written there early, in a cycle in
+which no request writes the staging buffer, while the response queue is busy
+and the port is contended, that is within 15 cycles of a refused response offer
+of the slice. A slice alone at the response port thus keeps the staging buffer's
+single port for request data and write commands. The slice refuses requests
+when its request queue is full, when it has no free staging slot, or when its
+return buffer could not take another return.
 
 The output stage holds one word for ``dout``. A request line (``cmd_req`` or
 ``rsp_req``) raised in a cycle offers a word, and the slice loads that word into
@@ -494,20 +498,15 @@ cycles in the streams to one slice.
 |                           | acceptance interval                            |         |
 +---------------------------+------------------------------------------------+---------+
 | ``slice_interval_cycles`` | Streams to one slice of allocating writes, of  | <= 2.01 |
-|                           | reads, and of reads alternating with writes    |         |
-|                           | that change the line's class, worst mean       |         |
-|                           | acceptance interval                            |         |
+|                           | reads, and of reads and writes that change the |         |
+|                           | line's class, both alternating and in random   |         |
+|                           | order, worst mean acceptance interval          |         |
 +---------------------------+------------------------------------------------+---------+
 | ``response_wait_cycles``  | Full load and reads alone at one a cycle,      | <= 600  |
 |                           | longest time from acceptance to response       |         |
 +---------------------------+------------------------------------------------+---------+
 
-The design meets every goal but one at every seed of the bench. At full load
-the worst window's rate misses 99.5% at some seeds (99.38% at worst, 99.61% at
-best, over seeds 1 to 8). A slice refuses the router then mostly because its
-return buffer is full: one entry waits in the response queue for the response
-port while the next return arrives, and the forced drain of that return takes
-the staging buffer's port from a write request.
+The design meets every goal at seeds 1 to 8 of the bench.
 
 5.3 Macro use
 -------------

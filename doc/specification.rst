@@ -709,10 +709,10 @@ allotted as the table below shows.
 +--------------------+---------+------------------------+-----------------------+
 | Level              | Chains  | Top scan bits          | Capacity at 500 flops |
 +====================+=========+========================+=======================+
-| ``u_slice0`` to    | 16 each | ``[16k+15:16k]`` for   | 8,000 flops a slice   |
+| ``u_slice0`` to    | 17 each | ``[17k+16:17k]`` for   | 8,500 flops a slice   |
 | ``u_slice3``       |         | slice k                |                       |
 +--------------------+---------+------------------------+-----------------------+
-| Top                | 28      | ``[91:64]``            | 14,000 flops          |
+| Top                | 28      | ``[95:68]``            | 14,000 flops          |
 +--------------------+---------+------------------------+-----------------------+
 
 As stitched, each slice has 7,900 scan flops in 15 chains of 494 and one of

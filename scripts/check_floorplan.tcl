@@ -40,14 +40,14 @@ set targets {
     pin_layers      {M3 M5}
     macro_halo      2.0
     chain_length    500
-    chains          16
+    chains          17
   }
   spurge_cls {
     top_layer       M7
     pin_layers      {M4 M5 M6 M7}
     macro_halo      2.0
     chain_length    500
-    chains          92
+    chains          96
     channel         12.0
   }
 }

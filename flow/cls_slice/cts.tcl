@@ -88,7 +88,8 @@ puts "clock gates: $upsized copies of five to eight sinks upsized to ICGx3"
 # most SI nets joined flops of two copies. In run slice-E11, 2,777 of the
 # 4,660 endpoints within the ECO's hold margin were SI pins, and hold buffers
 # were 5,828 of the routed slice's 53,033 cells.
-lassign [order_scan_chains_by_clock 16 10.0] lengths joined removed
+set scan_ports [lsearch -all -glob [lmap term [$block getBTerms] {$term getName}] {scan_in\[*}]
+lassign [order_scan_chains_by_clock [llength $scan_ports] 10.0] lengths joined removed
 puts "scan chains by clock: $lengths, $joined links within one clock net, $removed buffers removed"
 
 # With both corners loaded the builder picks a dummy load from the fast

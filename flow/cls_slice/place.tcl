@@ -44,7 +44,8 @@ odb::dbBlockage_destroy $pin_band
 # Scan chains
 # ----------------------------------------------------------------------------
 
-set lengths [stitch_scan_chains 16 500 10.0]
+set scan_ports [lsearch -all -glob [lmap term [[ord::get_db_block] getBTerms] {$term getName}] {scan_in\[*}]
+set lengths [stitch_scan_chains [llength $scan_ports] 500 10.0]
 puts "scan chains: $lengths"
 
 # ----------------------------------------------------------------------------

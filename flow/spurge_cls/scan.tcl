@@ -86,7 +86,9 @@ puts "left out, no scan twin: [join [lsort $unscanned] {, }]"
 # chain that mixed them needed hold buffers on every step from an ungated
 # flop into a gated one (7,713 at the tree's stage, and -66.3 ps left at
 # sign-off in run top-S3).
-set first_port  64
+# the slices' chains take the low bits of scan_in, four blocks of its own count
+set slice_ports [lsearch -all -glob [lmap term [[$block findInst u_slice0] getITerms] {[$term getMTerm] getName}] {scan_in\[*}]
+set first_port  [expr {4 * [llength $slice_ports]}]
 set chain_count [expr {[llength [lsearch -all -glob [lmap term [$block getBTerms] {$term getName}] {scan_in\[*}]] - $first_port}]
 set max_length  500
 set row_step    [expr {round(10.0 * $dbu)}]

@@ -715,8 +715,8 @@ allotted as the table below shows.
 | Top                | 28      | ``[95:68]``            | 14,000 flops          |
 +--------------------+---------+------------------------+-----------------------+
 
-As stitched, each slice has 7,900 scan flops in 15 chains of 494 and one of
-490. At its last build the top had 12,178 scan flops in 28 chains: 27 of 448 on ``clk`` and one
+As stitched, each slice has 8,109 scan flops in 17 chains of 477. At its last
+build the top had 12,178 scan flops in 28 chains: 27 of 448 on ``clk`` and one
 of 82 on ``ctl_clk``. The capture registers of the bus stages
 and the third queue entries (about 5,800 flops) doubled the top's chains. The
 four flops of the reset synchronizers and the sixteen reset copies keep their
@@ -762,12 +762,12 @@ Every signal pin of the slice is on its south edge, on M3 and M5, grouped by
 interface, with the clock pin at the middle of the edge. Supply pins are on M6.
 The pin pitch follows from the pin count. ::
 
-    signal pins                 1,774
+    signal pins                 1,776
     usable edge                 160 - 2 x 5 um corners       =   150 um
-    mean spacing                150 um / 1,774               =    85 nm
+    mean spacing                150 um / 1,776               =    84 nm
     M3 every third track        3 x 36 nm = 108 nm           = 1,388 places
     M5 every fourth track       4 x 48 nm = 192 nm           =   781 places
-    use                         1,774 / 2,169                =    82%
+    use                         1,776 / 2,169                =    82%
 
 8.2 Top
 -------

@@ -326,6 +326,11 @@ module spurge_cls_tb;
   int                    command_start       = 0;
   int                    command_ahead       = -1;
 
+  // transfers of one slice at both ports
+  int                    trace_slice         = -1;
+  longint                trace_commands      [$];
+  longint                trace_data_responses [$];
+
   initial begin
     for (int tag = 0; tag < 256; tag++) begin
       tag_state[tag]       = TAG_FREE;
@@ -784,6 +789,9 @@ module spurge_cls_tb;
     if (want.index == pressure_watch)
       pressure_ahead = response_count - pressure_start;
 
+    if (want.slice == trace_slice && want.has_command && !want.command_write && rsp_status == ST_OK)
+      trace_data_responses.push_back(cycle);
+
     tag_state[tag] = TAG_FREE;
     outstanding    = outstanding - 1;
     response_count = response_count + 1;
@@ -866,6 +874,9 @@ module spurge_cls_tb;
         fail($sformatf("slice %0d sent write command %0d while its response waited, at most 7 allowed",
                        slice, slice_writes[slice] - bound_start[slice]));
     end
+
+    if (want.slice == trace_slice)
+      trace_commands.push_back(cycle);
 
     if (want.index == command_watch) begin
       command_ahead = command_total - command_start;
@@ -2506,6 +2517,72 @@ module spurge_cls_tb;
     response_stall_percent = 20;
   endtask
 
+  // Only write commands go ahead of a response, and a read command needs no
+  // dout, so read commands that a low mcmd_ready keeps in a slice must not
+  // hold back its read responses. Four reads of the slice wait behind the
+  // four words that the command port holds when the returns of two earlier
+  // reads reach the slice, and both responses must leave before mcmd_ready
+  // rises.
+  task automatic responses_beside_held_reads();
+    int     lines [10][2];
+    int     found;
+    longint released;
+    string  delays;
+
+    for (int slice = 0; slice < 4; slice++) begin
+      memory_stall_percent   = 0;
+      response_stall_percent = 0;
+      wait_quiet();
+
+      found = 0;
+      for (int page = slice; page < 48 && found < 10; page += 4)
+        for (int line = 0; line < 32 && found < 10; line++)
+          if (model.pointer[page][line].valid) begin
+            lines[found] = '{page, line};
+            found++;
+          end
+      if (found < 10) begin
+        fail($sformatf("slice %0d has only %0d valid lines for the held read case, 10 needed", slice, found));
+        continue;
+      end
+
+      // two reads whose returns the memory keeps
+      memory_hold = 1'b1;
+      for (int count = 0; count < 2; count++)
+        push(OP_READ, line_address(lines[count][0], lines[count][1]), 2'd0, ST_OK);
+      wait_accepted();
+      wait_commands();
+
+      // eight read commands at a closed command port
+      memory_ready_low = 1'b1;
+      for (int count = 2; count < 10; count++)
+        push(OP_READ, line_address(lines[count][0], lines[count][1]), 2'd0, ST_OK);
+      wait_accepted();
+      wait_cycles(60);
+
+      trace_slice = slice;
+      trace_commands.delete();
+      trace_data_responses.delete();
+      memory_hold = 1'b0;
+      released    = cycle;
+      wait_cycles(100);
+      delays = "";
+      foreach (trace_data_responses[position])
+        delays = {delays, $sformatf(" %0d", trace_data_responses[position] - released)};
+      $display("slice %0d: %0d of 2 read responses left while 8 read commands waited at mcmd_ready low, cycles after the returns were released:%s",
+               slice, trace_data_responses.size(), delays);
+      if (trace_data_responses.size() != 2 || trace_commands.size() != 0)
+        fail($sformatf("slice %0d sent %0d of 2 read responses and %0d commands while its read commands waited at mcmd_ready low",
+                       slice, trace_data_responses.size(), trace_commands.size()));
+      trace_slice      = -1;
+      memory_ready_low = 1'b0;
+      wait_quiet();
+    end
+
+    memory_stall_percent   = 20;
+    response_stall_percent = 20;
+  endtask
+
   task automatic test_control();
     logic [21:0] new_window;
     setup_pages(48);
@@ -2551,6 +2628,7 @@ module spurge_cls_tb;
     writes_behind_raised_response();
     write_counts_at_held_response();
     response_beside_writes();
+    responses_beside_held_reads();
     for (int low = 0; low < 4; low++) begin
       pressure_order(low);
       command_pressure_order(low);

@@ -458,14 +458,14 @@ cover the rule, or says that none does.
 |                            | response port refuses it, exactly seven are granted when   | data leaving beside  |
 |                            | the slice holds that many write commands formed before it  | waiting write        |
 |                            | began to wait and no request or read return reaches the    | commands at a free   |
-|                            | slice meanwhile, and no further write command until it is  | port, then a         |
-|                            | taken. It takes its turn earlier only in a cycle that      | ``DIR_BASE`` drain). |
-|                            | follows one in which the slice offered no write command,   | The 4 cycles are not |
-|                            | while no command of the slice waits to leave. A response   | checked              |
-|                            | refused in its turn keeps the word, so write commands      |                      |
-|                            | formed later wait behind it. A requester that holds        |                      |
-|                            | ``rsp_ready`` low with the response port full therefore    |                      |
-|                            | stops that slice's write commands after at most seven      |                      |
+|                            | slice meanwhile, and no further write command until it is  | port, read responses |
+|                            | taken. It takes its turn earlier only in a cycle that      | leaving ahead of     |
+|                            | follows one in which the slice offered no write command,   | read commands held   |
+|                            | while no command of the slice waits to leave. A response   | at ``mcmd_ready``    |
+|                            | refused in its turn keeps the word, so write commands      | low, then a          |
+|                            | formed later wait behind it. A requester that holds        | ``DIR_BASE`` drain). |
+|                            | ``rsp_ready`` low with the response port full therefore    | The 4 cycles are not |
+|                            | stops that slice's write commands after at most seven      | checked              |
 |                            | more, and with them any drain                              |                      |
 +----------------------------+------------------------------------------------------------+----------------------+
 | Write response and its     | The response is sent once the command has been granted to  | none checks this     |

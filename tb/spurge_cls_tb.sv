@@ -37,6 +37,12 @@ module spurge_cls_tb;
   localparam int COMMAND_AHEAD_LEAST = 36;
   localparam int COMMAND_AHEAD_MOST  = 36;
 
+  // Cycles from the acceptance of the write in read_behind_offered_write to
+  // the release of the held returns, so that the first returns reach the
+  // slice as its write command is first offered. Any delay from 0 to 4 forms
+  // the case, while with 5 no response waits yet at that offer.
+  localparam int RETURN_RELEASE_DELAY = 2;
+
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
@@ -329,6 +335,7 @@ module spurge_cls_tb;
   // transfers of one slice at both ports
   int                    trace_slice         = -1;
   longint                trace_commands      [$];
+  longint                trace_command_orders [$];
   longint                trace_data_responses [$];
 
   initial begin
@@ -875,8 +882,10 @@ module spurge_cls_tb;
                        slice, slice_writes[slice] - bound_start[slice]));
     end
 
-    if (want.slice == trace_slice)
+    if (want.slice == trace_slice) begin
       trace_commands.push_back(cycle);
+      trace_command_orders.push_back(pending_commands[match].order);
+    end
 
     if (want.index == command_watch) begin
       command_ahead = command_total - command_start;
@@ -2583,6 +2592,100 @@ module spurge_cls_tb;
     response_stall_percent = 20;
   endtask
 
+  // A read command formed right behind a write command waits a cycle while
+  // a response of its slice goes, instead of leaving alone in the cycle
+  // after the write. The returns of eight reads are released as a write in
+  // place and a read of another page reach the slice, so that read
+  // responses wait when the write command is first offered. Both ports are
+  // free and the other slices idle, so every offer of the slice is granted
+  // and reaches its port at the same delay. At the ports the write command
+  // leaves in cycle c, a read response of the slice in c+1 and the read
+  // command in c+2. Sent without the wait, the read leaves in c+1 and the
+  // response after it.
+  task automatic read_behind_offered_write();
+    int     lines [10][2];
+    int     found;
+    longint first;
+    longint write_cycle;
+    longint read_cycle;
+    int     between;
+    string  delays;
+
+    for (int slice = 0; slice < 4; slice++) begin
+      memory_stall_percent   = 0;
+      response_stall_percent = 0;
+      wait_quiet();
+
+      // one valid line on each of ten pages of the slice
+      found = 0;
+      for (int page = slice; page < 48 && found < 10; page += 4)
+        for (int line = 0; line < 64; line++)
+          if (model.pointer[page][line].valid) begin
+            lines[found] = '{page, line};
+            found++;
+            break;
+          end
+      if (found < 10) begin
+        fail($sformatf("slice %0d has valid lines on only %0d pages for the read behind a write, 10 needed",
+                       slice, found));
+        continue;
+      end
+
+      // eight reads whose returns the memory keeps until all are due
+      memory_hold = 1'b1;
+      for (int count = 2; count < 10; count++)
+        push(OP_READ, line_address(lines[count][0], lines[count][1]), 2'd0, ST_OK);
+      wait_accepted();
+      wait_commands();
+      wait_cycles(70);
+
+      trace_slice = slice;
+      trace_commands.delete();
+      trace_command_orders.delete();
+      trace_data_responses.delete();
+
+      // a write in place and a read, with the returns let go behind them
+      first = accept_count;
+      push(OP_WRITE, line_address(lines[0][0], lines[0][1]), model.pointer[lines[0][0]][lines[0][1]].size,
+           ST_OK);
+      push(OP_READ, line_address(lines[1][0], lines[1][1]), 2'd0, ST_OK);
+      while (accept_count == first)
+        @(posedge clk);
+      wait_cycles(RETURN_RELEASE_DELAY);
+      memory_hold = 1'b0;
+      wait_accepted();
+      wait_cycles(100);
+
+      write_cycle = -1;
+      read_cycle  = -1;
+      foreach (trace_command_orders[position]) begin
+        if (trace_command_orders[position] == first)
+          write_cycle = trace_commands[position];
+        if (trace_command_orders[position] == first + 1)
+          read_cycle = trace_commands[position];
+      end
+      between = 0;
+      delays  = "";
+      foreach (trace_data_responses[position]) begin
+        if (trace_data_responses[position] == write_cycle + 1)
+          between++;
+        delays = {delays, $sformatf(" %0d", trace_data_responses[position] - write_cycle)};
+      end
+      $display("slice %0d: read command %0d cycles after the write command, read responses at:%s",
+               slice, read_cycle - write_cycle, delays);
+      if (write_cycle < 0 || read_cycle < 0)
+        fail($sformatf("slice %0d: the write or the read command of the read behind a write never left", slice));
+      else if (read_cycle != write_cycle + 2 || between != 1)
+        fail($sformatf("slice %0d: read command behind a write left %0d cycles after it, with %0d read responses in the cycle after the write, expected 2 cycles and one response",
+                       slice, read_cycle - write_cycle, between));
+      trace_slice = -1;
+      wait_quiet();
+    end
+
+    memory_stall_percent   = 20;
+    response_stall_percent = 20;
+  endtask
+
   task automatic test_control();
     logic [21:0] new_window;
     setup_pages(48);
@@ -2629,6 +2732,7 @@ module spurge_cls_tb;
     write_counts_at_held_response();
     response_beside_writes();
     responses_beside_held_reads();
+    read_behind_offered_write();
     for (int low = 0; low < 4; low++) begin
       pressure_order(low);
       command_pressure_order(low);

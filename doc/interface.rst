@@ -575,9 +575,9 @@ the slice's ``clk``.
 +--------------------+-----+------+---------------------------------------------------------------+
 | ``scan_mode``      | in  | 1    | Scan test mode                                                |
 +--------------------+-----+------+---------------------------------------------------------------+
-| ``scan_in``        | in  | 16   | Chain inputs                                                  |
+| ``scan_in``        | in  | 17   | Chain inputs                                                  |
 +--------------------+-----+------+---------------------------------------------------------------+
-| ``scan_out``       | out | 16   | Chain outputs                                                 |
+| ``scan_out``       | out | 17   | Chain outputs                                                 |
 +--------------------+-----+------+---------------------------------------------------------------+
 | ``in_valid``       | in  | 1    | Request from the router                                       |
 +--------------------+-----+------+---------------------------------------------------------------+

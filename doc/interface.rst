@@ -462,11 +462,13 @@ cover the rule, or says that none does.
 |                            | taken. It takes its turn earlier only in a cycle that      | leaving ahead of     |
 |                            | follows one in which the slice offered no write command,   | read commands held   |
 |                            | while no command of the slice waits to leave. A response   | at ``mcmd_ready``    |
-|                            | refused in its turn keeps the word, so write commands      | low, then a          |
-|                            | formed later wait behind it. A requester that holds        | ``DIR_BASE`` drain). |
-|                            | ``rsp_ready`` low with the response port full therefore    | The 4 cycles are not |
-|                            | stops that slice's write commands after at most seven      | checked              |
-|                            | more, and with them any drain                              |                      |
+|                            | refused in its turn keeps the word, so write commands      | low, a read command  |
+|                            | formed later wait behind it. A requester that holds        | behind a write       |
+|                            | ``rsp_ready`` low with the response port full therefore    | waiting a cycle for  |
+|                            | stops that slice's write commands after at most seven      | a waiting response,  |
+|                            | more, and with them any drain                              | then a ``DIR_BASE``  |
+|                            |                                                            | drain). The 4 cycles |
+|                            |                                                            | are not checked      |
 +----------------------------+------------------------------------------------------------+----------------------+
 | Write response and its     | The response is sent once the command has been granted to  | none checks this     |
 | command                    | the command port. It can leave before the command          | order                |

@@ -140,6 +140,10 @@ top-Q       spurge_cls   placement   -30.5    \-           \-       \-          
 top-Q       spurge_cls   cts         -169.1   -133,009     +7.1     \-          \-      \-      ``closure16.rst``
 top-Q       spurge_cls   grt         -125.0   -88,894      -13.7    0           \-      \-      ``closure16.rst``
 slice-S22   cls_slice    sign-off    +2.1     0            +4.9     \-          0       7,127   ``closure16.rst``
+top-QR2     spurge_cls   grt trial   -69.8    -994         -79.7    0           \-      \-      ``closure17.rst``
+slice-E18   cls_slice    placement   +41.5    0            \-       \-          \-      \-      ``closure17.rst``
+slice-E18   cls_slice    cts         +20.8    0            +7.9     \-          \-      \-      ``closure17.rst``
+slice-E18   cls_slice    grt         -18.8    -559.2       -17.1    0           \-      \-      ``closure17.rst``
 ==========  ===========  ==========  =======  ===========  =======  ==========  ======  ======  ========================
 
 The top's placement hold figure uses ideal clocks. Slice design areas after
@@ -272,3 +276,10 @@ clocks, and its global route row is the first route, before repair; the
 stage was stopped in its hold repair (round 16 record, ``closure16.rst``).
 Slice-S22 is slice-E17's sign-off again, with the bench and SRAM rates of
 commit ``273ae7c``.
+
+Top-QR2 is a trial of the global route stage's repairs and incremental
+route from the first route of top-QR (top-Q's tree database), at commit
+``501cabb``; its row is the estimate after the incremental route, read in
+the same session (round 17 record, ``closure17.rst``, section 7).
+Slice-E18 is main's slice flow from synthesis on the RTL of round 17, with
+17 scan chains, at 8 threads.

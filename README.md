@@ -17,37 +17,31 @@ colored by unit, and the clock trunk in red (`make -f flow/Makefile
 picture-block`).
 
 The design as a whole is **not signed off**. Main's RTL is that of
-`runs/closure15.rst` (commit `4740033`), with the arbiters' grant formed
-again in one AND-OR level from the offers (commit `01975a0`, proved
-equivalent to the earlier module; `runs/closure16.rst`, section 2). The
-slot table holds each offered response until it is taken, a write command
-goes out beside a response without data, and both arbiters serve the
-slices with the fewest free staging slots first. On the bench at seeds 1
-to 8 a stream of reads and class-changing writes to any slice is accepted
-every 2.000 to 2.001 cycles (goal 2.01), every response leaves within 535
-cycles at full load (bound 600), and full load passes 99.5% in its worst
-window at six seeds and misses at two (99.47% and 99.38%). A request queue
-of eight entries in place of four passes every window at seeds 1 to 8
-(worst 99.53%) in a trial whose patch waits for the next build of the
-slice (run record Request Queue and Full Load). Bench, coverage and
-mutants pass at both levels (`runs/closure16.rst`, sections 4 and 6). The slice
-was built on this RTL, with its clock buffers kept within reach of the
-supply straps (run slice-E17), and its sign-off run slice-S22 (commit
-`273ae7c`) gave `SIGNOFF PASS cls_slice: 28 passed` (`runs/closure16.rst`, section 6).
-Setup is +2.1 ps at SS, hold +4.9 ps at FF, and the IR drop 0.246% on VDD
-against 0.5%.
-The top was built on this RTL and slice-E17's views through its first
-global route (top-Q, 0 overflow, setup -125.0 ps before repair), where
-its hold repair stalled in the global router as in round 12; it has not
-been routed in detail or signed off on this RTL (`runs/closure16.rst`,
-section 5). Its last routed database (top-AA, on slice-E9's views and an
-older RTL) gave `SIGNOFF OPEN spurge_cls: 24 passed; open: ir, drc, slack,
-clocks, electrical` in run top-S8. Release 1.2 (below) hands over
-slice-E9 and top-Y with their misses listed. Every open item stands in
-`signoff/pending` with its figure, and the workload's misses at seeds 7
-and 8 in `signoff/pending_seeds`. Releases 1.0 and 1.1 are older: 1.0 must
-not be integrated, and 1.1 carries the grant round trips that later RTL
-replaces.
+`runs/closure17.rst` (commits `93afb92` and `9265445`): a read return waits
+in its buffer for the response queue and is written into the staging buffer
+early only while the response port is contended, the request queue holds
+eight entries, and each slice has 17 scan chains for its 8,109 flops. On the
+bench at seeds 1 to 8 a stream of reads and class-changing writes to any
+slice is accepted every 1.998 to 2.002 cycles in random order and 1.999 to
+2.001 alternating (goal 2.01), full load passes 99.5% in every window
+(worst 99.56%), and every response leaves within 512 cycles at full load
+(bound 600). The control run misses at seed 6, where a bench bound stricter
+than the interface's does not hold (`signoff/pending_seeds`). Bench,
+coverage and mutants pass at both levels (`runs/closure17.rst`, section 5).
+The slice is being built on this RTL (run slice-E18) and is not yet signed
+off on it. Its last sign-off, slice-S22 (commit `273ae7c`, on slice-E17 and
+the RTL of round 15), gave `SIGNOFF PASS cls_slice: 28 passed`.
+The top has not been built on this RTL or on slice-E18's views, so it is
+not routed in detail or signed off on them. Its global route stage was run
+to its end for the first time on the top of round 16, in about 170
+minutes (`runs/closure17.rst`, section 7). Its last routed database
+(top-AA, on slice-E9's views and an older RTL) gave `SIGNOFF OPEN
+spurge_cls: 24 passed; open: ir, drc, slack, clocks, electrical` in run
+top-S8. Release 1.2 (below) hands over slice-E9 and top-Y with their misses
+listed. Every open item stands in `signoff/pending` with its figure, and
+the bench's miss at one seed in `signoff/pending_seeds`. Releases 1.0 and
+1.1 are older: 1.0 must not be integrated, and 1.1 carries the grant round
+trips that later RTL replaces.
 
 Main's RTL registers each grant at the top and gives a waiting response
 the output word after exactly seven write commands
@@ -56,58 +50,57 @@ keep bytes (`runs/closure7.rst`, section 2).
 
 ## Targets and results
 
-The bench figures come from main's RTL (commit `4740033`, whose top
-`01975a0` changed without changing its behavior, with the bench of the
-commit named in each row), at seeds 1 to 8 where a range is given, and
-coverage and mutants from the sign-off command's RTL checks at commit
-`24a2ae8` (`runs/closure15.rst`, section 4, and `runs/closure16.rst`,
-section 4). The slice's other figures come from run slice-S22 (commit
-`273ae7c`, on slice-E17 and main's RTL; `runs/closure16.rst`, section 6),
-with slice-S20's (commit `2452fd3`, on slice-E15 and the RTL of round 14;
-`runs/closure14.rst`) beside them where they differ. The top's come from
+The bench figures come from main's RTL (commit `93afb92`; the 17 scan
+chains of `9265445` change no behavior), with the bench of the commit named
+in each row, at seeds 1 to 8 where a range is given, and coverage and
+mutants from the sign-off command's RTL checks at commit `67c6fb0`
+(`runs/closure17.rst`, sections 2 to 5). The slice's other figures come
+from run slice-S22 (commit `273ae7c`, on slice-E17 and the RTL of round 15;
+`runs/closure16.rst`), since slice-E18 on main's RTL is still in its flow.
+The top's come from
 run top-S8 (commit `e84c13d`, on the database of top-AA, built by the flow
 of commit `970dfad` on slice-E9's views; `runs/closure9.rst`). The own
 checks over both levels and the power reports ran on the sign-off copies
 of slice-S15 and top-S8 at commit `ea0b647` (`runs/closure9.rst`, section
 7). Main's flow for the top has changed since (section "Closed and open"),
 so it no longer rebuilds top-AA. The own checks over both levels have not
-been run on slice-E13 or slice-E17. Each run is described in
+been run on slice-E13 or later slices. Each run is described in
 `runs/runs.rst`, `runs/signoff.rst` and `runs/closure.rst` to
-`runs/closure16.rst`. The SRAM macros have a typical timing view only, so
+`runs/closure17.rst`. The SRAM macros have a typical timing view only, so
 every path through them, and their power, are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained acceptance, full load | >= 99.5% | worst window 99.52 to 99.61% at seeds 1 to 6; **99.47% at seed 7 and 99.38% at seed 8**; missed at two seeds of eight | bench at `4740033`, seeds 1 to 8 |
-| Allocating writes, round robin | >= 99.5% | 100.00% | bench at `4740033` |
-| Uncontended read to `mcmd_valid` | <= 10 cycles | 10 | bench at `4740033` |
-| Allocating writes to one page | <= 6 cycles | 6 | bench at `4740033` |
-| Stream to one slice | <= 2.01 cycles | 2.000 to 2.001 for reads alternating with class-changing writes, worst of the four slices (writes alone and reads alone 2.000) | bench at `7dbc655`, seeds 1 to 8 |
-| Response wait at full load | <= 600 cycles (the interface's bound) | 399 to 535 (reads alone 185 to 236) | bench at `4740033`, seeds 1 to 8 |
-| Line and branch coverage | >= 90% | slice 99.25% and 98.71%, top 99.17% and 98.40% | sign-off RTL checks at `24a2ae8` |
-| Mutants caught | the command's bars | slice 29 of 30 (bar 26; control 19 of 20, bar 14), top 27 of 30 (control 18 of 20) | sign-off RTL checks at `24a2ae8` |
-| Gate-level runs from all ones and three seeds | every run passes | slice 24 of 24 on main's RTL; top 24 of 24 on the RTL of top-S8 | slice-S22, top-S8 |
-| Slice setup, SS, func | >= 0 | +2.1 ps (TT +203.3, FF +286.1) on main's RTL, worst from `cmd_grant` to `dout`; +14.7 ps on the RTL of round 14 | slice-S22, slice-S20 |
-| Slice hold, SS, TT, FF | >= 0 | +23.7, +16.7, +4.9 ps on main's RTL; +45.1, +26.4, +12.0 ps on the RTL of round 14 | slice-S22, slice-S20 |
+| Sustained acceptance, full load | >= 99.5% | worst window 99.56 to 99.71% at seeds 1 to 8 | bench at `67c6fb0`, seeds 1 to 8 |
+| Allocating writes, round robin | >= 99.5% | 100.00% | bench at `67c6fb0` |
+| Uncontended read to `mcmd_valid` | <= 10 cycles | 10 | bench at `67c6fb0` |
+| Allocating writes to one page | <= 6 cycles | 6 | bench at `67c6fb0` |
+| Stream to one slice | <= 2.01 cycles | reads and class-changing writes 1.998 to 2.002 in random order and 1.999 to 2.001 alternating, each slice (writes alone and reads alone 2.000) | fast bench at `5705c82` on the RTL of `93afb92`, seeds 1 to 8 |
+| Response wait at full load | <= 600 cycles (the interface's bound) | 391 to 512 (reads alone 184 to 201) | bench at `67c6fb0`, seeds 1 to 8 |
+| Line and branch coverage | >= 90% | slice 99.25% and 98.73%, top 99.17% and 98.41% | sign-off RTL checks at `67c6fb0` |
+| Mutants caught | the command's bars | slice 28 of 30 (bar 26; control 19 of 20, bar 14), top 28 of 30 (control 18 of 20) | sign-off RTL checks at `67c6fb0` |
+| Gate-level runs from all ones and three seeds | every run passes | slice 24 of 24 on the RTL of round 15; top 24 of 24 on the RTL of top-S8 | slice-S22, top-S8 |
+| Slice setup, SS, func | >= 0 | +2.1 ps (TT +203.3, FF +286.1) on the RTL of round 15, worst from `cmd_grant` to `dout`; +14.7 ps on the RTL of round 14 | slice-S22, slice-S20 |
+| Slice hold, SS, TT, FF | >= 0 | +23.7, +16.7, +4.9 ps on the RTL of round 15; +45.1, +26.4, +12.0 ps on the RTL of round 14 | slice-S22, slice-S20 |
 | Top setup, SS, func | >= 0 | -201.6 ps, 1,782 endpoints (worst from the directory macro's read data into `u_slice3/in_base`); TT, output setup and shift pass | top-S8 |
 | Top hold | >= 0 | -17.2 ps at SS (27 endpoints), -12.0 ps at TT, -14.3 ps at FF (38 endpoints), on scan steps between the captured registers of two stages | top-S8 |
 | Flat timing over both levels | no violation | func setup -256.0 ps and hold -17.2 ps at SS, hold -14.3 ps at FF; shift hold -10.6 ps at FF (setup +172.4 ps, hold +11.5 ps at SS) | `make check-flat-timing` on slice-E9 and top-AA |
 | Clock insertion over both levels, SS | <= 595 ps | 1,172.5 ps | `make check-clock` on slice-E9 and top-AA |
 | Clock skew over both levels | <= 100 ps | 407.9 ps | `make check-clock` on slice-E9 and top-AA |
-| Clock slew at TT | <= 60 ps | slice 45.2 ps on main's RTL (40.9 ps on the RTL of round 14); top 180.4 ps (155 pins) | slice-S22, top-S8 |
-| Port-register skew, SS | <= 58.8 ps | slice 36.6 ps on main's RTL (37.8 ps on the RTL of round 14); top 80.1 ps (1,022 of 2,243 port registers; 59.8 ps at TT on 5) | slice-S22, top-S8 |
+| Clock slew at TT | <= 60 ps | slice 45.2 ps on the RTL of round 15 (40.9 ps on the RTL of round 14); top 180.4 ps (155 pins) | slice-S22, top-S8 |
+| Port-register skew, SS | <= 58.8 ps | slice 36.6 ps on the RTL of round 15 (37.8 ps on the RTL of round 14); top 80.1 ps (1,022 of 2,243 port registers; 59.8 ps at TT on 5) | slice-S22, top-S8 |
 | Electrical (slew, capacitance, fanout) | the command's bars | slice passed; top slew up to 0.681 ns on 114 pins | slice-S22, top-S8 |
 | Crossings | every one listed and of its scheme | slice passed; top passed | slice-S22, top-S8 |
-| Routing, DRC and LVS | the command's bars | slice on main's RTL: routing, DRC and LVS passed; top routing and LVS passed, DRC 2 markers of V1.S.2 | slice-S22, top-S8 |
-| Static IR drop per rail, own level, full load | slice 0.5%, top 1.9% | slice 0.246% (VDD) and 0.251% (VSS) on main's RTL with the clock buffers kept near the straps; 0.701% and 0.691% on the RTL of round 14; top 2.25% (VDD), 1.86% (VSS) | slice-S22, slice-S20, top-S8 |
+| Routing, DRC and LVS | the command's bars | slice on the RTL of round 15: routing, DRC and LVS passed; top routing and LVS passed, DRC 2 markers of V1.S.2 | slice-S22, top-S8 |
+| Static IR drop per rail, own level, full load | slice 0.5%, top 1.9% | slice 0.246% (VDD) and 0.251% (VSS) on the RTL of round 15 with the clock buffers kept near the straps; 0.701% and 0.691% on the RTL of round 14; top 2.25% (VDD), 1.86% (VSS) | slice-S22, slice-S20, top-S8 |
 | Static IR drop over both levels at 1.25 x full load | <= 3% | VDD 3.18% from the sign-off solutions (open); VDD 1.93%, VSS 1.64% scaled to the measured full load | `make check-ir` and `make power-reports` on slice-E9 and top-AA |
-| Power at full load, sign-off command's window, TT | (reported) | slice 36.42 mW on main's RTL with the SRAM rates of its bench (36.37 mW in slice-S21 with the earlier rates, 36.68 mW in slice-S20); top 196.11 mW (each slice at its own run's power, every SRAM at its busiest macro type's rate) | slice-S22, top-S8 |
+| Power at full load, sign-off command's window, TT | (reported) | slice 36.42 mW on the RTL of round 15 with the SRAM rates of its bench (36.37 mW in slice-S21 with the earlier rates, 36.68 mW in slice-S20); top 196.11 mW (each slice at its own run's power, every SRAM at its busiest macro type's rate) | slice-S22, top-S8 |
 | Power by load, TT, measured activity | (reported) | full 121.10 mW, quarter 40.48 mW, idle 8.15 mW, of which SRAM estimates 25.09, 7.61 and 2.50 mW | `make power-reports` on slice-E9 and top-AA |
 | Idle and quarter-load cell power | <= 15%, <= 40% of full | idle 5.9%, quarter 34.2% of 96.01 mW | `make check-power` on slice-E9 and top-AA |
-| Logic cells | ceilings 56,000 a slice, 30,000 for the top | slice 44,136 from synthesis on main's RTL (43,852 on the RTL of round 14); top 38,591 from synthesis (35,714 logic cells) | slice-S22, top-S8 |
-| Outline | slice <= 30,000 um2, top <= 227,000 um2 | slice 29,959 um2 on main's RTL, with the die capped; top 225,360 um2 | slice-S22, top-S8 |
-| Slice utilization | 52% | 55.3% on main's RTL after the tree, hold repair and ECO (7,127 um2 of cells and 9,033 um2 of macros in 29,216 um2); 55.4% on the RTL of round 14 | slice-S22, slice-S20 |
-| Scan chain length | <= 500 flops | slice 16 chains, longest 494; top 28 chains, longest 448 | scan stages |
+| Logic cells | ceilings 56,000 a slice, 30,000 for the top | slice 44,136 from synthesis on the RTL of round 15 (43,852 on the RTL of round 14); top 38,591 from synthesis (35,714 logic cells) | slice-S22, top-S8 |
+| Outline | slice <= 30,000 um2, top <= 227,000 um2 | slice 29,959 um2 on the RTL of round 15, with the die capped; top 225,360 um2 | slice-S22, top-S8 |
+| Slice utilization | 52% | 55.3% on the RTL of round 15 after the tree, hold repair and ECO (7,127 um2 of cells and 9,033 um2 of macros in 29,216 um2); 55.4% on the RTL of round 14 | slice-S22, slice-S20 |
+| Scan chain length | <= 500 flops | slice 17 chains of 477 (slice-E18); top 28 chains, longest 451 (top-Q) | scan stages |
 | Scan shift through every chain | every bit | slice 16 chains, 2,048 bits; top with the slices 92 chains, 13,386 bits | `make check-scan` on slice-E9 and top-AA |
 | Flops behind clock gates | >= 90% | slice 99.9% of 7,888; top 97.1% of 12,214 | `make check-gating` on slice-E9 and top-AA |
 | SLVT share of cells | <= 32% | 0% of 289,590 cells | `make check-slvt` on slice-E9 and top-AA |
@@ -127,13 +120,15 @@ tests in `80b5e6a` and `03f665a`); the arbiters' grant in one AND-OR
 level from the offers (commit `01975a0`, proved equivalent to the module
 before it) and a directed test of the 32-refusal bound at both ports
 (commit `24a2ae8`); the RTL of both levels at full size,
-with each change reasoned in its commit and run record; the testbench and
-its locked figures; bench, coverage and the mutant bars on main's RTL at
-both levels (`24a2ae8`); synthesis through GDS at both levels from an
+with each change reasoned in its commit and run record; the stream of
+reads and class-changing writes to one slice in random order, full load
+at every seed and the eight-entry request queue (commit `93afb92`, with
+the bench test in `5705c82`), 17 scan chains a slice (`9265445`) and
+design review R33 and R34; the testbench and its locked figures; bench,
+coverage and the mutant bars on main's RTL at both levels (`67c6fb0`); synthesis through GDS at both levels from an
 empty build folder; the gate-level runs; the crossings, macros, routing and
-LVS of both levels; on main's RTL and flow, every check of the slice (run
-slice-S22 on slice-E17, `SIGNOFF PASS`, 28 passed; before it slice-S21,
-with the earlier bench), the slice's IR drop among them; on the RTL of round 13, every check of the slice (slice-S18 on
+LVS of both levels; on the RTL of round 15, every check of the
+slice (run slice-S22 on slice-E17, `SIGNOFF PASS`, 28 passed); on the RTL of round 13, every check of the slice (slice-S18 on
 slice-E13, `SIGNOFF PASS`; earlier slice-S14 to slice-S16);
 the slice's build on the machine where slice-E11's ECO had stalled; the
 top's `levels` check and its TT and output setup (top-S8); the top's VSS drop; the power reports by load, the
@@ -144,22 +139,14 @@ on top-AA (`runs/closure9.rst`, section 7).
 Open (each item that a check judges stands in `signoff/pending` or
 `signoff/pending_seeds` with its figure):
 
-- full load at seeds 7 and 8 of the sweep: 99.47% and 99.38% in the worst
-  window against 99.5% (`signoff/pending_seeds`). A slice then refuses the
-  router because its return buffer is full or because its four-entry
-  request queue is full while its head waits for a command credit or a
-  page hazard. A request queue of eight entries passes every window at
-  seeds 1 to 8 (worst 99.53%, longest wait 561 cycles, 207 flops a slice);
-  it is a patch under `runs/request_queue/` (run record Request Queue and
-  Full Load), not yet in the RTL, since taking it means building and
-  signing off the slice again.
-- the slice's setup margin on main's RTL is 2.1 ps at SS (slice-S22), on
-  the path from `cmd_grant` through the offered command's write bit to
-  `dout`'s source select. Registering both candidates' write bits a cycle
-  early would shorten it; it has not been tried.
-- from the design review, section 5: a redundant term (R33) and two stale
-  comments (R34) in the RTL that slice-E17 laid out. They go with the
-  next build of the slice.
+- the slice on main's RTL: run slice-E18 is in its flow and has not been
+  signed off. The slice figures of the table come from slice-S22 on the
+  RTL of round 15.
+- the bench's case of a response without data beside ten write commands
+  bounds them at six, which assumes that the response is the only one
+  waiting. At control seed 6 the slot table's turn served four write
+  responses first and eight write commands passed, within the interface's
+  bound (`signoff/pending_seeds`, `runs/closure17.rst`, section 5).
 
 - the top's setup: -201.6 ps at SS in top-S8, worst from the directory
   macro across the strip into slice 3, through repeaters that no setup
@@ -192,8 +179,8 @@ Open (each item that a check judges stands in `signoff/pending` or
   60 ps later than sign-off's, because no clock edge passes an ICG held
   open by SE in OpenSTA on the kit's Liberty (`doc/integration.rst`,
   section 1).
-- the slice's utilization: 55.3% against the 52% its floorplan was sized
-  for (slice-S22).
+- the slice's utilization: 55.3% against the 52% its floorplan was
+  sized for (slice-S22).
 - the flow does not repeat across machines at a fixed thread count
   (slice-E10 and slice-E11 differ), and the first stage that differs was
   not found. Slice-E13 was built from the floorplan of slice-E11 on that
@@ -208,27 +195,17 @@ Open (each item that a check judges stands in `signoff/pending` or
   not see the wide wire; insertion over both levels is still 982.7 ps and
   skew 156.0 ps there (trial top-CT1, `runs/closure12.rst`, section 2).
   The strip's tree below its tap (380 to 535 ps) is the largest term.
-- the top's global route stage: every repair after the first route
-  stalls, because with the global route as the source of parasitics each
-  resizer move routes the changed nets again by FastRoute's maze route on
-  the crowded horizontal layers. In top-N the setup repair reported no
-  pass beyond its first in about 25 minutes, so commit `bc6a032` leaves
-  setup repair to the tree stage; the slew repair then took 14.5 minutes,
-  and the hold repair (11,628 endpoints within its 25 ps margin) stalled
-  the same way, with no pass beyond its first in 64 minutes. Main's top
-  flow therefore does not finish its global route stage in useful time.
-  An adjustment of 0.15 ended the first route in 39.8 minutes against
-  51.2 at 0.25 and the slew repair in 5.5 minutes, but its hold repair
-  stalled too (trial top-N15); it has not been routed in detail
-  (`runs/closure12.rst`, sections 3 and 5). On main's RTL top-Q's first
-  route took 139 minutes, and its hold repair (10,988 endpoints) stalled
-  the same way, with no pass beyond its first in 63 minutes
-  (`runs/closure16.rst`, section 5). With the repairs on the placement
-  estimate (trial top-QR) the slew repair took a minute and the hold
-  repair nine (2,357 buffers), and the stage's script now runs that way.
-  The incremental route of the changed nets had not ended 22 minutes
-  later, when the record was written, so the stage is still not known to
-  finish.
+- the top's global route stage takes about 170 minutes. With the global
+  route as the source of parasitics each resizer move routed the changed
+  nets again by FastRoute's maze route on the crowded horizontal layers,
+  and the repairs stalled (top-N, top-N15 and top-Q, `runs/closure12.rst`,
+  sections 3 and 5, and `runs/closure16.rst`, section 5). The stage now
+  repairs slew and hold on the placement estimate and routes the changed
+  nets once. On top-Q's tree database the first route took 140.7 minutes
+  (0 overflow), the repairs 13.6 (2,357 hold buffers) and the incremental
+  route 15.2 (trials top-QR and top-QR2, `runs/closure17.rst`, section 7). Hold after
+  that route read -79.7 ps in the same session and +1.9 ps from the saved
+  database, and the ECO on the routed database repairs it in either case.
 - the top's detailed route and ECO keep V1 cuts 23 nm apart
   (`flow/common/v1_spacing.tcl`), against the V1.S.2 markers whose cause
   round 10 traced. The slice's route and ECO keep them too since slice-E15
@@ -242,9 +219,10 @@ Open (each item that a check judges stands in `signoff/pending` or
   slice's measured tree (257.8 ps, 95.8 ps between its earliest and latest
   flops), that the tree stage's report adds only the slice's mean latency,
   and that the port registers of each interface are not on one branch.
-- the top has not been routed in detail or signed off on main's RTL, whose
-  slices, arbiters and response bus changed in rounds 14 and 15, and
-  top-S8 signed an older RTL. Top-Q, main's top flow from synthesis on
+- the top has not been built on main's RTL of round 17 or on slice-E18's
+  views, whose scan ports grew to 17 bits; it has not been routed in
+  detail or signed off on any RTL since round 13, and top-S8 signed an
+  older RTL. Top-Q, main's top flow from synthesis on
   slice-E17's views, ended its tree stage at setup -169.1 ps and its first
   global route after 139 minutes with 0 overflow and setup -125.0 ps,
   hold -13.7 ps before repair; its hold repair then stalled as in top-N

@@ -4,8 +4,8 @@ Closure 17: Mixed Order and the New Slice
 
 This round mended the slice's acceptance of reads and class-changing writes
 in random order, took the eight-entry request queue into the RTL, gave each
-slice a seventeenth scan chain for the flops that it added, and built the
-slice again. The top's global route stage was run to its end
+slice a seventeenth scan chain for the flops that it added, and built and
+judged the slice again, which missed setup at SS by 18.3 ps. The top's global route stage was run to its end
 for the first time on the top of round 16.
 
 
@@ -20,6 +20,7 @@ Run         What                                               Commit
 top-QR2     the global route stage's repairs and incremental    ``501cabb``
             route from top-QR's first route
 slice-E18   the slice from synthesis on the new RTL            ``9265445``
+slice-S23   sign-off of slice-E18                              ``36be108``
 ==========  =================================================  ==========
 
 
@@ -216,12 +217,12 @@ three more before it, so the run is listed open in ``signoff/pending_seeds``
 as a weakness of the case, not repaired.
 
 
-6. Slice-E18
-============
+6. Slice-E18 and slice-S23
+==========================
 
-Slice-E18 runs main's slice flow from synthesis at commit ``9265445``, at
-8 threads. Its stages so far are given in the table below, with the flow's
-own figures.
+Slice-E18 ran main's slice flow from synthesis at commit ``9265445``, at
+8 threads. Its stages are given in the table below, with the flow's own
+figures at the slow corner (hold at the fast corner).
 
 =============  ============  ============  ============  ================
 Stage          Setup, ps     TNS, ps       Hold, ps      Time
@@ -229,14 +230,56 @@ Stage          Setup, ps     TNS, ps       Hold, ps      Time
 placement      +41.5         0             \-            989 s
 tree           +20.8         0             +7.9          319 s
 global route   -18.8         -559.2        -17.1         390 s
+route          \-            \-            \-            4,649 s
+ECO            -18.3         -64.6         +9.8          5,257 s
+final          -18.3         -84.7         +9.8          247 s
 =============  ============  ============  ============  ================
 
 The tree stage moved 91 clock buffers to their straps and ordered the 17
 chains of 477 by clock branch. The global route ended with 0 overflow and
-535,327 um of wire. The detailed route and the ECO were running when this
-was written.
+535,327 um of wire, and the detailed route with 0 violations. The ECO read
+setup -24.5 ps and hold -30.8 ps (TNS -7,550 ps) on the routed database,
+repaired setup to +35.1 ps on its estimate, added 3,717 hold buffers (3,726
+cells in all, 7,786 nets changed), and routed again to 0 violations. After
+that route setup was -18.3 ps. The worst path runs from the page loop's
+``loop_line`` register through the loop's command fields into entry 11 of
+the command queue. Its capture clock arrives 41 ps before the launch clock,
+and a NAND2x1 behind a buffer with 38 sinks takes 145 ps. That path is not
+new logic of this round. Clock latency at SS is 245.3 to 319.4 ps (mean
+290.3 ps) over the 8,109 registers.
 
+Sign-off run slice-S23 judged slice-E18 at commit ``36be108``, at 10
+threads beside the top's first stages, in 34 minutes, and ended::
 
+    SIGNOFF FAIL cls_slice (not signed off): 27 passed; failed: slack;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+    fail setup/func/SS: -0.018264 ns (at least 0), u_pointer_lookup.loop_line[0]$_DFF_P_/QN
+    to u_command_queue.entries[11][24]$_DFFE_PP_/D; 14 of 18178 endpoints miss, by 0.09162 ns in all
+
+Every other check passed, the gate-level runs, LVS, DRC, IR and the RTL
+equivalence among them. The miss stands in ``signoff/pending`` for the
+next run. Its figures are given in the table below, beside slice-S22's on
+the RTL of round 15. Its check lines are in
+``runs/cls_slice/signoff_slice-S23.txt``.
+
+======================================  ==============================  ==============================
+Figure                                  slice-S22                       slice-S23
+======================================  ==============================  ==============================
+Setup, SS, TT, FF                       +2.1, +203.3, +286.1 ps         -18.3, +207.7, +311.4 ps
+Hold, SS, TT, FF                        +23.7, +16.7, +4.9 ps           +47.3, +26.1, +9.8 ps
+Clock slew, TT                          45.2 ps                         46.4 ps
+Port-register skew, SS                  36.6 ps                         33.9 ps
+IR drop, VDD and VSS                    0.246%, 0.251%                  0.385%, 0.471%
+Power, TT, workload window              36.42 mW                        36.76 mW
+Cells from synthesis                    44,136                          45,192
+Cell area, utilization                  7,127 um2, 55.3%                7,398 um2, 56.6%
+Gate-level runs                         24 of 24                        24 of 24
+======================================  ==============================  ==============================
+
+The IR drop rose towards its limit of 0.5%. Both rails' worst node is at
+``sram_clock_buffer1`` (111.2, 148.2), one of the buffers that the tree
+stage adds for the SRAM clocks. It was not traced further.
 7. The top's global route stage
 ===============================
 
@@ -266,6 +309,9 @@ stopped at its ninth extra iteration, since the incremental route had ended.
 8. Still open
 =============
 
+- The slice's setup at SS: -18.3 ps on 14 endpoints (section 6), to be
+  repaired by ECO on the routed database; the IR drop's margin at the SRAM
+  clock buffers.
 - The top has not been built on the new RTL or on slice-E18's views, and
   so not routed in detail or signed off. Its global route stage is known to
   end (section 7), in about 170 minutes after a tree stage.

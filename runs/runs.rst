@@ -144,6 +144,10 @@ top-QR2     spurge_cls   grt trial   -69.8    -994         -79.7    0           
 slice-E18   cls_slice    placement   +41.5    0            \-       \-          \-      \-      ``closure17.rst``
 slice-E18   cls_slice    cts         +20.8    0            +7.9     \-          \-      \-      ``closure17.rst``
 slice-E18   cls_slice    grt         -18.8    -559.2       -17.1    0           \-      \-      ``closure17.rst``
+slice-E18   cls_slice    drt         \-       \-           \-       \-          0       \-      ``closure17.rst``
+slice-E18   cls_slice    eco         -18.3    -64.6        +9.8     \-          0       \-      ``closure17.rst``
+slice-E18   cls_slice    final       -18.3    -84.7        +9.8     \-          \-      \-      ``closure17.rst``
+slice-S23   cls_slice    sign-off    -18.3    -91.6        +9.8     \-          0       7,398   ``closure17.rst``
 ==========  ===========  ==========  =======  ===========  =======  ==========  ======  ======  ========================
 
 The top's placement hold figure uses ideal clocks. Slice design areas after
@@ -282,4 +286,5 @@ route from the first route of top-QR (top-Q's tree database), at commit
 ``501cabb``; its row is the estimate after the incremental route, read in
 the same session (round 17 record, ``closure17.rst``, section 7).
 Slice-E18 is main's slice flow from synthesis on the RTL of round 17, with
-17 scan chains, at 8 threads.
+17 scan chains, at 8 threads, and slice-S23 its sign-off at commit
+``36be108``.

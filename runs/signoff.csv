@@ -2,23 +2,23 @@ name,figure,value
 cls_slice,bench_alloc_rate_pct,100
 cls_slice,bench_page_loop_cycles,6
 cls_slice,bench_read_command_cycles,10
-cls_slice,bench_response_wait_cycles,501
+cls_slice,bench_response_wait_cycles,498
 cls_slice,bench_slice_interval_cycles,2.001
-cls_slice,bench_sustained_rate_pct,99.61
+cls_slice,bench_sustained_rate_pct,99.67
 cls_slice,bench_window_end_ns,100277
 cls_slice,bench_window_start_ns,88280.6
-cls_slice,cell_area_um2,7127.48
-cls_slice,core_area_um2,29215.8
-cls_slice,die_area_um2,29958.9
+cls_slice,cell_area_um2,7398.23
+cls_slice,core_area_um2,29212
+cls_slice,die_area_um2,29955.1
 cls_slice,excepted_endpoints,0
 cls_slice,exceptions,2
-cls_slice,hold_slack_ns,0.004942
+cls_slice,hold_slack_ns,0.009767
 cls_slice,period_ns,1.176
-cls_slice,power_mw,36.4185
-cls_slice,setup_slack_ns,0.002123
-cls_slice,synth_cells,44136
-cls_slice,timed_endpoints,36760
-cls_slice,wire_length_um,445933
+cls_slice,power_mw,36.7648
+cls_slice,setup_slack_ns,-0.018264
+cls_slice,synth_cells,45192
+cls_slice,timed_endpoints,37674
+cls_slice,wire_length_um,460275
 spurge_cls,bench_alloc_rate_pct,100
 spurge_cls,bench_page_loop_cycles,6
 spurge_cls,bench_read_command_cycles,10

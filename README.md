@@ -28,9 +28,11 @@ slice is accepted every 1.998 to 2.002 cycles in random order and 1.999 to
 (bound 600). The control run misses at seed 6, where a bench bound stricter
 than the interface's does not hold (`signoff/pending_seeds`). Bench,
 coverage and mutants pass at both levels (`runs/closure17.rst`, section 5).
-The slice is being built on this RTL (run slice-E18) and is not yet signed
-off on it. Its last sign-off, slice-S22 (commit `273ae7c`, on slice-E17 and
-the RTL of round 15), gave `SIGNOFF PASS cls_slice: 28 passed`.
+The slice was built on this RTL (run slice-E18), and its sign-off run
+slice-S23 (commit `36be108`) gave `SIGNOFF FAIL cls_slice: 27 passed;
+failed: slack`: setup misses by 18.3 ps at SS on 14 endpoints, and every
+other check passes (`runs/closure17.rst`, section 6). The miss stands in
+`signoff/pending`. On the RTL of round 15, slice-S22 gave `SIGNOFF PASS`.
 The top has not been built on this RTL or on slice-E18's views, so it is
 not routed in detail or signed off on them. Its global route stage was run
 to its end for the first time on the top of round 16, in about 170
@@ -55,9 +57,10 @@ chains of `9265445` change no behavior), with the bench of the commit named
 in each row, at seeds 1 to 8 where a range is given, and coverage and
 mutants from the sign-off command's RTL checks at commit `67c6fb0`
 (`runs/closure17.rst`, sections 2 to 5). The slice's other figures come
-from run slice-S22 (commit `273ae7c`, on slice-E17 and the RTL of round 15;
-`runs/closure16.rst`), since slice-E18 on main's RTL is still in its flow.
-The top's come from
+from run slice-S23 (commit `36be108`, on slice-E18 and main's RTL;
+`runs/closure17.rst`, section 6), with slice-S22's (commit `273ae7c`, on
+slice-E17 and the RTL of round 15; `runs/closure16.rst`) beside them where
+they differ. The top's come from
 run top-S8 (commit `e84c13d`, on the database of top-AA, built by the flow
 of commit `970dfad` on slice-E9's views; `runs/closure9.rst`). The own
 checks over both levels and the power reports ran on the sign-off copies
@@ -79,34 +82,34 @@ every path through them, and their power, are estimates.
 | Response wait at full load | <= 600 cycles (the interface's bound) | 391 to 512 (reads alone 184 to 201) | bench at `67c6fb0`, seeds 1 to 8 |
 | Line and branch coverage | >= 90% | slice 99.25% and 98.73%, top 99.17% and 98.41% | sign-off RTL checks at `67c6fb0` |
 | Mutants caught | the command's bars | slice 28 of 30 (bar 26; control 19 of 20, bar 14), top 28 of 30 (control 18 of 20) | sign-off RTL checks at `67c6fb0` |
-| Gate-level runs from all ones and three seeds | every run passes | slice 24 of 24 on the RTL of round 15; top 24 of 24 on the RTL of top-S8 | slice-S22, top-S8 |
-| Slice setup, SS, func | >= 0 | +2.1 ps (TT +203.3, FF +286.1) on the RTL of round 15, worst from `cmd_grant` to `dout`; +14.7 ps on the RTL of round 14 | slice-S22, slice-S20 |
-| Slice hold, SS, TT, FF | >= 0 | +23.7, +16.7, +4.9 ps on the RTL of round 15; +45.1, +26.4, +12.0 ps on the RTL of round 14 | slice-S22, slice-S20 |
+| Gate-level runs from all ones and three seeds | every run passes | slice 24 of 24 on main's RTL; top 24 of 24 on the RTL of top-S8 | slice-S23, top-S8 |
+| Slice setup, SS, func | >= 0 | **-18.3 ps** on 14 of 18,178 endpoints (TNS -91.6 ps; TT +207.7, FF +311.4) on main's RTL, worst from the page loop's `loop_line` into command-queue entry 11; +2.1 ps on the RTL of round 15 | slice-S23, slice-S22 |
+| Slice hold, SS, TT, FF | >= 0 | +47.3, +26.1, +9.8 ps on main's RTL; +23.7, +16.7, +4.9 ps on the RTL of round 15 | slice-S23, slice-S22 |
 | Top setup, SS, func | >= 0 | -201.6 ps, 1,782 endpoints (worst from the directory macro's read data into `u_slice3/in_base`); TT, output setup and shift pass | top-S8 |
 | Top hold | >= 0 | -17.2 ps at SS (27 endpoints), -12.0 ps at TT, -14.3 ps at FF (38 endpoints), on scan steps between the captured registers of two stages | top-S8 |
 | Flat timing over both levels | no violation | func setup -256.0 ps and hold -17.2 ps at SS, hold -14.3 ps at FF; shift hold -10.6 ps at FF (setup +172.4 ps, hold +11.5 ps at SS) | `make check-flat-timing` on slice-E9 and top-AA |
 | Clock insertion over both levels, SS | <= 595 ps | 1,172.5 ps | `make check-clock` on slice-E9 and top-AA |
 | Clock skew over both levels | <= 100 ps | 407.9 ps | `make check-clock` on slice-E9 and top-AA |
-| Clock slew at TT | <= 60 ps | slice 45.2 ps on the RTL of round 15 (40.9 ps on the RTL of round 14); top 180.4 ps (155 pins) | slice-S22, top-S8 |
-| Port-register skew, SS | <= 58.8 ps | slice 36.6 ps on the RTL of round 15 (37.8 ps on the RTL of round 14); top 80.1 ps (1,022 of 2,243 port registers; 59.8 ps at TT on 5) | slice-S22, top-S8 |
-| Electrical (slew, capacitance, fanout) | the command's bars | slice passed; top slew up to 0.681 ns on 114 pins | slice-S22, top-S8 |
-| Crossings | every one listed and of its scheme | slice passed; top passed | slice-S22, top-S8 |
-| Routing, DRC and LVS | the command's bars | slice on the RTL of round 15: routing, DRC and LVS passed; top routing and LVS passed, DRC 2 markers of V1.S.2 | slice-S22, top-S8 |
-| Static IR drop per rail, own level, full load | slice 0.5%, top 1.9% | slice 0.246% (VDD) and 0.251% (VSS) on the RTL of round 15 with the clock buffers kept near the straps; 0.701% and 0.691% on the RTL of round 14; top 2.25% (VDD), 1.86% (VSS) | slice-S22, slice-S20, top-S8 |
+| Clock slew at TT | <= 60 ps | slice 46.4 ps on main's RTL (45.2 ps on the RTL of round 15); top 180.4 ps (155 pins) | slice-S23, top-S8 |
+| Port-register skew, SS | <= 58.8 ps | slice 33.9 ps on main's RTL (36.6 ps on the RTL of round 15); top 80.1 ps (1,022 of 2,243 port registers; 59.8 ps at TT on 5) | slice-S23, top-S8 |
+| Electrical (slew, capacitance, fanout) | the command's bars | slice passed; top slew up to 0.681 ns on 114 pins | slice-S23, top-S8 |
+| Crossings | every one listed and of its scheme | slice passed; top passed | slice-S23, top-S8 |
+| Routing, DRC and LVS | the command's bars | slice on main's RTL: routing, DRC and LVS passed; top routing and LVS passed, DRC 2 markers of V1.S.2 | slice-S23, top-S8 |
+| Static IR drop per rail, own level, full load | slice 0.5%, top 1.9% | slice 0.385% (VDD) and 0.471% (VSS) on main's RTL, worst at an SRAM clock buffer; 0.246% and 0.251% on the RTL of round 15; top 2.25% (VDD), 1.86% (VSS) | slice-S23, slice-S22, top-S8 |
 | Static IR drop over both levels at 1.25 x full load | <= 3% | VDD 3.18% from the sign-off solutions (open); VDD 1.93%, VSS 1.64% scaled to the measured full load | `make check-ir` and `make power-reports` on slice-E9 and top-AA |
-| Power at full load, sign-off command's window, TT | (reported) | slice 36.42 mW on the RTL of round 15 with the SRAM rates of its bench (36.37 mW in slice-S21 with the earlier rates, 36.68 mW in slice-S20); top 196.11 mW (each slice at its own run's power, every SRAM at its busiest macro type's rate) | slice-S22, top-S8 |
+| Power at full load, sign-off command's window, TT | (reported) | slice 36.76 mW on main's RTL (36.42 mW on the RTL of round 15); top 196.11 mW (each slice at its own run's power, every SRAM at its busiest macro type's rate) | slice-S23, slice-S22, top-S8 |
 | Power by load, TT, measured activity | (reported) | full 121.10 mW, quarter 40.48 mW, idle 8.15 mW, of which SRAM estimates 25.09, 7.61 and 2.50 mW | `make power-reports` on slice-E9 and top-AA |
 | Idle and quarter-load cell power | <= 15%, <= 40% of full | idle 5.9%, quarter 34.2% of 96.01 mW | `make check-power` on slice-E9 and top-AA |
-| Logic cells | ceilings 56,000 a slice, 30,000 for the top | slice 44,136 from synthesis on the RTL of round 15 (43,852 on the RTL of round 14); top 38,591 from synthesis (35,714 logic cells) | slice-S22, top-S8 |
-| Outline | slice <= 30,000 um2, top <= 227,000 um2 | slice 29,959 um2 on the RTL of round 15, with the die capped; top 225,360 um2 | slice-S22, top-S8 |
-| Slice utilization | 52% | 55.3% on the RTL of round 15 after the tree, hold repair and ECO (7,127 um2 of cells and 9,033 um2 of macros in 29,216 um2); 55.4% on the RTL of round 14 | slice-S22, slice-S20 |
+| Logic cells | ceilings 56,000 a slice, 30,000 for the top | slice 45,192 from synthesis on main's RTL (44,136 on the RTL of round 15); top 38,591 from synthesis (35,714 logic cells) | slice-S23, top-S8 |
+| Outline | slice <= 30,000 um2, top <= 227,000 um2 | slice 29,955 um2 on main's RTL, with the die capped; top 225,360 um2 | slice-S23, top-S8 |
+| Slice utilization | 52% | 56.6% on main's RTL after the tree, hold repair and ECO (7,398 um2 of cells and 9,033 um2 of macros in 29,212 um2); 55.3% on the RTL of round 15 | slice-S23, slice-S22 |
 | Scan chain length | <= 500 flops | slice 17 chains of 477 (slice-E18); top 28 chains, longest 451 (top-Q) | scan stages |
 | Scan shift through every chain | every bit | slice 16 chains, 2,048 bits; top with the slices 92 chains, 13,386 bits | `make check-scan` on slice-E9 and top-AA |
 | Flops behind clock gates | >= 90% | slice 99.9% of 7,888; top 97.1% of 12,214 | `make check-gating` on slice-E9 and top-AA |
 | SLVT share of cells | <= 32% | 0% of 289,590 cells | `make check-slvt` on slice-E9 and top-AA |
 | No SRAM enabled without an access | every cycle, three loads | 0 of 25 macros in each of the workload, quarter and idle runs | `make check-sram-enable` on slice-E9 and top-AA |
 | No unknown control output after reset | none | none in 1,857 cycles | `make check-xprop` at commit `ea0b647` |
-| CI on a clean clone, empty HOME | about 17 min | 9 min 54 s at commit `58f2519` (passed, no other run on the machine); 12 min 0 s at `ea0b647` (passed) with the own checks and a trial global route running beside it; 23 min 43 s at `e6c2612` (passed) on a later, slower machine with the slice's 8-thread build beside it,, 29 min 14 s at `545ebe6` (passed) there with one single-threaded trial beside it (`runs/closure10.rst`, section 8), 16 min 10 s at `1618ad5` (passed) on that machine with the slice's 8-thread build beside it, 12 min 38 s at `67d37db` (passed) with the top's 8-thread global route beside it (`runs/closure11.rst`, section 11), 18 min 34 s at `f24f809` and 17 min 12 s at `33ac18f` (both passed) with the top's global route beside them (`runs/closure12.rst`, section 7), 32 min 2 s at `f7dd928` (passed, seed sweep open on the two listed runs) beside slice-E14's detailed route (`runs/closure13.rst`, section 9), 24 min 51 s at `1b7222c` (passed, seed sweep open on the two listed runs) beside slice-E15's ECO, 28 min 40 s at `b77ce53` (passed, seed sweep open on the workload at seeds 7 and 8) beside slice-E17's detailed route and the sign-off RTL checks (`runs/closure15.rst`, section 7), and a run at `ae14374` stopped after 42 min in the seed sweep's bench build, whose generated C++ a bench case had made five times larger (fixed in `da62bbc`, `runs/closure16.rst`, section 4) | `make -j4 ci` |
+| CI on a clean clone, empty HOME | about 17 min | 9 min 54 s at commit `58f2519` (passed, no other run on the machine); 12 min 0 s at `ea0b647` (passed) with the own checks and a trial global route running beside it; 23 min 43 s at `e6c2612` (passed) on a later, slower machine with the slice's 8-thread build beside it,, 29 min 14 s at `545ebe6` (passed) there with one single-threaded trial beside it (`runs/closure10.rst`, section 8), 16 min 10 s at `1618ad5` (passed) on that machine with the slice's 8-thread build beside it, 12 min 38 s at `67d37db` (passed) with the top's 8-thread global route beside it (`runs/closure11.rst`, section 11), 18 min 34 s at `f24f809` and 17 min 12 s at `33ac18f` (both passed) with the top's global route beside them (`runs/closure12.rst`, section 7), 32 min 2 s at `f7dd928` (passed, seed sweep open on the two listed runs) beside slice-E14's detailed route (`runs/closure13.rst`, section 9), 24 min 51 s at `1b7222c` (passed, seed sweep open on the two listed runs) beside slice-E15's ECO, 28 min 40 s at `b77ce53` (passed, seed sweep open on the workload at seeds 7 and 8) beside slice-E17's detailed route and the sign-off RTL checks (`runs/closure15.rst`, section 7), a run at `ae14374` stopped after 42 min in the seed sweep's bench build, whose generated C++ a bench case had made five times larger (fixed in `da62bbc`, `runs/closure16.rst`, section 4), and 31 min 15 s at `b9d4504` and 31 min 26 s at `36be108` (both passed, seed sweep open on the listed control run) beside slice-E18's flow | `make -j4 ci` |
 
 ## Closed and open
 
@@ -127,8 +130,9 @@ the bench test in `5705c82`), 17 scan chains a slice (`9265445`) and
 design review R33 and R34; the testbench and its locked figures; bench,
 coverage and the mutant bars on main's RTL at both levels (`67c6fb0`); synthesis through GDS at both levels from an
 empty build folder; the gate-level runs; the crossings, macros, routing and
-LVS of both levels; on the RTL of round 15, every check of the
-slice (run slice-S22 on slice-E17, `SIGNOFF PASS`, 28 passed); on the RTL of round 13, every check of the slice (slice-S18 on
+LVS of both levels; on main's RTL every check of the slice but its setup
+at SS (run slice-S23 on slice-E18); on the RTL of round 15, every check of
+the slice (run slice-S22 on slice-E17, `SIGNOFF PASS`, 28 passed); on the RTL of round 13, every check of the slice (slice-S18 on
 slice-E13, `SIGNOFF PASS`; earlier slice-S14 to slice-S16);
 the slice's build on the machine where slice-E11's ECO had stalled; the
 top's `levels` check and its TT and output setup (top-S8); the top's VSS drop; the power reports by load, the
@@ -139,9 +143,14 @@ on top-AA (`runs/closure9.rst`, section 7).
 Open (each item that a check judges stands in `signoff/pending` or
 `signoff/pending_seeds` with its figure):
 
-- the slice on main's RTL: run slice-E18 is in its flow and has not been
-  signed off. The slice figures of the table come from slice-S22 on the
-  RTL of round 15.
+- the slice's setup on main's RTL: -18.3 ps at SS on 14 of 18,178
+  endpoints (slice-S23). The ECO repaired setup to +35.1 ps on its
+  estimate before its detailed route, after which the page loop's path
+  into a command-queue entry, whose clock arrives 41 ps before the launch
+  clock, read -18.3 ps. A setup repair on the routed database is the next
+  step; it has not been tried.
+- the slice's IR drop on main's RTL is 0.471% on VSS against 0.5%, worst
+  at one of the SRAM clock buffers that the tree stage adds; not traced.
 - the bench's case of a response without data beside ten write commands
   bounds them at six, which assumes that the response is the only one
   waiting. At control seed 6 the slot table's turn served four write
@@ -179,8 +188,8 @@ Open (each item that a check judges stands in `signoff/pending` or
   60 ps later than sign-off's, because no clock edge passes an ICG held
   open by SE in OpenSTA on the kit's Liberty (`doc/integration.rst`,
   section 1).
-- the slice's utilization: 55.3% against the 52% its floorplan was
-  sized for (slice-S22).
+- the slice's utilization: 56.6% against the 52% its floorplan was
+  sized for (slice-S23).
 - the flow does not repeat across machines at a fixed thread count
   (slice-E10 and slice-E11 differ), and the first stage that differs was
   not found. Slice-E13 was built from the floorplan of slice-E11 on that

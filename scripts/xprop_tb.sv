@@ -61,7 +61,7 @@ module xprop_tb;
   logic [31:0]  ctl_wdata  = '0;
   wire  [31:0]  ctl_rdata;
 
-  wire  [75:0]  scan_out;
+  wire  [95:0]  scan_out;
 
   spurge_cls dut (
     .clk        (clk),

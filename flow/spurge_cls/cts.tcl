@@ -278,7 +278,9 @@ puts "wide gates: $wide_split copies added"
 # tree stage found 8,548 hold endpoints and inserted 9,880 hold buffers with
 # that order, and 4,655 and 5,939 with the chains reordered here.
 set scan_ports [llength [lsearch -all -glob [lmap term [$block getBTerms] {$term getName}] {scan_in\[*}]]
-lassign [order_top_chains_by_clock 64 [expr {$scan_ports - 64}] 10.0] lengths joined removed
+set slice_ports [lsearch -all -glob [lmap term [[$block findInst u_slice0] getITerms] {[$term getMTerm] getName}] {scan_in\[*}]
+set first_port [expr {4 * [llength $slice_ports]}]
+lassign [order_top_chains_by_clock $first_port [expr {$scan_ports - $first_port}] 10.0] lengths joined removed
 puts "scan chains by clock: $lengths, $joined links within one clock net, $removed buffers removed"
 
 # Gates of more than four sinks take the strong variants, as in the

@@ -280,8 +280,8 @@ Gate-level runs                         24 of 24                        24 of 24
 The IR drop rose towards its limit of 0.5%. Both rails' worst node is at
 ``sram_clock_buffer1`` (111.2, 148.2), one of the buffers that the tree
 stage adds for the SRAM clocks. It was not traced further.
-7. The top's global route stage
-===============================
+7. The top
+==========
 
 Trial top-QR2 ran the committed stage's repairs and incremental route from
 the first route that top-QR had saved (``grt_route.odb``, on top-Q's tree
@@ -306,6 +306,20 @@ case. A trial that routed the whole design again after the repairs was
 stopped at its ninth extra iteration, since the incremental route had ended.
 
 
+A first build of the top on slice-E18's views (main's flow, 8 threads,
+beside slice-S23) ran synthesis (139 s), floorplan, power grid (495 s),
+placement (1,279 s) and scan (176 s). Placement ended at -75.3 ps with ideal
+clocks (TNS -16.1 ns, 242 endpoints, worst at the response port's data
+registers), against -30.5 ps in top-Q. Its tree stage stopped at once::
+
+    Error: cts.tcl, 281 order_top_chains_by_clock: chain 64 holds no flop
+
+The stage reordered the top's chains from port 64, which is now a chain of
+slice 3. Commit ``830b43b`` takes the first port from the slice's scan
+ports, as the scan stage does, and the tree stage was started again; it had
+not ended when this was written.
+
+
 8. Still open
 =============
 
@@ -314,7 +328,8 @@ stopped at its ninth extra iteration, since the incremental route had ended.
   clock buffers.
 - The top has not been built on the new RTL or on slice-E18's views, and
   so not routed in detail or signed off. Its global route stage is known to
-  end (section 7), in about 170 minutes after a tree stage.
+  end (section 7), in about 170 minutes after a tree stage. Placement on
+  slice-E18's views reads -75.3 ps with ideal clocks.
 - ``test=control`` at seed 6 (section 5), listed open.
 - Top mutant 103 and slice mutants 3, 18 and 99 survive.
 - The own checks over both levels, the power reports by load and the

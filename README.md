@@ -33,8 +33,10 @@ slice-S23 (commit `36be108`) gave `SIGNOFF FAIL cls_slice: 27 passed;
 failed: slack`: setup misses by 18.3 ps at SS on 14 endpoints, and every
 other check passes (`runs/closure17.rst`, section 6). The miss stands in
 `signoff/pending`. On the RTL of round 15, slice-S22 gave `SIGNOFF PASS`.
-The top has not been built on this RTL or on slice-E18's views, so it is
-not routed in detail or signed off on them. Its global route stage was run
+The top has not been routed or signed off on this RTL or on slice-E18's
+views: a first build on them reached placement (-75.3 ps with ideal
+clocks), and its tree stage, stopped by a chain-order error that commit
+`830b43b` mends, had not ended at this writing. Its global route stage was run
 to its end for the first time on the top of round 16, in about 170
 minutes (`runs/closure17.rst`, section 7). Its last routed database
 (top-AA, on slice-E9's views and an older RTL) gave `SIGNOFF OPEN
@@ -228,10 +230,12 @@ Open (each item that a check judges stands in `signoff/pending` or
   slice's measured tree (257.8 ps, 95.8 ps between its earliest and latest
   flops), that the tree stage's report adds only the slice's mean latency,
   and that the port registers of each interface are not on one branch.
-- the top has not been built on main's RTL of round 17 or on slice-E18's
-  views, whose scan ports grew to 17 bits; it has not been routed in
-  detail or signed off on any RTL since round 13, and top-S8 signed an
-  older RTL. Top-Q, main's top flow from synthesis on
+- the top on main's RTL of round 17 and slice-E18's views: a first build
+  reached placement at -75.3 ps with ideal clocks (worst at the response
+  port's data registers), and its tree stage was started again after the
+  chain-order fix of `830b43b` (`runs/closure17.rst`, section 7). The top
+  has not been routed in detail or signed off on any RTL since round 13,
+  and top-S8 signed an older RTL. Top-Q, main's top flow from synthesis on
   slice-E17's views, ended its tree stage at setup -169.1 ps and its first
   global route after 139 minutes with 0 overflow and setup -125.0 ps,
   hold -13.7 ps before repair; its hold repair then stalled as in top-N

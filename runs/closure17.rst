@@ -21,6 +21,8 @@ top-QR2     the global route stage's repairs and incremental    ``501cabb``
             route from top-QR's first route
 slice-E18   the slice from synthesis on the new RTL            ``9265445``
 slice-S23   sign-off of slice-E18                              ``36be108``
+top-AC      the top from synthesis on slice-E18's views,       ``830b43b``
+            through its tree stage
 ==========  =================================================  ==========
 
 
@@ -306,7 +308,7 @@ case. A trial that routed the whole design again after the repairs was
 stopped at its ninth extra iteration, since the incremental route had ended.
 
 
-A first build of the top on slice-E18's views (main's flow, 8 threads,
+A first build of the top on slice-E18's views (run top-AC, main's flow, 8 threads,
 beside slice-S23) ran synthesis (139 s), floorplan, power grid (495 s),
 placement (1,279 s) and scan (176 s). Placement ended at -75.3 ps with ideal
 clocks (TNS -16.1 ns, 242 endpoints, worst at the response port's data
@@ -316,8 +318,10 @@ registers), against -30.5 ps in top-Q. Its tree stage stopped at once::
 
 The stage reordered the top's chains from port 64, which is now a chain of
 slice 3. Commit ``830b43b`` takes the first port from the slice's scan
-ports, as the scan stage does, and the tree stage was started again; it had
-not ended when this was written.
+ports, as the scan stage does. Run again, the tree stage ordered the 28
+chains (27 of 444 to 451 and one of 80) and ended in 816 s at setup
+-206.2 ps (TNS -150.8 ns) and hold +7.0 ps, against -169.1 ps and +7.1 ps
+in top-Q. Its tree database is the start of the top's next global route.
 
 
 8. Still open
@@ -328,8 +332,9 @@ not ended when this was written.
   clock buffers.
 - The top has not been built on the new RTL or on slice-E18's views, and
   so not routed in detail or signed off. Its global route stage is known to
-  end (section 7), in about 170 minutes after a tree stage. Placement on
-  slice-E18's views reads -75.3 ps with ideal clocks.
+  end (section 7), in about 170 minutes after a tree stage. On
+  slice-E18's views placement reads -75.3 ps with ideal clocks and the
+  tree stage -206.2 ps.
 - ``test=control`` at seed 6 (section 5), listed open.
 - Top mutant 103 and slice mutants 3, 18 and 99 survive.
 - The own checks over both levels, the power reports by load and the

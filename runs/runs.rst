@@ -148,6 +148,8 @@ slice-E18   cls_slice    drt         \-       \-           \-       \-          
 slice-E18   cls_slice    eco         -18.3    -64.6        +9.8     \-          0       \-      ``closure17.rst``
 slice-E18   cls_slice    final       -18.3    -84.7        +9.8     \-          \-      \-      ``closure17.rst``
 slice-S23   cls_slice    sign-off    -18.3    -91.6        +9.8     \-          0       7,398   ``closure17.rst``
+top-AC      spurge_cls   placement   -75.3    -16,128      \-       \-          \-      \-      ``closure17.rst``
+top-AC      spurge_cls   cts         -206.2   -150,753     +7.0     \-          \-      \-      ``closure17.rst``
 ==========  ===========  ==========  =======  ===========  =======  ==========  ======  ======  ========================
 
 The top's placement hold figure uses ideal clocks. Slice design areas after
@@ -287,4 +289,5 @@ route from the first route of top-QR (top-Q's tree database), at commit
 the same session (round 17 record, ``closure17.rst``, section 7).
 Slice-E18 is main's slice flow from synthesis on the RTL of round 17, with
 17 scan chains, at 8 threads, and slice-S23 its sign-off at commit
-``36be108``.
+``36be108``. Top-AC is main's top flow from synthesis on slice-E18's views,
+through its tree stage (commit ``830b43b``).

@@ -34,9 +34,8 @@ failed: slack`: setup misses by 18.3 ps at SS on 14 endpoints, and every
 other check passes (`runs/closure17.rst`, section 6). The miss stands in
 `signoff/pending`. On the RTL of round 15, slice-S22 gave `SIGNOFF PASS`.
 The top has not been routed or signed off on this RTL or on slice-E18's
-views: a first build on them reached placement (-75.3 ps with ideal
-clocks), and its tree stage, stopped by a chain-order error that commit
-`830b43b` mends, had not ended at this writing. Its global route stage was run
+views: a first build on them (run top-AC) reached the tree stage, at
+-206.2 ps of setup, after a chain-order error that commit `830b43b` mends. Its global route stage was run
 to its end for the first time on the top of round 16, in about 170
 minutes (`runs/closure17.rst`, section 7). Its last routed database
 (top-AA, on slice-E9's views and an older RTL) gave `SIGNOFF OPEN
@@ -111,7 +110,7 @@ every path through them, and their power, are estimates.
 | SLVT share of cells | <= 32% | 0% of 289,590 cells | `make check-slvt` on slice-E9 and top-AA |
 | No SRAM enabled without an access | every cycle, three loads | 0 of 25 macros in each of the workload, quarter and idle runs | `make check-sram-enable` on slice-E9 and top-AA |
 | No unknown control output after reset | none | none in 1,857 cycles | `make check-xprop` at commit `ea0b647` |
-| CI on a clean clone, empty HOME | about 17 min | 9 min 54 s at commit `58f2519` (passed, no other run on the machine); 12 min 0 s at `ea0b647` (passed) with the own checks and a trial global route running beside it; 23 min 43 s at `e6c2612` (passed) on a later, slower machine with the slice's 8-thread build beside it,, 29 min 14 s at `545ebe6` (passed) there with one single-threaded trial beside it (`runs/closure10.rst`, section 8), 16 min 10 s at `1618ad5` (passed) on that machine with the slice's 8-thread build beside it, 12 min 38 s at `67d37db` (passed) with the top's 8-thread global route beside it (`runs/closure11.rst`, section 11), 18 min 34 s at `f24f809` and 17 min 12 s at `33ac18f` (both passed) with the top's global route beside them (`runs/closure12.rst`, section 7), 32 min 2 s at `f7dd928` (passed, seed sweep open on the two listed runs) beside slice-E14's detailed route (`runs/closure13.rst`, section 9), 24 min 51 s at `1b7222c` (passed, seed sweep open on the two listed runs) beside slice-E15's ECO, 28 min 40 s at `b77ce53` (passed, seed sweep open on the workload at seeds 7 and 8) beside slice-E17's detailed route and the sign-off RTL checks (`runs/closure15.rst`, section 7), a run at `ae14374` stopped after 42 min in the seed sweep's bench build, whose generated C++ a bench case had made five times larger (fixed in `da62bbc`, `runs/closure16.rst`, section 4), and 31 min 15 s at `b9d4504` and 31 min 26 s at `36be108` (both passed, seed sweep open on the listed control run) beside slice-E18's flow | `make -j4 ci` |
+| CI on a clean clone, empty HOME | about 17 min | 9 min 54 s at commit `58f2519` (passed, no other run on the machine); 12 min 0 s at `ea0b647` (passed) with the own checks and a trial global route running beside it; 23 min 43 s at `e6c2612` (passed) on a later, slower machine with the slice's 8-thread build beside it,, 29 min 14 s at `545ebe6` (passed) there with one single-threaded trial beside it (`runs/closure10.rst`, section 8), 16 min 10 s at `1618ad5` (passed) on that machine with the slice's 8-thread build beside it, 12 min 38 s at `67d37db` (passed) with the top's 8-thread global route beside it (`runs/closure11.rst`, section 11), 18 min 34 s at `f24f809` and 17 min 12 s at `33ac18f` (both passed) with the top's global route beside them (`runs/closure12.rst`, section 7), 32 min 2 s at `f7dd928` (passed, seed sweep open on the two listed runs) beside slice-E14's detailed route (`runs/closure13.rst`, section 9), 24 min 51 s at `1b7222c` (passed, seed sweep open on the two listed runs) beside slice-E15's ECO, 28 min 40 s at `b77ce53` (passed, seed sweep open on the workload at seeds 7 and 8) beside slice-E17's detailed route and the sign-off RTL checks (`runs/closure15.rst`, section 7), a run at `ae14374` stopped after 42 min in the seed sweep's bench build, whose generated C++ a bench case had made five times larger (fixed in `da62bbc`, `runs/closure16.rst`, section 4), 31 min 15 s at `b9d4504` and 31 min 26 s at `36be108` (both passed, seed sweep open on the listed control run) beside slice-E18's flow, and 32 min 42 s at `ff5d3ca` (passed, the same) beside the top's first stages | `make -j4 ci` |
 
 ## Closed and open
 
@@ -230,10 +229,10 @@ Open (each item that a check judges stands in `signoff/pending` or
   slice's measured tree (257.8 ps, 95.8 ps between its earliest and latest
   flops), that the tree stage's report adds only the slice's mean latency,
   and that the port registers of each interface are not on one branch.
-- the top on main's RTL of round 17 and slice-E18's views: a first build
+- the top on main's RTL of round 17 and slice-E18's views: run top-AC
   reached placement at -75.3 ps with ideal clocks (worst at the response
-  port's data registers), and its tree stage was started again after the
-  chain-order fix of `830b43b` (`runs/closure17.rst`, section 7). The top
+  port's data registers) and the tree stage at -206.2 ps, hold +7.0 ps,
+  after the chain-order fix of `830b43b` (`runs/closure17.rst`, section 7). The top
   has not been routed in detail or signed off on any RTL since round 13,
   and top-S8 signed an older RTL. Top-Q, main's top flow from synthesis on
   slice-E17's views, ended its tree stage at setup -169.1 ps and its first

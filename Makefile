@@ -20,7 +20,7 @@ LEVELS    = cls_slice spurge_cls
 # slice's flow, which is the longest chain: the slice to placement, then the
 # top's synthesis on its views. Each level's early run follows its own part
 # of that chain.
-ci: check-rtl coverage seeds place check-floorplan early
+ci: check-rtl coverage seeds place check-floorplan check-names early
 
 .PHONY: $(foreach level,$(LEVELS),early-$(level)) place-slice
 
@@ -59,6 +59,18 @@ check-floorplan: place-slice
 	  echo "check_floorplan passed a damaged database"; exit 1; \
 	else \
 	  grep -E "^FAIL|FLOORPLAN CHECK FAIL" build/check_floorplan_damaged.log; \
+	fi
+
+# the stage check on net and instance names, on the placed slice and on a
+# copy with one net named as its driver
+.PHONY: check-names
+check-names: place-slice
+	CHECK_ODB=build/flow/cls_slice/place.odb $(OPENROAD) scripts/check_names.tcl
+	if CHECK_ODB=build/flow/cls_slice/place.odb CHECK_DAMAGE=tests/cases/names_damage.tcl \
+	  $(OPENROAD) scripts/check_names.tcl > build/check_names_damaged.log 2>&1; then \
+	  echo "check_names passed a damaged database"; exit 1; \
+	else \
+	  grep -E "check_names: 1 nets share their name" build/check_names_damaged.log; \
 	fi
 
 # ----------------------------------------------------------------------------

@@ -183,6 +183,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 check_supplies
+check_names
 
 # ----------------------------------------------------------------------------
 # Hand-off files

@@ -67,3 +67,21 @@ proc check_constrained {} {
   }
   puts "check_constrained: clean"
 }
+
+# No net shares its name with an instance. In SPEF, "x:10" is pin 10 of
+# instance x wherever an instance x exists, and node 10 of net x only where
+# none does, so such a net's parasitics are not read back.
+proc check_names {} {
+  set block [ord::get_db_block]
+  set clashes {}
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      lappend clashes [$net getName]
+    }
+  }
+  if {[llength $clashes]} {
+    error "check_names: [llength $clashes] nets share their name with an instance:\
+      [join [lrange $clashes 0 9] {, }]"
+  }
+  puts "check_names: [llength [$block getNets]] nets, none named as an instance"
+}

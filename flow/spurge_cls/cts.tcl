@@ -415,11 +415,15 @@ if {$regs_root ne "NULL" && $shift > 8.0} {
   while {[get_property $probe arrival_max_rise] - $start < $shift - 8.0 && $added < 20} {
     incr added
     set driver [$regs_root getFirstOutput]
-    set link [odb::dbNet_create $block [$regs_root getName]_delay$added]
+    # A buffer and its net never share a name: in SPEF, "x:10" is pin 10 of
+    # instance x wherever an instance x exists, and node 10 of net x only
+    # where none does.
+    set delay_name [$regs_root getName]_delay$added
+    set link [odb::dbNet_create $block ${delay_name}_net]
     $link setSigType CLOCK
     $driver disconnect
     $driver connect $link
-    set buffer [odb::dbInst_create $block $delay_master [$regs_root getName]_delay$added]
+    set buffer [odb::dbInst_create $block $delay_master $delay_name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $link

@@ -22,6 +22,7 @@ foreach flavor $threshold_flavors {
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+check_names
 
 write_db  $build_dir/final.odb
 write_def $build_dir/final.def

@@ -63,6 +63,7 @@ proc load_stage {stage} {
 
 proc save_stage {stage} {
   global build_dir
+  check_names
   write_db $build_dir/$stage.odb
 }
 

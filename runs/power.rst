@@ -45,7 +45,8 @@ The check's verdict::
 
 The sign-off command's power check, on the workload's activity with the
 SRAM power of ``[power.macro_mw]``, gave 9.94 mW for a slice, of which
-9.30 mW in its SRAMs. The top's figure is in ``runs/signoff.csv``.
+9.30 mW in its SRAMs. The top's figure in ``runs/signoff.csv`` is that of
+its last recorded sign-off run, top-S8 (196.112 mW, on an older RTL).
 
 3. Reports by level and load
 ============================

@@ -155,6 +155,8 @@ slice-S24   cls_slice    sign-off    +10.7    0            +9.8     \-          
 top-AC      spurge_cls   grt         -119.4   -88,187      -47.8    0           \-      \-      ``closure18.rst``
 top-AD      spurge_cls   cts         -205.2   -146,186     +7.0     \-          \-      \-      ``closure18.rst``
 top-AD      spurge_cls   grt         -154.6   -103,938     -50.8    0           \-      \-      ``closure18.rst``
+top-AE      spurge_cls   placement   -5.2     -16,005      \-       \-          \-      \-      ``closure19.rst``
+top-AE      spurge_cls   cts         -139.7   -146,634     -1.3     \-          \-      \-      ``closure19.rst``
 ==========  ===========  ==========  =======  ===========  =======  ==========  ======  ======  ========================
 
 The top's placement hold figure uses ideal clocks. Slice design areas after
@@ -304,3 +306,8 @@ slice-S24 its sign-off at commit ``85ed474`` (round 18 record,
 stage's repairs and incremental route, read in the same session; its
 detailed route was stopped. Top-AD is main's top flow from synthesis at
 commit ``85ed474`` on slice-E19's views, through its global route stage.
+
+Top-AE is main's top flow from synthesis at commit ``2b1cccc`` on the
+placed slice's views, through its tree stage. Its placement row is after
+the stage's repair with ideal clocks, and its tree row's hold is the worst
+of both corners (round 19 record, ``closure19.rst``).

@@ -7,7 +7,8 @@ Whole sign-off runs
 
 ``signoff run signoff/cls_slice.toml -j 6 --record`` ran on the slice after
 its second ECO round (run slice-E2, commit ``c754f77``) and took 20 minutes.
-Its figures are in ``runs/signoff.csv``. The verdict of each check is given in
+Its figures were written to ``runs/signoff.csv``, which later runs have
+written again. The verdict of each check is given in
 the table below. A check marked "passed, row removed" failed in that run only
 because ``signoff/pending`` still held a row for it, which has since been
 removed.

@@ -1,0 +1,134 @@
+=========================================
+Closure 19: Names in the Top's Parasitics
+=========================================
+
+``make signoff`` from a clean checkout of ``769c5a8`` stopped at the top's
+final stage on two other machines, after the slice's sign-off and the top's
+detailed route. This round found the cause, mended the clock tree stage,
+added a stage check on names and regenerated the bump feed points, which
+``make signoff`` checks next. The top's final stage itself has not been run
+on the fix, since it needs a routed top (section 5).
+
+
+1. Runs
+=======
+
+The runs of this round are listed in the table below.
+
+==========  =================================================  ==========
+Run         What                                               Commit
+==========  =================================================  ==========
+probe-N1    ``runs/closure19/spef_name_probe.tcl``, committed   ``769c5a8``
+            with this record, on a routed ASAP7 example
+            design (OpenROAD-flow-scripts' ``gcd``, stock
+            flow, 3 minutes)
+top-AE      main's top flow from synthesis on the placed        ``2b1cccc``
+            slice's views (``SLICE_VIEW_STAGE=place``),
+            through its tree stage, at 8 threads
+==========  =================================================  ==========
+
+
+2. Cause
+========
+
+The final stage fails on any warning of the timing engine that ends in
+"not found". Its SPEF read gave::
+
+    [WARNING STA-1652] build/flow/spurge_cls/final.spef line 8199166, pin clk_strip_middle_net_regs_delay4:10 not found.
+
+The tree stage pads the ungated registers' tree with BUFx4 cells until its
+mean arrival is within 8 ps of the gated registers'. It gave each buffer and
+the net that drives it the same name (``clk_strip_middle_net_regs_delayN``).
+A SPEF node ``x:10`` is read as pin 10 of instance ``x`` wherever an
+instance ``x`` exists, and as node 10 of net ``x`` only where none does, so
+no internal node of those nets was found. The padding came in after top-AA,
+the last top to reach its final stage, so no final stage had met it.
+
+Probe-N1 gives one routed net of the example the name of its driving
+instance, extracts, writes and reads the SPEF, then renames the net apart
+and does it again::
+
+    probe net _018_, driven by _501_
+    name_clash         net _501_                        unresolved SPEF names: 33
+      [WARNING STA-1652] /var/cache/repro/probe/name_clash.spef line 1548, pin _501_:31 not found.
+    names_apart        net _501__net                    unresolved SPEF names: 0
+    probe: the clash alone leaves SPEF names unresolved
+
+
+3. Fix
+======
+
+Commit ``2b1cccc`` names each delay buffer's input net ``<buffer>_net``.
+The stage check ``check_names`` (``flow/common/checks.tcl``) stops a stage
+where any net shares its name with an instance. The top runs it at every
+saved stage and before its final stage's extraction, and the slice before
+its final stage's extraction. ``make check-names``, part of ``make ci``,
+runs it on the placed slice and on a copy in which one net takes its
+driver's name, which it must fail.
+
+In top-AE the check passed at every stage, from 43,678 nets at the
+floorplan to 73,238 after the tree, and the tree stage's three delay
+buffers and their nets stand apart. With those nets renamed back to the
+buffers' names in a copy of the tree database, the check stopped. The
+lines are given below::
+
+    ungated tree: 3 delay buffers, 101.4 ps later
+    check_names: 73238 nets, none named as an instance
+    inst clk_strip_middle_net_regs_delay1 BUFx4_ASAP7_75t_R in clk_strip_middle_net_regs_delay1_net out clk_strip_middle_net_regs_delay2_net
+    Error: names2.tcl, 5 check_names: 3 nets share their name with an instance: clk_strip_middle_net_regs_delay1, clk_strip_middle_net_regs_delay2, clk_strip_middle_net_regs_delay3
+
+On the placed slice the check read 47,800 nets, and on the damaged copy it
+stopped with "1 nets share their name with an instance".
+
+
+4. Bump feed points and outline
+===============================
+
+After the top's GDS, ``make signoff`` compares the committed bump feed
+points with the present power grid. The comparison failed on top-AE's grid,
+whose die is 756.0 x 302.4 um. The points had been written from a die of
+749.95 x 299.97 um, and each stood 1.08 um off in y. Commit ``f043f9b``
+writes them again from top-AE's power stage (``make -f flow/Makefile
+update-bumps``), and the comparison then passes. The placed slice's LEF,
+from which top-AE was built, has the routed slice's outline and pins.
+
+The die of 228,614 um2 is over the top's outline goal of 227,000 um2. Four
+slices of 175.824 um, three 10 um channels and two side margins make a row
+of 756.0 um, and the 2.5:1 outline follows from that row. The sign-off of
+main's top will therefore fail the goal, which now stands in
+``signoff/pending`` with its figure.
+
+Top-AE's figures on the placed slice's views are given in the table below.
+They are not those of a top on the routed slice's views.
+
+==============  ============  ============  ============  ============
+Stage           Setup, ps     TNS, ps       Hold, ps      Time
+==============  ============  ============  ============  ============
+synthesis       \-            \-            \-            81 s
+floorplan       \-            \-            \-            13 s
+power grid      \-            \-            \-            388 s
+placement       -5.2          -16,005       \-            876 s
+scan            \-            \-            \-            114 s
+tree            -139.7        -146,634      -1.3          509 s
+==============  ============  ============  ============  ============
+
+The placement row is after the stage's repair with ideal clocks. The tree
+row's hold is the worst of both corners.
+
+
+5. Still open
+=============
+
+- The top's global route, detailed route, final stage, GDS and sign-off
+  have not been run on ``2b1cccc`` or later, so the SPEF read of a routed
+  top with the fix has not been seen. From an empty build folder these
+  take more than ten hours on this machine (the slice's flow, then the
+  top's).
+- The top's pending rows carry top-S8's figures, on an older RTL. A
+  sign-off of main's top will be judged against them. Its record check
+  will read top-S8's figures in ``runs/signoff.csv``, and its gate-level
+  row stands only until the top is built on main's RTL. Where a figure
+  moves past its row, or a row has nothing failing under it, the verdict
+  will be ``SIGNOFF FAIL`` and ``make signoff`` will stop before the own
+  checks.
+- The top's outline (228,614 um2 against 227,000 um2).

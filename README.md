@@ -7,7 +7,8 @@ page's region with a buddy allocator, holds write data until the memory
 controller takes it, and extracts read blocks from the frames that DRAM
 returns. It is built in ASAP7 at 850 MHz as four hardened slices (`cls_slice`)
 under a shared top (`spurge_cls`), with 25 SRAM macros, on a die of
-749.95 x 299.97 um.
+756.0 x 302.4 um in main's floorplan (749.95 x 299.97 um in the last routed
+top, top-AA).
 
 ![The whole block](runs/block.png)
 
@@ -41,7 +42,12 @@ of setup on the routed estimate after 182 minutes, 68 of them routing the
 (`runs/closure18.rst`, section 4). Since the final stage's swaps moved
 three of the slice's port arcs, main's flow builds the top again from
 synthesis on slice-E19's views: run top-AD ended its global route stage
-at -154.6 ps (section 5), and its detailed route is the next step. The top's last routed
+at -154.6 ps (section 5). The tree stage names each delay buffer apart from
+its net, since SPEF reads `x:10` as a pin of instance `x` wherever one
+exists, and every top stage checks that no net bears an instance's name.
+Main's top flow (commit `2b1cccc`) ran from synthesis through its tree
+stage on the placed slice's views in run top-AE; its routed stages, final
+stage, GDS and sign-off have not been run (`runs/closure19.rst`). The top's last routed
 database (top-AA, on slice-E9's views and an older RTL) gave `SIGNOFF OPEN
 spurge_cls: 24 passed; open: ir, drc, slack, clocks, electrical` in run
 top-S8. Release 1.2 (below) hands over slice-E9 and top-Y with their misses
@@ -74,7 +80,7 @@ of slice-S15 and top-S8 at commit `ea0b647` (`runs/closure9.rst`, section
 so it no longer rebuilds top-AA. The own checks over both levels have not
 been run on slice-E13 or later slices. Each run is described in
 `runs/runs.rst`, `runs/signoff.rst` and `runs/closure.rst` to
-`runs/closure17.rst`. The SRAM macros have a typical timing view only, so
+`runs/closure19.rst`. The SRAM macros have a typical timing view only, so
 every path through them, and their power, are estimates.
 
 | Target | Limit | Measured | Run |
@@ -106,7 +112,7 @@ every path through them, and their power, are estimates.
 | Power by load, TT, measured activity | (reported) | full 121.10 mW, quarter 40.48 mW, idle 8.15 mW, of which SRAM estimates 25.09, 7.61 and 2.50 mW | `make power-reports` on slice-E9 and top-AA |
 | Idle and quarter-load cell power | <= 15%, <= 40% of full | idle 5.9%, quarter 34.2% of 96.01 mW | `make check-power` on slice-E9 and top-AA |
 | Logic cells | ceilings 56,000 a slice, 30,000 for the top | slice 45,192 from synthesis on main's RTL (44,136 on the RTL of round 15); top 38,591 from synthesis (35,714 logic cells) | slice-S24, top-S8 |
-| Outline | slice <= 30,000 um2, top <= 227,000 um2 | slice 29,955 um2 on main's RTL, with the die capped; top 225,360 um2 | slice-S24, top-S8 |
+| Outline | slice <= 30,000 um2, top <= 227,000 um2 | slice 29,955 um2 on main's RTL, with the die capped; top 225,360 um2 on an older RTL; main's floorplan 228,614 um2 (over the goal) | slice-S24, top-S8, top-AE |
 | Slice utilization | 52% | 56.6% on main's RTL after the tree, hold repair and ECO (7,398 um2 of cells and 9,033 um2 of macros in 29,212 um2); 55.3% on the RTL of round 15 | slice-S24, slice-S22 |
 | Scan chain length | <= 500 flops | slice 17 chains of 477 (slice-E18); top 28 chains, longest 451 (top-Q) | scan stages |
 | Scan shift through every chain | every bit | slice 16 chains, 2,048 bits; top with the slices 92 chains, 13,386 bits | `make check-scan` on slice-E9 and top-AA |
@@ -133,8 +139,9 @@ reads and class-changing writes to one slice in random order, full load
 at every seed and the eight-entry request queue (commit `93afb92`, with
 the bench test in `5705c82`), 17 scan chains a slice (`9265445`) and
 design review R33 and R34; the testbench and its locked figures; bench,
-coverage and the mutant bars on main's RTL at both levels (`67c6fb0`); synthesis through GDS at both levels from an
-empty build folder; the gate-level runs; the crossings, macros, routing and
+coverage and the mutant bars on main's RTL at both levels (`67c6fb0`); synthesis through GDS from an empty build
+folder of the slice on main's RTL (slice-E18) and of the top on an older
+RTL and flow (top-AA); the gate-level runs; the crossings, macros, routing and
 LVS of both levels; on main's RTL every check of the slice (run
 slice-S24 on slice-E19, `SIGNOFF PASS`, 28 passed, commit `85ed474`;
 slice-S23 on slice-E18 had missed setup at SS by 18.3 ps); on the RTL of
@@ -150,6 +157,19 @@ on top-AA (`runs/closure9.rst`, section 7).
 Open (each item that a check judges stands in `signoff/pending` or
 `signoff/pending_seeds` with its figure):
 
+- the top on main's flow: its global route, detailed route, final stage,
+  GDS and sign-off have not been run at commit `2b1cccc` or later, so no routed
+  top's SPEF has been read back with the tree stage's new names. Run
+  top-AE reached the tree stage on the placed slice's views
+  (`runs/closure19.rst`).
+- the top's outline: 228,614 um2 (756.0 x 302.4 um) in main's floorplan
+  against the goal of 227,000 um2. Four slices of 175.824 um with their
+  channels and margins make a row of 756.0 um, and the 2.5:1 outline
+  follows from it.
+- the top's pending rows carry top-S8's figures, and `runs/signoff.csv`
+  holds top-S8's record. A sign-off of main's top is judged against them,
+  and `make signoff` stops before the own checks if its verdict is
+  `SIGNOFF FAIL`.
 - the top has not been built on the slice's signed-off views
   (slice-E19's): the final stage's threshold swaps moved the setup arcs of
   `ret_valid`, `cmd_grant` and `rsp_grant` by 7 to 17 ps, so main's flow
@@ -315,7 +335,8 @@ released databases are given in the table below.
 | `spurge_cls` | top-S4 at `b5f1bef`: stopped by the out-of-memory killer after 49 minutes, no verdict | top-S5 at `b5f1bef`: `SIGNOFF FAIL`, 23 passed; ir, drc, slack, clocks, electrical, levels, record failed |
 
 The record check of top-S5 failed because `runs/signoff.csv` held top-S3's
-setup figure; the file now holds top-S5's figures. The own checks on the
+setup figure; top-S5 then wrote its own, and later runs have written the
+file again. The own checks on the
 released databases passed for scan shift, four-state outputs, gating, SLVT
 share, SRAM enables and the power ratios, and failed for flat timing, the
 clock over both levels and IR over both levels (`runs/closure5.rst`,
@@ -338,7 +359,7 @@ Verilator, KLayout, Icarus Verilog, and rumur for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make -j4 ci` | the test command, with each level's RTL checks and coverage beside the slice flow: lock, design, bench and mutants at both levels, coverage, the bench at seeds 1 to 8, slice synthesis through placement, the top's synthesis on views of the placed slice, the floorplan check and the early sign-off of both levels |
+| `make -j4 ci` | the test command, with each level's RTL checks and coverage beside the slice flow: lock, design, bench and mutants at both levels, coverage, the bench at seeds 1 to 8, slice synthesis through placement, the top's synthesis on views of the placed slice, the floorplan check, the name check with its damaged copy and the early sign-off of both levels |
 | `make signoff` | every level to GDS, the sign-off command on each, then the own checks and the power reports (hours) |
 | `make own-checks` | the project's own checks (scan shift, four-state, flat timing, clock, power ratios, gating, SLVT, SRAM enables, IR over both levels); `CHECK_STAGE=place` runs most of them on the placed databases |
 | `make own-checks-damaged` | each own check on its damaged input, which it must fail |

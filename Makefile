@@ -79,12 +79,16 @@ check-names: place-slice
 
 # every level from a clean checkout to GDS, the sign-off command on each,
 # then the project's own checks
+# The top's verdict and every own check are given even where one fails, and
+# the target then fails.
 signoff:
 	$(FLOW) gds-slice abstract-slice
 	$(SIGNOFF) run signoff/cls_slice.toml -j 8
 	$(FLOW) gds-top check-bumps
-	$(SIGNOFF) run signoff/spurge_cls.toml -j 8
-	$(MAKE) own-checks power-reports
+	status=0; \
+	$(SIGNOFF) run signoff/spurge_cls.toml -j 8 || status=1; \
+	$(MAKE) -k own-checks power-reports || status=1; \
+	exit $$status
 
 # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff,
 # each from the signed-off database. handoff-views writes them from the

@@ -5,8 +5,9 @@ Closure 19: Names in the Top's Parasitics
 ``make signoff`` from a clean checkout of ``769c5a8`` stopped at the top's
 final stage on two other machines, after the slice's sign-off and the top's
 detailed route. This round found the cause, mended the clock tree stage,
-added a stage check on names and regenerated the bump feed points, which
-``make signoff`` checks next. The top's final stage itself has not been run
+added a stage check on names, regenerated the bump feed points, which
+``make signoff`` checks next, and let ``make signoff`` give every verdict
+before it fails. The top's final stage itself has not been run
 on the fix, since it needs a routed top (section 5).
 
 
@@ -116,7 +117,36 @@ The placement row is after the stage's repair with ideal clocks. The tree
 row's hold is the worst of both corners.
 
 
-5. Still open
+5. The last steps of make signoff
+=================================
+
+Until this round ``make signoff`` stopped at the first step that failed,
+so a top that missed sign-off left the own checks unrun, and a failing own
+check left the later ones unrun. Flat timing and the clock over both levels
+are listed misses, so the power reports had never run from it. The target
+now gives the top's verdict and every own check (``make -k``), and then
+fails if any of them failed.
+
+The recipe was tried in a clean clone with every flow stage left out
+(``FLOW=true``) and a stand-in for the sign-off command that passes the
+slice and fails the top. After the top's ``FAIL`` the own checks ran on,
+each failing for want of the final databases, and ``check_xprop``, which
+reads the RTL, passed. That run was stopped after 10 minutes, in the power
+probe's build.
+
+The own checks also ran on top-AE's placed databases (``make -k own-checks
+CHECK_STAGE=place``). Only ``check_scan`` on the slice and ``check_xprop``
+judge what the final stage would. The slice's 17 chains shifted every bit
+(2,176), and no control output was unknown after reset. The top's chains
+are stitched after placement, so its scan check could not trace them, and
+with ideal clocks the clock and flat timing figures say nothing of a
+routed top::
+
+    PASS check_scan: 17 chains of cls_slice, longest 477 flops, 2176 bits compared
+    PASS check_xprop: no unknown control output in 1891 cycles after reset, 68 responses, 64 commands
+
+
+6. Still open
 =============
 
 - The top's global route, detailed route, final stage, GDS and sign-off
@@ -129,6 +159,6 @@ row's hold is the worst of both corners.
   will read top-S8's figures in ``runs/signoff.csv``, and its gate-level
   row stands only until the top is built on main's RTL. Where a figure
   moves past its row, or a row has nothing failing under it, the verdict
-  will be ``SIGNOFF FAIL`` and ``make signoff`` will stop before the own
-  checks.
+  will be ``SIGNOFF FAIL``.
+- ``make signoff`` fails while the own checks' listed misses stand.
 - The top's outline (228,614 um2 against 227,000 um2).

@@ -167,9 +167,10 @@ Open (each item that a check judges stands in `signoff/pending` or
   channels and margins make a row of 756.0 um, and the 2.5:1 outline
   follows from it.
 - the top's pending rows carry top-S8's figures, and `runs/signoff.csv`
-  holds top-S8's record. A sign-off of main's top is judged against them,
-  and `make signoff` stops before the own checks if its verdict is
-  `SIGNOFF FAIL`.
+  holds top-S8's record. A sign-off of main's top is judged against them.
+  `make signoff` fails while the own checks' listed misses stand (flat
+  timing, and the clock and IR over both levels), after it has given the
+  top's verdict and every own check.
 - the top has not been built on the slice's signed-off views
   (slice-E19's): the final stage's threshold swaps moved the setup arcs of
   `ret_valid`, `cmd_grant` and `rsp_grant` by 7 to 17 ps, so main's flow
@@ -360,7 +361,7 @@ Verilator, KLayout, Icarus Verilog, and rumur for the protocol models.
 | Command | What it does |
 |---|---|
 | `make -j4 ci` | the test command, with each level's RTL checks and coverage beside the slice flow: lock, design, bench and mutants at both levels, coverage, the bench at seeds 1 to 8, slice synthesis through placement, the top's synthesis on views of the placed slice, the floorplan check, the name check with its damaged copy and the early sign-off of both levels |
-| `make signoff` | every level to GDS, the sign-off command on each, then the own checks and the power reports (hours) |
+| `make signoff` | every level to GDS, the sign-off command on each, then the own checks and the power reports (hours). It stops where a flow stage or the slice's sign-off fails. Otherwise it gives the top's verdict and every own check, and fails if the top is not `SIGNOFF PASS` or `OPEN` or any own check fails |
 | `make own-checks` | the project's own checks (scan shift, four-state, flat timing, clock, power ratios, gating, SLVT, SRAM enables, IR over both levels); `CHECK_STAGE=place` runs most of them on the placed databases |
 | `make own-checks-damaged` | each own check on its damaged input, which it must fail |
 | `make power-reports` | idle, quarter and full-load power of each level by clock tree, registers, logic and SRAMs, and IR by load |

@@ -145,8 +145,29 @@ routed top::
     PASS check_scan: 17 chains of cls_slice, longest 477 flops, 2176 bits compared
     PASS check_xprop: no unknown control output in 1891 cycles after reset, 68 responses, 64 commands
 
+Gating, SLVT share and SRAM enables read what the tree and routing do not
+change (the flops behind gates, the cells' flavors before repair and the
+RTL), and passed. The power ratios, read without a clock tree, and IR over
+both levels, which needs the sign-off runs' solutions, judged nothing of a
+final database. The lines are given below::
 
-6. Still open
+    PASS check_gating: cls_slice 99.9% of 8109, spurge_cls 96.6% of 12272 flops behind clock gates (at least 90%)
+    PASS check_slvt: 0.0% SLVT, 0 of 243635 cells (at most 32%)
+    PASS check_sram_enable: test=workload, 25 macros, 218946 writes and 325350 used reads, 0 enables without an access
+    FAIL check_ir: build/signoff/cls_slice/ir/VDD.voltage.csv cannot be read (No such file or directory)
+
+
+6. Continuous integration
+=========================
+
+``.ci/run`` passed on clean clones with an empty HOME, at ``1209b60`` in
+29 min 41 s beside the own checks on the placed databases, and at
+``3054c36`` in 31 min 16 s beside the slice's flow. The name check and its
+damaged copy ran in both, and each seed sweep passed 95 of 96 runs, the
+one failure being the listed control run at seed 6.
+
+
+7. Still open
 =============
 
 - The top's global route, detailed route, final stage, GDS and sign-off

@@ -120,7 +120,7 @@ every path through them, and their power, are estimates.
 | SLVT share of cells | <= 32% | 0% of 289,590 cells | `make check-slvt` on slice-E9 and top-AA |
 | No SRAM enabled without an access | every cycle, three loads | 0 of 25 macros in each of the workload, quarter and idle runs | `make check-sram-enable` on slice-E9 and top-AA |
 | No unknown control output after reset | none | none in 1,857 cycles | `make check-xprop` at commit `ea0b647` |
-| CI on a clean clone, empty HOME | about 17 min | 9 min 54 s at commit `58f2519` (passed, no other run on the machine); 12 min 0 s at `ea0b647` (passed) with the own checks and a trial global route running beside it; 23 min 43 s at `e6c2612` (passed) on a later, slower machine with the slice's 8-thread build beside it,, 29 min 14 s at `545ebe6` (passed) there with one single-threaded trial beside it (`runs/closure10.rst`, section 8), 16 min 10 s at `1618ad5` (passed) on that machine with the slice's 8-thread build beside it, 12 min 38 s at `67d37db` (passed) with the top's 8-thread global route beside it (`runs/closure11.rst`, section 11), 18 min 34 s at `f24f809` and 17 min 12 s at `33ac18f` (both passed) with the top's global route beside them (`runs/closure12.rst`, section 7), 32 min 2 s at `f7dd928` (passed, seed sweep open on the two listed runs) beside slice-E14's detailed route (`runs/closure13.rst`, section 9), 24 min 51 s at `1b7222c` (passed, seed sweep open on the two listed runs) beside slice-E15's ECO, 28 min 40 s at `b77ce53` (passed, seed sweep open on the workload at seeds 7 and 8) beside slice-E17's detailed route and the sign-off RTL checks (`runs/closure15.rst`, section 7), a run at `ae14374` stopped after 42 min in the seed sweep's bench build, whose generated C++ a bench case had made five times larger (fixed in `da62bbc`, `runs/closure16.rst`, section 4), 31 min 15 s at `b9d4504` and 31 min 26 s at `36be108` (both passed, seed sweep open on the listed control run) beside slice-E18's flow, 32 min 42 s at `ff5d3ca` (passed, the same) beside the top's first stages, 30 min 2 s at `8a20cfc` (passed, the same) beside the top's global route and another top build's tree stage, and 26 min 39 s at `f09523b` (passed, the same) with no other run on the machine | `make -j4 ci` |
+| CI on a clean clone, empty HOME | about 17 min | 9 min 54 s at commit `58f2519` (passed, no other run on the machine); 12 min 0 s at `ea0b647` (passed) with the own checks and a trial global route running beside it; 23 min 43 s at `e6c2612` (passed) on a later, slower machine with the slice's 8-thread build beside it,, 29 min 14 s at `545ebe6` (passed) there with one single-threaded trial beside it (`runs/closure10.rst`, section 8), 16 min 10 s at `1618ad5` (passed) on that machine with the slice's 8-thread build beside it, 12 min 38 s at `67d37db` (passed) with the top's 8-thread global route beside it (`runs/closure11.rst`, section 11), 18 min 34 s at `f24f809` and 17 min 12 s at `33ac18f` (both passed) with the top's global route beside them (`runs/closure12.rst`, section 7), 32 min 2 s at `f7dd928` (passed, seed sweep open on the two listed runs) beside slice-E14's detailed route (`runs/closure13.rst`, section 9), 24 min 51 s at `1b7222c` (passed, seed sweep open on the two listed runs) beside slice-E15's ECO, 28 min 40 s at `b77ce53` (passed, seed sweep open on the workload at seeds 7 and 8) beside slice-E17's detailed route and the sign-off RTL checks (`runs/closure15.rst`, section 7), a run at `ae14374` stopped after 42 min in the seed sweep's bench build, whose generated C++ a bench case had made five times larger (fixed in `da62bbc`, `runs/closure16.rst`, section 4), 31 min 15 s at `b9d4504` and 31 min 26 s at `36be108` (both passed, seed sweep open on the listed control run) beside slice-E18's flow, 32 min 42 s at `ff5d3ca` (passed, the same) beside the top's first stages, 30 min 2 s at `8a20cfc` (passed, the same) beside the top's global route and another top build's tree stage, 26 min 39 s at `f09523b` (passed, the same) with no other run on the machine, 29 min 41 s at `1209b60` (passed, the same, with the name check) beside the own checks on placed databases, and 31 min 16 s at `3054c36` (passed, the same) beside the slice's flow (`runs/closure19.rst`) | `make -j4 ci` |
 
 ## Closed and open
 

@@ -26,6 +26,8 @@ probe-N1    ``runs/closure19/spef_name_probe.tcl``, committed   ``769c5a8``
 top-AE      main's top flow from synthesis on the placed        ``2b1cccc``
             slice's views (``SLICE_VIEW_STAGE=place``),
             through its tree stage, at 8 threads
+slice-E20   main's slice flow from an empty build folder, at    ``2b1cccc``
+            8 threads, through its final stage
 ==========  =================================================  ==========
 
 
@@ -157,7 +159,32 @@ final database. The lines are given below::
     FAIL check_ir: build/signoff/cls_slice/ir/VDD.voltage.csv cannot be read (No such file or directory)
 
 
-6. Continuous integration
+6. The slice from an empty build folder
+=======================================
+
+Slice-E20 ran main's slice flow from an empty build folder in this round,
+since the name check changes the input of every slice stage. It repeated
+slice-E18's stages and slice-E19's final stage to the digits, as the table
+below gives, and its final stage's check read 57,167 nets with no clash.
+The final stage made the same five threshold swaps, and its SPEF read gave
+no unresolved name.
+
+==============  =========================  =========================
+Stage           slice-E18 and slice-E19    slice-E20
+==============  =========================  =========================
+global route    -18.8 ps, TNS -559.2 ps,   -18.83 ps, TNS -559.20 ps,
+                hold -17.1 ps              hold -17.06 ps
+ECO             -18.3 ps, hold +9.8 ps     -18.26 ps, hold +9.77 ps
+final           +11.7 ps, hold +9.8 ps     +11.67 ps, hold +9.77 ps
+==============  =========================  =========================
+
+Its stages took 790 s (placement), 324 s (tree), 439 s (global route),
+4,411 s (detailed route), 4,488 s (ECO) and 264 s (final). The global
+route ended with 0 overflow and 535,327 um of wire, as in slice-E18, and
+the detailed route and the ECO's route with 0 violations. It was not signed off in this round.
+
+
+7. Continuous integration
 =========================
 
 ``.ci/run`` passed on clean clones with an empty HOME, at ``1209b60`` in
@@ -167,7 +194,7 @@ damaged copy ran in both, and each seed sweep passed 95 of 96 runs, the
 one failure being the listed control run at seed 6.
 
 
-7. Still open
+8. Still open
 =============
 
 - The top's global route, detailed route, final stage, GDS and sign-off

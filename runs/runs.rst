@@ -157,6 +157,9 @@ top-AD      spurge_cls   cts         -205.2   -146,186     +7.0     \-          
 top-AD      spurge_cls   grt         -154.6   -103,938     -50.8    0           \-      \-      ``closure18.rst``
 top-AE      spurge_cls   placement   -5.2     -16,005      \-       \-          \-      \-      ``closure19.rst``
 top-AE      spurge_cls   cts         -139.7   -146,634     -1.3     \-          \-      \-      ``closure19.rst``
+slice-E20   cls_slice    grt         -18.8    -559.2       -17.1    0           \-      \-      ``closure19.rst``
+slice-E20   cls_slice    eco         -18.3    -64.6        +9.8     \-          0       \-      ``closure19.rst``
+slice-E20   cls_slice    final       +11.7    0            +9.8     \-          \-      \-      ``closure19.rst``
 ==========  ===========  ==========  =======  ===========  =======  ==========  ======  ======  ========================
 
 The top's placement hold figure uses ideal clocks. Slice design areas after
@@ -310,4 +313,6 @@ commit ``85ed474`` on slice-E19's views, through its global route stage.
 Top-AE is main's top flow from synthesis at commit ``2b1cccc`` on the
 placed slice's views, through its tree stage. Its placement row is after
 the stage's repair with ideal clocks, and its tree row's hold is the worst
-of both corners (round 19 record, ``closure19.rst``).
+of both corners. Slice-E20 is main's slice flow from an empty build folder
+at commit ``2b1cccc``, which repeated slice-E18 and slice-E19 (round 19
+record, ``closure19.rst``).

@@ -220,8 +220,10 @@ Open (each item that a check judges stands in `signoff/pending` or
 - the flow does not repeat across machines at a fixed thread count
   (slice-E10 and slice-E11 differ), and the first stage that differs was
   not found. Slice-E13 was built from the floorplan of slice-E11 on that
-  same machine; an empty build folder on another machine has not been
-  tried with main's flow.
+  same machine. Main's slice flow from an empty build folder in round 19
+  (slice-E20) repeated slice-E18 and slice-E19 to the digits
+  (`runs/closure19.rst`, section 6); whether that was another machine is
+  not known.
 - the top's clock trunk: since commit `fd7d87f` its 15 nets take a
   non-default rule of twice the width and spacing on M4 to M7, its
   repeaters stand every 150 um, and each slice's gate is an ICGx8DC that

@@ -194,7 +194,7 @@ module spurge_cls_tb;
 
   typedef enum int {
     GEN_WORKLOAD, GEN_RANDOM, GEN_MISS, GEN_ALLOC, GEN_SLICE_WRITE, GEN_SLICE_READ, GEN_SLICE_MIXED,
-    GEN_SLICE_RANDOM_ORDER, GEN_SWEEP_READ, GEN_FULL_LOAD, GEN_FULL_READ
+    GEN_SLICE_RANDOM_ORDER, GEN_SLICE_RUNS, GEN_SWEEP_READ, GEN_FULL_LOAD, GEN_FULL_READ
   } generator_t;
 
   typedef struct {
@@ -244,6 +244,7 @@ module spurge_cls_tb;
   int                    unmapped_pages [$];
   int                    hot_pages [$];
   int                    stream_slice        = 0;
+  int                    stream_run_length   = 16;
   int                    line_class    [256][64];
   logic [WINDOW_BITS-1:0] window             = '0;
   logic [20:0]           base_high           = '0;
@@ -566,6 +567,16 @@ module spurge_cls_tb;
         index         = 4 * ((generate_count - 1) % 16) + stream_slice;
         line          = ((generate_count - 1) / 16) % 16;
         entry.opcode  = ($urandom_range(1) == 0) ? OP_READ : OP_WRITE;
+        if (entry.opcode == OP_WRITE)
+          entry.size  = changed_class(index, line, 2);
+        entry.address = line_address(index, line);
+      end
+
+      // the same lines, in runs of class-changing writes and runs of reads
+      GEN_SLICE_RUNS: begin
+        index         = 4 * ((generate_count - 1) % 16) + stream_slice;
+        line          = ((generate_count - 1) / 16) % 16;
+        entry.opcode  = (((generate_count - 1) / stream_run_length) % 2 == 0) ? OP_WRITE : OP_READ;
         if (entry.opcode == OP_WRITE)
           entry.size  = changed_class(index, line, 2);
         entry.address = line_address(index, line);
@@ -1526,6 +1537,9 @@ module spurge_cls_tb;
     real    read_mean;
     real    mixed_mean;
     real    random_order_mean;
+    real    runs_mean;
+    int     runs_slice;
+    int     runs_length;
     real    worst_mean;
     longint page_worst;
 
@@ -1648,13 +1662,49 @@ module spurge_cls_tb;
         random_order_mean = slice_mean;
     end
 
+    // each slice in turn, runs of class-changing writes and runs of reads
+    runs_mean   = 0.0;
+    runs_slice  = 0;
+    runs_length = 0;
+    for (int slice = 0; slice < 4; slice++)
+      for (int length = 16; length <= 64; length *= 2) begin
+        real    slice_mean;
+        longint span;
+
+        stream_slice      = slice;
+        stream_run_length = length;
+        for (int index = slice; index < 64; index += 4)
+          for (int line = 0; line < 16; line++) begin
+            push(OP_WRITE, line_address(index, line), 2'd0, ST_OK);
+            line_class[index][line] = 0;
+          end
+        wait_quiet();
+        // Run 1,060 requests, which leave 1,009 intervals after acceptance 50, so that the
+        // window covers 2,000 cycles also when the mean falls just under 2 cycles.
+        memory_latency_min = 15;
+        memory_latency_max = 34;
+        stream_interval(GEN_SLICE_RUNS, 1060, 50, slice_mean);
+        memory_latency_min = 10;
+        memory_latency_max = 60;
+        span = accept_log[accept_log.size() - 1] - accept_log[50];
+        $display("slice %0d: runs of %0d stream %0.3f cycles, %0d cycles after acceptance 50", slice, length,
+                 slice_mean, span);
+        if (slice_mean > runs_mean) begin
+          runs_mean   = slice_mean;
+          runs_slice  = slice;
+          runs_length = length;
+        end
+      end
+
     worst_mean = (write_mean > read_mean) ? write_mean : read_mean;
     if (mixed_mean > worst_mean)
       worst_mean = mixed_mean;
     if (random_order_mean > worst_mean)
       worst_mean = random_order_mean;
-    $display("slice stream: allocating writes %0.3f, reads %0.3f, mixed %0.3f, random order %0.3f cycles over %0d requests",
-             write_mean, read_mean, mixed_mean, random_order_mean, accept_log.size() - 50);
+    if (runs_mean > worst_mean)
+      worst_mean = runs_mean;
+    $display("slice stream: allocating writes %0.3f, reads %0.3f, mixed %0.3f, random order %0.3f, runs %0.3f cycles",
+             write_mean, read_mean, mixed_mean, random_order_mean, runs_mean);
     $display("FIGURE slice_interval_cycles %0.3f", worst_mean);
     if (mixed_mean > 2.01)
       fail($sformatf("a slice took a mixed stream of reads and class-changing writes at one request every %0.3f cycles, above 2.01",
@@ -1662,6 +1712,9 @@ module spurge_cls_tb;
     if (random_order_mean > 2.01)
       fail($sformatf("a slice took a random-order stream of reads and class-changing writes at one request every %0.3f cycles, above 2.01",
                      random_order_mean));
+    if (runs_mean > 2.01)
+      fail($sformatf("slice %0d took runs of %0d class-changing writes and %0d reads at one request every %0.3f cycles, above 2.01",
+                     runs_slice, runs_length, runs_length, runs_mean));
 
     directory_under_load();
     end_checks();

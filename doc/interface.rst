@@ -314,9 +314,9 @@ The clock, reset and scan ports are listed in the table below.
 +---------------+-----+------+---------------------------------------------------+
 | ``scan_mode`` | in  | 1    | Scan test mode                                    |
 +---------------+-----+------+---------------------------------------------------+
-| ``scan_in``   | in  | 96   | Chain inputs                                      |
+| ``scan_in``   | in  | 108  | Chain inputs                                      |
 +---------------+-----+------+---------------------------------------------------+
-| ``scan_out``  | out | 96   | Chain outputs                                     |
+| ``scan_out``  | out | 108  | Chain outputs                                     |
 +---------------+-----+------+---------------------------------------------------+
 
 Each reset lasts at least its shortest length (Spurge-CLS Specification,
@@ -355,8 +355,8 @@ the first ``ctl_clk`` cycle after it rises. A ``ctl_req`` that is high when
 ``ctl_rst_n`` rises starts an access in that first cycle.
 
 In shift mode ``scan_en`` and ``scan_mode`` are high and both clocks run at 100
-MHz. ``scan_in[17k+16:17k]`` and ``scan_out[17k+16:17k]`` are the chains of
-slice k, and bits ``[95:68]`` the top's own.
+MHz. ``scan_in[20k+19:20k]`` and ``scan_out[20k+19:20k]`` are the chains of
+slice k, and bits ``[107:80]`` the top's own.
 
 
 8. Where requests meet

@@ -290,11 +290,17 @@ stages are listed in the table below.
 +----------+----------------------------------------------------------------------------+
 
 Read returns enter through their own input (``ret_valid``, ``ret_slot``,
-``ret_data``) into a two-entry return buffer. A return enters the response
-queue whenever the queue has room, and its data then go straight to the aligner
-without using the staging buffer. Otherwise it waits in the buffer. A full
-buffer writes one entry into the staging buffer at once, ahead of request data,
-so a return is never lost. An entry is also written there early, in a cycle in
+``ret_data``) into a five-entry return buffer. Each entry is checked against
+the slot table in the cycle after it arrives. The oldest checked entry that is
+not yet in the response queue enters that queue whenever the queue has room,
+and its data then go straight to the aligner without using the staging buffer.
+Both places of the response queue can hold returns, so returns leave at one a
+cycle while the output word is free. Otherwise a return waits in the buffer.
+Five entries hold the returns of a run of reads while a run of writes behind it
+needs the staging port in every cycle (section 5.3). A buffer with all five
+entries taken writes one entry into the staging buffer at once, ahead of
+request data, so a return is never lost. That entry is the newest, or else the
+lowest-numbered one outside the response queue. An entry is also written there early, in a cycle in
 which no request writes the staging buffer, while the response queue is busy
 and the port is contended, that is within 15 cycles of a refused response offer
 of the slice. A slice alone at the response port thus keeps the staging buffer's
@@ -499,8 +505,9 @@ cycles in the streams to one slice.
 +---------------------------+------------------------------------------------+---------+
 | ``slice_interval_cycles`` | Streams to one slice of allocating writes, of  | <= 2.01 |
 |                           | reads, and of reads and writes that change the |         |
-|                           | line's class, both alternating and in random   |         |
-|                           | order, worst mean acceptance interval          |         |
+|                           | line's class, alternating, in random order and |         |
+|                           | in runs of 16, 32 and 64 of each, worst mean   |         |
+|                           | acceptance interval                            |         |
 +---------------------------+------------------------------------------------+---------+
 | ``response_wait_cycles``  | Full load and reads alone at one a cycle,      | <= 600  |
 |                           | longest time from acceptance to response       |         |
@@ -709,10 +716,10 @@ allotted as the table below shows.
 +--------------------+---------+------------------------+-----------------------+
 | Level              | Chains  | Top scan bits          | Capacity at 500 flops |
 +====================+=========+========================+=======================+
-| ``u_slice0`` to    | 17 each | ``[17k+16:17k]`` for   | 8,500 flops a slice   |
+| ``u_slice0`` to    | 20 each | ``[20k+19:20k]`` for   | 10,000 flops a slice  |
 | ``u_slice3``       |         | slice k                |                       |
 +--------------------+---------+------------------------+-----------------------+
-| Top                | 28      | ``[95:68]``            | 14,000 flops          |
+| Top                | 28      | ``[107:80]``           | 14,000 flops          |
 +--------------------+---------+------------------------+-----------------------+
 
 As stitched, each slice has 8,109 scan flops in 17 chains of 477. At its last

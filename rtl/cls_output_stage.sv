@@ -43,14 +43,15 @@ module cls_output_stage
 
   // return buffer entries
   input  logic                       return_held,
-  input  logic [1:0]                 return_present,
-  input  logic [1:0][SLOT_BITS-1:0]  return_slot,
-  input  logic [1:0][TAG_BITS-1:0]   return_tag,
-  input  logic [1:0][1:0]            return_size,
-  input  logic [1:0][2:0]            return_granule,
-  input  logic [1:0][DATA_BITS-1:0]  return_data,
-  output logic [1:0]                 return_queue,
-  output logic [1:0]                 return_release,
+  input  logic                                     return_present,
+  input  logic [RETURN_INDEX_BITS-1:0]             return_index,
+  input  logic [SLOT_BITS-1:0]                     return_slot,
+  input  logic [TAG_BITS-1:0]                      return_tag,
+  input  logic [1:0]                               return_size,
+  input  logic [2:0]                               return_granule,
+  input  logic [RETURN_ENTRIES-1:0][DATA_BITS-1:0] return_data,
+  output logic                                     return_queue,
+  output logic [RETURN_ENTRIES-1:0]                return_release,
 
   // staging buffer reads
   input  logic                       fetch_allowed,
@@ -94,7 +95,6 @@ module cls_output_stage
   localparam source_t SOURCE_STAGE0  = 3'd1;
   localparam source_t SOURCE_STAGE1  = 3'd2;
   localparam source_t SOURCE_RETURN0 = 3'd3;
-  localparam source_t SOURCE_RETURN1 = 3'd4;
 
   typedef enum logic [1:0] {
     STAGE_FREE    = 2'd0,
@@ -332,7 +332,6 @@ module cls_output_stage
   logic                  push_return;
   logic                  push_zero;
   logic                  stage_index;
-  logic                  return_index;
   command_entry_t        command_offered;
   response_entry_t       response_offered;
   logic                  command_new_next;
@@ -381,12 +380,11 @@ module cls_output_stage
   assign response_tail = response_head ^ response_count[0];
 
   assign stage_index  = stage_has[1] & ~stage_is_command[1];
-  assign return_index = ~return_present[0];
 
   assign command_ready  = command_valid & (~command_write | head_fetched);
   // A return enters the response queue whenever the queue has room, so that
   // its data go out without a staging write and read.
-  assign return_ready   = (|return_present) & (response_count != 2'd2);
+  assign return_ready   = return_present & (response_count != 2'd2);
   assign response_ready = (|(stage_has & ~stage_command)) | return_ready | zero_valid;
 
   assign push_command  = (command_count != 2'd2) & command_ready;
@@ -428,13 +426,13 @@ module cls_output_stage
       response_new.keep   = word_keep(stage_word[stage_index]);
       response_new.source = stage_word[stage_index].source;
     end else if (push_return) begin
-      response_new.slot   = return_slot[return_index];
-      response_new.tag    = return_tag[return_index];
+      response_new.slot   = return_slot;
+      response_new.tag    = return_tag;
       response_new.status = ST_OK;
-      response_new.size   = return_size[return_index];
-      response_new.amount = 3'd0 - return_granule[return_index];
-      response_new.keep   = span(return_size[return_index]);
-      response_new.source = return_index ? SOURCE_RETURN1 : SOURCE_RETURN0;
+      response_new.size   = return_size;
+      response_new.amount = 3'd0 - return_granule;
+      response_new.keep   = span(return_size);
+      response_new.source = SOURCE_RETURN0 + source_t'(return_index);
     end else begin
       response_new.slot   = zero_slot;
       response_new.tag    = zero_tag;
@@ -449,7 +447,7 @@ module cls_output_stage
   assign command_pop  = push_command;
   assign zero_taken   = push_zero;
   assign staged_taken = fetch_response;
-  assign return_queue = {push_return & return_index, push_return & ~return_index};
+  assign return_queue = push_return;
 
   logic command_queue_clk;
   logic response_queue_clk;
@@ -705,8 +703,9 @@ module cls_output_stage
     end
   end
 
-  assign return_release[0] = rsp_grant & (response_word_head.source == SOURCE_RETURN0);
-  assign return_release[1] = rsp_grant & (response_word_head.source == SOURCE_RETURN1);
+  for (genvar k = 0; k < RETURN_ENTRIES; k++) begin : g_return_release
+    assign return_release[k] = rsp_grant & (response_word_head.source == SOURCE_RETURN0 + source_t'(k));
+  end
 
   // ==========================================================================
   // Drive registers
@@ -721,13 +720,18 @@ module cls_output_stage
 
 
   always_comb begin
-    case (data_source)
-      SOURCE_STAGE0:  source_data = stage_hold[0];
-      SOURCE_STAGE1:  source_data = stage_hold[1];
-      SOURCE_RETURN0: source_data = return_data[0];
-      SOURCE_RETURN1: source_data = return_data[1];
-      default:        source_data = '0;
-    endcase
+    source_data = '0;
+    if (data_source == SOURCE_STAGE0) begin
+      source_data = stage_hold[0];
+    end else if (data_source == SOURCE_STAGE1) begin
+      source_data = stage_hold[1];
+    end else begin
+      for (int k = 0; k < RETURN_ENTRIES; k++) begin
+        if (data_source == SOURCE_RETURN0 + source_t'(k)) begin
+          source_data = return_data[k];
+        end
+      end
+    end
   end
 
   cls_aligner u_aligner (

@@ -31,12 +31,16 @@ package cls_pkg;
   localparam int DATA_BITS       = 512;
   localparam int MASK_BITS       = 64;
 
+  // read return buffer
+  localparam int RETURN_ENTRIES    = 5;
+  localparam int RETURN_INDEX_BITS = 3;
+
   // control port
   localparam int CTL_ADDR_BITS   = 12;
   localparam int CTL_DATA_BITS   = 32;
 
   // scan chains
-  localparam int SLICE_CHAINS    = 17;
+  localparam int SLICE_CHAINS    = 20;
   localparam int TOP_CHAINS      = 28;
   localparam int SCAN_CHAINS     = 4 * SLICE_CHAINS + TOP_CHAINS;
 

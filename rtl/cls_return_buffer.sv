@@ -1,51 +1,54 @@
 // ============================================================================
 // cls_return_buffer.sv
-// Two-entry buffer for read returns
+// Read return buffer ahead of the response queue
 // ============================================================================
 
 module cls_return_buffer
   import cls_pkg::*;
 (
-  input  logic                            clk,
-  input  logic                            rst_n,
-  input  logic                            scan_en,
+  input  logic                                      clk,
+  input  logic                                      rst_n,
+  input  logic                                      scan_en,
 
   // read return, always accepted
-  input  logic                            ret_valid,
-  input  logic [SLOT_BITS-1:0]            ret_slot,
-  input  logic [DATA_BITS-1:0]            ret_data,
+  input  logic                                      ret_valid,
+  input  logic [SLOT_BITS-1:0]                      ret_slot,
+  input  logic [DATA_BITS-1:0]                      ret_data,
 
   // check of a new entry against the slot table
-  output logic                            check_valid,
-  output logic [SLOT_BITS-1:0]            check_slot,
-  input  logic                            check_ok,
-  input  logic [TAG_BITS-1:0]             check_tag,
-  input  logic [1:0]                      check_size,
-  input  logic [2:0]                      check_granule,
+  output logic                                      check_valid,
+  output logic [SLOT_BITS-1:0]                      check_slot,
+  input  logic                                      check_ok,
+  input  logic [TAG_BITS-1:0]                       check_tag,
+  input  logic [1:0]                                check_size,
+  input  logic [2:0]                                check_granule,
 
-  // entries offered to the output stage
-  output logic [1:0]                      present,
-  output logic [1:0][SLOT_BITS-1:0]       entry_slot,
-  output logic [1:0][TAG_BITS-1:0]        entry_tag,
-  output logic [1:0][1:0]                 entry_size,
-  output logic [1:0][2:0]                 entry_granule,
-  output logic [1:0][DATA_BITS-1:0]       entry_data,
-  input  logic [1:0]                      queue,
-  input  logic [1:0]                      release_entry,
+  // oldest entry offered to the response queue, and the data of every entry
+  output logic                                      present,
+  output logic [RETURN_INDEX_BITS-1:0]              present_index,
+  output logic [SLOT_BITS-1:0]                      present_slot,
+  output logic [TAG_BITS-1:0]                       present_tag,
+  output logic [1:0]                                present_size,
+  output logic [2:0]                                present_granule,
+  output logic [RETURN_ENTRIES-1:0][DATA_BITS-1:0]  entry_data,
+  input  logic                                      queue,
+  input  logic [RETURN_ENTRIES-1:0]                 release_entry,
 
   // drain into the staging buffer
-  input  logic                            request_write,
-  input  logic                            response_busy,
-  output logic                            spare_drain,
-  output logic                            drain_write,
-  output logic [SLOT_BITS-1:0]            drain_slot,
-  output logic [DATA_BITS-1:0]            drain_data,
+  input  logic                                      request_write,
+  input  logic                                      response_busy,
+  output logic                                      spare_drain,
+  output logic                                      drain_write,
+  output logic [SLOT_BITS-1:0]                      drain_slot,
+  output logic [DATA_BITS-1:0]                      drain_data,
 
-  output logic                            full,
-  output logic                            full_next,
-  output logic                            dropped,
-  output logic                            pending
+  output logic                                      full,
+  output logic                                      full_next,
+  output logic                                      dropped,
+  output logic                                      pending
 );
+
+  localparam int ENTRIES = RETURN_ENTRIES;
 
   typedef enum logic [1:0] {
     EMPTY = 2'd0,
@@ -53,23 +56,48 @@ module cls_return_buffer
     READY = 2'd2
   } state_t;
 
-  state_t     state  [2];
-  logic [1:0] queued;
-  logic [1:0] is_new;
-  logic [1:0] is_ready;
-  logic [1:0] forced_drain;
-  logic [1:0] drain;
-  logic [1:0] arrive;
-  logic [1:0] leaving;
-  logic       new_index;
-  logic       control_clk;
+  typedef logic [ENTRIES-1:0] mask_t;
 
-  for (genvar i = 0; i < 2; i++) begin : g_state
+  function automatic mask_t lowest(input mask_t candidates);
+    lowest = candidates & (~candidates + mask_t'(1));
+  endfunction
+
+  function automatic logic [RETURN_INDEX_BITS-1:0] index_of(input mask_t one_hot);
+    index_of = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (one_hot[i]) begin
+        index_of = index_of | RETURN_INDEX_BITS'(i);
+      end
+    end
+  endfunction
+
+  state_t               state [ENTRIES];
+  mask_t                occupied;
+  mask_t                queued;
+  mask_t                is_new;
+  mask_t                is_ready;
+  mask_t                forced_drain;
+  mask_t                spare;
+  mask_t                drain;
+  mask_t                arrive;
+  mask_t                leaving;
+  mask_t                offer;
+  mask_t                older [ENTRIES];
+  logic [SLOT_BITS-1:0] slot  [ENTRIES];
+  logic [TAG_BITS-1:0]  tag   [ENTRIES];
+  logic [1:0]           size  [ENTRIES];
+  logic [2:0]           granule [ENTRIES];
+  logic                 control_clk;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_state
+    assign occupied[i] = state[i] != EMPTY;
     assign is_new[i]   = state[i] == NEW;
     assign is_ready[i] = state[i] == READY;
   end
 
-  assign full = (state[0] != EMPTY) & (state[1] != EMPTY);
+  // Full counts a granted entry as held, so that the staging port's order
+  // needs registered state only.
+  assign full = &occupied;
 
   // ==========================================================================
   // Check
@@ -77,10 +105,8 @@ module cls_return_buffer
 
   // Returns arrive at most one a cycle and a new entry is checked in the
   // cycle after it arrives, so at most one entry is new.
-  assign new_index   = is_new[1];
   assign check_valid = |is_new;
 
-  // the slot of the newest return, kept apart so the check needs no select
   logic slot_clk;
 
   cls_clock_gate u_slot_gate (
@@ -96,7 +122,7 @@ module cls_return_buffer
 
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(&is_new));
+      assert ($onehot0(is_new));
     end
   end
 
@@ -104,77 +130,111 @@ module cls_return_buffer
   // Drain
   // ==========================================================================
 
-  // When both entries are taken one of them must leave this cycle, because
-  // the next return cannot be refused. A new entry goes first (written if its
-  // slot is waiting, dropped otherwise), then a ready entry not in the output
-  // stage. At most one entry is ever in the output stage.
+  // A full buffer must give up an entry this cycle, because the next return
+  // cannot be refused. The new entry goes first (written if its slot is
+  // waiting, dropped otherwise), then a ready entry not in the response
+  // queue. That queue holds two words, so with three or more entries one is
+  // always outside it.
   always_comb begin
-    forced_drain = 2'b00;
+    forced_drain = '0;
     if (full) begin
       if (|is_new) begin
-        forced_drain[new_index] = 1'b1;
-      end else if (!queued[0]) begin
-        forced_drain[0] = 1'b1;
+        forced_drain = is_new;
       end else begin
-        forced_drain[1] = 1'b1;
+        forced_drain = lowest(is_ready & ~queued);
       end
     end
   end
 
-  // An entry waits here for a place in the response queue. It goes to the
-  // staging buffer early, when no request writes it, only while the output
-  // stage reports its response queue busy at a contended port. This comes
-  // before staging reads, so the choice uses registered state only. A new
-  // entry is written only if its check passes.
-  logic [1:0] spare;
-  logic [1:0] spare_want;
-
-  assign spare_want = ~queued & (is_ready | is_new) & {2{response_busy}};
-
+  // An entry goes to the staging buffer early, when no request writes it,
+  // only while the output stage reports its response queue busy at a
+  // contended port. This comes before staging reads, so the choice uses
+  // registered state only. A new entry is written only if its check passes.
   always_comb begin
-    spare = 2'b00;
-    if (~request_write & ~full) begin
-      if (spare_want[0]) begin
-        spare[0] = 1'b1;
-      end else if (spare_want[1]) begin
-        spare[1] = 1'b1;
-      end
+    spare = '0;
+    if (~request_write & ~full & response_busy) begin
+      spare = lowest(~queued & (is_ready | is_new));
     end
   end
 
   assign spare_drain = |spare;
-  assign present     = is_ready & ~queued & ~forced_drain & ~spare & {2{~|(queued & ~release_entry)}};
   assign drain       = forced_drain | spare;
-  assign drain_write = |(drain & (is_ready | (is_new & {2{check_ok}})));
-  assign drain_slot  = entry_slot[drain[1]];
-  assign drain_data  = entry_data[drain[1]];
-  assign leaving     = drain | (is_new & {2{~check_ok}}) | release_entry;
+  assign drain_write = |(drain & (is_ready | (is_new & {ENTRIES{check_ok}})));
+  assign leaving     = drain | (is_new & {ENTRIES{~check_ok}}) | release_entry;
+
+  always_comb begin
+    drain_slot = '0;
+    drain_data = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (drain[i]) begin
+        drain_slot = drain_slot | slot[i];
+        drain_data = drain_data | entry_data[i];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Offer to the response queue
+  // ==========================================================================
+
+  // The oldest ready entry outside the response queue is offered, so that
+  // no entry waits behind later returns.
+  mask_t waiting;
+
+  assign waiting = is_ready & ~queued & ~drain;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_offer
+    assign offer[i] = waiting[i] & ~|(waiting & older[i]);
+  end
+
+  assign present       = |offer;
+  assign present_index = index_of(offer);
+
+  always_comb begin
+    present_slot    = '0;
+    present_tag     = '0;
+    present_size    = '0;
+    present_granule = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (offer[i]) begin
+        present_slot    = present_slot | slot[i];
+        present_tag     = present_tag | tag[i];
+        present_size    = present_size | size[i];
+        present_granule = present_granule | granule[i];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert ($onehot0(offer));
+      assert (!(full && !(|forced_drain)));
+    end
+  end
 
   // ==========================================================================
   // Arrival
   // ==========================================================================
 
   always_comb begin
-    arrive = 2'b00;
+    arrive = '0;
     if (ret_valid) begin
-      if (state[0] == EMPTY) begin
-        arrive[0] = 1'b1;
-      end else if (state[1] == EMPTY) begin
-        arrive[1] = 1'b1;
+      if (!full) begin
+        arrive = lowest(~occupied);
       end else begin
         arrive = forced_drain;
       end
     end
   end
 
-  for (genvar i = 0; i < 2; i++) begin : g_entry
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic                 data_clk;
     logic                 fields_clk;
-    logic [SLOT_BITS-1:0] slot;
+    logic [SLOT_BITS-1:0] slot_held;
     logic [DATA_BITS-1:0] data;
-    logic [TAG_BITS-1:0]  tag;
-    logic [1:0]           size;
-    logic [2:0]           granule;
+    logic [TAG_BITS-1:0]  tag_held;
+    logic [1:0]           size_held;
+    logic [2:0]           granule_held;
 
     cls_clock_gate u_data_gate (
       .clk         (clk),
@@ -184,8 +244,8 @@ module cls_return_buffer
     );
 
     always_ff @(posedge data_clk) begin
-      slot <= ret_slot;
-      data <= ret_data;
+      slot_held <= ret_slot;
+      data      <= ret_data;
     end
 
     cls_clock_gate u_fields_gate (
@@ -196,58 +256,62 @@ module cls_return_buffer
     );
 
     always_ff @(posedge fields_clk) begin
-      tag     <= check_tag;
-      size    <= check_size;
-      granule <= check_granule;
+      tag_held     <= check_tag;
+      size_held    <= check_size;
+      granule_held <= check_granule;
     end
 
-    assign entry_slot[i]    = slot;
-    assign entry_data[i]    = data;
-    assign entry_tag[i]     = tag;
-    assign entry_size[i]    = size;
-    assign entry_granule[i] = granule;
+    assign slot[i]       = slot_held;
+    assign entry_data[i] = data;
+    assign tag[i]        = tag_held;
+    assign size[i]       = size_held;
+    assign granule[i]    = granule_held;
   end
 
   // ==========================================================================
   // State
   // ==========================================================================
 
-  logic [1:0] occupied_next;
+  mask_t occupied_next;
 
   cls_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (ret_valid | (state[0] != EMPTY) | (state[1] != EMPTY) | dropped | ~rst_n),
+    .enable      (ret_valid | (|occupied) | dropped | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
 
+  // older[i][j]: entry j arrived before entry i
   always_ff @(posedge control_clk) begin
     if (!rst_n) begin
-      state[0] <= EMPTY;
-      state[1] <= EMPTY;
-      queued   <= 2'b00;
-      dropped  <= 1'b0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        state[i] <= EMPTY;
+        older[i] <= '0;
+      end
+      queued  <= '0;
+      dropped <= 1'b0;
     end else begin
-      for (int i = 0; i < 2; i++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
         if (arrive[i]) begin
           state[i] <= NEW;
-        end else if (leaving[i]) begin
-          state[i] <= EMPTY;
-        end else if (is_new[i]) begin
-          state[i] <= READY;
+          older[i] <= occupied & ~leaving;
+        end else begin
+          if (leaving[i]) begin
+            state[i] <= EMPTY;
+          end else if (is_new[i]) begin
+            state[i] <= READY;
+          end
+          older[i] <= older[i] & ~arrive;
         end
-        queued[i] <= (queued[i] | queue[i]) & ~release_entry[i];
+        queued[i] <= (queued[i] | (queue & offer[i])) & ~release_entry[i];
       end
       dropped <= check_valid & ~check_ok;
     end
   end
 
   // a grant that frees an entry this cycle is not counted
-  for (genvar i = 0; i < 2; i++) begin : g_next
-    assign occupied_next[i] = arrive[i] | ((state[i] != EMPTY) & ~(drain[i] | (is_new[i] & ~check_ok)));
-  end
-
-  assign full_next = &occupied_next;
-  assign pending   = (state[0] != EMPTY) | (state[1] != EMPTY);
+  assign occupied_next = arrive | (occupied & ~(drain | (is_new & {ENTRIES{~check_ok}})));
+  assign full_next     = &occupied_next;
+  assign pending       = |occupied;
 
 endmodule

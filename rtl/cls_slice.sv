@@ -188,14 +188,15 @@ module cls_slice
   logic [TAG_BITS-1:0]             check_tag;
   logic [1:0]                      check_size;
   logic [2:0]                      check_granule;
-  logic [1:0]                      return_present;
-  logic [1:0][SLOT_BITS-1:0]       return_slot;
-  logic [1:0][TAG_BITS-1:0]        return_tag;
-  logic [1:0][1:0]                 return_size;
-  logic [1:0][2:0]                 return_granule;
-  logic [1:0][DATA_BITS-1:0]       return_data;
-  logic [1:0]                      return_queue;
-  logic [1:0]                      return_release;
+  logic                                     return_present;
+  logic [RETURN_INDEX_BITS-1:0]             return_index;
+  logic [SLOT_BITS-1:0]                     return_slot;
+  logic [TAG_BITS-1:0]                      return_tag;
+  logic [1:0]                               return_size;
+  logic [2:0]                               return_granule;
+  logic [RETURN_ENTRIES-1:0][DATA_BITS-1:0] return_data;
+  logic                                     return_queue;
+  logic [RETURN_ENTRIES-1:0]                return_release;
   logic                            spare_drain;
   logic                            response_busy;
   logic                            drain_write;
@@ -498,12 +499,13 @@ module cls_slice
     .check_tag     (check_tag),
     .check_size    (check_size),
     .check_granule (check_granule),
-    .present       (return_present),
-    .entry_slot    (return_slot),
-    .entry_tag     (return_tag),
-    .entry_size    (return_size),
-    .entry_granule (return_granule),
-    .entry_data    (return_data),
+    .present         (return_present),
+    .present_index   (return_index),
+    .present_slot    (return_slot),
+    .present_tag     (return_tag),
+    .present_size    (return_size),
+    .present_granule (return_granule),
+    .entry_data      (return_data),
     .queue         (return_queue),
     .release_entry (return_release),
     .request_write (stage_write),
@@ -579,6 +581,7 @@ module cls_slice
     .staged_taken     (staged_taken),
     .return_held      (return_pending),
     .return_present   (return_present),
+    .return_index     (return_index),
     .return_slot      (return_slot),
     .return_tag       (return_tag),
     .return_size      (return_size),

@@ -40,14 +40,14 @@ set targets {
     pin_layers      {M3 M5}
     macro_halo      2.0
     chain_length    500
-    chains          17
+    chains          20
   }
   spurge_cls {
     top_layer       M7
     pin_layers      {M4 M5 M6 M7}
     macro_halo      2.0
     chain_length    500
-    chains          96
+    chains          108
     channel         12.0
   }
 }

@@ -299,8 +299,10 @@ cycle while the output word is free. Otherwise a return waits in the buffer.
 Five entries hold the returns of a run of reads while a run of writes behind it
 needs the staging port in every cycle (section 5.3). A buffer with all five
 entries taken writes one entry into the staging buffer at once, ahead of
-request data, so a return is never lost. That entry is the newest, or else the
-lowest-numbered one outside the response queue. An entry is also written there early, in a cycle in
+request data, so a return is never lost. That entry is always the newest,
+because the buffer fills only by an arrival, which is checked in the next cycle.
+In effect four entries wait and the fifth takes the next return. An entry is
+also written there early, in a cycle in
 which no request writes the staging buffer, while the response queue is busy
 and the port is contended, that is within 15 cycles of a refused response offer
 of the slice. A slice alone at the response port thus keeps the staging buffer's

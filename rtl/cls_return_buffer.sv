@@ -131,20 +131,11 @@ module cls_return_buffer
   // ==========================================================================
 
   // A full buffer must give up an entry this cycle, because the next return
-  // cannot be refused. The new entry goes first (written if its slot is
-  // waiting, dropped otherwise), then a ready entry not in the response
-  // queue. That queue holds two words, so with three or more entries one is
-  // always outside it.
-  always_comb begin
-    forced_drain = '0;
-    if (full) begin
-      if (|is_new) begin
-        forced_drain = is_new;
-      end else begin
-        forced_drain = lowest(is_ready & ~queued);
-      end
-    end
-  end
+  // cannot be refused. It gives up the new entry (written if its slot is
+  // waiting, dropped otherwise). The buffer fills only by an arrival, and a
+  // full buffer drains before the next check, so a full buffer always holds
+  // a new entry.
+  assign forced_drain = is_new & {ENTRIES{full}};
 
   // An entry goes to the staging buffer early, when no request writes it,
   // only while the output stage reports its response queue busy at a

@@ -22,9 +22,31 @@ proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
 
+# A miss listed in signoff/pending under check_floorplan/LEVEL/ITEM (spaces
+# in the item as dashes) is printed as open and does not fail the check. A
+# listed item that passes fails it, so that its row is removed.
+set listed {}
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+if {[file exists $pending_file]} {
+  set handle [open $pending_file]
+  foreach row [split [read $handle] "\n"] {
+    set key [lindex [split [string trim $row]] 0]
+    if {[string match "check_floorplan/$level/*" $key]} {
+      dict set listed [lindex [split $key /] 2] 0
+    }
+  }
+  close $handle
+}
+
 proc verdict {name passed detail} {
-  puts [format "%-4s %-22s %s" [expr {$passed ? "ok" : "FAIL"}] $name $detail]
-  if {!$passed} {
+  set item [string map {{ } -} $name]
+  set open [expr {!$passed && [dict exists $::listed $item]}]
+  if {$open} {
+    dict set ::listed $item 1
+  }
+  puts [format "%-4s %-22s %s%s" [expr {$passed ? "ok" : ($open ? "open" : "FAIL")}] $name $detail \
+    [expr {$open ? " (listed in signoff/pending)" : ""}]]
+  if {!$passed && !$open} {
     incr ::failures
   }
 }
@@ -315,6 +337,13 @@ foreach bterm [$block getBTerms] {
 }
 verdict "chain length" [expr {$longest <= [dict get $target chain_length]}] \
   "$stitched chains stitched, longest $longest flops"
+
+dict for {item seen} $listed {
+  if {!$seen} {
+    puts [format "FAIL %-22s listed in signoff/pending but passed; remove its row" $item]
+    incr failures
+  }
+}
 
 if {$failures} {
   puts "FLOORPLAN CHECK FAIL: $failures"

@@ -402,8 +402,22 @@ duplicated or misrouted word. Its findings are listed in the table below.
 |       | missed in top-L and top-P     |            | 5 sources. The top's routed   |                     |
 |       |                               |            | timing of it is open          |                     |
 +-------+-------------------------------+------------+-------------------------------+---------------------+
+| R36   | Runs of reads and writes that | high       | Fixed in ``8e0bc5e``: five    | ``test=rates``      |
+|       | change a line's class, 16 to  |            | entries, the oldest offered   |                     |
+|       | 64 of each, reached a slice   |            | first, two of them in the     |                     |
+|       | at one every 2.05 to 2.44     |            | response queue. Runs take     |                     |
+|       | cycles. The two-entry return  |            | 2.000 to 2.006 cycles at      |                     |
+|       | buffer let one entry into the |            | seeds 1 to 8                  |                     |
+|       | response queue at a time, so  |            |                               |                     |
+|       | a burst of returns forced     |            |                               |                     |
+|       | entries into the staging      |            |                               |                     |
+|       | buffer while a write run      |            |                               |                     |
+|       | needed the port in every      |            |                               |                     |
+|       | cycle                         |            |                               |                     |
++-------+-------------------------------+------------+-------------------------------+---------------------+
 
 The review did not cover synthesis, placement or timing of either level with
 the change, gate-level runs, mutants, coverage, scan, power or IR. No
 directed test reached the 32-refusal bound then. The control run now has one
-at each port, for each slice in turn.
+at each port, for each slice in turn. R36 has not been laid out at the top or
+signed off at either level.

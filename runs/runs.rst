@@ -160,6 +160,8 @@ top-AE      spurge_cls   cts         -139.7   -146,634     -1.3     \-          
 slice-E20   cls_slice    grt         -18.8    -559.2       -17.1    0           \-      \-      ``closure19.rst``
 slice-E20   cls_slice    eco         -18.3    -64.6        +9.8     \-          0       \-      ``closure19.rst``
 slice-E20   cls_slice    final       +11.7    0            +9.8     \-          \-      \-      ``closure19.rst``
+slice-E21   cls_slice    placement   +14.8    0            \-       \-          \-      7,366   ``closure20.rst``
+slice-E21   cls_slice    cts         +2.8     0            +6.6     \-          \-      \-      ``closure20.rst``
 ==========  ===========  ==========  =======  ===========  =======  ==========  ======  ======  ========================
 
 The top's placement hold figure uses ideal clocks. Slice design areas after
@@ -316,3 +318,7 @@ the stage's repair with ideal clocks, and its tree row's hold is the worst
 of both corners. Slice-E20 is main's slice flow from an empty build folder
 at commit ``2b1cccc``, which repeated slice-E18 and slice-E19 (round 19
 record, ``closure19.rst``).
+
+Slice-E21 is main's slice flow from synthesis at commit ``eac2286``, with the
+five-entry return buffer and 20 scan chains, at 8 threads (round 20 record,
+``closure20.rst``).

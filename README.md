@@ -17,44 +17,42 @@ with their SRAM macros and cells colored by kind, the south strip's cells
 colored by unit, and the clock trunk in red (`make -f flow/Makefile
 picture-block`).
 
-The design as a whole is **not signed off**. Main's RTL is that of
-`runs/closure17.rst` (commits `93afb92` and `9265445`): a read return waits
-in its buffer for the response queue and is written into the staging buffer
-early only while the response port is contended, the request queue holds
-eight entries, and each slice has 17 scan chains for its 8,109 flops. On the
-bench at seeds 1 to 8 a stream of reads and class-changing writes to any
-slice is accepted every 1.998 to 2.002 cycles in random order and 1.999 to
-2.001 alternating (goal 2.01), full load passes 99.5% in every window
-(worst 99.56%), and every response leaves within 512 cycles at full load
-(bound 600). The control run misses at seed 6, where a bench bound stricter
-than the interface's does not hold (`signoff/pending_seeds`). Bench,
-coverage and mutants pass at both levels (`runs/closure17.rst`, section 5).
-The slice is **signed off** on this RTL: run slice-S24 (commit `85ed474`)
-gave `SIGNOFF PASS cls_slice: 28 passed` on slice-E19, which is slice-E18's
-routed database through the final stage of commit `3d7ce3f`, whose
-threshold swaps on five cells took setup at SS from -18.3 to +10.7 ps
-without moving a wire (`runs/closure18.rst`, sections 2 and 3).
-The top has not been routed in detail or signed off on this RTL. On
-slice-E18's views, run top-AC ended its global route stage at -119.4 ps
-of setup on the routed estimate after 182 minutes, 68 of them routing the
-11,290 hold buffers of the stage's 25 ps margin, under which 10,601 of
-11,811 endpoints are scan inputs; its detailed route was stopped in its first optimization pass
-(`runs/closure18.rst`, section 4). Since the final stage's swaps moved
-three of the slice's port arcs, main's flow builds the top again from
-synthesis on slice-E19's views: run top-AD ended its global route stage
-at -154.6 ps (section 5). The tree stage names each delay buffer apart from
-its net, since SPEF reads `x:10` as a pin of instance `x` wherever one
-exists, and every top stage checks that no net bears an instance's name.
-Main's top flow (commit `2b1cccc`) ran from synthesis through its tree
-stage on the placed slice's views in run top-AE; its routed stages, final
-stage, GDS and sign-off have not been run (`runs/closure19.rst`). The top's last routed
+The design as a whole is **not signed off**, and neither level has been
+signed off on main's RTL. Main's RTL is that of `runs/closure20.rst`
+(commits `8e0bc5e` and `eac2286`): a five-entry return buffer offers its
+oldest return to the response queue, two returns can stand in that queue,
+a return is written into the staging buffer early only while the response
+port is contended, the request queue holds eight entries, and each slice
+has 20 scan chains for its 9,736 flops. On the bench at seeds 1 to 8
+(`make seeds`, 96 of 96 runs pass) a stream of reads and class-changing
+writes to any slice is accepted every 2.000 to 2.006 cycles in runs of 16,
+32 and 64 and 2.000 alternating and in random order (goal 2.01), full load
+passes 99.5% in every window (worst 99.61%), and every response leaves
+within 563 cycles at full load (bound 600). Bench, coverage and mutants
+pass at both levels in CI (`runs/closure20.rst`, section 4).
+Main's slice flow from synthesis on this RTL (run slice-E21, commit
+`eac2286`) placed the slice at +14.8 ps of setup with 56.1% utilization,
+over the floorplan check's window of 50 to 54% (a listed miss), and ended
+its tree stage at +2.8 ps of setup and +6.6 ps of hold
+(`runs/closure20.rst`, section 5). Its routed stages have not been recorded.
+The slice was **signed off** on the RTL before this buffer (commit
+`93afb92`): run slice-S24 (commit `85ed474`) gave `SIGNOFF PASS cls_slice:
+28 passed` on slice-E19 (`runs/closure18.rst`, sections 2 and 3). The top
+has not been built on main's RTL. On the RTL of `93afb92`, main's top flow
+(commit `2b1cccc`) ran from synthesis through its tree stage on the placed
+slice's views in run top-AE (`runs/closure19.rst`); on slice-E18's and
+slice-E19's views runs top-AC and top-AD ended their global route stages at
+-119.4 and -154.6 ps of setup on the routed estimate (`runs/closure18.rst`,
+sections 4 and 5). The tree stage names each delay buffer apart from its
+net, since SPEF reads `x:10` as a pin of instance `x` wherever one exists,
+and every top stage checks that no net bears an instance's name. No routed
+top's SPEF has been read back with those names. The top's last routed
 database (top-AA, on slice-E9's views and an older RTL) gave `SIGNOFF OPEN
 spurge_cls: 24 passed; open: ir, drc, slack, clocks, electrical` in run
 top-S8. Release 1.2 (below) hands over slice-E9 and top-Y with their misses
-listed. Every open item stands in `signoff/pending` with its figure, and
-the bench's miss at one seed in `signoff/pending_seeds`. Releases 1.0 and
-1.1 are older: 1.0 must not be integrated, and 1.1 carries the grant round
-trips that later RTL replaces.
+listed. Every open item stands in `signoff/pending` with its figure.
+Releases 1.0 and 1.1 are older: 1.0 must not be integrated, and 1.1
+carries the grant round trips that later RTL replaces.
 
 Main's RTL registers each grant at the top and gives a waiting response
 the output word after exactly seven write commands
@@ -63,12 +61,11 @@ keep bytes (`runs/closure7.rst`, section 2).
 
 ## Targets and results
 
-The bench figures come from main's RTL (commit `93afb92`; the 17 scan
-chains of `9265445` change no behavior), with the bench of the commit named
-in each row, at seeds 1 to 8 where a range is given, and coverage and
-mutants from the sign-off command's RTL checks at commit `67c6fb0`
-(`runs/closure17.rst`, sections 2 to 5). The slice's other figures come
-from run slice-S24 (commit `85ed474`, on slice-E19 and main's RTL;
+The bench figures come from main's RTL (commit `eac2286`) with the bench
+of `d9bfcb6`, at seeds 1 to 8 (`make seeds`), and coverage and mutants
+from the sign-off command's RTL checks in CI at commit `aac0ca3`
+(`runs/closure20.rst`, section 4). The slice's other figures come
+from run slice-S24 (commit `85ed474`, on slice-E19 and the RTL of `93afb92`, before the five-entry return buffer;
 `runs/closure18.rst`, section 3), with slice-S22's (commit `273ae7c`, on
 slice-E17 and the RTL of round 15; `runs/closure16.rst`) beside them where
 they differ. The top's come from
@@ -80,47 +77,47 @@ of slice-S15 and top-S8 at commit `ea0b647` (`runs/closure9.rst`, section
 so it no longer rebuilds top-AA. The own checks over both levels have not
 been run on slice-E13 or later slices. Each run is described in
 `runs/runs.rst`, `runs/signoff.rst` and `runs/closure.rst` to
-`runs/closure19.rst`. The SRAM macros have a typical timing view only, so
+`runs/closure20.rst`. The SRAM macros have a typical timing view only, so
 every path through them, and their power, are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained acceptance, full load | >= 99.5% | worst window 99.56 to 99.71% at seeds 1 to 8 | bench at `67c6fb0`, seeds 1 to 8 |
-| Allocating writes, round robin | >= 99.5% | 100.00% | bench at `67c6fb0` |
-| Uncontended read to `mcmd_valid` | <= 10 cycles | 10 | bench at `67c6fb0` |
-| Allocating writes to one page | <= 6 cycles | 6 | bench at `67c6fb0` |
-| Stream to one slice | <= 2.01 cycles | reads and class-changing writes 1.998 to 2.002 in random order and 1.999 to 2.001 alternating, each slice (writes alone and reads alone 2.000) | fast bench at `5705c82` on the RTL of `93afb92`, seeds 1 to 8 |
-| Response wait at full load | <= 600 cycles (the interface's bound) | 391 to 512 (reads alone 184 to 201) | bench at `67c6fb0`, seeds 1 to 8 |
-| Line and branch coverage | >= 90% | slice 99.25% and 98.73%, top 99.17% and 98.41% | sign-off RTL checks at `67c6fb0` |
-| Mutants caught | the command's bars | slice 28 of 30 (bar 26; control 19 of 20, bar 14), top 28 of 30 (control 18 of 20) | sign-off RTL checks at `67c6fb0` |
-| Gate-level runs from all ones and three seeds | every run passes | slice 24 of 24 on main's RTL; top 24 of 24 on the RTL of top-S8 | slice-S24, top-S8 |
-| Slice setup, SS, func | >= 0 | +10.7 ps on main's RTL (TT +207.7, FF +311.4; -18.3 ps before the final stage's threshold swaps, slice-S23); +2.1 ps on the RTL of round 15 | slice-S24, slice-S22 |
-| Slice hold, SS, TT, FF | >= 0 | +47.3, +26.1, +9.8 ps on main's RTL; +23.7, +16.7, +4.9 ps on the RTL of round 15 | slice-S24, slice-S22 |
+| Sustained acceptance, full load | >= 99.5% | worst window 99.61 to 99.87% at seeds 1 to 8 | `make seeds` at `eac2286` |
+| Allocating writes, round robin | >= 99.5% | 100.00% | `make seeds` at `eac2286` |
+| Uncontended read to `mcmd_valid` | <= 10 cycles | 10 | `make seeds` at `eac2286` |
+| Allocating writes to one page | <= 6 cycles | 6 | `make seeds` at `eac2286` |
+| Stream to one slice | <= 2.01 cycles | reads and class-changing writes 2.000 to 2.006 in runs of 16, 32 and 64 (1.999 to 2.000, 2.000 to 2.006, 2.000), 2.000 alternating and in random order, each slice (writes alone and reads alone 1.995) | `make seeds` at `eac2286` |
+| Response wait at full load | <= 600 cycles (the interface's bound) | 494 to 563 (reads alone 184 to 223) | `make seeds` at `eac2286` |
+| Line and branch coverage | >= 90% | slice 99.86% and 99.36%, top 99.55% and 98.80% | sign-off RTL checks in CI at `aac0ca3` |
+| Mutants caught | the command's bars | slice 29 of 30 (bar 26; control 18 of 20, bar 14), top 28 of 30 (control 19 of 20) | sign-off RTL checks in CI at `aac0ca3` |
+| Gate-level runs from all ones and three seeds | every run passes | slice 24 of 24 on the RTL of `93afb92`; top 24 of 24 on the RTL of top-S8 | slice-S24, top-S8 |
+| Slice setup, SS, func | >= 0 | +10.7 ps on the RTL of `93afb92` (TT +207.7, FF +311.4; -18.3 ps before the final stage's threshold swaps, slice-S23); +2.1 ps on the RTL of round 15 | slice-S24, slice-S22 |
+| Slice hold, SS, TT, FF | >= 0 | +47.3, +26.1, +9.8 ps on the RTL of `93afb92`; +23.7, +16.7, +4.9 ps on the RTL of round 15 | slice-S24, slice-S22 |
 | Top setup, SS, func | >= 0 | -201.6 ps, 1,782 endpoints (worst from the directory macro's read data into `u_slice3/in_base`); TT, output setup and shift pass | top-S8 |
 | Top hold | >= 0 | -17.2 ps at SS (27 endpoints), -12.0 ps at TT, -14.3 ps at FF (38 endpoints), on scan steps between the captured registers of two stages | top-S8 |
 | Flat timing over both levels | no violation | func setup -256.0 ps and hold -17.2 ps at SS, hold -14.3 ps at FF; shift hold -10.6 ps at FF (setup +172.4 ps, hold +11.5 ps at SS) | `make check-flat-timing` on slice-E9 and top-AA |
 | Clock insertion over both levels, SS | <= 595 ps | 1,172.5 ps | `make check-clock` on slice-E9 and top-AA |
 | Clock skew over both levels | <= 100 ps | 407.9 ps | `make check-clock` on slice-E9 and top-AA |
-| Clock slew at TT | <= 60 ps | slice 46.4 ps on main's RTL (45.2 ps on the RTL of round 15); top 180.4 ps (155 pins) | slice-S24, top-S8 |
-| Port-register skew, SS | <= 58.8 ps | slice 33.9 ps on main's RTL (36.6 ps on the RTL of round 15); top 80.1 ps (1,022 of 2,243 port registers; 59.8 ps at TT on 5) | slice-S24, top-S8 |
+| Clock slew at TT | <= 60 ps | slice 46.4 ps on the RTL of `93afb92` (45.2 ps on the RTL of round 15); top 180.4 ps (155 pins) | slice-S24, top-S8 |
+| Port-register skew, SS | <= 58.8 ps | slice 33.9 ps on the RTL of `93afb92` (36.6 ps on the RTL of round 15); top 80.1 ps (1,022 of 2,243 port registers; 59.8 ps at TT on 5) | slice-S24, top-S8 |
 | Electrical (slew, capacitance, fanout) | the command's bars | slice passed; top slew up to 0.681 ns on 114 pins | slice-S24, top-S8 |
 | Crossings | every one listed and of its scheme | slice passed; top passed | slice-S24, top-S8 |
-| Routing, DRC and LVS | the command's bars | slice on main's RTL: routing, DRC and LVS passed; top routing and LVS passed, DRC 2 markers of V1.S.2 | slice-S24, top-S8 |
-| Static IR drop per rail, own level, full load | slice 0.5%, top 1.9% | slice 0.385% (VDD) and 0.471% (VSS) on main's RTL, worst at an SRAM clock buffer; 0.246% and 0.251% on the RTL of round 15; top 2.25% (VDD), 1.86% (VSS) | slice-S24, slice-S22, top-S8 |
+| Routing, DRC and LVS | the command's bars | slice on the RTL of `93afb92`: routing, DRC and LVS passed; top routing and LVS passed, DRC 2 markers of V1.S.2 | slice-S24, top-S8 |
+| Static IR drop per rail, own level, full load | slice 0.5%, top 1.9% | slice 0.385% (VDD) and 0.471% (VSS) on the RTL of `93afb92`, worst at an SRAM clock buffer; 0.246% and 0.251% on the RTL of round 15; top 2.25% (VDD), 1.86% (VSS) | slice-S24, slice-S22, top-S8 |
 | Static IR drop over both levels at 1.25 x full load | <= 3% | VDD 3.18% from the sign-off solutions (open); VDD 1.93%, VSS 1.64% scaled to the measured full load | `make check-ir` and `make power-reports` on slice-E9 and top-AA |
-| Power at full load, sign-off command's window, TT | (reported) | slice 36.76 mW on main's RTL (36.42 mW on the RTL of round 15); top 196.11 mW (each slice at its own run's power, every SRAM at its busiest macro type's rate) | slice-S24, slice-S22, top-S8 |
+| Power at full load, sign-off command's window, TT | (reported) | slice 36.76 mW on the RTL of `93afb92` (36.42 mW on the RTL of round 15); top 196.11 mW (each slice at its own run's power, every SRAM at its busiest macro type's rate) | slice-S24, slice-S22, top-S8 |
 | Power by load, TT, measured activity | (reported) | full 121.10 mW, quarter 40.48 mW, idle 8.15 mW, of which SRAM estimates 25.09, 7.61 and 2.50 mW | `make power-reports` on slice-E9 and top-AA |
 | Idle and quarter-load cell power | <= 15%, <= 40% of full | idle 5.9%, quarter 34.2% of 96.01 mW | `make check-power` on slice-E9 and top-AA |
-| Logic cells | ceilings 56,000 a slice, 30,000 for the top | slice 45,192 from synthesis on main's RTL (44,136 on the RTL of round 15); top 38,591 from synthesis (35,714 logic cells) | slice-S24, top-S8 |
-| Outline | slice <= 30,000 um2, top <= 227,000 um2 | slice 29,955 um2 on main's RTL, with the die capped; top 225,360 um2 on an older RTL; main's floorplan 228,614 um2 (over the goal) | slice-S24, top-S8, top-AE |
-| Slice utilization | 52% | 56.6% on main's RTL after the tree, hold repair and ECO (7,398 um2 of cells and 9,033 um2 of macros in 29,212 um2); 55.3% on the RTL of round 15 | slice-S24, slice-S22 |
-| Scan chain length | <= 500 flops | slice 17 chains of 477 (slice-E18); top 28 chains, longest 451 (top-Q) | scan stages |
+| Logic cells | ceilings 56,000 a slice, 30,000 for the top | slice 47,438 from synthesis on main's RTL (slice-E21; 45,192 on the RTL of `93afb92` and 44,136 on the RTL of round 15); top 38,591 from synthesis (35,714 logic cells) | slice-S24, top-S8 |
+| Outline | slice <= 30,000 um2, top <= 227,000 um2 | slice 29,955 um2 on the RTL of `93afb92`, with the die capped; top 225,360 um2 on an older RTL; main's floorplan 228,614 um2 (over the goal) | slice-S24, top-S8, top-AE |
+| Slice utilization | 52% | 56.1% on main's RTL after placement (7,366 um2 of cells in a core of 29,241 um2, slice-E21; listed in `signoff/pending`); 56.6% on the RTL of `93afb92` after the tree, hold repair and ECO (7,398 um2 of cells and 9,033 um2 of macros in 29,212 um2); 55.3% on the RTL of round 15 | slice-S24, slice-S22 |
+| Scan chain length | <= 500 flops | slice 20 chains, 19 of 487 and one of 483 (slice-E21, main's RTL); top 28 chains, longest 451 (top-Q) | scan stages |
 | Scan shift through every chain | every bit | slice 16 chains, 2,048 bits; top with the slices 92 chains, 13,386 bits | `make check-scan` on slice-E9 and top-AA |
 | Flops behind clock gates | >= 90% | slice 99.9% of 7,888; top 97.1% of 12,214 | `make check-gating` on slice-E9 and top-AA |
 | SLVT share of cells | <= 32% | 0% of 289,590 cells | `make check-slvt` on slice-E9 and top-AA |
 | No SRAM enabled without an access | every cycle, three loads | 0 of 25 macros in each of the workload, quarter and idle runs | `make check-sram-enable` on slice-E9 and top-AA |
 | No unknown control output after reset | none | none in 1,857 cycles | `make check-xprop` at commit `ea0b647` |
-| CI on a clean clone, empty HOME | about 17 min | 9 min 54 s at commit `58f2519` (passed, no other run on the machine); 12 min 0 s at `ea0b647` (passed) with the own checks and a trial global route running beside it; 23 min 43 s at `e6c2612` (passed) on a later, slower machine with the slice's 8-thread build beside it,, 29 min 14 s at `545ebe6` (passed) there with one single-threaded trial beside it (`runs/closure10.rst`, section 8), 16 min 10 s at `1618ad5` (passed) on that machine with the slice's 8-thread build beside it, 12 min 38 s at `67d37db` (passed) with the top's 8-thread global route beside it (`runs/closure11.rst`, section 11), 18 min 34 s at `f24f809` and 17 min 12 s at `33ac18f` (both passed) with the top's global route beside them (`runs/closure12.rst`, section 7), 32 min 2 s at `f7dd928` (passed, seed sweep open on the two listed runs) beside slice-E14's detailed route (`runs/closure13.rst`, section 9), 24 min 51 s at `1b7222c` (passed, seed sweep open on the two listed runs) beside slice-E15's ECO, 28 min 40 s at `b77ce53` (passed, seed sweep open on the workload at seeds 7 and 8) beside slice-E17's detailed route and the sign-off RTL checks (`runs/closure15.rst`, section 7), a run at `ae14374` stopped after 42 min in the seed sweep's bench build, whose generated C++ a bench case had made five times larger (fixed in `da62bbc`, `runs/closure16.rst`, section 4), 31 min 15 s at `b9d4504` and 31 min 26 s at `36be108` (both passed, seed sweep open on the listed control run) beside slice-E18's flow, 32 min 42 s at `ff5d3ca` (passed, the same) beside the top's first stages, 30 min 2 s at `8a20cfc` (passed, the same) beside the top's global route and another top build's tree stage, 26 min 39 s at `f09523b` (passed, the same) with no other run on the machine, 29 min 41 s at `1209b60` (passed, the same, with the name check) beside the own checks on placed databases, and 31 min 16 s at `3054c36` (passed, the same) beside the slice's flow (`runs/closure19.rst`) | `make -j4 ci` |
+| CI on a clean clone, empty HOME | about 17 min | 9 min 54 s at commit `58f2519` (passed, no other run on the machine); 12 min 0 s at `ea0b647` (passed) with the own checks and a trial global route running beside it; 23 min 43 s at `e6c2612` (passed) on a later, slower machine with the slice's 8-thread build beside it,, 29 min 14 s at `545ebe6` (passed) there with one single-threaded trial beside it (`runs/closure10.rst`, section 8), 16 min 10 s at `1618ad5` (passed) on that machine with the slice's 8-thread build beside it, 12 min 38 s at `67d37db` (passed) with the top's 8-thread global route beside it (`runs/closure11.rst`, section 11), 18 min 34 s at `f24f809` and 17 min 12 s at `33ac18f` (both passed) with the top's global route beside them (`runs/closure12.rst`, section 7), 32 min 2 s at `f7dd928` (passed, seed sweep open on the two listed runs) beside slice-E14's detailed route (`runs/closure13.rst`, section 9), 24 min 51 s at `1b7222c` (passed, seed sweep open on the two listed runs) beside slice-E15's ECO, 28 min 40 s at `b77ce53` (passed, seed sweep open on the workload at seeds 7 and 8) beside slice-E17's detailed route and the sign-off RTL checks (`runs/closure15.rst`, section 7), a run at `ae14374` stopped after 42 min in the seed sweep's bench build, whose generated C++ a bench case had made five times larger (fixed in `da62bbc`, `runs/closure16.rst`, section 4), 31 min 15 s at `b9d4504` and 31 min 26 s at `36be108` (both passed, seed sweep open on the listed control run) beside slice-E18's flow, 32 min 42 s at `ff5d3ca` (passed, the same) beside the top's first stages, 30 min 2 s at `8a20cfc` (passed, the same) beside the top's global route and another top build's tree stage, 26 min 39 s at `f09523b` (passed, the same) with no other run on the machine, 29 min 41 s at `1209b60` (passed, the same, with the name check) beside the own checks on placed databases, 31 min 16 s at `3054c36` (passed, the same) beside the slice's flow (`runs/closure19.rst`), and 28 min 28 s at `aac0ca3` (passed, every seed, the floorplan check's utilization listed) beside slice-E21's flow (`runs/closure20.rst`) | `make -j4 ci` |
 
 ## Closed and open
 
@@ -137,12 +134,16 @@ before it) and a directed test of the 32-refusal bound at both ports
 with each change reasoned in its commit and run record; the stream of
 reads and class-changing writes to one slice in random order, full load
 at every seed and the eight-entry request queue (commit `93afb92`, with
-the bench test in `5705c82`), 17 scan chains a slice (`9265445`) and
-design review R33 and R34; the testbench and its locked figures; bench,
-coverage and the mutant bars on main's RTL at both levels (`67c6fb0`); synthesis through GDS from an empty build
-folder of the slice on main's RTL (slice-E18) and of the top on an older
+the bench test in `5705c82`) and design review R33 and R34; runs of 16,
+32 and 64 reads and class-changing writes to one slice, with the
+five-entry return buffer and 20 scan chains a slice (commits `8e0bc5e`
+and `eac2286`, with the bench test in `d9bfcb6`) and design review R36;
+the testbench and its locked figures; bench, coverage and the mutant bars
+on main's RTL at both levels (CI at `aac0ca3`); synthesis through GDS
+from an empty build folder of the slice on the RTL of `93afb92`
+(slice-E18) and of the top on an older
 RTL and flow (top-AA); the gate-level runs; the crossings, macros, routing and
-LVS of both levels; on main's RTL every check of the slice (run
+LVS of both levels; on the RTL of `93afb92` every check of the slice (run
 slice-S24 on slice-E19, `SIGNOFF PASS`, 28 passed, commit `85ed474`;
 slice-S23 on slice-E18 had missed setup at SS by 18.3 ps); on the RTL of
 round 15, every check of
@@ -156,6 +157,24 @@ on top-AA (`runs/closure9.rst`, section 7).
 
 Open (each item that a check judges stands in `signoff/pending` or
 `signoff/pending_seeds` with its figure):
+
+- main's RTL (`runs/closure20.rst`) has not been signed off at either
+  level, and `make signoff` has not been run on it. Slice-E21 reached its tree stage (section 5 of `runs/closure20.rst`). The
+  top has not been built on it. One layout and sign-off of both levels
+  from an empty build folder takes longer than a working session here
+  (the slice's flow about 3 hours, the top's about 7 to its final stage).
+- the longest response wait at full load grew from 512 to 563 cycles
+  with the five-entry return buffer, 37 cycles inside the interface's
+  bound of 600.
+- the mutants that survive the sign-off command's draw on main's RTL
+  (CI at `aac0ca3`): at the slice `STAGE_LOADING` stuck at 0 in
+  `stage_has`, `count == 5'd0` stuck at 0 in the command queue's bypass
+  and `classify_mask[33]` inverted in the slot table; at the top the
+  reset copy of response stage 3 stuck released, `write_data[75]` of
+  pointer bank 0 inverted and `~ctl_reset_n` stuck at 0 in the control
+  port's gate. Each site survived an earlier draw too
+  (`runs/mutants.rst`), none is in the return buffer, and none has a
+  better test yet.
 
 - the top on main's flow: its global route, detailed route, final stage,
   GDS and sign-off have not been run at commit `2b1cccc` or later, so no routed
@@ -176,13 +195,14 @@ Open (each item that a check judges stands in `signoff/pending` or
   `ret_valid`, `cmd_grant` and `rsp_grant` by 7 to 17 ps, so main's flow
   builds the top again from synthesis (run top-AD, `runs/closure18.rst`,
   section 5).
-- the slice's IR drop on main's RTL is 0.471% on VSS against 0.5%, worst
+- the slice's IR drop on the RTL of `93afb92` is 0.471% on VSS against 0.5%, worst
   at one of the SRAM clock buffers that the tree stage adds; not traced.
 - the bench's case of a response without data beside ten write commands
   bounds them at six, which assumes that the response is the only one
-  waiting. At control seed 6 the slot table's turn served four write
-  responses first and eight write commands passed, within the interface's
-  bound (`signoff/pending_seeds`, `runs/closure17.rst`, section 5).
+  waiting. On the RTL of `93afb92` control seed 6 missed it, with eight
+  write commands, within the interface's bound (`runs/closure17.rst`,
+  section 5). On main's RTL every seed from 1 to 8 passes, and the bound
+  is unchanged, so the miss can come back at another seed.
 
 - the top's setup: -201.6 ps at SS in top-S8, worst from the directory
   macro across the strip into slice 3, through repeaters that no setup
@@ -215,8 +235,12 @@ Open (each item that a check judges stands in `signoff/pending` or
   60 ps later than sign-off's, because no clock edge passes an ICG held
   open by SE in OpenSTA on the kit's Liberty (`doc/integration.rst`,
   section 1).
-- the slice's utilization: 56.6% against the 52% its floorplan was
-  sized for (slice-S24).
+- the slice's utilization: 56.1% after placement on main's RTL
+  (slice-E21), against the 52% its floorplan was sized for and the
+  floorplan check's window of 50 to 54%, which CI now reports as a listed
+  miss. The five-entry return buffer added 1,627 flops, and the die is
+  held within the specification's 30,000 um2. On the RTL of `93afb92` it
+  was 56.6% after the tree, hold repair and ECO (slice-S24).
 - the flow does not repeat across machines at a fixed thread count
   (slice-E10 and slice-E11 differ), and the first stage that differs was
   not found. Slice-E13 was built from the floorplan of slice-E11 on that

@@ -202,9 +202,28 @@ placement    +14.8        0           \-          7,366 um2 of cells, 56.1%,
                                                   20 chains (19 of 487, one of
                                                   483), 1,164 s
 tree         +2.8         0           +6.6        4,929 hold buffers, 972 s
+grt          +1.3         0           -2.5        0 overflow, 600,013 um of
+                                                  wire (535,327 um in
+                                                  slice-E20), 59% after
+                                                  repair, 495 s
 ===========  ===========  ==========  ==========  =============================
 
-The routed stages of slice-E21 have not been recorded.
+The later stages of slice-E21 have not been recorded.
+
+Top-AF is main's top flow from synthesis at ``eac2286`` on slice-E21's
+placed views, through its tree stage. It placed at +2.2 ps with ideal
+clocks and ended its tree stage at -226.8 ps of setup (TNS -222.6 ns) and
++8.9 ps of hold, against -139.7 ps in top-AE on the RTL before. Before the
+tree stage's repair the worst path ran from ``u_slice3/pressure[0]``,
+whose clock pin the tree reaches at 965 ps, through five repeaters across
+the strip to ``u_response_port.room``, whose clock arrives at 864 ps::
+
+    326.6 1291.8 ^ u_slice3/pressure[0] (cls_slice)
+    ...
+     15.1 2711.4 v u_response_port.room$_SDFF_PN1_/D (SDFHx1_ASAP7_75t_L)
+    -677.2   slack (VIOLATED)
+
+The difference from top-AE was not traced.
 
 
 6. Not run

@@ -162,6 +162,9 @@ slice-E20   cls_slice    eco         -18.3    -64.6        +9.8     \-          
 slice-E20   cls_slice    final       +11.7    0            +9.8     \-          \-      \-      ``closure19.rst``
 slice-E21   cls_slice    placement   +14.8    0            \-       \-          \-      7,366   ``closure20.rst``
 slice-E21   cls_slice    cts         +2.8     0            +6.6     \-          \-      \-      ``closure20.rst``
+slice-E21   cls_slice    grt         +1.3     0            -2.5     0           \-      \-      ``closure20.rst``
+top-AF      spurge_cls   placement   +2.2     -16,000      \-       \-          \-      \-      ``closure20.rst``
+top-AF      spurge_cls   cts         -226.8   -222,636     +8.9     \-          \-      \-      ``closure20.rst``
 ==========  ===========  ==========  =======  ===========  =======  ==========  ======  ======  ========================
 
 The top's placement hold figure uses ideal clocks. Slice design areas after
@@ -321,4 +324,6 @@ record, ``closure19.rst``).
 
 Slice-E21 is main's slice flow from synthesis at commit ``eac2286``, with the
 five-entry return buffer and 20 scan chains, at 8 threads (round 20 record,
-``closure20.rst``).
+``closure20.rst``). Top-AF is main's top flow from synthesis at the same
+commit on slice-E21's placed views, through its tree stage. Its placement
+row is after the stage's repair with ideal clocks.

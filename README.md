@@ -33,12 +33,16 @@ pass at both levels in CI (`runs/closure20.rst`, section 4).
 Main's slice flow from synthesis on this RTL (run slice-E21, commit
 `eac2286`) placed the slice at +14.8 ps of setup with 56.1% utilization,
 over the floorplan check's window of 50 to 54% (a listed miss), and ended
-its tree stage at +2.8 ps of setup and +6.6 ps of hold
-(`runs/closure20.rst`, section 5). Its routed stages have not been recorded.
+its tree stage at +2.8 ps of setup and +6.6 ps of hold, and its global
+route stage at +1.3 ps and -2.5 ps of hold with no overflow
+(`runs/closure20.rst`, section 5). Its later stages have not been
+recorded. On slice-E21's placed views the top's flow (run top-AF) placed at
++2.2 ps with ideal clocks and ended its tree stage at -226.8 ps of setup
+and +8.9 ps of hold.
 The slice was **signed off** on the RTL before this buffer (commit
 `93afb92`): run slice-S24 (commit `85ed474`) gave `SIGNOFF PASS cls_slice:
 28 passed` on slice-E19 (`runs/closure18.rst`, sections 2 and 3). The top
-has not been built on main's RTL. On the RTL of `93afb92`, main's top flow
+has not been routed on main's RTL. On the RTL of `93afb92`, main's top flow
 (commit `2b1cccc`) ran from synthesis through its tree stage on the placed
 slice's views in run top-AE (`runs/closure19.rst`); on slice-E18's and
 slice-E19's views runs top-AC and top-AD ended their global route stages at
@@ -159,10 +163,12 @@ Open (each item that a check judges stands in `signoff/pending` or
 `signoff/pending_seeds` with its figure):
 
 - main's RTL (`runs/closure20.rst`) has not been signed off at either
-  level, and `make signoff` has not been run on it. Slice-E21 reached its tree stage (section 5 of `runs/closure20.rst`). The
-  top has not been built on it. One layout and sign-off of both levels
-  from an empty build folder takes longer than a working session here
-  (the slice's flow about 3 hours, the top's about 7 to its final stage).
+  level, and `make signoff` has not been run on it. Slice-E21 reached its
+  global route stage and top-AF, on the placed slice's views, its tree
+  stage (`runs/closure20.rst`, section 5). One layout and sign-off of both
+  levels from an empty build folder takes longer than a working session
+  here (the slice's flow about 3 hours, the top's about 7 to its final
+  stage).
 - the longest response wait at full load grew from 512 to 563 cycles
   with the five-entry return buffer, 37 cycles inside the interface's
   bound of 600.

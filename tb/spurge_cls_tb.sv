@@ -309,6 +309,8 @@ module spurge_cls_tb;
   longint                worst_latency       = 0;
   longint                best_latency        = 0;
   bit                    slice_read_seen [4] = '{default: 1'b0};
+  bit                    probe_pairs         = 1'b0;
+  longint                pair_latency [$];
   int                    slice_writes  [4]   = '{default: 0};
   longint                last_accept_cycle   = 0;
   bit                    count_returns       = 1'b0;
@@ -884,6 +886,8 @@ module spurge_cls_tb;
                        want.slice, latency));
       slice_read_seen[want.slice] = 1'b1;
     end
+    if (probe_pairs)
+      pair_latency.push_back(cycle - pending_commands[match].accept_cycle);
     if (mcmd_write) begin
       int slice;
       slice = int'(mcmd_tag[7:6]);
@@ -1717,6 +1721,7 @@ module spurge_cls_tb;
                      runs_slice, runs_length, runs_length, runs_mean));
 
     directory_under_load();
+    reads_behind_read();
     end_checks();
   endtask
 
@@ -1753,6 +1758,71 @@ module spurge_cls_tb;
              loaded_worst, limit);
     if (loaded_worst > limit)
       fail($sformatf("DIR_BASE read under reads at full rate took %0d cycles, limit %0d", loaded_worst, limit));
+  endtask
+
+  // A read that reaches a slice whose clock still runs for the read ahead of
+  // it meets either cycle parity, unlike the reads after idle gaps above,
+  // which all meet the same one. Each slice gets pairs of reads to two of its
+  // pages, the second accepted 2 to 5 cycles after the first, so that the
+  // second read waits for an even cycle in some pairs and not in others. It
+  // waits for nothing else, so it must reach the command port within the 10
+  // cycles of an uncontended read.
+  //
+  // A lone read goes ahead of each pair. A pair leaves the stopped clock in a
+  // phase that follows its spacing, so without it the first reads of the pairs
+  // could alternate with the spacing and every second read meet one parity.
+  task automatic reads_behind_read();
+    wait_quiet();
+    probe_pairs = 1'b1;
+    for (int slice = 0; slice < 4; slice++) begin
+      longint fastest;
+      longint slowest;
+
+      fastest = 0;
+      slowest = 0;
+      for (int gap = 0; gap < 4; gap++) begin
+        int     first;
+        int     second;
+        longint interval;
+
+        first  = slice + 4 * $urandom_range(15);
+        second = slice + 4 * ((first / 4 + 1 + $urandom_range(14)) % 16);
+        push(OP_READ, line_address(first, written_line(first, 16)), 2'd0, ST_OK);
+        wait_quiet(2000);
+
+        pair_latency.delete();
+        accept_log.delete();
+        logging = 1'b1;
+        push(OP_READ, line_address(first, written_line(first, 16)), 2'd0, ST_OK);
+        wait_accepted();
+        wait_cycles(gap);
+        push(OP_READ, line_address(second, written_line(second, 16)), 2'd0, ST_OK);
+        wait_accepted();
+        logging = 1'b0;
+        wait_quiet(2000);
+
+        interval = accept_log[1] - accept_log[0];
+        if (pair_latency.size() != 2) begin
+          fail($sformatf("slice %0d: a pair of reads of valid lines gave %0d read commands, expected 2",
+                         slice, pair_latency.size()));
+          continue;
+        end
+        if (pair_latency[0] > 10 || pair_latency[1] > 10)
+          fail($sformatf("slice %0d: reads accepted %0d cycles apart took %0d and %0d cycles to the command, expected at most 10",
+                         slice, interval, pair_latency[0], pair_latency[1]));
+        if (fastest == 0 || pair_latency[1] < fastest)
+          fastest = pair_latency[1];
+        if (pair_latency[1] > slowest)
+          slowest = pair_latency[1];
+      end
+      $display("slice %0d: second read of a pair took %0d to %0d cycles to the command", slice, fastest, slowest);
+
+      // both parities must have been met, or the pairs judged only one of them
+      if (slowest - fastest != 1)
+        fail($sformatf("slice %0d: second reads of the pairs took %0d to %0d cycles, expected two values a cycle apart",
+                       slice, fastest, slowest));
+    end
+    probe_pairs = 1'b0;
   endtask
 
   // ==========================================================================

@@ -5,9 +5,10 @@ Closure 20: Runs of Reads and Writes
 A slice took runs of class-changing writes and runs of reads, to its own 16
 pages, at one request every 2.0 to 2.4 cycles, against the 2.01 cycles of
 Specification 5.2. This round added the stream to the bench, found the
-cause in the return buffer, and gave the buffer five entries. The slice
-flow was then run on the new RTL (section 5). The top has not been built
-on it, and neither level has been signed off on it.
+cause in the return buffer, and gave the buffer five entries. The slice's
+flow then ran on the new RTL until its ECO stage crashed, and the top's
+reached its tree stage on the placed slice's views (section 5). Neither
+level has been signed off on it.
 
 
 1. Runs
@@ -28,8 +29,12 @@ seeds-R2    ``make seeds``, seeds 1 to 8, 96 runs, on          ``8e0bc5e``,
             ``8e0bc5e`` and again on ``eac2286``               ``eac2286``
 CI-22       ``.ci/run`` on a clean clone                       ``8e0bc5e``
 CI-24       ``.ci/run`` on a clean clone                       ``aac0ca3``
+CI-25       ``.ci/run`` on a clean clone                       ``72c29f9``
 slice-E21   main's slice flow from synthesis, at 8 threads,    ``eac2286``
-            through GDS and its views
+            through its ECO stage, which crashed
+top-AF      main's top flow from synthesis on slice-E21's      ``eac2286``
+            placed views, at 8 threads, through its tree
+            stage
 ==========  =================================================  ==========
 
 
@@ -184,8 +189,40 @@ where earlier draws left survivors (``runs/mutants.rst``): at the slice
 ``STAGE_LOADING`` in ``stage_has``, the command queue's bypass and
 ``classify_mask[33]`` of the slot table, and at the top the reset copy of
 response stage 3, ``write_data[75]`` of pointer bank 0 and the control
-port's access gate. None is in the return buffer, and none was given a
-better test in this round.
+port's access gate. None is in the return buffer. Three had not been
+traced before, and each was applied by hand to a copy of the RTL in slice 0
+and run on the bench:
+
+- Slice 97, ``count == 5'd0`` stuck at 0 in the command queue's bypass.
+  Every read then passes through the queue, one cycle later. The reads
+  after idle gaps still took 10 cycles, because the extra cycle also moves
+  the phase in which the slice's clock stops, and the next lookup no
+  longer waits for an even cycle. ``72c29f9`` adds pairs of reads, the
+  second 2 to 5 cycles behind the first, which must reach the command port
+  within the 10 cycles of an uncontended read (Specification 5.1) and must
+  meet both cycle parities. At seed 1 the design took 9 to 10 cycles and
+  the mutant 10 to 11 (``slice 0: reads accepted 3 cycles apart took 10
+  and 11 cycles to the command, expected at most 10``). The mutant failed
+  ``test=rates`` at seeds 1 to 8, and also ``test=control`` at seeds 2
+  and 4.
+- Slice 98, ``classify_mask[33]`` inverted in the slot table. Slot 33's
+  status is then set to OK when the slot is taken instead of at its
+  classify. A take always comes with an offer of the slot, and the status
+  is read only for a response without data, which a classify, a loop
+  answer or a write grant precedes, each writing the same value in both.
+  A shadow of the design's status register in the mutant copy never
+  differed over the twelve runs at seeds 1 to 8 (670 responses without
+  data from slot 33). No case was built that leaves slot 33 holding
+  NOSPACE, the only state in which the two could differ.
+- Top 27, ``write_data[75]`` of pointer bank 0 inverted. Bit 75 is bit 0
+  of the reserved field of entry 4 of a pointer row, which classify and
+  the page loop never use, and the loop writes the row back with the bits
+  it read. The twelve runs at seeds 1 to 8 passed unchanged, with 267
+  classifies reading the flipped bit.
+
+CI at ``72c29f9`` (CI-25) ran the sign-off command's mutant check on the
+same draw. Slice mutant 97 is caught, so the slice's control draw now gives
+19 of 20, and the other figures of the table above are unchanged.
 
 
 5. Layout of the slice
@@ -206,9 +243,28 @@ grt          +1.3         0           -2.5        0 overflow, 600,013 um of
                                                   wire (535,327 um in
                                                   slice-E20), 59% after
                                                   repair, 495 s
+drt          -11.8        \-          -3.5        0 violations, 0 antenna
+                                                  violations, 505,192 um,
+                                                  5,707 s
+eco          \-           \-          \-          the tool crashed
 ===========  ===========  ==========  ==========  =============================
 
-The later stages of slice-E21 have not been recorded.
+The detailed route row gives the ECO stage's reading of the routed
+database on its own extraction, before any repair: 798 endpoints under its
+setup margin and hold at -3.5 ps on scan inputs. The ECO stage then stopped
+in its first setup repair move, a threshold swap::
+
+    [INFO RSZ-0100] Repair move sequence: VTSwapSpeed SizeUpMove
+    Signal 11 received
+     2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+     3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*) in /usr/local/bin/openroad.bin
+     4# odb::dbInst::swapMaster(odb::dbMaster*) in /usr/local/bin/openroad.bin
+     6# rsz::VTSwapSpeedMove::doMove(sta::Path const*, float) in /usr/local/bin/openroad.bin
+
+The same stage script ran through on slice-E20's routed database. The
+global router's callback on a cell swap was reached in a stage that runs no
+global route before its repairs, and why it found no net to mark was not
+traced. The final stage, GDS and views of slice-E21 have not been made.
 
 Top-AF is main's top flow from synthesis at ``eac2286`` on slice-E21's
 placed views, through its tree stage. It placed at +2.2 ps with ideal
@@ -229,7 +285,9 @@ The difference from top-AE was not traced.
 6. Not run
 ==========
 
-The top has not been synthesized, placed or routed on this RTL, and neither
-level has been signed off on it. The protocol models keep the two-entry
-buffer and were not changed or run for the new one. The gate-level runs,
-the own checks and the power reports have not been run on this RTL.
+The top has not been routed on this RTL, and neither level has been signed
+off on it or built by ``make signoff``. The slice's ECO stage crashed
+(section 5), so its final stage, GDS and views, the gate-level runs, the
+own checks and the power reports have not been run on it. The protocol models keep the two-entry buffer and were not
+changed or run for the new one. The bench's bound of six write commands
+ahead of a waiting response, stricter than the interface's, is unchanged.

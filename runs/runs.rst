@@ -163,6 +163,7 @@ slice-E20   cls_slice    final       +11.7    0            +9.8     \-          
 slice-E21   cls_slice    placement   +14.8    0            \-       \-          \-      7,366   ``closure20.rst``
 slice-E21   cls_slice    cts         +2.8     0            +6.6     \-          \-      \-      ``closure20.rst``
 slice-E21   cls_slice    grt         +1.3     0            -2.5     0           \-      \-      ``closure20.rst``
+slice-E21   cls_slice    drt         -11.8    \-           -3.5     \-          0       \-      ``closure20.rst``
 top-AF      spurge_cls   placement   +2.2     -16,000      \-       \-          \-      \-      ``closure20.rst``
 top-AF      spurge_cls   cts         -226.8   -222,636     +8.9     \-          \-      \-      ``closure20.rst``
 ==========  ===========  ==========  =======  ===========  =======  ==========  ======  ======  ========================
@@ -326,4 +327,6 @@ Slice-E21 is main's slice flow from synthesis at commit ``eac2286``, with the
 five-entry return buffer and 20 scan chains, at 8 threads (round 20 record,
 ``closure20.rst``). Top-AF is main's top flow from synthesis at the same
 commit on slice-E21's placed views, through its tree stage. Its placement
-row is after the stage's repair with ideal clocks.
+row is after the stage's repair with ideal clocks. Slice-E21's detailed
+route row gives the ECO stage's reading of the routed database before its
+repair; the ECO stage then stopped with a crash of the tool.

@@ -33,10 +33,12 @@ pass at both levels in CI (`runs/closure20.rst`, section 4).
 Main's slice flow from synthesis on this RTL (run slice-E21, commit
 `eac2286`) placed the slice at +14.8 ps of setup with 56.1% utilization,
 over the floorplan check's window of 50 to 54% (a listed miss), and ended
-its tree stage at +2.8 ps of setup and +6.6 ps of hold, and its global
-route stage at +1.3 ps and -2.5 ps of hold with no overflow
-(`runs/closure20.rst`, section 5). Its later stages have not been
-recorded. On slice-E21's placed views the top's flow (run top-AF) placed at
+its tree stage at +2.8 ps of setup and +6.6 ps of hold, its global
+route stage at +1.3 ps and -2.5 ps of hold with no overflow, and its
+detailed route with no violations, read at -11.8 ps of setup and -3.5 ps
+of hold. Its ECO stage then stopped with a crash of the tool in its first
+threshold swap, so the slice on main's RTL has no final stage, GDS or
+views (`runs/closure20.rst`, section 5). On slice-E21's placed views the top's flow (run top-AF) placed at
 +2.2 ps with ideal clocks and ended its tree stage at -226.8 ps of setup
 and +8.9 ps of hold.
 The slice was **signed off** on the RTL before this buffer (commit
@@ -67,7 +69,7 @@ keep bytes (`runs/closure7.rst`, section 2).
 
 The bench figures come from main's RTL (commit `eac2286`) with the bench
 of `d9bfcb6`, at seeds 1 to 8 (`make seeds`), and coverage and mutants
-from the sign-off command's RTL checks in CI at commit `aac0ca3`
+from the sign-off command's RTL checks in CI at commit `72c29f9`
 (`runs/closure20.rst`, section 4). The slice's other figures come
 from run slice-S24 (commit `85ed474`, on slice-E19 and the RTL of `93afb92`, before the five-entry return buffer;
 `runs/closure18.rst`, section 3), with slice-S22's (commit `273ae7c`, on
@@ -92,8 +94,8 @@ every path through them, and their power, are estimates.
 | Allocating writes to one page | <= 6 cycles | 6 | `make seeds` at `eac2286` |
 | Stream to one slice | <= 2.01 cycles | reads and class-changing writes 2.000 to 2.006 in runs of 16, 32 and 64 (1.999 to 2.000, 2.000 to 2.006, 2.000), 2.000 alternating and in random order, each slice (writes alone and reads alone 1.995) | `make seeds` at `eac2286` |
 | Response wait at full load | <= 600 cycles (the interface's bound) | 494 to 563 (reads alone 184 to 223) | `make seeds` at `eac2286` |
-| Line and branch coverage | >= 90% | slice 99.86% and 99.36%, top 99.55% and 98.80% | sign-off RTL checks in CI at `aac0ca3` |
-| Mutants caught | the command's bars | slice 29 of 30 (bar 26; control 18 of 20, bar 14), top 28 of 30 (control 19 of 20) | sign-off RTL checks in CI at `aac0ca3` |
+| Line and branch coverage | >= 90% | slice 99.86% and 99.36%, top 99.55% and 98.80% | sign-off RTL checks in CI at `aac0ca3` and `72c29f9` |
+| Mutants caught | the command's bars | slice 29 of 30 (bar 26; control 19 of 20, bar 14), top 28 of 30 (control 19 of 20) | sign-off RTL checks in CI at `72c29f9` |
 | Gate-level runs from all ones and three seeds | every run passes | slice 24 of 24 on the RTL of `93afb92`; top 24 of 24 on the RTL of top-S8 | slice-S24, top-S8 |
 | Slice setup, SS, func | >= 0 | +10.7 ps on the RTL of `93afb92` (TT +207.7, FF +311.4; -18.3 ps before the final stage's threshold swaps, slice-S23); +2.1 ps on the RTL of round 15 | slice-S24, slice-S22 |
 | Slice hold, SS, TT, FF | >= 0 | +47.3, +26.1, +9.8 ps on the RTL of `93afb92`; +23.7, +16.7, +4.9 ps on the RTL of round 15 | slice-S24, slice-S22 |
@@ -121,7 +123,7 @@ every path through them, and their power, are estimates.
 | SLVT share of cells | <= 32% | 0% of 289,590 cells | `make check-slvt` on slice-E9 and top-AA |
 | No SRAM enabled without an access | every cycle, three loads | 0 of 25 macros in each of the workload, quarter and idle runs | `make check-sram-enable` on slice-E9 and top-AA |
 | No unknown control output after reset | none | none in 1,857 cycles | `make check-xprop` at commit `ea0b647` |
-| CI on a clean clone, empty HOME | about 17 min | 9 min 54 s at commit `58f2519` (passed, no other run on the machine); 12 min 0 s at `ea0b647` (passed) with the own checks and a trial global route running beside it; 23 min 43 s at `e6c2612` (passed) on a later, slower machine with the slice's 8-thread build beside it,, 29 min 14 s at `545ebe6` (passed) there with one single-threaded trial beside it (`runs/closure10.rst`, section 8), 16 min 10 s at `1618ad5` (passed) on that machine with the slice's 8-thread build beside it, 12 min 38 s at `67d37db` (passed) with the top's 8-thread global route beside it (`runs/closure11.rst`, section 11), 18 min 34 s at `f24f809` and 17 min 12 s at `33ac18f` (both passed) with the top's global route beside them (`runs/closure12.rst`, section 7), 32 min 2 s at `f7dd928` (passed, seed sweep open on the two listed runs) beside slice-E14's detailed route (`runs/closure13.rst`, section 9), 24 min 51 s at `1b7222c` (passed, seed sweep open on the two listed runs) beside slice-E15's ECO, 28 min 40 s at `b77ce53` (passed, seed sweep open on the workload at seeds 7 and 8) beside slice-E17's detailed route and the sign-off RTL checks (`runs/closure15.rst`, section 7), a run at `ae14374` stopped after 42 min in the seed sweep's bench build, whose generated C++ a bench case had made five times larger (fixed in `da62bbc`, `runs/closure16.rst`, section 4), 31 min 15 s at `b9d4504` and 31 min 26 s at `36be108` (both passed, seed sweep open on the listed control run) beside slice-E18's flow, 32 min 42 s at `ff5d3ca` (passed, the same) beside the top's first stages, 30 min 2 s at `8a20cfc` (passed, the same) beside the top's global route and another top build's tree stage, 26 min 39 s at `f09523b` (passed, the same) with no other run on the machine, 29 min 41 s at `1209b60` (passed, the same, with the name check) beside the own checks on placed databases, 31 min 16 s at `3054c36` (passed, the same) beside the slice's flow (`runs/closure19.rst`), and 28 min 28 s at `aac0ca3` (passed, every seed, the floorplan check's utilization listed) beside slice-E21's flow (`runs/closure20.rst`) | `make -j4 ci` |
+| CI on a clean clone, empty HOME | about 17 min | 9 min 54 s at commit `58f2519` (passed, no other run on the machine); 12 min 0 s at `ea0b647` (passed) with the own checks and a trial global route running beside it; 23 min 43 s at `e6c2612` (passed) on a later, slower machine with the slice's 8-thread build beside it,, 29 min 14 s at `545ebe6` (passed) there with one single-threaded trial beside it (`runs/closure10.rst`, section 8), 16 min 10 s at `1618ad5` (passed) on that machine with the slice's 8-thread build beside it, 12 min 38 s at `67d37db` (passed) with the top's 8-thread global route beside it (`runs/closure11.rst`, section 11), 18 min 34 s at `f24f809` and 17 min 12 s at `33ac18f` (both passed) with the top's global route beside them (`runs/closure12.rst`, section 7), 32 min 2 s at `f7dd928` (passed, seed sweep open on the two listed runs) beside slice-E14's detailed route (`runs/closure13.rst`, section 9), 24 min 51 s at `1b7222c` (passed, seed sweep open on the two listed runs) beside slice-E15's ECO, 28 min 40 s at `b77ce53` (passed, seed sweep open on the workload at seeds 7 and 8) beside slice-E17's detailed route and the sign-off RTL checks (`runs/closure15.rst`, section 7), a run at `ae14374` stopped after 42 min in the seed sweep's bench build, whose generated C++ a bench case had made five times larger (fixed in `da62bbc`, `runs/closure16.rst`, section 4), 31 min 15 s at `b9d4504` and 31 min 26 s at `36be108` (both passed, seed sweep open on the listed control run) beside slice-E18's flow, 32 min 42 s at `ff5d3ca` (passed, the same) beside the top's first stages, 30 min 2 s at `8a20cfc` (passed, the same) beside the top's global route and another top build's tree stage, 26 min 39 s at `f09523b` (passed, the same) with no other run on the machine, 29 min 41 s at `1209b60` (passed, the same, with the name check) beside the own checks on placed databases, 31 min 16 s at `3054c36` (passed, the same) beside the slice's flow (`runs/closure19.rst`), 28 min 28 s at `aac0ca3` (passed, every seed, the floorplan check's utilization listed) beside slice-E21's flow, and 33 min 31 s at `72c29f9` (passed, the same) beside slice-E21's detailed route (`runs/closure20.rst`) | `make -j4 ci` |
 
 ## Closed and open
 
@@ -143,7 +145,8 @@ the bench test in `5705c82`) and design review R33 and R34; runs of 16,
 five-entry return buffer and 20 scan chains a slice (commits `8e0bc5e`
 and `eac2286`, with the bench test in `d9bfcb6`) and design review R36;
 the testbench and its locked figures; bench, coverage and the mutant bars
-on main's RTL at both levels (CI at `aac0ca3`); synthesis through GDS
+on main's RTL at both levels (CI at `aac0ca3` and `72c29f9`), with
+the check of reads behind a read (`72c29f9`); synthesis through GDS
 from an empty build folder of the slice on the RTL of `93afb92`
 (slice-E18) and of the top on an older
 RTL and flow (top-AA); the gate-level runs; the crossings, macros, routing and
@@ -163,25 +166,27 @@ Open (each item that a check judges stands in `signoff/pending` or
 `signoff/pending_seeds` with its figure):
 
 - main's RTL (`runs/closure20.rst`) has not been signed off at either
-  level, and `make signoff` has not been run on it. Slice-E21 reached its
-  global route stage and top-AF, on the placed slice's views, its tree
-  stage (`runs/closure20.rst`, section 5). One layout and sign-off of both
-  levels from an empty build folder takes longer than a working session
-  here (the slice's flow about 3 hours, the top's about 7 to its final
-  stage).
+  level, and `make signoff` has not been run on it. Slice-E21 was routed
+  in detail with no violations, and its ECO stage crashed in OpenROAD
+  (signal 11 in the global router's callback on a threshold swap,
+  `grt::GlobalRouter::addDirtyNet` from `dbInst::swapMaster`), where the
+  same script ran through on slice-E20; not traced. Top-AF, on the placed
+  slice's views, reached its tree stage at -226.8 ps
+  (`runs/closure20.rst`, section 5). At 8 threads the slice's flow takes
+  about 3 hours and the top's about 7 to its final stage.
 - the longest response wait at full load grew from 512 to 563 cycles
   with the five-entry return buffer, 37 cycles inside the interface's
   bound of 600.
 - the mutants that survive the sign-off command's draw on main's RTL
-  (CI at `aac0ca3`): at the slice `STAGE_LOADING` stuck at 0 in
-  `stage_has`, `count == 5'd0` stuck at 0 in the command queue's bypass
-  and `classify_mask[33]` inverted in the slot table; at the top the
-  reset copy of response stage 3 stuck released, `write_data[75]` of
-  pointer bank 0 inverted and `~ctl_reset_n` stuck at 0 in the control
-  port's gate. Each site survived an earlier draw too
-  (`runs/mutants.rst`), none is in the return buffer, and none has a
-  better test yet.
-
+  (CI at `72c29f9`): at the slice `STAGE_LOADING` stuck at 0 in
+  `stage_has` and `classify_mask[33]` inverted in the slot table; at the
+  top the reset copy of response stage 3 stuck released, `write_data[75]`
+  of pointer bank 0 inverted and `~ctl_reset_n` stuck at 0 in the control
+  port's gate. None is in the return buffer. The slot table's and pointer
+  bank's were traced to no difference at the ports (`runs/closure20.rst`,
+  section 4), and the others keep the reasons of `runs/mutants.rst`. The
+  bypass mutant of the command queue, which survived at `aac0ca3`, is
+  caught by the bench of `72c29f9`.
 - the top on main's flow: its global route, detailed route, final stage,
   GDS and sign-off have not been run at commit `2b1cccc` or later, so no routed
   top's SPEF has been read back with the tree stage's new names. Run

@@ -116,6 +116,10 @@ FIRST        ?= 1
 LAST         ?= 8
 SEED_TIMEOUT ?= 300
 
+# The sign-off command's bench holds at most twelve runs and the design's
+# list is full, so the sweep adds the long load on its own.
+SEED_RUNS    := +test=long_load
+
 .PHONY: seeds
 
 $(SEEDS)/bench: scripts/cell_models.v $(SRAM_MODELS) $(BENCH_FILES) rtl/*.sv
@@ -128,6 +132,7 @@ $(SEEDS)/bench: scripts/cell_models.v $(SRAM_MODELS) $(BENCH_FILES) rtl/*.sv
 # every run of the top's bench at seeds FIRST to LAST
 seeds: $(SEEDS)/bench
 	python3 scripts/seeds.py --bench $< --design designs/spurge_cls.json --first $(FIRST) --last $(LAST) \
+	  $(foreach run,$(SEED_RUNS),--run $(run)) \
 	  --jobs $(JOBS) --timeout $(SEED_TIMEOUT) --logs $(SEEDS)/logs --pending signoff/pending \
 	  --pending signoff/pending_seeds
 

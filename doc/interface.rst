@@ -428,9 +428,10 @@ cover the rule, or says that none does.
 |                            | 3, as the router always does. None is lost while           | ``workload`` (the    |
 |                            | ``rsp_ready`` is low. The router stops accepting requests  | 600-cycle bound at   |
 |                            | before its own queue could overflow. At full load          | full load and for    |
-|                            | (Spurge-CLS Specification, section 10.1) with both ready   | reads alone)         |
-|                            | pins high and reads returned within 59 cycles, every       |                      |
-|                            | response leaves within 600 cycles of its acceptance        |                      |
+|                            | (Spurge-CLS Specification, section 10.1) with both ready   | reads alone),        |
+|                            | pins high and reads returned within 59 cycles, every       | ``long_load`` (the   |
+|                            | response leaves within 600 cycles of its acceptance        | same bound over one  |
+|                            |                                                            | continuous load)     |
 +----------------------------+------------------------------------------------------------+----------------------+
 | Memory command port        | The four slices take turns as at the response port. Within | ``control`` (a       |
 |                            | a slice, commands leave in the order formed, and across    | slice's command at   |

@@ -511,11 +511,18 @@ cycles in the streams to one slice.
 |                           | in runs of 16, 32 and 64 of each, worst mean   |         |
 |                           | acceptance interval                            |         |
 +---------------------------+------------------------------------------------+---------+
-| ``response_wait_cycles``  | Full load and reads alone at one a cycle,      | <= 600  |
-|                           | longest time from acceptance to response       |         |
+| ``response_wait_cycles``  | Full load in the four windows above, each      | <= 600  |
+|                           | started from an idle store, and reads alone at |         |
+|                           | one a cycle, longest time from acceptance to   |         |
+|                           | response                                       |         |
++---------------------------+------------------------------------------------+---------+
+| ``long_load_wait_cycles`` | Full load as above held without a break for    | <= 600  |
+|                           | 40,200 cycles (``test=long_load``), longest    |         |
+|                           | time from acceptance to response               |         |
 +---------------------------+------------------------------------------------+---------+
 
-The design meets every goal at seeds 1 to 8 of the bench.
+The design meets every goal at seeds 1 to 8 of the bench except
+``long_load_wait_cycles``, which reaches 651 to 739 cycles there.
 
 5.3 Macro use
 -------------

@@ -30,6 +30,8 @@ def parse_arguments():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=300.0)
     parser.add_argument("--logs", required=True)
+    parser.add_argument("--run", action="append", default=[],
+                        help="plusargs of a run beyond the design's, which the sweep alone runs")
     parser.add_argument("--pending", action="append", default=[],
                         help="open items; rows NAME:bench:run/RUN list runs known to fail, and "
                              "NAME:bench:run/RUN,seed=N one seed of a run")
@@ -67,12 +69,14 @@ def is_listed(listed, name, seed):
 # ----------------------------------------------------------------------------
 
 # The listed seed of an entry is replaced by the sweep's, and the first
-# clock's period goes last, as in the sign-off command's runs.
-def plan_runs(design, first, last):
+# clock's period goes last, as in the sign-off command's runs. The sign-off
+# command takes at most twelve runs, so runs that the design's list has no
+# room for are given with --run.
+def plan_runs(design, more, first, last):
     bench = design["bench"]
     period = design["clocks"][0]["period_ns"]
     runs = []
-    for entry in bench["plusargs"]:
+    for entry in bench["plusargs"] + more:
         words = [word for word in entry.split() if not word.startswith("+seed=")]
         name = ",".join(word.lstrip("+") for word in words)
         for seed in range(first, last + 1):
@@ -122,7 +126,7 @@ def main():
     arguments = parse_arguments()
     with open(arguments.design) as file:
         design = json.load(file)
-    runs = plan_runs(design, arguments.first, arguments.last)
+    runs = plan_runs(design, arguments.run, arguments.first, arguments.last)
     listed = listed_runs(arguments.pending, design["top"])
     if not runs or not os.access(arguments.bench, os.X_OK):
         print(f"FAIL seeds: no runs, or no bench at {arguments.bench}")

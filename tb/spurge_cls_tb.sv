@@ -13,6 +13,7 @@ module spurge_cls_tb;
   // full-load windows and the longest acceptance-to-response time allowed in
   // them, in clk cycles
   localparam int FULL_LOAD_CYCLES    = 10000;
+  localparam int LONG_LOAD_CYCLES    = 40000;
   localparam int READ_LOAD_CYCLES    = 20000;
   localparam int RESPONSE_WAIT_LIMIT = 600;
 
@@ -1421,16 +1422,8 @@ module spurge_cls_tb;
     end_checks();
   endtask
 
-  // Full load over all 256 pages at random region bases, in four windows
-  // with their own seeds, then reads alone. Every response of a request
-  // accepted in these windows is timed.
-  task automatic test_workload(int seed);
-    longint start;
-    real    rate;
-    real    worst_rate;
-    int     window_seed;
-    longint load_wait;
-
+  // all 256 pages at random region bases, lines 0 to 31 written
+  task automatic fill_window();
     random_bases = 1'b1;
     for (int index = 0; index < 256; index++) begin
       bit fresh;
@@ -1451,7 +1444,19 @@ module spurge_cls_tb;
         push(OP_WRITE, line_address(index, line), 2'(line_class[index][line]), ST_OK);
       end
     wait_quiet(20000);
+  endtask
 
+  // Full load in four windows with their own seeds, each from an idle store,
+  // then reads alone. Every response of a request accepted in these windows
+  // is timed.
+  task automatic test_workload(int seed);
+    longint start;
+    real    rate;
+    real    worst_rate;
+    int     window_seed;
+    longint load_wait;
+
+    fill_window();
     memory_latency_min = 20;
     memory_latency_max = 59;
     worst_rate         = 100.0;
@@ -1507,6 +1512,45 @@ module spurge_cls_tb;
              RESPONSE_WAIT_LIMIT);
     if (worst_wait > RESPONSE_WAIT_LIMIT && !activity_only)
       fail($sformatf("%0d of %0d responses at full load came more than %0d cycles after acceptance, the longest %0d",
+                     late_responses, timed_responses, RESPONSE_WAIT_LIMIT, worst_wait));
+    memory_latency_min = 10;
+    memory_latency_max = 60;
+    end_checks();
+  endtask
+
+  // One continuous full load, timing every response. Waits grow over a long
+  // load that windows starting from an idle store do not reach.
+  task automatic test_long_load();
+    longint start;
+
+    fill_window();
+    memory_latency_min = 20;
+    memory_latency_max = 59;
+
+    start = cycle;
+    accept_log.delete();
+    logging      = 1'b1;
+    timing_waits = 1'b1;
+    start_generator(GEN_FULL_LOAD, 1000000, 1);
+    wait_cycles(LONG_LOAD_CYCLES + 200);
+    generate_left = 0;
+    wait_accepted();
+    logging      = 1'b0;
+    timing_waits = 1'b0;
+    wait_quiet();
+
+    $display("long load: %0d requests accepted, %0.2f%% of cycles over %0d cycles after the first 200",
+             accept_log.size(), rate_between(start + 200, start + 200 + LONG_LOAD_CYCLES), LONG_LOAD_CYCLES);
+    $display("FIGURE long_load_wait_cycles %0d", worst_wait);
+    $display("%0d responses timed, %0d after more than %0d cycles", timed_responses, late_responses,
+             RESPONSE_WAIT_LIMIT);
+    // The store refuses about one request in 200 here, so the floor on
+    // accepted requests is set at 90% of the cycles.
+    if (accept_log.size() < LONG_LOAD_CYCLES * 9 / 10 || timed_responses != accept_log.size())
+      fail($sformatf("long load: %0d requests accepted (at least %0d expected) and %0d responses timed (one each expected)",
+                     accept_log.size(), LONG_LOAD_CYCLES * 9 / 10, timed_responses));
+    if (worst_wait > RESPONSE_WAIT_LIMIT)
+      fail($sformatf("%0d of %0d responses over the long load came more than %0d cycles after acceptance, the longest %0d",
                      late_responses, timed_responses, RESPONSE_WAIT_LIMIT, worst_wait));
     memory_latency_min = 10;
     memory_latency_max = 60;
@@ -3260,6 +3304,7 @@ module spurge_cls_tb;
 
     case (test_name)
       "workload":   test_workload(seed);
+      "long_load":  test_long_load();
       "quarter":    test_load(4, 1000);
       "idle":       test_idle();
       "rates":      test_rates();

@@ -352,10 +352,21 @@ and 9.
 Responses enter the response queue from three sources: a staging register that
 holds read data fetched from the staging buffer, the return buffer, and the
 slot table's responses without data, in that order of precedence. The slot
-table offers one response without data and one staged response, each chosen
-in turn by slot index. An offered slot stays offered until it is taken, and
-the next search starts from the slot after it, so a response waits for at
-most one response of every other slot of its kind.
+table offers one response without data and one staged response. Responses
+without data are chosen in turn by slot index. An offered slot stays offered
+until it is taken, and the next search starts from the slot after it, so a
+response without data waits for at most one response of every other slot.
+Staged responses leave in the order in which their returns were written into
+the staging buffer, from a 64-entry queue of slot numbers.
+
+The output stage has two staging registers, shared by write commands and
+staged responses. A write command is read into a register early, while the
+command ahead of it still waits, so that write commands can leave back to
+back, and a second register goes to a response only while no write command
+waits for one. Once 24 or more staged responses wait, a response takes a free
+register ahead of a second write command. Without that rule read data waited
+behind write commands at full load until the slots ran out, and responses
+then waited over 600 cycles.
 
 The aligner is one 512-bit rotator by 0 to 7 granules with byte masking. A
 write rotates its block up to its granule and forms the byte mask. A read

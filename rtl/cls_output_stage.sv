@@ -35,6 +35,7 @@ module cls_output_stage
   input  logic [1:0]                 zero_status,
   output logic                       zero_taken,
   input  logic                       staged_valid,
+  input  logic                       staged_backlog,
   input  logic [SLOT_BITS-1:0]       staged_slot,
   input  logic [TAG_BITS-1:0]        staged_tag,
   input  logic [1:0]                 staged_size,
@@ -240,8 +241,18 @@ module cls_output_stage
   assign response_held = (~stage_free[0] & ~stage_is_command[0])
                        | (~stage_free[1] & ~stage_is_command[1]);
 
+  // While staged responses back up, a response takes the free register
+  // ahead of a second write command. Without it, read data waited behind
+  // write commands for both registers, and at full load responses waited
+  // over 600 cycles.
+  logic command_held;
+
+  assign command_held = (~stage_free[0] & stage_is_command[0])
+                      | (~stage_free[1] & stage_is_command[1]);
+
   assign fetch_command  = fetch_allowed & free_any & want_command
-                        & (~want_response | response_held | ~favor_fetch_response);
+                        & (~want_response | response_held | ~favor_fetch_response)
+                        & ~(staged_backlog & want_response & command_held & ~response_held);
   assign fetch_response = fetch_allowed & free_any & want_response & (~response_held | ~want_command)
                         & ~fetch_command;
   assign fetch          = fetch_command | fetch_response;

@@ -28,6 +28,9 @@ package cls_pkg;
   localparam int TAG_BITS        = 8;
   localparam int SLOT_BITS       = 6;
   localparam int SLOTS           = 64;
+  // staged responses from which a response may take a staging register
+  // ahead of a second write command
+  localparam int STAGED_BACKLOG  = 24;
   localparam int DATA_BITS       = 512;
   localparam int MASK_BITS       = 64;
 

@@ -212,6 +212,7 @@ module cls_slice
   logic [1:0]           zero_status;
   logic                 zero_taken;
   logic                 staged_valid;
+  logic                 staged_backlog;
   logic [SLOT_BITS-1:0] staged_slot;
   logic [TAG_BITS-1:0]  staged_tag;
   logic [1:0]           staged_size;
@@ -320,6 +321,7 @@ module cls_slice
     .zero_status      (zero_status),
     .zero_taken       (zero_taken),
     .staged_valid     (staged_valid),
+    .staged_backlog   (staged_backlog),
     .staged_slot      (staged_slot),
     .staged_tag       (staged_tag),
     .staged_size      (staged_size),
@@ -574,6 +576,7 @@ module cls_slice
     .zero_status      (zero_status),
     .zero_taken       (zero_taken),
     .staged_valid     (staged_valid),
+    .staged_backlog   (staged_backlog),
     .staged_slot      (staged_slot),
     .staged_tag       (staged_tag),
     .staged_size      (staged_size),

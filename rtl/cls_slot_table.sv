@@ -57,6 +57,7 @@ module cls_slot_table
 
   // read response waiting in the staging buffer
   output logic                 staged_valid,
+  output logic                 staged_backlog,
   output logic [SLOT_BITS-1:0] staged_slot,
   output logic [TAG_BITS-1:0]  staged_tag,
   output logic [1:0]           staged_size,
@@ -182,24 +183,44 @@ module cls_slot_table
   // is taken this cycle, to keep the handshake off the search path.
   logic [SLOTS-1:0]   free_offered;
   logic [SLOTS-1:0]   zero_offered;
-  logic [SLOTS-1:0]   staged_offered;
   logic [SLOT_BITS:0] free_first;
   logic [SLOT_BITS:0] zero_first;
-  logic [SLOT_BITS:0] staged_first;
 
   assign free_offered   = slot_valid   ? (SLOTS'(1) << slot_next)   : '0;
   assign zero_offered   = zero_valid   ? (SLOTS'(1) << zero_slot)   : '0;
-  assign staged_offered = staged_valid ? (SLOTS'(1) << staged_slot) : '0;
 
-  // Responses are served in turn by slot index. An offered slot stays
-  // offered until it is taken, and the search then goes on from the slot
-  // after it. A search that moved on in every cycle took whichever slot it
-  // offered when the output stage had room, so that at full load a staged
-  // response waited up to 2,799 cycles.
+  // Responses without data are served in turn by slot index. An offered
+  // slot stays offered until it is taken, and the search then goes on from
+  // the slot after it.
   assign free_first      = lowest(free & ~free_offered);
   assign zero_first      = next_after(ready & ~staged & ~zero_offered, zero_slot);
-  assign staged_first    = next_after(ready & staged & ~staged_offered, staged_slot);
   assign slot_valid_next = free_first[SLOT_BITS];
+
+  // Staged responses leave in the order of their drains. Served in turn by
+  // slot index, one could wait behind every response staged while the turn
+  // passed it, and at full load a read then waited over 600 cycles.
+  logic [SLOT_BITS-1:0] staged_order [SLOTS];
+  logic [SLOT_BITS-1:0] order_write;
+  logic [SLOT_BITS-1:0] order_read;
+  logic [SLOT_BITS:0]   order_count;
+  logic                 order_load;
+
+  assign order_load = (~staged_valid | staged_taken) & (order_count != '0);
+
+  for (genvar i = 0; i < SLOTS; i++) begin : g_order
+    logic order_clk;
+
+    cls_clock_gate u_order_gate (
+      .clk         (clk),
+      .enable      ((drained & (order_write == SLOT_BITS'(i))) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (order_clk)
+    );
+
+    always_ff @(posedge order_clk) begin
+      staged_order[i] <= drained_slot;
+    end
+  end
 
   always_ff @(posedge flag_clk) begin
     if (!rst_n) begin
@@ -209,6 +230,10 @@ module cls_slot_table
       zero_slot    <= '0;
       staged_valid <= 1'b0;
       staged_slot  <= '0;
+      order_write  <= '0;
+      order_read   <= '0;
+      order_count  <= '0;
+      staged_backlog <= 1'b0;
     end else begin
       slot_valid   <= free_first[SLOT_BITS];
       slot_next    <= free_first[SLOT_BITS-1:0];
@@ -219,11 +244,15 @@ module cls_slot_table
         end
       end
       if (~staged_valid | staged_taken) begin
-        staged_valid <= staged_first[SLOT_BITS];
-        if (staged_first[SLOT_BITS]) begin
-          staged_slot <= staged_first[SLOT_BITS-1:0];
+        staged_valid <= order_load;
+        if (order_load) begin
+          staged_slot <= staged_order[order_read];
         end
       end
+      order_write <= order_write + SLOT_BITS'(drained);
+      order_read  <= order_read + SLOT_BITS'(order_load);
+      order_count <= order_count + (SLOT_BITS + 1)'(drained) - (SLOT_BITS + 1)'(order_load);
+      staged_backlog <= order_count >= (SLOT_BITS + 1)'(STAGED_BACKLOG);
     end
   end
 
@@ -321,6 +350,9 @@ module cls_slot_table
     if (rst_n) begin
       // the count follows the free flags
       assert (free_count == (SLOT_BITS + 1)'($countones(free)));
+
+      // every staged slot is offered or queued once
+      assert ($countones(staged) == int'(order_count) + int'(staged_valid));
     end
   end
 

@@ -25,6 +25,15 @@ set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 
+# repair_timing on a routed database sets the parasitics source to detailed
+# routing and registers the global router's callback, which dereferences an
+# empty net map on the first swapped cell unless the global route is loaded
+# (signal 11 in slice-E21). The global route stage's guides are loaded here,
+# and the stage stops if any net lacks them.
+if {![grt::have_routes]} {
+  error "eco: route.odb has nets without global route guides"
+}
+
 # ----------------------------------------------------------------------------
 # Present state
 # ----------------------------------------------------------------------------

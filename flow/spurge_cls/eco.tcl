@@ -20,6 +20,15 @@ load_stage route
 
 set block [ord::get_db_block]
 
+# Repairs on a routed database set the parasitics source to detailed
+# routing and register the global router's callback, which dereferences an
+# empty net map on the first changed cell unless the global route is loaded.
+# The global route stage's guides are loaded here, and the stage stops if
+# any net lacks them.
+if {![grt::have_routes]} {
+  error "eco: the routed database has nets without global route guides"
+}
+
 # ----------------------------------------------------------------------------
 # Present state
 # ----------------------------------------------------------------------------

@@ -48,6 +48,18 @@ module cls_round_robin #(
   logic [SOURCES-1:0][COUNT_BITS-1:0] refusals;
   logic [SOURCES-1:0]                 starved;
   logic [SOURCES-1:0][1:0]            rank;
+  logic [SOURCES-1:0][1:0]            level_held;
+
+  // The levels come from registers in the slices, across the strip. They
+  // are registered again here, a cycle late, so that the comparisons below
+  // start from flops beside the arbiter.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      level_held <= '0;
+    end else begin
+      level_held <= level;
+    end
+  end
 
   for (genvar k = 0; k < SOURCES; k++) begin : g_level
     always_ff @(posedge clk) begin
@@ -63,7 +75,7 @@ module cls_round_robin #(
       end
     end
 
-    assign rank[k] = starved[k] ? 2'd3 : level[k];
+    assign rank[k] = starved[k] ? 2'd3 : level_held[k];
   end
 
   // Bit SOURCES * k + j of beaten is set when an offer of source j would

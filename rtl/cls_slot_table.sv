@@ -208,7 +208,8 @@ module cls_slot_table
   assign order_load = (~staged_valid | staged_taken) & (order_count != '0);
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_order
-    logic order_clk;
+    logic                 order_clk;
+    logic [SLOT_BITS-1:0] entry;
 
     cls_clock_gate u_order_gate (
       .clk         (clk),
@@ -218,8 +219,10 @@ module cls_slot_table
     );
 
     always_ff @(posedge order_clk) begin
-      staged_order[i] <= drained_slot;
+      entry <= drained_slot;
     end
+
+    assign staged_order[i] = entry;
   end
 
   always_ff @(posedge flag_clk) begin

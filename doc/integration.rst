@@ -353,8 +353,8 @@ chain. A chain marked inverting returns the complement of the bits shifted in.
 +--------------------+----------------------------+-------------+-----------+----------------------+
 
 This table, the scan pins of section 2 and the scan budgets of section 4 are
-those of the hand-off views of release 1.2. Main's RTL has 20 chains in each
-slice and 108 in all, with bits ``[20k+19:20k]`` for slice k and ``[107:80]``
+those of the hand-off views of release 1.2. Main's RTL has 21 chains in each
+slice and 112 in all, with bits ``[21k+20:21k]`` for slice k and ``[111:84]``
 for the top's own chains, and its views have not been written yet.
 
 The chip's test controller drives ``scan_en`` and ``scan_mode`` low in

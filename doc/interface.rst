@@ -314,9 +314,9 @@ The clock, reset and scan ports are listed in the table below.
 +---------------+-----+------+---------------------------------------------------+
 | ``scan_mode`` | in  | 1    | Scan test mode                                    |
 +---------------+-----+------+---------------------------------------------------+
-| ``scan_in``   | in  | 108  | Chain inputs                                      |
+| ``scan_in``   | in  | 112  | Chain inputs                                      |
 +---------------+-----+------+---------------------------------------------------+
-| ``scan_out``  | out | 108  | Chain outputs                                     |
+| ``scan_out``  | out | 112  | Chain outputs                                     |
 +---------------+-----+------+---------------------------------------------------+
 
 Each reset lasts at least its shortest length (Spurge-CLS Specification,

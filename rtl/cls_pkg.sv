@@ -43,7 +43,7 @@ package cls_pkg;
   localparam int CTL_DATA_BITS   = 32;
 
   // scan chains
-  localparam int SLICE_CHAINS    = 20;
+  localparam int SLICE_CHAINS    = 21;
   localparam int TOP_CHAINS      = 28;
   localparam int SCAN_CHAINS     = 4 * SLICE_CHAINS + TOP_CHAINS;
 

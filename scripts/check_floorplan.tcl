@@ -62,14 +62,14 @@ set targets {
     pin_layers      {M3 M5}
     macro_halo      2.0
     chain_length    500
-    chains          20
+    chains          21
   }
   spurge_cls {
     top_layer       M7
     pin_layers      {M4 M5 M6 M7}
     macro_halo      2.0
     chain_length    500
-    chains          108
+    chains          112
     channel         12.0
   }
 }

@@ -25,14 +25,6 @@ set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 
-# repair_timing on a routed database sets the parasitics source to detailed
-# routing and registers the global router's callback, which dereferences an
-# empty net map on the first swapped cell unless the global route is loaded
-# (signal 11 in slice-E21). The global route stage's guides are loaded here,
-# and the stage stops if any net lacks them.
-if {![grt::have_routes]} {
-  error "eco: route.odb has nets without global route guides"
-}
 
 # ----------------------------------------------------------------------------
 # Present state
@@ -77,6 +69,24 @@ report_worst_slack -min
 report_tns -min
 report_worst_slack -max
 report_checks -path_delay min -format end -group_path_count 5
+
+# Every signal wire is taken off once the parasitics are read, because the
+# slice is routed again below. On a routed database repair_timing would
+# switch to parasitics from the global route and register the global
+# router's callback: with the guides unloaded the first swap crashed
+# (signal 11 in slice-E21), and with them loaded the guides missed pins of
+# nets that the route stage had changed (EST-0026, then RSZ-0074 in
+# repair_design). Unrouted, the repairs read the extracted parasitics.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "after the wires were taken off:"
+report_worst_slack -max
+report_worst_slack -min
 
 # ----------------------------------------------------------------------------
 # Repair

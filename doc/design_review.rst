@@ -415,9 +415,19 @@ duplicated or misrouted word. Its findings are listed in the table below.
 |       | needed the port in every      |            |                               |                     |
 |       | cycle                         |            |                               |                     |
 +-------+-------------------------------+------------+-------------------------------+---------------------+
+| R37   | Over one continuous full load | high       | Fixed in ``ab46d93``: staged  | ``test=long_load``  |
+|       | responses waited up to 739    |            | responses leave in drain      | (``long_load_wait_  |
+|       | cycles against 600. Staged    |            | order, and with 24 or more    | cycles``)           |
+|       | responses were served in turn |            | waiting a response takes a    |                     |
+|       | by slot index, and read data  |            | free staging register ahead   |                     |
+|       | waited behind write commands  |            | of a second write command.    |                     |
+|       | for the two staging registers |            | The long load's worst wait is |                     |
+|       | while the writes' responses   |            | 463 to 492 cycles at seeds 1  |                     |
+|       | left freely                   |            | to 8                          |                     |
++-------+-------------------------------+------------+-------------------------------+---------------------+
 
 The review did not cover synthesis, placement or timing of either level with
 the change, gate-level runs, mutants, coverage, scan, power or IR. No
 directed test reached the 32-refusal bound then. The control run now has one
-at each port, for each slice in turn. R36 has not been laid out at the top or
-signed off at either level.
+at each port, for each slice in turn. R36 and R37 have not been laid out at
+the top or signed off at either level.

@@ -234,9 +234,10 @@ acceptance.
 The response arbiter stands at the west end of the strip and the command
 arbiter at the east end. Each chooses one source a cycle from the sources'
 registered request lines. Each slice also reports its ``pressure``, from 0 to
-3, as its free staging slots fall below 48, 32 and 16. Only the offers of the
-highest pressure compete, and among them the source chosen least recently goes
-first. A source refused 32 times since its last grant counts as pressure 3, so
+3, as its free staging slots fall below 48, 32 and 16, and each arbiter holds
+the levels in registers of its own, so it compares those of the previous
+cycle. Only the offers of the highest pressure compete, and among them the
+source chosen least recently goes first. A source refused 32 times since its last grant counts as pressure 3, so
 no source waits without bound. The response arbiter has a fifth source, the
 router's own response queue, which always counts as pressure 3. At full load
 both ports are busy in nearly every cycle, and a slice's share of them would

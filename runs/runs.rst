@@ -166,6 +166,8 @@ slice-E21   cls_slice    grt         +1.3     0            -2.5     0           
 slice-E21   cls_slice    drt         -11.8    \-           -3.5     \-          0       \-      ``closure20.rst``
 top-AF      spurge_cls   placement   +2.2     -16,000      \-       \-          \-      \-      ``closure20.rst``
 top-AF      spurge_cls   cts         -226.8   -222,636     +8.9     \-          \-      \-      ``closure20.rst``
+slice-E22   cls_slice    placement   +35.1    0            \-       \-          \-      7,555   ``closure21.rst``
+slice-E22   cls_slice    cts         +3.5     0            +5.5     \-          \-      \-      ``closure21.rst``
 ==========  ===========  ==========  =======  ===========  =======  ==========  ======  ======  ========================
 
 The top's placement hold figure uses ideal clocks. Slice design areas after
@@ -330,3 +332,7 @@ commit on slice-E21's placed views, through its tree stage. Its placement
 row is after the stage's repair with ideal clocks. Slice-E21's detailed
 route row gives the ECO stage's reading of the routed database before its
 repair; the ECO stage then stopped with a crash of the tool.
+
+Slice-E22 is main's slice flow from synthesis at commit ``b74253a`` on an
+empty build folder, with the drain-order queue of staged responses and 21
+scan chains, at 8 threads (round 21 record, ``closure21.rst``).

@@ -18,30 +18,34 @@ colored by unit, and the clock trunk in red (`make -f flow/Makefile
 picture-block`).
 
 The design as a whole is **not signed off**, and neither level has been
-signed off on main's RTL. Main's RTL is that of `runs/closure20.rst`
-(commits `8e0bc5e` and `eac2286`): a five-entry return buffer offers its
-oldest return to the response queue, two returns can stand in that queue,
-a return is written into the staging buffer early only while the response
-port is contended, the request queue holds eight entries, and each slice
-has 20 scan chains for its 9,736 flops. On the bench at seeds 1 to 8
-(`make seeds`, 96 of 96 runs pass) a stream of reads and class-changing
-writes to any slice is accepted every 2.000 to 2.006 cycles in runs of 16,
-32 and 64 and 2.000 alternating and in random order (goal 2.01), full load
-passes 99.5% in every window (worst 99.61%), and every response leaves
-within 563 cycles at full load (bound 600). Bench, coverage and mutants
-pass at both levels in CI (`runs/closure20.rst`, section 4).
-Main's slice flow from synthesis on this RTL (run slice-E21, commit
-`eac2286`) placed the slice at +14.8 ps of setup with 56.1% utilization,
-over the floorplan check's window of 50 to 54% (a listed miss), and ended
-its tree stage at +2.8 ps of setup and +6.6 ps of hold, its global
-route stage at +1.3 ps and -2.5 ps of hold with no overflow, and its
-detailed route with no violations, read at -11.8 ps of setup and -3.5 ps
-of hold. Its ECO stage then stopped with a crash of the tool in its first
-threshold swap, so the slice on main's RTL has no final stage, GDS or
-views (`runs/closure20.rst`, section 5). On slice-E21's placed views the top's flow (run top-AF) placed at
-+2.2 ps with ideal clocks and ended its tree stage at -226.8 ps of setup
-and +8.9 ps of hold.
-The slice was **signed off** on the RTL before this buffer (commit
+signed off on main's RTL. Main's RTL is that of `runs/closure21.rst`
+(commits `ab46d93` to `b74253a`): the slot table offers staged responses in
+the order of their drains into the staging buffer, and once 24 or more
+wait a response takes a free staging register ahead of a second write
+command; the five-entry return buffer, the eight-entry request queue and
+the registered grants of earlier rounds stay; both arbiters hold each
+slice's pressure in a register of their own; and each slice has 21 scan
+chains for its 10,140 flops, 112 at the block's scan ports. On the bench
+at seeds 1 to 8 (`make seeds`, 104 of 104 runs pass, CI at `9ae7cd8`)
+every response leaves within 492 cycles over one continuous full load of
+40,000 cycles (`test=long_load`; 651 to 739 before) and within 398 cycles
+in the 10,000-cycle windows (bound 600), full load passes 99.5% in every
+window (worst 99.58%), and a stream of reads and class-changing writes to
+any slice is accepted every 2.000 to 2.006 cycles (goal 2.01). Bench,
+coverage and mutants pass at both levels in CI (`runs/closure21.rst`,
+section 4).
+Main's slice flow from synthesis on this RTL (run slice-E22, commit
+`b74253a`, from an empty build folder) placed the slice at +35.1 ps of
+setup with 56.8% utilization, over the floorplan check's window of 50 to
+54% (a listed miss), and ended its tree stage at +3.5 ps of setup and
++5.5 ps of hold; its later stages had not finished when this was written
+(`runs/closure21.rst`, section 6). The slice's ECO stage crashed in
+OpenROAD on slice-E21 because repairs on a fully routed database start the
+global router's callback with no global route loaded. The stage now takes
+every signal wire off once the extracted parasitics are read, and its
+repairs ran through on slice-E21's routed database up to `repair_design`
+(`runs/closure21.rst`, section 5). The top has not been built on this RTL.
+The slice was **signed off** on the RTL before the five-entry buffer (commit
 `93afb92`): run slice-S24 (commit `85ed474`) gave `SIGNOFF PASS cls_slice:
 28 passed` on slice-E19 (`runs/closure18.rst`, sections 2 and 3). The top
 has not been routed on main's RTL. On the RTL of `93afb92`, main's top flow
@@ -67,10 +71,10 @@ keep bytes (`runs/closure7.rst`, section 2).
 
 ## Targets and results
 
-The bench figures come from main's RTL (commit `eac2286`) with the bench
-of `d9bfcb6`, at seeds 1 to 8 (`make seeds`), and coverage and mutants
-from the sign-off command's RTL checks in CI at commit `72c29f9`
-(`runs/closure20.rst`, section 4). The slice's other figures come
+The bench figures come from main's RTL and bench at commit `9ae7cd8`, at
+seeds 1 to 8 (`make seeds` in CI), and coverage and mutants from the
+sign-off command's RTL checks in the same CI run (`runs/closure21.rst`,
+section 4). The slice's other figures come
 from run slice-S24 (commit `85ed474`, on slice-E19 and the RTL of `93afb92`, before the five-entry return buffer;
 `runs/closure18.rst`, section 3), with slice-S22's (commit `273ae7c`, on
 slice-E17 and the RTL of round 15; `runs/closure16.rst`) beside them where
@@ -83,19 +87,20 @@ of slice-S15 and top-S8 at commit `ea0b647` (`runs/closure9.rst`, section
 so it no longer rebuilds top-AA. The own checks over both levels have not
 been run on slice-E13 or later slices. Each run is described in
 `runs/runs.rst`, `runs/signoff.rst` and `runs/closure.rst` to
-`runs/closure20.rst`. The SRAM macros have a typical timing view only, so
+`runs/closure21.rst`. The SRAM macros have a typical timing view only, so
 every path through them, and their power, are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained acceptance, full load | >= 99.5% | worst window 99.61 to 99.87% at seeds 1 to 8 | `make seeds` at `eac2286` |
-| Allocating writes, round robin | >= 99.5% | 100.00% | `make seeds` at `eac2286` |
-| Uncontended read to `mcmd_valid` | <= 10 cycles | 10 | `make seeds` at `eac2286` |
-| Allocating writes to one page | <= 6 cycles | 6 | `make seeds` at `eac2286` |
-| Stream to one slice | <= 2.01 cycles | reads and class-changing writes 2.000 to 2.006 in runs of 16, 32 and 64 (1.999 to 2.000, 2.000 to 2.006, 2.000), 2.000 alternating and in random order, each slice (writes alone and reads alone 1.995) | `make seeds` at `eac2286` |
-| Response wait at full load | <= 600 cycles (the interface's bound) | 494 to 563 (reads alone 184 to 223) | `make seeds` at `eac2286` |
-| Line and branch coverage | >= 90% | slice 99.86% and 99.36%, top 99.55% and 98.80% | sign-off RTL checks in CI at `aac0ca3` and `72c29f9` |
-| Mutants caught | the command's bars | slice 29 of 30 (bar 26; control 19 of 20, bar 14), top 28 of 30 (control 19 of 20) | sign-off RTL checks in CI at `72c29f9` |
+| Sustained acceptance, full load | >= 99.5% | worst window 99.58 to 99.79% at seeds 1 to 8 | `make seeds` at `9ae7cd8` |
+| Allocating writes, round robin | >= 99.5% | 100.00% | `make seeds` at `9ae7cd8` |
+| Uncontended read to `mcmd_valid` | <= 10 cycles | 10 | `make seeds` at `9ae7cd8` |
+| Allocating writes to one page | <= 6 cycles | 6 | `make seeds` at `9ae7cd8` |
+| Stream to one slice | <= 2.01 cycles | reads and class-changing writes 2.000 to 2.006 in runs of 16, 32 and 64 (1.999 to 2.000, 2.000 to 2.006, 2.000), 2.000 alternating and in random order, each slice (writes alone and reads alone 1.995) | `make seeds` at `9ae7cd8` |
+| Response wait at full load | <= 600 cycles (the interface's bound) | 10,000-cycle windows 371 to 398 (reads alone 168 to 218) | `make seeds` at `9ae7cd8` |
+| Response wait over one continuous full load | <= 600 cycles | 463 to 492 over 40,000 cycles (`test=long_load`, in the sweep only, since the sign-off command's bench holds at most twelve runs) | `make seeds` at `9ae7cd8` |
+| Line and branch coverage | >= 90% | slice 99.86% and 99.36%, top 99.55% and 98.80% | sign-off RTL checks in CI at `9ae7cd8` |
+| Mutants caught | the command's bars | slice 28 of 30 (bar 26; control 19 of 20, bar 14), top 27 of 30 (control 19 of 20) | sign-off RTL checks in CI at `9ae7cd8` |
 | Gate-level runs from all ones and three seeds | every run passes | slice 24 of 24 on the RTL of `93afb92`; top 24 of 24 on the RTL of top-S8 | slice-S24, top-S8 |
 | Slice setup, SS, func | >= 0 | +10.7 ps on the RTL of `93afb92` (TT +207.7, FF +311.4; -18.3 ps before the final stage's threshold swaps, slice-S23); +2.1 ps on the RTL of round 15 | slice-S24, slice-S22 |
 | Slice hold, SS, TT, FF | >= 0 | +47.3, +26.1, +9.8 ps on the RTL of `93afb92`; +23.7, +16.7, +4.9 ps on the RTL of round 15 | slice-S24, slice-S22 |
@@ -114,16 +119,16 @@ every path through them, and their power, are estimates.
 | Power at full load, sign-off command's window, TT | (reported) | slice 36.76 mW on the RTL of `93afb92` (36.42 mW on the RTL of round 15); top 196.11 mW (each slice at its own run's power, every SRAM at its busiest macro type's rate) | slice-S24, slice-S22, top-S8 |
 | Power by load, TT, measured activity | (reported) | full 121.10 mW, quarter 40.48 mW, idle 8.15 mW, of which SRAM estimates 25.09, 7.61 and 2.50 mW | `make power-reports` on slice-E9 and top-AA |
 | Idle and quarter-load cell power | <= 15%, <= 40% of full | idle 5.9%, quarter 34.2% of 96.01 mW | `make check-power` on slice-E9 and top-AA |
-| Logic cells | ceilings 56,000 a slice, 30,000 for the top | slice 47,438 from synthesis on main's RTL (slice-E21; 45,192 on the RTL of `93afb92` and 44,136 on the RTL of round 15); top 38,591 from synthesis (35,714 logic cells) | slice-S24, top-S8 |
+| Logic cells | ceilings 56,000 a slice, 30,000 for the top | slice 48,147 from synthesis on main's RTL (slice-E22; 47,438 with the five-entry buffer alone, 45,192 on the RTL of `93afb92`); top 38,591 from synthesis (35,714 logic cells) | slice-E22, slice-S24, top-S8 |
 | Outline | slice <= 30,000 um2, top <= 227,000 um2 | slice 29,955 um2 on the RTL of `93afb92`, with the die capped; top 225,360 um2 on an older RTL; main's floorplan 228,614 um2 (over the goal) | slice-S24, top-S8, top-AE |
-| Slice utilization | 52% | 56.1% on main's RTL after placement (7,366 um2 of cells in a core of 29,241 um2, slice-E21; listed in `signoff/pending`); 56.6% on the RTL of `93afb92` after the tree, hold repair and ECO (7,398 um2 of cells and 9,033 um2 of macros in 29,212 um2); 55.3% on the RTL of round 15 | slice-S24, slice-S22 |
-| Scan chain length | <= 500 flops | slice 20 chains, 19 of 487 and one of 483 (slice-E21, main's RTL); top 28 chains, longest 451 (top-Q) | scan stages |
+| Slice utilization | 52% | 56.8% on main's RTL after placement (7,555 um2 of cells in a core of 29,224 um2, CI at `9ae7cd8` and slice-E22; listed in `signoff/pending`); 56.6% on the RTL of `93afb92` after the tree, hold repair and ECO (7,398 um2 of cells and 9,033 um2 of macros in 29,212 um2); 55.3% on the RTL of round 15 | slice-S24, slice-S22 |
+| Scan chain length | <= 500 flops | slice 21 chains, 20 of 483 and one of 480 (slice-E22, main's RTL); top 28 chains, longest 451 (top-Q) | scan stages |
 | Scan shift through every chain | every bit | slice 16 chains, 2,048 bits; top with the slices 92 chains, 13,386 bits | `make check-scan` on slice-E9 and top-AA |
 | Flops behind clock gates | >= 90% | slice 99.9% of 7,888; top 97.1% of 12,214 | `make check-gating` on slice-E9 and top-AA |
 | SLVT share of cells | <= 32% | 0% of 289,590 cells | `make check-slvt` on slice-E9 and top-AA |
 | No SRAM enabled without an access | every cycle, three loads | 0 of 25 macros in each of the workload, quarter and idle runs | `make check-sram-enable` on slice-E9 and top-AA |
 | No unknown control output after reset | none | none in 1,857 cycles | `make check-xprop` at commit `ea0b647` |
-| CI on a clean clone, empty HOME | about 17 min | 9 min 54 s at commit `58f2519` (passed, no other run on the machine); 12 min 0 s at `ea0b647` (passed) with the own checks and a trial global route running beside it; 23 min 43 s at `e6c2612` (passed) on a later, slower machine with the slice's 8-thread build beside it,, 29 min 14 s at `545ebe6` (passed) there with one single-threaded trial beside it (`runs/closure10.rst`, section 8), 16 min 10 s at `1618ad5` (passed) on that machine with the slice's 8-thread build beside it, 12 min 38 s at `67d37db` (passed) with the top's 8-thread global route beside it (`runs/closure11.rst`, section 11), 18 min 34 s at `f24f809` and 17 min 12 s at `33ac18f` (both passed) with the top's global route beside them (`runs/closure12.rst`, section 7), 32 min 2 s at `f7dd928` (passed, seed sweep open on the two listed runs) beside slice-E14's detailed route (`runs/closure13.rst`, section 9), 24 min 51 s at `1b7222c` (passed, seed sweep open on the two listed runs) beside slice-E15's ECO, 28 min 40 s at `b77ce53` (passed, seed sweep open on the workload at seeds 7 and 8) beside slice-E17's detailed route and the sign-off RTL checks (`runs/closure15.rst`, section 7), a run at `ae14374` stopped after 42 min in the seed sweep's bench build, whose generated C++ a bench case had made five times larger (fixed in `da62bbc`, `runs/closure16.rst`, section 4), 31 min 15 s at `b9d4504` and 31 min 26 s at `36be108` (both passed, seed sweep open on the listed control run) beside slice-E18's flow, 32 min 42 s at `ff5d3ca` (passed, the same) beside the top's first stages, 30 min 2 s at `8a20cfc` (passed, the same) beside the top's global route and another top build's tree stage, 26 min 39 s at `f09523b` (passed, the same) with no other run on the machine, 29 min 41 s at `1209b60` (passed, the same, with the name check) beside the own checks on placed databases, 31 min 16 s at `3054c36` (passed, the same) beside the slice's flow (`runs/closure19.rst`), 28 min 28 s at `aac0ca3` (passed, every seed, the floorplan check's utilization listed) beside slice-E21's flow, and 33 min 31 s at `72c29f9` (passed, the same) beside slice-E21's detailed route (`runs/closure20.rst`) | `make -j4 ci` |
+| CI on a clean clone, empty HOME | about 17 min | 9 min 54 s at commit `58f2519` (passed, no other run on the machine); 12 min 0 s at `ea0b647` (passed) with the own checks and a trial global route running beside it; 23 min 43 s at `e6c2612` (passed) on a later, slower machine with the slice's 8-thread build beside it,, 29 min 14 s at `545ebe6` (passed) there with one single-threaded trial beside it (`runs/closure10.rst`, section 8), 16 min 10 s at `1618ad5` (passed) on that machine with the slice's 8-thread build beside it, 12 min 38 s at `67d37db` (passed) with the top's 8-thread global route beside it (`runs/closure11.rst`, section 11), 18 min 34 s at `f24f809` and 17 min 12 s at `33ac18f` (both passed) with the top's global route beside them (`runs/closure12.rst`, section 7), 32 min 2 s at `f7dd928` (passed, seed sweep open on the two listed runs) beside slice-E14's detailed route (`runs/closure13.rst`, section 9), 24 min 51 s at `1b7222c` (passed, seed sweep open on the two listed runs) beside slice-E15's ECO, 28 min 40 s at `b77ce53` (passed, seed sweep open on the workload at seeds 7 and 8) beside slice-E17's detailed route and the sign-off RTL checks (`runs/closure15.rst`, section 7), a run at `ae14374` stopped after 42 min in the seed sweep's bench build, whose generated C++ a bench case had made five times larger (fixed in `da62bbc`, `runs/closure16.rst`, section 4), 31 min 15 s at `b9d4504` and 31 min 26 s at `36be108` (both passed, seed sweep open on the listed control run) beside slice-E18's flow, 32 min 42 s at `ff5d3ca` (passed, the same) beside the top's first stages, 30 min 2 s at `8a20cfc` (passed, the same) beside the top's global route and another top build's tree stage, 26 min 39 s at `f09523b` (passed, the same) with no other run on the machine, 29 min 41 s at `1209b60` (passed, the same, with the name check) beside the own checks on placed databases, 31 min 16 s at `3054c36` (passed, the same) beside the slice's flow (`runs/closure19.rst`), 28 min 28 s at `aac0ca3` (passed, every seed, the floorplan check's utilization listed) beside slice-E21's flow, 33 min 31 s at `72c29f9` (passed, the same) beside slice-E21's detailed route (`runs/closure20.rst`), and 23 min 33 s at `9ae7cd8` (passed, every seed with the long load) beside slice-E22's flow (`runs/closure21.rst`) | `make -j4 ci` |
 
 ## Closed and open
 
@@ -144,8 +149,13 @@ the bench test in `5705c82`) and design review R33 and R34; runs of 16,
 32 and 64 reads and class-changing writes to one slice, with the
 five-entry return buffer and 20 scan chains a slice (commits `8e0bc5e`
 and `eac2286`, with the bench test in `d9bfcb6`) and design review R36;
+the response wait over one continuous full load, with staged responses in
+drain order and a staging register for them under backlog (commits
+`ab46d93` and `505db50`, with the bench test in `902dd73`) and design
+review R37; the cause of the slice ECO stage's crash and the stage's
+repairs on extracted parasitics with the wires taken off (`9ae7cd8`);
 the testbench and its locked figures; bench, coverage and the mutant bars
-on main's RTL at both levels (CI at `aac0ca3` and `72c29f9`), with
+on main's RTL at both levels (CI at `9ae7cd8`), with
 the check of reads behind a read (`72c29f9`); synthesis through GDS
 from an empty build folder of the slice on the RTL of `93afb92`
 (slice-E18) and of the top on an older
@@ -165,28 +175,33 @@ on top-AA (`runs/closure9.rst`, section 7).
 Open (each item that a check judges stands in `signoff/pending` or
 `signoff/pending_seeds` with its figure):
 
-- main's RTL (`runs/closure20.rst`) has not been signed off at either
-  level, and `make signoff` has not been run on it. Slice-E21 was routed
-  in detail with no violations, and its ECO stage crashed in OpenROAD
-  (signal 11 in the global router's callback on a threshold swap,
-  `grt::GlobalRouter::addDirtyNet` from `dbInst::swapMaster`), where the
-  same script ran through on slice-E20; not traced. Top-AF, on the placed
-  slice's views, reached its tree stage at -226.8 ps
-  (`runs/closure20.rst`, section 5). At 8 threads the slice's flow takes
-  about 3 hours and the top's about 7 to its final stage.
-- the longest response wait at full load grew from 512 to 563 cycles
-  with the five-entry return buffer, 37 cycles inside the interface's
-  bound of 600.
+- main's RTL (`runs/closure21.rst`) has not been signed off at either
+  level, and `make signoff` has not been run on it. Slice-E22 ended its
+  tree stage at +3.5 ps; its global route, detailed route, ECO, final
+  stage, GDS and views had not finished when this was written. The slice's
+  ECO stage with its wires taken off ran its repairs through
+  `repair_design` on slice-E21's routed database, and its hold repair and
+  new route have not been run on this version of the stage. The top's ECO
+  stage loads the route stage's guides (`8b0f2b8`) and has not been run.
+  At 8 threads the slice's flow took 2.3 hours to its detailed route in
+  slice-E21, and its ECO stage routes the slice again; the top's takes
+  about 7 hours to its final stage.
+- the top has not been built on main's RTL: the registered pressure at
+  the arbiters (`2547cef`) answers top-AF's worst path before its tree
+  repair, from `u_slice3/pressure[0]` to the response port's `room`
+  (-226.8 ps after the tree stage), and has not been placed or timed.
 - the mutants that survive the sign-off command's draw on main's RTL
-  (CI at `72c29f9`): at the slice `STAGE_LOADING` stuck at 0 in
-  `stage_has` and `classify_mask[33]` inverted in the slot table; at the
-  top the reset copy of response stage 3 stuck released, `write_data[75]`
-  of pointer bank 0 inverted and `~ctl_reset_n` stuck at 0 in the control
-  port's gate. None is in the return buffer. The slot table's and pointer
-  bank's were traced to no difference at the ports (`runs/closure20.rst`,
-  section 4), and the others keep the reasons of `runs/mutants.rst`. The
-  bypass mutant of the command queue, which survived at `aac0ca3`, is
-  caught by the bench of `72c29f9`.
+  (CI at `9ae7cd8`): at the slice the reset term of a drain-order entry's
+  gate stuck at 0, `STAGE_LOADING` stuck at 0 in `stage_has` and
+  `classify_mask[33]` inverted in the slot table; at the top the reset
+  copy of response stage 3 stuck released, the clock of a drain-order
+  entry's gate in slice 1 inverted, `write_data[75]` of pointer bank 0
+  inverted and `~ctl_reset_n` stuck at 0 in the control port's gate. The
+  two in the drain-order queue were not traced, and the bench has no test
+  for them (`runs/closure21.rst`, section 4); the others keep the reasons
+  of `runs/closure20.rst`, section 4, and `runs/mutants.rst`.
+- `test=long_load` runs in `make seeds` and CI but not in the sign-off
+  command's bench, which holds at most twelve runs.
 - the top on main's flow: its global route, detailed route, final stage,
   GDS and sign-off have not been run at commit `2b1cccc` or later, so no routed
   top's SPEF has been read back with the tree stage's new names. Run
@@ -212,8 +227,12 @@ Open (each item that a check judges stands in `signoff/pending` or
   bounds them at six, which assumes that the response is the only one
   waiting. On the RTL of `93afb92` control seed 6 missed it, with eight
   write commands, within the interface's bound (`runs/closure17.rst`,
-  section 5). On main's RTL every seed from 1 to 8 passes, and the bound
-  is unchanged, so the miss can come back at another seed.
+  section 5). On main's RTL control passes at seeds 1 to 40. With the
+  backlog threshold at 12 instead of 24 it missed at seeds 4 and 35 with
+  eight write commands, and a trace of seed 4 showed the read's response
+  behind the writes' responses without data, which the slot table serves
+  in turn by slot index (`runs/closure21.rst`, section 3). The bound is
+  unchanged, so the miss can come back at another seed.
 
 - the top's setup: -201.6 ps at SS in top-S8, worst from the directory
   macro across the strip into slice 3, through repeaters that no setup
@@ -246,11 +265,12 @@ Open (each item that a check judges stands in `signoff/pending` or
   60 ps later than sign-off's, because no clock edge passes an ICG held
   open by SE in OpenSTA on the kit's Liberty (`doc/integration.rst`,
   section 1).
-- the slice's utilization: 56.1% after placement on main's RTL
-  (slice-E21), against the 52% its floorplan was sized for and the
-  floorplan check's window of 50 to 54%, which CI now reports as a listed
-  miss. The five-entry return buffer added 1,627 flops, and the die is
-  held within the specification's 30,000 um2. On the RTL of `93afb92` it
+- the slice's utilization: 56.8% after placement on main's RTL
+  (slice-E22 and CI at `9ae7cd8`), against the 52% its floorplan was sized
+  for and the floorplan check's window of 50 to 54%, which CI reports as a
+  listed miss. The five-entry return buffer and the drain-order queue
+  added about 2,000 flops, and the die is held within the specification's
+  30,000 um2. On the RTL of `93afb92` it
   was 56.6% after the tree, hold repair and ECO (slice-S24).
 - the flow does not repeat across machines at a fixed thread count
   (slice-E10 and slice-E11 differ), and the first stage that differs was

@@ -228,6 +228,26 @@ Stage        Setup        TNS, ns     Hold        Notes
 placement    +35.1        0           \-          21 chains (20 of 483, one of
                                                   480), 839 s
 tree         +3.5         0           +5.5        4,970 hold buffers, 959 s
+grt          -14.8        -0.105      +4.0        0 overflow, 596,391 um of
+                                                  wire, 501 s
+drt          \-           \-          \-          0 violations, 0 antenna
+                                                  violations, 499,381 um,
+                                                  4,416 s
+===========  ===========  ==========  ==========  =============================
+
+The ECO stage had started when the session's runs were stopped, so the
+slice on this RTL has no ECO, final stage, GDS or views. Top-AG is main's
+top flow from synthesis at ``b74253a`` on slice-E22's placed views. It
+placed at +1.7 ps with ideal clocks after repair (-212.8 ps before, worst
+into ``u_response_port.data[515]``) and ended its tree stage at -255.3 ps
+of setup (TNS -369.7 ns) and +5.3 ps of hold, against -226.8 ps in top-AF.
+Its paths were not read.
+
+===========  ===========  ==========  ==========  =============================
+Stage        Setup        TNS, ns     Hold        Notes
+===========  ===========  ==========  ==========  =============================
+top place    +1.7         \-          \-          ideal clocks, 1,041 s
+top tree     -255.3       -369.7      +5.3        616 s
 ===========  ===========  ==========  ==========  =============================
 
 

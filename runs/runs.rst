@@ -168,6 +168,10 @@ top-AF      spurge_cls   placement   +2.2     -16,000      \-       \-          
 top-AF      spurge_cls   cts         -226.8   -222,636     +8.9     \-          \-      \-      ``closure20.rst``
 slice-E22   cls_slice    placement   +35.1    0            \-       \-          \-      7,555   ``closure21.rst``
 slice-E22   cls_slice    cts         +3.5     0            +5.5     \-          \-      \-      ``closure21.rst``
+slice-E22   cls_slice    grt         -14.8    -104.6       +4.0     0           \-      \-      ``closure21.rst``
+slice-E22   cls_slice    drt         \-       \-           \-       \-          0       \-      ``closure21.rst``
+top-AG      spurge_cls   placement   +1.7     \-           \-       \-          \-      \-      ``closure21.rst``
+top-AG      spurge_cls   cts         -255.3   -369,719     +5.3     \-          \-      \-      ``closure21.rst``
 ==========  ===========  ==========  =======  ===========  =======  ==========  ======  ======  ========================
 
 The top's placement hold figure uses ideal clocks. Slice design areas after

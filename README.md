@@ -38,13 +38,16 @@ Main's slice flow from synthesis on this RTL (run slice-E22, commit
 `b74253a`, from an empty build folder) placed the slice at +35.1 ps of
 setup with 56.8% utilization, over the floorplan check's window of 50 to
 54% (a listed miss), and ended its tree stage at +3.5 ps of setup and
-+5.5 ps of hold; its later stages had not finished when this was written
-(`runs/closure21.rst`, section 6). The slice's ECO stage crashed in
++5.5 ps of hold, its global route stage at -14.8 ps with no overflow, and
+its detailed route with no violations; its ECO stage was stopped unfinished,
+so it has no final stage, GDS or views (`runs/closure21.rst`, section 6). The slice's ECO stage crashed in
 OpenROAD on slice-E21 because repairs on a fully routed database start the
 global router's callback with no global route loaded. The stage now takes
 every signal wire off once the extracted parasitics are read, and its
 repairs ran through on slice-E21's routed database up to `repair_design`
-(`runs/closure21.rst`, section 5). The top has not been built on this RTL.
+(`runs/closure21.rst`, section 5). On slice-E22's placed views the top's
+flow (run top-AG) placed at +1.7 ps with ideal clocks and ended its tree
+stage at -255.3 ps of setup and +5.3 ps of hold.
 The slice was **signed off** on the RTL before the five-entry buffer (commit
 `93afb92`): run slice-S24 (commit `85ed474`) gave `SIGNOFF PASS cls_slice:
 28 passed` on slice-E19 (`runs/closure18.rst`, sections 2 and 3). The top
@@ -176,9 +179,9 @@ Open (each item that a check judges stands in `signoff/pending` or
 `signoff/pending_seeds` with its figure):
 
 - main's RTL (`runs/closure21.rst`) has not been signed off at either
-  level, and `make signoff` has not been run on it. Slice-E22 ended its
-  tree stage at +3.5 ps; its global route, detailed route, ECO, final
-  stage, GDS and views had not finished when this was written. The slice's
+  level, and `make signoff` has not been run on it. Slice-E22 was routed
+  in detail with no violations; its ECO, final stage, GDS and views were
+  not run to the end. The slice's
   ECO stage with its wires taken off ran its repairs through
   `repair_design` on slice-E21's routed database, and its hold repair and
   new route have not been run on this version of the stage. The top's ECO
@@ -186,10 +189,10 @@ Open (each item that a check judges stands in `signoff/pending` or
   At 8 threads the slice's flow took 2.3 hours to its detailed route in
   slice-E21, and its ECO stage routes the slice again; the top's takes
   about 7 hours to its final stage.
-- the top has not been built on main's RTL: the registered pressure at
-  the arbiters (`2547cef`) answers top-AF's worst path before its tree
-  repair, from `u_slice3/pressure[0]` to the response port's `room`
-  (-226.8 ps after the tree stage), and has not been placed or timed.
+- the top on main's RTL reached only its tree stage (top-AG, -255.3 ps,
+  on slice-E22's placed views), against -226.8 ps in top-AF; the registered
+  pressure at the arbiters (`2547cef`) was aimed at top-AF's worst path,
+  and top-AG's paths were not read.
 - the mutants that survive the sign-off command's draw on main's RTL
   (CI at `9ae7cd8`): at the slice the reset term of a drain-order entry's
   gate stuck at 0, `STAGE_LOADING` stuck at 0 in `stage_has` and

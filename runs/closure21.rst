@@ -255,6 +255,6 @@ top tree     -255.3       -369.7      +5.3        616 s
 ==========
 
 Neither level has been signed off on this RTL or built by ``make signoff``.
-The top has not been built on it. The gate-level runs, the own checks and
+The top reached only its tree stage on it, on the placed slice's views. The gate-level runs, the own checks and
 the power reports have not been run on it. The protocol models were not
 changed or run for the drain-order queue or the register rule.
